@@ -1,0 +1,216 @@
+=========================
+Coolabah-RC design review
+=========================
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it and recomputing its budgets. Rows R1 to R16
+are the faults found then. Rows C1 to C4 come from a second reading of the
+corrected plan. Every fix below is part of the specification. The last column
+names the bench or flow run that covers the row, and a row marked planned has
+no run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - A new key arrives every cycle on both ports. Its entry's four waiter
+       slots fill, and the fifth lookup, already issued, can neither merge,
+       allocate nor be refused, so it is lost.
+     - serious
+     - A shared pool of 4 x ``MISS_ENTRIES`` waiter slots linked per entry.
+       ``req_hold`` also counts free waiter slots.
+     - planned: bench run with one new key at line rate on both ports for a
+       whole walk, every lookup answered once with the walked route
+   * - R2
+     - Both ports send to bank 0 in three successive cycles and the last hit
+       returns after 11 cycles. With random keys about 0.3% of hits wait
+       three cycles or more.
+     - serious
+     - The 10-cycle bound applies to hits without bank contention. The bench
+       measures it with the ports on different banks and reports the random
+       spread separately.
+     - planned: workload figure ``bench_hit_latency_max`` in the bank-disjoint
+       phase, and the latency spread of the random phase
+   * - R3
+     - The kit's fakeram models OR a write into the old word and drive X on
+       idle reads. A fill over a used way stores two keys ORed, a scan cannot
+       clear a valid bit, and the sweep leaves X.
+     - serious
+     - The testbench uses the project's own overwrite models with the same
+       ports. Read data is used only in the cycle after the read.
+     - planned: bench case that overwrites a used way and clears it by scan,
+       and the four-state reset simulation
+   * - R4
+     - An old-walk fill of a covered key reads set 7 after the scan's read
+       and writes before the scan's write, so the old route outlives the
+       acknowledgement. With ``upd_done`` after the last scan read, a lookup
+       just after the acknowledgement hits the old route in set 255.
+     - serious
+     - Refuse a covered old-generation fill once the scan has issued its read
+       of the fill's set. ``upd_done`` only after the last scan write.
+     - planned: issue-stage model, bench cases with the fill write one cycle
+       before and one after the scan read of its set, and a lookup of set
+       255 in the first cycle after the acknowledgement
+   * - R5
+     - Fills A and B read set 40 in successive cycles. B's write rebuilds the
+       data word from its stale read and restores the next hop that A
+       evicted, under A's tag. Two walks of one key put it in two ways.
+     - serious
+     - One fill open per bank from its read to its write. A fill that finds
+       its key in the set overwrites that way.
+     - planned: issue-stage model, bench case with two fills to one set back
+       to back and two walks of one key
+   * - R6
+     - A fill answers four or more waiters of port 0 every two cycles while
+       port 0 hits in other banks. Results have no flow control, so hits wait
+       behind completions or the top's queues grow without bound.
+     - serious
+     - Hits take the lanes first. Completions leave against credits for the
+       bank's result queue (``rsp_credit``). A waiter slot frees when its
+       result is sent.
+     - planned: bench run in which one fill answers 30 or more waiters while
+       the other banks hit at full rate, with no result lost and
+       uncontended hits within their bound
+   * - R7
+     - ASAP7's scan flops have no reset pin, so the logic cannot be reset
+       asynchronously. With valid and ready high when ``core_rst_n`` falls,
+       the input register is reset at the edge that takes the transfer.
+     - serious
+     - Only the synchronizers assert asynchronously. The readies clear first
+       and the rest of the logic later. The clocks run during reset, and
+       each reset has a minimum length in cycles.
+     - planned: reset runs with each reset alone in mid-traffic and valid
+       high at the asserting edge, at the minimum length, both together,
+       from a random start, and an access in the first cycle after each
+       release
+   * - R8
+     - A miss entry's valid bit behind a closed clock gate powers up at 1 and
+       never sees the synchronous reset. The entry never frees,
+       ``req_hold`` stays high and the bank takes nothing.
+     - serious
+     - ``rc_clock_gate`` opens while its domain's reset is asserted.
+     - planned: gate-level simulation from random start states, and the
+       reset runs
+   * - R9
+     - ``core_rst_n`` pulses at word 5 of a 12-word update. After the sweep
+       the parser takes word 6, trie payload, as a header and writes the
+       trie without an error. A packet whose ``cfg_in_last`` comes early
+       leaves trie writes without their scan.
+     - serious
+     - A header with a marker, the count and the update fields ahead of the
+       writes. After a reset or a mismatch the parser discards through
+       ``cfg_in_last`` and acknowledges with an error. A packet cut after its
+       first write still scans.
+     - planned: bench runs with ``core_rst_n`` in mid-packet, and with
+       truncated, long and malformed packets
+   * - R10
+     - The pin edges of a bank's five macros add up to 252 um against a bank
+       edge of about 94 um at 54%. One column of macros on the outer side
+       makes the die about 671 by 516 um.
+     - serious
+     - The 256x128 on the outer edge and the four 256x64 as two facing pairs
+       along the north and south edges. Bank about 80 by 112 um, die about
+       307 by 236 um.
+     - planned: floorplan script and placed picture, and the floorplan check
+       in CI
+   * - R11
+     - With level L in trie macro L mod 4, every walk starts in macro 0 and
+       reads it twice from five levels on, so the walker can never reach 0.5
+       walks per cycle, and a bound of 0.495 relaxed the requirement.
+     - serious
+     - Level L of VRF v in macro (L + v) mod 4. The bound stays at 0.5,
+       measured between completions without configuration writes.
+     - planned: workload figure ``bench_walks_per_cycle`` with mixed VRFs
+       and prefix lengths, and a run of eight-level walks alone
+   * - R12
+     - The banks run at about 2.6 to 3.1 W/mm2. Scaled from a drop of 1.3% at
+       1.6 W/mm2 with the same bump pitch, the top's drop is 2.1 to 2.5%
+       against a share of 2.0%, while the bank's is 0.2% against 1.0%.
+     - serious
+     - IR drop shared as 2.5% for the top and 0.5% for the bank. M8 and M9
+       sized for about 3 W/mm2.
+     - planned: sign-off IR check at both levels with the bump feed points
+   * - R13
+     - ``cfg_in_ready`` is not held during the reset sweep, so a root write
+       taken in sweep cycle 10 is cleared and still acknowledged.
+     - minor
+     - All three ready outputs stay low until the sweep ends.
+     - planned: reset runs that check every ready output through the sweep
+   * - R14
+     - The pass-through has no ready, so words around ``pb_rst_n`` vanish
+       without a sign.
+     - minor
+     - The interface specification gives the edges at which words are
+       dropped.
+     - planned: bench case with a word at every ``pb_clk`` edge from the fall
+       of ``pb_rst_n`` to the fifth edge after its rise
+   * - R15
+     - Registering ``scan_en`` at the partition pins makes the banks shift
+       one cycle after the top captures.
+     - minor
+     - ``core_clk`` and ``scan_en`` are exempt from the input-register rule.
+     - planned: scan shift simulation through every chain, with a capture
+       cycle
+   * - R16
+     - The 560 ps left after the SRAM read ignored setup, the clock derate
+       and the wire from the macro's pins.
+     - minor
+     - About 470 to 500 ps, against about 220 ps for the tag compare and way
+       select.
+     - planned: placed timing report of the bank at SS
+   * - C1
+     - The scan finishes and goes idle before the result of a walk that
+       began before the update arrives. The rule that tests the scan pointer
+       no longer applies, so the fill writes the old route, and
+       ``upd_done`` has not waited for it, so this happens after the
+       acknowledgement.
+     - serious
+     - Refuse a covered old-generation fill once the scan has read its set
+       or has finished, with the latched update in force until the next.
+       ``upd_done`` also waits for every entry that was waiting for its walk
+       when ``upd_valid`` arrived.
+     - planned: issue-stage model, and a bench case with a walk of a covered
+       key delayed past the end of the scan and a lookup of that key just
+       after the acknowledgement
+   * - C2
+     - A group invalidate removes group base B. A walk that read the old
+       leaf before the increment fills after the scan has read its set. The
+       refusal tests only whether a prefix covers the key, so the removed
+       group is cached after the acknowledgement.
+     - serious
+     - A covered bit per miss entry, registered and recomputed every cycle
+       for the latched command: prefix by the entry's key, group by the
+       fill's own leaf, flush always.
+     - planned: final-revision bench case with a group-leaf fill one cycle
+       after the scan read of its set, the same for a flush, and the
+       issue-stage model with each command
+   * - C3
+     - The synchronizer's output asserts asynchronously. Fed straight to
+       synchronous reset logic, an assertion just before an edge reaches
+       some registers in time and others not, so at that edge a ready can
+       clear while the input register still takes the transfer, or the
+       reverse.
+     - serious
+     - Two ordinary flops after the core synchronizer, the readies reset from
+       the first and everything else from the second, which adds two cycles
+       to the reset's path. The ``pb_clk`` synchronizer, which has no ready
+       behind it, gets one flop.
+     - planned: gate-level reset runs with each reset falling at several
+       offsets within its clock cycle, checking the dropped transfers
+       against the interface specification, section Resets
+   * - C4
+     - Hits take the bank's result bus first, so a steady stream of hits at
+       one bank keeps a completed waiter from ever leaving, and its lookup
+       is never answered.
+     - serious
+     - ``req_hold`` also rises when a completed waiter has waited 16 cycles
+       for the result bus.
+     - planned: bench run with a hit to one bank in every cycle while that
+       bank holds completions, every completion leaving within a bounded
+       number of cycles
