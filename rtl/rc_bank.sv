@@ -1,6 +1,6 @@
 // Cache bank partition: four-way tags and data, miss merging, fills and invalidating scans.
 module rc_bank #(
-  parameter int MISS_ENTRIES = 16
+  parameter int MISS_ENTRIES = 22  // set from the first synthesis
 ) (
   input  logic        core_clk,
   input  logic        bank_rst_n,

@@ -1,0 +1,151 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+# SETTINGS
+THREADS ?= 4
+MISS_ENTRIES ?= 16
+CLOCK_PERIOD_PS ?= 833
+export THREADS
+export FLOW_HOME ?= /opt/orfs/flow
+
+BUILD := build
+SYNTH := $(BUILD)/synth
+BANK := $(BUILD)/rc_bank
+
+# Synthesis reads the clock gate's mapped view in place of its RTL.
+CLOCK_GATE := flow/cells/rc_clock_gate.v
+BANK_RTL ?= $(wildcard rtl/rc_bank*.sv) rtl/rc_sram_256x64.sv rtl/rc_sram_256x128.sv $(CLOCK_GATE)
+TOP_RTL ?= $(filter-out rtl/rc_clock_gate.sv,$(wildcard rtl/*.sv)) $(CLOCK_GATE)
+TOOLS := $(shell yosys -V 2>&1 | head -1) $(shell openroad -version 2>&1 | head -1)
+
+YOSYS := yosys -q
+OPENROAD := openroad -no_init -exit
+
+.PHONY: all synth-bank synth-top floorplan-bank pdn-bank place-bank abstract-bank image-bank \
+  ci-place-bank early-bank ci model bench clean FORCE
+all: abstract-bank image-bank
+
+# CONTENT STAMPS
+# A stamp holds the checksums of a stage's inputs and the settings it reads. It is rewritten
+# only when they change, so a stage reruns on new content and never on a new date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ $(foreach name,$(2),echo '$(name)=$($(name))';) sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs a stage with its log and wall time under the stage's folder.
+define run
+	@mkdir -p $(dir $(2))
+	@echo "$(notdir $(2:.log=)): running, log in $(2)"
+	@start=$$(date +%s); \
+	$(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }; \
+	echo "$(notdir $(2:.log=)) $$(( $$(date +%s) - start )) s" | tee -a $(dir $(2))times.txt
+endef
+
+# SYNTHESIS
+SYNTH_SCRIPT := flow/scripts/synth.tcl
+
+$(SYNTH)/rc_bank.stamp: FORCE
+	$(call stamp,$(BANK_RTL) $(SYNTH_SCRIPT),BANK_RTL MISS_ENTRIES CLOCK_PERIOD_PS TOOLS)
+
+$(SYNTH)/rc_bank.v: $(SYNTH)/rc_bank.stamp
+	$(call run,DESIGN=rc_bank SYNTH_DIR=$(SYNTH) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
+	  PARAMETERS="MISS_ENTRIES=$(MISS_ENTRIES)" BLACKBOX_MODULES="" RTL_FILES="$(BANK_RTL)" \
+	  $(YOSYS) -l $(SYNTH)/rc_bank.log -c $(SYNTH_SCRIPT),$(SYNTH)/logs/1_synth_bank.log)
+	@grep -E "cells$$|Chip area" $(SYNTH)/rc_bank.cells.rpt
+
+$(SYNTH)/rc_top.stamp: FORCE
+	$(call stamp,$(TOP_RTL) $(SYNTH_SCRIPT),TOP_RTL CLOCK_PERIOD_PS TOOLS)
+
+$(SYNTH)/rc_top.v: $(SYNTH)/rc_top.stamp
+	$(call run,DESIGN=rc_top SYNTH_DIR=$(SYNTH) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
+	  PARAMETERS="" BLACKBOX_MODULES="rc_bank" RTL_FILES="$(TOP_RTL)" \
+	  $(YOSYS) -l $(SYNTH)/rc_top.log -c $(SYNTH_SCRIPT),$(SYNTH)/logs/1_synth_top.log)
+	@grep -E "cells$$|Chip area" $(SYNTH)/rc_top.cells.rpt
+
+synth-bank: $(SYNTH)/rc_bank.v
+synth-top: $(SYNTH)/rc_top.v
+
+# BANK FLOORPLAN AND GRID
+BANK_SETTINGS := flow/settings/rc_bank.tcl
+BANK_SDC := constraints/rc_bank_func.sdc constraints/rc_bank_shift.sdc
+
+$(BANK)/2_floorplan.stamp: $(SYNTH)/rc_bank.v FORCE
+	$(call stamp,$< flow/scripts/floorplan_bank.tcl flow/scripts/scan.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS)
+
+$(BANK)/2_floorplan.odb: $(BANK)/2_floorplan.stamp
+	$(call run,$(OPENROAD) flow/scripts/floorplan_bank.tcl,$(BANK)/logs/2_floorplan.log)
+	@cat $(BANK)/reports/2_floorplan.rpt
+
+$(BANK)/3_pdn.stamp: $(BANK)/2_floorplan.odb FORCE
+	$(call stamp,$< flow/scripts/pdn_bank.tcl $(BANK_SETTINGS),TOOLS)
+
+$(BANK)/3_pdn.odb: $(BANK)/3_pdn.stamp
+	$(call run,$(OPENROAD) flow/scripts/pdn_bank.tcl,$(BANK)/logs/3_pdn.log)
+
+floorplan-bank: $(BANK)/2_floorplan.odb
+pdn-bank: $(BANK)/3_pdn.odb
+
+# BANK PLACEMENT
+$(BANK)/4_place.stamp: $(BANK)/3_pdn.odb FORCE
+	$(call stamp,$< flow/scripts/place.tcl flow/scripts/scan.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS)
+
+$(BANK)/4_place.odb: $(BANK)/4_place.stamp
+	$(call run,DESIGN=rc_bank $(OPENROAD) flow/scripts/place.tcl,$(BANK)/logs/4_place.log)
+
+place-bank: $(BANK)/4_place.odb
+
+# CI stops after global placement, where the flow's checks on constraints, macros and
+# supplies have run, and always runs.
+ci-place-bank: $(BANK)/3_pdn.odb
+	$(call run,DESIGN=rc_bank PLACE_STOP=global $(OPENROAD) flow/scripts/place.tcl,$(BANK)/logs/3_gpl.log)
+
+# The bank's constraints and taps by sign-off, on the globally placed database.
+early-bank:
+	signoff run signoff/rc_bank.toml -j $(THREADS) --early $(BANK)/3_gpl.odb --out $(BANK)/signoff_early
+
+# BANK VIEWS
+VIEW_CORNERS := SS TT FF
+
+$(BANK)/views.stamp: $(BANK)/4_place.odb FORCE
+	$(call stamp,$< flow/scripts/abstract_bank.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS VIEW_CORNERS)
+
+$(BANK)/views/rc_bank_%.lib: $(BANK)/views.stamp
+	$(call run,CORNER=$* $(OPENROAD) flow/scripts/abstract_bank.tcl,$(BANK)/logs/5_abstract_$*.log)
+
+# The slow corner's run writes the LEF as well.
+$(BANK)/views/rc_bank.lef: $(BANK)/views/rc_bank_SS.lib
+
+abstract-bank: $(foreach corner,$(VIEW_CORNERS),$(BANK)/views/rc_bank_$(corner).lib) $(BANK)/views/rc_bank.lef
+
+# PICTURE
+# The layout viewer draws only with a display, so it runs under a virtual one.
+$(BANK)/image.stamp: $(BANK)/4_place.odb FORCE
+	$(call stamp,$<,TOOLS)
+
+$(BANK)/reports/4_place.png: $(BANK)/image.stamp
+	@mkdir -p $(@D)
+	@printf '%s\n' 'read_db $(BANK)/4_place.odb' 'gui::fit' \
+	  'gui::set_display_controls "Nets/Power" visible false' \
+	  'gui::set_display_controls "Nets/Ground" visible false' \
+	  'save_image -area [ord::get_die_area] -width 1200 $(abspath $@)' > $(BANK)/image.tcl
+	$(call run,xvfb-run -a openroad -no_init -gui -exit $(BANK)/image.tcl,$(BANK)/logs/image.log)
+	@test -s $@
+
+image-bank: $(BANK)/reports/4_place.png
+
+# MODELS AND BENCH
+model:
+	$(MAKE) -C model
+
+bench:
+	signoff run signoff/rc_top.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench_top
+
+ci: ci-place-bank bench
+
+clean::
+	rm -rf $(SYNTH) $(BANK)
+
+-include flow/top.mk

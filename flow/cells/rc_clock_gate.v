@@ -1,0 +1,16 @@
+// Mapped view of the clock gate: the integrated gate of the flops' threshold flavor.
+module rc_clock_gate (
+  input  clk,
+  input  enable,
+  input  test_enable,
+  output gated_clk
+);
+
+  ICGx1_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule

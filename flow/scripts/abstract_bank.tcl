@@ -1,0 +1,42 @@
+source flow/settings/rc_bank.tcl
+set_thread_count $::env(THREADS)
+
+# One corner for each run of the tool: with several loaded, every view would get the slow
+# clock-to-output.
+set corner $::env(CORNER)
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib $libs($corner) {
+  read_liberty $lib
+}
+read_db $build_dir/4_place.odb
+
+# VIEW CONSTRAINTS
+# The model leaves out the boundary's driving cell, which would otherwise be counted into
+# every arc and again by the top's own drivers.
+set views_dir $build_dir/views
+file mkdir $views_dir
+set views_sdc $views_dir/rc_bank_$corner.sdc
+set source [open $sdc_func]
+set target [open $views_sdc w]
+while {[gets $source line] >= 0} {
+  if {![regexp {^\s*set_driving_cell\M} $line]} {
+    puts $target $line
+  }
+}
+close $source
+close $target
+read_sdc $views_sdc
+
+# PARASITICS
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# VIEWS
+write_timing_model -library_name rc_bank_$corner -cell_name $design $views_dir/rc_bank_$corner.lib
+if {$corner eq $slow_corner} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/rc_bank.lef
+}

@@ -1,0 +1,206 @@
+source flow/settings/$::env(DESIGN).tcl
+source flow/scripts/scan.tcl
+set_thread_count $::env(THREADS)
+set stop_after [expr {[info exists ::env(PLACE_STOP)] ? $::env(PLACE_STOP) : "detail"}]
+file mkdir $build_dir/reports
+
+# LIBRARIES AND DATABASE
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib $libs($slow_corner) {
+  read_liberty $lib
+}
+read_db $build_dir/3_pdn.odb
+tee -file $build_dir/reports/sdc_func.log -quiet [list read_sdc $sdc_func]
+
+# PARASITICS
+# Clock nets are estimated on M5, which the tree will use, rather than the kit's average layer.
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $repair_dont_use
+
+# CHECKS
+# A stage stops on a constraint that names nothing, an endpoint without a check, a macro
+# off the core or on another, or a supply pin without its net.
+proc read_text {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+proc flow_checks {report_dir placed} {
+  set problems {}
+  foreach line [split [read_text $report_dir/sdc_func.log] "\n"] {
+    if {[regexp {WARNING|ERROR} $line]} {
+      lappend problems "constraints: $line"
+    }
+  }
+
+  tee -file $report_dir/check_setup.rpt -quiet {check_setup -verbose -unconstrained_endpoints -no_clock -loops}
+  foreach line [split [read_text $report_dir/check_setup.rpt] "\n"] {
+    if {[string trim $line] ne ""} {
+      lappend problems "timing: [string trim $line]"
+    }
+  }
+
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
+      lappend problems "macro: $name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend problems "macro: $name is outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      lappend problems "macro: $name is off the manufacturing grid"
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&
+          [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+        lappend problems "macro: $name overlaps $other"
+      }
+    }
+    lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} {
+        lappend problems "supply: [$inst getName]/[[$iterm getMTerm] getName] is open"
+      }
+    }
+  }
+  # Before legalization the cells sit between rows, so only the grid itself is judged.
+  set grid_args [expr {$placed ? {} : {-floorplanning}}]
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net {*}$grid_args} message]} {
+      lappend problems "supply: $net $message"
+    }
+  }
+
+  foreach problem [lrange $problems 0 49] {
+    puts "CHECK $problem"
+  }
+  if {[llength $problems] > 0} {
+    error "[llength $problems] flow check failures"
+  }
+  puts "checks: clean"
+}
+
+# PORT BUFFERS
+buffer_ports -inputs -outputs
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+# A level names its chains, or gets one chain of its clock for each pair of scan ports.
+if {![info exists scan_chains]} {
+  set scan_chains [lmap head $scan_in_ports tail $scan_out_ports {list $clock_port $head $tail}]
+}
+if {![info exists scan_band]} {
+  set scan_band 5.4
+}
+scan_stitch [dict values $scan_flop_map] $scan_chains $scan_band $build_dir/reports/scan_chains.txt
+if {[info exists scan_enable_leaf]} {
+  scan_enable_tree $scan_enable_port {*}$scan_enable_leaf $scan_enable_trunk
+}
+eliminate_dead_logic
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+global_connect
+write_db $build_dir/3_gpl.odb
+flow_checks $build_dir/reports 0
+if {$stop_after eq "global"} {
+  exit
+}
+
+# The legalizer reads a density cap as a hard blockage, so the caps turn soft once global
+# placement has used them. Destroying them instead crashes the resizer later in the run.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    $blockage setSoft
+  }
+}
+
+# REPAIR
+# Clocks are still ideal here, so hold waits for the tree.
+estimate_parasitics -placement
+repair_design -max_wire_length $repair_max_wire_length
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_passes 10
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+flow_checks $build_dir/reports 1
+
+# REPORTS
+# Timing is at the slow corner with ideal clocks, so it leaves out the tree's skew.
+estimate_parasitics -placement
+set report $build_dir/reports/4_place
+# The scan enable reaches every flop, so its paths get a group of their own in the reports.
+group_path -name scan_enable -from [get_ports $scan_enable_port]
+report_checks -path_delay max -group_path_count $report_paths -format full_clock_expanded \
+  -fields {slew capacitance fanout input_pin} -digits 1 > $report.timing.rpt
+report_checks -path_delay max -group_path_count 50 -format end -digits 1 > $report.endpoints.rpt
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set counts [dict create cells 0 flops 0 gates 0 buffers 0 macros 0]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  set name [$master getName]
+  if {[$master isBlock]} {
+    dict incr counts macros
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[$master getType] ne "CORE"} continue
+  dict incr counts cells
+  if {[string match SDF* $name] || [string match DFF* $name]} {
+    dict incr counts flops
+  } elseif {[string match ICG* $name]} {
+    dict incr counts gates
+  } elseif {[string match BUF* $name]} {
+    dict incr counts buffers
+  }
+}
+set core [$block getCoreArea]
+set free_area [expr {[$core dx] * [$core dy] / double($dbu) / $dbu - $macro_area}]
+set handle [open $report.summary.rpt w]
+puts $handle [format "cells %d (flops %d, clock gates %d, buffers %d), macros %d" \
+  {*}[dict values $counts]]
+puts $handle [format "cell area %.1f um2 incl. taps, utilization outside macros %.1f%%" \
+  $cell_area [expr {100 * $cell_area / $free_area}]]
+close $handle
+report_tns -digits 1 >> $report.summary.rpt
+report_worst_slack -max -digits 1 >> $report.summary.rpt
+foreach group [concat [lmap clock [all_clocks] {get_name $clock}] scan_enable] {
+  report_checks -path_delay max -path_group $group -format end -digits 1 >> $report.summary.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report.summary.rpt
+puts [exec cat $report.summary.rpt]
+
+write_db $build_dir/4_place.odb
+write_def $build_dir/4_place.def
+write_verilog $build_dir/4_place.v

@@ -1,0 +1,90 @@
+# DESIGN
+set design rc_bank
+set build_dir build/rc_bank
+set netlist build/synth/rc_bank.v
+set sdc_func constraints/rc_bank_func.sdc
+set sdc_shift constraints/rc_bank_shift.sdc
+set clock_port core_clk
+
+# KIT
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram_256x64 fakeram_256x128}
+set macro_lefs [lmap master $macro_masters {string cat $platform/lef/$master.lef}]
+
+# Liberty by corner. The SRAMs ship one typical view, which every corner reads. RVT and SLVT
+# are read for the boundary's driving cell and for later repair; placement repairs in LVT.
+set corners {SS TT FF}
+foreach corner $corners {
+  set libs($corner) {}
+  foreach flavor {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      lappend libs($corner) {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_*.lib*]
+    }
+  }
+  foreach master $macro_masters {
+    lappend libs($corner) $platform/lib/NLDM/$master.lib
+  }
+}
+set slow_corner SS
+
+# The SIMPLE libraries time some output pins from themselves, which OpenSTA reports line by line.
+suppress_message STA 1212
+
+# FLOORPLAN
+# Outline in the bank's own R0 frame: west is the outer edge, east faces the spine.
+set die_area {0 0 84 118}
+set core_margin 0.54
+set site asap7sc7p5t
+
+# Data macro on the west edge, pins turned east toward the logic.
+set data_master fakeram_256x128
+set data_orient MY
+
+# Tag macros in two facing pairs, one on the north edge and one on the south edge.
+set tag_master fakeram_256x64
+set tag_orients {MY R0}
+set data_channel 7.0                   ;# between the data macro and the tag pairs
+set tag_gap 10.0                       ;# between the pin edges of one pair
+
+# Halos by macro edge, wider on the pin edge for the via stacks down to the M4 pins. The pin
+# gaps and the channel keep room for the SRAM inputs' hold buffers.
+set halo_pin_edge 1.5
+set halo_other_edge 1.0
+set gap_density 0.6                    ;# placement density allowed in the pin gaps and channel
+
+# Pins from north to south along the east edge, on M4 tracks.
+set pin_layer M4
+set pin_order {upd_* miss_* fill_* scan_* core_clk bank_rst_n rsp_credit req_* rsp_*}
+set pin_length 0.240
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# POWER GRID
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 0.3
+
+# PLACEMENT
+set place_density 0.75
+set repair_max_wire_length 150         ;# repeaters only on nets that cross most of the bank
+set signal_layers M2-M5
+set clock_layers M4-M5
+set repair_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* ICG* SDF* DHL* DLL*}
+set scan_flop_map {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
+set scan_enable_port scan_en
+set scan_chains [lmap index {0 1 2 3} {list core_clk "scan_in\[$index\]" "scan_out\[$index\]"}]
+set scan_band 5.4                      ;# band height of the serpentine that orders each chain
+set scan_enable_leaf {BUFx4f_ASAP7_75t_L 16}   ;# leaf buffer of the scan enable's tree and its sinks
+set scan_enable_trunk BUFx6f_ASAP7_75t_L
+set report_paths 5

@@ -1,0 +1,153 @@
+# DESIGN
+set design rc_top
+set build_dir build/rc_top
+set netlist $::env(NETLIST)
+set sdc_func constraints/rc_top_func.sdc
+set sdc_shift constraints/rc_top_shift.sdc
+set clock_port core_clk
+
+# KIT
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram7_2048x39 fakeram_256x64}
+set macro_lefs [lmap master $macro_masters {string cat $platform/lef/$master.lef}]
+
+# The bank's abstract and timing views come from its own flow, one Liberty file a corner.
+set bank_master rc_bank
+set bank_lef $::env(BANK_LEF)
+lappend macro_lefs $bank_lef
+
+# Liberty by corner. The SRAMs ship one typical view, which every corner reads.
+set corners {SS TT FF}
+foreach corner $corners {
+  set libs($corner) {}
+  foreach flavor {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      lappend libs($corner) {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_*.lib*]
+    }
+  }
+  foreach master $macro_masters {
+    lappend libs($corner) $platform/lib/NLDM/$master.lib
+  }
+  lappend libs($corner) $::env(BANK_LIB_$corner)
+}
+set slow_corner SS
+
+# The SIMPLE libraries time some output pins from themselves, which OpenSTA reports line by line.
+suppress_message STA 1212
+
+# FLOORPLAN
+# Macro origins sit on the site grid in x and on the M4 track grid in y, so that the M4 pins of
+# the banks and SRAMs land on the top's tracks in every orientation.
+set site asap7sc7p5t
+set core_margin 1.08
+set macro_grid_x 0.054
+set macro_grid_y 0.048
+
+# Banks: the west pair R0, the east pair MY, so that every bank's pins face the spine.
+set bank_channel_max 12.0
+set bank_places {
+  u_bank0 {west north R0}
+  u_bank1 {east north MY}
+  u_bank2 {west south R0}
+  u_bank3 {east south MY}
+}
+
+# Spine, from the west banks' pin edge: a side gap, the first trie pair (MY, R0) with the
+# walker in the gap between their pin edges, the centre gap with the root table, the second
+# pair, and a side gap to the east banks. The south band holds lookup, crossbar and result
+# merge, the north band configuration, update sequencing and test.
+set trie_master fakeram7_2048x39
+set trie_orients {MY R0 MY R0}
+set spine_side_gap 7.0
+set trie_pair_gap 12.0
+set spine_center_gap 28.0
+set south_band 41.0
+set root_master fakeram_256x64
+set root_orient R0
+
+# Keep-out around every macro, as row cuts and as the instance halo (x, y)
+set macro_halo {1.08 1.08}
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# PINS
+# Edges and order of the port groups. Each group is laid on the tracks of its layer that are
+# clear of supply straps, centred on its anchor (a fraction of the edge), in the order given,
+# at a stride in tracks.
+set pin_length 0.320
+set pin_groups {
+  lookup0    {south M5 0.36 4 {lu0_req_valid lu0_req_ready lu0_req_key* lu0_req_hash* lu0_req_tag* lu0_rsp0_* lu0_rsp1_*}}
+  clocks     {south M5 0.50 8 {core_clk core_rst_n}}
+  lookup1    {south M5 0.64 4 {lu1_req_valid lu1_req_ready lu1_req_key* lu1_req_hash* lu1_req_tag* lu1_rsp0_* lu1_rsp1_*}}
+  scan_chain {north M5 0.34 4 {scan_in*}}
+  config_in  {north M5 0.43 4 {cfg_in_*}}
+  test       {north M5 0.50 8 {scan_en scan_mode}}
+  config_out {north M5 0.57 4 {cfg_out_*}}
+  scan_out   {north M5 0.66 4 {scan_out*}}
+  pass_in    {west  M6 0.50 2 {pbw_in_data[0:255] pb_clk pb_rst_n pbw_in_data[256:511] pbw_in_side*}}
+  pass_out   {east  M6 0.50 2 {pbw_out_data[0:255] - - pbw_out_data[256:511] pbw_out_side*}}
+}
+
+# PASS-THROUGH
+# Stage 1 sits at the west end of the west channel, stage 2 at the east end of the east channel.
+# The flops are found by name, each stage by a list of patterns that must match exactly 552 of
+# them: synthesis names the second stage after the output ports it drives. Rows along the
+# channel's edges stay outside the region for the buffers that repair adds to these nets.
+set passthru_width 552
+set passthru_stage1 {u_passthru.stage1_*}
+set passthru_stage2 {u_passthru.stage2_* pbw_out_*}
+set passthru_region_length 64.0
+set passthru_region_margin 1.35
+set passthru_port_buffer BUFx4f_ASAP7_75t_L
+
+# POWER GRID
+# M1 and M2 rails under the top's rows, M5 straps in the spine and channels, M6 and M7 over the
+# whole die down to the banks' M5 supply pins, and an M8/M9 mesh whose straps line up with the
+# bump columns and rows.
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap {0.12 0.072 5.4 0.3}               ;# width spacing pitch offset
+set m6_strap {0.288 0.096 5.4 1.5}
+set m7_strap {0.544 0.256 5.4 1.5}
+set m8_strap {1.6 3.4 10.0}
+set m9_strap {1.6 3.4 10.0}
+set cut_pitch_m6_m7 0.08
+set cut_pitch_m8_m9 0.114
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# PLACEMENT
+set place_density 0.55
+set repair_max_wire_length 100                  ;# the pass-through crosses a bank in one hop
+set signal_layers M2-M7
+set clock_layers M4-M7
+set repair_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* ICG* SDF* DHL* DLL*}
+set scan_flop_map {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
+set scan_enable_port scan_en
+set scan_in_ports [lmap index {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17} {string cat scan_in\[ $index \]}]
+set scan_out_ports [lmap index {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17} {string cat scan_out\[ $index \]}]
+
+# Chains 0 to 15 run through a top segment on core_clk and then one bank chain (bank b takes
+# chains 4b to 4b+3); chains 16 and 17 run through the pass-through registers on pb_clk.
+set scan_chains {}
+foreach head [lrange $scan_in_ports 0 15] tail [lrange $scan_out_ports 0 15] bank {0 0 0 0 1 1 1 1 2 2 2 2 3 3 3 3} \
+    chain {0 1 2 3 0 1 2 3 0 1 2 3 0 1 2 3} {
+  lappend scan_chains [list core_clk $head "u_bank$bank/scan_in\[$chain\]"]
+  lappend scan_chains [list {} "u_bank$bank/scan_out\[$chain\]" $tail]
+}
+foreach head [lrange $scan_in_ports 16 17] tail [lrange $scan_out_ports 16 17] {
+  lappend scan_chains [list pb_clk $head $tail]
+}
+set report_paths 5
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+set max_supply_layer M9
