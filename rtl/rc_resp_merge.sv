@@ -3,6 +3,9 @@ module rc_resp_merge (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
+  input  logic [3:0]            lookup_sent,    // lookups at the bank pins
+  input  logic [3:0]            lookup_port,
+  output logic [1:0][3:0][2:0]  hit_space,      // [port][bank]
   input  logic [3:0]            bank_valid,
   input  logic [3:0]            bank_hit,
   input  logic [3:0]            bank_port,
@@ -18,8 +21,11 @@ module rc_resp_merge (
 
   // Result word: [38] port, [37:22] tag, [21:20] status, [19:0] next hop
   localparam int WORD_BITS = 39;
-  localparam int HIT_DEPTH = 4;
+  localparam int HIT_BITS = 36;                 // tag and next hop, the status of a hit is HIT
+  localparam int HIT_DEPTH = 6;
+  localparam int HIT_FLIGHT = 4;                // cycles from the bank pins to this unit
   localparam int DONE_DEPTH = 8;                // the bank's completion credits
+  localparam logic [1:0] STATUS_HIT = 2'b00;
 
   // Arrays indexed by loop variables are unpacked, because Icarus takes a
   // variable index into a packed array only as the last index.
@@ -27,11 +33,15 @@ module rc_resp_merge (
   logic [3:0]            in_hit;
   logic [3:0]            in_done;
 
-  wire  [WORD_BITS-2:0]  hit_entry [2][4][HIT_DEPTH];    // port implied
+  wire  [HIT_BITS-1:0]   hit_entry [2][4][HIT_DEPTH];    // port implied
   wire                   hit_entry_clk [2][4][HIT_DEPTH];
-  logic [1:0]            hit_write_ptr [2][4];
-  logic [1:0]            hit_read_ptr [2][4];
+  logic [2:0]            hit_write_ptr [2][4];
+  logic [2:0]            hit_read_ptr [2][4];
   logic [HIT_DEPTH-1:0]  hit_fill [2][4];                // occupancy, thermometer coded
+  logic [HIT_FLIGHT-1:0] hit_flight [2][4];              // lookups on their way, oldest at the top
+  logic [2:0]            hit_free [2][4];                // places not claimed by a buffered or coming lookup
+  logic [3:0]            hit_sent [2];
+  wire  [HIT_BITS-1:0]   hit_head [2][4];
   logic [3:0]            hit_arrive [2];
   logic [3:0]            hit_push [2];
   logic [3:0]            hit_pop [2];
@@ -93,6 +103,10 @@ module rc_resp_merge (
            (request[2] & request[3]);
   endfunction
 
+  function automatic logic [2:0] next_place(input logic [2:0] place);
+    return (place == 3'(HIT_DEPTH - 1)) ? 3'd0 : place + 3'd1;
+  endfunction
+
   // Precedence when the given bank goes first
   function automatic logic [15:0] order_from(input logic [1:0] first);
     logic [15:0] result;
@@ -123,7 +137,7 @@ module rc_resp_merge (
       for (int b = 0; b < 4; b++) begin
         hit_arrive[p][b]   = in_hit[b] & (bank_port[b] == p[0]);
         hit_request[p][b]  = hit_fill[p][b][0] | hit_arrive[p][b];
-        hit_word[p][b]     = hit_fill[p][b][0] ? {p[0], hit_entry[p][b][hit_read_ptr[p][b]]} : bank_word[b];
+        hit_word[p][b]     = hit_fill[p][b][0] ? {p[0], hit_head[p][b][35:20], STATUS_HIT, hit_head[p][b][19:0]} : bank_word[b];
         done_request[p][b] = done_fill[b][0] ? (done_port[b][0] == p[0]) : (in_done[b] & (bank_port[b] == p[0]));
       end
     end
@@ -226,8 +240,12 @@ module rc_resp_merge (
           hit_read_ptr[p][b]  <= '0;
           hit_fill[p][b]      <= '0;
         end else begin
-          hit_write_ptr[p][b] <= hit_write_ptr[p][b] + {1'b0, hit_push[p][b]};
-          hit_read_ptr[p][b]  <= hit_read_ptr[p][b] + {1'b0, hit_pop[p][b]};
+          if (hit_push[p][b]) begin
+            hit_write_ptr[p][b] <= next_place(hit_write_ptr[p][b]);
+          end
+          if (hit_pop[p][b]) begin
+            hit_read_ptr[p][b] <= next_place(hit_read_ptr[p][b]);
+          end
           if (hit_push[p][b] & ~hit_pop[p][b]) begin
             hit_fill[p][b] <= {hit_fill[p][b][HIT_DEPTH-2:0], 1'b1};
           end
@@ -255,25 +273,62 @@ module rc_resp_merge (
     end
   end
 
+  // HIT SPACE
+  // A hit never finds its buffer full, because the crossbar sends a lookup
+  // only while hit_space, less the lookup in its request register, leaves a
+  // place, and hit_space counts every lookup between the bank pins and this
+  // unit as a hit. A bank returns a hit exactly four cycles after its pins,
+  // so the oldest of those lookups pushes its hit or frees its place now.
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int b = 0; b < 4; b++) begin
+        hit_sent[p][b] = lookup_sent[b] & (lookup_port[b] == p[0]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      for (int b = 0; b < 4; b++) begin
+        if (!rst_n) begin
+          hit_flight[p][b] <= '0;
+          hit_free[p][b]   <= 3'(HIT_DEPTH);
+        end else begin
+          hit_flight[p][b] <= {hit_flight[p][b][HIT_FLIGHT-2:0], hit_sent[p][b]};
+          hit_free[p][b]   <= hit_free[p][b] - {2'b00, hit_sent[p][b]} + {2'b00, hit_pop[p][b]} +
+                              {2'b00, hit_flight[p][b][HIT_FLIGHT-1] & ~hit_push[p][b]};
+        end
+      end
+    end
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_space
+    for (genvar b = 0; b < 4; b++) begin : g_bank
+      assign hit_space[p][b] = hit_free[p][b];
+    end
+  end
+
   // QUEUE STORAGE
   for (genvar p = 0; p < 2; p++) begin : g_hit_port
     for (genvar b = 0; b < 4; b++) begin : g_hit_bank
       for (genvar i = 0; i < HIT_DEPTH; i++) begin : g_hit
         rc_clock_gate u_hit_gate (
           .clk         (clk),
-          .enable      ((hit_push[p][b] & (hit_write_ptr[p][b] == 2'(i))) | ~rst_n),
+          .enable      ((hit_push[p][b] & (hit_write_ptr[p][b] == 3'(i))) | ~rst_n),
           .test_enable (scan_en),
           .gated_clk   (hit_entry_clk[p][b][i])
         );
 
-        logic [WORD_BITS-2:0] stored;
+        logic [HIT_BITS-1:0] stored;
 
         always_ff @(posedge hit_entry_clk[p][b][i]) begin
-          stored <= bank_word[b][WORD_BITS-2:0];
+          stored <= {bank_tag[b], bank_nexthop[b]};
         end
 
         assign hit_entry[p][b][i] = stored;
       end
+
+      assign hit_head[p][b] = hit_entry[p][b][hit_read_ptr[p][b]];
     end
   end
 

@@ -76,6 +76,7 @@ module rc_top (
   logic [1:0][15:0]     lookup_hash;
   logic [1:0][15:0]     lookup_tag;
   logic [1:0][3:0][2:0] queue_level;
+  logic [1:0][3:0][2:0] hit_space;
   logic [1:0][1:0]       lane_valid;
   logic [1:0][1:0][15:0] lane_tag;
   logic [1:0][1:0][1:0]  lane_status;
@@ -209,6 +210,7 @@ module rc_top (
     .lookup_tag   (lookup_tag),
     .queue_level  (queue_level),
     .bank_hold    (bank_req_hold),
+    .hit_space    (hit_space),
     .req_valid    (bank_req_valid),
     .req_port     (bank_req_port),
     .req_set      (bank_req_set),
@@ -379,6 +381,9 @@ module rc_top (
     .clk          (core_clk),
     .rst_n        (core_rst_b_n),
     .scan_en      (scan_en),
+    .lookup_sent  (bank_req_valid),
+    .lookup_port  (bank_req_port),
+    .hit_space    (hit_space),
     .bank_valid   (bank_rsp_valid),
     .bank_hit     (bank_rsp_hit),
     .bank_port    (bank_rsp_port),

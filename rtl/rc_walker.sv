@@ -1,4 +1,4 @@
-// Trie walker with per-bank miss queues, the root table and a barrel of walk contexts.
+// Trie walker with per-bank miss queues, the root table and a pool of walk contexts.
 module rc_walker (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -23,7 +23,9 @@ module rc_walker (
   input  logic [7:0]           gen
 );
 
-  localparam int POOL_SIZE = 4;
+  localparam int QUEUE_SIZE = 16;               // four per bank, one per credit
+  localparam int QUEUE_PAIRS = QUEUE_SIZE * (QUEUE_SIZE - 1) / 2;
+  localparam int CONTEXTS = 18;
   localparam int ROOT_EXIT_DEPTH = 4;
 
   localparam logic [1:0] KIND_LEAF = 2'b01;
@@ -33,21 +35,6 @@ module rc_walker (
 
   // Result word: [48:47] bank, [46:42] entry, [41:40] status, [39:20] next hop, [19:8] leaf bits, [7:0] gen
   localparam int RESULT_BITS = 49;
-
-  function automatic logic [3:0] nibble_of(input logic [31:0] dst, input logic [2:0] level);
-    logic [3:0] value;
-    case (level)
-      3'd0: value = dst[31:28];
-      3'd1: value = dst[27:24];
-      3'd2: value = dst[23:20];
-      3'd3: value = dst[19:16];
-      3'd4: value = dst[15:12];
-      3'd5: value = dst[11:8];
-      3'd6: value = dst[7:4];
-      default: value = dst[3:0];
-    endcase
-    return value;
-  endfunction
 
   // Bit 4c + b of the order says that requester c goes before requester b.
   function automatic logic [3:0] first_of(input logic [3:0] request, input logic [15:0] order);
@@ -74,109 +61,161 @@ module rc_walker (
     return result;
   endfunction
 
+  // Bit of the queue entry pair (i, j), i < j
+  function automatic int pair_of(input int i, input int j);
+    return i * (2 * QUEUE_SIZE - i - 1) / 2 + j - i - 1;
+  endfunction
+
+  // The request that arrived first; bit pair_of(i, j) says that entry i arrived before entry j.
+  function automatic logic [QUEUE_SIZE-1:0] first_arrived(input logic [QUEUE_SIZE-1:0] request,
+                                                          input logic [QUEUE_PAIRS-1:0] ahead);
+    logic [QUEUE_SIZE-1:0] result;
+    for (int i = 0; i < QUEUE_SIZE; i++) begin
+      result[i] = request[i];
+      for (int j = 0; j < QUEUE_SIZE; j++) begin
+        if (j < i) begin
+          result[i] = result[i] & ~(request[j] & ahead[pair_of(j, i)]);
+        end
+        if (j > i) begin
+          result[i] = result[i] & ~(request[j] & ~ahead[pair_of(i, j)]);
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  // Number of ones, added in a tree
+  function automatic logic [4:0] count_of(input logic [CONTEXTS+1:0] bits);
+    logic [4:0] sum [2 * CONTEXTS + 4];
+    for (int i = 0; i < CONTEXTS + 2; i++) begin
+      sum[i] = {4'd0, bits[i]};
+    end
+    for (int i = 0; i < CONTEXTS + 1; i++) begin
+      sum[CONTEXTS + 2 + i] = sum[2 * i] + sum[2 * i + 1];
+    end
+    return sum[2 * CONTEXTS + 2];
+  endfunction
+
+  // Lowest request, with the lower requests ORed in a tree
+  function automatic logic [CONTEXTS-1:0] first_walk(input logic [CONTEXTS-1:0] request);
+    logic [CONTEXTS-1:0] below;
+    below = request << 1;
+    for (int span = 1; span < CONTEXTS; span = span * 2) begin
+      below = below | (below << span);
+    end
+    return request & ~below;
+  endfunction
+
   // Arrays indexed by loop variables are unpacked, because Icarus takes a
   // variable index into a packed array only as the last index.
 
-  // MISS QUEUES
-  logic [44:0]      miss_in [4];
-  wire  [44:0]      miss_slot [4][4];
-  wire              miss_slot_clk [4][4];
-  logic [1:0]       miss_write_ptr [4];
-  logic [1:0]       miss_read_ptr [4];
-  logic [3:0]       miss_fill [4];              // occupancy, thermometer coded
-  logic [3:0]       miss_fill_next [4];
-  logic [1:0]       miss_macro [4][4];          // first macro of each queued walk, head at index 0
-  logic [1:0]       miss_macro_next [4][4];
-  wire  [44:0]      miss_head [4];
-  logic [3:0]       miss_waiting;
+  // MISS QUEUE
+  logic [44:0]            miss_in [4];
+  wire  [44:0]            queue_slot [QUEUE_SIZE];
+  wire                    queue_slot_clk [QUEUE_SIZE];
+  logic [QUEUE_SIZE-1:0]  queue_valid;
+  logic [QUEUE_SIZE-1:0]  queue_put;
+  logic [QUEUE_PAIRS-1:0] queue_ahead;          // arrival order, as in first_arrived
+
+  // WALK CHOICE
+  logic [4:0]             walk_count [4];       // walks whose next read is on each macro
+  logic [4:0]             count_q [4];
+  logic [4:0]             count_now [4];        // with the walk chosen two cycles ago
+  logic [3:0]             fewest_now;
+  logic [3:0]             fewest_after [4];     // as if one more walk were on the given macro
+  logic [3:0]             prefer_plain;
+  logic [3:0]             prefer_after [4];
+  logic [3:0]             prefer;
+  logic [QUEUE_SIZE-1:0]  queue_match;
+  logic [QUEUE_SIZE-1:0]  oldest;
+  logic [QUEUE_SIZE-1:0]  pick;
+  logic [6:0]             wait_count;
+  logic                   urgent;
+  logic [QUEUE_SIZE-1:0]  take;
+  logic [3:0]             pick_on;              // first macro of the picked miss, one-hot
 
   // ROOT STAGE
-  logic [15:0]      root_ahead;                 // bank order, as in first_of
-  logic [3:0]       macro_absent;
-  logic [3:0]       miss_prefer;
-  logic [3:0]       root_choice;
-  logic [3:0]       root_pick;
-  logic [3:0]       root_take;
-  logic [1:0]       root_bank;
-  logic [44:0]      root_miss;
-  logic             root_cfg;
-  logic             root_room;
-  logic             root_choose;
-  logic             root_issue;
-  logic             root_ce;
-  logic             root_we;
-  logic [7:0]       root_addr;
-  wire              root_request_clk;
-  logic             request_valid;
-  logic [1:0]       request_bank;
-  logic [44:0]      request_miss;
+  logic                   root_cfg;
+  logic                   root_room;
+  logic                   root_choose;
+  logic                   root_issue;
+  logic                   root_ce;
+  logic                   root_we;
+  logic [7:0]             root_addr;
+  wire                    root_request_clk;
+  logic                   request_valid;
+  logic                   request_fresh;        // chosen in the last cycle
+  logic [QUEUE_SIZE-1:0]  request_pick;
+  logic [1:0]             request_bank;
+  logic [3:0]             request_on;
+  logic [44:0]            picked_miss;
+  wire                    held_clk;
+  logic [44:0]            held_miss;
+  logic [44:0]            request_miss;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0]      root_rdata;                 // bits 63:39 are written zero
+  logic [63:0]            root_rdata;           // bits 63:39 are written zero
   /* verilator lint_on UNUSEDSIGNAL */
-  wire              root_stage_clk;
-  logic             look_valid;
-  logic [1:0]       look_bank;
-  logic [4:0]       look_entry;
-  logic [31:0]      look_dst;
-  logic [1:0]       look_macro;
-  logic [7:0]       look_gen;
-  logic             look_route;
-  logic             look_empty;
+  wire                    root_stage_clk;
+  logic                   look_valid;
+  logic [1:0]             look_bank;
+  logic [4:0]             look_entry;
+  logic [31:0]            look_dst;
+  logic [3:0]             look_on;
+  logic [7:0]             look_gen;
+  logic                   look_route;
+  logic                   look_empty;
 
-  // POOL OF WALKS WAITING FOR THEIR FIRST TRIE MACRO
-  logic [POOL_SIZE-1:0] pool_valid;
-  logic [15:0]      pool_older;                 // bit 4i + j: entry i arrived before entry j
-  wire  [1:0]       pool_bank [POOL_SIZE];
-  wire  [4:0]       pool_entry [POOL_SIZE];
-  wire  [7:0]       pool_gen [POOL_SIZE];
-  wire  [31:0]      pool_dst [POOL_SIZE];
-  wire  [1:0]       pool_macro [POOL_SIZE];
-  wire  [10:0]      pool_addr [POOL_SIZE];
-  wire  [POOL_SIZE-1:0] pool_clk;
-  logic [POOL_SIZE-1:0] pool_free;
-  logic [POOL_SIZE-1:0] pool_put;
-  logic [POOL_SIZE-1:0] pool_leave;
-  logic [2:0]       pool_count;
-  logic [POOL_SIZE-1:0] pool_candidate [4];
-  logic [POOL_SIZE-1:0] pool_pick [4];
-  logic [3:0]       pool_offer;
+  // WALK CONTEXTS
+  logic [3:0]             walk_on [CONTEXTS];   // macro of the next read, one-hot, zero when free
+  logic [CONTEXTS-1:0]    walk_valid;
+  logic [CONTEXTS-1:0]    walk_wait [4];        // waiting for its read on each macro
+  wire  [2:0]             walk_level [CONTEXTS];
+  wire  [10:0]            walk_addr [CONTEXTS];
+  wire  [1:0]             walk_bank [CONTEXTS];
+  wire  [4:0]             walk_entry [CONTEXTS];
+  wire  [7:0]             walk_gen [CONTEXTS];
+  wire  [CONTEXTS-1:0]    walk_step_clk;
+  wire  [CONTEXTS-1:0]    walk_start_clk;
+  logic [4:0]             free_count;
+  logic                   walk_room;
+  logic [CONTEXTS-1:0]    walk_start;
+  logic [CONTEXTS-1:0]    walk_last;            // reading the last level
+  logic [CONTEXTS-1:0]    walk_granted;
+  logic [CONTEXTS-1:0]    walk_release;
+  logic [CONTEXTS-1:0]    walk_step;
+  logic [CONTEXTS-1:0]    walk_finish;
+  logic [6:0]             walk_child [CONTEXTS];
 
-  // BARREL
-  logic             stall;
-  logic             stall_prev;
-  logic             exit_full;
-  wire              ring_clk;
-  wire              hold_clk;
-  wire  [3:0]       trie_cfg;
-  wire  [3:0]       trie_ce;
-  wire  [3:0]       trie_we;
-  wire  [10:0]      trie_addr [4];
-  wire  [38:0]      trie_rdata [4];
-  logic [38:0]      hold_rdata [4];
-  logic [38:0]      word [4];
+  // TRIE READS
+  logic                   cfg_stall;
+  logic [3:0]             exit_block;
+  logic [3:0]             stall;
+  logic [CONTEXTS-1:0]    turn_mask;            // contexts at or after the one that goes first
+  logic [CONTEXTS-1:0]    grant [4];
+  logic [3:0]             read_go;
+  logic [10:0]            read_addr [4];
+  logic [3:0]             grant_last;
+  logic [1:0]             grant_bank [4];
+  logic [4:0]             grant_entry [4];
+  logic [7:0]             grant_gen [4];
+  wire  [3:0]             read_valid;
+  wire  [CONTEXTS-1:0]    read_walk [4];
+  wire  [3:0]             trie_cfg;
+  wire  [3:0]             trie_ce;
+  wire  [3:0]             trie_we;
+  wire  [10:0]            trie_addr [4];
+  wire  [38:0]            trie_rdata [4];
 
-  logic [3:0]       adr_valid;
-  logic [1:0]       adr_bank [4];
-  logic [4:0]       adr_entry [4];
-  logic [7:0]       adr_gen [4];
-  logic [31:0]      adr_dst [4];
-  logic [2:0]       adr_level [4];
-  logic [10:0]      adr_addr [4];
-
-  logic [3:0]       dat_valid;
-  logic [1:0]       dat_bank [4];
-  logic [4:0]       dat_entry [4];
-  logic [7:0]       dat_gen [4];
-  logic [31:0]      dat_dst [4];
-  logic [2:0]       dat_level [4];
-
-  logic [3:0]       word_leaf;
-  logic [3:0]       word_child;
-  logic [3:0]       walk_next;
-  logic [3:0]       walk_done;
-  logic [2:0]       next_level [4];
-  logic [3:0]       next_nibble [4];
-  logic [3:0]       enter;
+  // TRIE WORD DECODE
+  wire  [38:0]            word [4];
+  wire  [3:0]             read_last;
+  wire  [1:0]             read_bank [4];
+  wire  [4:0]             read_entry [4];
+  wire  [7:0]             read_gen [4];
+  logic [3:0]             word_leaf;
+  logic [3:0]             word_child;
+  logic [3:0]             step;
+  logic [3:0]             finish;
 
   // EXIT QUEUES
   wire  [RESULT_BITS-1:0] exit_slot [4][2];
@@ -211,65 +250,53 @@ module rc_walker (
   logic       access_read_root;
   logic [1:0] access_read_macro;
 
-  // MISS QUEUES
+  // MISS QUEUE
+  // Each bank owns four places, one per credit, so a miss always finds a
+  // free one. Misses leave in any order.
   for (genvar b = 0; b < 4; b++) begin : g_miss
     assign miss_in[b] = {miss_entry[b], miss_key[b]};
 
-    for (genvar i = 0; i < 4; i++) begin : g_slot
+    always_comb begin
+      logic [3:0] empty;
+      empty = ~queue_valid[4 * b +: 4];
+      queue_put[4 * b]     = miss_valid[b] & empty[0];
+      queue_put[4 * b + 1] = miss_valid[b] & empty[1] & ~empty[0];
+      queue_put[4 * b + 2] = miss_valid[b] & empty[2] & ~(|empty[1:0]);
+      queue_put[4 * b + 3] = miss_valid[b] & empty[3] & ~(|empty[2:0]);
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : g_slot
       rc_clock_gate u_slot_gate (
         .clk         (clk),
-        .enable      ((miss_valid[b] & (miss_write_ptr[b] == 2'(i))) | ~rst_n),
+        .enable      (queue_put[4 * b + k] | ~rst_n),
         .test_enable (scan_en),
-        .gated_clk   (miss_slot_clk[b][i])
+        .gated_clk   (queue_slot_clk[4 * b + k])
       );
 
       logic [44:0] stored;
 
-      always_ff @(posedge miss_slot_clk[b][i]) begin
+      always_ff @(posedge queue_slot_clk[4 * b + k]) begin
         stored <= miss_in[b];
       end
 
-      assign miss_slot[b][i] = stored;
-    end
-
-    assign miss_head[b] = miss_slot[b][miss_read_ptr[b]];
-  end
-
-  // The first macros move with the queue so that the head's macro is a flop.
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      logic [3:0] kept_fill;
-      logic [3:0] free_slot;
-      kept_fill = root_take[b] ? {1'b0, miss_fill[b][3:1]} : miss_fill[b];
-      free_slot = ~kept_fill & {kept_fill[2:0], 1'b1} & {4{miss_valid[b]}};
-      miss_fill_next[b] = kept_fill | free_slot;
-      for (int i = 0; i < 4; i++) begin
-        logic [1:0] kept_macro;
-        kept_macro = miss_macro[b][i];
-        if (root_take[b]) begin
-          kept_macro = (i == 3) ? 2'd0 : miss_macro[b][(i + 1) % 4];
-        end
-        miss_macro_next[b][i] = free_slot[i] ? miss_in[b][33:32] : kept_macro;
-      end
-      miss_waiting[b] = miss_fill[b][0];
+      assign queue_slot[4 * b + k] = stored;
     end
   end
 
+  // Misses of different banks that arrive together are ordered by bank.
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (!rst_n) begin
-        miss_write_ptr[b] <= '0;
-        miss_read_ptr[b]  <= '0;
-        miss_fill[b]      <= '0;
-        for (int i = 0; i < 4; i++) begin
-          miss_macro[b][i] <= '0;
-        end
-      end else begin
-        miss_write_ptr[b] <= miss_write_ptr[b] + {1'b0, miss_valid[b]};
-        miss_read_ptr[b]  <= miss_read_ptr[b] + {1'b0, root_take[b]};
-        miss_fill[b]      <= miss_fill_next[b];
-        for (int i = 0; i < 4; i++) begin
-          miss_macro[b][i] <= miss_macro_next[b][i];
+    if (!rst_n) begin
+      queue_valid <= '0;
+      queue_ahead <= '0;
+    end else begin
+      queue_valid <= (queue_valid & ~take) | queue_put;
+      for (int i = 0; i < QUEUE_SIZE; i++) begin
+        for (int j = i + 1; j < QUEUE_SIZE; j++) begin
+          if (queue_put[j]) begin
+            queue_ahead[pair_of(i, j)] <= 1'b1;
+          end else if (queue_put[i]) begin
+            queue_ahead[pair_of(i, j)] <= 1'b0;
+          end
         end
       end
     end
@@ -279,57 +306,124 @@ module rc_walker (
     if (!rst_n) begin
       miss_credit <= '0;
     end else begin
-      miss_credit <= root_take;
+      for (int b = 0; b < 4; b++) begin
+        miss_credit[b] <= |take[4 * b +: 4];
+      end
+    end
+  end
+
+  // START MACRO PREFERENCE
+  // A new walk should start on the macro that the fewest walks are heading
+  // for, so that the four macros stay busy. The counts take a cycle and the
+  // comparison another. The walk chosen two cycles ago is added to the
+  // counts, and the one chosen in the last cycle through fewest_after.
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      logic [CONTEXTS+1:0] heading;
+      for (int j = 0; j < CONTEXTS; j++) begin
+        heading[j] = walk_on[j][m];
+      end
+      heading[CONTEXTS]     = request_valid & request_on[m];
+      heading[CONTEXTS + 1] = look_valid & look_on[m];
+      walk_count[m] = count_of(heading);
+      count_now[m]  = count_q[m] + {4'd0, request_fresh & request_on[m]};
+    end
+    for (int m = 0; m < 4; m++) begin
+      fewest_now[m] = 1'b1;
+      for (int r = 0; r < 4; r++) begin
+        fewest_after[r][m] = 1'b1;
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (k != m) begin
+          fewest_now[m] = fewest_now[m] & (count_now[m] <= count_now[k]);
+          for (int r = 0; r < 4; r++) begin
+            if (r == m) begin
+              fewest_after[r][m] = fewest_after[r][m] & (count_now[m] < count_now[k]);
+            end else if (r == k) begin
+              fewest_after[r][m] = fewest_after[r][m] & ({1'b0, count_now[m]} <= {1'b0, count_now[k]} + 6'd1);
+            end else begin
+              fewest_after[r][m] = fewest_after[r][m] & (count_now[m] <= count_now[k]);
+            end
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prefer_plain <= '1;
+      for (int m = 0; m < 4; m++) begin
+        count_q[m]      <= '0;
+        prefer_after[m] <= '1;
+      end
+    end else begin
+      prefer_plain <= fewest_now;
+      for (int m = 0; m < 4; m++) begin
+        count_q[m]      <= walk_count[m];
+        prefer_after[m] <= fewest_after[m];
+      end
+    end
+  end
+
+  always_comb begin
+    prefer = request_fresh ? '0 : prefer_plain;
+    for (int r = 0; r < 4; r++) begin
+      prefer = prefer | ({4{request_fresh & request_on[r]}} & prefer_after[r]);
     end
   end
 
   // ROOT READ CHOICE
-  // The banks take turns. A miss is taken only when its root result, a pool
-  // entry or an early NO_ROUTE, is sure to find room two cycles later. A bank
-  // whose next walk starts on a macro that no waiting walk covers goes first,
-  // so that a freed barrel place finds a walk more often.
+  // Any queued miss can go. The oldest one whose first macro is preferred
+  // goes, or the oldest of all when none is. A miss that has stayed oldest
+  // for 64 cycles goes next, so that none waits forever. A miss is taken only
+  // when a context is sure to be free after its root read and an early
+  // NO_ROUTE would find room.
+  assign urgent = wait_count[6];
+  assign oldest = first_arrived(queue_valid, queue_ahead);
+
   always_comb begin
-    for (int m = 0; m < 4; m++) begin
-      macro_absent[m] = ~pool_offer[m] & ~(look_valid & (look_macro == m[1:0])) &
-                        ~(request_valid & (request_miss[33:32] == m[1:0]));
+    for (int i = 0; i < QUEUE_SIZE; i++) begin
+      queue_match[i] = queue_valid[i] & prefer[queue_slot[i][33:32]];
     end
-    for (int b = 0; b < 4; b++) begin
-      miss_prefer[b] = miss_waiting[b] & macro_absent[miss_macro[b][0]];
+    if (urgent | ~(|queue_match)) begin
+      pick = oldest;
+    end else begin
+      pick = first_arrived(queue_match, queue_ahead);
+    end
+    for (int m = 0; m < 4; m++) begin
+      pick_on[m] = 1'b0;
+      for (int i = 0; i < QUEUE_SIZE; i++) begin
+        pick_on[m] = pick_on[m] | (pick[i] & (queue_slot[i][33:32] == m[1:0]));
+      end
     end
   end
 
   assign root_cfg    = access_valid & access_root;
   assign root_issue  = request_valid & ~root_cfg;
-  assign root_room   = ({1'b0, pool_count} + {3'b000, look_valid} + {3'b000, request_valid} <= 4'd3) &
-                       ({1'b0, root_exit_count} + {3'b000, look_valid} + {3'b000, request_valid} <= 4'd3);
-  assign root_choice = (|miss_prefer) ? miss_prefer : miss_waiting;
-  assign root_pick   = first_of(root_choice, root_ahead);
-  assign root_choose = (|miss_waiting) & root_room & (~request_valid | root_issue);
-  assign root_take   = root_pick & {4{root_choose}};
+  assign root_room   = ({1'b0, root_exit_count} + {3'b000, look_valid} + {3'b000, request_valid}) <= 4'd3;
+  assign root_choose = (|queue_valid) & walk_room & root_room & (~request_valid | root_issue);
+  assign take        = pick & {QUEUE_SIZE{root_choose}};
 
-  always_comb begin
-    root_bank = 2'd0;
-    root_miss = '0;
-    for (int b = 0; b < 4; b++) begin
-      if (root_pick[b]) begin
-        root_bank = b[1:0];
-      end
-      root_miss = root_miss | ({45{root_pick[b]}} & miss_head[b]);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_count <= '0;
+    end else if (~(|queue_valid) | (|(take & oldest))) begin
+      wait_count <= '0;
+    end else if (!urgent) begin
+      wait_count <= wait_count + 7'd1;
     end
   end
 
-  // After a bank is served, the bank after it goes first.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
+      request_fresh <= 1'b0;
       look_valid    <= 1'b0;
-      root_ahead    <= order_from(2'd0);
     end else begin
       request_valid <= root_choose | (request_valid & ~root_issue);
+      request_fresh <= root_choose;
       look_valid    <= root_issue;
-      if (root_choose) begin
-        root_ahead <= order_from(root_bank + 2'd1);
-      end
     end
   end
 
@@ -341,13 +435,39 @@ module rc_walker (
   );
 
   always_ff @(posedge root_request_clk) begin
-    request_bank <= root_bank;
-    request_miss <= root_miss;
+    request_pick    <= pick;
+    request_bank[1] <= |pick[15:8];
+    request_bank[0] <= (|pick[7:4]) | (|pick[15:12]);
+    request_on      <= pick_on;
   end
+
+  // The picked miss is read from its queue place in the cycle after the
+  // choice, because a new miss can be stored there at the end of that cycle
+  // at the earliest. It is kept while a configuration access holds the root
+  // table.
+  always_comb begin
+    picked_miss = '0;
+    for (int i = 0; i < QUEUE_SIZE; i++) begin
+      picked_miss = picked_miss | ({45{request_pick[i]}} & queue_slot[i]);
+    end
+  end
+
+  rc_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (request_fresh | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_miss <= picked_miss;
+  end
+
+  assign request_miss = request_fresh ? picked_miss : held_miss;
 
   // ROOT READ
   // A configuration access to the root table takes the cycle, and the
-  // chosen miss waits in its register.
+  // chosen miss waits.
   assign root_ce   = root_issue | root_cfg;
   assign root_we   = root_cfg & access_write;
   assign root_addr = root_cfg ? access_addr[7:0] : request_miss[39:32];
@@ -373,105 +493,168 @@ module rc_walker (
     look_bank  <= request_bank;
     look_entry <= request_miss[44:40];
     look_dst   <= request_miss[31:0];
-    look_macro <= request_miss[33:32];
+    look_on    <= request_on;
     look_gen   <= gen;
   end
 
   assign look_route = look_valid & root_rdata[0];
   assign look_empty = look_valid & ~root_rdata[0];
 
-  // POOL
+  // WALK CONTEXTS
+  // A walk takes a free context after its root read and then waits for a
+  // read on its macro, one level at a time. Every walk between the choice and
+  // its context is counted against the free contexts. A context is free again
+  // once its last level is granted, or once its word ends the walk.
   always_comb begin
-    pool_free  = ~pool_valid & (pool_valid + {{(POOL_SIZE-1){1'b0}}, 1'b1});
-    pool_put   = pool_free & {POOL_SIZE{look_route}};
-    pool_count = '0;
-    for (int i = 0; i < POOL_SIZE; i++) begin
-      pool_count = pool_count + {2'b00, pool_valid[i]};
+    for (int j = 0; j < CONTEXTS; j++) begin
+      walk_valid[j] = |walk_on[j];
     end
-    for (int m = 0; m < 4; m++) begin
-      for (int i = 0; i < POOL_SIZE; i++) begin
-        pool_candidate[m][i] = pool_valid[i] & (pool_macro[i] == m[1:0]);
+    free_count = count_of({2'b00, ~walk_valid});
+    walk_room  = free_count > ({4'd0, request_valid} + {4'd0, look_valid});
+    walk_start = first_walk(~walk_valid) & {CONTEXTS{look_route}};
+  end
+
+  for (genvar j = 0; j < CONTEXTS; j++) begin : g_last
+    assign walk_last[j] = walk_level[j] == 3'd7;
+  end
+
+  assign walk_release = (walk_granted & walk_last) | walk_finish;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int m = 0; m < 4; m++) begin
+        walk_wait[m] <= '0;
       end
-    end
-    for (int m = 0; m < 4; m++) begin
-      for (int i = 0; i < POOL_SIZE; i++) begin
-        pool_pick[m][i] = pool_candidate[m][i];
-        for (int j = 0; j < POOL_SIZE; j++) begin
-          if (j != i) begin
-            pool_pick[m][i] = pool_pick[m][i] & ~(pool_candidate[m][j] & pool_older[4 * j + i]);
-          end
+      for (int j = 0; j < CONTEXTS; j++) begin
+        walk_on[j] <= '0;
+      end
+    end else begin
+      for (int m = 0; m < 4; m++) begin
+        for (int j = 0; j < CONTEXTS; j++) begin
+          walk_wait[m][j] <= (walk_wait[m][j] & ~walk_granted[j]) | (walk_step[j] & walk_on[j][(m + 3) % 4]) |
+                             (walk_start[j] & look_on[m]);
         end
       end
-      pool_offer[m] = |pool_candidate[m];
+      for (int j = 0; j < CONTEXTS; j++) begin
+        if (walk_start[j]) begin
+          walk_on[j] <= look_on;
+        end else if (walk_step[j]) begin
+          walk_on[j] <= {walk_on[j][2:0], walk_on[j][3]};
+        end else if (walk_release[j]) begin
+          walk_on[j] <= '0;
+        end
+      end
     end
   end
 
+  for (genvar j = 0; j < CONTEXTS; j++) begin : g_walk
+    rc_clock_gate u_step_gate (
+      .clk         (clk),
+      .enable      (walk_start[j] | walk_step[j] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (walk_step_clk[j])
+    );
+
+    rc_clock_gate u_start_gate (
+      .clk         (clk),
+      .enable      (walk_start[j] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (walk_start_clk[j])
+    );
+
+    logic [2:0]  level_q;
+    logic [10:0] addr_q;
+    logic [27:0] rest_q;                        // nibbles of the levels after the next read
+    logic [1:0]  bank_q;
+    logic [4:0]  entry_q;
+    logic [7:0]  gen_q;
+
+    always_ff @(posedge walk_step_clk[j]) begin
+      if (walk_start[j]) begin
+        level_q <= '0;
+        addr_q  <= {root_rdata[7:1], look_dst[31:28]};
+        rest_q  <= look_dst[27:0];
+      end else begin
+        level_q <= level_q + 3'd1;
+        addr_q  <= {walk_child[j], rest_q[27:24]};
+        rest_q  <= {rest_q[23:0], 4'd0};
+      end
+    end
+
+    always_ff @(posedge walk_start_clk[j]) begin
+      bank_q  <= look_bank;
+      entry_q <= look_entry;
+      gen_q   <= look_gen;
+    end
+
+    assign walk_level[j] = level_q;
+    assign walk_addr[j]  = addr_q;
+    assign walk_bank[j]  = bank_q;
+    assign walk_entry[j] = entry_q;
+    assign walk_gen[j]   = gen_q;
+  end
+
+  // TRIE READ CHOICE
+  // Each macro reads for one waiting context per cycle. The context that goes
+  // first turns every cycle, so no walk waits long for its macro. Every grant
+  // is one wide term over the other requests, not a priority chain, to keep
+  // the path to the macro address short.
   always_comb begin
-    pool_leave = '0;
     for (int m = 0; m < 4; m++) begin
-      pool_leave = pool_leave | (pool_pick[m] & {POOL_SIZE{enter[m]}});
+      for (int j = 0; j < CONTEXTS; j++) begin
+        grant[m][j] = walk_wait[m][j];
+        for (int k = 0; k < CONTEXTS; k++) begin
+          if (k < j) begin
+            grant[m][j] = grant[m][j] & ~(walk_wait[m][k] & (turn_mask[k] | ~turn_mask[j]));
+          end
+          if (k > j) begin
+            grant[m][j] = grant[m][j] & ~(walk_wait[m][k] & turn_mask[k] & ~turn_mask[j]);
+          end
+        end
+      end
+      read_go[m]     = (|walk_wait[m]) & ~stall[m];
+      read_addr[m]   = '0;
+      grant_last[m]  = 1'b0;
+      grant_bank[m]  = '0;
+      grant_entry[m] = '0;
+      grant_gen[m]   = '0;
+      for (int j = 0; j < CONTEXTS; j++) begin
+        read_addr[m]   = read_addr[m] | ({11{grant[m][j]}} & walk_addr[j]);
+        grant_last[m]  = grant_last[m] | (grant[m][j] & walk_last[j]);
+        grant_bank[m]  = grant_bank[m] | ({2{grant[m][j]}} & walk_bank[j]);
+        grant_entry[m] = grant_entry[m] | ({5{grant[m][j]}} & walk_entry[j]);
+        grant_gen[m]   = grant_gen[m] | ({8{grant[m][j]}} & walk_gen[j]);
+      end
+    end
+    walk_granted = '0;
+    for (int m = 0; m < 4; m++) begin
+      walk_granted = walk_granted | (grant[m] & {CONTEXTS{~stall[m]}});
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pool_valid <= '0;
-      pool_older <= '0;
+      turn_mask <= '1;
+    end else if (turn_mask[CONTEXTS-1] & ~turn_mask[CONTEXTS-2]) begin
+      turn_mask <= '1;
     end else begin
-      pool_valid <= (pool_valid & ~pool_leave) | pool_put;
-      for (int i = 0; i < POOL_SIZE; i++) begin
-        if (pool_put[i]) begin
-          for (int j = 0; j < POOL_SIZE; j++) begin
-            pool_older[4 * i + j] <= 1'b0;
-            pool_older[4 * j + i] <= pool_valid[j] & (j != i);
-          end
-        end
-      end
+      turn_mask <= {turn_mask[CONTEXTS-2:0], 1'b0};
     end
-  end
-
-  for (genvar i = 0; i < POOL_SIZE; i++) begin : g_pool
-    rc_clock_gate u_pool_gate (
-      .clk         (clk),
-      .enable      (pool_put[i] | ~rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (pool_clk[i])
-    );
-
-    logic [1:0]  bank_q;
-    logic [4:0]  entry_q;
-    logic [7:0]  gen_q;
-    logic [31:0] dst_q;
-    logic [1:0]  macro_q;
-    logic [10:0] addr_q;
-
-    always_ff @(posedge pool_clk[i]) begin
-      bank_q  <= look_bank;
-      entry_q <= look_entry;
-      gen_q   <= look_gen;
-      dst_q   <= look_dst;
-      macro_q <= look_macro;
-      addr_q  <= {root_rdata[7:1], look_dst[31:28]};
-    end
-
-    assign pool_bank[i]  = bank_q;
-    assign pool_entry[i] = entry_q;
-    assign pool_gen[i]   = gen_q;
-    assign pool_dst[i]   = dst_q;
-    assign pool_macro[i] = macro_q;
-    assign pool_addr[i]  = addr_q;
   end
 
   // TRIE MACROS
-  // A configuration access takes its macro for one cycle and stalls the whole
-  // barrel, so every context keeps its place in the macro order.
-  assign stall = (access_valid & ~access_root) | exit_full;
+  // A configuration access takes its macro for one cycle and stalls every
+  // read, so that the trie macros keep the order of the configuration writes.
+  // A full exit queue that does not drain in this cycle stalls its own macro.
+  assign cfg_stall = access_valid & ~access_root;
 
   for (genvar m = 0; m < 4; m++) begin : g_trie
-    assign trie_cfg[m]  = access_valid & ~access_root & (access_macro == 2'(m));
-    assign trie_ce[m]   = trie_cfg[m] | (adr_valid[m] & ~stall);
-    assign trie_we[m]   = trie_cfg[m] & access_write;
-    assign trie_addr[m] = trie_cfg[m] ? access_addr : adr_addr[m];
+    assign exit_block[m] = exit_fill[m][1] & ~source_pop[m];
+    assign stall[m]      = cfg_stall | exit_block[m];
+    assign trie_cfg[m]   = cfg_stall & (access_macro == 2'(m));
+    assign trie_ce[m]    = trie_cfg[m] | read_go[m];
+    assign trie_we[m]    = trie_cfg[m] & access_write;
+    assign trie_addr[m]  = trie_cfg[m] ? access_addr : read_addr[m];
 
     rc_sram_2048x39 u_trie (
       .clk   (clk),
@@ -481,113 +664,106 @@ module rc_walker (
       .wdata (access_wdata),
       .rdata (trie_rdata[m])
     );
-  end
 
-  // Read data lasts one cycle, so it is kept across a stall.
-  rc_clock_gate u_hold_gate (
-    .clk         (clk),
-    .enable      ((stall & ~stall_prev) | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (hold_clk)
-  );
+    // A stall keeps the read in flight, which is decoded after it. The
+    // result fields go with the read, because a context reading its last
+    // level is free before its word is decoded.
+    wire read_clk;
 
-  always_ff @(posedge hold_clk) begin
-    for (int m = 0; m < 4; m++) begin
-      hold_rdata[m] <= trie_rdata[m];
+    rc_clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (~stall[m] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    logic                valid_q;
+    logic [CONTEXTS-1:0] walk_q;
+    logic                last_q;
+    logic [1:0]          bank_q;
+    logic [4:0]          entry_q;
+    logic [7:0]          gen_q;
+
+    always_ff @(posedge read_clk) begin
+      if (!rst_n) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= read_go[m];
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stall_prev <= 1'b0;
-    end else begin
-      stall_prev <= stall;
+    always_ff @(posedge read_clk) begin
+      walk_q  <= grant[m];
+      last_q  <= grant_last[m];
+      bank_q  <= grant_bank[m];
+      entry_q <= grant_entry[m];
+      gen_q   <= grant_gen[m];
     end
+
+    assign read_valid[m] = valid_q;
+    assign read_walk[m]  = walk_q;
+    assign read_last[m]  = last_q;
+    assign read_bank[m]  = bank_q;
+    assign read_entry[m] = entry_q;
+    assign read_gen[m]   = gen_q;
+
+    // Read data lasts one cycle, so it is kept across a stall.
+    wire         hold_clk;
+    logic        stall_prev;
+    logic [38:0] hold_q;
+
+    rc_clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      ((stall[m] & ~stall_prev) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      hold_q <= trie_rdata[m];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stall_prev <= 1'b0;
+      end else begin
+        stall_prev <= stall[m];
+      end
+    end
+
+    assign word[m] = stall_prev ? hold_q : trie_rdata[m];
   end
 
   // TRIE WORD DECODE
+  // A context freed by the grant of its last level can be read for a new
+  // walk before the old read is decoded, so a last-level read never touches
+  // its context.
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      word[m]        = stall_prev ? hold_rdata[m] : trie_rdata[m];
-      word_leaf[m]   = word[m][38:37] == KIND_LEAF;
-      word_child[m]  = (word[m][38:37] == KIND_CHILD) & (dat_level[m] != 3'd7);
-      walk_next[m]   = dat_valid[m] & word_child[m];
-      walk_done[m]   = dat_valid[m] & ~word_child[m];
-      next_level[m]  = dat_level[m] + 3'd1;
-      next_nibble[m] = nibble_of(dat_dst[m], next_level[m]);
+      word_leaf[m]  = word[m][38:37] == KIND_LEAF;
+      word_child[m] = (word[m][38:37] == KIND_CHILD) & ~read_last[m];
+      step[m]       = read_valid[m] & ~stall[m] & word_child[m];
+      finish[m]     = read_valid[m] & ~stall[m] & ~word_child[m];
     end
-    for (int n = 0; n < 4; n++) begin
-      enter[n] = ~stall & ~walk_next[(n + 3) % 4] & pool_offer[n];
-    end
-  end
-
-  // BARREL REGISTERS
-  // A context reads macro m from its address stage, decodes the word in its
-  // data stage and moves on to the address stage of macro m + 1. A context
-  // that ends frees that place for a pool walk whose first level is there.
-  rc_clock_gate u_ring_gate (
-    .clk         (clk),
-    .enable      (~stall | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (ring_clk)
-  );
-
-  always_ff @(posedge ring_clk) begin
-    if (!rst_n) begin
-      adr_valid <= '0;
-      dat_valid <= '0;
-    end else begin
-      dat_valid <= adr_valid;
-      for (int n = 0; n < 4; n++) begin
-        adr_valid[n] <= walk_next[(n + 3) % 4] | pool_offer[n];
-      end
-    end
-  end
-
-  always_ff @(posedge ring_clk) begin
-    for (int m = 0; m < 4; m++) begin
-      dat_bank[m]  <= adr_bank[m];
-      dat_entry[m] <= adr_entry[m];
-      dat_gen[m]   <= adr_gen[m];
-      dat_dst[m]   <= adr_dst[m];
-      dat_level[m] <= adr_level[m];
-    end
-    for (int n = 0; n < 4; n++) begin
-      if (walk_next[(n + 3) % 4]) begin
-        adr_bank[n]  <= dat_bank[(n + 3) % 4];
-        adr_entry[n] <= dat_entry[(n + 3) % 4];
-        adr_gen[n]   <= dat_gen[(n + 3) % 4];
-        adr_dst[n]   <= dat_dst[(n + 3) % 4];
-        adr_level[n] <= next_level[(n + 3) % 4];
-        adr_addr[n]  <= {word[(n + 3) % 4][6:0], next_nibble[(n + 3) % 4]};
-      end else begin
-        adr_bank[n]  <= '0;
-        adr_entry[n] <= '0;
-        adr_gen[n]   <= '0;
-        adr_dst[n]   <= '0;
-        adr_level[n] <= '0;
-        adr_addr[n]  <= '0;
-        for (int i = 0; i < POOL_SIZE; i++) begin
-          if (pool_pick[n][i]) begin
-            adr_bank[n]  <= pool_bank[i];
-            adr_entry[n] <= pool_entry[i];
-            adr_gen[n]   <= pool_gen[i];
-            adr_dst[n]   <= pool_dst[i];
-            adr_addr[n]  <= pool_addr[i];
-          end
-        end
+    for (int j = 0; j < CONTEXTS; j++) begin
+      walk_step[j]   = 1'b0;
+      walk_finish[j] = 1'b0;
+      walk_child[j]  = '0;
+      for (int m = 0; m < 4; m++) begin
+        walk_step[j]   = walk_step[j] | (read_walk[m][j] & step[m]);
+        walk_finish[j] = walk_finish[j] | (read_walk[m][j] & finish[m] & ~read_last[m]);
+        walk_child[j]  = walk_child[j] | ({7{read_walk[m][j] & ~read_last[m]}} & word[m][6:0]);
       end
     end
   end
 
   // EXIT QUEUES
-  // A full queue stalls the barrel one cycle later, and the fill ports drain it.
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      exit_push[m] = ~stall & walk_done[m];
-      exit_word[m] = {dat_bank[m], dat_entry[m], STATUS_NO_ROUTE, 20'd0, 12'd0, dat_gen[m]};
+      exit_push[m] = finish[m];
+      exit_word[m] = {read_bank[m], read_entry[m], STATUS_NO_ROUTE, 20'd0, 12'd0, read_gen[m]};
       if (word_leaf[m]) begin
-        exit_word[m] = {dat_bank[m], dat_entry[m], STATUS_WALKED, word[m][19:0], word[m][31:20], dat_gen[m]};
+        exit_word[m] = {read_bank[m], read_entry[m], STATUS_WALKED, word[m][19:0], word[m][31:20], read_gen[m]};
       end
       exit_fill_next[m] = exit_fill[m];
       if (exit_push[m] & ~source_pop[m]) begin
@@ -647,14 +823,12 @@ module rc_walker (
     if (!rst_n) begin
       exit_write_ptr      <= '0;
       exit_read_ptr       <= '0;
-      exit_full           <= 1'b0;
       root_exit_write_ptr <= '0;
       root_exit_read_ptr  <= '0;
       root_exit_count     <= '0;
     end else begin
       exit_write_ptr      <= exit_write_ptr ^ exit_push;
       exit_read_ptr       <= exit_read_ptr ^ source_pop[3:0];
-      exit_full           <= exit_fill_next[0][1] | exit_fill_next[1][1] | exit_fill_next[2][1] | exit_fill_next[3][1];
       root_exit_write_ptr <= root_exit_write_ptr + {1'b0, root_exit_push};
       root_exit_read_ptr  <= root_exit_read_ptr + {1'b0, source_pop[4]};
       root_exit_count     <= root_exit_count + {2'b00, root_exit_push} - {2'b00, source_pop[4]};

@@ -10,6 +10,7 @@ module rc_xbar (
   input  logic [1:0][15:0]     lookup_tag,
   output wire  [1:0][3:0][2:0] queue_level,
   input  logic [3:0]           bank_hold,
+  input  logic [1:0][3:0][2:0] hit_space,      // [port][bank], from the result merge
   output logic [3:0]           req_valid,
   output wire  [3:0]           req_port,
   output wire  [3:0][7:0]      req_set,
@@ -39,6 +40,7 @@ module rc_xbar (
   logic [7:0]           order_next [4];
   logic [7:0]           order_fill_next [4];
   logic [3:0]           oldest_port;
+  logic [3:0]           hit_room [2];
   logic [3:0]           grant;
   logic [WORD_BITS-1:0] chosen [4];
   logic [9:0]           chosen_fold [4];
@@ -140,10 +142,17 @@ module rc_xbar (
   end
 
   // ARBITRATION
+  // A lookup goes only when its hit buffer in the result merge keeps a place
+  // for it, after the lookup in the request register has taken one.
   always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int b = 0; b < 4; b++) begin
+        hit_room[p][b] = hit_space[p][b] > {2'b00, req_valid[b] & (req_port[b] == p[0])};
+      end
+    end
     for (int b = 0; b < 4; b++) begin
       oldest_port[b] = order[b][0];
-      grant[b]       = order_fill[b][0] & ~bank_hold[b];
+      grant[b]       = order_fill[b][0] & ~bank_hold[b] & (oldest_port[b] ? hit_room[1][b] : hit_room[0][b]);
       pop[0][b]      = grant[b] & ~oldest_port[b];
       pop[1][b]      = grant[b] & oldest_port[b];
       chosen[b]      = oldest_port[b] ? head[1][b] : head[0][b];
