@@ -147,6 +147,8 @@ A lookup is taken at an edge where ``lu<p>_req_valid`` and
 ready and must hold the request until it is taken. Every lookup taken gets
 exactly one result, except lookups dropped by a core reset (see Resets). No
 lookup is taken while the logic behind the port is in reset or in its sweep.
+The ready can also fall in any other cycle, when the port's queue toward one
+bank could fill.
 
 Each port has two result lanes, and both can be valid in the same cycle.
 Results of one port can leave out of order and on either lane, so the sender
@@ -296,10 +298,14 @@ Configuration
 
 Configuration packets arrive on ``cfg_in`` as 32-bit words, with
 ``cfg_in_last`` on the last word of each packet. Packets are processed one at
-a time. ``cfg_in_ready`` is low while the work or the acknowledgement of the
-previous packet is pending, and the block may also hold it low at other
-times. Every packet gets exactly one acknowledgement on ``cfg_out``, in packet
-order, except a packet cut by a core reset.
+a time. Every packet gets exactly one acknowledgement on ``cfg_out``, in
+packet order, except a packet cut by a core reset.
+
+``cfg_in_ready`` rises with the lookup readies after a core reset. From then
+on it is 0 from the edge that takes a packet's last word to the edge at which
+the last word of that packet's acknowledgement is transferred, and 1 at every
+other time. The next packet can therefore start at the edge after the
+acknowledgement's last word.
 
 Header
 ------
@@ -360,8 +366,8 @@ Opcodes
      -
 
 PREFIX, GROUP and FLUSH are the invalidating commands. A PREFIX length above
-32 is taken as 32. Bits shown as zero in the header and body words are not
-checked.
+32 is taken as 32. Bits shown as zero in the header and body words (header
+bits [19:16] among them) are ignored.
 
 Write pairs and reads
 ---------------------
@@ -391,7 +397,8 @@ ignored.
 
 A trie write stores data[38:0] in one word of one trie macro. A root write
 stores data[38:0] in root bits [38:0] and 0 in bits [63:39]. A write to a
-reserved target writes nothing, and a READ of one returns zero data.
+reserved target writes nothing and does not count as a write below. A READ of
+a reserved target is acknowledged with status OK and zero data.
 
 Count rule and errors
 ---------------------
@@ -399,7 +406,7 @@ Count rule and errors
 The count must equal the body length of the opcode. A count that no body of
 the opcode can have (an odd count for WRITE, PREFIX or FLUSH, an even count
 for GROUP, a PREFIX count below 2, a READ count other than 1, a NOP count
-other than 0) is treated as a bad header.
+other than 0) is a bad header, acknowledged with the header's opcode.
 
 .. list-table::
    :header-rows: 1
@@ -425,7 +432,8 @@ other than 0) is treated as a bad header.
 An invalidating command whose first trie or root write was done, or whose body
 was complete, still increments the generation and runs its scan when it ends
 in an error, and its acknowledgement waits for the scan. A PREFIX or GROUP cut
-before its update fields have arrived does no scan.
+before its update fields have arrived does no scan. A READ that ends in an
+error reads nothing and gets a one-word acknowledgement.
 
 Acknowledgement
 ---------------
@@ -444,11 +452,11 @@ Acknowledgement
 
 ``cfg_out_last`` is 1 on word 0, except after a READ with status OK, where it
 is 1 on word 2. A root read returns root bits [38:0] as data. The opcode field
-holds the header's opcode when the marker was correct, and 4'hF otherwise (a
-bad marker or RESYNC). The generation field holds the route generation when
-the acknowledgement is formed, which for an invalidating command is the value
-after its increment. ``cfg_out_valid`` stays 1 and the word holds until it is
-taken.
+holds the header's opcode when the marker was correct (also for a bad opcode
+or count), and 4'hF after a bad marker and for RESYNC. The generation field
+holds the route generation when the acknowledgement is formed, which for an
+invalidating command is the value after its increment. ``cfg_out_valid``
+stays 1 and the word holds until it is taken.
 
 .. list-table::
    :header-rows: 1
@@ -470,10 +478,11 @@ Route generation
 ----------------
 
 The route generation is an 8-bit counter, 0 after a core reset, which wraps.
-It increments once per invalidating command, when the command's trie and root
-writes are done (at once if it has none) and before the banks scan. A walk
-takes the generation of the cycle in which it reads the root table, and the
-cache stores it with the filled key.
+It increments once per invalidating command that runs an update, before the
+banks scan. The update starts after the packet's last word (after the words
+discarded following a LONG error, too) and after the command's last trie or
+root write has reached its table. A walk takes the generation of the cycle in
+which it reads the root table, and the cache stores it with the filled key.
 
 Updates and lookups
 ===================
@@ -539,26 +548,28 @@ lookup).
      - The scan reads the filled way and clears it if the update covers it.
    * - fill against scan, scan read first
      - The fill write waits, if it must, until the scan has written the
-       set. It is then
-       refused (nothing written) if its generation differs from the
-       update's and the update covers it, and written otherwise.
-   * - fill after the scan has finished
-     - The same refusal applies, until the next update.
+       set. It is then refused (nothing written) if its generation differs
+       from the update's and the update covers it, and written otherwise.
+   * - fill of an older walk after the scan has finished
+     - The same refusal applies. ``upd_done`` waits until every such fill
+       has been written or refused.
    * - waiters against their fill
      - Waiters are answered from the walk result, one per cycle, whether the
        fill has been written, is still waiting or was refused.
    * - miss completions against a steady stream of hits
-     - Hits take the bank's result bus first. A completion that has waited
-       16 cycles stops new lookups to the bank until it leaves.
+     - Hits take the bank's result bus first. A completion that has lost the
+       bus to 16 hits in a row stops new lookups to the bank for one cycle,
+       which leaves it a cycle without a hit.
    * - update against lookups
      - See Updates and lookups.
-   * - trie write against walks
-     - The write stalls every walk for that cycle. A walk that reads the word
-       after the write sees the new word. A walk that spans several writes
-       may see any mix of them.
-   * - root write against walks
-     - The root table serves one access per cycle. A walk that starts after
-       the write sees the new entry.
+   * - trie write or READ against walks
+     - The access stalls every walk for that cycle. A walk that reads the
+       word after the write sees the new word. A walk that spans several
+       writes may see any mix of them.
+   * - root write or READ against walks
+     - The root table serves one access per cycle, and the access delays the
+       next walk's root read. A walk that reads the root after the write sees
+       the new entry.
    * - READ against writes
      - A READ sees every write of earlier packets.
    * - two updates
@@ -633,7 +644,8 @@ sweep. The route generation is 0 and every walk returns NO_ROUTE until the
 root table is written again. ``lu0_req_ready``, ``lu1_req_ready`` and
 ``cfg_in_ready`` stay 0 until the sweep has ended and every bank's
 ``req_hold`` is 0, so they rise no earlier than 256 cycles after the release.
-The testbench waits for the readies rather than counting cycles.
+In simulation they rise 264 cycles after ``core_rst_n`` rises. The testbench
+waits for the readies rather than counting cycles.
 
 Resynchronization
 -----------------
@@ -663,10 +675,11 @@ Pass-through
 ============
 
 A word taken at ``pb_clk`` edge k appears at the outputs after edge k + 1,
-a latency of two edges, unless a reset drops it. The sideband registers reset
-to 0. ``pbw_out_data`` carries the data of the word whenever
-``pbw_out_side[0]`` is 1, and is undefined otherwise, because the data
-registers are not reset.
+a latency of two edges, unless a reset drops it. ``pbw_out_side`` passes all
+40 bits every cycle, whatever bit 0 is, and its registers reset to 0. The
+data registers load only with a word and are not reset, so in idle cycles
+``pbw_out_data`` holds the data of the last word. It is defined only while
+``pbw_out_side[0]`` is 1.
 
 Test ports
 ==========
@@ -739,7 +752,7 @@ from a register. ``ENTRY_BITS`` is 5 for every value of ``MISS_ENTRIES``.
    * - ``req_hold``
      - out
      - 1
-     - the top sends nothing in a cycle where the hold it sees is 1
+     - registered, see the rules below
    * - ``rsp_valid``
      - out
      - 1
@@ -795,7 +808,7 @@ from a register. ``ENTRY_BITS`` is 5 for every value of ``MISS_ENTRIES``.
    * - ``fill_status``
      - in
      - 2
-     - WALKED or NO_ROUTE
+     - WALKED or NO_ROUTE, any other value is taken as WALKED
    * - ``fill_nexthop``
      - in
      - 20
@@ -815,19 +828,20 @@ from a register. ``ENTRY_BITS`` is 5 for every value of ``MISS_ENTRIES``.
    * - ``upd_cmd``
      - in
      - 2
-     - 2'b00 prefix, 2'b01 group, 2'b10 flush, 2'b11 none (never sent)
+     - 2'b00 prefix, 2'b01 group, 2'b10 flush, 2'b11 none (no scan)
    * - ``upd_vrf``
      - in
      - 8
-     -
+     - 0 for group invalidate and flush
    * - ``upd_prefix``
      - in
      - 32
-     - group base in [19:0] for a group invalidate
+     - group base in [19:0] for a group invalidate, 0 for a flush
    * - ``upd_len``
      - in
      - 6
-     - 0 to 32
+     - 0 to 32, larger values cover as 32, 0 for group invalidate and
+       flush
    * - ``upd_gen``
      - in
      - 8
@@ -840,19 +854,29 @@ from a register. ``ENTRY_BITS`` is 5 for every value of ``MISS_ENTRIES``.
 The rules at the pins:
 
 - The bank issues every lookup it receives. The top sends at most one per
-  cycle and none in a cycle where the registered ``req_hold`` it sees is 1.
+  cycle, and ``req_valid`` is 0 in every cycle that follows a cycle in which
+  ``req_hold`` is 1.
+- A hit leaves exactly four cycles after its lookup: for ``req_valid`` in
+  cycle t, ``rsp_valid`` and ``rsp_hit`` are 1 in cycle t + 4. Hits take the
+  result bus first. The top's hit buffers rely on this timing.
 - Completions need a credit. The bank starts with 8 after reset (the top's
-  completion queue per bank holds 8). Hits need none and take the result bus
-  first.
+  completion queue per bank holds 8). Hits need none.
 - Walk requests need a credit. The bank starts with 4 after reset (the
   walker's miss queue per bank holds 4). Each ``fill_entry`` names an entry
   that has sent its request and not yet had its result.
 - The top sends the next ``upd_valid`` only after the bank's ``upd_done`` for
-  the previous one. ``upd_done`` follows when the scan write of set 255 has
-  issued and every entry that was waiting for its walk when ``upd_valid``
-  arrived has had its fill done or refused (or its result was NO_ROUTE).
-- While ``bank_rst_n`` is low, ``req_hold`` is 1 and the other outputs are 0.
-  After its release the bank sweeps sets 0 to 255, writing zero to all four
+  the previous one. ``upd_done`` follows when the scan has finished set 255
+  and every entry that was allocated and not yet closed when ``upd_valid``
+  was latched has had its fill written or refused, or its NO_ROUTE result
+  taken. On an idle bank this is 771 cycles after ``upd_valid``.
+- An ``upd_valid`` with ``upd_cmd`` 2'b11, or one during the sweep after
+  reset, gets ``upd_done`` two cycles later and runs no scan. The top sends
+  neither.
+- The bank registers ``bank_rst_n`` and resets its logic from that register.
+  At the second edge at which ``bank_rst_n`` is 0 its outputs take their
+  reset values: ``req_hold`` 1, and ``rsp_valid``, ``miss_valid`` and
+  ``upd_done`` 0. The other outputs are meaningful only with their valid.
+  After the release the bank sweeps sets 0 to 255, writing zero to all four
   tag macros (256 cycles), with ``req_hold`` at 1 until the sweep ends.
 
 Final revision

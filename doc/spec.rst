@@ -55,7 +55,7 @@ Names
      - ``lu0_``, ``lu1_``, ``cfg_``, ``pbw_``, ``scan_``
    * - sizing parameter
      - ``MISS_ENTRIES`` of ``rc_bank``, distinct outstanding misses per bank
-       (default 16, allowed 8 to 24). Entry indices are 5 bits wide for every
+       (default 22, allowed 8 to 24). Entry indices are 5 bits wide for every
        value, so no pin moves with it.
 
 Normal operation
@@ -124,7 +124,7 @@ cycles 0 to 7 ends in a register.
        selection in the final revision), output register at the pins
    * - 7
      - top
-     - result queue bypass, lane choice, output register
+     - hit buffer or completion queue bypass, lane choice, output register
    * - 8
      - port
      - ``lu<p>_rsp<l>_valid`` is 1
@@ -145,17 +145,19 @@ walk that filled it. The data word holds the four ways' 32-bit fields, each a
 Units
 -----
 
-- ``rc_bank_issue`` makes the one-cycle issue choice and holds the scan
-  pointer, the open fill and the refusal logic.
-- ``rc_bank_miss`` holds ``MISS_ENTRIES`` entries and a shared pool of
+- ``rc_bank_issue`` makes the one-cycle issue choice, applies the fill
+  refusal and raises ``req_hold``.
+- ``rc_bank_miss`` holds ``MISS_ENTRIES`` entries, a shared pool of
   4 x ``MISS_ENTRIES`` waiter slots (port, tag, flow hash) linked per entry,
-  and the walk-request queue.
+  the walk-request queue, the result queue and the completion sequencer.
 - ``rc_bank_tags`` and ``rc_bank_data`` wrap the macros and do the tag
-  compare, the way select and the result stage.
-- ``rc_bank_fill`` runs the fill read and fill write and picks the way.
-- ``rc_bank_scan`` latches the update, runs the scan and the sweep, and
-  raises ``upd_done``.
-- ``rc_bank_out`` drives the result bus and counts completion credits.
+  compare and the way select.
+- ``rc_bank_fill`` runs the fill read and fill write, picks the way and
+  registers the refusal qualifier of the open fill.
+- ``rc_bank_scan`` latches the update, runs the scan and the sweep, keeps the
+  covered bit of each entry and the drain set, and raises ``upd_done``.
+- ``rc_bank_out`` holds the result stage, stages one completion and counts
+  completion credits.
 
 Issue choice
 ------------
@@ -170,54 +172,69 @@ One access to the five macros is issued per cycle, chosen in this order:
 5. the scan read.
 
 After a bank reset the sweep takes the place of the scan. Fills and scans use
-only the cycles that no lookup takes. The bank raises ``req_hold`` when one of
-these holds:
+only the cycles that no lookup takes. The bank raises ``req_hold``, a
+register, for any of these:
 
-- a fill or the scan has waited 16 cycles for a slot,
-- a completed waiter has waited 16 cycles for the result bus,
-- the lookups already past the top's arbitration could use up the free miss
-  entries, the free waiter slots or the completion credits.
+- the sweep after reset, until it ends,
+- a fill or the scan that has waited 16 cycles for a slot, for one cycle in
+  every 16 that it waits,
+- a staged completion with no completion credit, for as long as it has none,
+- a staged completion that has lost the result bus to 16 hits in a row, for
+  one cycle,
+- fewer free miss entries than 3 plus the lookups in the issue, SRAM and
+  result stages (the last counted only when it missed), or no more free
+  waiter slots than that number.
 
-While ``req_hold`` is 1 the top sends nothing to the bank, so the waiting work
-gets its cycles within a few cycles of the hold.
+The 3 covers the lookups that can still reach the bank after it decides to
+hold. The top grants nothing to a bank in a cycle where it sees ``req_hold``
+at 1, so from the deciding cycle on at most two lookups arrive at the pins
+(in that cycle and the next), and a one-cycle hold leaves one free issue
+slot.
 
 The choice is one combinational step between registers. It reads the
-registered lookup valid, the open fill (set, entry, phase), the scan pointer
-and phase, the per-entry covered and old-generation bits and the wait counters,
-and it drives the macro addresses and enables, the next scan pointer and the
-fill refusal. The refusal depends on the scan pointer, and the pointer moves
-only when the choice gives the scan its read, so the pointer, the compare and
-the choice form a loop that no pipeline register may break. We keep the loop
-short by registering every compare that does not depend on the pointer: the
-covered bit of each entry and the old-generation bit are registers, and the
-loop itself holds one 8-bit compare of the fill's set with the pointer and the
-five-way priority.
+registered lookup valid, the open fill (set, phase), the scan phase, the
+refusal qualifier and the wait counters, and it drives the macro addresses and
+enables, the grants and the refusal. The refusal depends on the scan pointer,
+and the pointer moves only when the choice gives the scan its slot, so the
+pointer, the compare and the choice form a loop that no pipeline register may
+break. We keep the issue cycle short by comparing the fill's set with the
+next scan pointer and registering the result as two flags (scan passed, scan
+conflict). The covered bit of each entry and the old-generation compare are
+registers as well, so the refusal costs two gates in the issue cycle.
 
 Miss merge
 ----------
 
-Every lookup that reaches cycle 5 is compared with every entry that is still
-waiting for its walk, beside the SRAM read. A register bypass adds the entry
-allocated in the previous cycle, which is not yet in the entry array. In cycle
-6, a miss that matches an entry adds a waiter slot to it. A miss without a
-match allocates a free entry and a waiter slot and queues the entry for a walk
-request. Requests leave on ``miss_valid`` against the walker's four credits,
-and entries wait in a queue of entry indices when no credit is left.
+Every lookup that reaches cycle 5 is compared with the keys of all entries,
+beside the SRAM read. In cycle 6 a miss joins the entry whose key matched if
+that entry is allocated and its walk result not yet stored. A register bypass
+stands in for the entry allocated in the previous cycle, which was compared
+with its old key. A miss without a match allocates the lowest free entry. Every
+miss takes a waiter slot, whether it joins or allocates.
 
-An entry stops taking merges once its walk result is stored. Later lookups of
-that key go to the cache. They hit once the fill is written, and until then
-they allocate a new entry and a second walk. One walk answers every waiter of
-its entry, however many, because the waiter pool is shared (a single hot key
-can hold up to 4 x ``MISS_ENTRIES`` waiters).
+Allocated entries queue for a walk request, which leaves on ``miss_valid``
+two edges after the allocation when one of the walker's four credits is left.
+Entries wait in a queue of entry indices when no credit is left.
+
+An entry stops taking merges from the cycle after its walk result is stored.
+Later lookups of that key go to the cache. They hit once the fill is written,
+and until then they allocate a new entry and a second walk. A lookup that was
+compared in cycle 5 and joins in the cycle in which the result arrives is
+still answered, because the waiters of an entry are collected only after its
+result is stored and merges have stopped. One walk answers every waiter of its
+entry, however many, because the waiter pool is shared (a single hot key can
+hold up to 4 x ``MISS_ENTRIES`` waiters).
 
 Fill
 ----
 
 On ``fill_valid`` the entry stores the status, the leaf, the next hop and the
-generation. A NO_ROUTE result is not cached. Its waiters are answered and the
-entry frees after the last one. A WALKED result is queued for a fill. Only one
-fill is open at a time per bank, from its read to its write, so that no two
-fills rebuild the same data word from stale reads.
+generation, and its index joins the result queue. Any status other than
+NO_ROUTE is taken as WALKED. The fill unit takes the queue head when it is
+idle. A NO_ROUTE result is not cached, and its entry is closed as the fill
+unit takes it off the queue. A WALKED result opens the fill. Only one fill is
+open at a time per bank, from its read to its write, so that no two fills
+rebuild the same data word from stale reads.
 
 - The fill read reads the four tags and the data word of the entry's set.
 - The fill write picks the way that already holds the key, else the lowest
@@ -227,24 +244,48 @@ fills rebuild the same data word from stale reads.
   mask.
 - A fill write to a set waits while the scan has read that set and not yet
   written it.
+- A refused fill write keeps its issue cycle with all macros idle.
 
-The waiters are answered one per cycle against completion credits, from the
-cycle after the result is stored, whether the fill is later written or
-refused. A waiter slot frees when its result is sent. The entry frees when its
-last waiter is sent and its fill is done or refused.
+The entry closes when its fill is written or refused. The waiters are answered
+one per cycle against completion credits, from the result queue in arrival
+order, whether the fill is later written or refused. A waiter slot frees when
+its result is sent. The entry frees when its last waiter is sent and it has
+closed.
 
 Scan
 ----
 
 On ``upd_valid`` the bank latches the command, VRF, prefix, length and
-generation. The covered bits of the entries are recomputed against it in the
-next cycle, and the scan starts after that. The scan handles one set at a time,
-from set 0 to set 255. The scan read reads the four tags (and the data word,
-which the final revision's group match needs), the covered ways are found and
-registered, and the scan write writes zero to the tag macro of every covered
-way. A set with no covered way gets a write with all enables low, which still
-counts as written. With no lookups, a scan takes three cycles per set (read,
-compare, write), 768 cycles in all.
+generation, and takes the drain set (see Update done). The scan reads set 0 in
+the first cycle after the latch and handles one set at a time up to set 255.
+A scan read reads the four tags and the data word (which the final revision's
+group match needs). The covered ways are registered in the next cycle, and
+the scan write clears the tag macro of every covered way in the cycle after
+that. A set with no covered way needs no write slot, but the scan still
+spends its write cycle.
+
+A way is covered when its tag is valid and:
+
+- prefix: key[39:32] equals the VRF and key[31:0] matches the prefix on its
+  top len bits (len 0 covers the whole VRF, lengths above 32 cover as 32),
+- group: its data field has the group flag set and its next hop equals the
+  group base (final revision only, the base revision runs the full scan and
+  covers nothing),
+- flush: always.
+
+With no lookups the scan takes three cycles per set, and ``upd_done`` follows
+``upd_valid`` at the pins by 771 cycles in simulation. Lookups take the cycles
+they need, so under load the scan takes longer. It asks for a free slot
+through ``req_hold`` for every 16 cycles that it waits.
+
+The covered bit of each entry is recomputed every cycle against the latched
+update while the update is active. It is valid from the second cycle after the
+latch, and the refusal qualifier of the open fill a cycle later. The scan
+needs three cycles to pass its first set, so it never gets ahead of them.
+
+An update with ``upd_cmd`` 2'b11, or one that arrives during the sweep, gets
+``upd_done`` at once (two cycles after ``upd_valid`` at the pins) and runs no
+scan. The top sends neither, and only one update at a time.
 
 After a bank reset the sweep writes zero to all four tag macros of each set,
 one set per cycle (256 cycles), with ``req_hold`` at 1 until it ends.
@@ -252,38 +293,45 @@ one set per cycle (256 cycles), with ``req_hold`` at 1 until it ends.
 Fill refusal
 ------------
 
-The write of the open fill is refused, and issued with its enables low, when
-all three hold:
+The write of the open fill is refused when all three hold:
 
 - the fill's generation differs from the latched update's generation,
 - the fill is covered by the latched update,
-- the scan has issued its read of the fill's set, or the scan has finished.
+- the scan has passed the fill's set (read and written it), or the scan has
+  finished.
 
-A prefix invalidate covers a fill whose entry key it covers. A group
-invalidate covers a fill whose own leaf has its group flag set and whose next
-hop equals the group base, in the final revision only. A flush covers every
-fill.
+Because the fill write also waits between the scan read and the scan write of
+its set (see Fill), a covered old-generation fill is never written once the
+scan has read its set. A prefix invalidate covers a fill whose entry key it
+covers. A group invalidate covers a fill whose own leaf has its group flag set
+and whose next hop equals the group base, in the final revision only. A flush
+covers every fill.
 
 A fill that writes before the scan reads its set is cleared by the scan if it
-is covered. A fill whose walk started after the generation increment carries
-the new generation and is never refused, because its walk read the trie after
-the update's writes. The latched command stays in force until the next
-``upd_valid``, so a late old-generation fill is still refused after the scan
-has finished. After reset the latched command covers nothing.
+is covered. A fill whose walk read the root table after the generation
+increment carries the new generation and is never refused, because its walk
+read the trie after the update's writes. The refusal applies from the latch
+until ``upd_done``. By then every fill of an older walk has closed (see Update
+done), so the latched command is not needed afterwards. After reset no update
+is active and nothing is refused.
 
 Update done
 -----------
 
 The bank pulses ``upd_done`` once per ``upd_valid``, when both hold:
 
-- the scan write of set 255 has issued,
-- every entry that was waiting for its walk when ``upd_valid`` arrived has had
-  its fill done or refused, or its result was NO_ROUTE.
+- the scan has finished set 255 (its write issued, or its write cycle spent
+  with nothing covered),
+- every entry of the drain set has closed.
 
-The second condition makes sure that no fill of an older walk is left when the
-next update replaces the latched command. Entries whose result had already
-arrived need no such wait, because fills take priority over the scan and are
-all written before the scan can finish.
+The drain set holds every entry that was allocated and not closed in the
+cycle in which the update was latched. That includes entries still waiting
+for their walk and entries whose result has arrived but whose fill is not yet
+written. An entry closes when its fill is written or refused, or when its
+NO_ROUTE result leaves the result queue. No fill of an older walk is therefore
+left after ``upd_done``, whatever the number of sets or the order of fills.
+Entries allocated in the latching cycle or later need no wait, because their
+walks read the root table after the generation increment.
 
 Top units
 =========
@@ -291,61 +339,107 @@ Top units
 Crossbar
 --------
 
-``rc_xbar`` holds eight queues, one per port and bank, each four deep and
-bypassed when empty. Each bank takes one lookup per cycle from its two queue
-heads (the older first, port 0 on a tie) and none in a cycle where the
-``req_hold`` it sees is 1. A port's ready register falls when any of its four
-queues could overflow, counting every lookup between the port and the queue.
-The crossbar register toward each bank sits at the south end of the spine.
+``rc_xbar`` holds eight queues of 72-bit lookups (key, hash and tag), one per
+port and bank, each four deep and bypassed when empty. Each bank takes at most
+one lookup per cycle from its two queue heads, the older first and port 0 on a
+tie. It takes none in a cycle where the ``req_hold`` it sees is 1, or where the
+hit buffer of the chosen port has no place left (see Result merge). The
+crossbar register toward each bank sits at the south end of the spine.
+
+A port's ready register is loaded with 1 when the port is open (out of reset
+and sweep) and, for every bank, the port's queue level after this edge plus
+the lookup being accepted at this edge (if it goes to that bank) is at most 3.
+A lookup accepted now reaches its queue two edges later and one more may be
+accepted at the next edge, so every queue keeps two places for them.
 
 Walker
 ------
 
-``rc_walker`` takes requests from a four-entry miss queue per bank and returns
-a credit when it takes one. A new walk starts when a context is free, taking
-the banks' queues in turn. It reads the root entry of its VRF and records the
-generation in that cycle, and then reads one trie word per level.
+``rc_walker`` takes walk requests into a pool of 16 places, four per bank (one
+per credit), and returns a credit when it takes one out. Requests can leave
+the pool in any order. Level L of VRF v lies in trie macro (L + v) mod 4, so a
+walk starts on macro vrf[1:0] and then visits the four macros in turn. Each
+cycle the walker may pick one request for its root read:
 
-Level L of VRF v lies in trie macro (L + v) mod 4. A walk therefore visits the
-four macros in turn, and the VRFs spread their first levels over all four
-macros. Each level takes two cycles (the read, then the registered word forms
-the next address), and each trie macro serves at most one read per cycle, the
-oldest waiting context first. The barrel has at least ten walk contexts, which
-keeps every macro busy (see Walks under Derived budgets).
+1. a request that has been the oldest for 64 cycles, so that none starves,
+2. else the oldest request whose start macro has the fewest walks heading to
+   it (walks whose next read is on that macro),
+3. else the oldest request.
 
-A configuration write to a trie macro stalls the whole barrel for that cycle.
-The root table serves one access per cycle, and a configuration write to it
-delays the next walk start by one cycle. Walk results go back on the bank's
-``fill_`` pins, one per bank per cycle.
+A request is picked only when a walk context is sure to be free after its root
+read. The root read records the generation of that cycle. A walk whose root
+entry is valid takes one of 18 walk contexts and waits for the read of its
+next level on that level's macro. Each trie macro serves one waiting context
+per cycle, with a priority that rotates every cycle. A level takes at least two
+cycles (the read, then the registered word forms the next address). A context
+is freed when its level-7 read is granted or when a word ends the walk. A walk
+that ends at the root (entry invalid) returns NO_ROUTE through a separate
+queue of four.
+
+Results wait in an exit queue of two per macro. Each bank takes one result per
+cycle on its ``fill_`` pins, from the macro queues in a rotating order ahead of
+the root's queue. A full exit queue stalls only its own macro.
+
+A configuration access to a trie macro (write or read) stalls all four macros
+for one cycle, so that walks see the configuration writes in order. A
+configuration access to the root table delays the next root read by one cycle.
+
+A first version used a fixed barrel, which tied each place in the ring to
+one start macro, so eight-level walks over mixed VRFs completed at only 0.46
+to 0.47 per cycle. Serving contexts per macro and choosing the request by its
+start macro brings them to the required 0.5 (see Walks under Derived
+budgets).
 
 Result merge
 ------------
 
 ``rc_resp_merge`` holds, per bank, a completion queue of eight entries, which
-the bank uses against credits, and a small hit buffer. Hits are not credited,
-so the hit buffer must hold every hit that its bank can send while the lanes
-are busy. Each cycle fills the two lanes of each port from hits first, then
-from completions, and returns one completion credit for each completion
+the bank uses against its eight credits, and per bank and port a hit buffer of
+six 36-bit entries (tag and next hop). Both are bypassed when empty.
+
+Hits are not credited. The crossbar grants a lookup of port p to bank b only
+while the free places of hit buffer (b, p) exceed the lookups of p already
+between the crossbar register and the merge, each counted as a hit, so a hit
+always finds a place. The count relies on a bank returning a hit exactly four
+cycles after its lookup was at the pins. Six places is the least depth at
+which one port sending one lookup per cycle to one bank never stalls.
+
+Each port has two lanes. The candidates of a cycle are the heads of the port's
+four hit buffers and the heads of the completion queues that hold a result of
+that port. Hits go before completions, and within each kind the banks take a
+precedence that rotates every cycle. Lane 0 takes the first candidate. Lane 1
+takes the last hit when two or more hits wait, the first completion when one
+hit waits, and otherwise the last completion, so neither lane waits for the
+other's choice. One completion credit returns to the bank for each completion
 taken. Results of one port can leave out of order, and the tag identifies
 them.
 
 Configuration and update sequencing
 -----------------------------------
 
-``rc_cfg`` parses one packet at a time. Write pairs are written to the root
-table or the trie as each pair completes. For an invalidating command, the
-generation increments when the last trie write is done (at once if there is
-none), ``upd_valid`` goes to all four banks in one cycle with the new
-generation, and the sequencer waits for all four ``upd_done`` pulses before
-the acknowledgement leaves. ``cfg_in_ready`` is low while the work or the
-acknowledgement of the previous packet is pending.
+``rc_cfg`` parses one packet at a time and writes each write pair to the root
+table or the trie when its data word arrives. The update of an invalidating
+command starts after the packet's last word (after the words discarded
+following a LONG error, too) and after the last write has reached its table.
+The generation increments and ``upd_valid`` goes to all four banks with the
+new generation at the same edge, one edge before the banks latch it. A GROUP
+sends its base in ``upd_prefix[19:0]`` with ``upd_vrf`` and ``upd_len`` at 0,
+and a FLUSH sends all fields at 0. The sequencer waits for all four
+``upd_done`` pulses before the acknowledgement leaves. ``cfg_in_ready`` falls
+after a packet's last word and rises at the edge at which the last word of its
+acknowledgement is transferred. The packet rules are in the interface
+specification, section Configuration.
 
 Pass-through
 ------------
 
 ``rc_passthru`` has two ``pb_clk`` stages of 552 registers (512 data and 40
 sideband bits). The first stage is at the mouth of the west channel and the
-second at the east channel. Only the sideband registers are reset.
+second at the east channel. The sideband registers load every cycle and are
+reset to 0. The data registers load only with a word (``side[0]`` at 1),
+through a clock gate, and are not reset. In idle cycles ``pbw_out_data``
+therefore holds the last word, and it is defined only while
+``pbw_out_side[0]`` is 1.
 
 Wrappers
 --------
@@ -373,7 +467,10 @@ must run during reset.
   two registers can disagree about the first reset edge. The second lets the
   readies clear one edge before the rest of the logic.
 - Each bank's ``bank_rst_n`` is a top register (one per bank) loaded from
-  ``core_rst_a_n`` and registered again inside the bank.
+  ``core_rst_a_n`` and registered again inside the bank. A bank is therefore
+  reset one edge after the top's logic and released one edge later. In the
+  cycle between, its outputs hold their reset values with ``req_hold`` at 1,
+  so the top sends it nothing.
 - ``pb_rst_n`` goes through its own ``rc_reset_sync`` and one ordinary flop,
   ``pb_rst_a_n``, which resets the sideband registers of both pass-through
   stages. The ``pb_clk`` domain has no ready to clear first, so one flop is
@@ -394,7 +491,8 @@ Lookups and configuration words taken at the edges where the ready registers
 have not yet cleared are dropped with everything else in flight. After the
 release of ``core_rst_n`` the top clears every root-table entry and each bank
 clears every tag valid bit in a 256-cycle sweep. The three ready outputs stay
-low until the sweep has ended and every bank's ``req_hold`` is 0. The
+low until the sweep has ended and every bank's ``req_hold`` is 0, so they rise
+no earlier than 256 cycles after the release (264 cycles in simulation). The
 configuration parser then discards words through the next ``cfg_in_last``.
 Pass-through words are dropped while ``pb_rst_a_n`` is asserted. The exact
 edges are given in the interface specification, section Resets.
@@ -477,19 +575,17 @@ their drops add: 0.5% for the bank and 2.5% for the top.
   rail, at the M9 straps under each bump's pad.
 
 For IR we take 3 mW per 256x64, 5 mW per 256x128 and 6 mW per 2048x39 at one
-access per cycle. A bank is 80 x 112 um = 0.009 mm2, so 3 W/mm2 is about
-27 mW, of which its macros take 4 x 3 + 5 = 17 mW. The top's macros take
+access per cycle. A bank is 106 x 131 um = 0.014 mm2, so 3 W/mm2 is about
+42 mW, of which its macros take 4 x 3 + 5 = 17 mW. The top's macros take
 4 x 6 + 3 = 27 mW.
 
 Floorplan
 =========
 
-The die is a rectangle about 307 um wide and 236 um tall (1.30:1). A top-level
-spine about 145 um wide runs north to south through the middle. Two banks
+The die is a rectangle about 361 um wide and 276 um tall (1.31:1). A top-level
+spine about 147 um wide runs north to south through the middle. Two banks
 stand on each side of it, one above the other, with a channel of at most 12 um
-between them. The height is 2 x 112 + 12 = 236 um, and the width is two banks
-and the spine, 80 + 145 + 80 = 305 um, which we carry as about 307 um at first
-estimate.
+between them. The derivation is under Outline in Derived budgets.
 
 Banks
 -----
@@ -497,9 +593,9 @@ Banks
 - ``u_bank0`` (north) and ``u_bank2`` (south) stand west of the spine in R0.
   ``u_bank1`` and ``u_bank3`` stand east of it in MY. Every bank's pins are on
   its spine-side edge.
-- A bank is about 80 x 112 um. In the bank's own frame the spine side is east.
-  The 256x128 macro (16.7 x 84.0 um) stands on the west (outer) edge in MY, so
-  its pins face the logic.
+- A bank is about 106 x 131 um. In the bank's own frame the spine side is
+  east. The 256x128 macro (16.7 x 84.0 um) stands on the west (outer) edge in
+  MY, so its pins face the logic, with a channel of 7 um to the tag macros.
 - The four 256x64 macros (16.7 x 42.0 um) form two facing pairs, one along the
   north edge and one along the south edge. In each pair the west macro is MY
   and the east macro R0, so the pin edges face each other across a gap of
@@ -511,10 +607,13 @@ Spine
 
 - The four trie macros (20.3 x 166.6 um) stand side by side as two pairs whose
   pin edges face each other (west macro MY, east macro R0), with the walker
-  between and beside them. They take 81 um of the spine's width and leave
-  about 35 um at each end of the spine.
-- The root table (256x64) is placed at the walker's entry, where the miss
-  requests of the four banks converge.
+  between and beside them. From west to east the spine holds a 7 um gap, the
+  first pair with 12 um between its macros, a 28 um centre gap, the second
+  pair and another 7 um gap, 147 um in all.
+- The trie macros are centred on the die's height, so that misses from the
+  north and south banks travel alike, and leave about 55 um above and below.
+- The root table (256x64) is placed in the centre gap at mid-height, at the
+  walker's entry, where the miss requests of the four banks converge.
 - The south end holds the lookup ports, the crossbar and the result merge,
   close to the south banks' pins and the south edge.
 - The north end holds the configuration logic, the update sequencer and the
@@ -527,7 +626,7 @@ The pass-through bus enters on M6 at the west edge, is registered at the mouth
 of the west channel, crosses the die on M6 over the banks and the spine, and
 is registered again at the east channel before it leaves at the east edge.
 Its 552 wires need about 35 um of M6 tracks at the 64 nm pitch, out of the
-236 um height. The partitions stop at M5, so M6 is free over the banks except
+276 um height. The partitions stop at M5, so M6 is free over the banks except
 for the top's straps.
 
 Layers
@@ -542,20 +641,78 @@ Derived budgets
 Cells
 -----
 
-A bank is about 23,000 cells in the base revision and 25,000 in the final. The
-top has about 17,000 cells of its own. The block is 4 x 23,000 + 17,000 =
-109,000 cells (base) and 4 x 25,000 + 17,000 = 117,000 (final), with
-4 x 5 + 4 + 1 = 25 SRAMs.
+Both levels are synthesized with the flow's script (ASAP7 LVT at SS, 833 ps).
+The counts include the buffers and tie cells of synthesis, and no scan, clock
+tree or repair cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - first estimate
+     - synthesis
+     - planned now
+   * - bank, base
+     - 23,000
+     - 22,991 (``MISS_ENTRIES`` = 22)
+     - about 23,000
+   * - bank, final
+     - 25,000
+     - 29,588 (trial)
+     - about 29,600
+   * - top, own cells
+     - 17,000
+     - 40,823
+     - about 41,000
+   * - block, base
+     - 109,000
+     -
+     - about 133,000
+   * - block, final
+     - 117,000
+     -
+     - about 159,000
+
+The block holds 4 x 5 + 4 + 1 = 25 SRAMs.
+
+- ``MISS_ENTRIES`` moves the bank most. Each entry costs about 950 cells,
+  mostly its four waiter slots, its key and state and the held walk result.
+  The bank is 17,224 cells at 16 entries, 21,379 at 20, 22,991 at 22 and
+  25,014 at 24, and we set 22, the value nearest the planned 23,000.
+- The final bank grows by 29% rather than 8%. The base never reads the flow
+  hash, so synthesis removes the hash bits of the waiter slots (88 slots of 16
+  bits, 1,408 flops). The final revision keeps them and adds member selection
+  on the hit and completion paths and the group compare.
+- The top has more than twice its planned cells. The walker takes about
+  16,200 (18 walk contexts and a 16-place request pool chosen by start
+  macro), the result merge about 12,300 (completion queues of eight per bank
+  and hit buffers of six per bank and port), the crossbar about 7,900 (eight
+  four-deep queues of 72-bit lookups), the configuration logic about 1,300
+  and the pass-through about 1,200 (1,104 flops). The specification's cell
+  limit for the top is 34,000, and its synthesized netlist may hold 1.5 times
+  that (51,000, buffers and ties aside), so the top still meets it.
+
+Outline
+-------
 
 The bank's core is sized so that standard cells fill 54% of the area outside
-its macros with the final revision. The bank's 8,960 um2 less 4 x 702 +
-1,404 um2 of macros leaves about 4,750 um2, and 54% of it holds 25,000 cells
-at about 0.10 um2 per cell. The base revision then fills about 50%.
+its macros with the final revision. The final bank's cells take 4,179 um2 at
+synthesis, and we allow 25% growth in placement, which gives 5,220 um2. At 54%
+that needs 9,670 um2, and the macros add 4 x 702 + 1,404 = 4,213 um2, so the
+bank needs about 13,900 um2. We take 106 x 131 um. The base revision (3,224
+um2 of cells at synthesis, 4,030 um2 placed) then fills about 42%, not the
+50% first estimated, because the final revision grows by 29% rather than
+8%.
 
-``MISS_ENTRIES`` moves the bank's size most, because each entry brings a
-40-bit key compare, its stored result and four waiter slots of about 33 bits
-each. We plan 16 and accept 8 to 24. The value is set after the first
-synthesis.
+The die follows from the banks, the spine and a core margin of 1.08 um on
+each side:
+
+- width 2 x 106 + 147 + 2 x 1.08 = 361 um,
+- height 2 x 131 + 12 + 2 x 1.08 = 276 um.
+
+The first estimate was a bank of 80 x 112 um and a die of 307 x 236 um. The
+outline above is provisional and is fixed at RTL freeze, after the first full
+pass of both levels.
 
 Throughput
 ----------
@@ -573,16 +730,37 @@ Walks
 -----
 
 An eight-level walk reads each of the four single-port trie macros twice, so
-such walks alone complete exactly one every two cycles, measured between
-completions with no configuration writes. Shorter walks complete more often.
-A walk holds its context for about 20 cycles (a root read and eight levels of
-two cycles each, plus the queues around them), so 0.5 walks per cycle needs
-about ten contexts in flight.
+such walks alone complete at most one every two cycles. Shorter walks
+complete more often. An eight-level walk holds its context for about 15
+cycles (eight levels of two cycles, from the cycle after its root read to the
+grant of its last read), so 0.5 walks per cycle keeps about eight contexts
+busy. The walker has 18, which leaves room for walks that wait on a busy
+macro.
 
-Each trie write stalls the barrel for one cycle and delays every walk in
-flight by that cycle. The configuration stream carries at most one write pair
-every two cycles, so during a burst of trie writes a stream of eight-level
-walks falls to no less than one walk every four cycles.
+Each trie access of the configuration stalls all four macros for one cycle
+and delays every walk in flight by that cycle. The configuration stream
+carries at most one write pair every two cycles, so during a burst of trie
+writes a stream of eight-level walks falls to no less than one walk every four
+cycles.
+
+The walker's own bench measures completions per cycle between the first and
+last result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - walks
+     - walks per cycle
+   * - eight levels, 1 VRF
+     - 0.500
+   * - eight levels, 4 VRFs
+     - 0.4995 to 0.500
+   * - eight levels, 16 and 64 VRFs
+     - 0.498
+   * - mixed lengths
+     - 0.84 to 0.96
+   * - eight levels, a configuration access every 20 to 60 cycles
+     - 0.492
 
 Timing per stage
 ----------------
@@ -670,14 +848,107 @@ Port budgets
 Model-checking results
 ======================
 
-Two Murphi models are run by ``make model``: a message model of the miss,
-fill, update and acknowledgement exchange, and a model of the bank's issue
-stage, cycle by cycle. They are described in the notes kept with the models in
-the ``model/`` directory. Their findings, and the decisions their writer had
-to make, will be recorded here.
+Two Murphi models check that a bank's cache stays coherent with the trie while
+lookups, walks, fills and a prefix update overlap. The message model treats
+every step of the miss, fill, update and acknowledgement exchange as one atomic
+action, in any order. The pipeline model is the bank's issue stage cycle by
+cycle, with the priorities, holds and register delays of sections Issue choice
+to Update done. The notes kept with the models in the ``model/`` directory
+give their properties, cover points and counterexample traces.
+
+Both use one bank, one VRF and two keys that share a set, one of them covered
+by the update, with two ways, two miss entries, two walk contexts, one walk
+credit, three lookups in flight and one prefix update. They check that a
+lookup issued after ``upd_done`` gets the current route and every other answer
+is a route the key has had, that every lookup is answered once, that a state
+with everything answered and the update acknowledged stays reachable, and that
+no valid way holds a stale route after ``upd_done`` or a key twice. rumur
+2025.02.02 runs them in ``make model``, in about 2.5 minutes with compilation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - settings
+     - states
+     - time
+   * - message
+     - one set
+     - 137,292
+     - 5 s
+   * - pipeline
+     - one set, write one cycle after its read
+     - 655,353
+     - 35 s
+   * - pipeline
+     - one set, write two cycles after its read
+     - 736,008
+     - 39 s
+   * - pipeline
+     - two sets, the scan passing the keys' set
+     - 890,652
+     - 45 s
+
+Each rejected rule gives a counterexample (``make -C model variants``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - rejected rule
+     - counterexample
+   * - refusal only once the scan has written the set, and no wait for the
+       fill write
+     - The fill of an old walk writes one cycle after the scan read of its
+       set, is not refused, and the old route stays cached after
+       ``upd_done``.
+   * - ``upd_done`` after the last scan read
+     - ``upd_done`` pulses before the scan write of the last set, and a lookup
+       of that set in the next cycle hits the old route.
+   * - no drain of older walks
+     - A walk that read the trie before the update is still out at
+       ``upd_done``, and a lookup that merges into it afterwards gets the old
+       route.
+   * - two fills open at once
+     - Two fills read one set, and the second rebuilds the data word from its
+       stale read, leaving a valid tag over a next hop never written. No update
+       is needed.
+
+The models also settled points that this document first left open:
+
+- ``upd_done`` waits for every entry that was allocated and not closed when
+  the update was latched. Waiting only for entries still waiting for their
+  walk relied on the other fills finishing before the scan, which holds at
+  256 sets, but with one or two sets the models reach an old-generation fill
+  still open after ``upd_done``. With the drain set above nothing of the old
+  generation is left, so the refusal can end at ``upd_done``.
+- A lookup compared with the entries in cycle 5 joins its entry in cycle 6
+  even if the result is stored in between, and the entry must not free while
+  such a waiter is added. A trial that missed this lost the lookup, and the
+  liveness check failed.
+- The generation increments no later than the edge at which the banks latch
+  ``upd_valid``, and the drain is taken from the entries busy in the latching
+  cycle.
+- An entry stops taking merges from the cycle after its result is stored.
+- Either the wait of the fill write between the scan read and write of its set
+  or a refusal from the scan read alone closes the hazard. Both pass, and the
+  bank has both.
+
+The models leave out group invalidate, flush, a second update and the wrap of
+the generation, more than one bank, the sweep, the victim choice, the crossbar
+and the result lanes. Their credits and timing are small (one walk credit, one
+completion credit returned a fixed cycle later, a hold after two cycles of
+waiting instead of 16). Their liveness means that a state with everything
+answered stays reachable, not that a fill makes progress under endless
+lookups, which the 16-cycle hold gives by construction.
+
+The RTL carries no assertions, because they would leave check cells in the
+netlist.
 
 Open points
 ===========
 
-- The outline and the macro positions are fixed at RTL freeze.
-- ``MISS_ENTRIES`` is set after the first synthesis, within 8 to 24.
+- The outline (bank 106 x 131 um, die 361 x 276 um) is provisional and is
+  fixed at RTL freeze.
+- The final bank's 29,600 cells come from a trial. Its synthesis at freeze
+  confirms the 54% fill of the outline.
