@@ -1,0 +1,84 @@
+{
+  "top": "rc_bank",
+  "files": [
+    "rtl/rc_sram_256x64.sv",
+    "rtl/rc_sram_256x128.sv",
+    "rtl/rc_clock_gate.sv",
+    "rtl/rc_bank_tags.sv",
+    "rtl/rc_bank_data.sv",
+    "rtl/rc_bank_issue.sv",
+    "rtl/rc_bank_miss.sv",
+    "rtl/rc_bank_fill.sv",
+    "rtl/rc_bank_scan.sv",
+    "rtl/rc_bank_out.sv",
+    "rtl/rc_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    }
+  ],
+  "reset": {
+    "port": "bank_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rc_top_tb",
+    "files": [
+      "rtl/rc_sram_2048x39.sv",
+      "rtl/rc_reset_sync.sv",
+      "rtl/rc_lookup_in.sv",
+      "rtl/rc_xbar.sv",
+      "rtl/rc_resp_merge.sv",
+      "rtl/rc_walker.sv",
+      "rtl/rc_cfg.sv",
+      "rtl/rc_passthru.sv",
+      "rtl/rc_top.sv",
+      "tb/rc_ref_model.sv",
+      "tb/rc_top_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "instance": "dut.u_bank0",
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=walks",
+      "+test=hotkey",
+      "+test=fill_scan",
+      "+test=stale",
+      "+test=config",
+      "+test=reset +seed=1",
+      "+test=reset +seed=2",
+      "+test=passthru +seed=3",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/rc_ref_model.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings/rc_bank.tcl",
+    "sdc": [
+      "constraints/rc_bank_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

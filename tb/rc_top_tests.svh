@@ -1,0 +1,1008 @@
+  // BACKGROUND TRAFFIC
+  bit traffic_on = 1'b0;
+  int traffic_percent = 0;
+
+  task automatic traffic();
+    forever begin
+      tick();
+      if (traffic_on) begin
+        for (int p = 0; p < 2; p++) begin
+          if (port_queue[p].size() < 3 && rng.chance(traffic_percent)) void'(lookup(p, mixed_key()));
+        end
+      end
+    end
+  endtask
+
+  // One route set in its own PREFIX packet, waiting for the acknowledgement
+  task automatic add_route_now(input int v, input bit [31:0] prefix, input int len);
+    CfgPacket p;
+    p = begin_packet("new route", OP_PREFIX);
+    model.change(v, prefix, len, 1'b0, 20'(rng.range(1, 20'hFFFFF)), 12'(rng.next32()));
+    build(p, v, prefix & mask_of(len), len);
+    send_wait(p);
+  endtask
+
+  function automatic CfgPacket new_nexthop_packet(input int v, input bit [31:0] prefix, input int len);
+    CfgPacket p;
+    Route     r;
+    p = begin_packet("new next hop", OP_PREFIX);
+    r = model.newest().vrf[v].routes[model.newest().vrf[v].find(prefix, len)];
+    model.change(v, prefix, len, 1'b0, r.nexthop + 20'd1 + 20'(rng.below(1000)), r.leaf);
+    build(p, v, prefix & mask_of(len), len);
+    return p;
+  endfunction
+
+  // A new key under prefix/len of VRF v (len 22 or less), steered into one bank and set
+  function automatic bit [39:0] key_under(input int v, input bit [31:0] prefix, input int bank, input int set,
+                                          input int len = 20);
+    bit [39:0] k;
+    int tries;
+    tries = 0;
+    do begin
+      k = steer({v[7:0], prefix | (rng.next32() & ~mask_of(len))}, bank, set);
+      tries++;
+    end while (used_key.exists(k) && tries < 200);
+    if (used_key.exists(k)) fail($sformatf("bench: no new key left under %08h/%0d in bank %0d set %0d", prefix, len, bank, set));
+    used_key[k] = 1'b1;
+    return k;
+  endfunction
+
+  // A prefix with no route of its length or longer inside it, so that a route on it answers every key under it
+  function automatic bit [31:0] spare_prefix(input int v, input int len = 20);
+    bit [31:0] prefix;
+    bit        taken;
+    RouteSet   rs;
+    rs = model.newest().vrf[v];
+    do begin
+      prefix = rng.next32() & mask_of(len);
+      taken = 1'b0;
+      foreach (rs.routes[i]) begin
+        if (rs.routes[i].len >= len && covers(prefix, len, rs.routes[i].prefix)) taken = 1'b1;
+      end
+    end while (taken);
+    return prefix;
+  endfunction
+
+  // WORKLOAD
+  task automatic test_workload();
+    int     n_disjoint;
+    int     n_random;
+    longint start;
+    int     taken;
+    real    rate_disjoint;
+    real    rate_random;
+    Stats   s;
+    cycle_limit = 80000;
+    setup_tables(8, 4, 1'b1);
+    setup_scratch();
+    phase = 1;
+    warm_up(32);
+
+    // bank-disjoint hits on both ports
+    phase = 2;
+    n_disjoint = 1000;
+    for (int i = 0; i < n_disjoint + 100; i++) begin
+      void'(lookup(0, warm[i % 4][(i / 4) % 32], STATUS_HIT, 1'b1));
+      void'(lookup(1, warm[(i + 2) % 4][(i / 4) % 32], STATUS_HIT, 1'b1));
+    end
+    start = cycle + 21;
+    drain();
+    taken = board.stats[2].accepted_between(start, start + n_disjoint);
+    rate_disjoint = real'(taken) / real'(n_disjoint);
+    $display("FIGURE lookups_per_cycle %.4f", rate_disjoint);
+    $display("FIGURE hit_latency_max %0d", board.stats[2].most);
+    report_phase("bank-disjoint hits", 2);
+    if (taken < 2 * n_disjoint) fail($sformatf("bank-disjoint hits: %0d lookups in %0d cycles, below 2.0 per cycle", taken, n_disjoint));
+    if (board.stats[2].most > HIT_BOUND) fail($sformatf("bank-disjoint hits: latency up to %0d cycles", board.stats[2].most));
+
+    // random warm keys on both ports
+    phase = 3;
+    n_random = 2000;
+    for (int i = 0; i < n_random + 200; i++) begin
+      for (int p = 0; p < 2; p++) begin
+        int b;
+        b = rng.below(4);
+        void'(lookup(p, warm[b][rng.below(32)], STATUS_HIT));
+      end
+    end
+    start = cycle + 21;
+    drain();
+    taken = board.stats[3].accepted_between(start, start + n_random);
+    rate_random = real'(taken) / real'(n_random);
+    $display("FIGURE lookups_per_cycle_random %.4f", rate_random);
+    report_phase("random warm hits", 3);
+    if (taken * 100 < 199 * n_random) fail($sformatf("random warm hits: %0d lookups in %0d cycles, below 1.99 per cycle", taken, n_random));
+
+    // both ports on bank 0
+    phase = 4;
+    for (int i = 0; i < 300; i++) begin
+      void'(lookup(0, warm[0][i % 32], STATUS_HIT));
+      void'(lookup(1, warm[0][(i + 16) % 32], STATUS_HIT));
+    end
+    drain();
+    report_phase("contended hits on one bank", 4);
+
+    // distinct misses, mixed VRFs and prefix lengths
+    phase = 5;
+    for (int i = 0; i < 300; i++) begin
+      for (int p = 0; p < 2; p++) begin
+        void'(lookup(p, (rng.below(20) == 0) ? fresh_key(no_route_key()) : fresh_key(route_key())));
+      end
+    end
+    drain();
+    s = board.stats[5];
+    $display("FIGURE walks_per_cycle %.4f", s.walk_rate());
+    report_phase("distinct misses", 5);
+    $display("distinct misses: %0d walks completed between cycles %0d and %0d", s.walks, s.first_walk, s.last_walk);
+    if (s.walks < 500 || 2 * (s.walks - 1) < s.last_walk - s.first_walk) begin
+      fail($sformatf("distinct misses: %0d walks in %0d cycles, below 0.5 per cycle", s.walks, s.last_walk - s.first_walk));
+    end
+
+    // everything at once
+    phase = 7;
+    out_ready_percent = 70;
+    cfg_gap_percent = 20;
+    for (int t = 0; t < 4000; t++) begin
+      for (int p = 0; p < 2; p++) begin
+        if (port_queue[p].size() < 4 && rng.chance(85)) void'(lookup(p, mixed_key()));
+      end
+      if (cfg_queue.size() == 0 && ack_queue.size() == 0 && rng.chance(4)) send(random_packet());
+      tick();
+    end
+    drain();
+    settle();
+    report_phase("mixed traffic", 7);
+    check_model();
+  endtask
+
+  // EIGHT-LEVEL WALKS ALONE
+  // The bound is one walk every two cycles between the first and the last completion. The
+  // results of those two walks can each leave up to two cycles late, so the window may be
+  // four cycles longer than twice the walks; that allowance does not grow with the run.
+  task automatic test_walks();
+    Stats s;
+    cycle_limit = 40000;
+    setup_tables(8, 4, 1'b0);
+    phase = 6;
+    for (int i = 0; i < 200; i++) begin
+      for (int p = 0; p < 2; p++) void'(lookup(p, deep_key(), STATUS_WALKED));
+    end
+    drain();
+    s = board.stats[6];
+    $display("FIGURE walks_per_cycle_deep %.4f", s.walk_rate());
+    report_phase("eight-level walks", 6);
+    $display("eight-level walks: %0d completed between cycles %0d and %0d", s.walks, s.first_walk, s.last_walk);
+    if (s.walks < 400 || s.last_walk - s.first_walk > 2 * (s.walks - 1) + 4) begin
+      fail($sformatf("eight-level walks: %0d walks in %0d cycles, below one every two cycles", s.walks, s.last_walk - s.first_walk));
+    end
+  endtask
+
+  // ONE KEY, MANY LOOKUPS
+  task automatic test_hotkey();
+    bit [39:0] k;
+    bit [39:0] k1;
+    bit [39:0] b;
+    bit [39:0] a;
+    CfgPacket  p;
+    int        sent_b;
+    cycle_limit = 50000;
+    setup_tables(6, 2, 1'b0);
+    setup_scratch();
+    phase = 1;
+    warm_up(8);
+
+    // one new key at line rate on both ports for the whole walk
+    phase = 20;
+    k = deep_key();
+    for (int i = 0; i < 80; i++) begin
+      void'(lookup(0, k));
+      void'(lookup(1, k));
+    end
+    drain();
+    report_phase("one new key at line rate", 20);
+    if (board.stats[20].count != 160 || board.stats[20].by_status[STATUS_WALKED] == 0) fail("one new key at line rate: no walked result");
+
+    // a key without a route is never cached
+    phase = 21;
+    k = no_route_key();
+    for (int i = 0; i < 40; i++) begin
+      void'(lookup(0, k, STATUS_NO_ROUTE));
+      void'(lookup(1, k, STATUS_NO_ROUTE));
+    end
+    drain();
+    report_phase("one key without a route", 21);
+
+    // two new keys in two banks, one per port
+    phase = 22;
+    k = deep_key();
+    do k1 = deep_key(); while (bank_of(k1) == bank_of(k));
+    for (int i = 0; i < 60; i++) begin
+      void'(lookup(0, k));
+      void'(lookup(1, k1));
+    end
+    drain();
+    report_phase("two new keys", 22);
+
+    // a walk that answers many waiters while the other banks hit on both ports; trie writes
+    // to the scratch node stall the walker so that the waiters pile up
+    do b = deep_key(); while (bank_of(b) != 0);
+    p = begin_packet("walker stall", OP_WRITE);
+    for (int i = 0; i < 150; i++) model.put(scratch(i % 2, i % 16));
+    build(p);
+    send(p);
+    tick(10);
+    for (int t = 0; t < 48; t++) begin
+      phase = 23;
+      void'(lookup(t % 2, b));
+      phase = 24;
+      void'(lookup(1 - t % 2, warm[1 + (t / 2) % 3][t % 8], STATUS_HIT, 1'b1));
+    end
+    phase = 24;
+    for (int t = 0; t < 150; t++) begin
+      void'(lookup(0, warm[1 + t % 3][t % 8], STATUS_HIT, 1'b1));
+      void'(lookup(1, warm[1 + (t + 1) % 3][(t + 3) % 8], STATUS_HIT, 1'b1));
+    end
+    drain();
+    settle();
+    report_phase("waiters on one walk", 23);
+    report_phase("hits beside the waiters", 24);
+    if (board.stats[23].by_status[STATUS_WALKED] < 30) begin
+      fail($sformatf("only %0d lookups were answered by the walk; the case needs 30 or more", board.stats[23].by_status[STATUS_WALKED]));
+    end
+
+    // every bank's miss entries and waiter slots taken while trie writes hold up the walks
+    for (int bank = 0; bank < 4; bank++) begin
+      bit [39:0] many[$];
+      phase = 27;
+      for (int i = 0; i < 24; i++) many.push_back(key_at(bank, rng.below(256)));
+      p = begin_packet("walker stall", OP_WRITE);
+      for (int i = 0; i < 150; i++) model.put(scratch(i % 2, i % 16));
+      build(p);
+      send(p);
+      tick(6);
+      for (int t = 0; t < 144; t++) begin
+        bit [39:0] other;
+        void'(lookup(0, many[t % 24]));
+        do other = fresh_key(route_key()); while (bank_of(other) == bank);
+        void'(lookup(1, other));
+      end
+      drain();
+      settle();
+    end
+    report_phase("full miss entries and waiter slots", 27);
+
+    // both ports hammer a cached key while a new key of the same bank waits
+    a = warm[0][0];
+    b = key_at(0, rng.below(256));
+    sent_b = 0;
+    for (int t = 0; t < 400; t++) begin
+      phase = 25;
+      void'(lookup(1, a, STATUS_HIT));
+      if (t % 15 == 7 && sent_b < 20) begin
+        phase = 26;
+        void'(lookup(0, b, -1, 1'b0, 200));
+        sent_b++;
+      end else begin
+        void'(lookup(0, a, STATUS_HIT));
+      end
+    end
+    drain();
+    report_phase("hammered key", 25);
+    report_phase("new key beside the hammered one", 26);
+    if (board.stats[26].count != 20) fail("new key beside the hammered one: not every lookup was answered");
+  endtask
+
+  // FILLS AND SCANS
+  task automatic test_fill_scan();
+    bit [39:0] k[6];
+    LookupRec  rec[4];
+    int        hits;
+    int        v;
+    int        b;
+    int        s;
+    bit [31:0] prefix;
+    CfgPacket  p;
+    cycle_limit = 80000;
+    setup_tables(6, 0, 1'b0);
+
+    // a fill over a valid way, then a scan that clears it
+    phase = 30;
+    b = 1;
+    s = rng.range(20, 200);
+    for (int i = 0; i < 5; i++) k[i] = key_at(b, s);
+    for (int i = 0; i < 4; i++) begin
+      void'(lookup(i % 2, k[i], STATUS_WALKED));
+      drain();
+    end
+    for (int i = 0; i < 4; i++) void'(lookup(i % 2, k[i], STATUS_HIT));
+    drain();
+    void'(lookup(0, k[4], STATUS_WALKED));
+    drain();
+    void'(lookup(1, k[4], STATUS_HIT));
+    drain();
+    for (int i = 0; i < 4; i++) rec[i] = lookup(i % 2, k[i]);
+    drain();
+    hits = 0;
+    for (int i = 0; i < 4; i++) hits += (rec[i].status == STATUS_HIT);
+    if (hits != 3) fail($sformatf("a fifth key in a full set: %0d of the four older keys still hit, expected 3", hits));
+    add_route_now(int'(k[4][39:32]), k[4][31:0], 32);
+    void'(lookup(0, k[4], STATUS_WALKED));
+    drain();
+    void'(lookup(1, k[4], STATUS_HIT));
+    drain();
+    note("fill over a valid way and scan clear done");
+
+    // an update started at every offset around a miss, the same offset in all four banks. Set 0
+    // is scanned first, so a walk that read the old leaf can still be filling when the scan has
+    // passed its set.
+    phase = 31;
+    v = active_vrfs[0];
+    prefix = spare_prefix(v, 16);
+    add_route_now(v, prefix, 16);
+    for (int offset = -10; offset < 22; offset++) begin
+      bit [39:0] miss[4];
+      for (int i = 0; i < 4; i++) miss[i] = key_under(v, prefix, i, (offset + 20 + i) % 2, 16);
+      p = new_nexthop_packet(v, prefix, 16);
+      if (offset < 0) begin
+        send(p);
+        tick(-offset);
+      end
+      for (int i = 0; i < 4; i++) void'(lookup(i % 2, miss[i]));
+      if (offset >= 0) begin
+        tick(offset);
+        send(p);
+      end
+      wait_acked(p);
+      for (int i = 0; i < 4; i++) void'(lookup(i % 2, miss[i]));
+      drain();
+      settle();
+    end
+    note("update offsets around a miss done");
+
+    // a lookup of set 255 in the first cycle after the acknowledgement
+    phase = 32;
+    v = active_vrfs[1];
+    prefix = spare_prefix(v);
+    add_route_now(v, prefix, 20);
+    for (int i = 0; i < 4; i++) k[i] = key_under(v, prefix, i, 255);
+    for (int i = 0; i < 4; i++) void'(lookup(i % 2, k[i], STATUS_WALKED));
+    drain();
+    for (int i = 0; i < 4; i++) void'(lookup(i % 2, k[i], STATUS_HIT));
+    drain();
+    for (int round = 0; round < 3; round++) begin
+      p = new_nexthop_packet(v, prefix, 20);
+      send(p);
+      wait_acked(p);
+      rec[0] = lookup(0, k[0], STATUS_WALKED);
+      rec[1] = lookup(1, k[1], STATUS_WALKED);
+      rec[2] = lookup(0, k[2], STATUS_WALKED);
+      rec[3] = lookup(1, k[3], STATUS_WALKED);
+      drain();
+      if (rec[0].accept_edge != p.ack_edge + 1 || rec[1].accept_edge != p.ack_edge + 1) begin
+        fail($sformatf("set 255: lookups accepted at %0d and %0d, not in the first cycle after the acknowledgement at %0d",
+                       rec[0].accept_edge, rec[1].accept_edge, p.ack_edge));
+      end
+      for (int i = 0; i < 4; i++) void'(lookup(i % 2, k[i], STATUS_HIT));
+      drain();
+    end
+    note("set 255 after the acknowledgement done");
+
+    // two fills to one full set back to back
+    phase = 33;
+    for (int off = 0; off < 6; off++) begin
+      b = off % 4;
+      s = rng.range(30, 220);
+      for (int i = 0; i < 4; i++) begin
+        void'(lookup(i % 2, key_at(b, s)));
+        drain();
+      end
+      k[4] = key_at(b, s);
+      k[5] = key_at(b, s);
+      void'(lookup(0, k[4], STATUS_WALKED));
+      tick(off);
+      void'(lookup(1, k[5], STATUS_WALKED));
+      drain();
+      void'(lookup(0, k[4], STATUS_HIT));
+      void'(lookup(1, k[5], STATUS_HIT));
+      drain();
+    end
+    note("back-to-back fills done");
+
+    // two walks of one key must leave one way
+    phase = 34;
+    p = begin_packet("flush", OP_FLUSH);
+    build(p);
+    send_wait(p);
+    for (int round = 0; round < 4; round++) begin
+      b = round;
+      s = rng.range(0, 255);
+      k[0] = key_at(b, s);
+      for (int i = 0; i < 40; i++) begin
+        void'(lookup(0, k[0]));
+        void'(lookup(1, k[0]));
+      end
+      drain();
+      for (int i = 1; i < 4; i++) begin
+        k[i] = key_at(b, s);
+        void'(lookup(i % 2, k[i], STATUS_WALKED));
+        drain();
+      end
+      for (int i = 0; i < 4; i++) void'(lookup(i % 2, k[i], STATUS_HIT));
+      drain();
+    end
+    report_phase("fills and scans", 34);
+  endtask
+
+  // STALE WALKS
+  task automatic test_stale();
+    int        pairs;
+    int        v;
+    bit [31:0] prefix;
+    bit [39:0] a;
+    bit [39:0] miss[12];
+    CfgPacket  p;
+    Route      r;
+    cycle_limit = 80000;
+    setup_tables(6, 2, 1'b0);
+
+    // fills that wait behind a hammered key while the update scans past their sets
+    phase = 35;
+    v = active_vrfs[0];
+    prefix = spare_prefix(v);
+    add_route_now(v, prefix, 20);
+    for (int it = 0; it < 8; it++) begin
+      a = key_at(it % 4, rng.below(256));
+      void'(lookup(0, a));
+      drain();
+      for (int i = 0; i < 12; i++) miss[i] = key_under(v, prefix, it % 4, rng.below(256));
+      p = new_nexthop_packet(v, prefix, 20);
+      for (int i = 0; i < 12; i++) void'(lookup(0, miss[i]));
+      for (int t = 0; t < 300; t++) begin
+        void'(lookup(0, a));
+        void'(lookup(1, a));
+      end
+      tick(20 + 8 * it);
+      send(p);
+      wait_acked(p);
+      for (int i = 0; i < 12; i++) void'(lookup(1, miss[i]));
+      drain();
+      settle();
+    end
+    note("fills behind a hammered key done");
+
+    // eight-level walks queued behind other walks while the update scans
+    phase = 36;
+    for (int it = 0; it < 12; it++) begin
+      bit [39:0] k;
+      bit [39:0] others[$];
+      do begin
+        k = deep_key();
+        r = model.newest().vrf[k[39:32]].lpm(k[31:0]);
+      end while (set_of(k) > 40 || r == null);
+      p = new_nexthop_packet(int'(k[39:32]), r.prefix, r.len);
+      for (int i = 0; i < 24; i++) others.push_back(deep_key());
+      for (int i = 0; i < 24; i++) void'(lookup(i % 2, others[i]));
+      void'(lookup(0, k));
+      tick(3 * it);
+      send(p);
+      wait_acked(p);
+      void'(lookup(1, k));
+      drain();
+      settle();
+    end
+    note("deep walks around updates done");
+
+    // a bank whose scan is slowed by hits still holds back the acknowledgement
+    phase = 37;
+    v = active_vrfs[1];
+    prefix = spare_prefix(v);
+    add_route_now(v, prefix, 20);
+    for (int slow = 0; slow < 4; slow++) begin
+      bit [39:0] last_set[4];
+      for (int i = 0; i < 4; i++) last_set[i] = key_under(v, prefix, i, 255);
+      for (int i = 0; i < 4; i++) void'(lookup(i % 2, last_set[i], STATUS_WALKED));
+      do a = key_at(slow, rng.below(255)); while (a[39:32] == v[7:0] && covers(a[31:0], 20, prefix));
+      void'(lookup(0, a));
+      drain();
+      for (int i = 0; i < 4; i++) void'(lookup(i % 2, last_set[i], STATUS_HIT));
+      drain();
+      p = new_nexthop_packet(v, prefix, 20);
+      send(p);
+      while (!p.acked) begin
+        if (port_queue[0].size() < 2 && cycle % 3 != 0) void'(lookup(0, a, STATUS_HIT));
+        tick();
+      end
+      for (int i = 0; i < 4; i++) void'(lookup(i % 2, last_set[i], STATUS_WALKED));
+      drain();
+      settle();
+    end
+    note("slow scan against the acknowledgement done");
+
+    // keys one bit apart, both missing at once, each get their own walk; the key with the bit set
+    // goes first in one round and second in the other
+    phase = 38;
+    pairs = 0;
+    for (int round = 0; round < 16; round++) begin
+      bit [39:0] first_keys[$];
+      bit [39:0] second_keys[$];
+      for (int flip = 0; flip < 40; flip++) begin
+        bit [39:0] k2;
+        bit [39:0] k1;
+        bit        found;
+        int        b;
+        b = round % 4;
+        if (flip % 10 < 2) continue;
+        found = 1'b0;
+        for (int tries = 0; tries < 400 && !found; tries++) begin
+          int vrf;
+          vrf = active_vrfs[rng.below(active_vrfs.size())];
+          r = any_route(vrf);
+          if (r == null || (flip < 32 && r.len <= 31 - flip)) continue;
+          k2 = key_in(vrf, r);
+          if (bank_of(k2) != b) continue;
+          k1 = k2 ^ (40'h1 << flip);
+          if (used_key.exists(k1) || used_key.exists(k2)) continue;
+          if (model.answer(model.newest_index(), k1) == model.answer(model.newest_index(), k2)) continue;
+          found = 1'b1;
+        end
+        if (!found) continue;
+        used_key[k1] = 1'b1;
+        used_key[k2] = 1'b1;
+        if (k2[flip] != (round % 8 < 4)) begin
+          bit [39:0] swap;
+          swap = k1;
+          k1 = k2;
+          k2 = swap;
+        end
+        pairs++;
+        first_keys.push_back(k2);
+        second_keys.push_back(k1);
+      end
+
+      // in the first eight rounds the two keys of a pair arrive together, in the last eight
+      // the second ones follow a batch of first ones by several cycles
+      while (first_keys.size() > 0) begin
+        int batch;
+        batch = (first_keys.size() < 8) ? first_keys.size() : 8;
+        if (round < 8) begin
+          for (int i = 0; i < batch; i++) begin
+            void'(lookup(0, first_keys.pop_front()));
+            void'(lookup(1, second_keys.pop_front()));
+          end
+        end else begin
+          for (int i = 0; i < batch; i++) void'(lookup(0, first_keys.pop_front()));
+          tick(3);
+          for (int i = 0; i < batch; i++) void'(lookup(1, second_keys.pop_front()));
+        end
+        drain();
+      end
+    end
+    note($sformatf("%0d pairs of keys one bit apart", pairs));
+    if (pairs < 400) fail($sformatf("bench: only %0d pairs of keys one bit apart were found", pairs));
+  endtask
+
+  // CONFIGURATION PACKETS
+  // Every known scratch word, read back to catch a write that a discarded word made
+  task automatic read_scratch();
+    for (int i = 0; i < 2; i++) begin
+      for (int w = 0; w < 16; w++) read_back(trie_write(scratch_macro[i], scratch_node[i], w, 0));
+    end
+  endtask
+
+  task automatic test_config();
+    CfgPacket  p;
+    write_t    w1;
+    write_t    w2;
+    write_t    w3;
+    int        v1;
+    int        v3;
+    Route      r1;
+    Route      r3;
+    bit [39:0] c1;
+    bit [39:0] c2;
+    bit [39:0] c3;
+    bit [3:0]  bad_ops[3];
+    bit [38:0] earlier[16];
+    int        cut_at;
+    cycle_limit = 80000;
+    setup_tables(5, 0, 1'b1);
+    setup_scratch();
+    out_ready_percent = 60;
+    cfg_gap_percent = 25;
+    phase = 40;
+
+    // keys cached under known routes
+    v1 = active_vrfs[0];
+    do r1 = any_route(v1); while (r1.len < 4);
+    c1 = fresh_key(key_in(v1, r1));
+    c2 = fresh_key(key_in(active_vrfs[2], any_route(active_vrfs[2])));
+    void'(lookup(0, c1));
+    void'(lookup(1, c2));
+    drain();
+    void'(lookup(0, c1, STATUS_HIT));
+    void'(lookup(1, c2, STATUS_HIT));
+    drain();
+
+    // reads and NOP
+    send_wait(nop_packet());
+    read_back(root_write(v1, 0));
+    for (int i = 0; i < 4; i++) read_back(trie_write(v1 % 4, int'(model.root[v1][7:1]), rng.below(16), 0));
+    read_back(root_write(raw_vrf, 0));
+    read_back(trie_write(raw_vrf % 4, int'(model.raw_root[raw_vrf][7:1]), rng.below(16), 0));
+    read_back(trie_write(scratch_macro[0], scratch_node[0], 5, 0));
+
+    // bad marker: every word through the last is dropped
+    w1 = scratch(0, 0);
+    p = begin_packet("bad marker", OP_NONE);
+    p.words = '{{8'hC6, 4'hF, 4'h0, 16'd4}, address_word(w1), w1.data[31:0], address_word(w1), w1.data[31:0]};
+    seal(p, OP_NONE, ACK_BAD_HEADER, 1'b0);
+    send_wait(p);
+    read_back(w1);
+
+    read_scratch();
+
+    // bad opcodes
+    bad_ops = '{4'h6, 4'h9, 4'hF};
+    foreach (bad_ops[i]) begin
+      w1 = scratch(0, 1 + i);
+      p = begin_packet("bad opcode", bad_ops[i]);
+      p.words = '{header_word(bad_ops[i], 2), address_word(w1), w1.data[31:0]};
+      seal(p, bad_ops[i], ACK_BAD_HEADER, 1'b0);
+      send_wait(p);
+      read_back(w1);
+    end
+
+    // counts that no body of the opcode can have
+    w1 = scratch(0, 9);
+    p = begin_packet("odd write count", OP_WRITE);
+    p.words = '{header_word(OP_WRITE, 3), address_word(w1), w1.data[31:0], 32'h0};
+    seal(p, OP_WRITE, ACK_BAD_HEADER, 1'b0);
+    send_wait(p);
+    p = begin_packet("even group count", OP_GROUP);
+    p.words = '{header_word(OP_GROUP, 2), 32'h0, address_word(w1)};
+    seal(p, OP_GROUP, ACK_BAD_HEADER, 1'b0);
+    send_wait(p);
+    p = begin_packet("short prefix count", OP_PREFIX);
+    p.words = '{header_word(OP_PREFIX, 1), {v1[7:0], 18'b0, 6'd0}};
+    seal(p, OP_PREFIX, ACK_BAD_HEADER, 1'b0);
+    send_wait(p);
+    p = begin_packet("long read count", OP_READ);
+    p.words = '{header_word(OP_READ, 2), address_word(w1), address_word(w1)};
+    seal(p, OP_READ, ACK_BAD_HEADER, 1'b0);
+    send_wait(p);
+    p = begin_packet("nop with a count", OP_NOP);
+    p.words = '{header_word(OP_NOP, 1), address_word(w1)};
+    seal(p, OP_NOP, ACK_BAD_HEADER, 1'b0);
+    send_wait(p);
+    read_back(w1);
+    void'(lookup(0, c1, STATUS_HIT));
+    drain();
+
+    // reserved targets write nothing and read as zero
+    w1 = scratch(0, 10);
+    p = begin_packet("reserved targets", OP_WRITE);
+    p.words = '{header_word(OP_WRITE, 4), address_word(w1) | 32'h8000_0000, w1.data[31:0],
+                address_word(w1) | 32'hC000_0000, w1.data[31:0]};
+    seal(p, OP_WRITE, ACK_OK, 1'b0);
+    send_wait(p);
+    read_back(w1);
+    p = begin_packet("reserved read", OP_READ);
+    p.words = '{header_word(OP_READ, 1), address_word(w1) | 32'hC000_0000};
+    seal(p, OP_READ, ACK_OK, 1'b0);
+    p.ack.push_back(32'h0);
+    p.ack.push_back(32'h0);
+    send_wait(p);
+
+    // header bits shown as zero are not checked
+    p = begin_packet("nop with stray bits", OP_NOP);
+    p.words = '{header_word(OP_NOP, 0) | 32'h000A_0000};
+    seal(p, OP_NOP, ACK_OK, 1'b0);
+    send_wait(p);
+
+    read_scratch();
+
+    // truncated WRITE keeps its finished pairs
+    w1 = scratch(0, 4);
+    w2 = scratch(0, 5);
+    w3 = scratch(0, 6);
+    p = begin_packet("truncated write", OP_WRITE);
+    p.words = '{header_word(OP_WRITE, 6), address_word(w1), w1.data[31:0], address_word(w2), w2.data[31:0]};
+    model.put(w1);
+    model.put(w2);
+    seal(p, OP_WRITE, ACK_TRUNCATED, 1'b0);
+    send_wait(p);
+    read_back(w1);
+    read_back(w2);
+    read_back(w3);
+    w1 = scratch(0, 7);
+    w2 = scratch(0, 8);
+    p = begin_packet("write cut inside a pair", OP_WRITE);
+    p.words = '{header_word(OP_WRITE, 4), address_word(w1), w1.data[31:0], address_word(w2)};
+    model.put(w1);
+    seal(p, OP_WRITE, ACK_TRUNCATED, 1'b0);
+    send_wait(p);
+    read_back(w1);
+    read_back(w2);
+
+    read_scratch();
+
+    // truncated PREFIX before its fields: no scan
+    p = begin_packet("prefix cut before its fields", OP_PREFIX);
+    p.words = '{header_word(OP_PREFIX, 4), {v1[7:0], 18'b0, 6'(r1.len)}};
+    seal(p, OP_PREFIX, ACK_TRUNCATED, 1'b0);
+    send_wait(p);
+    void'(lookup(0, c1, STATUS_HIT));
+    drain();
+
+    // truncated PREFIX after its first trie write: scans
+    w1 = scratch(1, 0);
+    w2 = scratch(1, 1);
+    p = begin_packet("prefix cut after a write", OP_PREFIX);
+    p.words = '{header_word(OP_PREFIX, 8), {v1[7:0], 18'b0, 6'(r1.len)}, r1.prefix, address_word(w1), w1.data[31:0],
+                address_word(w2)};
+    model.put(w1);
+    seal(p, OP_PREFIX, ACK_TRUNCATED, 1'b1);
+    send_wait(p);
+    read_back(w1);
+    read_back(w2);
+    void'(lookup(0, c1, STATUS_WALKED));
+    drain();
+    void'(lookup(0, c1, STATUS_HIT));
+    drain();
+
+    // truncated FLUSH before any write: no scan
+    w1 = scratch(1, 2);
+    p = begin_packet("flush cut before a write", OP_FLUSH);
+    p.words = '{header_word(OP_FLUSH, 4), address_word(w1)};
+    seal(p, OP_FLUSH, ACK_TRUNCATED, 1'b0);
+    send_wait(p);
+    read_back(w1);
+    void'(lookup(1, c2, STATUS_HIT));
+    drain();
+
+    read_scratch();
+
+    // long packets: the words past the count are dropped
+    p = begin_packet("long nop", OP_NOP);
+    p.words = '{header_word(OP_NOP, 0), header_word(OP_NOP, 0), 32'h1234_5678};
+    seal(p, OP_NOP, ACK_LONG, 1'b0);
+    send_wait(p);
+    w1 = scratch(1, 3);
+    w2 = scratch(1, 4);
+    p = begin_packet("long write", OP_WRITE);
+    p.words = '{header_word(OP_WRITE, 2), address_word(w1), w1.data[31:0], address_word(w2), w2.data[31:0]};
+    model.put(w1);
+    seal(p, OP_WRITE, ACK_LONG, 1'b0);
+    send_wait(p);
+    read_back(w1);
+    read_back(w2);
+    w1 = scratch(1, 5);
+    p = begin_packet("long prefix", OP_PREFIX);
+    p.words = '{header_word(OP_PREFIX, 2), {v1[7:0], 18'b0, 6'(r1.len)}, r1.prefix, address_word(w1), w1.data[31:0]};
+    seal(p, OP_PREFIX, ACK_LONG, 1'b1);
+    send_wait(p);
+    read_back(w1);
+    void'(lookup(0, c1, STATUS_WALKED));
+    void'(lookup(1, c2, STATUS_HIT));
+    drain();
+
+    // a PREFIX length above 32 is taken as 32
+    p = begin_packet("prefix length 40", OP_PREFIX);
+    model.change(v1, c1[31:0], 32, 1'b0, 20'h0F00D, 12'h000);
+    build(p, v1, c1[31:0], 32);
+    p.words[1] = {v1[7:0], 18'b0, 6'd40};
+    send_wait(p);
+    void'(lookup(0, c1, STATUS_WALKED));
+    drain();
+
+    read_scratch();
+
+    // an empty FLUSH clears every cached key
+    p = begin_packet("empty flush", OP_FLUSH);
+    build(p);
+    send_wait(p);
+    void'(lookup(0, c1, STATUS_WALKED));
+    void'(lookup(1, c2, STATUS_WALKED));
+    drain();
+
+    // group invalidate is accepted and covers nothing in the base revision
+    v3 = active_vrfs[1];
+    r3 = any_route(v3);
+    p = begin_packet("group leaf", OP_PREFIX);
+    model.change(v3, r3.prefix, r3.len, 1'b0, 20'h5A5A5, 12'h00F);
+    build(p, v3, r3.prefix, r3.len);
+    send_wait(p);
+    for (int tries = 0; tries < 100; tries++) begin
+      c3 = fresh_key(key_in(v3, r3));
+      if (model.newest().vrf[v3].lpm(c3[31:0]).len == r3.len) break;
+    end
+    void'(lookup(0, c3, STATUS_WALKED));
+    drain();
+    void'(lookup(0, c3, STATUS_HIT));
+    drain();
+    p = begin_packet("group invalidate", OP_GROUP);
+    model.put(scratch(1, 6));
+    model.put(scratch(1, 7));
+    build(p, 0, 0, 0, 20'h5A5A5);
+    send_wait(p);
+    void'(lookup(0, c3, STATUS_HIT));
+    drain();
+    read_back(trie_write(scratch_macro[1], scratch_node[1], 6, 0));
+    p = begin_packet("group invalidate", OP_GROUP);
+    build(p, 0, 0, 0, 20'h00001);
+    send_wait(p);
+    void'(lookup(1, c3, STATUS_HIT));
+    drain();
+
+    // core reset in mid-packet: the rest of the packet must not be taken for a header. Every
+    // data word reads as a WRITE header of one pair.
+    for (int i = 0; i < 16; i++) earlier[i] = model.trie[scratch_macro[1]][{scratch_node[1][6:0], i[3:0]}];
+    p = begin_packet("cut update", OP_PREFIX);
+    for (int i = 0; i < 6; i++) begin
+      model.put(trie_write(scratch_macro[1], scratch_node[1], 8 + i, {7'(rng.next32()), header_word(OP_WRITE, 2)}));
+    end
+    build(p, v1, r1.prefix, r1.len);
+    cfg_gap_percent = 0;
+    for (int i = 0; i < 20; i++) begin
+      void'(lookup(0, mixed_key()));
+      void'(lookup(1, mixed_key()));
+    end
+    send(p);
+    while (p.sent < 5) tick();
+    core_reset_pulse(4);
+    cut_at = p.sent;
+    note($sformatf("configuration packet cut by reset after %0d of %0d words", cut_at, p.words.size()));
+    for (int i = 0; i < 6; i++) begin
+      if (4 + 2 * i >= cut_at) begin
+        model.trie[scratch_macro[1]][{scratch_node[1][6:0], 4'(8 + i)}] = earlier[8 + i];
+        model.known[scratch_macro[1]][{scratch_node[1][6:0], 4'(8 + i)}] = 1'b1;
+      end
+    end
+    wait_ready(1000);
+    settle();
+    cfg_gap_percent = 25;
+    read_back(root_write(v1, 0));
+    for (int i = 0; i < 6; i++) read_back(trie_write(scratch_macro[1], scratch_node[1], 8 + i, 0));
+    read_scratch();
+    restore_tables();
+    drain();
+    void'(lookup(0, c1, STATUS_WALKED));
+    void'(lookup(1, c3, STATUS_WALKED));
+    drain();
+    send_wait(nop_packet());
+  endtask
+
+  // CORE RESETS
+  task automatic test_reset();
+    int rounds;
+    int both_taken;
+    cycle_limit = 80000;
+    setup_tables(5, 1, 1'b1);
+    phase = 1;
+    warm_up(8);
+    rounds = 6;
+    both_taken = 0;
+    for (int it = 0; it < rounds; it++) begin
+      phase = 50 + it;
+      for (int i = 0; i < 400; i++) begin
+        void'(lookup(0, mixed_key()));
+        void'(lookup(1, mixed_key()));
+      end
+      if (it % 2 == 0) send(route_change_packet());
+      tick(rng.range(30, 250));
+      if (it % 2 == 1) begin
+        while (lu_ready !== 2'b11) tick();
+        rise_next = 1'b1;
+      end
+      if (it == 3) begin
+        fork
+          core_reset_pulse(4);
+          pb_reset_pulse(4 + rng.below(3));
+        join
+      end else if (it == 5) begin
+        core_reset_pulse(4.5);
+      end else begin
+        core_reset_pulse(4);
+      end
+      if (valid_at_reset != 2'b11) fail($sformatf("bench: valid was %b at the asserting edge", valid_at_reset));
+      if (taken_at_reset == 2'b11) both_taken++;
+      restore_tables();
+      drain(40000);
+      for (int i = 0; i < 100; i++) begin
+        void'(lookup(0, mixed_key()));
+        void'(lookup(1, mixed_key()));
+      end
+      drain();
+      check_model();
+    end
+    if (both_taken == 0) fail("bench: no reset was asserted with both ports taking a lookup at the asserting edge");
+  endtask
+
+  // PASS-THROUGH AND RESETS OF EACH DOMAIN
+  task automatic test_passthru();
+    cycle_limit = 60000;
+    setup_tables(3, 0, 1'b0);
+    phase = 1;
+    warm_up(8);
+    phase = 60;
+    traffic_percent = 60;
+    traffic_on = 1'b1;
+    fork
+      traffic();
+    join_none
+
+    // pb reset alone, lookups running
+    for (int i = 0; i < 8; i++) begin
+      tick(rng.range(10, 60));
+      pb_edge_word[1] = 0;
+      pb_edge_word[3] = 0;
+      pb_reset_pulse((i % 3 == 2) ? 5.5 : 4.0);
+      tick(12);
+      note($sformatf("pb reset %0d: word at the first edge after release %s, at the third %s", pb_resets,
+                     (pb_edge_word[1] == 1) ? "dropped" : (pb_edge_word[1] == 2) ? "passed" : "absent",
+                     (pb_edge_word[3] == 1) ? "dropped" : (pb_edge_word[3] == 2) ? "passed" : "absent"));
+      if (pb_edge_word[1] == 0 || pb_edge_word[3] == 0) fail("bench: no pass-through word at the first or third edge after release");
+    end
+
+    // core reset alone, pass-through running
+    for (int i = 0; i < 2; i++) begin
+      tick(rng.range(20, 100));
+      core_reset_pulse(4);
+      restore_tables();
+    end
+
+    // both together from random points
+    for (int i = 0; i < 3; i++) begin
+      tick(rng.range(20, 100));
+      fork
+        core_reset_pulse(4);
+        begin
+          #(0.001 * $itor(rng.below(4000)));
+          pb_reset_pulse(4);
+        end
+      join
+      restore_tables();
+    end
+    tick(100);
+    traffic_on = 1'b0;
+    drain();
+    if (pb_words_out < 1000) fail($sformatf("only %0d pass-through words checked", pb_words_out));
+  endtask
+
+  // RANDOM MIX
+  task automatic test_random();
+    cycle_limit = 80000;
+    setup_tables(6, 1, 1'b1);
+    setup_scratch();
+    phase = 1;
+    warm_up(16);
+    phase = 70;
+    out_ready_percent = (seed % 2 == 1) ? 55 : 90;
+    cfg_gap_percent = (seed % 2 == 1) ? 30 : 5;
+    gap_percent[0] = 10;
+    gap_percent[1] = 25;
+    traffic_percent = 85;
+    traffic_on = 1'b1;
+    fork
+      traffic();
+    join_none
+    for (int t = 0; t < 12000; t++) begin
+      if (cfg_queue.size() == 0 && rng.chance(3)) begin
+        if (rng.chance(10)) begin
+          CfgPacket p;
+          p = begin_packet("scratch writes", OP_WRITE);
+          for (int i = rng.range(1, 6); i > 0; i--) model.put(scratch(rng.below(2), rng.below(16)));
+          build(p);
+          send(p);
+        end else begin
+          send(random_packet());
+        end
+      end
+      tick();
+    end
+    traffic_on = 1'b0;
+    drain();
+    settle();
+    report_phase("random mix", 70);
+    check_model();
+  endtask
