@@ -4,7 +4,6 @@ SHELL := /bin/bash
 
 # SETTINGS
 THREADS ?= 4
-MISS_ENTRIES ?= 16
 CLOCK_PERIOD_PS ?= 833
 export THREADS
 export FLOW_HOME ?= /opt/orfs/flow
@@ -23,7 +22,7 @@ YOSYS := yosys -q
 OPENROAD := openroad -no_init -exit
 
 .PHONY: all synth-bank synth-top floorplan-bank pdn-bank place-bank abstract-bank image-bank \
-  ci-place-bank early-bank ci model bench clean FORCE
+  ci-place-bank ci-views-bank early-bank ci ci-flow model bench clean FORCE
 all: abstract-bank image-bank
 
 # CONTENT STAMPS
@@ -45,14 +44,16 @@ define run
 endef
 
 # SYNTHESIS
+# Both levels take the RTL's parameter defaults, because the top instantiates the bank
+# without overrides.
 SYNTH_SCRIPT := flow/scripts/synth.tcl
 
 $(SYNTH)/rc_bank.stamp: FORCE
-	$(call stamp,$(BANK_RTL) $(SYNTH_SCRIPT),BANK_RTL MISS_ENTRIES CLOCK_PERIOD_PS TOOLS)
+	$(call stamp,$(BANK_RTL) $(SYNTH_SCRIPT),BANK_RTL CLOCK_PERIOD_PS TOOLS)
 
 $(SYNTH)/rc_bank.v: $(SYNTH)/rc_bank.stamp
 	$(call run,DESIGN=rc_bank SYNTH_DIR=$(SYNTH) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
-	  PARAMETERS="MISS_ENTRIES=$(MISS_ENTRIES)" BLACKBOX_MODULES="" RTL_FILES="$(BANK_RTL)" \
+	  PARAMETERS="" BLACKBOX_MODULES="" RTL_FILES="$(BANK_RTL)" \
 	  $(YOSYS) -l $(SYNTH)/rc_bank.log -c $(SYNTH_SCRIPT),$(SYNTH)/logs/1_synth_bank.log)
 	@grep -E "cells$$|Chip area" $(SYNTH)/rc_bank.cells.rpt
 
@@ -102,9 +103,14 @@ place-bank: $(BANK)/4_place.odb
 ci-place-bank: $(BANK)/3_pdn.odb
 	$(call run,DESIGN=rc_bank PLACE_STOP=global $(OPENROAD) flow/scripts/place.tcl,$(BANK)/logs/3_gpl.log)
 
-# The bank's constraints and taps by sign-off, on the globally placed database.
+# EARLY SIGN-OFF
+# Each level's constraints and taps by sign-off, on its placed database. CI gives the bank's
+# globally placed one.
+BANK_SIGNOFF ?= signoff/rc_bank.toml
+EARLY_BANK_DB ?= $(BANK)/4_place.odb
+
 early-bank:
-	signoff run signoff/rc_bank.toml -j $(THREADS) --early $(BANK)/3_gpl.odb --out $(BANK)/signoff_early
+	signoff run $(BANK_SIGNOFF) -j $(THREADS) --early $(EARLY_BANK_DB) --out $(BANK)/early
 
 # BANK VIEWS
 VIEW_CORNERS := SS TT FF
@@ -119,6 +125,16 @@ $(BANK)/views/rc_bank_%.lib: $(BANK)/views.stamp
 $(BANK)/views/rc_bank.lef: $(BANK)/views/rc_bank_SS.lib
 
 abstract-bank: $(foreach corner,$(VIEW_CORNERS),$(BANK)/views/rc_bank_$(corner).lib) $(BANK)/views/rc_bank.lef
+
+# CI times the top against views of the globally placed bank, kept apart from the real ones.
+CI_BANK_VIEWS := $(BANK)/ci_views
+
+$(CI_BANK_VIEWS)/rc_bank_%.lib: $(BANK)/3_gpl.odb flow/scripts/abstract_bank.tcl $(BANK_SETTINGS) $(BANK_SDC)
+	$(call run,CORNER=$* VIEWS_DB=$< VIEWS_DIR=$(CI_BANK_VIEWS) $(OPENROAD) flow/scripts/abstract_bank.tcl,$(BANK)/logs/ci_abstract_$*.log)
+
+$(CI_BANK_VIEWS)/rc_bank.lef: $(CI_BANK_VIEWS)/rc_bank_SS.lib
+
+ci-views-bank: $(foreach corner,$(VIEW_CORNERS),$(CI_BANK_VIEWS)/rc_bank_$(corner).lib) $(CI_BANK_VIEWS)/rc_bank.lef
 
 # PICTURE
 # The layout viewer draws only with a display, so it runs under a virtual one.
@@ -143,7 +159,22 @@ model:
 bench:
 	signoff run signoff/rc_top.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench_top
 
-ci: ci-place-bank bench
+# CI
+# Everything that CI runs besides the bench: the bank through global placement with the
+# flow's checks, sign-off's early checks on both levels (the top on its netlist, against views
+# of the globally placed bank), and the floorplan check on the bank with the check's self-test,
+# whose cases on the top read its floorplan.
+CI_TOP := TOP_BANK_VIEWS=$(CI_BANK_VIEWS)
+
+ci-flow:
+	$(MAKE) ci-place-bank
+	$(MAKE) early-bank EARLY_BANK_DB=$(BANK)/3_gpl.odb
+	$(MAKE) check-floorplan-bank CHECK_BANK_DB=$(BANK)/3_gpl.odb
+	$(MAKE) ci-views-bank synth-top
+	$(MAKE) early-top EARLY_TOP_DB=$(SYNTH)/rc_top.v EARLY_TOP_VARS="-D bank_views=$(CI_BANK_VIEWS)"
+	$(MAKE) floorplan-top check-floorplan-selftest $(CI_TOP)
+
+ci: ci-flow bench
 
 clean::
 	rm -rf $(SYNTH) $(BANK)

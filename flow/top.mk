@@ -11,7 +11,8 @@ TOP_BANK_LIBS := $(foreach corner,$(VIEW_CORNERS),$(TOP_BANK_VIEWS)/rc_bank_$(co
 TOP_ENV := DESIGN=rc_top NETLIST=$(TOP_NETLIST) BANK_LEF=$(TOP_BANK_LEF) \
   $(foreach corner,$(VIEW_CORNERS),BANK_LIB_$(corner)=$(TOP_BANK_VIEWS)/rc_bank_$(corner).lib)
 
-.PHONY: floorplan-top pdn-top place-top ci-place-top image-top check-floorplan check-floorplan-selftest
+.PHONY: floorplan-top pdn-top place-top ci-place-top image-top early-top check-floorplan \
+  check-floorplan-bank check-floorplan-top check-floorplan-selftest signoff-bumps
 
 # TOP FLOORPLAN AND GRID
 $(TOP)/2_floorplan.stamp: $(TOP_NETLIST) $(TOP_BANK_LEF) $(TOP_BANK_LIBS) FORCE
@@ -48,6 +49,25 @@ place-top: $(TOP)/4_place.odb
 ci-place-top: $(TOP)/3_pdn.odb
 	$(call run,$(TOP_ENV) PLACE_STOP=global $(OPENROAD) flow/scripts/place.tcl,$(TOP)/logs/3_gpl.log)
 
+# EARLY SIGN-OFF
+# On the placed database by default; CI gives the synthesized netlist and its own bank views.
+TOP_SIGNOFF ?= signoff/rc_top.toml
+EARLY_TOP_DB ?= $(TOP)/4_place.odb
+EARLY_TOP_VARS ?=
+
+early-top:
+	signoff run $(TOP_SIGNOFF) -j $(THREADS) $(EARLY_TOP_VARS) --early $(EARLY_TOP_DB) --out $(TOP)/early
+
+# BUMPS
+# The sign-off configuration holds the bumps' feed points as the grid stage wrote them,
+# below its BUMPS heading, because it takes no file name for them.
+TOP_FLOW_SIGNOFF := signoff/rc_top_flow.toml
+
+signoff-bumps: $(TOP)/bumps.toml
+	sed -i '/^# BUMPS$$/,$$d' $(TOP_FLOW_SIGNOFF)
+	{ echo '# BUMPS'; echo '# Written by make signoff-bumps from the grid stage (flow/scripts/pdn_top.tcl).'; \
+	  cat $<; } >> $(TOP_FLOW_SIGNOFF)
+
 # PICTURE
 $(TOP)/reports/4_place.png: $(TOP)/4_place.odb
 	@mkdir -p $(@D)
@@ -64,13 +84,16 @@ image-top: $(TOP)/reports/4_place.png
 
 # FLOORPLAN AND SCAN CHECK
 # Each level's placed database against the floorplan and scan targets and its own settings.
-# CI places both levels globally, so those databases are the default.
 CHECK_FLOORPLAN := $(OPENROAD) scripts/check_floorplan.tcl
-CHECK_BANK_DB ?= $(BANK)/3_gpl.odb
-CHECK_TOP_DB ?= $(TOP)/3_gpl.odb
+CHECK_BANK_DB ?= $(BANK)/4_place.odb
+CHECK_TOP_DB ?= $(TOP)/4_place.odb
 
-check-floorplan:
+check-floorplan: check-floorplan-bank check-floorplan-top
+
+check-floorplan-bank:
 	CHECK_LEVEL=rc_bank CHECK_DB=$(CHECK_BANK_DB) $(CHECK_FLOORPLAN)
+
+check-floorplan-top:
 	CHECK_LEVEL=rc_top CHECK_DB=$(CHECK_TOP_DB) $(TOP_ENV) $(CHECK_FLOORPLAN)
 
 # The check must fail on each bad case, and with the message the case is written for.

@@ -11,12 +11,15 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 foreach lib $libs($corner) {
   read_liberty $lib
 }
-read_db $build_dir/4_place.odb
+
+# CI writes its views from the globally placed bank, into a folder of their own.
+set database [expr {[info exists ::env(VIEWS_DB)] ? $::env(VIEWS_DB) : "$build_dir/4_place.odb"}]
+read_db $database
 
 # VIEW CONSTRAINTS
 # The model leaves out the boundary's driving cell, which would otherwise be counted into
 # every arc and again by the top's own drivers.
-set views_dir $build_dir/views
+set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build_dir/views"}]
 file mkdir $views_dir
 set views_sdc $views_dir/rc_bank_$corner.sdc
 set source [open $sdc_func]

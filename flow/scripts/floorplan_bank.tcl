@@ -14,6 +14,9 @@ read_verilog $netlist
 link_design $design
 read_sdc $sdc_func
 
+# Synthesis buffers go, so that placement buffers each net again from where its cells stand.
+remove_buffers
+
 # OUTLINE
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

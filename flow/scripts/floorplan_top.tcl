@@ -13,6 +13,9 @@ foreach lib $libs($slow_corner) {
 read_verilog $netlist
 link_design $design
 
+# Synthesis buffers go, so that placement buffers each net again from where its cells stand.
+remove_buffers
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -107,7 +110,7 @@ set trie_names [instances_of $trie_master]
 if {[llength $trie_names] != 4} {
   error "floorplan: expected four $trie_master, found [llength $trie_names]"
 }
-set trie_y [snap_up $south_band $macro_grid_y]
+set trie_y [snap [expr {($die_height - $trie_height) / 2}] $macro_grid_y]
 set trie_x [list [snap_up [expr {$spine_x0 + $spine_side_gap}] $macro_grid_x]]
 lappend trie_x [snap_up [expr {[lindex $trie_x 0] + $trie_width + $trie_pair_gap}] $macro_grid_x]
 lappend trie_x [snap_up [expr {[lindex $trie_x 1] + $trie_width + $spine_center_gap}] $macro_grid_x]

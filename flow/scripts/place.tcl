@@ -103,7 +103,9 @@ proc flow_checks {report_dir placed} {
 buffer_ports -inputs -outputs
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+# The placer's own buffering only sizes its bins. Kept, it left chains of buffers between
+# neighbouring gates once the cells had gathered, so repair starts afresh after placement.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
 # SCAN CHAINS
 # A level names its chains, or gets one chain of its clock for each pair of scan ports.
@@ -116,6 +118,11 @@ if {![info exists scan_band]} {
 scan_stitch [dict values $scan_flop_map] $scan_chains $scan_band $build_dir/reports/scan_chains.txt
 if {[info exists scan_enable_leaf]} {
   scan_enable_tree $scan_enable_port {*}$scan_enable_leaf $scan_enable_trunk
+}
+if {[info exists reset_registers]} {
+  foreach register $reset_registers {
+    register_tree $register {*}$scan_enable_leaf $scan_enable_trunk
+  }
 }
 eliminate_dead_logic
 
@@ -137,9 +144,10 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 
 # REPAIR
-# Clocks are still ideal here, so hold waits for the tree.
+# Clocks are still ideal here, so hold waits for the tree. Slew and load are repaired with
+# 10% to spare, because legalization lengthens some nets afterwards.
 estimate_parasitics -placement
-repair_design -max_wire_length $repair_max_wire_length
+repair_design -max_wire_length $repair_max_wire_length -slew_margin 10 -cap_margin 10
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_passes 10
 

@@ -171,68 +171,139 @@ proc scan_drive_tail {name net} {
   }
 }
 
-# ENABLE TREE
-# The scan enable reaches every scan flop and clock gate. It gets a tree of its own: the
-# sinks are split in four by location (at the median of the longer side, then of each half)
-# until a part is small enough for one leaf buffer, and each split gets a trunk buffer at the
-# centre of its parts. The sinks first leave the buffers that placement had put on the net,
-# which are then removed as dead logic.
+# FANOUT TREES
+# The scan enable reaches every scan flop and clock gate, and a level's reset register most
+# of its flops. Such a net gets a tree of its own: the sinks are split by location (at the
+# median of the longer side, then of each half) into up to eight parts, but no more than it
+# takes to fit a part on one leaf buffer, until a part is small enough for one leaf, and each
+# split gets a trunk buffer at the centre of its parts. Eight parts keep the tree four stages
+# deep at 5,000 sinks. The sinks first leave the buffers and inverters that synthesis and
+# placement had put on the net, which are then removed as dead logic. Sinks behind an odd
+# number of inverters get a tree of their own behind one inverter.
 proc scan_enable_tree {enable_port leaf_master leaf_size trunk_master} {
   set root [[sta::sta_to_db_port [get_ports $enable_port]] getNet]
   set loads [$root getITerms]
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     set root [[[[lindex $loads 0] getInst] findITerm Y] getNet]
   }
+  fanout_tree $root $leaf_master $leaf_size $trunk_master scan_enable
+}
 
-  set pending [list $root]
-  set sinks {}
+# The tree of a register's output, for a register found by name.
+proc register_tree {register leaf_master leaf_size trunk_master} {
+  set inst [[ord::get_db_block] findInst $register]
+  if {$inst eq "NULL"} {
+    error "fanout: no register $register"
+  }
+  set root "NULL"
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set root [$iterm getNet]
+    }
+  }
+  if {$root eq "NULL"} {
+    error "fanout: $register drives nothing"
+  }
+  fanout_tree $root $leaf_master $leaf_size $trunk_master [regsub -all {[^A-Za-z0-9]+} $register _]
+}
+
+proc fanout_tree {root leaf_master leaf_size trunk_master prefix} {
+  set block [ord::get_db_block]
+  set pending [list $root 0]
+  set sinks(0) {}
+  set sinks(1) {}
   set stale {}
   while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
+    set pending [lassign $pending net parity]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      set repeater [expr {[string match BUF* $master] ? 0 : [string match INV* $master] ? 1 : -1}]
+      if {$repeater >= 0} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
-          lappend pending $output
+          lappend pending $output [expr {$parity ^ $repeater}]
         }
         if {$net eq $root} {
           lappend stale $iterm
         }
       } else {
-        lappend sinks $iterm
+        lappend sinks($parity) $iterm
       }
-    }
-  }
-  foreach iterm $sinks {
-    if {[$iterm getNet] ne $root} {
-      $iterm disconnect
-      $iterm connect $root
     }
   }
   foreach iterm $stale {
     $iterm disconnect
   }
 
-  set points [lmap iterm $sinks {
-    lassign [$iterm getAvgXY] - x y
-    list $x $y [$iterm getInst] [[$iterm getMTerm] getName]
-  }]
-  set ::scan_enable_count 0
-  scan_enable_split $points $leaf_master $leaf_size $trunk_master
-  puts "scan: enable tree has $::scan_enable_count buffers for [llength $sinks] sinks"
+  set ::fanout_prefix $prefix
+  set ::fanout_count 0
+  # The inverter drives only the top of its tree.
+  set inverter INVx4_ASAP7_75t_L
+  foreach parity {0 1} {
+    if {[llength $sinks($parity)] == 0} continue
+    foreach iterm $sinks($parity) {
+      $iterm disconnect
+    }
+    set points [lmap iterm $sinks($parity) {
+      lassign [$iterm getAvgXY] - x y
+      list $x $y [$iterm getInst] [[$iterm getMTerm] getName]
+    }]
+    set ::fanout_root $root
+    if {$parity} {
+      set ::fanout_root [fanout_inverter $root $inverter $points]
+    }
+
+    # Pins of hardened blocks are due earlier than a flop's, so each hangs on the root
+    # through a buffer of its own.
+    set cells {}
+    foreach point $points {
+      set iterm [[lindex $point 2] findITerm [lindex $point 3]]
+      if {[[[lindex $point 2] getMaster] isBlock]} {
+        $iterm connect $::fanout_root
+        fanout_buffer [list $point] $leaf_master
+      } else {
+        $iterm connect $::fanout_root
+        lappend cells $point
+      }
+    }
+    if {[llength $cells] > 0} {
+      fanout_split $cells $leaf_master $leaf_size $trunk_master
+    }
+    puts "fanout: $prefix tree, [llength $points] sinks[expr {$parity ? " behind an inverter" : ""}]"
+  }
+  puts "fanout: $prefix has $::fanout_count buffers and inverters"
 }
 
-# One part of the tree: a leaf buffer for a small part, else four parts and a trunk buffer.
-# Returns {x y instance pin} of the buffer that drives the part.
-proc scan_enable_split {points leaf_master leaf_size trunk_master} {
+# The inverter of a tree whose sinks take the root's complement, at the sinks' centre.
+proc fanout_inverter {root master points} {
+  set block [ord::get_db_block]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  set name "${::fanout_prefix}_$::fanout_count"
+  incr ::fanout_count
+  set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  [$inverter findITerm A] connect $root
+  [$inverter findITerm Y] connect $net
+  $inverter setLocation [expr {round($x)}] [expr {round($y)}]
+  $inverter setPlacementStatus PLACED
+  return $net
+}
+
+# One part of the tree: a leaf buffer for a small part, else up to eight parts and a trunk
+# buffer. Returns {x y instance pin} of the buffer that drives the part.
+proc fanout_split {points leaf_master leaf_size trunk_master} {
   if {[llength $points] <= $leaf_size} {
-    return [scan_enable_buffer $points $leaf_master]
+    return [fanout_buffer $points $leaf_master]
+  }
+  set cuts 1
+  while {$cuts < 3 && [llength $points] > $leaf_size << $cuts} {
+    incr cuts
   }
   set parts [list $points]
-  foreach cut {1 2} {
+  for {set cut 0} {$cut < $cuts} {incr cut} {
     set halves {}
     foreach part $parts {
       set xs [lmap point $part {lindex $point 0}]
@@ -248,30 +319,31 @@ proc scan_enable_split {points leaf_master leaf_size trunk_master} {
   set drivers {}
   foreach part $parts {
     if {[llength $part] > 0} {
-      lappend drivers [scan_enable_split $part $leaf_master $leaf_size $trunk_master]
+      lappend drivers [fanout_split $part $leaf_master $leaf_size $trunk_master]
     }
   }
-  return [scan_enable_buffer $drivers $trunk_master]
+  return [fanout_buffer $drivers $trunk_master]
 }
 
-# A buffer at the centre of its loads, which all hang on the enable's root net. The tool may
-# add to the name it is given, so the buffer is found as the new driver of its loads.
-proc scan_enable_buffer {points master} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+# A buffer at the centre of its loads, which all hang on the tree's root net. It is made in
+# the database directly: the resizer's insert_buffer estimates the root net again at every
+# call, which took over 20 minutes on the top's 11,000 sinks.
+proc fanout_buffer {points master} {
+  set block [ord::get_db_block]
   set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
   set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-  set pins [lmap point $points {
-    get_pins [string cat [[lindex $point 2] getName] / [lindex $point 3]]
-  }]
-  set name "scan_enable_$::scan_enable_count"
-  incr ::scan_enable_count
-  insert_buffer -buffer_cell $master -load_pins $pins -location [list [expr {$x / double($dbu)}] \
-    [expr {$y / double($dbu)}]] -buffer_name $name -net_name ${name}_net
-  set load [[lindex $points 0 2] findITerm [lindex $points 0 3]]
-  foreach iterm [[$load getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [list $x $y [$iterm getInst] A]
-    }
+  set name "${::fanout_prefix}_$::fanout_count"
+  incr ::fanout_count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  foreach point $points {
+    set iterm [[lindex $point 2] findITerm [lindex $point 3]]
+    $iterm disconnect
+    $iterm connect $net
   }
-  error "scan: no buffer drives [[$load getInst] getName]"
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect $::fanout_root
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return [list $x $y $buffer A]
 }

@@ -36,8 +36,11 @@ set slow_corner SS
 suppress_message STA 1212
 
 # FLOORPLAN
-# Outline in the bank's own R0 frame: west is the outer edge, east faces the spine.
-set die_area {0 0 84 118}
+# Outline in the bank's own R0 frame: west is the outer edge, east faces the spine. It is
+# sized for the final revision at 54% outside the macros, which leaves the base near 42%.
+set bank_width 106.0
+set bank_height 131.0
+set die_area [list 0 0 $bank_width $bank_height]
 set core_margin 0.54
 set site asap7sc7p5t
 
@@ -86,5 +89,5 @@ set scan_enable_port scan_en
 set scan_chains [lmap index {0 1 2 3} {list core_clk "scan_in\[$index\]" "scan_out\[$index\]"}]
 set scan_band 5.4                      ;# band height of the serpentine that orders each chain
 set scan_enable_leaf {BUFx4f_ASAP7_75t_L 16}   ;# leaf buffer of the scan enable's tree and its sinks
-set scan_enable_trunk BUFx6f_ASAP7_75t_L
+set scan_enable_trunk BUFx12f_ASAP7_75t_L
 set report_paths 5

@@ -59,14 +59,15 @@ set bank_places {
 
 # Spine, from the west banks' pin edge: a side gap, the first trie pair (MY, R0) with the
 # walker in the gap between their pin edges, the centre gap with the root table, the second
-# pair, and a side gap to the east banks. The south band holds lookup, crossbar and result
-# merge, the north band configuration, update sequencing and test.
+# pair, and a side gap to the east banks. The trie macros are centred on the die's height,
+# so that misses from the north and south banks travel alike. The south band below them
+# holds lookup, crossbar and result merge, the north band configuration, update sequencing
+# and test.
 set trie_master fakeram7_2048x39
 set trie_orients {MY R0 MY R0}
 set spine_side_gap 7.0
 set trie_pair_gap 12.0
 set spine_center_gap 28.0
-set south_band 41.0
 set root_master fakeram_256x64
 set root_orient R0
 
@@ -98,11 +99,12 @@ set pin_groups {
 # PASS-THROUGH
 # Stage 1 sits at the west end of the west channel, stage 2 at the east end of the east channel.
 # The flops are found by name, each stage by a list of patterns that must match exactly 552 of
-# them: synthesis names the second stage after the output ports it drives. Rows along the
+# them: synthesis names the second stage after the ports it drives, of the block or of the
+# pass-through module. Rows along the
 # channel's edges stay outside the region for the buffers that repair adds to these nets.
 set passthru_width 552
 set passthru_stage1 {u_passthru.stage1_*}
-set passthru_stage2 {u_passthru.stage2_* pbw_out_*}
+set passthru_stage2 {u_passthru.stage2_* u_passthru.out_* pbw_out_*}
 set passthru_region_length 64.0
 set passthru_region_margin 1.35
 set passthru_port_buffer BUFx4f_ASAP7_75t_L
@@ -131,6 +133,9 @@ set clock_layers M4-M7
 set repair_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* ICG* SDF* DHL* DLL*}
 set scan_flop_map {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
 set scan_enable_port scan_en
+set scan_enable_leaf {BUFx4f_ASAP7_75t_L 16}   ;# leaf buffer of the scan enable's tree and its sinks
+set scan_enable_trunk BUFx12f_ASAP7_75t_L
+set reset_registers {core_rst_b_n_reg}         ;# registers whose loads get a tree like the scan enable's
 set scan_in_ports [lmap index {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17} {string cat scan_in\[ $index \]}]
 set scan_out_ports [lmap index {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17} {string cat scan_out\[ $index \]}]
 
