@@ -861,9 +861,13 @@ by the update, with two ways, two miss entries, two walk contexts, one walk
 credit, three lookups in flight and one prefix update. They check that a
 lookup issued after ``upd_done`` gets the current route and every other answer
 is a route the key has had, that every lookup is answered once, that a state
-with everything answered and the update acknowledged stays reachable, and that
-no valid way holds a stale route after ``upd_done`` or a key twice. rumur
-2025.02.02 runs them in ``make model``, in about 2.5 minutes with compilation.
+with everything answered and the update acknowledged stays reachable, that no
+valid way holds a stale route after ``upd_done`` or a key twice, and that no
+walk or fill of the old generation is left after ``upd_done``. The rule
+checked is the one in sections Fill refusal and Update done, with the drain of
+every entry open at the latch and the latched command ending with
+``upd_done``. rumur 2025.02.02 runs them in ``make model``, in about 2.7
+minutes with compilation.
 
 .. list-table::
    :header-rows: 1
@@ -874,20 +878,20 @@ no valid way holds a stale route after ``upd_done`` or a key twice. rumur
      - time
    * - message
      - one set
-     - 137,292
+     - 117,752
      - 5 s
    * - pipeline
      - one set, write one cycle after its read
-     - 655,353
-     - 35 s
+     - 671,513
+     - 40 s
    * - pipeline
      - one set, write two cycles after its read
-     - 736,008
-     - 39 s
+     - 757,273
+     - 47 s
    * - pipeline
      - two sets, the scan passing the keys' set
-     - 890,652
-     - 45 s
+     - 914,444
+     - 52 s
 
 Each rejected rule gives a counterexample (``make -C model variants``).
 
@@ -903,12 +907,13 @@ Each rejected rule gives a counterexample (``make -C model variants``).
        set, is not refused, and the old route stays cached after
        ``upd_done``.
    * - ``upd_done`` after the last scan read
-     - ``upd_done`` pulses before the scan write of the last set, and a lookup
-       of that set in the next cycle hits the old route.
+     - ``upd_done`` pulses before the scan write of the last set, with the old
+       route still cached, so a lookup of that set in the next cycle would hit
+       it.
    * - no drain of older walks
-     - A walk that read the trie before the update is still out at
-       ``upd_done``, and a lookup that merges into it afterwards gets the old
-       route.
+     - A fill whose walk read the trie before the update is still open at
+       ``upd_done``. The latched command ends with ``upd_done``, so the fill
+       is not refused and writes the old route.
    * - two fills open at once
      - Two fills read one set, and the second rebuilds the data word from its
        stale read, leaving a valid tag over a next hop never written. No update
@@ -917,11 +922,12 @@ Each rejected rule gives a counterexample (``make -C model variants``).
 The models also settled points that this document first left open:
 
 - ``upd_done`` waits for every entry that was allocated and not closed when
-  the update was latched. Waiting only for entries still waiting for their
-  walk relied on the other fills finishing before the scan, which holds at
-  256 sets, but with one or two sets the models reach an old-generation fill
-  still open after ``upd_done``. With the drain set above nothing of the old
-  generation is left, so the refusal can end at ``upd_done``.
+  the update was latched. With this drain nothing of the old generation is
+  left at ``upd_done``, so the refusal can end there. Waiting only for entries
+  still waiting for their walk also passes, but only if the latched command
+  stays in force after ``upd_done``. It relied on the other fills finishing
+  before the scan, which holds at 256 sets, but with one or two sets the
+  models reach an old-generation fill still open after ``upd_done``.
 - A lookup compared with the entries in cycle 5 joins its entry in cycle 6
   even if the result is stored in between, and the entry must not free while
   such a waiter is added. A trial that missed this lost the lookup, and the

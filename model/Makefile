@@ -79,7 +79,7 @@ define fail
 	if [ $$rc -ne 0 ] && echo "$$reason" | grep -qE 'invariant ".*" failed|Assertion failed|liveness property ".*" violated' && \
 	   ! echo "$$reason" | grep -q "undefined value"; then \
 	  echo "$$reason"; \
-	  echo "$(1): counterexample of $$(wc -l < $(BUILD)/$(1).trace) steps in $(BUILD)/$(1).trace"; \
+	  echo "$(1): counterexample of $$(grep -c '^Rule' $(BUILD)/$(1).trace) steps in $(BUILD)/$(1).trace"; \
 	else echo "$(1): no counterexample, see $(BUILD)/$(1).log"; exit 1; fi
 endef
 

@@ -11,9 +11,9 @@ const
   -- 0 specified rule
   -- 1 refusal keyed to the scan write, fill write not held by the scan
   -- 2 upd_done after the last scan read
-  -- 3 no drain, refusal only while scanning
+  -- 3 no drain
   -- 4 two fills open at once
-  -- 5 drain also waits for results already in hand
+  -- 5 drain only of walks still out, latched command kept after upd_done
   -- 6 refusal keyed to the scan write, fill write held by the scan
   -- 7 refusal keyed to the scan read, fill write not held by the scan
   VARIANT: 0;
@@ -351,7 +351,7 @@ ruleset e: entry_t do
       fill_done(e);
     else
       entries[e].state := E_RESULT;
-      if VARIANT != 5 then
+      if VARIANT = 5 then
         entries[e].drain := false;
       end;
     end;
@@ -504,10 +504,10 @@ begin
   upd.ptr := 0;
   for e: entry_t do
     if VARIANT = 5 then
+      entries[e].drain := entries[e].state = E_QUEUED | entries[e].state = E_SENT;
+    elsif VARIANT != 3 then
       entries[e].drain := entries[e].state = E_QUEUED | entries[e].state = E_SENT |
                           entries[e].state = E_RESULT;
-    elsif VARIANT != 3 then
-      entries[e].drain := entries[e].state = E_QUEUED | entries[e].state = E_SENT;
     end;
   end;
   updq := false;
@@ -551,15 +551,11 @@ begin
   assert !doneq "second upd_done in flight";
   doneq := true;
   done_sent := true;
-end;
-
-rule "update closes"
-  VARIANT = 3 & upd.latched & done_sent & upd.phase = SC_FIN
-==>
-begin
-  undefine upd;
-  upd.latched := false;
-  upd.phase := SC_IDLE;
+  if VARIANT != 5 then
+    undefine upd;
+    upd.latched := false;
+    upd.phase := SC_IDLE;
+  end;
 end;
 
 rule "acknowledgement"
@@ -588,8 +584,8 @@ invariant "one way per key"
     (w != x & tags[s][w].valid & tags[s][x].valid) -> tags[s][w].key != tags[s][x].key
   end end end;
 
-invariant "no walk of the old generation after upd_done"
-  VARIANT != 5 | !done_sent |
+invariant "no walk or fill of the old generation after upd_done"
+  VARIANT = 3 | VARIANT = 5 | !done_sent |
   (forall e: entry_t do
      (fillq[e].valid -> fillq[e].gen = gen) &
      (entries[e].state = E_RESULT -> entries[e].gen = gen)
@@ -616,6 +612,11 @@ cover "new generation fill open while scanning"
 cover "late lookup waiting"
   exists t: token_t do tokens[t].busy & tokens[t].late end;
 
+cover "scan finished, upd_done waits for a result in hand"
+  VARIANT = 3 | VARIANT = 5 |
+  (upd.latched & !done_sent & upd.phase = SC_FIN &
+   exists e: entry_t do entries[e].drain & entries[e].state = E_RESULT end);
+
 cover "old generation fill still to be written after upd_done"
-  VARIANT = 5 |
+  VARIANT != 5 |
   (done_sent & exists e: entry_t do entries[e].state = E_RESULT & entries[e].gen != gen end);

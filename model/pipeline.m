@@ -21,9 +21,9 @@ const
   -- 0 specified rule
   -- 1 refusal keyed to the scan write, fill write not held by the scan
   -- 2 upd_done after the last scan read
-  -- 3 no drain, refusal only while scanning
+  -- 3 no drain
   -- 4 two fills open at once
-  -- 5 drain also waits for results already in hand
+  -- 5 drain only of walks still out, latched command kept after upd_done
   -- 6 refusal keyed to the scan write, fill write held by the scan
   -- 7 refusal keyed to the scan read, fill write not held by the scan
   VARIANT: 0;
@@ -414,8 +414,6 @@ ruleset lu: 0..2; wk: 0..NCTX; cf: 0..1 do
       done_next := upd.latched & !done_seen & !draining() &
                    (upd.phase = SC_FIN |
                     (upd.ptr = NSET - 1 & (upd.phase = SC_RDATA | upd.phase = SC_WRITE)));
-    elsif VARIANT = 3 then
-      done_next := upd.latched & !done_seen & upd.phase = SC_FIN;
     else
       done_next := upd.latched & !done_seen & upd.phase = SC_FIN & !draining();
     end;
@@ -732,7 +730,7 @@ ruleset lu: 0..2; wk: 0..NCTX; cf: 0..1 do
         entries[e].drain := false;
       else
         entries[e].state := E_RESULT;
-        if VARIANT != 5 then
+        if VARIANT = 5 then
           entries[e].drain := false;
         end;
       end;
@@ -786,11 +784,11 @@ ruleset lu: 0..2; wk: 0..NCTX; cf: 0..1 do
     end;
 
     -- UPDATE DONE
-    -- the latched command stays in force until the next upd_valid
+    -- variant 5 keeps the latched command in force until the next upd_valid
     done_pulse := done_next;
     if done_next then
       done_seen := true;
-      if VARIANT = 3 then
+      if VARIANT != 5 then
         clear_update();
       end;
     end;
@@ -817,11 +815,11 @@ ruleset lu: 0..2; wk: 0..NCTX; cf: 0..1 do
         for x: entry_t do
           if VARIANT = 5 then
             entries[x].drain := busy_before[x] &
-                                (entries[x].state = E_QUEUED | entries[x].state = E_SENT |
-                                 entries[x].state = E_RESULT);
+                                (entries[x].state = E_QUEUED | entries[x].state = E_SENT);
           elsif VARIANT != 3 then
             entries[x].drain := busy_before[x] &
-                                (entries[x].state = E_QUEUED | entries[x].state = E_SENT);
+                                (entries[x].state = E_QUEUED | entries[x].state = E_SENT |
+                                 entries[x].state = E_RESULT);
           end;
         end;
         cfg := CF_WAIT;
@@ -856,8 +854,12 @@ ruleset lu: 0..2; wk: 0..NCTX; cf: 0..1 do
       bg_wait = HOLD_AFTER;
     cover "walk finds no route"
       exists x: entry_t do entries[x].state = E_FILLED & entries[x].noroute end;
+    cover "scan finished, upd_done waits for a result in hand"
+      VARIANT = 3 | VARIANT = 5 |
+      (upd.latched & !done_seen & upd.phase = SC_FIN &
+       exists x: entry_t do entries[x].drain & entries[x].state = E_RESULT end);
     cover "old generation fill still to be written after upd_done"
-      VARIANT = 5 |
+      VARIANT != 5 |
       (done_seen & exists x: entry_t do entries[x].state = E_RESULT & entries[x].gen != gen end);
   end;
 end;
@@ -877,8 +879,8 @@ invariant "one way per key"
     (w != x & tags[s][w].valid & tags[s][x].valid) -> tags[s][w].key != tags[s][x].key
   end end end;
 
-invariant "no walk of the old generation after upd_done"
-  VARIANT != 5 | !done_seen |
+invariant "no walk or fill of the old generation after upd_done"
+  VARIANT = 3 | VARIANT = 5 | !done_seen |
   ((fill_in.valid -> fill_in.gen = gen) &
    (forall e: entry_t do entries[e].state = E_RESULT -> entries[e].gen = gen end) &
    (forall c: ctx_t do ctx[c].state != C_IDLE -> ctx[c].gen = gen end));
