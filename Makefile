@@ -180,3 +180,6 @@ clean::
 	rm -rf $(SYNTH) $(BANK)
 
 -include flow/top.mk
+-include flow/backend.mk
+-include flow/checks.mk
+-include eco/final.mk

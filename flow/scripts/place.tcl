@@ -149,6 +149,11 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 estimate_parasitics -placement
 repair_design -max_wire_length $repair_max_wire_length -slew_margin 10 -cap_margin 10
 estimate_parasitics -placement
+# Setup repair alone may swap cells to SLVT, so the share stays with the paths that need it.
+unset_dont_use $repair_timing_flavors
+set_dont_use [lmap pattern $repair_dont_use {
+  expr {$pattern in $repair_timing_flavors ? [continue] : $pattern}
+}]
 repair_timing -setup -repair_tns 100 -max_passes 10
 
 # DETAILED PLACEMENT

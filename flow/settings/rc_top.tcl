@@ -131,6 +131,7 @@ set repair_max_wire_length 100                  ;# the pass-through crosses a ba
 set signal_layers M2-M7
 set clock_layers M4-M7
 set repair_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* ICG* SDF* DHL* DLL*}
+set repair_timing_flavors {*_ASAP7_75t_SL}  ;# setup repair alone may swap cells to these
 set scan_flop_map {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
 set scan_enable_port scan_en
 set scan_enable_leaf {BUFx4f_ASAP7_75t_L 16}   ;# leaf buffer of the scan enable's tree and its sinks

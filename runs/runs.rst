@@ -1,0 +1,82 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is at SS with ideal clocks
+until the clock tree is built. Hold is judged only after the tree, and overflow
+and DRC only after routing, so those columns stay empty before. Area is the
+standard-cell area with taps, and utilization is of the area outside the macros.
+A record of each run that changed the flow or the RTL is linked in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2), utilization
+     - record
+   * - P1
+     - rc_bank, 84 x 118 um, ``MISS_ENTRIES`` 16
+     - placement
+     - +8.8
+     - 0
+     -
+     -
+     -
+     -
+     - :doc:`size`
+   * - P2
+     - rc_top, 361.5 x 276.2 um
+     - placement
+     - -446 (scan enable), -197.6 (core_clk)
+     -
+     -
+     -
+     -
+     - 27.7%
+     - :doc:`placement`
+   * - P3
+     - rc_bank, 106 x 131 um, ``MISS_ENTRIES`` 22
+     - placement
+     - +2.6
+     - 0
+     -
+     -
+     -
+     - 4,028.8, 42.8%
+     - :doc:`placement`
+   * - P4
+     - rc_top
+     - placement
+     - -61.6
+     - -3,927.1
+     -
+     -
+     -
+     - 8,086.9, 28.2%
+     - :doc:`placement`
+   * - P5
+     - rc_top
+     - placement
+     - -24.2
+     - -1,037.4
+     -
+     -
+     -
+     - 8,069.1, 28.1%
+     - :doc:`placement`
+   * - P6
+     - rc_bank
+     - placement
+     - +3.1
+     - 0
+     -
+     -
+     -
+     - 4,027.6, 42.8%
+     - :doc:`placement`
