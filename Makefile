@@ -22,7 +22,7 @@ YOSYS := yosys -q
 OPENROAD := openroad -no_init -exit
 
 .PHONY: all synth-bank synth-top floorplan-bank pdn-bank place-bank abstract-bank image-bank \
-  ci-place-bank ci-views-bank early-bank ci ci-flow model bench clean FORCE
+  ci-place-bank ci-views-bank early-bank ci ci-flow model bench record clean FORCE
 all: abstract-bank image-bank
 
 # CONTENT STAMPS
@@ -175,6 +175,16 @@ ci-flow:
 	$(MAKE) floorplan-top check-floorplan-selftest $(CI_TOP)
 
 ci: ci-flow bench
+
+# RECORDS
+# The pictures and report excerpts under runs/ are copies of the build's, made here.
+record:
+	cp $(BANK)/reports/4_place.png runs/rc_bank_place.png
+	cp $(BUILD)/rc_top/reports/4_place.png runs/rc_top_place.png
+	cp $(BANK)/reports/4_place.summary.rpt runs/reports/rc_bank_4_place.summary.rpt
+	cp $(BUILD)/rc_top/reports/4_place.summary.rpt runs/reports/rc_top_4_place.summary.rpt
+	sed -n '/group core_clk/,/group pb_clk/p' $(BUILD)/rc_top/reports/4_place.endpoints.rpt | head -16 \
+	  > runs/reports/rc_top_4_place.endpoints.rpt
 
 clean::
 	rm -rf $(SYNTH) $(BANK)

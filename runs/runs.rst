@@ -6,6 +6,7 @@ until the clock tree is built. Hold is judged only after the tree, and overflow
 and DRC only after routing, so those columns stay empty before. Area is the
 standard-cell area with taps, and utilization is of the area outside the macros.
 A record of each run that changed the flow or the RTL is linked in the last column.
+The pictures and report excerpts here are copied from the build by ``make record``.
 
 .. list-table::
    :header-rows: 1

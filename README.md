@@ -1,0 +1,107 @@
+# Coolabah-RC
+
+Coolabah-RC is the VPC route cache of the DPU, built in ASAP7 for 1.2 GHz at SS. Two
+lookup ports each take one 40-bit key (VRF and IPv4 destination) per cycle. A 2x4
+crossbar spreads the lookups over four identical cache banks, each a 4-way, 256-set
+cache in five SRAMs. Misses merge per bank and go to a shared walker at the top, which
+walks a leaf-pushed trie with 4-bit strides over four 2048x39 macros. Route updates
+arrive as configuration packets, and every bank scans and clears the keys an update
+covers before it is acknowledged. A 552-bit packet-buffer bus crosses the block in two
+register stages on its own clock.
+
+The top level `rc_top` holds four placed copies of the hardened partition `rc_bank`,
+25 SRAMs in all. The base revision is in `rtl/`. The final revision (ECMP member
+selection and group invalidate) is a patch in `eco/` that the build applies to a copy.
+
+<img src="runs/rc_top_place.png" width="480" alt="rc_top after placement: four banks
+beside a spine with the four trie macros, the root table, and the lookup and
+configuration logic">
+
+The top level after placement (run P5): banks `u_bank0` and `u_bank2` west in R0,
+`u_bank1` and `u_bank3` east in MY, the trie macros in the spine.
+
+## Status
+
+Not signed off. Both levels are placed at full size on their floorplans, and no level
+has been through the clock tree or routing yet. The figures below come from commit
+8edadeb unless a row says otherwise.
+
+| target | bound | measured | run |
+|---|---|---|---|
+| `core_clk` setup at SS, placed, ideal clocks | -42 ps or better at placement, 0 at sign-off | bank +3.1 ps, top -24.2 ps | P6, P5 (`runs/placement.rst`) |
+| `pb_clk` setup at SS, placed | 0 ps | +230.7 ps | P5 |
+| hold at FF | 0 ps | not measured (no clock tree yet) | |
+| lookups per cycle, ports on different banks | 2.0 | 2.0000 | bench `test=workload` |
+| hit latency, uncontended | at most 10 cycles | 8 | bench `test=workload` |
+| lookups per cycle, random keys on a warm cache | 1.99 | 1.998 | bench `test=workload` |
+| walks per cycle, mixed VRFs and lengths | 0.5 | 0.694 | bench `test=workload` |
+| eight-level walks alone | one every two cycles | 400 in 811 cycles (0.493), **miss** | bench `test=walks` |
+| bank cells, base | about 23,000 | 22,991 at synthesis, 23,688 placed | `runs/size.rst`, P6 |
+| bank cells, final | about 25,000 (corrected to 29,600) | 28,936 at synthesis | `make synth-bank-final` |
+| top cells of its own | about 17,000 (corrected to 41,000) | 40,823 at synthesis, 45,871 placed | P5 |
+| bank utilization outside the macros | 54% final, base about 50% | base 42.8% placed, final not placed | P6 |
+| outline | about 1.3:1, frozen at RTL freeze | 361.5 x 276.2 um (99,858 um2, 1.31:1), provisional | `make floorplan-top` |
+| channels between partitions | at most 12 um | 11.99 um | `make floorplan-top` |
+| SLVT share | at most 35% | top 317 cells, bank 31 cells (under 1%) | P5, P6 |
+| static IR drop | 0.5% bank, 2.5% top | not run | |
+| sign-off | SIGNOFF PASS at every level | lock, design and early checks pass; bench fails on `test=walks` | `make bench`, `make early-bank early-top` |
+
+### Closed
+
+- Specification, interface and review table (`doc/`).
+- Protocol models of fill, scan and update (`make model`).
+- RTL of both levels, full size, and the testbench with its reference model.
+- Both levels placed within 5% of the period on their designed floorplans.
+
+### Open
+
+- Eight-level walks alone complete at 0.493 per cycle, not 0.5 (`tb/pending`).
+- Clock trees, routing, GDS, the bank's timing views from the routed block, and the
+  whole `signoff run` at both levels.
+- The project's own checks that need a routed design: scan shift simulation, flat
+  timing across the hierarchy, skew, IR drop.
+- Coverage in CI, and mutants in CI.
+- The outline is provisional until RTL freeze.
+
+## Building
+
+`make` builds the bank through placement and its views. The main targets:
+
+| target | result |
+|---|---|
+| `make synth-bank synth-top` | netlists in `build/synth/` |
+| `make place-bank place-top` | placed databases in `build/rc_bank/`, `build/rc_top/` |
+| `make abstract-bank` | the bank's LEF and Liberty per corner, for the top |
+| `make synth-bank-final` | the final revision's bank netlist, from `eco/final.patch` |
+| `make early-bank early-top` | sign-off's early checks on the placed databases |
+| `make check-floorplan check-floorplan-selftest` | the floorplan and scan check, and its cases that must fail |
+| `make bench` | sign-off's lock, design and bench checks on the testbench |
+| `make model` | the Murphi models (about three minutes, outside CI) |
+| `make ci` | everything CI runs |
+
+`THREADS` (default 4) sets the thread count of every tool, and runs repeat exactly at
+a fixed count. Stages rerun when the content of their inputs changes.
+
+## Testing
+
+The test command is `.ci/run`, which installs what it needs and runs `make ci`: the
+bench under sign-off, the bank through global placement with the flow's checks,
+sign-off's early checks on both levels, and the floorplan check with its self-test.
+
+## Tools
+
+- `signoff` 1.6, the machine's sign-off command. Only its SIGNOFF PASS signs off the
+  design, and the project writes no check of its own that it makes.
+- Yosys with `read_slang`, OpenROAD 26Q2 and OpenSTA, and the ASAP7 platform of
+  OpenROAD-flow-scripts (`FLOW_HOME`).
+- Verilator 5 for the testbench, Icarus Verilog 13.
+- rumur (Debian package) and a C compiler for `make model`.
+- xvfb-run for the layout pictures.
+
+## Documents
+
+- `doc/spec.rst`: the specification, with floorplan, clocking, resets, scan and budgets.
+- `doc/interface.rst`: ports, packet formats, orderings and resets as seen outside.
+- `doc/design_review.rst`: review findings and the test or run that covers each.
+- `runs/`: the run table and a record of each run that decided something.
+- `eco/README.rst`: the final revision's patch.
