@@ -76,7 +76,8 @@
   "macros": [
     "fakeram_256x64",
     "fakeram_256x128",
-    "fakeram7_2048x39"
+    "fakeram7_2048x39",
+    "rc_bank"
   ],
   "platform": "asap7",
   "flow": {

@@ -363,8 +363,13 @@ cycle the walker may pick one request for its root read:
 
 1. a request that has been the oldest for 64 cycles, so that none starves,
 2. else the oldest request whose start macro has the fewest walks heading to
-   it (walks whose next read is on that macro),
-3. else the oldest request.
+   it (walks whose next read is on that macro) among the start macros of the
+   queued requests.
+
+The comparison is made among the queued start macros, not all four, because
+a table's VRFs need not cover every start macro. A macro that no queued
+request starts on would otherwise be preferred for long stretches, and the
+choice would fall back to age alone.
 
 A request is picked only when a walk context is sure to be free after its root
 read. The root read records the generation of that cycle. A walk whose root

@@ -121,10 +121,12 @@ module rc_walker (
   logic [4:0]             walk_count [4];       // walks whose next read is on each macro
   logic [4:0]             count_q [4];
   logic [4:0]             count_now [4];        // with the walk chosen two cycles ago
-  logic [3:0]             fewest_now;
-  logic [3:0]             fewest_after [4];     // as if one more walk were on the given macro
-  logic [3:0]             prefer_plain;
-  logic [3:0]             prefer_after [4];
+  logic [3:0]             light_now [4];        // bit k: no more walks than on macro k
+  logic [3:0]             light_plus [4][4];    // as if one more walk were on the given macro
+  logic [3:0]             light_plain [4];
+  logic [3:0]             light_after [4][4];
+  logic [3:0]             light [4];
+  logic [3:0]             start_queued;         // some queued miss starts on the macro
   logic [3:0]             prefer;
   logic [QUEUE_SIZE-1:0]  queue_match;
   logic [QUEUE_SIZE-1:0]  oldest;
@@ -316,7 +318,10 @@ module rc_walker (
   // A new walk should start on the macro that the fewest walks are heading
   // for, so that the four macros stay busy. The counts take a cycle and the
   // comparison another. The walk chosen two cycles ago is added to the
-  // counts, and the one chosen in the last cycle through fewest_after.
+  // counts, and the one chosen in the last cycle through light_after.
+  // Every pair of macros is compared, because the lightest macro often has
+  // no queued miss (no VRF of the table may start there) and the choice then
+  // falls to the lightest macro that has one.
   always_comb begin
     for (int m = 0; m < 4; m++) begin
       logic [CONTEXTS+1:0] heading;
@@ -329,21 +334,15 @@ module rc_walker (
       count_now[m]  = count_q[m] + {4'd0, request_fresh & request_on[m]};
     end
     for (int m = 0; m < 4; m++) begin
-      fewest_now[m] = 1'b1;
-      for (int r = 0; r < 4; r++) begin
-        fewest_after[r][m] = 1'b1;
-      end
       for (int k = 0; k < 4; k++) begin
-        if (k != m) begin
-          fewest_now[m] = fewest_now[m] & (count_now[m] <= count_now[k]);
-          for (int r = 0; r < 4; r++) begin
-            if (r == m) begin
-              fewest_after[r][m] = fewest_after[r][m] & (count_now[m] < count_now[k]);
-            end else if (r == k) begin
-              fewest_after[r][m] = fewest_after[r][m] & ({1'b0, count_now[m]} <= {1'b0, count_now[k]} + 6'd1);
-            end else begin
-              fewest_after[r][m] = fewest_after[r][m] & (count_now[m] <= count_now[k]);
-            end
+        light_now[m][k] = count_now[m] <= count_now[k];
+        for (int r = 0; r < 4; r++) begin
+          if (r == m && r != k) begin
+            light_plus[r][m][k] = count_now[m] < count_now[k];
+          end else if (r == k && r != m) begin
+            light_plus[r][m][k] = {1'b0, count_now[m]} <= {1'b0, count_now[k]} + 6'd1;
+          end else begin
+            light_plus[r][m][k] = count_now[m] <= count_now[k];
           end
         end
       end
@@ -352,31 +351,49 @@ module rc_walker (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      prefer_plain <= '1;
       for (int m = 0; m < 4; m++) begin
-        count_q[m]      <= '0;
-        prefer_after[m] <= '1;
+        count_q[m]     <= '0;
+        light_plain[m] <= '1;
+        for (int r = 0; r < 4; r++) begin
+          light_after[r][m] <= '1;
+        end
       end
     end else begin
-      prefer_plain <= fewest_now;
       for (int m = 0; m < 4; m++) begin
-        count_q[m]      <= walk_count[m];
-        prefer_after[m] <= fewest_after[m];
+        count_q[m]     <= walk_count[m];
+        light_plain[m] <= light_now[m];
+        for (int r = 0; r < 4; r++) begin
+          light_after[r][m] <= light_plus[r][m];
+        end
       end
     end
   end
 
   always_comb begin
-    prefer = request_fresh ? '0 : prefer_plain;
-    for (int r = 0; r < 4; r++) begin
-      prefer = prefer | ({4{request_fresh & request_on[r]}} & prefer_after[r]);
+    for (int m = 0; m < 4; m++) begin
+      light[m] = request_fresh ? '0 : light_plain[m];
+      for (int r = 0; r < 4; r++) begin
+        light[m] = light[m] | ({4{request_fresh & request_on[r]}} & light_after[r][m]);
+      end
+      start_queued[m] = 1'b0;
+      for (int i = 0; i < QUEUE_SIZE; i++) begin
+        start_queued[m] = start_queued[m] | (queue_valid[i] & (queue_slot[i][33:32] == m[1:0]));
+      end
+    end
+    for (int m = 0; m < 4; m++) begin
+      prefer[m] = start_queued[m];
+      for (int k = 0; k < 4; k++) begin
+        if (k != m) begin
+          prefer[m] = prefer[m] & (~start_queued[k] | light[m][k]);
+        end
+      end
     end
   end
 
   // ROOT READ CHOICE
   // Any queued miss can go. The oldest one whose first macro is preferred
-  // goes, or the oldest of all when none is. A miss that has stayed oldest
-  // for 64 cycles goes next, so that none waits forever. A miss is taken only
+  // goes, and a queued miss always has a preferred macro. A miss that has
+  // stayed oldest for 64 cycles goes next, so that none waits forever. A miss is taken only
   // when a context is sure to be free after its root read and an early
   // NO_ROUTE would find room.
   assign urgent = wait_count[6];
@@ -386,7 +403,7 @@ module rc_walker (
     for (int i = 0; i < QUEUE_SIZE; i++) begin
       queue_match[i] = queue_valid[i] & prefer[queue_slot[i][33:32]];
     end
-    if (urgent | ~(|queue_match)) begin
+    if (urgent) begin
       pick = oldest;
     end else begin
       pick = first_arrived(queue_match, queue_ahead);
