@@ -182,6 +182,7 @@ record:
 	cp $(BANK)/reports/4_place.png runs/rc_bank_place.png
 	cp $(BUILD)/rc_top/reports/4_place.png runs/rc_top_place.png
 	cp $(BANK)/reports/4_place.summary.rpt runs/reports/rc_bank_4_place.summary.rpt
+	cp $(BUILD)/final/rc_bank/reports/4_place.summary.rpt runs/reports/rc_bank_final_4_place.summary.rpt
 	cp $(BUILD)/rc_top/reports/4_place.summary.rpt runs/reports/rc_top_4_place.summary.rpt
 	sed -n '/group core_clk/,/group pb_clk/p' $(BUILD)/rc_top/reports/4_place.endpoints.rpt | head -16 \
 	  > runs/reports/rc_top_4_place.endpoints.rpt

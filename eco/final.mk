@@ -36,3 +36,23 @@ synth-bank-final: $(FINAL_SYNTH)/rc_bank.v
 
 clean::
 	rm -rf $(FINAL)
+
+# FLOORPLAN AND PLACEMENT
+# The final bank goes through the base's scripts and settings, into its own folder, so that
+# its utilization is measured in the frozen outline.
+FINAL_BANK := $(FINAL)/rc_bank
+FINAL_BANK_ENV := DESIGN=rc_bank BANK_DIR=$(FINAL_BANK) BANK_NETLIST=$(FINAL_SYNTH)/rc_bank.v
+
+$(FINAL_BANK)/2_floorplan.odb: $(FINAL_SYNTH)/rc_bank.v flow/scripts/floorplan_bank.tcl flow/scripts/scan.tcl $(BANK_SETTINGS) $(BANK_SDC)
+	$(call run,$(FINAL_BANK_ENV) $(OPENROAD) flow/scripts/floorplan_bank.tcl,$(FINAL_BANK)/logs/2_floorplan.log)
+
+$(FINAL_BANK)/3_pdn.odb: $(FINAL_BANK)/2_floorplan.odb flow/scripts/pdn_bank.tcl
+	$(call run,$(FINAL_BANK_ENV) $(OPENROAD) flow/scripts/pdn_bank.tcl,$(FINAL_BANK)/logs/3_pdn.log)
+
+$(FINAL_BANK)/4_place.odb: $(FINAL_BANK)/3_pdn.odb flow/scripts/place.tcl
+	$(call run,$(FINAL_BANK_ENV) $(OPENROAD) flow/scripts/place.tcl,$(FINAL_BANK)/logs/4_place.log)
+	@head -3 $(FINAL_BANK)/reports/4_place.summary.rpt
+
+place-bank-final: $(FINAL_BANK)/4_place.odb
+
+.PHONY: place-bank-final

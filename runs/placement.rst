@@ -87,3 +87,12 @@ endpoints in the walker. They must be met at the clock tree, which adds skew,
 so the walker's exit and start choice is the first candidate for an RTL change.
 The SLVT counts above are instance counts from the placed netlists, taps
 included in the total.
+
+Final revision in the same outline (P7)
+---------------------------------------
+
+The final revision's bank (``make place-bank-final``, the base scripts and
+settings on the patched netlist) fills 54.6% of the area outside the macros,
+against the 54% the outline was sized for. It has 30,013 cells and misses by
+8.1 ps at ``u_out.rsp_nexthop``, the end of the member selection on the hit
+path. The base bank in the same outline fills 42.8%.

@@ -81,3 +81,13 @@ The pictures and report excerpts here are copied from the build by ``make record
      -
      - 4,027.6, 42.8%
      - :doc:`placement`
+   * - P7
+     - rc_bank, final revision, 106 x 131 um
+     - placement
+     - -8.1
+     - -83.2
+     -
+     -
+     -
+     - 5,139.1, 54.6%
+     - :doc:`placement`

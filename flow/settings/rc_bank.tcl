@@ -1,7 +1,8 @@
 # DESIGN
 set design rc_bank
-set build_dir build/rc_bank
-set netlist build/synth/rc_bank.v
+# The final revision is built from its own netlist into its own folder.
+set build_dir [expr {[info exists ::env(BANK_DIR)] ? $::env(BANK_DIR) : "build/rc_bank"}]
+set netlist [expr {[info exists ::env(BANK_NETLIST)] ? $::env(BANK_NETLIST) : "build/synth/rc_bank.v"}]
 set sdc_func constraints/rc_bank_func.sdc
 set sdc_shift constraints/rc_bank_shift.sdc
 set clock_port core_clk

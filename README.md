@@ -39,7 +39,7 @@ has been through the clock tree or routing yet. The figures below come from comm
 | bank cells, base | about 23,000 | 22,991 at synthesis, 23,688 placed | `runs/size.rst`, P6 |
 | bank cells, final | about 25,000 (corrected to 29,600) | 28,936 at synthesis | `make synth-bank-final` |
 | top cells of its own | about 17,000 (corrected to 41,000) | 40,823 at synthesis, 45,871 placed | P5 |
-| bank utilization outside the macros | 54% final, base about 50% | base 42.8% placed, final not placed | P6 |
+| bank utilization outside the macros | 54% final, base about 50% | final 54.6%, base 42.8%, placed | P7, P6 |
 | outline | about 1.3:1, frozen at RTL freeze | 361.5 x 276.2 um (99,858 um2, 1.31:1), provisional | `make floorplan-top` |
 | channels between partitions | at most 12 um | 11.99 um | `make floorplan-top` |
 | SLVT share | at most 35% | top 317 cells, bank 31 cells (under 1%) | P5, P6 |
