@@ -663,8 +663,8 @@ tree or repair cells.
      - about 23,000
    * - bank, final
      - 25,000
-     - 29,588 (trial)
-     - about 29,600
+     - 28,936
+     - about 29,000
    * - top, own cells
      - 17,000
      - 40,823
@@ -676,7 +676,7 @@ tree or repair cells.
    * - block, final
      - 117,000
      -
-     - about 159,000
+     - about 157,000
 
 The block holds 4 x 5 + 4 + 1 = 25 SRAMs.
 
@@ -961,5 +961,5 @@ Open points
 
 - The outline (bank 106 x 131 um, die 361 x 276 um) is provisional and is
   fixed at RTL freeze.
-- The final bank's 29,600 cells come from a trial. Its synthesis at freeze
-  confirms the 54% fill of the outline.
+- The final bank synthesizes to 28,936 cells and, placed in this outline with
+  the base scripts, fills 54.6% of the area outside the macros.

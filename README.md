@@ -37,7 +37,7 @@ has been through the clock tree or routing yet. The figures below come from comm
 | walks per cycle, mixed VRFs and lengths | 0.5 | 0.694 | bench `test=workload` |
 | eight-level walks alone | one every two cycles | 400 in 811 cycles (0.493), **miss** | bench `test=walks` |
 | bank cells, base | about 23,000 | 22,991 at synthesis, 23,688 placed | `runs/size.rst`, P6 |
-| bank cells, final | about 25,000 (corrected to 29,600) | 28,936 at synthesis | `make synth-bank-final` |
+| bank cells, final | about 25,000 (corrected to 29,000) | 28,936 at synthesis, 30,013 placed | `make synth-bank-final`, P7 |
 | top cells of its own | about 17,000 (corrected to 41,000) | 40,823 at synthesis, 45,871 placed | P5 |
 | bank utilization outside the macros | 54% final, base about 50% | final 54.6%, base 42.8%, placed | P7, P6 |
 | outline | about 1.3:1, frozen at RTL freeze | 361.5 x 276.2 um (99,858 um2, 1.31:1), provisional | `make floorplan-top` |
