@@ -684,7 +684,7 @@ The block holds 4 x 5 + 4 + 1 = 25 SRAMs.
   mostly its four waiter slots, its key and state and the held walk result.
   The bank is 17,224 cells at 16 entries, 21,379 at 20, 22,991 at 22 and
   25,014 at 24, and we set 22, the value nearest the planned 23,000.
-- The final bank grows by 29% rather than 8%. The base never reads the flow
+- The final bank grows by 26% rather than 8%. The base never reads the flow
   hash, so synthesis removes the hash bits of the waiter slots (88 slots of 16
   bits, 1,408 flops). The final revision keeps them and adds member selection
   on the hit and completion paths and the group compare.
@@ -701,12 +701,13 @@ Outline
 -------
 
 The bank's core is sized so that standard cells fill 54% of the area outside
-its macros with the final revision. The final bank's cells take 4,179 um2 at
-synthesis, and we allow 25% growth in placement, which gives 5,220 um2. At 54%
-that needs 9,670 um2, and the macros add 4 x 702 + 1,404 = 4,213 um2, so the
-bank needs about 13,900 um2. We take 106 x 131 um. The base revision (3,224
+its macros with the final revision. The final bank's cells take 4,122 um2 at
+synthesis, and we allow 25% growth in placement, which gives 5,150 um2. At 54%
+that needs 9,540 um2, and the macros add 4 x 702 + 1,404 = 4,213 um2, so the
+bank needs about 13,750 um2. We take 106 x 131 um (13,886 um2). Placed, the
+final bank's cells take 5,139 um2, 54.6% of the area outside the macros. The base revision (3,224
 um2 of cells at synthesis, 4,030 um2 placed) then fills about 42%, not the
-50% first estimated, because the final revision grows by 29% rather than
+50% first estimated, because the final revision grows by 26% rather than
 8%.
 
 The die follows from the banks, the spine and a core margin of 1.08 um on
