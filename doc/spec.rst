@@ -538,6 +538,14 @@ view only), and the uncertainties below.
      - 25 ps
      - 10 ps
 
+The trees are built to a skew of at most 5% of the period (42 ps for
+``core_clk``, 50 ps for ``pb_clk``) among the registers of a level, and
+between the top's registers and a bank's registers across the boundary, with
+the bank's insertion delay taken from its timing model. Clock gates stand
+ahead of their registers and are left out of that figure. Flops are LVT, and
+SLVT cells, which setup repair alone may use, stay at or below 35% of the
+cells of each level.
+
 Scan
 ====
 

@@ -1,0 +1,254 @@
+# OWN CHECKS
+# Targets that sign-off does not measure, each on the final database or netlist of its level
+# unless given another (OWN_STAGE=4_place, or the variables below).
+CHECKS := $(BUILD)/checks
+OWN_STAGE ?= 6_final
+OWN_BANK_DB ?= $(BANK)/$(OWN_STAGE).odb
+OWN_TOP_DB ?= $(TOP)/$(OWN_STAGE).odb
+OWN_BANK_NETLIST ?= $(BANK)/$(OWN_STAGE).v
+OWN_TOP_NETLIST ?= $(TOP)/$(OWN_STAGE).v
+OWN_BANK_SPEF ?= $(BANK)/$(OWN_STAGE).spef
+OWN_TOP_SPEF ?= $(TOP)/$(OWN_STAGE).spef
+CHECK_TCL := $(OPENROAD) -threads 1
+
+.PHONY: own-checks own-checks-selftest signoff scan-sim scan-sim-bank scan-sim-top scan-sim-selftest \
+  slvt-share slvt-share-bank slvt-share-top slvt-share-selftest utilization utilization-selftest \
+  clock-skew clock-skew-bank clock-skew-top clock-skew-selftest channels channels-selftest \
+  flat-timing flat-timing-selftest
+
+# SCAN SIMULATION
+# Cell models come from the kit's Liberty functions, less the clock gates, whose model is
+# the project's. The SRAMs take the testbench's models.
+SCAN_LIBS := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach flavor,LVT RVT SLVT,\
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_*)))
+SCAN_MODELS := $(CHECKS)/scan_cells.v scripts/scan_sim_cells.v tb/models/fakeram_256x64.v \
+  tb/models/fakeram_256x128.v tb/models/fakeram7_2048x39.v
+SCAN_VERILATOR := verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-MULTIDRIVEN --top-module scan_sim_tb
+OWN_BANK_CHAINS ?= $(BANK)/reports/scan_chains.txt
+OWN_TOP_CHAINS ?= $(TOP)/reports/scan_chains.txt
+SCAN_BANK_DIR ?= $(CHECKS)/scan_sim_bank
+SCAN_TOP_DIR ?= $(CHECKS)/scan_sim_top
+
+$(CHECKS)/scan_cells.v: $(SCAN_LIBS)
+	@mkdir -p $(@D)
+	@test -n "$(SCAN_LIBS)" || { echo "FAIL no Liberty files under $(FLOW_HOME)"; exit 1; }
+	@echo "scan_cells: models of the kit's cells from Liberty"
+	@yosys -q -p "$(foreach lib,$(SCAN_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+# One run: level, netlists (the level's first), chain reports, folder.
+define scan_sim
+	@rm -rf $(4) && mkdir -p $(4)
+	@for file in $(2) $(3); do test -f $$file || { echo "FAIL $$file is missing"; exit 1; }; done
+	SCAN_LEVEL=$(1) SCAN_NETLIST=$(word 1,$(2)) SCAN_BANK_NETLIST=$(word 2,$(2)) \
+	  SCAN_CHAINS=$(word 1,$(3)) SCAN_BANK_CHAINS=$(word 2,$(3)) SCAN_DIR=$(4) \
+	  sta -no_init -exit scripts/scan_sim.tcl > $(4)/prepare.log 2>&1 || { grep -E "^FAIL|Error" $(4)/prepare.log; exit 1; }
+	@grep -E "^(scan_sim|capture|chains)" $(4)/prepare.log
+	$(SCAN_VERILATOR) -I$(4) -Mdir $(4)/obj -o scan_sim $(SCAN_MODELS) $(4)/stubs.v $(2) \
+	  scripts/scan_sim_tb.sv > $(4)/verilate.log 2>&1 || { tail -20 $(4)/verilate.log; exit 1; }
+	$(4)/obj/scan_sim | tee $(4)/scan_sim.log | grep -E "^(ok|FAIL|scan_sim)"
+	@grep -q "^scan_sim: [0-9]* passed, 0 failed" $(4)/scan_sim.log
+endef
+
+scan-sim: scan-sim-bank scan-sim-top
+
+scan-sim-bank: $(CHECKS)/scan_cells.v
+	$(call scan_sim,rc_bank,$(OWN_BANK_NETLIST),$(OWN_BANK_CHAINS),$(SCAN_BANK_DIR))
+
+scan-sim-top: $(CHECKS)/scan_cells.v
+	$(call scan_sim,rc_top,$(OWN_TOP_NETLIST) $(OWN_BANK_NETLIST),$(OWN_TOP_CHAINS) $(OWN_BANK_CHAINS),$(SCAN_TOP_DIR))
+
+# A case edits the placed bank's database and writes the bad netlist that the run then reads,
+# or gives a bad chain report for the placed netlist.
+SCAN_CASES := tests/cases/scan_sim
+
+scan-sim-selftest: $(CHECKS)/scan_cells.v
+	@caught=0; missed=0; \
+	for case in $(SCAN_CASES)/*.case; do \
+	  name=$$(basename $$case .case); \
+	  db=$$(sed -n 's/^db *= *//p' $$case); \
+	  edit=$$(sed -n 's/^edit *= *//p' $$case); \
+	  chains=$$(sed -n 's/^chains *= *//p' $$case); \
+	  expect=$$(sed -n 's/^expect *= *//p' $$case); \
+	  folder=$(CHECKS)/selftest/scan_sim_$$name; \
+	  rm -rf $$folder; mkdir -p $$folder; \
+	  netlist=$(BANK)/4_place.v; \
+	  if [ -n "$$edit" ]; then \
+	    netlist=$$folder/bad.v; \
+	    printf '%s\n' "read_db $$db" "source $$edit" "write_verilog $$netlist" > $$folder/edit.tcl; \
+	    $(CHECK_TCL) $$folder/edit.tcl > $$folder/edit.log 2>&1 || { echo "$$name: the edit failed, see $$folder/edit.log"; missed=$$((missed + 1)); continue; }; \
+	  fi; \
+	  if $(MAKE) --no-print-directory scan-sim-bank OWN_BANK_NETLIST=$$netlist OWN_BANK_CHAINS=$${chains:-$(BANK)/reports/scan_chains.txt} \
+	      SCAN_BANK_DIR=$$folder/run > $$folder/run.log 2>&1; then \
+	    echo "$$name: the check passed a bad input"; missed=$$((missed + 1)); \
+	  elif ! grep -q -F -- "$$expect" $$folder/run.log; then \
+	    echo "$$name: no line '$$expect' in $$folder/run.log"; missed=$$((missed + 1)); \
+	  else \
+	    echo "$$name: caught, $$(grep -m1 -F -- "$$expect" $$folder/run.log)"; caught=$$((caught + 1)); \
+	  fi; \
+	done; \
+	echo "scan-sim-selftest: $$caught passed, $$missed failed"; \
+	test $$missed -eq 0 -a $$caught -gt 0
+
+# SELF-TEST OF A DATABASE CHECK
+# Each case names a level, a database, an edit that makes it a bad input, and the line that
+# the check must print when it fails on it.
+define check_selftest
+	@mkdir -p $(CHECKS)/selftest
+	@caught=0; missed=0; \
+	for case in $(2)/*.case; do \
+	  name=$$(basename $$case .case); \
+	  level=$$(sed -n 's/^level *= *//p' $$case); \
+	  db=$$(sed -n 's/^db *= *//p' $$case); \
+	  edit=$$(sed -n 's/^edit *= *//p' $$case); \
+	  expect=$$(sed -n 's/^expect *= *//p' $$case); \
+	  log=$(CHECKS)/selftest/$(notdir $(2))_$$name.log; \
+	  if CHECK_LEVEL=$$level CHECK_DB=$$db CHECK_EDIT=$$edit $(TOP_ENV) $(CHECK_TCL) $(1) > $$log 2>&1; then \
+	    echo "$$name: the check passed a bad input"; missed=$$((missed + 1)); \
+	  elif ! grep -q -F -- "$$expect" $$log; then \
+	    echo "$$name: no line '$$expect' in $$log"; missed=$$((missed + 1)); \
+	  else \
+	    echo "$$name: caught, $$(grep -m1 -F -- "$$expect" $$log)"; caught=$$((caught + 1)); \
+	  fi; \
+	done; \
+	echo "$(notdir $(2)) selftest: $$caught passed, $$missed failed"; \
+	test $$missed -eq 0 -a $$caught -gt 0
+endef
+
+# SLVT SHARE
+slvt-share: slvt-share-bank slvt-share-top
+
+slvt-share-bank:
+	CHECK_LEVEL=rc_bank CHECK_DB=$(OWN_BANK_DB) $(CHECK_TCL) scripts/check_slvt.tcl
+
+slvt-share-top:
+	CHECK_LEVEL=rc_top CHECK_DB=$(OWN_TOP_DB) $(CHECK_TCL) scripts/check_slvt.tcl
+
+slvt-share-selftest:
+	$(call check_selftest,scripts/check_slvt.tcl,tests/cases/slvt_share)
+
+# PARTITION UTILIZATION
+utilization:
+	CHECK_LEVEL=rc_bank CHECK_DB=$(OWN_BANK_DB) $(CHECK_TCL) scripts/check_utilization.tcl
+
+utilization-selftest:
+	$(call check_selftest,scripts/check_utilization.tcl,tests/cases/utilization)
+
+# CHANNELS
+channels:
+	CHECK_LEVEL=rc_top CHECK_DB=$(OWN_TOP_DB) $(TOP_ENV) $(CHECK_TCL) scripts/check_channels.tcl
+
+channels-selftest:
+	$(call check_selftest,scripts/check_channels.tcl,tests/cases/channels)
+
+# CLOCK SKEW
+# After the tree, on each level's own parasitics when given (OWN_BANK_SPEF, OWN_TOP_SPEF exist),
+# else on placement estimates. The top reads the bank's slow view for its insertion.
+clock-skew: clock-skew-bank clock-skew-top
+
+clock-skew-bank:
+	CHECK_LEVEL=rc_bank CHECK_DB=$(OWN_BANK_DB) CHECK_SPEF=$(wildcard $(OWN_BANK_SPEF)) \
+	  $(CHECK_TCL) scripts/check_clock_skew.tcl
+
+clock-skew-top:
+	CHECK_LEVEL=rc_top CHECK_DB=$(OWN_TOP_DB) CHECK_SPEF=$(wildcard $(OWN_TOP_SPEF)) $(TOP_ENV) \
+	  $(CHECK_TCL) scripts/check_clock_skew.tcl
+
+clock-skew-selftest:
+	$(call check_selftest,scripts/check_clock_skew.tcl,tests/cases/clock_skew)
+
+# FLAT TIMING
+# Setup at SS and hold at FF in both modes, with both levels' netlists in one timer. Placed
+# netlists (OWN_STAGE=4_place) are timed on placement estimates of the parasitics.
+FLAT := $(CHECKS)/flat_timing
+FLAT_ESTIMATED ?= $(if $(filter 3_gpl 4_place,$(OWN_STAGE)),1,0)
+FLAT_BANK_SPEF := $(if $(filter 1,$(FLAT_ESTIMATED)),$(FLAT)/rc_bank_$(OWN_STAGE).spef,$(OWN_BANK_SPEF))
+FLAT_TOP_SPEF := $(if $(filter 1,$(FLAT_ESTIMATED)),$(FLAT)/rc_top_$(OWN_STAGE).spef,$(OWN_TOP_SPEF))
+FLAT_RUNS := func_SS shift_SS func_FF shift_FF
+
+$(FLAT)/rc_bank_%.spef: $(BANK)/%.odb
+	@mkdir -p $(@D)
+	CHECK_LEVEL=rc_bank CHECK_DB=$< CHECK_SPEF=$@ $(CHECK_TCL) scripts/estimate_spef.tcl > $(FLAT)/rc_bank_$*.log 2>&1
+
+$(FLAT)/rc_top_%.spef: $(TOP)/%.odb
+	@mkdir -p $(@D)
+	CHECK_LEVEL=rc_top CHECK_DB=$< CHECK_SPEF=$@ $(TOP_ENV) $(CHECK_TCL) scripts/estimate_spef.tcl > $(FLAT)/rc_top_$*.log 2>&1
+
+# One run a mode and corner, such as flat-timing-func_SS, with its log in $(FLAT).
+flat-timing-%:
+	@mkdir -p $(FLAT)
+	@mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); status=0; \
+	FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_ESTIMATED=$(FLAT_ESTIMATED) \
+	  FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) FLAT_BANK_NETLIST=$(OWN_BANK_NETLIST) \
+	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) \
+	  sta -no_init -exit scripts/flat_timing.tcl > $(FLAT)/$*.log 2>&1 || status=$$?; \
+	grep -E "^(flat_timing|parasitics|clocks|worst|ok|FAIL)|^ +-?[0-9.]+ ps " $(FLAT)/$*.log; exit $$status
+
+flat-timing: $(if $(filter 1,$(FLAT_ESTIMATED)),$(FLAT_BANK_SPEF) $(FLAT_TOP_SPEF))
+	@status=0; for run in $(FLAT_RUNS); do $(MAKE) --no-print-directory flat-timing-$$run || status=1; done; exit $$status
+
+# A bank netlist with a slow path from an input pin, timed with the placed parasitics.
+FLAT_CASES := tests/cases/flat_timing
+
+flat-timing-selftest: $(FLAT)/rc_bank_4_place.spef $(FLAT)/rc_top_4_place.spef
+	@caught=0; missed=0; \
+	for case in $(FLAT_CASES)/*.case; do \
+	  name=$$(basename $$case .case); \
+	  db=$$(sed -n 's/^db *= *//p' $$case); \
+	  edit=$$(sed -n 's/^edit *= *//p' $$case); \
+	  run=$$(sed -n 's/^run *= *//p' $$case); \
+	  expect=$$(sed -n 's/^expect *= *//p' $$case); \
+	  folder=$(CHECKS)/selftest/flat_timing_$$name; \
+	  rm -rf $$folder; mkdir -p $$folder; \
+	  printf '%s\n' "read_db $$db" "source $$edit" "write_verilog $$folder/bad.v" > $$folder/edit.tcl; \
+	  $(CHECK_TCL) $$folder/edit.tcl > $$folder/edit.log 2>&1 || { echo "$$name: the edit failed, see $$folder/edit.log"; missed=$$((missed + 1)); continue; }; \
+	  if $(MAKE) --no-print-directory flat-timing-$$run FLAT=$$folder OWN_STAGE=4_place OWN_BANK_NETLIST=$$folder/bad.v \
+	      FLAT_BANK_SPEF=$(FLAT)/rc_bank_4_place.spef FLAT_TOP_SPEF=$(FLAT)/rc_top_4_place.spef > $$folder/run.log 2>&1; then \
+	    echo "$$name: the check passed a bad input"; missed=$$((missed + 1)); \
+	  elif ! grep -q -F -- "$$expect" $$folder/$$run.log; then \
+	    echo "$$name: no line '$$expect' in $$folder/$$run.log"; missed=$$((missed + 1)); \
+	  else \
+	    echo "$$name: caught, $$(grep -m1 -F -- "$$expect" $$folder/$$run.log)"; caught=$$((caught + 1)); \
+	  fi; \
+	done; \
+	echo "flat-timing-selftest: $$caught passed, $$missed failed"; \
+	test $$missed -eq 0 -a $$caught -gt 0
+
+# ALL OWN CHECKS
+# Every check runs, and the target fails if any of them failed.
+OWN_CHECKS := scan-sim-bank scan-sim-top slvt-share-bank slvt-share-top utilization channels \
+  clock-skew-bank clock-skew-top flat-timing
+OWN_SELFTESTS := scan-sim-selftest slvt-share-selftest utilization-selftest channels-selftest \
+  clock-skew-selftest flat-timing-selftest
+
+OWN_SUMMARY := ^(ok|FAIL|scan_sim|capture|chains|check_|flat_timing|parasitics|clocks|clock |bank |worst|cells|core |no channel)|^ +-?[0-9.]+ ps
+
+own-checks:
+	@mkdir -p $(CHECKS)
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  grep -E "$(OWN_SUMMARY)" $(CHECKS)/$$check.log || tail -5 $(CHECKS)/$$check.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks: all passed"
+
+own-checks-selftest:
+	@failed=""; for check in $(OWN_SELFTESTS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "self-tests failed:$$failed"; exit 1; fi
+
+# SIGN-OFF
+# Both levels by the sign-off command, the bank first, then the project's own checks. Every
+# part runs, and the target fails if any failed.
+signoff:
+	@failed=""; \
+	signoff run signoff/rc_bank.toml -j $(THREADS) || failed="$$failed rc_bank"; \
+	signoff run signoff/rc_top.toml -j $(THREADS) || failed="$$failed rc_top"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
+
+clean::
+	rm -rf $(CHECKS)
