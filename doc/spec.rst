@@ -248,9 +248,11 @@ rebuild the same data word from stale reads.
 
 The entry closes when its fill is written or refused. The waiters are answered
 one per cycle against completion credits, from the result queue in arrival
-order, whether the fill is later written or refused. A waiter slot frees when
-its result is sent. The entry frees when its last waiter is sent and it has
-closed.
+order, whether the fill is later written or refused. The waiters of the next
+entry are collected while the entry ahead is still answered, so the entries
+of a bank follow one another with one idle cycle between them. A waiter slot
+frees when its result is sent. The entry frees when its last waiter is sent
+and it has closed.
 
 Scan
 ----

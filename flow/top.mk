@@ -36,8 +36,9 @@ floorplan-top: $(TOP)/2_floorplan.odb
 pdn-top: $(TOP)/3_pdn.odb
 
 # TOP PLACEMENT
-$(TOP)/4_place.stamp: $(TOP)/3_pdn.odb FORCE
-	$(call stamp,$< flow/scripts/place.tcl flow/scripts/scan.tcl $(TOP_SETTINGS) $(TOP_SDC),TOOLS)
+# Placement times against the bank's views, which the floorplan's database does not hold.
+$(TOP)/4_place.stamp: $(TOP)/3_pdn.odb $(TOP_BANK_LIBS) FORCE
+	$(call stamp,$< $(TOP_BANK_LIBS) flow/scripts/place.tcl flow/scripts/scan.tcl $(TOP_SETTINGS) $(TOP_SDC),TOOLS)
 
 $(TOP)/4_place.odb: $(TOP)/4_place.stamp
 	$(call run,$(TOP_ENV) $(OPENROAD) flow/scripts/place.tcl,$(TOP)/logs/4_place.log)

@@ -116,7 +116,7 @@ module rc_bank #(
   logic [4:0]   head_entry;
   logic         head_no_route;
   logic         head_take;
-  logic [4:0]   open_entry;
+  logic [MISS_ENTRIES-1:0] open_select;
   logic [39:0]  open_key;
   logic [19:0]  open_nexthop;
   logic [11:0]  open_leaf;
@@ -294,7 +294,7 @@ module rc_bank #(
     .head_entry     (head_entry),
     .head_no_route  (head_no_route),
     .head_take      (head_take),
-    .open_entry     (open_entry),
+    .open_select    (open_select),
     .open_key       (open_key),
     .open_nexthop   (open_nexthop),
     .open_leaf      (open_leaf),
@@ -333,7 +333,7 @@ module rc_bank #(
     .head_entry    (head_entry),
     .head_no_route (head_no_route),
     .head_take     (head_take),
-    .open_entry    (open_entry),
+    .open_select   (open_select),
     .open_key      (open_key),
     .open_nexthop  (open_nexthop),
     .open_leaf     (open_leaf),

@@ -13,7 +13,7 @@ module rc_bank_fill #(
   output logic                    head_take,
 
   // OPEN ENTRY, READ FROM THE MISS ENTRIES
-  output logic [4:0]              open_entry,
+  output logic [MISS_ENTRIES-1:0] open_select,    // open entry, one-hot
   input  logic [39:0]             open_key,
   input  logic [19:0]             open_nexthop,
   input  logic [11:0]             open_leaf,
@@ -61,6 +61,7 @@ module rc_bank_fill #(
 
   logic         load_clk;
   logic [4:0]   entry_q;
+  logic [MISS_ENTRIES-1:0] select_q;
   logic [39:0]  key_q;
   logic [19:0]  nexthop_q;
   logic [11:0]  leaf_q;
@@ -126,6 +127,7 @@ module rc_bank_fill #(
   always_ff @(posedge clk) begin
     if (head_take) begin
       entry_q <= head_entry;
+      select_q <= MISS_ENTRIES'(1) << head_entry;
     end
   end
 
@@ -203,7 +205,7 @@ module rc_bank_fill #(
   assign write_want = (state_q == STATE_WRITE);
   assign set = set_q;
   assign key = key_q;
-  assign open_entry = entry_q;
+  assign open_select = select_q;
   assign way = chosen_way;
   assign refusable = refusable_q;
   assign close_valid = ((state_q == STATE_WRITE) & write_grant) | skip;

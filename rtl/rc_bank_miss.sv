@@ -37,7 +37,7 @@ module rc_bank_miss #(
   output logic [4:0]                     head_entry,
   output logic                           head_no_route,
   input  logic                           head_take,
-  input  logic [4:0]                     open_entry,
+  input  logic [MISS_ENTRIES-1:0]        open_select,
   output logic [39:0]                    open_key,
   output logic [19:0]                    open_nexthop,
   output logic [11:0]                    open_leaf,
@@ -99,6 +99,21 @@ module rc_bank_miss #(
     queue_next = (pointer == 5'(DEPTH - 1)) ? 5'd0 : pointer + 5'd1;
   endfunction
 
+  // More than one bit set, from a tree of pairs
+  function automatic logic several_ones(input logic [WIDE-1:0] bits);
+    logic [WIDE-1:0] any;
+    logic [WIDE-1:0] many;
+    any = bits;
+    many = '0;
+    for (int span = 1; span < WIDE; span = span * 2) begin
+      for (int i = 0; i + span < WIDE; i = i + 2 * span) begin
+        many[i] = many[i] | many[i + span] | (any[i] & any[i + span]);
+        any[i] = any[i] | any[i + span];
+      end
+    end
+    several_ones = many[0];
+  endfunction
+
   // Balanced tree, to keep the free-entry count off a long adder chain
   function automatic logic [5:0] count_ones(input logic [31:0] bits);
     logic [15:0][1:0] pairs;
@@ -157,6 +172,9 @@ module rc_bank_miss #(
   logic [SLOTS-1:0][15:0]         slot_hash_q;
   logic [SLOTS-1:0]               slot_clk;
   logic [SLOTS-1:0]               slot_free;
+  logic [SLOTS-1:0]               slot_free_other;  // free, not counting the slot ready now
+  logic [SLOTS-1:0]               slot_first;
+  logic [SLOTS-1:0]               slot_second;
   logic [SLOTS-1:0]               slot_ready_q;
   logic [SLOTS-1:0]               slot_alloc;
   logic [SLOTS-1:0]               slot_release;
@@ -167,6 +185,13 @@ module rc_bank_miss #(
   logic [4:0]                     result_write_q;
   logic [4:0]                     result_fill_q;
   logic [4:0]                     result_answer_q;
+  logic [4:0]                     result_after_head;
+  logic                           arrive_at_head;
+  logic                           arrive_after_head;
+  logic [4:0]                     after_head_entry;
+  logic                           after_head_no_route;
+  logic [4:0]                     head_entry_q;
+  logic                           head_no_route_q;
 
   // REQUEST QUEUE
   logic [DEPTH-1:0][4:0]          request_queue_q;
@@ -184,13 +209,22 @@ module rc_bank_miss #(
 
   // COMPLETION
   logic                           answer_start;
-  logic                           collect_q;
-  logic                           prime_q;
-  logic [4:0]                     answer_entry_q;
+  logic                           collect_q;    // waiters compared in this cycle
+  logic                           collect_move;
+  logic [4:0]                     collect_entry_q;
   logic [SLOTS-1:0]               answer_match;
+  logic                           ready_q;      // waiters collected, entry ahead still offering
+  logic [4:0]                     ready_entry_q;
+  logic [SLOTS-1:0]               ready_pending_q;
+  logic                           advance;
+  logic [4:0]                     answer_entry_q;
   logic [SLOTS-1:0]               pending_q;
   logic [SLOTS-1:0]               pending_first_q;
   logic [SLOTS-1:0]               pending_rest;
+  logic [SLOTS-1:0]               ready_first;
+  logic [SLOTS-1:0]               rest_first;
+  logic                           offer_valid_q;
+  logic                           offer_last_q; // the first pending waiter is the only one
 
   // RESOURCES
   logic [5:0]                     free_entries;
@@ -300,15 +334,19 @@ module rc_bank_miss #(
   // Every missed lookup takes a slot, whether it merges or allocates. The
   // slot is chosen a cycle ahead among those free and not being taken, so
   // the slot clock enables come almost straight from registers. A slot freed
-  // in the last cycle is not yet seen, which the hold allows for.
-  assign slot_free = ~slot_valid_q & ~slot_alloc;
+  // in the last cycle is not yet seen, which the hold allows for. Both
+  // candidates are formed without the miss, which only selects one.
+  assign slot_free = ~slot_valid_q;
+  assign slot_free_other = slot_free & ~slot_ready_q;
   assign slot_alloc = lookup_miss ? slot_ready_q : '0;
+  assign slot_first = SLOTS'(lowest_one(WIDE'(slot_free)));
+  assign slot_second = SLOTS'(lowest_one(WIDE'(slot_free_other)));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_ready_q <= '0;
     end else begin
-      slot_ready_q <= SLOTS'(lowest_one(WIDE'(slot_free)));
+      slot_ready_q <= lookup_miss ? slot_second : slot_first;
     end
   end
 
@@ -379,14 +417,44 @@ module rc_bank_miss #(
     end
   end
 
-  assign head_valid = (result_fill_q != result_write_q);
-  assign head_entry = result_queue_q[result_fill_q];
-  assign head_no_route = no_route_q[head_entry[INDEX_BITS-1:0]];
+  // The fill unit's head is a register, loaded with the entry behind it on a
+  // take or with a result that arrives at an empty head. The status of an
+  // entry in the queue never changes, so it is read once, as the entry
+  // becomes the head.
+  assign result_after_head = queue_next(result_fill_q);
+  assign arrive_at_head = fill_valid & (result_write_q == result_fill_q);
+  assign arrive_after_head = fill_valid & (result_write_q == result_after_head);
+  assign after_head_entry = arrive_after_head ? fill_entry : result_queue_q[result_after_head];
+  assign after_head_no_route = arrive_after_head ? fill_no_route : no_route_q[after_head_entry[INDEX_BITS-1:0]];
 
-  assign open_key = key_q[open_entry[INDEX_BITS-1:0]];
-  assign open_nexthop = nexthop_q[open_entry[INDEX_BITS-1:0]];
-  assign open_leaf = leaf_q[open_entry[INDEX_BITS-1:0]];
-  assign open_gen = gen_q[open_entry[INDEX_BITS-1:0]];
+  always_ff @(posedge clk) begin
+    if (head_take) begin
+      head_entry_q <= after_head_entry;
+      head_no_route_q <= after_head_no_route;
+    end else if (arrive_at_head) begin
+      head_entry_q <= fill_entry;
+      head_no_route_q <= fill_no_route;
+    end
+  end
+
+  assign head_valid = (result_fill_q != result_write_q);
+  assign head_entry = head_entry_q;
+  assign head_no_route = head_no_route_q;
+
+  // The open entry comes one-hot, so that no select bit drives the read of
+  // every entry.
+  always_comb begin
+    open_key = '0;
+    open_nexthop = '0;
+    open_leaf = '0;
+    open_gen = '0;
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      open_key = open_key | ({40{open_select[e]}} & key_q[e]);
+      open_nexthop = open_nexthop | ({20{open_select[e]}} & nexthop_q[e]);
+      open_leaf = open_leaf | ({12{open_select[e]}} & leaf_q[e]);
+      open_gen = open_gen | ({8{open_select[e]}} & gen_q[e]);
+    end
+  end
 
   // WALK REQUESTS
   // Allocated entries wait here for a walker credit, in allocation order. The
@@ -442,43 +510,64 @@ module rc_bank_miss #(
   end
 
   // COMPLETIONS
-  // One entry at a time, in result order. The entry is taken from the queue,
-  // its waiters are collected in the next cycle and the first of them is
-  // found in the cycle after. No lookup merges after the result has arrived,
-  // so the waiters are collected once, and they leave one per cycle. The
-  // first pending waiter is a register that feeds the offer mux.
-  assign answer_start = ~|pending_q & ~collect_q & (result_answer_q != result_write_q);
+  // Entries are answered in result order, through three stages. An entry is
+  // taken from the queue, its waiters are collected in the next cycle, and
+  // the collected set waits in the ready stage until the entry ahead has
+  // sent its last waiter to the result stage. No lookup merges after the
+  // result has arrived, so a set collected early stays exact while it waits.
+  // The stages move on registers alone, which costs one idle cycle between
+  // entries but keeps the take off the wide stage enables.
+  assign pending_rest = pending_q & ~pending_first_q;
+  assign offer_valid = offer_valid_q;
+  assign offer_last = offer_last_q;
+
+  assign advance = ready_q & ~offer_valid_q;
+  assign collect_move = collect_q & (~ready_q | advance);
+  assign answer_start = (result_answer_q != result_write_q) & (~collect_q | collect_move);
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_answer
+    assign answer_match[i] = slot_valid_q[i] & (slot_entry_q[i] == collect_entry_q);
+  end
 
   always_ff @(posedge clk) begin
     if (answer_start) begin
-      answer_entry_q <= result_queue_q[result_answer_q];
+      collect_entry_q <= result_queue_q[result_answer_q];
+    end
+    if (collect_move) begin
+      ready_entry_q <= collect_entry_q;
+      ready_pending_q <= answer_match;
+    end
+    if (advance) begin
+      answer_entry_q <= ready_entry_q;
     end
   end
 
-  for (genvar i = 0; i < SLOTS; i++) begin : g_answer
-    assign answer_match[i] = slot_valid_q[i] & (slot_entry_q[i] == answer_entry_q);
-  end
-
-  assign pending_rest = pending_q & ~pending_first_q;
-  assign offer_valid = |pending_first_q;
-  assign offer_last = ~|pending_rest;
+  // Both candidates for the next first waiter are formed from registers,
+  // so the late take only selects between them.
+  assign ready_first = SLOTS'(lowest_one(WIDE'(ready_pending_q)));
+  assign rest_first = SLOTS'(lowest_one(WIDE'(pending_rest)));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       collect_q <= 1'b0;
-      prime_q <= 1'b0;
+      ready_q <= 1'b0;
       pending_q <= '0;
       pending_first_q <= '0;
+      offer_valid_q <= 1'b0;
+      offer_last_q <= 1'b1;
     end else begin
-      collect_q <= answer_start;
-      prime_q <= collect_q;
-      if (collect_q) begin
-        pending_q <= answer_match;
+      collect_q <= answer_start | (collect_q & ~collect_move);
+      ready_q <= collect_move | (ready_q & ~advance);
+      if (advance) begin
+        pending_q <= ready_pending_q;
+        pending_first_q <= ready_first;
+        offer_valid_q <= |ready_pending_q;
+        offer_last_q <= ~several_ones(WIDE'(ready_pending_q));
       end else if (offer_take) begin
         pending_q <= pending_rest;
-      end
-      if (prime_q | offer_take) begin
-        pending_first_q <= SLOTS'(lowest_one(WIDE'(prime_q ? pending_q : pending_rest)));
+        pending_first_q <= rest_first;
+        offer_valid_q <= |pending_rest;
+        offer_last_q <= ~several_ones(WIDE'(pending_rest));
       end
     end
   end

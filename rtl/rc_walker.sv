@@ -228,6 +228,8 @@ module rc_walker (
   logic [1:0]             exit_fill_next [4];
   logic [3:0]             exit_push;
   logic [RESULT_BITS-1:0] exit_word [4];
+  logic [3:0]             exit_head [4];        // bank of each queue head, one-hot
+  logic [3:0]             exit_head_next [4];
 
   wire  [RESULT_BITS-1:0] root_exit_slot [ROOT_EXIT_DEPTH];
   wire  [ROOT_EXIT_DEPTH-1:0] root_exit_clk;
@@ -236,6 +238,8 @@ module rc_walker (
   logic [2:0]             root_exit_count;
   logic                   root_exit_push;
   logic [RESULT_BITS-1:0] root_exit_word;
+  logic [3:0]             root_exit_head;
+  logic [3:0]             root_exit_head_next;
 
   // FILL PORTS
   wire  [4:0]             source_valid;
@@ -794,6 +798,35 @@ module rc_walker (
     root_exit_word = {look_bank, look_entry, STATUS_NO_ROUTE, 20'd0, 12'd0, look_gen};
   end
 
+  // HEAD BANKS
+  // Each exit queue keeps the bank of its next head in a register, so that
+  // the fill ports read no queue slot before they choose. The pop decides the
+  // trie stall in the same cycle, so a slot read there would lengthen the
+  // path from the stall to the walk contexts.
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      logic       next_read;
+      logic [1:0] head_bank;
+      next_read = exit_read_ptr[m] ^ source_pop[m];
+      head_bank = exit_slot[m][next_read][48:47];
+      if (exit_push[m] & (exit_write_ptr[m] == next_read)) begin
+        head_bank = read_bank[m];
+      end
+      exit_head_next[m] = 4'b0001 << head_bank;
+    end
+  end
+
+  always_comb begin
+    logic [1:0] next_read;
+    logic [1:0] head_bank;
+    next_read = root_exit_read_ptr + {1'b0, source_pop[4]};
+    head_bank = root_exit_slot[next_read][48:47];
+    if (root_exit_push & (root_exit_write_ptr == next_read)) begin
+      head_bank = look_bank;
+    end
+    root_exit_head_next = 4'b0001 << head_bank;
+  end
+
   for (genvar m = 0; m < 4; m++) begin : g_exit
     for (genvar i = 0; i < 2; i++) begin : g_slot
       rc_clock_gate u_exit_gate (
@@ -843,12 +876,14 @@ module rc_walker (
       root_exit_write_ptr <= '0;
       root_exit_read_ptr  <= '0;
       root_exit_count     <= '0;
+      root_exit_head      <= '0;
     end else begin
       exit_write_ptr      <= exit_write_ptr ^ exit_push;
       exit_read_ptr       <= exit_read_ptr ^ source_pop[3:0];
       root_exit_write_ptr <= root_exit_write_ptr + {1'b0, root_exit_push};
       root_exit_read_ptr  <= root_exit_read_ptr + {1'b0, source_pop[4]};
       root_exit_count     <= root_exit_count + {2'b00, root_exit_push} - {2'b00, source_pop[4]};
+      root_exit_head      <= root_exit_head_next;
     end
   end
 
@@ -856,8 +891,10 @@ module rc_walker (
     for (int m = 0; m < 4; m++) begin
       if (!rst_n) begin
         exit_fill[m] <= '0;
+        exit_head[m] <= '0;
       end else begin
         exit_fill[m] <= exit_fill_next[m];
+        exit_head[m] <= exit_head_next[m];
       end
     end
   end
@@ -869,9 +906,10 @@ module rc_walker (
     source_pop = '0;
     for (int b = 0; b < 4; b++) begin
       logic [3:0] macro_pick;
-      for (int s = 0; s < 5; s++) begin
-        fill_request[b][s] = source_valid[s] & (source_word[s][48:47] == b[1:0]);
+      for (int m = 0; m < 4; m++) begin
+        fill_request[b][m] = source_valid[m] & exit_head[m][b];
       end
+      fill_request[b][4] = source_valid[4] & root_exit_head[b];
       macro_pick    = first_of(fill_request[b][3:0], fill_ahead);
       fill_grant[b] = {fill_request[b][4] & ~(|fill_request[b][3:0]), macro_pick};
       fill_word[b]  = '0;
