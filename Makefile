@@ -184,7 +184,7 @@ record:
 	cp $(BANK)/reports/4_place.summary.rpt runs/reports/rc_bank_4_place.summary.rpt
 	cp $(BUILD)/final/rc_bank/reports/4_place.summary.rpt runs/reports/rc_bank_final_4_place.summary.rpt
 	cp $(BUILD)/rc_top/reports/4_place.summary.rpt runs/reports/rc_top_4_place.summary.rpt
-	sed -n '/group core_clk/,/group pb_clk/p' $(BUILD)/rc_top/reports/4_place.endpoints.rpt | head -16 \
+	sed -n '/group core_clk/,/group pb_clk/p' $(BUILD)/rc_top/reports/4_place.endpoints.rpt | sed -n 1,16p \
 	  > runs/reports/rc_top_4_place.endpoints.rpt
 
 clean::

@@ -17,34 +17,34 @@ selection and group invalidate) is a patch in `eco/` that the build applies to a
 beside a spine with the four trie macros, the root table, and the lookup and
 configuration logic">
 
-The top level after placement (run P5): banks `u_bank0` and `u_bank2` west in R0,
+The top level after placement (run P9): banks `u_bank0` and `u_bank2` west in R0,
 `u_bank1` and `u_bank3` east in MY, the trie macros in the spine.
 
 ## Status
 
 Not signed off. Both levels are placed at full size on their floorplans, and no level
 has been through the clock tree or routing yet. The figures below come from commit
-8edadeb unless a row says otherwise.
+261faa3 unless a row says otherwise.
 
 | target | bound | measured | run |
 |---|---|---|---|
-| `core_clk` setup at SS, placed, ideal clocks | -42 ps or better at placement, 0 at sign-off | bank +3.1 ps, top -24.2 ps | P6, P5 (`runs/placement.rst`) |
-| `pb_clk` setup at SS, placed | 0 ps | +230.7 ps | P5 |
+| `core_clk` setup at SS, placed, ideal clocks | -42 ps or better at placement, 0 at sign-off | bank -11.8 ps, top -31.5 ps | P8, P9 (`runs/placement.rst`) |
+| `pb_clk` setup at SS, placed | 0 ps | +253.8 ps | P9 |
 | hold at FF | 0 ps | not measured (no clock tree yet) | |
 | lookups per cycle, ports on different banks | 2.0 | 2.0000 | bench `test=workload` |
 | hit latency, uncontended | at most 10 cycles | 8 | bench `test=workload` |
-| lookups per cycle, random keys on a warm cache | 1.99 | 1.998 | bench `test=workload` |
-| walks per cycle, mixed VRFs and lengths | 0.5 | 0.694 | bench `test=workload` |
-| eight-level walks alone | one every two cycles | 400 in 811 cycles (0.493), **miss** | bench `test=walks` |
-| bank cells, base | about 23,000 | 22,991 at synthesis, 23,688 placed | `runs/size.rst`, P6 |
+| lookups per cycle, random keys on a warm cache | 1.99 | 1.999 | bench `test=workload` |
+| walks per cycle, mixed VRFs and lengths | 0.5 | 0.7006 | bench `test=workload` |
+| eight-level walks alone | one every two cycles | 400 in 791 cycles (0.5044) | bench `test=walks` |
+| bank cells, base | about 23,000 | 23,331 at synthesis, 24,256 placed | `runs/size.rst`, P8 |
 | bank cells, final | about 25,000 (corrected to 29,000) | 28,936 at synthesis, 30,013 placed | `make synth-bank-final`, P7 |
-| top cells of its own | about 17,000 (corrected to 41,000) | 40,823 at synthesis, 45,871 placed | P5 |
-| bank utilization outside the macros | 54% final, base about 50% | final 54.6%, base 42.8%, placed | P7, P6 |
+| top cells of its own | about 17,000 (corrected to 41,000) | 41,261 at synthesis, 46,518 placed | P9 |
+| bank utilization outside the macros | 54% final, base about 50% | final 54.6% (P7, before the sequencer change), base 43.7% | P7, P8 |
 | outline | about 1.3:1, frozen at RTL freeze | 361.5 x 276.2 um (99,858 um2, 1.31:1), provisional | `make floorplan-top` |
 | channels between partitions | at most 12 um | 11.99 um | `make floorplan-top` |
-| SLVT share | at most 35% | top 317 cells, bank 31 cells (under 1%) | P5, P6 |
+| SLVT share | at most 35% | top 566 cells, bank 65 cells (under 1.2%) | P9, P8 (`make slvt-share`) |
 | static IR drop | 0.5% bank, 2.5% top | not run | |
-| sign-off | SIGNOFF PASS at every level | lock, design and early checks pass; bench fails on `test=walks` | `make bench`, `make early-bank early-top` |
+| sign-off | SIGNOFF PASS at every level | lock, design, bench and early checks pass; the rest not run | `make bench`, `make early-bank early-top` |
 
 ### Closed
 
@@ -55,7 +55,6 @@ has been through the clock tree or routing yet. The figures below come from comm
 
 ### Open
 
-- Eight-level walks alone complete at 0.493 per cycle, not 0.5 (`tb/pending`).
 - Clock trees, routing, GDS, the bank's timing views from the routed block, and the
   whole `signoff run` at both levels.
 - The project's own checks that need a routed design: scan shift simulation, flat
