@@ -133,6 +133,7 @@ module rc_walker (
   logic [QUEUE_SIZE-1:0]  pick;
   logic [6:0]             wait_count;
   logic                   urgent;
+  logic                   oldest_taken;
   logic [QUEUE_SIZE-1:0]  take;
   logic [3:0]             pick_on;              // first macro of the picked miss, one-hot
 
@@ -426,10 +427,14 @@ module rc_walker (
   assign root_choose = (|queue_valid) & walk_room & root_room & (~request_valid | root_issue);
   assign take        = pick & {QUEUE_SIZE{root_choose}};
 
+  // The oldest miss is taken when it is urgent or its macro is preferred, because the
+  // choice among preferred misses goes by age. Written so, the counter skips the choice.
+  assign oldest_taken = root_choose & (urgent | (|(oldest & queue_match)));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wait_count <= '0;
-    end else if (~(|queue_valid) | (|(take & oldest))) begin
+    end else if (~(|queue_valid) | oldest_taken) begin
       wait_count <= '0;
     end else if (!urgent) begin
       wait_count <= wait_count + 7'd1;

@@ -96,3 +96,15 @@ settings on the patched netlist) fills 54.6% of the area outside the macros,
 against the 54% the outline was sized for. It has 30,013 cells and misses by
 8.1 ps at ``u_out.rsp_nexthop``, the end of the member selection on the hit
 path. The base bank in the same outline fills 42.8%.
+
+Wait counter off the start choice (P10)
+---------------------------------------
+
+The wait counter of the oldest queued miss cleared when the chosen miss was the
+oldest, so it waited for the whole start choice. The oldest miss is chosen
+exactly when it is urgent or its start macro is preferred, because the choice
+among preferred misses goes by age, so the counter now reads those two terms.
+The bench's figures are unchanged (every run passes, identical cycle counts).
+The counter left the failing list, and the worst slack went from -31.5 to -23.0
+ps (TNS -270.6 to -219.1 ps). The worst paths are now the trie grant into
+``walk_on`` and the heading counts, 33 endpoints in all.

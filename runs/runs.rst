@@ -91,3 +91,13 @@ The pictures and report excerpts here are copied from the build by ``make record
      -
      - 5,139.1, 54.6%
      - :doc:`placement`
+   * - P10
+     - rc_top, wait counter of the oldest miss off the choice
+     - placement
+     - -23.0
+     - -219.1
+     -
+     -
+     -
+     - 8,173.9, 28.5%
+     - :doc:`placement`

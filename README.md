@@ -17,7 +17,7 @@ selection and group invalidate) is a patch in `eco/` that the build applies to a
 beside a spine with the four trie macros, the root table, and the lookup and
 configuration logic">
 
-The top level after placement (run P9): banks `u_bank0` and `u_bank2` west in R0,
+The top level after placement (run P10): banks `u_bank0` and `u_bank2` west in R0,
 `u_bank1` and `u_bank3` east in MY, the trie macros in the spine.
 
 ## Status
@@ -28,7 +28,7 @@ has been through the clock tree or routing yet. The figures below come from comm
 
 | target | bound | measured | run |
 |---|---|---|---|
-| `core_clk` setup at SS, placed, ideal clocks | -42 ps or better at placement, 0 at sign-off | bank -11.8 ps, top -31.5 ps | P8, P9 (`runs/placement.rst`) |
+| `core_clk` setup at SS, placed, ideal clocks | -42 ps or better at placement, 0 at sign-off | bank -11.8 ps, top -23.0 ps | P8, P10 (`runs/placement.rst`) |
 | `pb_clk` setup at SS, placed | 0 ps | +253.8 ps | P9 |
 | hold at FF | 0 ps | not measured (no clock tree yet) | |
 | lookups per cycle, ports on different banks | 2.0 | 2.0000 | bench `test=workload` |
@@ -38,7 +38,7 @@ has been through the clock tree or routing yet. The figures below come from comm
 | eight-level walks alone | one every two cycles | 400 in 791 cycles (0.5044) | bench `test=walks` |
 | bank cells, base | about 23,000 | 23,331 at synthesis, 24,256 placed | `runs/size.rst`, P8 |
 | bank cells, final | about 25,000 (corrected to 29,000) | 28,936 at synthesis, 30,013 placed | `make synth-bank-final`, P7 |
-| top cells of its own | about 17,000 (corrected to 41,000) | 41,261 at synthesis, 46,518 placed | P9 |
+| top cells of its own | about 17,000 (corrected to 41,000) | 41,261 at synthesis, 46,746 placed | P10 |
 | bank utilization outside the macros | 54% final, base about 50% | final 54.6% (P7, before the sequencer change), base 43.7% | P7, P8 |
 | outline | about 1.3:1, frozen at RTL freeze | 361.5 x 276.2 um (99,858 um2, 1.31:1), provisional | `make floorplan-top` |
 | channels between partitions | at most 12 um | 11.99 um | `make floorplan-top` |
