@@ -22,7 +22,8 @@ YOSYS := yosys -q
 OPENROAD := openroad -no_init -exit
 
 .PHONY: all synth-bank synth-top floorplan-bank pdn-bank place-bank abstract-bank image-bank \
-  ci-place-bank ci-views-bank early-bank ci ci-flow model bench record clean FORCE
+  ci-place-bank ci-views-bank early-bank ci ci-flow model bench coverage mutants xcheck \
+  xcheck-selftest record clean FORCE
 all: abstract-bank image-bank
 
 # CONTENT STAMPS
@@ -159,6 +160,44 @@ model:
 bench:
 	signoff run signoff/rc_top.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench_top
 
+# COVERAGE AND MUTANTS
+# Each level in a folder of its own. Both checks need every bench run to pass with no mutant.
+coverage:
+	signoff run signoff/rc_bank.toml -j $(THREADS) --only coverage --out build/signoff/coverage_bank
+	signoff run signoff/rc_top.toml -j $(THREADS) --only coverage --out build/signoff/coverage_top
+
+mutants:
+	signoff run signoff/rc_bank.toml -j $(THREADS) --only mutants --out build/signoff/mutants_bank
+	signoff run signoff/rc_top.toml -j $(THREADS) --only mutants --out build/signoff/mutants_top
+
+# FOUR-STATE RESET CHECK
+# Icarus runs the top from reset through the sweep, walks, hits and a scan, and no control
+# output may be unknown. Each self-test case is a bad input that the check must fail with the
+# line the case names.
+XCHECK := python3 scripts/xcheck.py --out $(BUILD)/xcheck
+XCHECK_CASES := tests/cases/xcheck
+
+xcheck:
+	$(XCHECK)
+
+xcheck-selftest:
+	@caught=0; missed=0; \
+	for case in $(XCHECK_CASES)/*.case; do \
+	  name=$$(basename $$case .case); \
+	  args=$$(sed -n 's/^args *= *//p' $$case); \
+	  expect=$$(sed -n 's/^expect *= *//p' $$case); \
+	  log=$(BUILD)/xcheck/selftest_$$name.txt; \
+	  if $(XCHECK) --name selftest_$$name $$args > $$log 2>&1; then \
+	    echo "$$name: the check passed a bad input"; missed=$$((missed + 1)); \
+	  elif ! grep -q -F -- "$$expect" $$log; then \
+	    echo "$$name: no line '$$expect' in $$log"; missed=$$((missed + 1)); \
+	  else \
+	    echo "$$name: caught, $$(grep -m1 -F -- "$$expect" $$log)"; caught=$$((caught + 1)); \
+	  fi; \
+	done; \
+	echo "xcheck-selftest: $$caught passed, $$missed failed"; \
+	test $$missed -eq 0 -a $$caught -gt 0
+
 # CI
 # Everything that CI runs besides the bench: the bank through global placement with the
 # flow's checks, sign-off's early checks on both levels (the top on its netlist, against views
@@ -174,7 +213,7 @@ ci-flow:
 	$(MAKE) early-top EARLY_TOP_DB=$(SYNTH)/rc_top.v EARLY_TOP_VARS="-D bank_views=$(CI_BANK_VIEWS)"
 	$(MAKE) floorplan-top check-floorplan-selftest $(CI_TOP)
 
-ci: ci-flow bench
+ci: ci-flow bench xcheck xcheck-selftest
 
 # RECORDS
 # The pictures and report excerpts under runs/ are copies of the build's, made here.

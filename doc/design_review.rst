@@ -7,7 +7,8 @@ working concrete cases through it and recomputing its budgets. Rows R1 to R16
 are the faults found then. Rows C1 to C4 come from a second reading of the
 corrected plan. Every fix below is part of the specification. The last column
 names the bench or flow run that covers the row, and a row marked planned has
-no run yet.
+no run yet. Bench runs are named as the sign-off prints them
+(``run/test=NAME``), and other runs by their make target.
 
 .. list-table::
    :header-rows: 1
@@ -25,8 +26,11 @@ no run yet.
      - serious
      - A shared pool of 4 x ``MISS_ENTRIES`` waiter slots linked per entry.
        ``req_hold`` also counts free waiter slots.
-     - planned: bench run with one new key at line rate on both ports for a
-       whole walk, every lookup answered once with the walked route
+     - ``run/test=hotkey``: one new key on both ports in every cycle for a
+       whole walk, 160 lookups each answered once and at least one WALKED,
+       and 120 lookups of one key of bank 0 on each port in turn, whose walk
+       waits behind 16 others, so that its waiters take every slot that the
+       hold leaves
    * - R2
      - Both ports send to bank 0 in three successive cycles and the last hit
        returns after 11 cycles. With random keys about 0.3% of hits wait
@@ -35,8 +39,9 @@ no run yet.
      - The 10-cycle bound applies to hits without bank contention. The bench
        measures it with the ports on different banks and reports the random
        spread separately.
-     - planned: workload figure ``bench_hit_latency_max`` in the bank-disjoint
-       phase, and the latency spread of the random phase
+     - ``run/test=workload``: figure ``bench_hit_latency_max`` of the
+       bank-disjoint phase against the bound, and the latency histogram of the
+       random phase in the run's log
    * - R3
      - The kit's fakeram models OR a write into the old word and drive X on
        idle reads. A fill over a used way stores two keys ORed, a scan cannot
@@ -44,8 +49,10 @@ no run yet.
      - serious
      - The testbench uses the project's own overwrite models with the same
        ports. Read data is used only in the cycle after the read.
-     - planned: bench case that overwrites a used way and clears it by scan,
-       and the four-state reset simulation
+     - ``run/test=fill_scan``: a fifth key in a full set overwrites a valid
+       way and a PREFIX scan clears it. ``make xcheck``: the four-state reset
+       run, whose self-test shows the kit's tag model leaving every result
+       unknown after the sweep
    * - R4
      - An old-walk fill of a covered key reads set 7 after the scan's read
        and writes before the scan's write, so the old route outlives the
@@ -54,9 +61,11 @@ no run yet.
      - serious
      - Refuse a covered old-generation fill once the scan has issued its read
        of the fill's set. ``upd_done`` only after the last scan write.
-     - planned: issue-stage model, bench cases with the fill write one cycle
-       before and one after the scan read of its set, and a lookup of set
-       255 in the first cycle after the acknowledgement
+     - ``make model``: pipeline model cover points for a fill write in the
+       cycle before the scan read of its set and one held in the cycle after
+       it. ``run/test=fill_scan``: updates started at 32 offsets around
+       misses in every bank, and a lookup of set 255 accepted at the first
+       edge after the acknowledgement
    * - R5
      - Fills A and B read set 40 in successive cycles. B's write rebuilds the
        data word from its stale read and restores the next hop that A
@@ -64,8 +73,10 @@ no run yet.
      - serious
      - One fill open per bank from its read to its write. A fill that finds
        its key in the set overwrites that way.
-     - planned: issue-stage model, bench case with two fills to one set back
-       to back and two walks of one key
+     - ``make model``: two fills of one set back to back and two walks of
+       one key. ``run/test=fill_scan``: two fills to one full set 0 to 5
+       cycles apart, and in eight rounds 80 lookups of one new key followed by
+       three more keys in its set, all four of which must then hit
    * - R6
      - A fill answers four or more waiters of port 0 every two cycles while
        port 0 hits in other banks. Results have no flow control, so hits wait
@@ -74,9 +85,9 @@ no run yet.
      - Hits take the lanes first. Completions leave against credits for the
        bank's result queue (``rsp_credit``). A waiter slot frees when its
        result is sent.
-     - planned: bench run in which one fill answers 30 or more waiters while
-       the other banks hit at full rate, with no result lost and
-       uncontended hits within their bound
+     - ``run/test=hotkey``: one walk answers 30 or more waiters while the
+       other banks hit on both ports, with every uncontended hit held to the
+       10-cycle bound
    * - R7
      - ASAP7's scan flops have no reset pin, so the logic cannot be reset
        asynchronously. With valid and ready high when ``core_rst_n`` falls,
@@ -85,18 +96,21 @@ no run yet.
      - Only the synchronizers assert asynchronously. The readies clear first
        and the rest of the logic later. The clocks run during reset, and
        each reset has a minimum length in cycles.
-     - planned: reset runs with each reset alone in mid-traffic and valid
-       high at the asserting edge, at the minimum length, both together,
-       from a random start, and an access in the first cycle after each
-       release
+     - ``run/test=reset,seed=1`` and ``seed=2``: core resets in traffic with
+       both valids high at the asserting edge, 4 and 4.5 cycles long, once
+       with ``pb_rst_n`` and once in test mode. ``run/test=passthru,seed=3``:
+       each reset alone and both together at random offsets. Lookups held
+       through the sweep are taken at the first edge the readies allow. The
+       random start is the sign-off gate-level simulation
    * - R8
      - A miss entry's valid bit behind a closed clock gate powers up at 1 and
        never sees the synchronous reset. The entry never frees,
        ``req_hold`` stays high and the bank takes nothing.
      - serious
      - ``rc_clock_gate`` opens while its domain's reset is asserted.
-     - planned: gate-level simulation from random start states, and the
-       reset runs
+     - ``make xcheck``: every register starts unknown, and no control
+       output is unknown after the reset. The reset runs above, and the
+       sign-off gate-level simulation from random starts
    * - R9
      - ``core_rst_n`` pulses at word 5 of a 12-word update. After the sweep
        the parser takes word 6, trie payload, as a header and writes the
@@ -107,8 +121,9 @@ no run yet.
        writes. After a reset or a mismatch the parser discards through
        ``cfg_in_last`` and acknowledges with an error. A packet cut after its
        first write still scans.
-     - planned: bench runs with ``core_rst_n`` in mid-packet, and with
-       truncated, long and malformed packets
+     - ``run/test=config``: a core reset after five words of a PREFIX whose
+       data words read as WRITE headers, then RESYNC and read-back of the
+       words, and truncated, long, malformed and one-word packets
    * - R10
      - The pin edges of a bank's five macros add up to 252 um against a bank
        edge of about 94 um at 54%. One column of macros on the outer side
@@ -117,8 +132,8 @@ no run yet.
      - The 256x128 on the outer edge and the four 256x64 as two facing pairs
        along the north and south edges. Bank about 80 by 112 um, die about
        307 by 236 um.
-     - planned: floorplan script and placed picture, and the floorplan check
-       in CI
+     - ``make floorplan-bank``, ``make image-bank``, and ``make
+       check-floorplan-bank`` with its self-test in CI
    * - R11
      - With level L in trie macro L mod 4, every walk starts in macro 0 and
        reads it twice from five levels on, so the walker can never reach 0.5
@@ -126,8 +141,9 @@ no run yet.
      - serious
      - Level L of VRF v in macro (L + v) mod 4. The bound stays at 0.5,
        measured between completions without configuration writes.
-     - planned: workload figure ``bench_walks_per_cycle`` with mixed VRFs
-       and prefix lengths, and a run of eight-level walks alone
+     - ``run/test=workload``: figure ``bench_walks_per_cycle`` with mixed
+       VRFs and prefix lengths. ``run/test=walks``: eight-level walks alone,
+       open at 0.493 walks per cycle
    * - R12
      - The banks run at about 2.6 to 3.1 W/mm2. Scaled from a drop of 1.3% at
        1.6 W/mm2 with the same bump pitch, the top's drop is 2.1 to 2.5%
@@ -135,35 +151,40 @@ no run yet.
      - serious
      - IR drop shared as 2.5% for the top and 0.5% for the bank. M8 and M9
        sized for about 3 W/mm2.
-     - planned: sign-off IR check at both levels with the bump feed points
+     - ``make signoff``: the sign-off IR check at both levels, with the bump
+       feed points that ``make signoff-bumps`` writes
    * - R13
      - ``cfg_in_ready`` is not held during the reset sweep, so a root write
        taken in sweep cycle 10 is cleared and still acknowledged.
      - minor
      - All three ready outputs stay low until the sweep ends.
-     - planned: reset runs that check every ready output through the sweep
+     - Every run with a core reset (``reset``, ``passthru``, ``config`` and
+       the power-up of every run) fails on any ready at 1 after edge 2 of the
+       reset, as the interface specification counts them, up to 255 edges
+       after the release
    * - R14
      - The pass-through has no ready, so words around ``pb_rst_n`` vanish
        without a sign.
      - minor
      - The interface specification gives the edges at which words are
        dropped.
-     - planned: bench case with a word at every ``pb_clk`` edge from the fall
-       of ``pb_rst_n`` to the fifth edge after its rise
+     - ``run/test=passthru,seed=3`` and the reset runs: a word at every
+       ``pb_clk`` edge from the fall of ``pb_rst_n`` to eight edges after its
+       rise, each compared with the bench's copy of the two stages
    * - R15
      - Registering ``scan_en`` at the partition pins makes the banks shift
        one cycle after the top captures.
      - minor
      - ``core_clk`` and ``scan_en`` are exempt from the input-register rule.
-     - planned: scan shift simulation through every chain, with a capture
-       cycle
+     - ``make scan-sim``, one of the checks of ``make signoff``: a shift
+       through every chain of both levels, with a capture cycle
    * - R16
      - The 560 ps left after the SRAM read ignored setup, the clock derate
        and the wire from the macro's pins.
      - minor
      - About 470 to 500 ps, against about 220 ps for the tag compare and way
        select.
-     - planned: placed timing report of the bank at SS
+     - ``make place-bank``: the placed timing report of the bank at SS
    * - C1
      - The scan finishes and goes idle before the result of a walk that
        began before the update arrives. The rule that tests the scan pointer
@@ -175,9 +196,12 @@ no run yet.
        or has finished, with the latched update in force until the next.
        ``upd_done`` also waits for every entry that was waiting for its walk
        when ``upd_valid`` arrived.
-     - planned: issue-stage model, and a bench case with a walk of a covered
-       key delayed past the end of the scan and a lookup of that key just
-       after the acknowledgement
+     - ``make model``: pipeline model cover point for an old-generation
+       result after the scan has finished, refused. ``run/test=stale``:
+       fills held behind a hammered key and eight-level walks queued while
+       the scan runs, with lookups after the acknowledgement. The bench cannot
+       reach a fill that outlasts the scan, because every walk returns long
+       before a scan can finish
    * - C2
      - A group invalidate removes group base B. A walk that read the old
        leaf before the increment fills after the scan has read its set. The
@@ -188,8 +212,9 @@ no run yet.
        for the latched command: prefix by the entry's key, group by the
        fill's own leaf, flush always.
      - planned: final-revision bench case with a group-leaf fill one cycle
-       after the scan read of its set, the same for a flush, and the
-       issue-stage model with each command
+       after the scan read of its set, and the same for a flush.
+       ``run/test=config`` checks only that a GROUP in the base revision
+       covers nothing, and the models leave out group invalidate
    * - C3
      - The synchronizer's output asserts asynchronously. Fed straight to
        synchronous reset logic, an assertion just before an edge reaches
@@ -201,9 +226,11 @@ no run yet.
        the first and everything else from the second, which adds two cycles
        to the reset's path. The ``pb_clk`` synchronizer, which has no ready
        behind it, gets one flop.
-     - planned: gate-level reset runs with each reset falling at several
-       offsets within its clock cycle, checking the dropped transfers
-       against the interface specification, section Resets
+     - ``run/test=reset,seed=1`` and ``seed=2``: each core reset falls at a
+       random point at least 5 ps from either clock edge, with both valids
+       high, and the lookups taken at the edges before the readies clear get
+       no result. The sign-off gate-level simulation repeats the runs on the
+       netlists
    * - C4
      - Hits take the bank's result bus first, so a steady stream of hits at
        one bank keeps a completed waiter from ever leaving, and its lookup
@@ -211,6 +238,6 @@ no run yet.
      - serious
      - ``req_hold`` also rises when a completed waiter has waited 16 cycles
        for the result bus.
-     - planned: bench run with a hit to one bank in every cycle while that
-       bank holds completions, every completion leaving within a bounded
-       number of cycles
+     - ``run/test=hotkey``: both ports send a cached key of bank 0 for 400
+       cycles while 20 lookups of a new key of that bank wait, each of which
+       must be answered within 200 cycles

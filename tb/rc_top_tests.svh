@@ -177,6 +177,32 @@
     end
   endtask
 
+  // WAITER POOL
+  // Trie writes slow the walker while 16 new keys of bank 0 and then one more key, 120 times
+  // on one port, arrive at the bank
+  task automatic fill_waiter_pool(input int port);
+    CfgPacket  p;
+    bit [39:0] k;
+    p = begin_packet("walker stall", OP_WRITE);
+    for (int i = 0; i < 150; i++) model.put(scratch(i % 2, i % 16));
+    build(p);
+    send(p);
+    tick(6);
+    for (int i = 0; i < 17; i++) begin
+      int tries;
+      tries = 0;
+      do begin
+        k = deep_key();
+        tries++;
+      end while (bank_of(k) != 0 && tries < 400);
+      if (bank_of(k) != 0) k = key_at(0, rng.below(256));
+      if (i < 16) void'(lookup(i % 2, k));
+    end
+    for (int i = 0; i < 120; i++) void'(lookup(port, k));
+    drain();
+    settle();
+  endtask
+
   // ONE KEY, MANY LOOKUPS
   task automatic test_hotkey();
     bit [39:0] k;
@@ -271,6 +297,14 @@
     end
     report_phase("full miss entries and waiter slots", 27);
 
+    // one new key of bank 0 on each port in turn while its walk waits behind 16 others, so
+    // that its waiters take every slot that the hold leaves, once for each port
+    phase = 28;
+    fill_waiter_pool(0);
+    fill_waiter_pool(1);
+    report_phase("waiter pool of one bank", 28);
+    if (board.stats[28].count != 272) fail("waiter pool of one bank: not every lookup was answered");
+
     // both ports hammer a cached key while a new key of the same bank waits
     a = warm[0][0];
     b = key_at(0, rng.below(256));
@@ -295,6 +329,7 @@
   // FILLS AND SCANS
   task automatic test_fill_scan();
     bit [39:0] k[6];
+    bit [39:0] neighbours[$];
     LookupRec  rec[4];
     int        hits;
     int        v;
@@ -413,10 +448,29 @@
     p = begin_packet("flush", OP_FLUSH);
     build(p);
     send_wait(p);
-    for (int round = 0; round < 4; round++) begin
-      b = round;
+
+    // two neighbouring sets of bank 0 filled, each holding its own four keys
+    s = 2 * rng.below(128);
+    for (int set = s; set <= s + 1; set++) begin
+      for (int i = 0; i < 4; i++) begin
+        neighbours.push_back(key_at(0, set));
+        void'(lookup(i % 2, neighbours[neighbours.size() - 1], STATUS_WALKED));
+        drain();
+      end
+    end
+    foreach (neighbours[i]) void'(lookup(i % 2, neighbours[i], STATUS_HIT));
+    drain();
+
+    // key bit 31 is clear in the first four rounds and set in the last four
+    for (int round = 0; round < 8; round++) begin
+      int tries;
+      b = round % 4;
       s = rng.range(0, 255);
-      k[0] = key_at(b, s);
+      tries = 0;
+      do begin
+        k[0] = key_at(b, s);
+        tries++;
+      end while (k[0][31] != (round >= 4) && tries < 40);
       for (int i = 0; i < 40; i++) begin
         void'(lookup(0, k[0]));
         void'(lookup(1, k[0]));
@@ -561,7 +615,9 @@
 
       // in the first eight rounds the two keys of a pair arrive together, in the last eight
       // the second ones follow a batch of first ones by several cycles
-      while (first_keys.size() > 0) begin
+      // In the last eight rounds, new keys of the same bank walk ahead of each batch, three
+      // more for every batch, so that the pairs meet in the higher miss entries too.
+      for (int batch_index = 0; first_keys.size() > 0; batch_index++) begin
         int batch;
         batch = (first_keys.size() < 8) ? first_keys.size() : 8;
         if (round < 8) begin
@@ -570,6 +626,7 @@
             void'(lookup(1, second_keys.pop_front()));
           end
         end else begin
+          for (int i = 0; i < 3 * batch_index; i++) void'(lookup(0, key_at(round % 4, rng.below(256))));
           for (int i = 0; i < batch; i++) void'(lookup(0, first_keys.pop_front()));
           tick(3);
           for (int i = 0; i < batch; i++) void'(lookup(1, second_keys.pop_front()));
@@ -603,6 +660,7 @@
     bit [39:0] c3;
     bit [3:0]  bad_ops[3];
     bit [38:0] earlier[16];
+    bit [31:0] bases[33];
     int        cut_at;
     cycle_limit = 80000;
     setup_tables(5, 0, 1'b1);
@@ -675,6 +733,26 @@
     seal(p, OP_NOP, ACK_BAD_HEADER, 1'b0);
     send_wait(p);
     read_back(w1);
+
+    // one-word packets: a bad header with its last word, and a good one cut at the header
+    p = begin_packet("one-word bad marker", OP_NONE);
+    p.words = '{{8'h7C, OP_NOP, 4'h0, 16'd0}};
+    seal(p, OP_NONE, ACK_BAD_HEADER, 1'b0);
+    send_wait(p);
+    p = begin_packet("one-word bad count", OP_READ);
+    p.words = '{header_word(OP_READ, 0)};
+    seal(p, OP_READ, ACK_BAD_HEADER, 1'b0);
+    send_wait(p);
+    p = begin_packet("write cut at its header", OP_WRITE);
+    p.words = '{header_word(OP_WRITE, 2)};
+    seal(p, OP_WRITE, ACK_TRUNCATED, 1'b0);
+    send_wait(p);
+    p = begin_packet("prefix cut at its header", OP_PREFIX);
+    p.words = '{header_word(OP_PREFIX, 2)};
+    seal(p, OP_PREFIX, ACK_TRUNCATED, 1'b0);
+    send_wait(p);
+    void'(lookup(0, c1, STATUS_HIT));
+    drain();
     void'(lookup(0, c1, STATUS_HIT));
     drain();
 
@@ -785,6 +863,38 @@
     void'(lookup(0, c1, STATUS_WALKED));
     void'(lookup(1, c2, STATUS_HIT));
     drain();
+
+    // a PREFIX at every length from 8 to 32 over keys cached under it, two of them in bank 0
+    // when the length leaves the set bits free
+    p = begin_packet("routes of every length", OP_FLUSH);
+    if (model.newest().vrf[v1].find(32'h0, 0) < 0) model.change(v1, 32'h0, 0, 1'b0, 20'(rng.range(1, 20'hFFFFF)), 12'h0);
+    for (int len = 8; len <= 32; len++) begin
+      bases[len] = spare_prefix(v1, len);
+      model.change(v1, bases[len], len, 1'b0, 20'(rng.range(1, 20'hFFFFF)), 12'(rng.next32()));
+    end
+    build(p);
+    send_wait(p);
+    for (int len = 8; len <= 32; len++) begin
+      bit [39:0] under[4];
+      bit [39:0] beside[2];
+      for (int i = 0; i < 4; i++) begin
+        if (len <= 22) under[i] = key_under(v1, bases[len], (i < 2) ? 0 : i, rng.below(256), len);
+        else under[i] = {v1[7:0], bases[len] | (rng.next32() & ~mask_of(len))};
+      end
+      // keys outside the prefix by one of its two lowest bits stay cached
+      for (int i = 0; i < 2; i++) begin
+        beside[i] = {v1[7:0], (bases[len] ^ (32'h1 << (32 - len + i))) | (rng.next32() & ~mask_of(len))};
+        if (len <= 22) beside[i] = steer(beside[i], 0, rng.below(256));
+      end
+      for (int i = 0; i < 4; i++) void'(lookup(i % 2, under[i], STATUS_WALKED));
+      for (int i = 0; i < 2; i++) void'(lookup(i, beside[i]));
+      drain();
+      p = new_nexthop_packet(v1, bases[len], len);
+      send_wait(p);
+      for (int i = 0; i < 4; i++) void'(lookup(i % 2, under[i], STATUS_WALKED));
+      for (int i = 0; i < 2; i++) void'(lookup(i, beside[i], STATUS_HIT));
+      drain();
+    end
 
     // a PREFIX length above 32 is taken as 32
     p = begin_packet("prefix length 40", OP_PREFIX);
@@ -901,6 +1011,13 @@
         join
       end else if (it == 5) begin
         core_reset_pulse(4.5);
+      end else if (it == 1) begin
+        // Test mode takes the synchronizers out of the reset path. It drops again only once
+        // they have released too, so the reset seen by the logic does not move.
+        scan_mode = 1'b1;
+        core_reset_pulse(4);
+        tick(4);
+        scan_mode = 1'b0;
       end else begin
         core_reset_pulse(4);
       end
