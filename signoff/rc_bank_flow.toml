@@ -1,8 +1,7 @@
 # FILES
-# The placed database stands in for the routed one until the flow routes the bank.
 [files]
 synth = "build/synth/rc_bank.v"
-odb = "build/rc_bank/4_place.odb"
+odb = "build/rc_bank/6_final.odb"
 gds = "build/rc_bank/6_final.gds"
 
 # MODES

@@ -16,6 +16,15 @@ foreach lib $libs($corner) {
 set database [expr {[info exists ::env(VIEWS_DB)] ? $::env(VIEWS_DB) : "$build_dir/4_place.odb"}]
 read_db $database
 
+# A routed database has a built tree, so its views carry propagated clocks and extracted wires.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
 # VIEW CONSTRAINTS
 # The model leaves out the boundary's driving cell, which would otherwise be counted into
 # every arc and again by the top's own drivers.
@@ -31,15 +40,25 @@ while {[gets $source line] >= 0} {
 }
 close $source
 close $target
+set ::clock_tree_built $routed
 read_sdc $views_sdc
 
 # PARASITICS
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $views_dir/rc_bank_$corner.spef
+  read_spef $views_dir/rc_bank_$corner.spef
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 # VIEWS
 write_timing_model -library_name rc_bank_$corner -cell_name $design $views_dir/rc_bank_$corner.lib
 if {$corner eq $slow_corner} {
   write_abstract_lef -bloat_occupied_layers $views_dir/rc_bank.lef
+  write_verilog -remove_cells [concat $fill_masters $tap_master] $views_dir/rc_bank.v
 }

@@ -55,11 +55,12 @@ set tag_orients {MY R0}
 set data_channel 7.0                   ;# between the data macro and the tag pairs
 set tag_gap 10.0                       ;# between the pin edges of one pair
 
-# Halos by macro edge, wider on the pin edge for the via stacks down to the M4 pins. The pin
-# gaps and the channel keep room for the SRAM inputs' hold buffers.
+# Halos by macro edge, wider on the pin edge for the via stacks down to the M4 pins. The
+# channel keeps room for the SRAM inputs' hold buffers. The tag pairs' pin gaps take no cells,
+# because about 280 SRAM nets leave each gap through its mouth.
 set halo_pin_edge 1.5
 set halo_other_edge 1.0
-set gap_density 0.6                    ;# placement density allowed in the pin gaps and channel
+set gap_density 0.6                    ;# placement density allowed in the channel
 
 # Pins from north to south along the east edge, on M4 tracks.
 set pin_layer M4
@@ -93,3 +94,33 @@ set scan_band 5.4                      ;# band height of the serpentine that ord
 set scan_enable_leaf {BUFx4f_ASAP7_75t_L 16}   ;# leaf buffer of the scan enable's tree and its sinks
 set scan_enable_trunk BUFx12f_ASAP7_75t_L
 set report_paths 5
+
+# CLOCK TREE
+# Clusters are sized so that every clock pin sees at most 60 ps of slew at SS, the limit that
+# holds at TT. The clock gates are sized up before the build, because each drives up to 22
+# flops and their enables have the least time of any path.
+set fast_corner FF
+set macro_clock_pin clk
+set clock_gate_masters {ICGx1_ASAP7_75t_L ICGx4_ASAP7_75t_L}
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_cluster_size 30
+set cts_cluster_diameter 30
+set gated_tree_min_sinks 24            ;# gated nets with more sinks get a tree of their own
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set gated_clock_buffer BUFx12f_ASAP7_75t_L
+set clock_slew_limit 60
+set hold_margin 8                      ;# ps over the SDC's uncertainty, for hold read flat at the top
+
+# ROUTING
+# M2 carries the pin access of every cell beside the rails, so it keeps the most tracks free.
+# The vertical layers are derated least, because about 300 SRAM nets leave each tag pair's pin
+# gap through its mouth: with 0.3 on M3 and 0.2 on M5 the mouth overflowed by 1 to 2 tracks a
+# cell, and nets from cells in the gap were pushed across the macros.
+set routing_adjustments {M2 0.4 M3 0.15 M4 0.15 M5 0.1}
+set congestion_iterations 100
+
+# FINISH
+set fill_masters {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set extraction_rules $platform/rcx_patterns.rules

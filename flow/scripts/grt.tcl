@@ -1,0 +1,74 @@
+source flow/settings/$::env(DESIGN).tcl
+set_thread_count $::env(THREADS)
+file mkdir $build_dir/reports
+
+# LIBRARIES AND DATABASE
+suppress_message STA 1111
+suppress_message STA 1140
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+define_corners $slow_corner $fast_corner
+foreach corner [list $slow_corner $fast_corner] {
+  foreach lib $libs($corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $build_dir/5_cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $repair_dont_use
+
+# GLOBAL ROUTE
+# The router stops with an error while any overflow remains, and so does this stage.
+dict for {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations $congestion_iterations \
+  -congestion_report_file $build_dir/reports/5_grt_congestion.rpt -verbose
+set report $build_dir/reports/5_grt
+estimate_parasitics -global_routing
+report_tns -max -digits 1 > $report.summary.rpt
+report_worst_slack -max -digits 1 >> $report.summary.rpt
+report_worst_slack -min -digits 1 >> $report.summary.rpt
+
+# REPAIR
+# Repair at global route moves only a few cells, whose nets are then routed again.
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -max_passes 5
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_grt_incremental.rpt
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules, so the check is expected to find nothing.
+if {[check_antennas -report_file $build_dir/reports/5_grt_antennas.rpt] > 0} {
+  repair_antennas
+  check_placement -verbose
+}
+
+estimate_parasitics -global_routing
+report_tns -max -digits 1 >> $report.summary.rpt
+report_worst_slack -max -digits 1 >> $report.summary.rpt
+report_tns -min -digits 1 >> $report.summary.rpt
+report_worst_slack -min -digits 1 >> $report.summary.rpt
+report_checks -path_delay max -scenes $slow_corner -format end -group_path_count 5 -digits 1 >> $report.summary.rpt
+report_checks -path_delay min -scenes $fast_corner -format end -group_path_count 5 -digits 1 >> $report.summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report.summary.rpt
+report_checks -path_delay max -scenes $slow_corner -group_path_count $report_paths \
+  -format full_clock_expanded -fields {slew capacitance fanout input_pin} -digits 1 > $report.timing.rpt
+puts [exec cat $report.summary.rpt]
+write_db $build_dir/5_grt.odb
+

@@ -1,0 +1,30 @@
+source flow/settings/$::env(DESIGN).tcl
+set_thread_count $::env(THREADS)
+file mkdir $build_dir/reports
+
+# TECHNOLOGY AND DATABASE
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_db $build_dir/5_grt.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# DETAILED ROUTE
+detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -verbose 1
+check_antennas -report_file $build_dir/reports/5_route_antennas.rpt
+
+set markers 0
+if {[file exists $build_dir/reports/5_route_drc.rpt]} {
+  foreach line [split [exec cat $build_dir/reports/5_route_drc.rpt] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+}
+set handle [open $build_dir/reports/5_route.summary.rpt w]
+puts $handle "router violations $markers"
+close $handle
+puts "route: $markers router violations"
+
+write_db $build_dir/5_route.odb
