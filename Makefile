@@ -72,7 +72,7 @@ synth-top: $(SYNTH)/rc_top.v
 
 # BANK FLOORPLAN AND GRID
 BANK_SETTINGS := flow/settings/rc_bank.tcl
-BANK_SDC := constraints/rc_bank_func.sdc constraints/rc_bank_shift.sdc
+BANK_SDC := constraints/rc_bank_func.sdc constraints/rc_bank_shift.sdc constraints/scan_enable_flow.sdc
 
 $(BANK)/2_floorplan.stamp: $(SYNTH)/rc_bank.v FORCE
 	$(call stamp,$< flow/scripts/floorplan_bank.tcl flow/scripts/scan.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS)

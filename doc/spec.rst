@@ -564,6 +564,11 @@ flop, and every chain holds flops of one clock domain.
   chains.
 
 Shift runs at 100 MHz with 2 ns of input and output delay on the scan ports.
+``scan_en`` is held low in functional operation and changes only while the shift
+clock runs, at least four ``core_clk`` periods ahead of the next edge. The flow
+repairs against the functional constraints alone, so it gives paths from
+``scan_en`` four cycles for setup and keeps their hold check. The scan shift
+simulation asserts the four periods.
 
 Clock gating
 ============

@@ -46,7 +46,7 @@ define scan_sim
 	@grep -E "^(scan_sim|capture|chains)" $(4)/prepare.log
 	$(SCAN_VERILATOR) -I$(4) -Mdir $(4)/obj -o scan_sim $(SCAN_MODELS) $(4)/stubs.v $(2) \
 	  scripts/scan_sim_tb.sv > $(4)/verilate.log 2>&1 || { tail -20 $(4)/verilate.log; exit 1; }
-	$(4)/obj/scan_sim | tee $(4)/scan_sim.log | grep -E "^(ok|FAIL|scan_sim)"
+	$(4)/obj/scan_sim $(SCAN_PLUSARGS) | tee $(4)/scan_sim.log | grep -E "^(ok|FAIL|scan_sim)"
 	@grep -q "^scan_sim: [0-9]* passed, 0 failed" $(4)/scan_sim.log
 endef
 
@@ -69,6 +69,7 @@ scan-sim-selftest: $(CHECKS)/scan_cells.v
 	  db=$$(sed -n 's/^db *= *//p' $$case); \
 	  edit=$$(sed -n 's/^edit *= *//p' $$case); \
 	  chains=$$(sed -n 's/^chains *= *//p' $$case); \
+	  plusargs=$$(sed -n 's/^plusargs *= *//p' $$case); \
 	  expect=$$(sed -n 's/^expect *= *//p' $$case); \
 	  folder=$(CHECKS)/selftest/scan_sim_$$name; \
 	  rm -rf $$folder; mkdir -p $$folder; \
@@ -79,7 +80,7 @@ scan-sim-selftest: $(CHECKS)/scan_cells.v
 	    $(CHECK_TCL) $$folder/edit.tcl > $$folder/edit.log 2>&1 || { echo "$$name: the edit failed, see $$folder/edit.log"; missed=$$((missed + 1)); continue; }; \
 	  fi; \
 	  if $(MAKE) --no-print-directory scan-sim-bank OWN_BANK_NETLIST=$$netlist OWN_BANK_CHAINS=$${chains:-$(BANK)/reports/scan_chains.txt} \
-	      SCAN_BANK_DIR=$$folder/run > $$folder/run.log 2>&1; then \
+	      SCAN_BANK_DIR=$$folder/run SCAN_PLUSARGS="$$plusargs" > $$folder/run.log 2>&1; then \
 	    echo "$$name: the check passed a bad input"; missed=$$((missed + 1)); \
 	  elif ! grep -q -F -- "$$expect" $$folder/run.log; then \
 	    echo "$$name: no line '$$expect' in $$folder/run.log"; missed=$$((missed + 1)); \

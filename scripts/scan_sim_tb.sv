@@ -1,6 +1,9 @@
 // Scan flush and one capture cycle through every chain of a level's netlist.
 module scan_sim_tb;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   `include "chains.svh"
 
   localparam int CYCLES = LONGEST + 64;
@@ -20,6 +23,19 @@ module scan_sim_tb;
   bit [LONGEST-1:0] captured_bits [CHAINS];
   int passed = 0;
   int failed = 0;
+
+  // SCAN ENABLE SETTLING
+  // The flow gives paths from scan_en four core_clk periods, so every change of scan_en must
+  // come at least 3.332 ns ahead of the next rising edge. Each change records its time.
+  realtime enable_change = 0.0;
+  realtime enable_settle = 1.0e6;
+  real     enable_lead;
+
+  always @(posedge clock) begin
+    if ($realtime - enable_change < enable_settle) begin
+      enable_settle = $realtime - enable_change;
+    end
+  end
 
   // SHIFT
   // scan_in changes and scan_out is sampled at the falling edge, so observed[k] is the
@@ -101,10 +117,16 @@ module scan_sim_tb;
     // CAPTURE
     // One rising edge with scan_en low. Flop j of a chain of L flops then holds the value it
     // captured, which leaves on the unload's scan_out at sample L-1-j, inverted when L-j is odd.
-    scan_enable = 1'b0;
-    #5 clock = 1'b1;
+    // +enable_lead_ns moves the fall of scan_en toward the capture edge, for the self-test.
+    if (!$value$plusargs("enable_lead_ns=%f", enable_lead)) begin
+      enable_lead = 5.0;
+    end
+    #(5.0 - enable_lead) scan_enable = 1'b0;
+    enable_change = $realtime;
+    #(enable_lead) clock = 1'b1;
     #5 clock = 1'b0;
     scan_enable = 1'b1;
+    enable_change = $realtime;
     shift(unload_pattern, unload);
 
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -150,6 +172,7 @@ module scan_sim_tb;
             $sformatf("chain %0d shifts after the capture", chain));
     end
 
+    judge(enable_settle >= 3.332, $sformatf("scan_en settles %.3f ns ahead of every rising edge, at least 3.332", enable_settle));
     $display("scan_sim: %0d passed, %0d failed", passed, failed);
     if (failed > 0 || passed == 0) $fatal(1, "scan simulation failed");
     $finish;

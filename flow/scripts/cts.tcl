@@ -19,6 +19,7 @@ foreach corner [list $slow_corner $fast_corner] {
 }
 read_db $build_dir/4_place.odb
 read_sdc $sdc_func
+read_sdc $sdc_flow
 
 # PARASITICS
 source $platform/setRC.tcl
@@ -208,6 +209,7 @@ detailed_placement
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $sdc_func
+read_sdc $sdc_flow
 estimate_parasitics -placement
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1

@@ -18,6 +18,7 @@ foreach corner [list $slow_corner $fast_corner] {
 read_db $build_dir/5_route.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
+read_sdc $sdc_flow
 set_propagated_clock [all_clocks]
 
 # FILL

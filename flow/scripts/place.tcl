@@ -14,6 +14,7 @@ foreach lib $libs($slow_corner) {
 }
 read_db $build_dir/3_pdn.odb
 tee -file $build_dir/reports/sdc_func.log -quiet [list read_sdc $sdc_func]
+tee -file $build_dir/reports/sdc_func.log -quiet -append [list read_sdc $sdc_flow]
 
 # PARASITICS
 # Clock nets are estimated on M5, which the tree will use, rather than the kit's average layer.

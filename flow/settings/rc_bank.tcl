@@ -5,6 +5,7 @@ set build_dir [expr {[info exists ::env(BANK_DIR)] ? $::env(BANK_DIR) : "build/r
 set netlist [expr {[info exists ::env(BANK_NETLIST)] ? $::env(BANK_NETLIST) : "build/synth/rc_bank.v"}]
 set sdc_func constraints/rc_bank_func.sdc
 set sdc_shift constraints/rc_bank_shift.sdc
+set sdc_flow constraints/scan_enable_flow.sdc  ;# read by the flow after the functional constraints
 set clock_port core_clk
 
 # KIT

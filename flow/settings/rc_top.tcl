@@ -4,6 +4,7 @@ set build_dir build/rc_top
 set netlist $::env(NETLIST)
 set sdc_func constraints/rc_top_func.sdc
 set sdc_shift constraints/rc_top_shift.sdc
+set sdc_flow constraints/scan_enable_flow.sdc  ;# read by the flow after the functional constraints
 set clock_port core_clk
 
 # KIT
