@@ -162,48 +162,6 @@ foreach inst [$block getInsts] {
 puts "clock: $index gated nets buffered"
 detailed_placement
 
-# SCAN ENABLE OF THE CLOCK GATES
-# A gate's clock pin is about one gate and one buffer earlier than its flops, so its scan
-# enable has that much less time. The gates leave the flops' tree for a shallower one of their
-# own, fed from the port's buffer.
-set enable_root [[sta::sta_to_db_port [get_ports $scan_enable_port]] getNet]
-set port_loads [$enable_root getITerms]
-if {[llength $port_loads] == 1 && [string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
-  set enable_root [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
-}
-set points {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $large_gate} continue
-  set iterm [$inst findITerm SE]
-  $iterm disconnect
-  $iterm connect $enable_root
-  lassign [$iterm getAvgXY] found x y
-  lappend points [list $x $y $inst SE]
-}
-set ::fanout_root $enable_root
-set ::fanout_prefix scan_enable_gates
-set ::fanout_count 0
-fanout_split $points {*}$scan_enable_leaf $scan_enable_trunk
-puts "fanout: scan_enable_gates has $::fanout_count buffers for [llength $points] clock gates"
-
-# Leaves of the flops' tree that fed only gates are removed, trunks too once bare. The generic
-# dead-logic sweep is not used here because it also takes the tree builder's dummy loads.
-set removed 1
-while {$removed} {
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {![string match scan_enable_* [$inst getName]]} continue
-    set output [[$inst findITerm Y] getNet]
-    if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
-    odb::dbInst_destroy $inst
-    if {$output ne "NULL"} {
-      odb::dbNet_destroy $output
-    }
-    set removed 1
-  }
-}
-detailed_placement
-
 # PROPAGATED CLOCKS
 # The port budgets count from the registers' mean arrival, which exists only with the tree.
 set_propagated_clock [all_clocks]

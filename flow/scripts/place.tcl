@@ -106,7 +106,8 @@ buffer_ports -inputs -outputs
 # GLOBAL PLACEMENT
 # The placer's own buffering only sizes its bins. Kept, it left chains of buffers between
 # neighbouring gates once the cells had gathered, so repair starts afresh after placement.
-global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+set place_options [expr {[info exists place_routability] && $place_routability ? "-routability_driven" : ""}]
+global_placement -timing_driven {*}$place_options -density $place_density -keep_resize_below_overflow 0
 
 # SCAN CHAINS
 # A level names its chains, or gets one chain of its clock for each pair of scan ports.

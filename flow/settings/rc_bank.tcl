@@ -82,7 +82,10 @@ set strap_pitch 5.4
 set strap_offset 0.3
 
 # PLACEMENT
-set place_density 0.75
+# A density of 0.75 packed the logic around the pin gaps' mouths, where the SRAM nets leave,
+# and left the north-east and south-east corners empty, so global route overflowed there.
+set place_density 0.62
+set place_routability 1                ;# the placer spreads cells where its route estimate is congested
 set repair_max_wire_length 150         ;# repeaters only on nets that cross most of the bank
 set signal_layers M2-M5
 set clock_layers M4-M5

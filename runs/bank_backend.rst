@@ -1,0 +1,67 @@
+Bank clock tree and global route
+================================
+
+The bank's first pass through the clock tree and global route, on the flow of
+commit 05b5171 and later. Setup is judged at SS and hold at FF, both after the
+tree with propagated clocks.
+
+First pass (B1)
+---------------
+
+The clock tree met setup within 2.7 ps and hold with 6.6 ps to spare, and
+global route had no overflow, but timing fell apart at global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+   * - clock tree
+     - -2.7
+     - -11
+     - +6.6
+   * - global route, before repair
+     - -101.2
+     - -4,318
+     - -26.3
+   * - global route, after one repair round
+     - -97.3
+     - -1,316
+     - -58.8
+
+The north tag pair's 10 um pin gap held 631 cells (408 gates, 157 repair
+buffers, 28 scan registers) under its 60% density cap, and the south gap 226.
+About 280 SRAM nets leave each gap through its mouth, and the router sent them
+round the cells. One clock leaf spanned 41 um of pins with 422 um of route
+guides, and signal nets ran 8 to 10 times their pin span. We blocked both pin
+gaps for cells.
+
+Scan enable against the tree (B2)
+---------------------------------
+
+With the gaps blocked, the tree missed setup by 39.4 ps with a TNS of -62.8 ns.
+Every failing endpoint was a scan flop's SE pin:
+
+::
+
+  u_miss.g_slot[21].tag[10]_reg/SE (SDFHx1_ASAP7_75t_L)  965.5 1004.9  -39.4 (VIOLATED)
+
+The functional constraints time ``scan_en`` as a single-cycle input with the
+bank's 500 ps budget outside, although it is held low in functional operation
+and changes only in shift. The flow now reads ``constraints/scan_enable_flow.sdc``
+after the functional constraints, which gives paths from ``scan_en`` four
+cycles for setup and keeps their hold check. Sign-off holds ``scan_en`` low in
+its functional mode and times it in shift. The scan shift simulation asserts
+the four periods. The tree then met setup (+0.6 ps) and hold (+7.6 ps at FF).
+
+Global route congestion (B2 to B3)
+----------------------------------
+
+B2's global route did not converge: three rounds of up to 100 extra iterations
+each, with the clock nets' non-default rules dropped between rounds, and we
+stopped it. The placement picture showed why. At a density of 0.75 the logic
+was packed against the pin gaps' mouths, where the SRAM nets leave, while the
+north-east and south-east corners of the bank stayed empty. B3 places at a
+density of 0.62 with the placer's routability mode.
