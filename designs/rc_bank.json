@@ -57,7 +57,8 @@
       "+test=reset +seed=2",
       "+test=passthru +seed=3",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=waiters"
     ]
   },
   "spec": "doc/spec.rst",

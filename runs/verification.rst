@@ -1,20 +1,19 @@
 Bench coverage, mutants and the four-state reset check
-=====================================================
+======================================================
 
-We measured the bench of the base revision with the sign-off's coverage and
-mutant checks at both levels, added directed cases where the checks showed
-gaps, and added a four-state reset simulation in Icarus. Run ``test=walks``
-still fails by one cycle (400 eight-level walks complete in 803 cycles against
-a bound of 802) and is listed as open. Both checks need every run to pass, so
-the figures below come from a copy of each sign-off configuration whose design
-file leaves that run out. The configurations in ``signoff/`` fail both checks
-at their first step until ``test=walks`` passes.
+We measured the bench with the sign-off's coverage and mutant checks at both
+levels, added directed cases where the checks showed gaps, and added a
+four-state reset simulation in Icarus. Every run passes with no mutant,
+``test=walks`` included (400 eight-level walks complete in 791 cycles against
+a bound of 802), so both checks run on the configurations in ``signoff/`` as
+they stand.
 
 Coverage
 --------
 
-The first measurement ran the bench as it stood. The second adds the cases
-below and two exclusions.
+The first measurement ran the bench as it stood. The second has every run of
+the bench now, with the cases below, the cases of section Mutants and two
+exclusions.
 
 .. list-table::
    :header-rows: 1
@@ -26,14 +25,14 @@ below and two exclusions.
      - branches, now
    * - ``rc_top``
      - 99.61% (1263 of 1268)
-     - 99.84% (1260 of 1262)
+     - 99.85% (1323 of 1325)
      - 97.92% (377 of 385)
-     - 99.47% (377 of 379)
+     - 99.24% (391 of 394)
    * - ``rc_bank``
      - 99.49% (394 of 396)
-     - 100% (383 of 383)
+     - 100% (424 of 424)
      - 98.68% (150 of 152)
-     - 100% (146 of 146)
+     - 100% (157 of 157)
 
 The parser's arms for a header that carries ``cfg_in_last`` were never taken,
 so ``test=config`` now sends one-word packets with a bad marker and a bad
@@ -48,11 +47,13 @@ after the scan has finished is never reached at the top either, because the
 walks of the entries open at the latch return long before a scan of at least
 768 cycles ends. The pipeline model reaches that case with one and two sets.
 
-The walker's urgent pick remains uncovered (two branches of ``rc_walker``),
-because no request of any run waits 64 cycles as the oldest. The first
-measurement predates the walker's new start-macro choice, which changed the
-counts of ``rc_walker``. The wrap of a hit buffer's pointers in
-``rc_resp_merge``, uncovered then, is reached now.
+Three branches of the top remain uncovered. The walker's urgent pick (two
+branches of ``rc_walker``) is never taken, because no request of any run waits
+64 cycles as the oldest. The wrap of a hit buffer's place pointer in
+``rc_resp_merge`` (line 107) was reached by an earlier form of the bench,
+before the bank's completion sequencer changed, and is not reached now. The
+walker's start-macro choice and the new completion sequencer came after the
+first measurement, so the totals differ between the columns.
 
 Mutants
 -------
@@ -66,30 +67,43 @@ Every run uses the sign-off's default draw (no ``--seed``). The bars are 26 of
    * - level
      - draw
      - first
+     - after the first cases
+     - after the sequencer change
      - now
    * - ``rc_top``
      - all
      - 25 of 30
      - 26 of 30
+     - 26 of 30
+     - 26 of 30
    * - ``rc_top``
      - control
+     - 14 of 20
+     - 15 of 20
      - 14 of 20
      - 15 of 20
    * - ``rc_bank``
      - all
      - 23 of 30
      - 26 of 30
+     - 22 of 30
+     - 28 of 30
    * - ``rc_bank``
      - control
      - 16 of 20
      - 17 of 20
+     - 17 of 20
+     - 18 of 20
 
 The first ``rc_top`` measurement already had the coverage cases above. The
 first ``rc_bank`` measurement also had the first form of the waiter-pool phase
-and the filler walks of ``test=stale`` described below.
+and the filler walks of ``test=stale``. The column after the sequencer change
+is the bench of the first cases, run again after the bank's completion
+sequencer moved to its three stages (collect, ready, offer) and the fill's
+open entry became one-hot.
 
-Most survivors sat in the high miss entries and waiter slots of bank 0, which
-no run reached. The new cases and what they caught:
+Most survivors of the first draw sat in the high miss entries and waiter
+slots of bank 0, which no run reached. The first cases and what they caught:
 
 - ``test=hotkey`` fills the waiter pool of bank 0. Trie writes slow the walker,
   16 new keys of the bank walk first, and one more key follows 120 times on
@@ -100,16 +114,67 @@ no run reached. The new cases and what they caught:
   batch of keys one bit apart, so that the pairs meet in higher miss entries.
 - ``test=fill_scan`` fills two neighbouring sets of bank 0 with four keys each
   and expects all eight to hit, which caught a stuck address bit of a tag
-  macro (bank 3). Two walks of one key now run in eight rounds, with key bit
-  31 clear in the first four, which caught a stuck bit in the fill's own key
-  compare (bank 10).
+  macro (bank 3).
 - ``test=config`` sends a PREFIX at every length from 8 to 32 over four
   cached keys under it, and expects two keys outside it by one of its two
   lowest bits to stay cached. This caught an inverted constant bit in the
   scan's prefix mask (bank 18).
 
-The survivors left are listed below. None of them is caught by a short test
-at the top, and most change nothing that an output shows.
+After the sequencer change eight ``rc_bank`` mutants survived. Each case below
+is written from what the ports must show, and each fails on the mutants in
+its row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - mutant
+     - change
+     - case
+   * - bank 6, 10
+     - a fill of a key already in way 0 writes no way (6), or the fill
+       read's compare key has bit 31 set, so a copy with bit 31 clear is not
+       found and the key lands in a second way (10)
+     - ``test=fill_scan``: ten new keys with bit 31 clear, each alone in its
+       set of bank 2, are looked up 64 times on port 0 against a stream of
+       hits of the same bank on port 1, and a WRITE changes their route at
+       offsets 0 to 36 cycles. A WRITE invalidates nothing and the later
+       fill overwrites the key's way, so the key must then hit with the next
+       hop of its last walked result. Five of the ten keys were walked on
+       both sides of the write.
+   * - bank 19
+     - bit 3 of the open fill's generation reads 1, so a fill of the new
+       generation is refused while that bit of the update's generation is 0
+     - ``test=stale``: eight PREFIX updates in a row, generations 28 to 35.
+       Sixty cycles after each packet's last word, a new key under the
+       prefix is looked up in set 0 or 1 of every bank. Its walk reads the
+       root after the increment and the scan has passed its set, so the
+       fill must be written and the key must hit after the acknowledgement.
+   * - bank 13
+     - waiter slot 68 is collected with every entry but its own
+     - ``test=waiters`` (new run): deep walks of banks 1 to 3 fill the
+       walker while 150 trie writes stall it, and one new key of bank 0 then
+       gathers 80 (and 84) waiters in one entry, followed by another new
+       key. Slot 68 is answered with the wrong entry's next hop.
+   * - bank 28
+     - waiter slot 78 is never chosen as the second free slot, so a miss is
+       given no slot and its lookup is never answered
+     - the same rounds of 80 and 84 waiters
+   * - bank 20
+     - the last waiter of an entry is not marked last when it sits in slot
+       36, so the entry is never freed
+     - ``test=waiters``: 14 rounds in which one new key gathers exactly 37
+       waiters, in slots 0 to 36. An idle bank must then take 16 new keys
+       at consecutive edges, because 16 misses in flight leave 6 of the 22
+       entries free, as many as the hold asks for with three lookups in the
+       bank. The 14 entries lost to the mutant hold the port for 28 cycles.
+
+Each round of ``test=waiters`` also checks that the key's first result
+arrives at least 12 cycles after its last lookup was accepted, so that every
+lookup joined the one walk. Mutants 14 and 26 remain, with the two
+control mutants of the scan and the ``rc_top`` survivors below. The waiter
+rounds also catch the inverted port bit of slot 80 at the top (top 92),
+which the sequencer change had let through.
 
 .. list-table::
    :header-rows: 1
@@ -118,6 +183,22 @@ at the top, and most change nothing that an output shows.
    * - mutant
      - change
      - why no run fails
+   * - bank 14
+     - in the pair tree that marks the last waiter when an entry's waiters
+       reach the offer stage, the node over slots 76 to 79 reads as empty
+     - The first of exactly two waiters, one of them in slots 76 to 79, is
+       sent as the last. The entry then frees early, which shows at the
+       ports only when its fill has closed, a new key takes the freed entry
+       and that key's walk returns before the second waiter leaves. That
+       needs 77 waiters in the pool and a completion held back longer than
+       a walk.
+   * - bank 26
+     - bit 2 of the credit count missing from the test for a completion
+       that loses the bus to a hit
+     - While exactly four credits are left the count of lost cycles
+       restarts, so the one-cycle hold after 16 hits comes as many cycles
+       later as the count stays at four. Credits return while hits hold the
+       bus, so the delay is a few cycles and every result stays correct.
    * - top 9
      - test enable of a hit-buffer clock gate stuck at 0
      - shows only with ``scan_en`` at 1, which the scan shift simulation
@@ -128,39 +209,23 @@ at the top, and most change nothing that an output shows.
    * - top 22
      - one pair of the walker's age compare stuck
      - changes only which request walks first
-   * - top 29
+   * - top 28
      - bit 33 of the lookup key stuck at 1 in one entry's merge compare
      - needs a key whose bit 33 is set, waiting in that one entry, and a key
        one bit apart that arrives while it waits
    * - top 94
      - the update command register loaded in every state
      - the banks latch it only with ``upd_valid``
-   * - top 95, bank 90, 105
-     - scan order flags with one phase term stuck or inverted
-     - change only when a fill write waits, or refusal after the scan has
-       finished, which the top never reaches
    * - top 97, 100
      - the fill's wait counter not cleared on a grant
      - moves a one-cycle hold by at most a cycle
    * - top 103
      - write flag of a configuration access set in every state
      - a READ clears it in the cycle it starts its access
-   * - bank 6
-     - shift constant of the duplicate-way select
-     - differs only when a key is in two ways
-   * - bank 14
-     - one waiter slot never free
-     - the hold keeps more slots free than it takes away
-   * - bank 24
-     - one bit of the credit count missing from the blocked test
-     - delays a completion while exactly four credits are left
-   * - bank 28
-     - entry 14 never open
-     - matters only for the drain set after the scan has finished
-   * - bank 109
-     - scan read requested in every phase
-     - the scan's phases ignore the extra reads, which cost only power and
-       now and then a hold
+   * - top 95, bank 90, 110
+     - scan order flags with one phase term stuck or inverted
+     - change only when a fill write waits, or refusal after the scan has
+       finished, which the top never reaches
 
 Four-state reset check
 ----------------------
@@ -208,40 +273,49 @@ Run times
 ---------
 
 Wall times of one ``signoff run --only`` group for one level, on the shared
-machine under the load of other jobs.
+machine under the load of other jobs. The first two columns are from the
+bench before the cases of section Mutants and its twelfth run.
 
 .. list-table::
    :header-rows: 1
 
    * - group
-     - ``-j 4``
-     - ``-j 8``
+     - ``-j 4``, earlier
+     - ``-j 8``, earlier
+     - ``-j 6``, now
    * - ``bench``, ``rc_top``
      - 73 s
      - 74 s
+     - 89 s
    * - ``coverage``, ``rc_top``
      - 82 s
      - 75 s
+     - 82 s
    * - ``coverage``, ``rc_bank``
      - 86 s
      -
+     - 84 s
    * - ``mutants``, ``rc_top``
      - 700 s
      -
+     - 572 s
    * - ``mutants``, ``rc_bank``
      - 255 s
+     - 181 s
      - 181 s
    * - ``make xcheck`` and ``make xcheck-selftest``
      - 63 s
      -
+     -
 
-The bench runs add up to 17.6 s of simulation in the logs, against the limit of
-40 s. Most of a group's time is the Verilator build, and most of a mutant
-group's time after that is spent on the proofs of undecided mutants.
+The twelve bench runs add up to 20.4 s of simulation in the logs of the
+``bench`` group (``test=stale`` 4.1 s, ``test=config`` 3.2 s,
+``test=fill_scan`` 2.9 s, ``test=waiters`` 1.0 s), against the limit of 40 s.
+Most of a group's time is the Verilator build, and most of a mutant group's
+time after that is spent on the proofs of undecided mutants.
 
 Not checked
 -----------
 
-- Coverage and mutants with run ``test=walks`` in them.
 - The gate-level simulation of the sign-off, which the review table names for
   the random start states of R7 and R8, was not run here.

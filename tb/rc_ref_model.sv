@@ -775,6 +775,7 @@ package rc_ref_pkg;
     int        expect_status;
     bit        bounded;
     int        deadline;
+    bit [19:0] allowed[$];    // next hops accepted in place of the table states, when not empty
     bit [1:0]  status;
     bit [19:0] nexthop;
     longint    result_edge;
@@ -935,13 +936,23 @@ package rc_ref_pkg;
         error(when, $sformatf("port %0d tag %04h: status 2'b11", port, tag));
         return;
       end
-      for (int v = rec.floor; v <= newest && !ok; v++) begin
-        bit [20:0] a;
-        a = model.answer(v, rec.key);
-        if (status == STATUS_NO_ROUTE) ok = !a[20] && nexthop == 20'h0;
-        else ok = a[20] && a[19:0] == nexthop;
+      if (rec.allowed.size() > 0) begin
+        foreach (rec.allowed[i]) ok |= (status != STATUS_NO_ROUTE && nexthop == rec.allowed[i]);
+      end else begin
+        for (int v = rec.floor; v <= newest && !ok; v++) begin
+          bit [20:0] a;
+          a = model.answer(v, rec.key);
+          if (status == STATUS_NO_ROUTE) ok = !a[20] && nexthop == 20'h0;
+          else ok = a[20] && a[19:0] == nexthop;
+        end
       end
-      if (!ok) begin
+      if (!ok && rec.allowed.size() > 0) begin
+        string hops;
+        hops = "";
+        foreach (rec.allowed[i]) hops = {hops, $sformatf(" %05h", rec.allowed[i])};
+        error(when, $sformatf("port %0d tag %04h key %010h (bank %0d set %0d) accepted at %0d: status %0d next hop %05h, allowed%s",
+                              port, tag, rec.key, bank_of(rec.key), set_of(rec.key), rec.accept_edge, status, nexthop, hops));
+      end else if (!ok) begin
         error(when, $sformatf("port %0d tag %04h key %010h (bank %0d set %0d) accepted at %0d: status %0d next hop %05h, allowed states%s",
                               port, tag, rec.key, bank_of(rec.key), set_of(rec.key), rec.accept_edge, status, nexthop,
                               show_answers(rec, newest)));

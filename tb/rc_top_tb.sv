@@ -1156,6 +1156,7 @@ module rc_top_tb;
       "reset":     test_reset();
       "passthru":  test_passthru();
       "random":    test_random();
+      "waiters":   test_waiters();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();

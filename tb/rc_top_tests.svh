@@ -327,6 +327,83 @@
   endtask
 
   // FILLS AND SCANS
+  // Two walks of one key on either side of a WRITE that changes its route, while hits of the
+  // same bank keep the first fill waiting. A WRITE invalidates nothing and the later fill
+  // overwrites the key's way, so the key then hits with the route of its last walk. Each key
+  // is alone in its set and bit 31 is clear, so the copy sits in way 0.
+  task automatic walks_across_write();
+    int        v;
+    int        b;
+    bit [31:0] prefix;
+    bit [39:0] h;
+    bit        set_used[256];
+    int        straddled;
+    phase = 8;
+    v = active_vrfs[0];
+    b = 2;
+    do prefix = spare_prefix(v); while (prefix[31]);
+    add_route_now(v, prefix, 20);
+    set_used = '{default: 0};
+    h = key_at(b, rng.below(256));
+    set_used[set_of(h)] = 1'b1;
+    void'(lookup(1, h, STATUS_WALKED));
+    drain();
+    straddled = 0;
+    for (int round = 0; round < 10; round++) begin
+      bit [39:0] k;
+      int        s;
+      Route      r;
+      bit [19:0] old_hop;
+      bit [19:0] new_hop;
+      CfgPacket  p;
+      LookupRec  recs[$];
+      LookupRec  last;
+      LookupRec  again;
+      bit        seen_old;
+      bit        seen_new;
+      do s = rng.below(256); while (set_used[s]);
+      set_used[s] = 1'b1;
+      k = key_under(v, prefix, b, s);
+      r = model.newest().vrf[v].routes[model.newest().vrf[v].find(prefix, 20)];
+      old_hop = r.nexthop;
+      new_hop = (old_hop == 20'hFFFFF) ? 20'h00001 : ~old_hop;
+      p = begin_packet("route write", OP_WRITE);
+      model.change(v, prefix, 20, 1'b0, new_hop, r.leaf);
+      build(p);
+      for (int t = 0; t < 64; t++) begin
+        LookupRec rec;
+        rec = lookup(0, k);
+        rec.allowed = '{old_hop, new_hop};
+        recs.push_back(rec);
+        void'(lookup(1, h, STATUS_HIT));
+      end
+      tick(4 * round);
+      send(p);
+      drain();
+      settle();
+      last = null;
+      seen_old = 1'b0;
+      seen_new = 1'b0;
+      foreach (recs[i]) begin
+        if (recs[i].status == STATUS_WALKED) begin
+          seen_old |= (recs[i].nexthop == old_hop);
+          seen_new |= (recs[i].nexthop == new_hop);
+          if (last == null || recs[i].result_edge > last.result_edge) last = recs[i];
+        end
+      end
+      if (seen_old && seen_new) straddled++;
+      if (last == null) begin
+        fail($sformatf("bench: key %010h was never walked", k));
+        continue;
+      end
+      again = lookup(0, k, STATUS_HIT);
+      again.allowed = '{last.nexthop};
+      drain();
+    end
+    note($sformatf("%0d of 10 keys walked on both sides of a route write", straddled));
+    if (straddled == 0) fail("bench: no key was walked on both sides of a route write");
+  endtask
+
   task automatic test_fill_scan();
     bit [39:0] k[6];
     bit [39:0] neighbours[$];
@@ -339,6 +416,7 @@
     CfgPacket  p;
     cycle_limit = 80000;
     setup_tables(6, 0, 1'b0);
+    walks_across_write();
 
     // a fill over a valid way, then a scan that clears it
     phase = 30;
@@ -488,6 +566,38 @@
   endtask
 
   // STALE WALKS
+  // Keys of the first two sets, looked up long after an update's last word, walk under the new
+  // generation, and the scan has passed their sets before their fills write. No such fill may be
+  // refused, so each key hits once the update is acknowledged. Eight updates in a row give the
+  // generation's low bits every value.
+  task automatic fills_behind_scan();
+    int        v;
+    bit [31:0] prefix;
+    CfgPacket  p;
+    phase = 9;
+    v = active_vrfs[2];
+    prefix = spare_prefix(v);
+    add_route_now(v, prefix, 20);
+    for (int round = 0; round < 8; round++) begin
+      bit [39:0] k[4];
+      p = new_nexthop_packet(v, prefix, 20);
+      send(p);
+      while (p.last_edge == 0) tick();
+      tick(60);
+      for (int i = 0; i < 4; i++) begin
+        k[i] = key_under(v, prefix, i, round % 2);
+        void'(lookup(i % 2, k[i], STATUS_WALKED));
+      end
+      drain();
+      if (p.acked) fail($sformatf("bench: update %0d was acknowledged before its new keys were answered", round));
+      wait_acked(p);
+      for (int i = 0; i < 4; i++) void'(lookup(i % 2, k[i], STATUS_HIT));
+      drain();
+      settle();
+    end
+    note($sformatf("fills behind the scan done, generation %0d", model.gen));
+  endtask
+
   task automatic test_stale();
     int        pairs;
     int        v;
@@ -636,6 +746,7 @@
     end
     note($sformatf("%0d pairs of keys one bit apart", pairs));
     if (pairs < 400) fail($sformatf("bench: only %0d pairs of keys one bit apart were found", pairs));
+    fills_behind_scan();
   endtask
 
   // CONFIGURATION PACKETS
@@ -1122,4 +1233,78 @@
     settle();
     report_phase("random mix", 70);
     check_model();
+  endtask
+
+  // WAITER POOL AND COMPLETIONS
+  // Deep walks of the other banks fill the walker while trie writes stall it, so that a new key
+  // of bank 0 gathers every lookup sent to it before its walk returns. With no walks of bank 0
+  // ahead of it, its waiters take the pool's slots from the lowest up, one per lookup.
+  task automatic gather_waiters(input int count, input int others, input int ahead, input bit second_key);
+    CfgPacket  p;
+    bit [39:0] k;
+    LookupRec  recs[$];
+    longint    last_accept;
+    longint    first_result;
+    p = begin_packet("walker stall", OP_WRITE);
+    for (int i = 0; i < 150; i++) model.put(scratch(i % 2, i % 16));
+    build(p);
+    send(p);
+    tick(6);
+    for (int i = 0; i < others; i++) begin
+      bit [39:0] d;
+      do d = deep_key(); while (bank_of(d) == 0);
+      void'(lookup(1, d));
+    end
+    tick(12);
+    for (int i = 0; i < ahead; i++) begin
+      bit [39:0] d;
+      do d = deep_key(); while (bank_of(d) != 0);
+      void'(lookup(0, d));
+    end
+    do k = deep_key(); while (bank_of(k) != 0);
+    for (int i = 0; i < count; i++) recs.push_back(lookup(0, k));
+    if (second_key) void'(lookup(0, key_at(0, rng.below(256)), STATUS_WALKED));
+    drain(4000);
+    settle();
+    last_accept = 0;
+    first_result = -1;
+    foreach (recs[i]) begin
+      if (recs[i].accept_edge > last_accept) last_accept = recs[i].accept_edge;
+      if (recs[i].answered && (first_result < 0 || recs[i].result_edge < first_result)) first_result = recs[i].result_edge;
+    end
+    if (first_result >= 0 && first_result < last_accept + 12) begin
+      fail($sformatf("bench: %0d lookups of one key: first result at %0d, before the last lookup (accepted at %0d) could join the walk",
+                     count, first_result, last_accept));
+    end
+  endtask
+
+  task automatic test_waiters();
+    LookupRec recs[$];
+    cycle_limit = 60000;
+    setup_tables(8, 6, 1'b0);
+    setup_scratch();
+
+    // exactly 37 waiters of one key, in slots 0 to 36
+    phase = 10;
+    for (int round = 0; round < 14; round++) gather_waiters(37, 24, 0, 1'b0);
+    report_phase("37 waiters of one key", 10);
+
+    // An idle bank takes 16 new keys at line rate. With every entry free, 16 misses in flight
+    // leave 6 free entries, as many as the hold asks for with three lookups in the bank.
+    phase = 11;
+    for (int i = 0; i < 16; i++) recs.push_back(lookup(0, key_at(0, rng.below(256)), STATUS_WALKED));
+    drain();
+    for (int i = 1; i < 16; i++) begin
+      if (recs[i].accept_edge != recs[i - 1].accept_edge + 1) begin
+        fail($sformatf("new keys of an idle bank: lookup %0d accepted at %0d, lookup %0d at %0d", i - 1,
+                       recs[i - 1].accept_edge, i, recs[i].accept_edge));
+      end
+    end
+    report_phase("new keys of an idle bank", 11);
+
+    // 80 waiters of one key, then a new key whose walk is answered while they wait
+    phase = 12;
+    gather_waiters(80, 24, 4, 1'b1);
+    gather_waiters(84, 24, 8, 1'b1);
+    report_phase("80 and more waiters of one key", 12);
   endtask
