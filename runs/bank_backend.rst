@@ -65,3 +65,20 @@ stopped it. The placement picture showed why. At a density of 0.75 the logic
 was packed against the pin gaps' mouths, where the SRAM nets leave, while the
 north-east and south-east corners of the bank stayed empty. B3 places at a
 density of 0.62 with the placer's routability mode.
+
+Pin gaps open again (B3 to B4)
+------------------------------
+
+B3 (blocked gaps, density 0.62, routability mode) met setup after the tree
+(-0.1 ps, hold +6.3 ps), but its global route did not converge either, again
+through three rounds of extra iterations. B1, with cells allowed in the gaps
+up to 60%, had converged in 12 extra iterations. Blocking the gaps moved the
+tag compare and the SRAM input registers away from the pins, so every SRAM net
+had to leave its gap through the mouth. B4 restores the gaps' 60% cap and keeps
+the lower density and the routability mode, which spread the logic out of the
+mouths instead.
+
+B4 did not converge either: two rounds of 100 extra iterations, and we stopped
+it. Its clock tree met setup (+0.7 ps) and hold (+7.8 ps). The lower density
+and the routability mode had not helped, so B5 returns to B1's density of 0.75
+without the routability mode, with the RTL, constraints and tree of B4.

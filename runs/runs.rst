@@ -101,3 +101,43 @@ The pictures and report excerpts here are copied from the build by ``make record
      -
      - 8,173.9, 28.5%
      - :doc:`placement`
+   * - B1
+     - rc_bank, first back end (before the sequencer change)
+     - global route
+     - -97.3
+     - -1,316
+     - -58.8
+     - 0
+     -
+     - 4,467 after the tree, 47.5%
+     - :doc:`bank_backend`
+   * - B2
+     - rc_bank, pin gaps blocked, scan_en single-cycle
+     - clock tree (global route stopped)
+     - -39.4 after the tree
+     - -62,848
+     - +2.8
+     - not converged
+     -
+     -
+     - :doc:`bank_backend`
+   * - B3
+     - rc_bank, scan_en four cycles, density 0.62, routability
+     - clock tree (global route stopped)
+     - -0.1 after the tree
+     - -0.1
+     - +6.3
+     - not converged
+     -
+     -
+     - :doc:`bank_backend`
+   * - B4
+     - rc_bank, pin gaps at 60% again
+     - clock tree (global route stopped)
+     - +0.7 after the tree
+     - 0
+     - +7.8
+     - not converged
+     -
+     -
+     - :doc:`bank_backend`

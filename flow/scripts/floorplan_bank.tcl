@@ -91,10 +91,10 @@ foreach name $tag_macros x [list $tag_west_x $tag_east_x $tag_west_x $tag_east_x
 # HALOS AND BLOCKAGES
 # Every fakeram pin is on the left edge of its master, so the halo is set in the master's
 # frame: wide on the pin edge for the via stacks down from the M4 pins, narrow elsewhere.
-# Rows are cut to the halos. The channel gets a density cap, so that the placer leaves tracks
-# for the data macro's nets and still finds room for their hold buffers. The tag pairs' pin
-# gaps are blocked: cells there, about 630 in one gap with a cap of 60%, sent the nets of
-# both macros round them.
+# Rows are cut to the halos. The pin gaps and the channel get a density cap, so that the
+# placer leaves tracks for about 280 SRAM nets and still finds room for their hold buffers.
+# Blocked gaps took the tag compare away from the pins, and global route then overflowed
+# at the gaps' mouths.
 set pin_halo [expr {round($halo_pin_edge * $dbu)}]
 set other_halo [expr {round($halo_other_edge * $dbu)}]
 foreach name [concat $data_macros $tag_macros] {
@@ -108,7 +108,7 @@ create_blockage -region [list $data_east $core_y0 $tag_west_x $core_y1] -max_den
 foreach y [list $north_y $south_y] {
   set gap_x0 [expr {$tag_west_x + $tag_width + $halo_pin_edge}]
   set gap_x1 [expr {$tag_east_x - $halo_pin_edge}]
-  create_blockage -region [list $gap_x0 $y $gap_x1 [expr {$y + $tag_height}]]
+  create_blockage -region [list $gap_x0 $y $gap_x1 [expr {$y + $tag_height}]] -max_density [expr {100 * $gap_density}]
 }
 
 # PINS

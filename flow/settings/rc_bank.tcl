@@ -56,12 +56,11 @@ set tag_orients {MY R0}
 set data_channel 7.0                   ;# between the data macro and the tag pairs
 set tag_gap 10.0                       ;# between the pin edges of one pair
 
-# Halos by macro edge, wider on the pin edge for the via stacks down to the M4 pins. The
-# channel keeps room for the SRAM inputs' hold buffers. The tag pairs' pin gaps take no cells,
-# because about 280 SRAM nets leave each gap through its mouth.
+# Halos by macro edge, wider on the pin edge for the via stacks down to the M4 pins. The pin
+# gaps and the channel keep room for the SRAM inputs' hold buffers.
 set halo_pin_edge 1.5
 set halo_other_edge 1.0
-set gap_density 0.6                    ;# placement density allowed in the channel
+set gap_density 0.6                    ;# placement density allowed in the pin gaps and channel
 
 # Pins from north to south along the east edge, on M4 tracks.
 set pin_layer M4
@@ -82,10 +81,7 @@ set strap_pitch 5.4
 set strap_offset 0.3
 
 # PLACEMENT
-# A density of 0.75 packed the logic around the pin gaps' mouths, where the SRAM nets leave,
-# and left the north-east and south-east corners empty, so global route overflowed there.
-set place_density 0.62
-set place_routability 1                ;# the placer spreads cells where its route estimate is congested
+set place_density 0.75
 set repair_max_wire_length 150         ;# repeaters only on nets that cross most of the bank
 set signal_layers M2-M5
 set clock_layers M4-M5

@@ -22,44 +22,53 @@ The top level after placement (run P10): banks `u_bank0` and `u_bank2` west in R
 
 ## Status
 
-Not signed off. Both levels are placed at full size on their floorplans, and no level
-has been through the clock tree or routing yet. The figures below come from commit
-261faa3 unless a row says otherwise.
+Not signed off. Both levels are placed at full size on their floorplans. The bank has
+been through its clock tree, but its global route has not converged since the RTL and
+constraint changes of this pass, so no level is routed and no GDS exists. Each row names
+the run that gave its figure, and the runs are listed in `runs/runs.rst` with their
+commits.
 
 | target | bound | measured | run |
 |---|---|---|---|
 | `core_clk` setup at SS, placed, ideal clocks | -42 ps or better at placement, 0 at sign-off | bank -11.8 ps, top -23.0 ps | P8, P10 (`runs/placement.rst`) |
+| `core_clk` setup at SS, bank after the clock tree | 0 ps | +0.7 ps | B4 (`runs/bank_backend.rst`) |
+| hold at FF, bank after the clock tree | 0 ps | +7.8 ps | B4 |
 | `pb_clk` setup at SS, placed | 0 ps | +253.8 ps | P9 |
-| hold at FF | 0 ps | not measured (no clock tree yet) | |
+| global route overflow, bank | none | not converged (B2 to B5) | `runs/bank_backend.rst` |
 | lookups per cycle, ports on different banks | 2.0 | 2.0000 | bench `test=workload` |
 | hit latency, uncontended | at most 10 cycles | 8 | bench `test=workload` |
 | lookups per cycle, random keys on a warm cache | 1.99 | 1.999 | bench `test=workload` |
 | walks per cycle, mixed VRFs and lengths | 0.5 | 0.7006 | bench `test=workload` |
 | eight-level walks alone | one every two cycles | 400 in 791 cycles (0.5044) | bench `test=walks` |
+| coverage, lines and branches | 90% | top 99.85% and 99.24%, bank 100% and 100% | `make coverage` (`runs/verification.rst`) |
+| mutants | 26 of 30 and 14 of 20 | top 26 and 15, bank 28 and 18 | `make mutants` |
+| control outputs after reset, four-state | none unknown | none of 14,182 values | `make xcheck` |
 | bank cells, base | about 23,000 | 23,331 at synthesis, 24,256 placed | `runs/size.rst`, P8 |
 | bank cells, final | about 25,000 (corrected to 29,000) | 28,936 at synthesis, 30,013 placed | `make synth-bank-final`, P7 |
 | top cells of its own | about 17,000 (corrected to 41,000) | 41,261 at synthesis, 46,746 placed | P10 |
 | bank utilization outside the macros | 54% final, base about 50% | final 54.6% (P7, before the sequencer change), base 43.7% | P7, P8 |
 | outline | about 1.3:1, frozen at RTL freeze | 361.5 x 276.2 um (99,858 um2, 1.31:1), provisional | `make floorplan-top` |
-| channels between partitions | at most 12 um | 11.99 um | `make floorplan-top` |
+| channels between partitions | at most 12 um | 11.99 um | `make channels` |
 | SLVT share | at most 35% | top 566 cells, bank 65 cells (under 1.2%) | P9, P8 (`make slvt-share`) |
+| scan chains, shift and capture | every chain | bank 4 and top 18 chains pass on the placed netlists | `make scan-sim` |
 | static IR drop | 0.5% bank, 2.5% top | not run | |
-| sign-off | SIGNOFF PASS at every level | lock, design, bench and early checks pass; the rest not run | `make bench`, `make early-bank early-top` |
+| sign-off | SIGNOFF PASS at every level | lock, design, bench, coverage, mutants and the early checks pass; the rest not run | `make ci`, `make early-bank early-top` |
 
 ### Closed
 
 - Specification, interface and review table (`doc/`).
 - Protocol models of fill, scan and update (`make model`).
-- RTL of both levels, full size, and the testbench with its reference model.
-- Both levels placed within 5% of the period on their designed floorplans.
+- RTL of both levels, full size, and the testbench with its reference model, with
+  coverage and mutants at their bars in CI.
+- Both levels placed within 5% of the period on their designed floorplans, and the
+  final revision's bank placed in the base outline at 54.6%.
 
 ### Open
 
-- Clock trees, routing, GDS, the bank's timing views from the routed block, and the
-  whole `signoff run` at both levels.
-- The project's own checks that need a routed design: scan shift simulation, flat
-  timing across the hierarchy, skew, IR drop.
-- Coverage in CI, and mutants in CI.
+- The bank's global route, then detailed routing, GDS and the bank's views from the
+  routed block; the top's clock tree and routing; the whole `signoff run` at both levels.
+- The project's checks that need a routed design: flat timing across the hierarchy with
+  extracted parasitics, skew and insertion across the boundary, IR drop.
 - The outline is provisional until RTL freeze.
 
 ## Building
@@ -76,6 +85,11 @@ has been through the clock tree or routing yet. The figures below come from comm
 | `make check-floorplan check-floorplan-selftest` | the floorplan and scan check, and its cases that must fail |
 | `make bench` | sign-off's lock, design and bench checks on the testbench |
 | `make model` | the Murphi models (about three minutes, outside CI) |
+| `make cts-bank grt-bank route-bank final-bank handoff-bank` | the bank's back end, GDS and hand-off views |
+| `make coverage mutants` | sign-off's coverage and mutant checks at both levels |
+| `make xcheck xcheck-selftest` | the four-state reset simulation in Icarus, and its cases that must fail |
+| `make own-checks own-checks-selftest` | scan shift simulation, SLVT share, utilization, channels, clock skew, flat timing |
+| `make signoff` | `signoff run` at both levels, then the own checks |
 | `make ci` | everything CI runs |
 
 `THREADS` (default 4) sets the thread count of every tool, and runs repeat exactly at
@@ -83,9 +97,10 @@ a fixed count. Stages rerun when the content of their inputs changes.
 
 ## Testing
 
-The test command is `.ci/run`, which installs what it needs and runs `make ci`: the
-bench under sign-off, the bank through global placement with the flow's checks,
-sign-off's early checks on both levels, and the floorplan check with its self-test.
+The test command is `.ci/run`, which installs what it needs and runs `make ci THREADS=8`:
+the bench, coverage and mutants under sign-off, the four-state reset check, the bank
+through global placement with the flow's checks, sign-off's early checks on both levels,
+and the floorplan check with its self-test.
 
 ## Tools
 
