@@ -82,3 +82,52 @@ B4 did not converge either: two rounds of 100 extra iterations, and we stopped
 it. Its clock tree met setup (+0.7 ps) and hold (+7.8 ps). The lower density
 and the routability mode had not helped, so B5 returns to B1's density of 0.75
 without the routability mode, with the RTL, constraints and tree of B4.
+
+B5 met setup within 0.2 ps after the tree (hold +7.2 ps at FF, clock-pin slew
+at most 60.3 ps at SS), and its global route again ran into a third round of
+extra iterations, where we stopped it. B1 had converged in 12 extra iterations
+on the RTL before the bank's completion sequencer change (24,256 placed cells
+against 23,688) and with the clock gates' own scan enable tree. Which of the
+two moved the congestion was not settled in this pass, and no congestion map
+was written, because the router writes its report only at the end. The bank
+stays at its clock tree, with no routed database, GDS or routed views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - placement density
+     - pin gaps
+     - WNS after the tree (ps)
+     - hold after the tree (ps)
+     - global route
+   * - B1
+     - 0.75
+     - 60% cap
+     - -2.7
+     - +6.6
+     - converged, 12 extra iterations
+   * - B2
+     - 0.75
+     - blocked
+     - -39.4
+     - +2.8
+     - stopped in round 3
+   * - B3
+     - 0.62, routability
+     - blocked
+     - -0.1
+     - +6.3
+     - stopped in round 3
+   * - B4
+     - 0.62, routability
+     - 60% cap
+     - +0.7
+     - +7.8
+     - stopped in round 2
+   * - B5
+     - 0.75
+     - 60% cap
+     - -0.2
+     - +7.2
+     - stopped in round 3

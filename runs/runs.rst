@@ -141,3 +141,13 @@ The pictures and report excerpts here are copied from the build by ``make record
      -
      -
      - :doc:`bank_backend`
+   * - B5
+     - rc_bank, density 0.75 again
+     - clock tree (global route stopped)
+     - -0.2 after the tree
+     - -0.2
+     - +7.2
+     - not converged
+     -
+     -
+     - :doc:`bank_backend`
