@@ -83,6 +83,95 @@ $(TOP)/reports/4_place.png: $(TOP)/4_place.odb
 
 image-top: $(TOP)/reports/4_place.png
 
+# BANK VIEWS OF A PLACED BANK
+# A placed bank has no tree, so its views give core_clk the load of the whole clock net
+# (1,036 fF), which the top's tree could only drive some 400 ps late. The top's back end reads
+# copies in which that pin has the input of the bank's root buffer (BUFx16f_ASAP7_75t_L), as a
+# routed bank's views will have it: make cts-top TOP_BANK_VIEWS=$(TOP_PLACED_BANK_VIEWS).
+TOP_PLACED_BANK_VIEWS := $(TOP)/bank_views
+TOP_BANK_CLOCK_CAP := 2.25617
+
+$(TOP_PLACED_BANK_VIEWS)/rc_bank_%.lib: $(BANK)/views/rc_bank_%.lib
+	@mkdir -p $(@D)
+	awk '/pin\("core_clk"\)/ {pin = 1} pin && /capacitance :/ {sub(/: [0-9.]+;/, ": $(TOP_BANK_CLOCK_CAP);"); pin = 0} {print}' $< > $@
+	@grep -A3 'pin("core_clk")' $@ | grep -q 'capacitance : $(TOP_BANK_CLOCK_CAP);'
+
+$(TOP_PLACED_BANK_VIEWS)/rc_bank.lef: $(BANK)/views/rc_bank.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# TOP CLOCK TREE
+# The back-end scripts are the bank's, read with the top's settings and bank views.
+.PHONY: cts-top grt-top route-top final-top gds-top image-final-top
+
+$(TOP)/5_cts.stamp: $(TOP)/4_place.odb $(TOP_BANK_LIBS) FORCE
+	$(call stamp,$< $(TOP_BANK_LIBS) flow/scripts/cts.tcl flow/scripts/scan.tcl $(TOP_SETTINGS) $(TOP_SDC),TOOLS)
+
+$(TOP)/5_cts.odb: $(TOP)/5_cts.stamp
+	$(call run,$(TOP_ENV) $(OPENROAD) flow/scripts/cts.tcl,$(TOP)/logs/5_cts.log)
+
+cts-top: $(TOP)/5_cts.odb
+
+# TOP ROUTING
+$(TOP)/5_grt.stamp: $(TOP)/5_cts.odb FORCE
+	$(call stamp,$< $(TOP_BANK_LIBS) flow/scripts/grt.tcl $(TOP_SETTINGS) $(TOP_SDC),TOOLS)
+
+$(TOP)/5_grt.odb: $(TOP)/5_grt.stamp
+	$(call run,$(TOP_ENV) $(OPENROAD) flow/scripts/grt.tcl,$(TOP)/logs/5_grt.log)
+	@head -4 $(TOP)/reports/5_grt.summary.rpt
+
+$(TOP)/5_route.stamp: $(TOP)/5_grt.odb FORCE
+	$(call stamp,$< flow/scripts/route.tcl $(TOP_SETTINGS),TOOLS)
+
+$(TOP)/5_route.odb: $(TOP)/5_route.stamp
+	$(call run,$(TOP_ENV) $(OPENROAD) flow/scripts/route.tcl,$(TOP)/logs/5_route.log)
+	@cat $(TOP)/reports/5_route.summary.rpt
+
+grt-top: $(TOP)/5_grt.odb
+route-top: $(TOP)/5_route.odb
+
+# TOP FINISH
+$(TOP)/6_final.stamp: $(TOP)/5_route.odb FORCE
+	$(call stamp,$< $(TOP_BANK_LIBS) flow/scripts/final.tcl $(TOP_SETTINGS) $(TOP_SDC),TOOLS)
+
+$(TOP)/6_final.odb: $(TOP)/6_final.stamp
+	$(call run,$(TOP_ENV) $(OPENROAD) flow/scripts/final.tcl,$(TOP)/logs/6_final.log)
+
+$(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
+
+final-top: $(TOP)/6_final.odb
+
+# TOP GDS
+# The bank's layout is merged when its GDS exists. Without it the banks stay empty cells, like
+# the SRAMs, and the stream says so in its log.
+TOP_BANK_GDS ?= $(BANK)/6_final.gds
+TOP_KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavor,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(KIT)/lef/fakeram7_2048x39.lef $(KIT)/lef/fakeram_256x64.lef $(abspath $(TOP_BANK_LEF))
+TOP_GDS_EMPTY := $(if $(wildcard $(TOP_BANK_GDS)),fakeram.*,fakeram.*|rc_bank)
+
+$(TOP)/klayout.lyt: $(KIT)/KLayout/asap7.lyt $(TOP_BANK_LEF)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --reference-dir $(TOP) --lef-files $(TOP_KIT_LEFS)
+
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP)/klayout.lyt $(wildcard $(TOP_BANK_GDS))
+	$(call run,GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)' klayout -zz -rd design_name=rc_top -rd in_def=$(TOP)/6_final.def \
+	  -rd in_files="$(KIT_GDS) $(wildcard $(TOP_BANK_GDS))" -rd seal_file="" -rd layer_map="" \
+	  -rd tech_file=$(TOP)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py,$(TOP)/logs/6_gds.log)
+
+gds-top: $(TOP)/6_final.gds
+
+# TOP FINAL PICTURE
+$(TOP)/reports/6_final.png: $(TOP)/6_final.odb
+	@mkdir -p $(@D)
+	@printf '%s\n' 'read_db $<' 'gui::fit' \
+	  'gui::set_display_controls "Nets/Power" visible false' \
+	  'gui::set_display_controls "Nets/Ground" visible false' \
+	  'save_image -area [ord::get_die_area] -width 1400 $(abspath $@)' > $(TOP)/image_final.tcl
+	$(call run,xvfb-run -a openroad -no_init -gui -exit $(TOP)/image_final.tcl,$(TOP)/logs/image_final.log)
+	@test -s $@
+
+image-final-top: $(TOP)/reports/6_final.png
+
 # FLOORPLAN AND SCAN CHECK
 # Each level's placed database against the floorplan and scan targets and its own settings.
 CHECK_FLOORPLAN := $(OPENROAD) scripts/check_floorplan.tcl

@@ -42,9 +42,21 @@ foreach inst [$block getInsts] {
 # registers. Their clock pins leave the clock net for the build and join the register tree after.
 set macro_clocks {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+  if {[[$inst getMaster] getName] ni $macro_masters} continue
   set iterm [$inst findITerm $macro_clock_pin]
   lappend macro_clocks $iterm [$iterm getNet]
+  $iterm disconnect
+}
+
+# A hardened block's clock pin leaves the net as well, because the tree builder drove its view's
+# pin load (a whole register tree on a placed block) from a leaf buffer and put the pin 3.7 ns
+# late. It is hooked up once the tree's arrivals are known.
+set block_clocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] in $macro_masters} continue
+  set iterm [$inst findITerm $block_clock_pin]
+  lappend block_clocks $iterm
   $iterm disconnect
 }
 
@@ -52,7 +64,10 @@ foreach inst [$block getInsts] {
 # Only the clock port and the gated nets of more than gated_tree_min_sinks flops get a tree.
 # Given trees of their own, the small gates' flops sat two buffers below the gate, so the gate's
 # clock pin came that much earlier than the flops and its enable lost the time.
-set clock_nets [list [[$block findBTerm $clock_port] getNet]]
+if {![info exists clock_ports]} {
+  set clock_ports [list $clock_port]
+}
+set clock_nets [lmap port $clock_ports {[$block findBTerm $port] getNet}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $large_gate} continue
   set net [[$inst findITerm GCLK] getNet]
@@ -68,8 +83,8 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
 
 # Each macro clock pin gets a leaf buffer of its own beside the pin, fed from the net above the
 # nearest register leaf, so that it is clocked with the registers. Leaves that feed only
-# clock gates sit higher in the tree and are passed over. Every buffer on a clock net
-# belongs to the tree.
+# clock gates or hardened blocks sit higher in the tree and are passed over. Every buffer on a
+# clock net belongs to the tree.
 proc clock_leaves {net} {
   set leaves {}
   set sinks 0
@@ -77,7 +92,7 @@ proc clock_leaves {net} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {![string match BUF* [[$inst getMaster] getName]]} {
-      if {![string match ICG* [[$inst getMaster] getName]]} {
+      if {![string match ICG* [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock]} {
         set sinks 1
       }
       continue
@@ -169,6 +184,231 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 read_sdc $sdc_flow
 estimate_parasitics -placement
+
+# HARDENED BLOCK CLOCKS
+# A block's registers are clocked at its pin plus its view's insertion, taken as the middle of
+# the view's min and max clock tree paths. Each pin is fed from the trunk net (the port's net
+# among them) whose arrival at its loads brings the block's registers nearest the mean of the
+# top's registers. The feed's own delay is measured on a first hookup and the trunk chosen again.
+proc rise_arrival {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+proc view_insertion {path pin} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  if {![regexp "pin\\(\"?$pin\"?\\)\\s*\\{(.*?)\n    \\}" $text -> pin_text]} {
+    error "clock: $path has no pin $pin"
+  }
+  set values {}
+  foreach kind {min max} {
+    set pattern [string cat "timing_type : ${kind}_clock_tree_path;" {\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)}]
+    if {![regexp $pattern $pin_text -> value]} {
+      error "clock: $path has no ${kind}_clock_tree_path on $pin"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# Nets of the ungated tree whose every load is a tree buffer.
+proc clock_trunks {net} {
+  set trunks {}
+  set loads 0
+  set trunk 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      set trunk 0
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {[$output getNet] ne "NULL"} {
+      lappend trunks {*}[clock_trunks [$output getNet]]
+    }
+  }
+  if {$trunk && $loads > 0} {
+    lappend trunks $net
+  }
+  return $trunks
+}
+
+proc register_mean {clock skipped_master} {
+  set times {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path ne "NULL" && [get_property [get_cells -of_objects $pin] ref_name] ne $skipped_master} {
+      lappend times [expr {[$path arrival] * 1e12}]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Each trunk is offered with up to two delay buffers ahead of the feed, for finer steps.
+proc clock_trunk_list {port {delay_stage 0}} {
+  set trunks {}
+  foreach net [clock_trunks [$port getNet]] {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set time [rise_arrival [lindex $loads 0]]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      lassign [$port getFirstPinLocation] found x y
+    } else {
+      lassign [$driver getAvgXY] found x y
+    }
+    foreach extra {0 1 2} {
+      lappend trunks [list $net [expr {$time + $extra * $delay_stage}] $x $y $extra]
+    }
+  }
+  return $trunks
+}
+
+# Feed choice: the trunk whose arrival plus the feed's delay is nearest the target, where
+# 10 um of extra wire counts as 1 ps.
+proc nearest_trunk {trunks target stage x y} {
+  set best inf
+  set chosen ""
+  foreach trunk $trunks {
+    lassign $trunk net time trunk_x trunk_y
+    set cost [expr {abs($time + $stage - $target) + (abs($trunk_x - $x) + abs($trunk_y - $y)) / 10000.0}]
+    if {$cost < $best} {
+      set best $cost
+      set chosen $trunk
+    }
+  }
+  return $chosen
+}
+
+# A feed is a chain of buffers from beside the trunk's driver to beside the pin, up the spine
+# first and then across, one buffer every block_clock_spacing. Those that land on a macro
+# are moved off it by the legalizer.
+proc block_feed {index iterm trunk master spacing delay_master} {
+  lassign $trunk net time trunk_x trunk_y extra
+  for {set step 0} {$step < $extra} {incr step} {
+    set net [clock_buffer block_${index}_delay_$step $delay_master $trunk_x $trunk_y $net]
+  }
+  lassign [$iterm getAvgXY] found x y
+  set length [expr {abs($x - $trunk_x) + abs($y - $trunk_y)}]
+  set count [expr {int(ceil($length / ($spacing * 1000.0))) + 1}]
+  set rise [expr {abs($y - $trunk_y)}]
+  for {set step 0} {$step < $count} {incr step} {
+    set along [expr {$length * $step / double($count - 1)}]
+    if {$along <= $rise} {
+      set point_x $trunk_x
+      set point_y [expr {$trunk_y + ($y > $trunk_y ? 1 : -1) * $along}]
+    } else {
+      set point_x [expr {$trunk_x + ($x > $trunk_x ? 1 : -1) * ($along - $rise)}]
+      set point_y $y
+    }
+    set net [clock_buffer block_${index}_$step $master [expr {int($point_x)}] [expr {int($point_y)}] $net]
+  }
+  $iterm connect $net
+}
+
+proc remove_feed {index iterm} {
+  set block [ord::get_db_block]
+  $iterm disconnect
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_block_${index}_* [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
+
+proc update_arrivals {} {
+  detailed_placement
+  estimate_parasitics -placement
+  report_worst_slack -max -digits 1
+}
+
+# Arrivals are read from the timing graph, which a slack report brings up to date.
+if {[llength $block_clocks] > 0} {
+  report_worst_slack -max -digits 1
+  set insertion [view_insertion $block_clock_view $block_clock_pin]
+  set port [$block findBTerm $clock_port]
+
+  # ROOT DELAY
+  # When a feed from the port itself would clock a block's registers after the top's, the top's
+  # tree is delayed by that much (less 10 ps to spare) with buffers at the port.
+  set port_trunk [lindex [clock_trunk_list $port] end-2]
+  set index 0
+  foreach iterm $block_clocks {
+    block_feed $index $iterm $port_trunk $block_clock_buffer $block_clock_spacing $block_root_buffer
+    incr index
+  }
+  update_arrivals
+  set mean [register_mean $clock_port $bank_master]
+  set latest [tcl::mathfunc::max {*}[lmap iterm $block_clocks {rise_arrival $iterm}]]
+  set excess [expr {$latest + $insertion - $mean + 10}]
+  set index 0
+  foreach iterm $block_clocks {
+    remove_feed $index $iterm
+    incr index
+  }
+  set count [expr {$excess > 0 ? int(ceil($excess / $block_root_stage)) : 0}]
+  puts [format "clock: a feed from the port reaches the block registers %+.1f ps from the top's mean, %d root delay buffers" \
+    [expr {$excess - 10}] $count]
+  if {$count > 0} {
+    set net [$port getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    lassign [$port getFirstPinLocation] found x y
+    for {set step 0} {$step < $count} {incr step} {
+      set net [clock_buffer root_delay_$step $block_root_buffer $x $y $net]
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  update_arrivals
+
+  # FEEDS
+  set mean [register_mean $clock_port $bank_master]
+  set target [expr {$mean - $insertion}]
+  puts [format "clock: top registers' mean %.1f ps, block insertion %.1f ps, block pins due at %.1f ps" \
+    $mean $insertion $target]
+  set trunks [clock_trunk_list $port $block_root_stage]
+  puts "clock: [expr {[llength $trunks] / 3}] trunk nets to feed the block pins"
+  set index 0
+  set feeds {}
+  foreach iterm $block_clocks {
+    lassign [$iterm getAvgXY] found x y
+    set trunk [nearest_trunk $trunks $target $block_clock_stage $x $y]
+    block_feed $index $iterm $trunk $block_clock_buffer $block_clock_spacing $block_root_buffer
+    lappend feeds $iterm $trunk
+    incr index
+  }
+  update_arrivals
+
+  set index 0
+  foreach {iterm trunk} $feeds {
+    set stage [expr {[rise_arrival $iterm] - [lindex $trunk 1]}]
+    lassign [$iterm getAvgXY] found x y
+    set better [nearest_trunk $trunks $target $stage $x $y]
+    if {$better ne $trunk} {
+      remove_feed $index $iterm
+      block_feed $index $iterm $better $block_clock_buffer $block_clock_spacing $block_root_buffer
+    }
+    incr index
+  }
+  update_arrivals
+  foreach iterm $block_clocks {
+    set time [rise_arrival $iterm]
+    puts [format "clock: %s at %.1f ps, its registers %+.1f ps from the top's mean" \
+      [[$iterm getInst] getName] $time [expr {$time + $insertion - $mean}]]
+  }
+  read_sdc $sdc_func
+  estimate_parasitics -placement
+}
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 
@@ -177,7 +417,8 @@ repair_design -slew_margin 10 -cap_margin 10
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_passes 10
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+set hold_options [expr {[info exists hold_buffer_percent] ? [list -max_buffer_percent $hold_buffer_percent] : {}}]
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_passes 5
 

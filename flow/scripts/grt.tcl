@@ -48,7 +48,8 @@ repair_design -slew_margin 10 -cap_margin 10
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_passes 5
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $hold_margin
+set hold_options [expr {[info exists hold_buffer_percent] ? [list -max_buffer_percent $hold_buffer_percent] : {}}]
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_grt_incremental.rpt

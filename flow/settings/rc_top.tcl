@@ -158,3 +158,43 @@ set report_paths 5
 set min_routing_layer M2
 set max_routing_layer M7
 set max_supply_layer M9
+
+# CLOCK TREE
+# Both clocks get a tree from their ports, with the bank's cluster sizes for the same 60 ps
+# clock slew.
+set fast_corner FF
+set clock_ports {core_clk pb_clk}
+set macro_clock_pin clk
+set clock_gate_masters {ICGx1_ASAP7_75t_L ICGx4_ASAP7_75t_L}
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_cluster_size 30
+set cts_cluster_diameter 30
+set gated_tree_min_sinks 24            ;# gated nets with more sinks get a tree of their own
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set gated_clock_buffer BUFx12f_ASAP7_75t_L
+set clock_slew_limit 60
+set hold_margin 5                      ;# ps over the SDC's uncertainty
+# Hold repair stopped at its default bound of 20% of the cells (11,479 buffers, RSZ-0060) against
+# the placed bank's views, whose arcs leave out the insertion that the bank pins are balanced to.
+set hold_buffer_percent 30
+
+# Bank clock pins, hooked up after the build against the insertion of the slow view
+set block_clock_pin core_clk
+set block_clock_view $::env(BANK_LIB_SS)
+set block_clock_buffer BUFx16f_ASAP7_75t_L
+set block_clock_stage 150              ;# ps, first guess of the feed's delay from its trunk
+set block_clock_spacing 100            ;# um between the feed's buffers
+set block_root_buffer BUFx8_ASAP7_75t_L
+set block_root_stage 25                ;# ps, delay of one root delay buffer
+
+# ROUTING
+# M8 and M9 carry the supply mesh alone. M2 keeps the most tracks free for pin access beside
+# the rails, as in the bank.
+set routing_adjustments {M2 0.4 M3 0.2 M4 0.2 M5 0.15 M6 0.1 M7 0.1}
+set congestion_iterations 100
+
+# FINISH
+set fill_masters {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set extraction_rules $platform/rcx_patterns.rules
