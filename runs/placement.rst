@@ -108,3 +108,15 @@ The bench's figures are unchanged (every run passes, identical cycle counts).
 The counter left the failing list, and the worst slack went from -31.5 to -23.0
 ps (TNS -270.6 to -219.1 ps). The worst paths are now the trie grant into
 ``walk_on`` and the heading counts, 33 endpoints in all.
+
+Placement at the end of the first back-end pass (B5, P11)
+---------------------------------------------------------
+
+With the flow's four-cycle constraint on ``scan_en`` and the bank back at a
+density of 0.75, the bank places at -30.9 ps with one failing endpoint
+(``head_no_route_reg``), which setup repair after the tree closes (-0.2 ps).
+The top, on the views of that bank, places at -38.5 ps with a TNS of
+-1,594.1 ps. Its 50 worst endpoints are again the walker's trie grant into
+``walk_on``, ``heading`` and ``walk_wait``, which P10 had at -23.0 ps. Both stay
+within the goal of -42 ps, the top by a small margin, so the trie grant is the
+walker's next RTL change.

@@ -151,3 +151,23 @@ The pictures and report excerpts here are copied from the build by ``make record
      -
      -
      - :doc:`bank_backend`
+   * - P11
+     - rc_top, flow of commit 4989b93 (scan_en over four cycles), views of the B5 bank
+     - placement
+     - -38.5
+     - -1,594.1
+     -
+     -
+     -
+     - 8,170.4, 28.5%
+     - :doc:`placement`
+   * - T1
+     - rc_top, first clock tree on P10
+     - clock tree, hold repair off (global route stopped)
+     - -162.2 after the tree
+     - -896,495
+     - -171.5
+     - not converged
+     -
+     -
+     - :doc:`top_backend`

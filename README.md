@@ -17,7 +17,7 @@ selection and group invalidate) is a patch in `eco/` that the build applies to a
 beside a spine with the four trie macros, the root table, and the lookup and
 configuration logic">
 
-The top level after placement (run P10): banks `u_bank0` and `u_bank2` west in R0,
+The top level after placement (run P11): banks `u_bank0` and `u_bank2` west in R0,
 `u_bank1` and `u_bank3` east in MY, the trie macros in the spine.
 
 ## Status
@@ -30,9 +30,10 @@ commits.
 
 | target | bound | measured | run |
 |---|---|---|---|
-| `core_clk` setup at SS, placed, ideal clocks | -42 ps or better at placement, 0 at sign-off | bank -11.8 ps, top -23.0 ps | P8, P10 (`runs/placement.rst`) |
-| `core_clk` setup at SS, bank after the clock tree | 0 ps | +0.7 ps | B4 (`runs/bank_backend.rst`) |
-| hold at FF, bank after the clock tree | 0 ps | +7.8 ps | B4 |
+| `core_clk` setup at SS, placed, ideal clocks | -42 ps or better at placement, 0 at sign-off | bank -30.9 ps (one endpoint), top -38.5 ps; earlier bank -11.8 ps, top -23.0 ps | B5, P11; P8, P10 (`runs/placement.rst`) |
+| `core_clk` setup at SS, bank after the clock tree | 0 ps | -0.2 ps (B4: +0.7 ps) | B5 (`runs/bank_backend.rst`) |
+| hold at FF, bank after the clock tree | 0 ps | +7.2 ps | B5 |
+| top after its first clock tree | 0 ps setup and hold, 42 ps skew | -162 ps, -172 ps, 198 ps | T1 (`runs/top_backend.rst`) |
 | `pb_clk` setup at SS, placed | 0 ps | +253.8 ps | P9 |
 | global route overflow, bank | none | not converged (B2 to B5) | `runs/bank_backend.rst` |
 | lookups per cycle, ports on different banks | 2.0 | 2.0000 | bench `test=workload` |
