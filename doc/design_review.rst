@@ -30,7 +30,8 @@ no run yet. Bench runs are named as the sign-off prints them
        whole walk, 160 lookups each answered once and at least one WALKED,
        and 120 lookups of one key of bank 0 on each port in turn, whose walk
        waits behind 16 others, so that its waiters take every slot that the
-       hold leaves
+       hold leaves; ``run/test=waiters``: one entry gathering 37, 80 and 84
+       waiters while the walker is slowed, every lookup answered
    * - R2
      - Both ports send to bank 0 in three successive cycles and the last hit
        returns after 11 cycles. With random keys about 0.3% of hits wait
