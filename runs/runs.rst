@@ -20,6 +20,7 @@ The pictures and report excerpts here are copied from the build by ``make record
      - overflow
      - DRC
      - area (um2), utilization
+     - commit
      - record
    * - P1
      - rc_bank, 84 x 118 um, ``MISS_ENTRIES`` 16
@@ -30,6 +31,7 @@ The pictures and report excerpts here are copied from the build by ``make record
      -
      -
      -
+     - 16c2356
      - :doc:`size`
    * - P2
      - rc_top, 361.5 x 276.2 um
@@ -40,6 +42,7 @@ The pictures and report excerpts here are copied from the build by ``make record
      -
      -
      - 27.7%
+     - before e23c6e8
      - :doc:`placement`
    * - P3
      - rc_bank, 106 x 131 um, ``MISS_ENTRIES`` 22
@@ -50,6 +53,7 @@ The pictures and report excerpts here are copied from the build by ``make record
      -
      -
      - 4,028.8, 42.8%
+     - e23c6e8
      - :doc:`placement`
    * - P4
      - rc_top
@@ -60,6 +64,7 @@ The pictures and report excerpts here are copied from the build by ``make record
      -
      -
      - 8,086.9, 28.2%
+     - e23c6e8
      - :doc:`placement`
    * - P5
      - rc_top
@@ -70,6 +75,7 @@ The pictures and report excerpts here are copied from the build by ``make record
      -
      -
      - 8,069.1, 28.1%
+     - 8edadeb
      - :doc:`placement`
    * - P6
      - rc_bank
@@ -80,6 +86,7 @@ The pictures and report excerpts here are copied from the build by ``make record
      -
      -
      - 4,027.6, 42.8%
+     - 8edadeb
      - :doc:`placement`
    * - P7
      - rc_bank, final revision, 106 x 131 um
@@ -90,6 +97,7 @@ The pictures and report excerpts here are copied from the build by ``make record
      -
      -
      - 5,139.1, 54.6%
+     - 6e989c0
      - :doc:`placement`
    * - P10
      - rc_top, wait counter of the oldest miss off the choice
@@ -100,6 +108,7 @@ The pictures and report excerpts here are copied from the build by ``make record
      -
      -
      - 8,173.9, 28.5%
+     - 3d77454
      - :doc:`placement`
    * - B1
      - rc_bank, first back end (before the sequencer change)
@@ -110,6 +119,7 @@ The pictures and report excerpts here are copied from the build by ``make record
      - 0
      -
      - 4,467 after the tree, 47.5%
+     - 05b5171 scripts, RTL of a4a6dc3
      - :doc:`bank_backend`
    * - B2
      - rc_bank, pin gaps blocked, scan_en single-cycle
@@ -120,6 +130,7 @@ The pictures and report excerpts here are copied from the build by ``make record
      - not converged
      -
      -
+     - 05b5171
      - :doc:`bank_backend`
    * - B3
      - rc_bank, scan_en four cycles, density 0.62, routability
@@ -130,6 +141,7 @@ The pictures and report excerpts here are copied from the build by ``make record
      - not converged
      -
      -
+     - 52df037
      - :doc:`bank_backend`
    * - B4
      - rc_bank, pin gaps at 60% again
@@ -140,6 +152,7 @@ The pictures and report excerpts here are copied from the build by ``make record
      - not converged
      -
      -
+     - 52df037 with the gaps of 4989b93
      - :doc:`bank_backend`
    * - B5
      - rc_bank, density 0.75 again
@@ -150,6 +163,7 @@ The pictures and report excerpts here are copied from the build by ``make record
      - not converged
      -
      -
+     - 4989b93
      - :doc:`bank_backend`
    * - P11
      - rc_top, flow of commit 4989b93 (scan_en over four cycles), views of the B5 bank
@@ -160,6 +174,7 @@ The pictures and report excerpts here are copied from the build by ``make record
      -
      -
      - 8,170.4, 28.5%
+     - 4989b93
      - :doc:`placement`
    * - T1
      - rc_top, first clock tree on P10
@@ -170,4 +185,5 @@ The pictures and report excerpts here are copied from the build by ``make record
      - not converged
      -
      -
+     - dc7c7ea scripts on P10
      - :doc:`top_backend`
