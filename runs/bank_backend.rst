@@ -89,8 +89,28 @@ extra iterations, where we stopped it. B1 had converged in 12 extra iterations
 on the RTL before the bank's completion sequencer change (24,256 placed cells
 against 23,688) and with the clock gates' own scan enable tree. Which of the
 two moved the congestion was not settled in this pass, and no congestion map
-was written, because the router writes its report only at the end. The bank
-stays at its clock tree, with no routed database, GDS or routed views.
+was written by the stage, because the router writes its report only at the end.
+The bank stays at its clock tree, with no routed database, GDS or routed views.
+
+A probe outside the flow ran the same global route on B5's tree with congestion
+allowed and 20 extra iterations. It left 4,451 of overflow:
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2              180469         74717           41.40%             7 /  1 / 2702
+  M3              359976        174488           48.47%             1 /  6 / 542
+  M4              282372         88028           31.17%             7 /  1 / 890
+  M5              273080         70095           25.67%             0 /  5 / 317
+  Total          1095897        407328           37.17%            15 / 13 / 4451
+
+Of its 2,855 congestion regions, 2,832 are cells of zero capacity, and nearly
+all lie between x 20 and 70 um and y 90 and 130 um, over and between the north
+tag pair and at the mouth of its pin gap. The router is sending nets across the
+north tag macros, where M2 to M4 are blocked, rather than out through the gap.
+The south pair shows far less. That is where the next pass starts: the pin
+gap's capacity and the macro's obstructions on M2 to M4 against the routes that
+its 60% of cells and the SRAM nets need.
 
 .. list-table::
    :header-rows: 1
