@@ -977,5 +977,7 @@ Open points
 
 - The outline (bank 106 x 131 um, die 361 x 276 um) is provisional and is
   fixed at RTL freeze.
-- The final bank synthesizes to 28,936 cells and, placed in this outline with
-  the base scripts, fills 54.6% of the area outside the macros.
+- The final bank synthesized to 28,936 cells and filled 54.6% of the area
+  outside the macros in this outline. After the bank's completion sequencer
+  change it is 29,332 cells and fills 55.3%, so the outline is derived again
+  from these counts before it is frozen.

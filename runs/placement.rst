@@ -120,3 +120,12 @@ The top, on the views of that bank, places at -38.5 ps with a TNS of
 ``walk_on``, ``heading`` and ``walk_wait``, which P10 had at -23.0 ps. Both stay
 within the goal of -42 ps, the top by a small margin, so the trie grant is the
 walker's next RTL change.
+
+Final revision after the completion sequencer change (P12)
+----------------------------------------------------------
+
+The final bank on the current RTL synthesizes to 29,332 cells and places with
+30,497 cells at 55.3% of the area outside the macros, 1.3 points over the 54%
+the outline was sized for (P7 had 54.6% before the sequencer change). The worst
+path is ``head_no_route_reg`` at -7.6 ps. The outline is re-derived from these
+counts before it is frozen.

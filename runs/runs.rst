@@ -187,3 +187,14 @@ The pictures and report excerpts here are copied from the build by ``make record
      -
      - dc7c7ea scripts on P10
      - :doc:`top_backend`
+   * - P12
+     - rc_bank, final revision on the RTL of 261faa3 and later
+     - placement
+     - -7.6
+     - -9.0
+     -
+     -
+     -
+     - 5,204.2, 55.3%
+     - c9c4854
+     - :doc:`placement`

@@ -45,9 +45,9 @@ commits.
 | mutants | 26 of 30 and 14 of 20 | top 26 and 15, bank 28 and 18 | `make mutants` |
 | control outputs after reset, four-state | none unknown | none of 14,182 values | `make xcheck` |
 | bank cells, base | about 23,000 | 23,331 at synthesis, 24,256 placed | `runs/size.rst`, P8 |
-| bank cells, final | about 25,000 (corrected to 29,000) | 28,936 at synthesis, 30,013 placed | `make synth-bank-final`, P7 |
+| bank cells, final | about 25,000 (corrected to 29,000) | 29,332 at synthesis, 30,497 placed | `make synth-bank-final`, P12 |
 | top cells of its own | about 17,000 (corrected to 41,000) | 41,261 at synthesis, 46,746 placed | P10 |
-| bank utilization outside the macros | 54% final, base about 50% | final 54.6% (P7, before the sequencer change), base 43.7% | P7, P8 |
+| bank utilization outside the macros | 54% final, base about 50% | final 55.3%, **over**, base 43.7% | P12, P8 |
 | outline | about 1.3:1, frozen at RTL freeze | 361.5 x 276.2 um (99,858 um2, 1.31:1), provisional | `make floorplan-top` |
 | channels between partitions | at most 12 um | 11.99 um | `make channels` |
 | SLVT share | at most 35% | top 566 cells, bank 65 cells (under 1.2%) | P9, P8 (`make slvt-share`) |
@@ -61,8 +61,7 @@ commits.
 - Protocol models of fill, scan and update (`make model`).
 - RTL of both levels, full size, and the testbench with its reference model, with
   coverage and mutants at their bars in CI.
-- Both levels placed within 5% of the period on their designed floorplans, and the
-  final revision's bank placed in the base outline at 54.6%.
+- Both levels placed within 5% of the period on their designed floorplans.
 
 ### Open
 
@@ -70,7 +69,8 @@ commits.
   routed block; the top's clock tree and routing; the whole `signoff run` at both levels.
 - The project's checks that need a routed design: flat timing across the hierarchy with
   extracted parasitics, skew and insertion across the boundary, IR drop.
-- The outline is provisional until RTL freeze.
+- The outline is provisional until RTL freeze. The final bank now fills 55.3% of it
+  against 54%, so it is re-derived from the current counts before it is frozen.
 
 ## Building
 
