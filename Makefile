@@ -92,7 +92,7 @@ pdn-bank: $(BANK)/3_pdn.odb
 
 # BANK PLACEMENT
 $(BANK)/4_place.stamp: $(BANK)/3_pdn.odb FORCE
-	$(call stamp,$< flow/scripts/place.tcl flow/scripts/scan.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS)
+	$(call stamp,$< flow/scripts/place.tcl flow/scripts/scan.tcl flow/scripts/fences.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS)
 
 $(BANK)/4_place.odb: $(BANK)/4_place.stamp
 	$(call run,DESIGN=rc_bank $(OPENROAD) flow/scripts/place.tcl,$(BANK)/logs/4_place.log)

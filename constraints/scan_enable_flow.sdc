@@ -1,8 +1,8 @@
-# SCAN ENABLE IN THE FLOW
+# SCAN ENABLE
 # Functional operation holds scan_en low, and scan_en changes only while the shift clock
 # runs, at least four core_clk periods ahead of the next edge (asserted by the scan shift
-# simulation). The flow repairs against the functional constraints alone, so it gives paths
-# from scan_en four cycles for setup and keeps their hold check at the launch edge. Sign-off
-# holds scan_en low in its functional mode and times it at 10 ns in the shift mode.
+# simulation). Paths from scan_en therefore get four cycles for setup and keep their hold
+# check at the launch edge. The flow and the sign-off functional mode both read this file
+# after the functional constraints. The shift mode times scan_en at 10 ns.
 set_multicycle_path -setup 4 -from [get_ports scan_en]
 set_multicycle_path -hold 3 -from [get_ports scan_en]

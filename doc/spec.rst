@@ -565,9 +565,9 @@ flop, and every chain holds flops of one clock domain.
 
 Shift runs at 100 MHz with 2 ns of input and output delay on the scan ports.
 ``scan_en`` is held low in functional operation and changes only while the shift
-clock runs, at least four ``core_clk`` periods ahead of the next edge. The flow
-repairs against the functional constraints alone, so it gives paths from
-``scan_en`` four cycles for setup and keeps their hold check. The scan shift
+clock runs, at least four ``core_clk`` periods ahead of the next edge. Paths
+from ``scan_en`` therefore get four cycles for setup and keep their hold check,
+in the flow and in the sign-off functional mode alike. The scan shift
 simulation asserts the four periods.
 
 Clock gating

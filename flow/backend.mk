@@ -2,7 +2,7 @@
 .PHONY: cts-bank grt-bank route-bank final-bank gds-bank views-bank image-final-bank handoff-bank
 
 $(BANK)/5_cts.stamp: $(BANK)/4_place.odb FORCE
-	$(call stamp,$< flow/scripts/cts.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS)
+	$(call stamp,$< flow/scripts/cts.tcl flow/scripts/fences.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS)
 
 $(BANK)/5_cts.odb: $(BANK)/5_cts.stamp
 	$(call run,DESIGN=rc_bank $(OPENROAD) flow/scripts/cts.tcl,$(BANK)/logs/5_cts.log)
@@ -13,7 +13,7 @@ cts-bank: $(BANK)/5_cts.odb
 # Global routing and its repair are a stage of their own, to judge congestion and timing
 # before the detailed router's long run.
 $(BANK)/5_grt.stamp: $(BANK)/5_cts.odb FORCE
-	$(call stamp,$< flow/scripts/grt.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS)
+	$(call stamp,$< flow/scripts/grt.tcl flow/scripts/fences.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS)
 
 $(BANK)/5_grt.odb: $(BANK)/5_grt.stamp
 	$(call run,DESIGN=rc_bank $(OPENROAD) flow/scripts/grt.tcl,$(BANK)/logs/5_grt.log)

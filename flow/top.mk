@@ -38,7 +38,7 @@ pdn-top: $(TOP)/3_pdn.odb
 # TOP PLACEMENT
 # Placement times against the bank's views, which the floorplan's database does not hold.
 $(TOP)/4_place.stamp: $(TOP)/3_pdn.odb $(TOP_BANK_LIBS) FORCE
-	$(call stamp,$< $(TOP_BANK_LIBS) flow/scripts/place.tcl flow/scripts/scan.tcl $(TOP_SETTINGS) $(TOP_SDC),TOOLS)
+	$(call stamp,$< $(TOP_BANK_LIBS) flow/scripts/place.tcl flow/scripts/scan.tcl flow/scripts/fences.tcl $(TOP_SETTINGS) $(TOP_SDC),TOOLS)
 
 $(TOP)/4_place.odb: $(TOP)/4_place.stamp
 	$(call run,$(TOP_ENV) $(OPENROAD) flow/scripts/place.tcl,$(TOP)/logs/4_place.log)
@@ -105,7 +105,7 @@ $(TOP_PLACED_BANK_VIEWS)/rc_bank.lef: $(BANK)/views/rc_bank.lef
 .PHONY: cts-top grt-top route-top final-top gds-top image-final-top
 
 $(TOP)/5_cts.stamp: $(TOP)/4_place.odb $(TOP_BANK_LIBS) FORCE
-	$(call stamp,$< $(TOP_BANK_LIBS) flow/scripts/cts.tcl flow/scripts/scan.tcl $(TOP_SETTINGS) $(TOP_SDC),TOOLS)
+	$(call stamp,$< $(TOP_BANK_LIBS) flow/scripts/cts.tcl flow/scripts/scan.tcl flow/scripts/fences.tcl $(TOP_SETTINGS) $(TOP_SDC),TOOLS)
 
 $(TOP)/5_cts.odb: $(TOP)/5_cts.stamp
 	$(call run,$(TOP_ENV) $(OPENROAD) flow/scripts/cts.tcl,$(TOP)/logs/5_cts.log)
@@ -114,7 +114,7 @@ cts-top: $(TOP)/5_cts.odb
 
 # TOP ROUTING
 $(TOP)/5_grt.stamp: $(TOP)/5_cts.odb FORCE
-	$(call stamp,$< $(TOP_BANK_LIBS) flow/scripts/grt.tcl $(TOP_SETTINGS) $(TOP_SDC),TOOLS)
+	$(call stamp,$< $(TOP_BANK_LIBS) flow/scripts/grt.tcl flow/scripts/fences.tcl $(TOP_SETTINGS) $(TOP_SDC),TOOLS)
 
 $(TOP)/5_grt.odb: $(TOP)/5_grt.stamp
 	$(call run,$(TOP_ENV) $(OPENROAD) flow/scripts/grt.tcl,$(TOP)/logs/5_grt.log)

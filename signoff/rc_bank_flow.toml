@@ -7,7 +7,7 @@ gds = "build/rc_bank/6_final.gds"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/rc_bank_func.sdc"]
+sdc = ["constraints/rc_bank_func.sdc", "constraints/scan_enable_flow.sdc"]
 
 [[mode]]
 name = "shift"

@@ -13,7 +13,7 @@ gds = "build/rc_top/6_final.gds"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/rc_top_func.sdc"]
+sdc = ["constraints/rc_top_func.sdc", "constraints/scan_enable_flow.sdc"]
 
 [[mode]]
 name = "shift"

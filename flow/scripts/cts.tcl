@@ -1,5 +1,6 @@
 source flow/settings/$::env(DESIGN).tcl
 source flow/scripts/scan.tcl
+source flow/scripts/fences.tcl
 set_thread_count $::env(THREADS)
 file mkdir $build_dir/reports
 
@@ -175,6 +176,9 @@ foreach inst [$block getInsts] {
   incr index
 }
 puts "clock: $index gated nets buffered"
+if {[info exists tag_master]} {
+  fence_macro_buffers $tag_master
+}
 detailed_placement
 
 # PROPAGATED CLOCKS
@@ -325,6 +329,9 @@ proc remove_feed {index iterm} {
 }
 
 proc update_arrivals {} {
+  if {[info exists ::tag_master]} {
+    fence_macro_buffers $::tag_master
+  }
   detailed_placement
   estimate_parasitics -placement
   report_worst_slack -max -digits 1
@@ -423,6 +430,9 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_passes 5
 
 # DETAILED PLACEMENT
+if {[info exists tag_master]} {
+  fence_macro_buffers $tag_master
+}
 detailed_placement
 check_placement -verbose
 global_connect

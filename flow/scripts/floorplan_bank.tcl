@@ -91,10 +91,7 @@ foreach name $tag_macros x [list $tag_west_x $tag_east_x $tag_west_x $tag_east_x
 # HALOS AND BLOCKAGES
 # Every fakeram pin is on the left edge of its master, so the halo is set in the master's
 # frame: wide on the pin edge for the via stacks down from the M4 pins, narrow elsewhere.
-# Rows are cut to the halos. The pin gaps and the channel get a density cap, so that the
-# placer leaves tracks for about 280 SRAM nets and still finds room for their hold buffers.
-# Blocked gaps took the tag compare away from the pins, and global route then overflowed
-# at the gaps' mouths.
+# Rows are cut to the halos.
 set pin_halo [expr {round($halo_pin_edge * $dbu)}]
 set other_halo [expr {round($halo_other_edge * $dbu)}]
 foreach name [concat $data_macros $tag_macros] {
@@ -103,13 +100,192 @@ foreach name [concat $data_macros $tag_macros] {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $halo_other_edge -halo_width_y $halo_other_edge
 
-set data_east [expr {$data_x + $data_width + $halo_pin_edge}]
-create_blockage -region [list $data_east $core_y0 $tag_west_x $core_y1] -max_density [expr {100 * $gap_density}]
-foreach y [list $north_y $south_y] {
-  set gap_x0 [expr {$tag_west_x + $tag_width + $halo_pin_edge}]
-  set gap_x1 [expr {$tag_east_x - $halo_pin_edge}]
-  create_blockage -region [list $gap_x0 $y $gap_x1 [expr {$y + $tag_height}]] -max_density [expr {100 * $gap_density}]
+set gap_x0 [expr {$tag_west_x + $tag_width + $halo_pin_edge}]
+set gap_x1 [expr {$tag_east_x - $halo_pin_edge}]
+
+# MACRO INTERFACE FENCES
+# M2 to M4 are blocked over the macros, so a net between a pin gap and a cell beside a tag
+# pair can only run round through the gap's mouth. The placer cannot see that, and put the
+# tag macros' drivers and readers east of the pairs, at the height of their pins, and its
+# repeaters on the straight line across the macros. Global route then overflowed over the
+# macros. Every cell on a macro pin's net is therefore fenced in front of its macros: the
+# data macro's in the channel, and the tag pairs' in a column between the two mouths, north
+# pair at the north mouth, south pair at the south mouth, and cells of both pairs halfway. The gaps themselves hold no cells, because a compare gate inside one brings
+# two nets in and one out for each bit that the read data alone would bring out.
+proc macro_cells {macros} {
+  set cells {}
+  foreach name $macros {
+    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      # The one tie cell of synthesis reaches all four tag macros, and joins the shared part.
+      set tied [expr {[lsearch -glob [lmap other [$net getITerms] {[[$other getInst] getMaster] getName}] TIE*] >= 0}]
+      if {[llength [$net getITerms]] > $::interface_max_terms && !$tied} continue
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        if {[$iterm isOutputSignal] || [$other isOutputSignal]} {
+          dict set cells [$inst getName] 1
+        }
+      }
+    }
+  }
+  return [dict keys $cells]
 }
+
+set owners [dict create]
+foreach {side macros} [list data $data_macros north [lrange $tag_macros 0 1] south [lrange $tag_macros 2 3]] {
+  foreach name [macro_cells $macros] {
+    dict lappend owners $name $side
+  }
+}
+set members [dict create channel {} column_north {} column_shared {} column_south {}]
+set areas [dict create channel 0.0 column_north 0.0 column_shared 0.0 column_south 0.0]
+dict for {name sides} $owners {
+  if {$sides eq "data"} {
+    set fence channel
+  } elseif {$sides eq "north"} {
+    set fence column_north
+  } elseif {$sides eq "south"} {
+    set fence column_south
+  } else {
+    set fence column_shared
+  }
+  set inst [$block findInst $name]
+  set master [$inst getMaster]
+  dict lappend members $fence $inst
+  dict set areas $fence [expr {[dict get $areas $fence] + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+}
+
+# The column stands under the gaps, as wide as they are. Each part is as tall as its cells
+# need at the fence density: the north part at the north mouth, the south part at the south
+# mouth and the shared part halfway.
+set band_y0 [expr {$south_y + $tag_height + $halo_other_edge}]
+set band_y1 [expr {$north_y - $halo_other_edge}]
+set column_x0 [snap $gap_x0 $core_x0 $site_width up]
+set column_x1 [snap $gap_x1 $core_x0 $site_width]
+proc part_height {area} {
+  expr {$area / $::interface_density / ($::column_x1 - $::column_x0) + 1.0}
+}
+set north_part [part_height [dict get $areas column_north]]
+set south_part [part_height [dict get $areas column_south]]
+set shared_part [part_height [dict get $areas column_shared]]
+set band_middle [expr {($band_y0 + $band_y1) / 2}]
+set boxes [dict create \
+  channel [list [expr {$data_x + $data_width}] $core_y0 [expr {$tag_west_x - $halo_other_edge}] $core_y1] \
+  column_north [list $column_x0 [expr {$band_y1 - $north_part}] $column_x1 $band_y1] \
+  column_shared [list $column_x0 [expr {$band_middle - $shared_part / 2}] $column_x1 [expr {$band_middle + $shared_part / 2}]] \
+  column_south [list $column_x0 $band_y0 $column_x1 [expr {$band_y0 + $south_part}]]]
+
+dict for {fence box} $boxes {
+  set region [odb::dbRegion_create $block $fence]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  set group [odb::dbGroup_create $region $fence]
+  foreach inst [dict get $members $fence] {
+    $group addInst $inst
+  }
+  puts [format "fence %-14s %4d cells %6.1f um2 in %.2f %.2f %.2f %.2f" $fence \
+    [llength [dict get $members $fence]] [dict get $areas $fence] {*}$box]
+}
+
+# The gaps lose their rows and end caps. A placement blockage instead makes the placer count
+# its area against every fence and diverge.
+set gap_edge_x0 [expr {round(($tag_west_x + $tag_width) * $dbu)}]
+set gap_edge_x1 [expr {round($tag_east_x * $dbu)}]
+foreach y [list $north_y $south_y] {
+  set gap_y0 [expr {round($y * $dbu)}]
+  set gap_y1 [expr {round(($y + $tag_height) * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$box xMin] >= $gap_edge_x0 && [$box xMax] <= $gap_edge_x1 &&
+        $row_middle > $gap_y0 && $row_middle < $gap_y1} {
+      odb::dbRow_destroy $row
+    }
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set inst_middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[[$inst getMaster] getType] ne "BLOCK" && [$box xMin] >= $gap_edge_x0 && [$box xMax] <= $gap_edge_x1 &&
+        $inst_middle > $gap_y0 && $inst_middle < $gap_y1} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
+# PORT REGISTER FENCE
+# Every input but the clock and scan enable is registered within one buffer of its pin, and
+# every output leaves from a register. Those registers, with any inverter between them and
+# their pin, are fenced in a strip along the pin edge. Left free, the input registers of the
+# set index followed their loads toward the tag macros, and the hold buffers that their
+# inputs later needed stood on a 100 um wire.
+proc port_neighbours {net direction} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {$direction eq "in" && [$iterm isOutputSignal]} continue
+    if {$direction eq "out" && ![$iterm isOutputSignal]} continue
+    lappend found $inst
+  }
+  return $found
+}
+
+proc is_flop {inst} {
+  regexp {^(DFF|SDF)} [[$inst getMaster] getName]
+}
+
+proc is_inverter {inst} {
+  regexp {^(BUF|INV)} [[$inst getMaster] getName]
+}
+
+set port_cells [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getName] in [list $clock_port $scan_enable_port]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
+  foreach inst [port_neighbours $net $direction] {
+    if {[is_flop $inst]} {
+      dict set port_cells [$inst getName] $inst
+    } elseif {[is_inverter $inst]} {
+      foreach iterm [$inst getITerms] {
+        set other_net [$iterm getNet]
+        if {$other_net eq "NULL" || $other_net eq $net || [$other_net getSigType] in {POWER GROUND}} continue
+        foreach next [port_neighbours $other_net $direction] {
+          if {[is_flop $next]} {
+            dict set port_cells [$inst getName] $inst
+            dict set port_cells [$next getName] $next
+          }
+        }
+      }
+    }
+  }
+}
+
+set port_area 0.0
+dict for {name inst} $port_cells {
+  set master [$inst getMaster]
+  set port_area [expr {$port_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+}
+set strip_width [expr {$port_area / $interface_density / ($core_y1 - $core_y0) + 1.0}]
+set strip_x0 [snap [expr {$core_x1 - $strip_width}] $core_x0 $site_width]
+set region [odb::dbRegion_create $block port_registers]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {round($strip_x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+  [expr {round($core_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
+set group [odb::dbGroup_create $region port_registers]
+set port_members 0
+dict for {name inst} $port_cells {
+  if {[$inst getGroup] ne "NULL"} continue
+  $group addInst $inst
+  incr port_members
+}
+puts [format "fence port_registers %4d cells %6.1f um2 in %.2f %.2f %.2f %.2f" $port_members $port_area \
+  $strip_x0 $core_y0 $core_x1 $core_y1]
 
 # PINS
 # Every pin sits on the east edge on an M4 track, in the order of the settings: updates and

@@ -1,4 +1,5 @@
 source flow/settings/$::env(DESIGN).tcl
+source flow/scripts/fences.tcl
 set_thread_count $::env(THREADS)
 file mkdir $build_dir/reports
 
@@ -47,10 +48,16 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_passes 5
+# Setup repair removes buffers too, which left nets of 70 um over the slew limit.
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
 estimate_parasitics -global_routing
 set hold_options [expr {[info exists hold_buffer_percent] ? [list -max_buffer_percent $hold_buffer_percent] : {}}]
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 global_route -start_incremental
+if {[info exists tag_master]} {
+  fence_macro_buffers $tag_master
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_grt_incremental.rpt
 

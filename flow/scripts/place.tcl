@@ -1,5 +1,6 @@
 source flow/settings/$::env(DESIGN).tcl
 source flow/scripts/scan.tcl
+source flow/scripts/fences.tcl
 set_thread_count $::env(THREADS)
 set stop_after [expr {[info exists ::env(PLACE_STOP)] ? $::env(PLACE_STOP) : "detail"}]
 file mkdir $build_dir/reports
@@ -159,6 +160,9 @@ set_dont_use [lmap pattern $repair_dont_use {
 repair_timing -setup -repair_tns 100 -max_passes 10
 
 # DETAILED PLACEMENT
+if {[info exists tag_master]} {
+  fence_macro_buffers $tag_master
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

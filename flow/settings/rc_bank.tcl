@@ -40,7 +40,7 @@ suppress_message STA 1212
 # FLOORPLAN
 # Outline in the bank's own R0 frame: west is the outer edge, east faces the spine. It is
 # sized for the final revision at 54% outside the macros, which leaves the base near 42%.
-set bank_width 106.0
+set bank_width 108.0
 set bank_height 131.0
 set die_area [list 0 0 $bank_width $bank_height]
 set core_margin 0.54
@@ -56,11 +56,13 @@ set tag_orients {MY R0}
 set data_channel 7.0                   ;# between the data macro and the tag pairs
 set tag_gap 10.0                       ;# between the pin edges of one pair
 
-# Halos by macro edge, wider on the pin edge for the via stacks down to the M4 pins. The pin
-# gaps and the channel keep room for the SRAM inputs' hold buffers.
+# Halos by macro edge, wider on the pin edge for the via stacks down to the M4 pins.
 set halo_pin_edge 1.5
 set halo_other_edge 1.0
-set gap_density 0.6                    ;# placement density allowed in the pin gaps and channel
+
+# Fences for the cells on the macros' nets, at this density, for nets of at most this many pins.
+set interface_density 0.3
+set interface_max_terms 16
 
 # Pins from north to south along the east edge, on M4 tracks.
 set pin_layer M4
@@ -107,7 +109,7 @@ set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_cluster_size 30
 set cts_cluster_diameter 30
 set gated_tree_min_sinks 24            ;# gated nets with more sinks get a tree of their own
-set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_clock_buffer BUFx16f_ASAP7_75t_L  ;# 40 um from its fence to the clock pin
 set gated_clock_buffer BUFx12f_ASAP7_75t_L
 set clock_slew_limit 60
 set hold_margin 8                      ;# ps over the SDC's uncertainty, for hold read flat at the top
