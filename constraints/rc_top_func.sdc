@@ -67,12 +67,16 @@ set_input_delay {*}$pb_outside -max 50 -add_delay [get_ports {scan_en scan_mode}
 set_input_delay {*}$pb_outside -min 0 -add_delay [get_ports {scan_en scan_mode}]
 # Scan enable and scan mode carry an input delay for each clock, which makes a crossing of
 # each pairing of the two clocks through these ports. Such a crossing is bounded by the capture
-# clock's period, with the clock latency left out, and has no hold relation.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports {scan_en scan_mode}] -to [get_clocks pb_clk]
+# clock's period, with the clock latency left out, and has no hold relation. scan_en changes at
+# least four core_clk periods (3332 ps) ahead of the next clock edge, which the scan shift
+# simulation asserts, so its crossings are bounded by 3332 ps instead.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_mode] -to [get_clocks pb_clk]
+set_max_delay 3332 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks pb_clk]
 # The same crossing of the test ports has no hold relation to pb_clk.
 set_false_path -hold -from [get_clocks core_clk] -through [get_ports {scan_en scan_mode}] -to [get_clocks pb_clk]
-# The reverse crossing through the test ports, bounded by a core_clk period.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks pb_clk] -through [get_ports {scan_en scan_mode}] -to [get_clocks core_clk]
+# The reverse crossings through the test ports, bounded as above.
+set_max_delay 833 -ignore_clock_latency -from [get_clocks pb_clk] -through [get_ports scan_mode] -to [get_clocks core_clk]
+set_max_delay 3332 -ignore_clock_latency -from [get_clocks pb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 # The reverse crossing of the test ports has no hold relation to core_clk.
 set_false_path -hold -from [get_clocks pb_clk] -through [get_ports {scan_en scan_mode}] -to [get_clocks core_clk]
 set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]

@@ -69,6 +69,46 @@ if {![info exists clock_ports]} {
   set clock_ports [list $clock_port]
 }
 set clock_nets [lmap port $clock_ports {[$block findBTerm $port] getNet}]
+
+# Placement's repair buffers long gated nets as data. Where the settings ask for it, those
+# buffers go before the build, and the gated nets get trees of the same kind as the rest.
+proc gated_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      lappend sinks $iterm
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend sinks {*}[gated_sinks $output]
+      odb::dbNet_destroy $output
+    }
+    odb::dbInst_destroy $inst
+  }
+  return $sinks
+}
+
+if {[info exists gated_nets_unbuffered]} {
+  set nets $clock_nets
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $large_gate} {
+      lappend nets [[$inst findITerm GCLK] getNet]
+    }
+  }
+  set moved 0
+  foreach net $nets {
+    foreach iterm [gated_sinks $net] {
+      if {[$iterm getNet] eq "NULL"} {
+        $iterm connect $net
+        incr moved
+      }
+    }
+  }
+  puts "clock: $moved clock pins taken off placement's buffers"
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $large_gate} continue
   set net [[$inst findITerm GCLK] getNet]
@@ -195,7 +235,7 @@ estimate_parasitics -placement
 # among them) whose arrival at its loads brings the block's registers nearest the mean of the
 # top's registers. The feed's own delay is measured on a first hookup and the trunk chosen again.
 proc rise_arrival {iterm} {
-  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
   if {$path eq "NULL"} {
     return ""
@@ -221,11 +261,12 @@ proc view_insertion {path pin} {
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
 
-# Nets of the ungated tree whose every load is a tree buffer.
+# Nets of the ungated tree whose every load is a tree buffer. A skew delay chain is no trunk.
 proc clock_trunks {net} {
   set trunks {}
   set loads 0
-  set trunk 1
+  set driver [$net getFirstOutput]
+  set trunk [expr {$driver eq "NULL" || ![string match clkbuf_skew_* [[$driver getInst] getName]]}]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     incr loads
@@ -337,6 +378,362 @@ proc update_arrivals {} {
   report_worst_slack -max -digits 1
 }
 
+# SKEW BALANCE
+# The tree builder clocks a gate's pin with the registers, so each gate's flops come late by the
+# gate and the tree below it, by 50 to 140 ps, and the register leaves alone spread by some 70 ps.
+# Where the settings name the delay buffer for it, every leaf is delayed to the latest one. A gate
+# whose leaves are all early first gets the common part of that delay ahead of its clock pin,
+# which keeps the pin as late as its flops allow, for the enable's sake. Every register leaf
+# then gets its own chain of delay buffers and a driver for each group of its registers, so that
+# every leaf ends in the same kind of stage. Later passes set each chain again from the delays
+# measured on the pass before.
+
+# Registers split by place into groups of at most size within extent um (half perimeter)
+proc sink_clusters {iterms size extent} {
+  set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {[llength $iterms] <= 1 || ([llength $iterms] <= $size && $width + $height <= $extent * $dbu)} {
+    return [list $iterms]
+  }
+  set keyed {}
+  foreach iterm $iterms x $xs y $ys {
+    lappend keyed [list [expr {$width >= $height ? $x : $y}] $iterm]
+  }
+  set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [sink_clusters [lrange $sorted 0 $half-1] $size $extent] \
+    [sink_clusters [lrange $sorted $half end] $size $extent]]
+}
+
+proc centre_of {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found iterm_x iterm_y
+    incr x $iterm_x
+    incr y $iterm_y
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+proc is_sink {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$iterm isInputSignal] && ([$master isSequential] || [$master isBlock])
+    && ![string match ICG* [$master getName]]}]
+}
+
+# Nets of a clock from its port, through buffers and clock gates, each with its register pins
+proc clock_leaf_nets {net} {
+  set leaves {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    set output NULL
+    if {[string match BUF* $master_name]} {
+      set output [$inst findITerm Y]
+    } elseif {[string match ICG* $master_name]} {
+      set output [$inst findITerm GCLK]
+    } elseif {[is_sink $iterm]} {
+      lappend sinks $iterm
+    }
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend leaves {*}[clock_leaf_nets [$output getNet]]
+    }
+  }
+  if {[llength $sinks]} {
+    lappend leaves [list $net $sinks]
+  }
+  return $leaves
+}
+
+proc iterm_arrival {iterm} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "clock: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    error "clock: no arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+proc mean_arrival {iterms} {
+  set times [lmap iterm $iterms {iterm_arrival $iterm}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# A chain from the net to the loads: delay buffers at the loads' centre and, where given, a
+# driver for each group of loads.
+proc delay_chain {name net loads count delay_master drive_master size extent} {
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  lassign [centre_of $loads] x y
+  for {set step 0} {$step < $count} {incr step} {
+    set net [clock_buffer ${name}_$step $delay_master $x $y $net]
+  }
+  if {$drive_master eq ""} {
+    foreach iterm $loads {
+      $iterm connect $net
+    }
+    return
+  }
+  set group_index 0
+  foreach group [sink_clusters $loads $size $extent] {
+    set leaf [clock_buffer ${name}_drive_$group_index $drive_master {*}[centre_of $group] $net]
+    foreach iterm $group {
+      $iterm connect $leaf
+    }
+    incr group_index
+  }
+}
+
+proc chain_input {name} {
+  set block [ord::get_db_block]
+  set first [$block findInst clkbuf_${name}_0]
+  if {$first eq "NULL"} {
+    set first [$block findInst clkbuf_${name}_drive_0]
+  }
+  return [$first findITerm A]
+}
+
+proc remove_chain {name net loads} {
+  set block [ord::get_db_block]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set names {}
+  for {set step 0} {$step < 13} {incr step} {
+    lappend names clkbuf_${name}_$step
+  }
+  for {set step 0} {[$block findInst clkbuf_${name}_drive_$step] ne "NULL"} {incr step} {
+    lappend names clkbuf_${name}_drive_$step
+  }
+  foreach inst_name $names {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} continue
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+}
+
+proc clock_spread {port} {
+  set times {}
+  foreach leaf [clock_leaf_nets [$port getNet]] {
+    foreach iterm [lindex $leaf 1] {
+      lappend times [iterm_arrival $iterm]
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]]
+}
+
+# Count of delay buffers that with the driver best make up the given delay: {count driver}.
+# A leaf that is due less than half a driver later keeps no chain.
+proc chain_choice {delay stage drive} {
+  if {$delay < $drive / 2.0} {
+    return {0 0}
+  }
+  set best inf
+  set chosen {0 1}
+  for {set count 0} {$count <= 12} {incr count} {
+    set error [expr {abs($delay - $drive - $count * $stage)}]
+    if {$error < $best} {
+      set best $error
+      set chosen [list $count 1]
+    }
+  }
+  return $chosen
+}
+
+# Registers below a gate's output, with their arrivals
+proc gate_sink_times {inst} {
+  set times {}
+  foreach leaf [clock_leaf_nets [[$inst findITerm GCLK] getNet]] {
+    foreach iterm [lindex $leaf 1] {
+      lappend times [iterm_arrival $iterm]
+    }
+  }
+  return $times
+}
+
+if {[info exists skew_delay_buffer]} {
+  report_worst_slack -max -digits 1
+  set gate_chains {}
+  set stage $skew_delay_stage
+  set drive $skew_drive_stage
+  set clock_ports_all $clock_ports
+  set clock_ports $skew_balance_clocks
+  foreach port_name $clock_ports {
+    set port [$block findBTerm $port_name]
+    puts [format "clock: %s registers before balance %.1f to %.1f ps, mean %.1f, %d registers" \
+      $port_name {*}[clock_spread $port]]
+    set latest 0
+    foreach leaf [clock_leaf_nets [$port getNet]] {
+      set latest [expr {max($latest, [mean_arrival [lindex $leaf 1]])}]
+    }
+    dict set targets $port_name [expr {$latest + $skew_drive_stage}]
+    puts [format "clock: %s latest leaf %.1f ps" $port_name $latest]
+  }
+
+  # Gates whose leaves are all early
+  set index 0
+  foreach port_name $clock_ports {
+    set target [dict get $targets $port_name]
+    set gates 0
+    foreach leaf [clock_leaf_nets [[$block findBTerm $port_name] getNet]] {
+      foreach iterm [lindex $leaf 1] {
+        set late([[$iterm getInst] getName]) [iterm_arrival $iterm]
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {![string match ICG* [[$inst getMaster] getName]]} continue
+      set clock_pin [$inst findITerm CLK]
+      if {[$clock_pin getNet] eq "NULL"} continue
+      set times {}
+      foreach leaf [clock_leaf_nets [[$inst findITerm GCLK] getNet]] {
+        foreach iterm [lindex $leaf 1] {
+          if {[info exists late([[$iterm getInst] getName])]} {
+            lappend times $late([[$iterm getInst] getName])
+          }
+        }
+      }
+      if {![llength $times]} continue
+      set count [expr {int(floor(($target - $skew_drive_stage - [tcl::mathfunc::max {*}$times] - $skew_tolerance) / $stage))}]
+      if {$count < 1} continue
+      dict set gate_chains skew_gate_$index [list $inst [$clock_pin getNet] $count $target]
+      delay_chain skew_gate_$index [$clock_pin getNet] [list $clock_pin] $count $skew_delay_buffer "" 0 0
+      incr index
+      incr gates
+    }
+    array unset late
+    puts "clock: $port_name, $gates clock gates delayed"
+  }
+  update_arrivals
+
+  # A gate chain that made any of its flops later than the latest leaf loses stages.
+  set shortened 0
+  dict for {name chain} $gate_chains {
+    lassign $chain inst input_net count target
+    set clock_pin [$inst findITerm CLK]
+    set late_by [expr {[tcl::mathfunc::max {*}[gate_sink_times $inst]] - ($target - $skew_drive_stage)}]
+    if {$late_by <= 0} continue
+    set gate_stage [expr {([iterm_arrival $clock_pin] - [iterm_arrival [[$block findInst clkbuf_${name}_0] findITerm A]]) / $count}]
+    set fewer [expr {min($count, int(ceil($late_by / $gate_stage)))}]
+    remove_chain $name $input_net [list $clock_pin]
+    if {$count - $fewer > 0} {
+      delay_chain $name $input_net [list $clock_pin] [expr {$count - $fewer}] $skew_delay_buffer "" 0 0
+    }
+    incr shortened
+  }
+  puts "clock: $shortened gate chains shortened"
+  update_arrivals
+
+  # Register leaves
+  # A leaf is judged by its registers' mean, and one whose clock pins are slower than the limit
+  # gets drivers by groups even when its mean is on time. The leaves of one chain go together.
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set changed 0
+    foreach port_name $clock_ports {
+      set target [dict get $targets $port_name]
+      set port [$block findBTerm $port_name]
+      set chains {}
+      foreach leaf [clock_leaf_nets [$port getNet]] {
+        lassign $leaf net sinks
+        set driver [$net getFirstOutput]
+        set name ""
+        if {$driver ne "NULL"} {
+          regexp {^clkbuf_(skew_leaf_\d+)_drive_\d+$} [[$driver getInst] getName] -> name
+        }
+        if {$name eq ""} {
+          foreach group [sink_clusters $sinks $skew_leaf_size $skew_leaf_extent] {
+            dict set chains skew_leaf_$index [list $net $group 0]
+            incr index
+          }
+        } else {
+          set before {}
+          if {[dict exists $chains $name]} {
+            set before [lindex [dict get $chains $name] 1]
+          }
+          dict set chains $name [list [[chain_input $name] getNet] [concat $before $sinks] 1]
+        }
+      }
+      dict for {name chain} $chains {
+        lassign $chain input_net sinks present
+        set slew_max 0.0
+        foreach iterm $sinks {
+          set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          set slew_max [expr {max($slew_max, [get_property $pin slew_max])}]
+        }
+        set mean [mean_arrival $sinks]
+        set error [expr {$mean - $target}]
+        if {abs($error) <= $skew_tolerance && $slew_max <= $clock_slew_limit} continue
+        if {$present} {
+          set present [expr {$mean - [iterm_arrival [chain_input $name]]}]
+          remove_chain $name $input_net $sinks
+        }
+        lassign [chain_choice [expr {$present - $error}] $stage $drive] count with_driver
+        if {$with_driver} {
+          delay_chain $name $input_net $sinks $count $skew_delay_buffer $skew_drive_buffer \
+            $skew_leaf_size $skew_leaf_extent
+        }
+        incr changed
+      }
+    }
+    update_arrivals
+
+    # Measured delays of both kinds of stage, for the second pass
+    set steps {}
+    set drives {}
+    foreach inst [$block getInsts] {
+      set inst_name [$inst getName]
+      if {![string match clkbuf_skew_leaf_* $inst_name]} continue
+      set input [iterm_arrival [$inst findITerm A]]
+      set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      set delay [expr {[mean_arrival $loads] - $input}]
+      if {[string match *_drive_* $inst_name]} {
+        lappend drives $delay
+      } else {
+        lappend steps $delay
+      }
+    }
+    if {[llength $steps]} {
+      set stage [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}]
+    }
+    if {[llength $drives]} {
+      set drive [expr {[tcl::mathop::+ {*}$drives] / [llength $drives]}]
+    }
+    puts [format "clock: pass %d, %d leaves set, delay buffer %.1f ps, driver %.1f ps" $pass $changed $stage $drive]
+    foreach port_name $clock_ports_all {
+      puts [format "clock: pass %d, %s registers %.1f to %.1f ps, mean %.1f, %d registers" \
+        $pass $port_name {*}[clock_spread [$block findBTerm $port_name]]]
+    }
+    foreach port_name $clock_ports {
+      set means {}
+      foreach leaf [clock_leaf_nets [[$block findBTerm $port_name] getNet]] {
+        lassign $leaf net sinks
+        set times [lmap iterm $sinks {iterm_arrival $iterm}]
+        lappend means [list [tcl::mathfunc::max {*}$times] [tcl::mathfunc::min {*}$times] [llength $sinks] \
+          [$net getName] [[[lindex $sinks 0] getInst] getName]]
+      }
+      foreach leaf [lrange [lsort -real -index 0 $means] end-4 end] {
+        puts [format "clock: pass %d, late leaf %.1f ps (from %.1f, %d registers) %s %s" $pass {*}$leaf]
+      }
+    }
+  }
+  set clock_ports $clock_ports_all
+}
+
 # Arrivals are read from the timing graph, which a slack report brings up to date.
 if {[llength $block_clocks] > 0} {
   report_worst_slack -max -digits 1
@@ -425,7 +822,17 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_passes 10
 estimate_parasitics -placement
 set hold_options [expr {[info exists hold_buffer_percent] ? [list -max_buffer_percent $hold_buffer_percent] : {}}]
+# Where the settings name blocks whose views misstate hold, paths from them are left out.
+if {[info exists hold_skipped_blocks]} {
+  set skipped_pins [get_pins -quiet [lmap cell [get_cells -quiet -filter "ref_name =~ $hold_skipped_blocks" *] {
+    string cat [get_full_name $cell] / $block_clock_pin
+  }]]
+  set_false_path -hold -from $skipped_pins
+}
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+if {[info exists hold_skipped_blocks]} {
+  unset_path_exceptions -hold -from $skipped_pins
+}
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_passes 5
 

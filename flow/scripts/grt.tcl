@@ -53,7 +53,17 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 estimate_parasitics -global_routing
 set hold_options [expr {[info exists hold_buffer_percent] ? [list -max_buffer_percent $hold_buffer_percent] : {}}]
+# Where the settings name blocks whose views misstate hold, paths from them are left out.
+if {[info exists hold_skipped_blocks]} {
+  set skipped_pins [get_pins -quiet [lmap cell [get_cells -quiet -filter "ref_name =~ $hold_skipped_blocks" *] {
+    string cat [get_full_name $cell] / $block_clock_pin
+  }]]
+  set_false_path -hold -from $skipped_pins
+}
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+if {[info exists hold_skipped_blocks]} {
+  unset_path_exceptions -hold -from $skipped_pins
+}
 global_route -start_incremental
 if {[info exists tag_master]} {
   fence_macro_buffers $tag_master

@@ -110,6 +110,48 @@ buffer_ports -inputs -outputs
 set place_options [expr {[info exists place_routability] && $place_routability ? "-routability_driven" : ""}]
 global_placement -timing_driven {*}$place_options -density $place_density -keep_resize_below_overflow 0
 
+# PASS-THROUGH PORT BUFFERS
+# Each bus port's buffer moves onto the flop that it feeds or is fed by (through an inverter on
+# the way out, since the scan flops have only QN), and legalization sets it beside that flop.
+# Left where the placer puts them, the buffers crowd the channel's mouth next to the pins, and
+# every port wire turns into the channel there.
+proc nearest_flop {net skipped depth} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $skipped} continue
+    if {[[$inst getMaster] isSequential]} {
+      return $inst
+    }
+    if {$depth == 0} continue
+    foreach other [$inst getITerms] {
+      if {$other eq $iterm || [$other getNet] eq "NULL" || [[$other getNet] getSigType] ne "SIGNAL"} continue
+      set found [nearest_flop [$other getNet] $inst [expr {$depth - 1}]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+if {[info exists passthru_ports]} {
+  set moved 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match $passthru_ports [$bterm getName]]} continue
+    set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    if {[[$buffer getMaster] getName] ne $passthru_port_buffer} {
+      error "placement: port [$bterm getName] has no $passthru_port_buffer"
+    }
+    set inner [$buffer findITerm [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]]
+    set flop [nearest_flop [$inner getNet] $buffer 1]
+    if {$flop ne ""} {
+      $buffer setLocation {*}[$flop getLocation]
+      incr moved
+    }
+  }
+  puts "placement: $moved pass-through port buffers moved to their flops"
+}
+
 # SCAN CHAINS
 # A level names its chains, or gets one chain of its clock for each pair of scan ports.
 if {![info exists scan_chains]} {

@@ -93,8 +93,8 @@ set pin_groups {
   test       {north M5 0.50 8 {scan_en scan_mode}}
   config_out {north M5 0.57 4 {cfg_out_*}}
   scan_out   {north M5 0.66 4 {scan_out*}}
-  pass_in    {west  M6 0.50 2 {pbw_in_data[0:255] pb_clk pb_rst_n pbw_in_data[256:511] pbw_in_side*}}
-  pass_out   {east  M6 0.50 2 {pbw_out_data[0:255] - - pbw_out_data[256:511] pbw_out_side*}}
+  pass_in    {west  M6 0.50 4 {pbw_in_data[0:255] pb_clk pb_rst_n pbw_in_data[256:511] pbw_in_side*}}
+  pass_out   {east  M6 0.50 4 {pbw_out_data[0:255] - - pbw_out_data[256:511] pbw_out_side*}}
 }
 
 # PASS-THROUGH
@@ -109,6 +109,7 @@ set passthru_stage2 {u_passthru.stage2_* u_passthru.out_* pbw_out_*}
 set passthru_region_length 64.0
 set passthru_region_margin 1.35
 set passthru_port_buffer BUFx4f_ASAP7_75t_L
+set passthru_ports pbw_*                  ;# ports whose buffers are placed onto their flops
 
 # POWER GRID
 # M1 and M2 rails under the top's rows, M5 straps in the spine and channels, M6 and M7 over the
@@ -170,14 +171,27 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_cluster_size 30
 set cts_cluster_diameter 30
-set gated_tree_min_sinks 24            ;# gated nets with more sinks get a tree of their own
+set gated_tree_min_sinks 0             ;# gated nets with more sinks get a tree of their own
+set gated_nets_unbuffered 1            ;# placement's buffers leave the gated nets before the build
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set gated_clock_buffer BUFx12f_ASAP7_75t_L
 set clock_slew_limit 60
+set skew_balance_clocks {core_clk}         ;# pb_clk's own tree meets its bar
+set skew_delay_buffer BUFx4_ASAP7_75t_L     ;# delay stage ahead of a gate or a register leaf
+set skew_drive_buffer BUFx8_ASAP7_75t_L     ;# driver of a delayed register leaf
+set skew_delay_stage 27                     ;# ps, first guesses of their delays
+set skew_drive_stage 34
+set skew_tolerance 6                        ;# ps, a leaf's mean from the latest leaf
+set skew_leaf_size 24                       ;# registers of a delayed leaf's driver
+set skew_leaf_extent 40                     ;# um, half perimeter of their box
 set hold_margin 5                      ;# ps over the SDC's uncertainty
 # Hold repair stopped at its default bound of 20% of the cells (11,479 buffers, RSZ-0060) against
 # the placed bank's views, whose arcs leave out the insertion that the bank pins are balanced to.
 set hold_buffer_percent 30
+# Hold repair leaves the paths from the banks alone. The placed bank's views time them with ideal
+# internal clocks, while the bank pins are clocked the view's insertion ahead of the top's
+# registers, so these paths read some 150 ps short of hold that the routed bank's views will show.
+set hold_skipped_blocks rc_bank
 
 # Bank clock pins, hooked up after the build against the insertion of the slow view
 set block_clock_pin core_clk
