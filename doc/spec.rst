@@ -595,14 +595,14 @@ their drops add: 0.5% for the bank and 2.5% for the top.
   rail, at the M9 straps under each bump's pad.
 
 For IR we take 3 mW per 256x64, 5 mW per 256x128 and 6 mW per 2048x39 at one
-access per cycle. A bank is 106 x 131 um = 0.014 mm2, so 3 W/mm2 is about
+access per cycle. A bank is 108 x 131 um = 0.014 mm2, so 3 W/mm2 is about
 42 mW, of which its macros take 4 x 3 + 5 = 17 mW. The top's macros take
 4 x 6 + 3 = 27 mW.
 
 Floorplan
 =========
 
-The die is a rectangle about 361 um wide and 276 um tall (1.31:1). A top-level
+The die is a rectangle 365.5 um wide and 276.2 um tall (1.32:1). A top-level
 spine about 147 um wide runs north to south through the middle. Two banks
 stand on each side of it, one above the other, with a channel of at most 12 um
 between them. The derivation is under Outline in Derived budgets.
@@ -613,7 +613,7 @@ Banks
 - ``u_bank0`` (north) and ``u_bank2`` (south) stand west of the spine in R0.
   ``u_bank1`` and ``u_bank3`` stand east of it in MY. Every bank's pins are on
   its spine-side edge.
-- A bank is about 106 x 131 um. In the bank's own frame the spine side is
+- A bank is 108 x 131 um. In the bank's own frame the spine side is
   east. The 256x128 macro (16.7 x 84.0 um) stands on the west (outer) edge in
   MY, so its pins face the logic, with a channel of 7 um to the tag macros.
 - The four 256x64 macros (16.7 x 42.0 um) form two facing pairs, one along the
@@ -621,6 +621,12 @@ Banks
   and the east macro R0, so the pin edges face each other across a gap of
   about 10 um that opens into the logic.
 - The issue logic and the partition pins are on the spine side.
+- The pin gaps hold no cells, because M2 to M4 are blocked over the macros on
+  both sides and every net of a cell in a gap would have to leave through its
+  mouth. The cells on the tag macros' nets stand in a column of fences between
+  the two mouths, the north pair's at the north mouth, the south pair's at the
+  south mouth and those of both pairs halfway. The data macro's cells are
+  fenced in the channel, and the port registers in a strip along the pin edge.
 
 Spine
 -----
@@ -719,21 +725,24 @@ The bank's core is sized so that standard cells fill 54% of the area outside
 its macros with the final revision. The final bank's cells take 4,122 um2 at
 synthesis, and we allow 25% growth in placement, which gives 5,150 um2. At 54%
 that needs 9,540 um2, and the macros add 4 x 702 + 1,404 = 4,213 um2, so the
-bank needs about 13,750 um2. We take 106 x 131 um (13,886 um2). Placed, the
-final bank's cells take 5,139 um2, 54.6% of the area outside the macros. The base revision (3,224
-um2 of cells at synthesis, 4,030 um2 placed) then fills about 42%, not the
-50% first estimated, because the final revision grows by 26% rather than
-8%.
+bank needs about 13,750 um2. The first outline of 106 x 131 um held the final
+bank at 55.3% once placed, so the bank is widened to 108 x 131 um (14,148 um2,
+9,672 um2 of core outside the macros). Placed there, the final bank's cells take 5,194
+to 5,231 um2, 53.7% and 54.1% of the area outside the macros in runs P13 and
+P14, on two versions of the macro fences. The base revision (4,083
+um2 placed) fills 42.2%, not the 50% first estimated, because the final
+revision grows by 26% rather than 8%.
 
 The die follows from the banks, the spine and a core margin of 1.08 um on
 each side:
 
-- width 2 x 106 + 147 + 2 x 1.08 = 361 um,
-- height 2 x 131 + 12 + 2 x 1.08 = 276 um.
+- width 2 x 108 + 147.4 + 2 x 1.08 = 365.5 um,
+- height 2 x 131 + 12 + 2 x 1.08 = 276.2 um,
+
+which is 100,962 um2 at 1.32:1.
 
 The first estimate was a bank of 80 x 112 um and a die of 307 x 236 um. The
-outline above is provisional and is fixed at RTL freeze, after the first full
-pass of both levels.
+outline above is the one frozen for both revisions.
 
 Throughput
 ----------
@@ -975,9 +984,5 @@ netlist.
 Open points
 ===========
 
-- The outline (bank 106 x 131 um, die 361 x 276 um) is provisional and is
-  fixed at RTL freeze.
-- The final bank synthesized to 28,936 cells and filled 54.6% of the area
-  outside the macros in this outline. After the bank's completion sequencer
-  change it is 29,332 cells and fills 55.3%, so the outline is derived again
-  from these counts before it is frozen.
+- The final bank fills 53.7% to 54.1% of the area outside its macros in the
+  frozen outline, against 54%, depending on the repair of each run.

@@ -151,3 +151,89 @@ its 60% of cells and the SRAM nets need.
      - -0.2
      - +7.2
      - stopped in round 3
+
+Macro interface fences (B6 to B10)
+----------------------------------
+
+The probe's overflow lay over the north tag macros, where M2 to M4 are blocked.
+Its nets ran between the north pin gap and cells east of the pair at the same
+height:
+
+::
+
+  net5002 3 wire5001/A@18.2,122.8 u_tags.g_way\[0\].u_tag.u_ram/addr_in[1] load_slew5002/Y@69.3,126.9
+  _10821_ 10 _37012_/A2@44.9,102.1 ... _29715_/A2@79.9,93.4 _29647_/Y@86.8,87.5
+
+The placer's wirelength model cannot see that a net from a gap to a cell beside
+the pair must run round through the gap's mouth. Of the 632 logic cells in the
+north gap, 334 had no net to its macros, and the macros' own drivers, readers
+and repeaters stood behind the pairs at the height of their pins. The legal site
+nearest a pin inside a gap is behind the macros, so repair put its buffers there.
+
+B6 fenced the gaps for the cells that read the macros and kept other logic out.
+It did not converge either, because a compare gate in a gap brings two nets in
+and one out for each bit that the read data alone would bring out, and repair
+buffers still landed behind the pairs. B9 changed the plan:
+
+- The gaps lose their rows, so that no cell stands in them. A placement
+  blockage there instead makes the placer count its area against every fence
+  and diverge (GPL-0305).
+- Every cell on a tag macro's net is fenced in a column between the two mouths:
+  the north pair's at the north mouth, the south pair's at the south mouth and
+  those of both pairs halfway. The data macro's cells are fenced in the channel.
+- Repair buffers on the tag macros' nets, and the buffers that feed them, join
+  the column before each legalization (``flow/scripts/fences.tcl``).
+
+A global route probe of B9's placement with two extra iterations then left 84
+of overflow, against 3,258 for B6's, and the full global route after the tree
+converged with none:
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2              190203         72348           38.04%             0 /  0 /  0
+  M3              371706        167411           45.04%             0 /  0 /  0
+  M4              292102         89185           30.53%             0 /  0 /  0
+  M5              281060         52882           18.82%             0 /  0 /  0
+
+B9's timing at global route was -169.5 ps before repair and -121.9 ps after. The
+worst paths came from the set index inputs, whose registers had followed their
+loads toward the macros, so that the hold buffers on those inputs stood on a
+wire of about 100 um. B10 fences the port registers in a strip along the pin
+edge, repairs slew once more after setup repair at global route (setup repair
+removes buffers), and clocks each tag macro through a BUFx16f, since its clock
+pin is 42 um from the column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - fences
+     - placement WNS (ps)
+     - after the tree, setup / hold (ps)
+     - global route
+     - after global route repair, setup / hold (ps)
+   * - B5
+     - none, gaps capped at 60%
+     - -30.9
+     - -0.2 / +7.2
+     - probe 4,451 overflow, not converged
+     -
+   * - B6
+     - gap readers
+     - -14.7
+     - -7.1 / +7.5
+     - not converged after 51 extra iterations
+     -
+   * - B9
+     - column, channel
+     - -7.0
+     - +0.9 / +6.8
+     - no overflow
+     - -121.9 / -7.1
+   * - B10
+     - column, channel, port registers
+     - -2.6
+     - +3.3 / +7.4
+     - no overflow
+     - -14.4 after setup repair, hold below

@@ -79,3 +79,87 @@ congestion allowed. The router dropped the non-default rule of the first
 pass-through stage's clock net to relieve overflow, so the crowding is likely
 at the west pass-through registers, but no overflow count or congestion map was
 written.
+
+Clock tree on the placed top P15
+================================
+
+These runs start from placement P15 (pass-through pins on every fourth M6
+track, port buffers on their flops) with the copies of the placed bank's views.
+C7 is the tree of the committed scripts and C9 the current one. Both ran the
+whole clock tree stage with hold repair.
+
+Clock gate enables
+------------------
+
+In C7 every register leaf below a delayed gate still got a driver of its own,
+and often a delay chain, so a gate's clock pin led its flops by the gate, the
+gated tree, the chain and the driver (390 ps against 530 ps on the entry gates of the
+crossbar). Its enable lost that lead, and the walker's request and step gates
+were the worst setup endpoints. A gate now takes delay stages ahead of its
+clock pin until its latest flop is due at the target, and its leaves need no
+driver. Where a gate has flops whose clock pins are slower than 60 ps, it stops
+one driver short and those leaves get drivers. Without that exception C8 left
+169 clock pins of gated trees between 60 and 149 ps.
+
+Bank boundary and pass-through clock
+------------------------------------
+
+The feed of each bank pin is chosen from the trunk arrivals, which come in
+steps, so ``u_bank2`` and ``u_bank3`` landed 52 and 44 ps early. A pin that is
+still early by more than half a delay buffer now gets that many BUFx8 beside
+it (five in all). The ``pb_clk`` sideband registers of the second stage sat
+80 um from their leaf buffer with 126 ps of clock-pin slew, and slow leaves of
+the clock that is not balanced now get a driver for each group of registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - C7
+     - C9
+   * - setup WNS / TNS at SS (ps)
+     - -67.5 / -743.0
+     - -41.0 / -164.8
+   * - hold WNS / TNS at FF (ps)
+     - -121.7 / -152,860
+     - -82.6 / -74,591
+   * - hold buffers
+     - 13,665
+     - 13,518
+   * - cells / standard-cell area (um2)
+     - 66,380 / 10,184.5
+     - 64,837 / 10,005.1
+   * - skew at the top registers, ``core_clk`` / ``pb_clk`` (ps)
+     - 38.5 / 42.1
+     - 39.1 / 49.3
+   * - skew across the bank boundary, ``u_bank0`` to ``u_bank3`` (ps)
+     - -7.8, +0.6, -42.7, -34.8
+     - +17.4, +2.7, +5.4, +13.4
+   * - clock pins over 60 ps at SS
+     - 40 (``pb_clk``)
+     - 0 (worst 58.9)
+
+The skew figures are from the project's clock-skew check on placement
+estimates, which passes all nine items on C9. The remaining setup misses are
+five clock gate enables in the walker (-41.0 to -14.2 ps). The worst hold
+paths start at ``u_bank2`` and are left out of repair, because the placed views
+time them about 150 ps short. The ``pb_clk`` skew is 0.7 ps inside its bar.
+
+Global route
+------------
+
+On P15 the last 25 overflow sat on M6 over ``u_bank1`` at y 217.2 um. The
+guides showed why: the wires from the east pins to their buffers in the channel
+crossed each other over the bank, where only M6 and M7 are free, and the
+losers detoured to the rows at the ends of the pin column.
+
+Handing the pins of each bus edge out again after placement, so that the wires
+nest, was tried outside the flow: a probe on P15 with the pins re-ordered (20
+extra iterations, clock nets left out) ended with 1 overflow on M6 in the east
+channel (25 before) and 994,081 um of wire (1,007,628 um before). The change
+is not taken, because the bit order along the edge would then follow the
+placement, and the pins are the interface to the neighbouring blocks. The fix
+to try next keeps the pins in bit order and orders the buffers and flops of
+each stage to match them. A global route of the built tree (C8, pins
+re-ordered) was stopped at its 21st extra iteration before it converged, so no
+overflow figure for the top's built tree exists yet.

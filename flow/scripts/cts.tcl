@@ -382,10 +382,10 @@ proc update_arrivals {} {
 # The tree builder clocks a gate's pin with the registers, so each gate's flops come late by the
 # gate and the tree below it, by 50 to 140 ps, and the register leaves alone spread by some 70 ps.
 # Where the settings name the delay buffer for it, every leaf is delayed to the latest one. A gate
-# whose leaves are all early first gets the common part of that delay ahead of its clock pin,
-# which keeps the pin as late as its flops allow, for the enable's sake. Every register leaf
-# then gets its own chain of delay buffers and a driver for each group of its registers, so that
-# every leaf ends in the same kind of stage. Later passes set each chain again from the delays
+# whose leaves are all early gets delay stages ahead of its clock pin until its latest flop is
+# due at the target, so that the pin leads its flops by no more than the gate and the gated tree,
+# for the enable's sake. Every other register leaf gets its own chain of delay buffers and a
+# driver for each group of its registers. Later passes set each chain again from the delays
 # measured on the pass before.
 
 # Registers split by place into groups of at most size within extent um (half perimeter)
@@ -601,15 +601,21 @@ if {[info exists skew_delay_buffer]} {
       set clock_pin [$inst findITerm CLK]
       if {[$clock_pin getNet] eq "NULL"} continue
       set times {}
+      set lead 0
       foreach leaf [clock_leaf_nets [[$inst findITerm GCLK] getNet]] {
         foreach iterm [lindex $leaf 1] {
           if {[info exists late([[$iterm getInst] getName])]} {
             lappend times $late([[$iterm getInst] getName])
           }
+          set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          if {[get_property $pin slew_max] > $clock_slew_limit} {
+            set lead $skew_drive_stage
+          }
         }
       }
       if {![llength $times]} continue
-      set count [expr {int(floor(($target - $skew_drive_stage - [tcl::mathfunc::max {*}$times] - $skew_tolerance) / $stage))}]
+      # A gate with flops slower than the limit stops a driver short, for their leaf drivers.
+      set count [expr {int(floor(($target + $skew_tolerance - $lead - [tcl::mathfunc::max {*}$times]) / $stage))}]
       if {$count < 1} continue
       dict set gate_chains skew_gate_$index [list $inst [$clock_pin getNet] $count $target]
       delay_chain skew_gate_$index [$clock_pin getNet] [list $clock_pin] $count $skew_delay_buffer "" 0 0
@@ -621,12 +627,12 @@ if {[info exists skew_delay_buffer]} {
   }
   update_arrivals
 
-  # A gate chain that made any of its flops later than the latest leaf loses stages.
+  # A gate chain that made any of its flops later than the target loses stages.
   set shortened 0
   dict for {name chain} $gate_chains {
     lassign $chain inst input_net count target
     set clock_pin [$inst findITerm CLK]
-    set late_by [expr {[tcl::mathfunc::max {*}[gate_sink_times $inst]] - ($target - $skew_drive_stage)}]
+    set late_by [expr {[tcl::mathfunc::max {*}[gate_sink_times $inst]] - ($target + $skew_tolerance)}]
     if {$late_by <= 0} continue
     set gate_stage [expr {([iterm_arrival $clock_pin] - [iterm_arrival [[$block findInst clkbuf_${name}_0] findITerm A]]) / $count}]
     set fewer [expr {min($count, int(ceil($late_by / $gate_stage)))}]
@@ -683,6 +689,9 @@ if {[info exists skew_delay_buffer]} {
           remove_chain $name $input_net $sinks
         }
         lassign [chain_choice [expr {$present - $error}] $stage $drive] count with_driver
+        if {!$with_driver && $slew_max > $clock_slew_limit} {
+          set with_driver 1
+        }
         if {$with_driver} {
           delay_chain $name $input_net $sinks $count $skew_delay_buffer $skew_drive_buffer \
             $skew_leaf_size $skew_leaf_extent
@@ -732,6 +741,37 @@ if {[info exists skew_delay_buffer]} {
     }
   }
   set clock_ports $clock_ports_all
+}
+
+# SLOW LEAVES
+# A leaf of an unbalanced clock whose clock pins are slower than the limit gets a driver for
+# each group of its registers. The pass-through's sideband registers sat 80 um from their leaf.
+if {[info exists skew_drive_buffer]} {
+  report_worst_slack -max -digits 1
+  set index 0
+  foreach port_name $clock_ports {
+    if {[info exists skew_balance_clocks] && $port_name in $skew_balance_clocks} continue
+    foreach leaf [clock_leaf_nets [[$block findBTerm $port_name] getNet]] {
+      lassign $leaf net sinks
+      set slew_max 0.0
+      foreach iterm $sinks {
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set slew_max [expr {max($slew_max, [get_property $pin slew_max])}]
+      }
+      if {$slew_max <= $clock_slew_limit} continue
+      delay_chain slew_leaf_$index $net $sinks 0 $skew_delay_buffer $skew_drive_buffer \
+        $skew_leaf_size $skew_leaf_extent
+      incr index
+    }
+    puts "clock: $port_name, $index slow leaves given drivers"
+  }
+  if {$index > 0} {
+    update_arrivals
+    foreach port_name $clock_ports {
+      puts [format "clock: %s registers %.1f to %.1f ps, mean %.1f, %d registers" \
+        $port_name {*}[clock_spread [$block findBTerm $port_name]]]
+    }
+  }
 }
 
 # Arrivals are read from the timing graph, which a slack report brings up to date.
@@ -805,6 +845,32 @@ if {[llength $block_clocks] > 0} {
     incr index
   }
   update_arrivals
+
+  # The trunks' arrivals come in steps, and a feed laid from a farther trunk differs from the
+  # first guess of its delay. A pin that is still early by more than half a delay buffer gets
+  # that many buffers beside it.
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set index 0
+    set added 0
+    foreach iterm $block_clocks {
+      set early [expr {$mean - $insertion - [rise_arrival $iterm]}]
+      set count [expr {int(round($early / $block_root_stage))}]
+      if {$count > 0} {
+        set net [$iterm getNet]
+        lassign [$iterm getAvgXY] found x y
+        $iterm disconnect
+        for {set step 0} {$step < $count} {incr step} {
+          set net [clock_buffer block_${index}_trim_${pass}_$step $block_root_buffer $x $y $net]
+        }
+        $iterm connect $net
+        incr added $count
+      }
+      incr index
+    }
+    puts "clock: pass $pass, $added delay buffers at the block pins"
+    if {$added == 0} break
+    update_arrivals
+  }
   foreach iterm $block_clocks {
     set time [rise_arrival $iterm]
     puts [format "clock: %s at %.1f ps, its registers %+.1f ps from the top's mean" \

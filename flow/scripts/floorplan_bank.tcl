@@ -214,12 +214,12 @@ foreach y [list $north_y $south_y] {
   }
 }
 
-# PORT REGISTER FENCE
-# Every input but the clock and scan enable is registered within one buffer of its pin, and
-# every output leaves from a register. Those registers, with any inverter between them and
-# their pin, are fenced in a strip along the pin edge. Left free, the input registers of the
-# set index followed their loads toward the tag macros, and the hold buffers that their
-# inputs later needed stood on a 100 um wire.
+# INPUT REGISTER FENCE
+# Every input but the clock and scan enable is registered within one buffer of its pin. Those
+# registers, with any inverter between them and their pin, are fenced in a strip along the pin
+# edge. Left free, the input registers of the set index followed their loads toward the tag
+# macros, and the hold buffers that their inputs later needed stood on a 100 um wire. Output
+# registers stay free: fenced too, the miss key's registers stood 100 um from their select.
 proc port_neighbours {net direction} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -247,7 +247,8 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getName] in [list $clock_port $scan_enable_port]} continue
   set net [$bterm getNet]
   if {$net eq "NULL"} continue
-  set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set direction in
   foreach inst [port_neighbours $net $direction] {
     if {[is_flop $inst]} {
       dict set port_cells [$inst getName] $inst
@@ -273,18 +274,18 @@ dict for {name inst} $port_cells {
 }
 set strip_width [expr {$port_area / $interface_density / ($core_y1 - $core_y0) + 1.0}]
 set strip_x0 [snap [expr {$core_x1 - $strip_width}] $core_x0 $site_width]
-set region [odb::dbRegion_create $block port_registers]
+set region [odb::dbRegion_create $block input_registers]
 $region setRegionType EXCLUSIVE
 odb::dbBox_create $region [expr {round($strip_x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
   [expr {round($core_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
-set group [odb::dbGroup_create $region port_registers]
+set group [odb::dbGroup_create $region input_registers]
 set port_members 0
 dict for {name inst} $port_cells {
   if {[$inst getGroup] ne "NULL"} continue
   $group addInst $inst
   incr port_members
 }
-puts [format "fence port_registers %4d cells %6.1f um2 in %.2f %.2f %.2f %.2f" $port_members $port_area \
+puts [format "fence input_registers %4d cells %6.1f um2 in %.2f %.2f %.2f %.2f" $port_members $port_area \
   $strip_x0 $core_y0 $core_x1 $core_y1]
 
 # PINS
