@@ -626,7 +626,7 @@ Banks
   mouth. The cells on the tag macros' nets stand in a column of fences between
   the two mouths, the north pair's at the north mouth, the south pair's at the
   south mouth and those of both pairs halfway. The data macro's cells are
-  fenced in the channel, and the port registers in a strip along the pin edge.
+  fenced in the channel, and the input registers in a strip along the pin edge.
 
 Spine
 -----
@@ -728,8 +728,8 @@ that needs 9,540 um2, and the macros add 4 x 702 + 1,404 = 4,213 um2, so the
 bank needs about 13,750 um2. The first outline of 106 x 131 um held the final
 bank at 55.3% once placed, so the bank is widened to 108 x 131 um (14,148 um2,
 9,672 um2 of core outside the macros). Placed there, the final bank's cells take 5,194
-to 5,231 um2, 53.7% and 54.1% of the area outside the macros in runs P13 and
-P14, on two versions of the macro fences. The base revision (4,083
+to 5,231 um2, 53.7% and 54.1% of the area outside the macros in runs F1 and
+F2, on two versions of the macro fences. The base revision (4,083
 um2 placed) fills 42.2%, not the 50% first estimated, because the final
 revision grows by 26% rather than 8%.
 

@@ -242,9 +242,9 @@ own-checks-selftest:
 	if [ -n "$$failed" ]; then echo "self-tests failed:$$failed"; exit 1; fi
 
 # SIGN-OFF
-# Both levels by the sign-off command, the bank first, then the project's own checks. Every
-# part runs, and the target fails if any failed.
-signoff:
+# Both levels are built to GDS first. Then the sign-off command judges them, the bank first,
+# and the project's own checks follow. Every part runs, and the target fails if any failed.
+signoff: handoff-bank gds-top
 	@failed=""; \
 	signoff run signoff/rc_bank.toml -j $(THREADS) || failed="$$failed rc_bank"; \
 	signoff run signoff/rc_top.toml -j $(THREADS) || failed="$$failed rc_top"; \

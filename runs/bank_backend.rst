@@ -237,3 +237,35 @@ pin is 42 um from the column.
      - +3.3 / +7.4
      - no overflow
      - -14.4 after setup repair, hold below
+
+B10's hold repair at global route found 1,077 endpoints, nearly all scan inputs
+at -36 ps at FF (the tree had left +7.4 ps with placement parasitics). Every
+buffer it placed rerouted its nets incrementally through the congested
+gcells, and after 70 minutes it had not finished, so we stopped it. B11 ran
+the same global route from B10's tree with the hold repair left out, to get a
+first detailed route. Its setup after repair was -14.4 ps, but legalization
+and the final incremental route left -94.3 ps:
+
+::
+
+  u_miss.miss_key[8]_reg/D (SDFHx1_ASAP7_75t_L)  986.7 1081.1  -94.3 (VIOLATED)
+     1   28.0  370.7  130.8 1010.4 ^ _27118_/Y (NAND2x1_ASAP7_75t_L)
+
+The miss key registers drive output pins, so B10 had fenced them at the pin
+edge, 100 um from the entry select that feeds them. B12 fences only the input
+registers. B11 went on to detailed routing anyway, outside the usual entry bar,
+to see the first routed figures.
+
+B12's first global route did not converge in 100 extra iterations (B10's took
+58), and its second round was still running when this record was written. The
+convergence is therefore not yet robust, and the next pass looks at the
+column's mouths and the clock nets' double spacing, which the router gave up
+on some gated trees (GRT-0273).
+
+.. figure:: rc_bank_place.png
+   :width: 480
+
+   The bank after placement in run B12 (-12.2 ps at SS with ideal clocks): the
+   data macro on the west edge, the tag pairs along the north and south edges
+   with empty pin gaps, the fenced column between the two mouths, the channel
+   fence beside the data macro and the input register strip along the pin edge.

@@ -198,3 +198,124 @@ The pictures and report excerpts here are copied from the build by ``make record
      - 5,204.2, 55.3%
      - c9c4854
      - :doc:`placement`
+   * - B6
+     - rc_bank, 108 x 131 um, macro readers fenced in the pin gaps
+     - global route (stopped)
+     - -14.7 placed, -7.1 after the tree
+     -
+     - +7.5
+     - not converged after 51 extra iterations
+     -
+     - 4,099.8, 42.4%
+     - before 7e136b3
+     - :doc:`bank_backend`
+   * - B9
+     - rc_bank, gaps without rows, macro cells fenced in a column and the channel
+     - global route
+     - -121.9 after repair
+     - -442.4
+     - -7.1
+     - 0
+     -
+     - 4,085.7, 42.2% placed
+     - before 7e136b3
+     - :doc:`bank_backend`
+   * - B10
+     - rc_bank, port registers fenced too
+     - global route (hold repair stopped after 70 minutes)
+     - -2.6 placed, +3.3 after the tree, -14.4 after setup repair
+     -
+     - +7.4 after the tree, -36.2 at global route
+     - 0
+     -
+     - 4,082.9, 42.2% placed
+     - 7e136b3
+     - :doc:`bank_backend`
+   * - B11
+     - rc_bank, B10's tree, global route without hold repair, then detailed route
+     - see :doc:`bank_backend`
+     - -94.3 at global route
+     - -196.6 at global route
+     - -35.9 at global route
+     - 0
+     - see :doc:`bank_backend`
+     -
+     - 7e136b3
+     - :doc:`bank_backend`
+   * - F1
+     - rc_bank, final revision, 108 x 131 um, flow of B9
+     - placement
+     - -117.0
+     - -191.7
+     -
+     -
+     -
+     - 5,194.3, 53.7%
+     - before 7e136b3
+     - :doc:`bank_backend`
+   * - F2
+     - rc_bank, final revision, flow of 7e136b3
+     - placement
+     - -10.9
+     - -32.5
+     -
+     -
+     -
+     - 5,231.4, 54.1%
+     - 7e136b3
+     - :doc:`bank_backend`
+   * - P13
+     - rc_top, 365.5 x 276.2 um, scan_en crossings over four periods
+     - placement
+     - -1.9
+     - -9.7
+     -
+     - probe 351
+     -
+     - 8,188.5, 28.5%
+     - bd8ee5f
+     - :doc:`top_backend`
+   * - P15
+     - rc_top, pass-through pins every fourth M6 track, port buffers on their flops
+     - placement
+     - -26.0
+     - -487.7
+     -
+     - probe 25
+     -
+     - 8,187.9, 28.5%
+     - bd8ee5f
+     - :doc:`top_backend`
+   * - C7
+     - rc_top, skew-balanced tree on P15
+     - clock tree
+     - -67.5
+     - -743.0
+     - -121.7 (bank paths left out of repair)
+     -
+     -
+     - 10,184.5
+     - bd8ee5f
+     - :doc:`top_backend`
+   * - C9
+     - rc_top, gates delayed ahead of their pins, on P15
+     - clock tree
+     - -41.0
+     - -164.8
+     - -82.6 (bank paths left out of repair)
+     -
+     -
+     - 10,005.1
+     - 78f465e
+     - :doc:`top_backend`
+   * - B12
+     - rc_bank, input registers alone fenced at the pin edge
+     - global route (running when recorded)
+     - -12.2 placed
+     - -18.4 placed
+     -
+     - first round of 100 extra iterations not converged
+     -
+     - 4,081.6, 42.2% placed
+     - 78f465e
+     - :doc:`bank_backend`

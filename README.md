@@ -17,25 +17,25 @@ selection and group invalidate) is a patch in `eco/` that the build applies to a
 beside a spine with the four trie macros, the root table, and the lookup and
 configuration logic">
 
-The top level after placement (run P11): banks `u_bank0` and `u_bank2` west in R0,
+The top level after placement (run P11, before the outline grew to 365.5 um): banks `u_bank0` and `u_bank2` west in R0,
 `u_bank1` and `u_bank3` east in MY, the trie macros in the spine.
 
 ## Status
 
-Not signed off. Both levels are placed at full size on their floorplans. The bank has
-been through its clock tree, but its global route has not converged since the RTL and
-constraint changes of this pass, so no level is routed and no GDS exists. Each row names
-the run that gave its figure, and the runs are listed in `runs/runs.rst` with their
-commits.
+Not signed off. Both levels are placed at full size on the frozen outline. The bank's
+global route now converges (runs B9 to B11), and the bank is going through its first
+detailed route. The top has a clock tree within its skew bars but no converged global
+route. Each row names the run that gave its figure, and the runs are listed in
+`runs/runs.rst` with their commits.
 
 | target | bound | measured | run |
 |---|---|---|---|
-| `core_clk` setup at SS, placed, ideal clocks | -42 ps or better at placement, 0 at sign-off | bank -30.9 ps (one endpoint), top -38.5 ps; earlier bank -11.8 ps, top -23.0 ps | B5, P11; P8, P10 (`runs/placement.rst`) |
-| `core_clk` setup at SS, bank after the clock tree | 0 ps | -0.2 ps (B4: +0.7 ps) | B5 (`runs/bank_backend.rst`) |
-| hold at FF, bank after the clock tree | 0 ps | +7.2 ps | B5 |
-| top after its first clock tree | 0 ps setup and hold, 42 ps skew | -162 ps, -172 ps, 198 ps | T1 (`runs/top_backend.rst`) |
-| `pb_clk` setup at SS, placed | 0 ps | +253.8 ps | P9 |
-| global route overflow, bank | none | not converged (B2 to B5) | `runs/bank_backend.rst` |
+| `core_clk` setup at SS, placed, ideal clocks | -42 ps or better at placement, 0 at sign-off | bank -2.6 ps, top -1.9 ps (-26.0 ps after the pass-through pin change) | B10, P13, P15 (`runs/bank_backend.rst`, `runs/top_backend.rst`) |
+| `core_clk` setup and hold, bank after the clock tree | 0 ps | setup +3.3 ps at SS, hold +7.4 ps at FF | B10 |
+| bank at global route | no overflow, setup nearly met | no overflow; setup -14.4 ps after setup repair, -94.3 ps once the port registers sat at the pins; hold -36.2 ps at FF | B10, B11 |
+| top after its clock tree | 0 ps setup and hold, 42 ps skew | setup -41.0 ps, hold -82.6 ps (paths from the placed bank views left out of repair), skew 39.1 ps at the top registers, within 17.4 ps across the bank boundary | C9 |
+| `pb_clk` skew at its registers | 50 ps | 49.3 ps | C9 |
+| global route overflow, top | none | not converged; probe of the placed top 25 | P15 |
 | lookups per cycle, ports on different banks | 2.0 | 2.0000 | bench `test=workload` |
 | hit latency, uncontended | at most 10 cycles | 8 | bench `test=workload` |
 | lookups per cycle, random keys on a warm cache | 1.99 | 1.999 | bench `test=workload` |
@@ -44,11 +44,11 @@ commits.
 | coverage, lines and branches | 90% | top 99.85% and 99.24%, bank 100% and 100% | `make coverage` (`runs/verification.rst`) |
 | mutants | 26 of 30 and 14 of 20 | top 26 and 15, bank 28 and 18 | `make mutants` |
 | control outputs after reset, four-state | none unknown | none of 14,182 values | `make xcheck` |
-| bank cells, base | about 23,000 | 23,331 at synthesis, 24,256 placed | `runs/size.rst`, P8 |
-| bank cells, final | about 25,000 (corrected to 29,000) | 29,332 at synthesis, 30,497 placed | `make synth-bank-final`, P12 |
-| top cells of its own | about 17,000 (corrected to 41,000) | 41,261 at synthesis, 46,746 placed | P10 |
-| bank utilization outside the macros | 54% final, base about 50% | final 55.3%, **over**, base 43.7% | P12, P8 |
-| outline | about 1.3:1, frozen at RTL freeze | 361.5 x 276.2 um (99,858 um2, 1.31:1), provisional | `make floorplan-top` |
+| bank cells, base | about 23,000 | 23,331 at synthesis, 24,164 placed | `runs/size.rst`, B10 |
+| bank cells, final | about 25,000 (corrected to 29,000) | 29,332 at synthesis, 30,742 placed | `make synth-bank-final`, F2 |
+| top cells of its own | about 17,000 (corrected to 41,000) | 41,261 at synthesis, 46,782 placed | P13 |
+| bank utilization outside the macros | 54% final, base about 50% | final 53.7% and 54.1%, base 42.2% | F1, F2, B10 |
+| outline | about 1.3:1, frozen at RTL freeze | bank 108 x 131 um, die 365.5 x 276.2 um (100,962 um2, 1.32:1), frozen | `make floorplan-top` |
 | channels between partitions | at most 12 um | 11.99 um | `make channels` |
 | SLVT share | at most 35% | top 566 cells, bank 65 cells (under 1.2%) | P9, P8 (`make slvt-share`) |
 | scan chains, shift and capture | every chain | bank 4 and top 18 chains pass on the placed netlists | `make scan-sim` |
@@ -62,15 +62,18 @@ commits.
 - RTL of both levels, full size, and the testbench with its reference model, with
   coverage and mutants at their bars in CI.
 - Both levels placed within 5% of the period on their designed floorplans.
+- The outline, sized for the final revision at 54% of the bank's area outside its macros.
+- The bank's global route, with the cells on the macros' nets fenced in front of them.
 
 ### Open
 
-- The bank's global route, then detailed routing, GDS and the bank's views from the
-  routed block; the top's clock tree and routing; the whole `signoff run` at both levels.
-- The project's checks that need a routed design: flat timing across the hierarchy with
-  extracted parasitics, skew and insertion across the boundary, IR drop.
-- The outline is provisional until RTL freeze. The final bank now fills 55.3% of it
-  against 54%, so it is re-derived from the current counts before it is frozen.
+- The bank's timing at global route (the miss key select, and hold on scan paths), its
+  detailed route, GDS and views from the routed block.
+- The top's global route (pass-through wires crossing over `u_bank1`), its hold against
+  routed bank views, routing and GDS.
+- The whole `signoff run` at both levels, and the project's checks that need a routed
+  design: flat timing with extracted parasitics, skew across the boundary after routing,
+  IR drop.
 
 ## Building
 
