@@ -645,6 +645,56 @@ Spine
 - The north end holds the configuration logic, the update sequencer and the
   test ports.
 
+Macro and pin positions
+-----------------------
+
+The floorplan scripts place every macro and pin from these rules, and the
+positions below are what they give in the frozen outline. Coordinates are the
+lower-left and upper-right corners in um, in the bank's own frame for the bank
+and in the die's frame for the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - box (um)
+   * - ``u_data`` (256x128)
+     - MY
+     - 0.540 23.472 17.260 107.472
+   * - ``u_tags`` way 0 (256x64)
+     - MY
+     - 24.246 88.368 40.966 130.368
+   * - ``u_tags`` way 1
+     - R0
+     - 50.922 88.368 67.642 130.368
+   * - ``u_tags`` way 2
+     - MY
+     - 24.246 0.576 40.966 42.576
+   * - ``u_tags`` way 3
+     - R0
+     - 50.922 0.576 67.642 42.576
+   * - ``u_bank0``, ``u_bank2``
+     - R0
+     - 1.080 144.096 109.080 275.096 and 1.080 1.104 109.080 132.104
+   * - ``u_bank1``, ``u_bank3``
+     - MY
+     - 256.446 144.096 364.446 275.096 and 256.446 1.104 364.446 132.104
+   * - trie macros 0 to 3 (2048x39)
+     - MY, R0, MY, R0
+     - x from 116.100, 148.446, 196.776 and 229.122, 20.33 wide, y 54.768 to 221.368
+   * - root table (256x64)
+     - R0
+     - 177.876 117.072 194.596 159.072
+
+The bank's 289 pins stand on its east edge on M4 at a pitch of 0.384 um, from
+north to south in the order ``upd_``, ``miss_``, ``fill_``, ``scan_``,
+``core_clk``, ``bank_rst_n``, ``rsp_credit``, ``req_`` and ``rsp_``, with two
+empty slots between groups. The top's lookup ports and ``core_clk`` are on the
+south edge on M5, the configuration and test ports on the north edge on M5,
+and the pass-through bus on M6 on every fourth track of the west and east
+edges, in bit order.
+
 Pass-through
 ------------
 
