@@ -7,6 +7,7 @@ THREADS ?= 4
 CLOCK_PERIOD_PS ?= 833
 export THREADS
 export FLOW_HOME ?= /opt/orfs/flow
+KIT := $(FLOW_HOME)/platforms/asap7
 
 BUILD := build
 SYNTH := $(BUILD)/synth

@@ -44,7 +44,6 @@ final-bank: $(BANK)/6_final.odb
 # The layout is streamed from the DEF with the kit's cell layouts. The technology file lists its
 # LEFs relative to the DEF's folder, where KLayout looks for them. The SRAMs have no layout in
 # the kit and stay empty cells.
-KIT := $(FLOW_HOME)/platforms/asap7
 KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavor,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
   $(KIT)/lef/fakeram_256x64.lef $(KIT)/lef/fakeram_256x128.lef
 KIT_GDS := $(foreach flavor,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)

@@ -256,11 +256,21 @@ edge, 100 um from the entry select that feeds them. B12 fences only the input
 registers. B11 went on to detailed routing anyway, outside the usual entry bar,
 to see the first routed figures.
 
+B11's detailed route (8 threads) left 21,962 violations after its first
+iteration (about 13 minutes), 9,373 after the second and 9,323 after the
+third. It was still running when this record was written, and so far it does
+not converge. The violations were not yet sorted by place and rule, because
+the router writes its report at the end.
+
 B12's first global route did not converge in 100 extra iterations (B10's took
 58), and its second round was still running when this record was written. The
 convergence is therefore not yet robust, and the next pass looks at the
 column's mouths and the clock nets' double spacing, which the router gave up
-on some gated trees (GRT-0273).
+on some gated trees (GRT-0273). A probe of B12's tree with two extra iterations
+left 214 overflow (M4 113, M5 89), between x 40 and 60 um and y 50 and 100 um,
+around the column and the north mouth. Its worst net ran from a driver at
+(79.9, 108.8) behind the north pair to four way-select gates fenced in the
+channel, and was routed across the east tag macro.
 
 .. figure:: rc_bank_place.png
    :width: 480

@@ -23,8 +23,9 @@ The top level after placement (run P11, before the outline grew to 365.5 um): ba
 ## Status
 
 Not signed off. Both levels are placed at full size on the frozen outline. The bank's
-global route now converges (runs B9 to B11), and the bank is going through its first
-detailed route. The top has a clock tree within its skew bars but no converged global
+global route converged in runs B9 to B11 but not yet in B12, and the first detailed
+route of the bank (B11) had 9,323 violations after three iterations and did not
+converge in this pass. The top has a clock tree within its skew bars but no converged global
 route. Each row names the run that gave its figure, and the runs are listed in
 `runs/runs.rst` with their commits.
 
@@ -36,6 +37,7 @@ route. Each row names the run that gave its figure, and the runs are listed in
 | top after its clock tree | 0 ps setup and hold, 42 ps skew | setup -41.0 ps, hold -82.6 ps (paths from the placed bank views left out of repair), skew 39.1 ps at the top registers, within 17.4 ps across the bank boundary | C9 |
 | `pb_clk` skew at its registers | 50 ps | 49.3 ps | C9 |
 | global route overflow, top | none | not converged; probe of the placed top 25 | P15 |
+| detailed route, bank | no violations | 9,323 after three iterations, not converged | B11 |
 | lookups per cycle, ports on different banks | 2.0 | 2.0000 | bench `test=workload` |
 | hit latency, uncontended | at most 10 cycles | 8 | bench `test=workload` |
 | lookups per cycle, random keys on a warm cache | 1.99 | 1.999 | bench `test=workload` |
@@ -67,8 +69,9 @@ route. Each row names the run that gave its figure, and the runs are listed in
 
 ### Open
 
-- The bank's timing at global route (the miss key select, and hold on scan paths), its
-  detailed route, GDS and views from the routed block.
+- The bank's global route is not yet robust (B12 did not converge), its timing at global
+  route (the miss key select, and hold on scan paths), its detailed route (B11: 9,323
+  violations after three iterations), GDS and views from the routed block.
 - The top's global route (pass-through wires crossing over `u_bank1`), its hold against
   routed bank views, routing and GDS.
 - The whole `signoff run` at both levels, and the project's checks that need a routed
