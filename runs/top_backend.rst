@@ -163,3 +163,94 @@ to try next keeps the pins in bit order and orders the buffers and flops of
 each stage to match them. A global route of the built tree (C8, pins
 re-ordered) was stopped at its 21st extra iteration before it converged, so no
 overflow figure for the top's built tree exists yet.
+
+Pass-through stages in pin order
+================================
+
+Run P16 is P15 with the pins left in bit order and each pass-through stage
+placed in the order of its pins instead. After global placement the flops of a
+stage trade places, so that the pins nearest the channel take the flops nearest
+the edge, and of two pins at the same distance the northern one takes the
+northern flop. The port buffer and the gate between it and the flop (an
+inverter on every output, an AND gate on 39 sideband inputs) move with the
+flop. 1,103 of the 1,104 port paths are traced. ``pbw_in_side[0]`` reaches its
+flop through more than one gate and stays where the placer puts it. After
+legalization 0.1 to 0.2% of the pin pairs on either side of the channel are out
+of order at each edge, against 38 to 51% on P15.
+
+Timing at placement (SS, ideal clocks) is unchanged for ``core_clk``, and the
+worst ``pb_clk`` endpoint gains slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - P15
+     - P16
+   * - cells / cell area (um2)
+     - 46,762 / 8,187.9
+     - 46,756 / 8,188.1
+   * - setup WNS / TNS (ps)
+     - -26.0 / -487.7
+     - -26.0 / -487.7
+   * - worst ``pb_clk`` endpoint (ps)
+     - 94.7 (``pbw_out_data[15]``)
+     - 248.4 (``pbw_out_data[11]``)
+   * - global route overflow, M6 / M4 / total
+     - 25 / 0 / 25
+     - 25 / 1 / 26
+   * - total wirelength (um)
+     - 1,007,628
+     - 1,002,102
+
+Both probes ran the same script on the placed database with 20 extra
+iterations and congestion allowed. The clock port nets were routed as ordinary
+nets (``core_clk`` with 1,405 terminals). P16 took 2,040 s on one thread, of
+which pin access took 1,164 s and global route 865 s.
+
+The overflow over ``u_bank1`` is gone, but the west edge now has the same
+problem. 23 of the 25 M6 overflows lie on the top gcell row (y 271.9 um,
+x 30.8 to 43.9 um, capacity 2, usage 3), above ``u_bank0``. The nets there are
+``pbw_in_data[502]``, ``pbw_in_side[7]`` and ``pbw_in_side[10]``, whose pins sit
+at y 206.8 to 212.8 um and whose flops sit near x 59 um. Their guides climb the
+die edge on M5 to the top row, cross on M6 and come down on M7. The other two
+M6 overflows are single gcells at (54.2, 217.2) and (300.4, 131.1), at the
+inner ends of the two stages, and the M4 overflow is in the east channel.
+
+In pin order every north pin above about y 200 um runs on M6 to the far end of
+the stage (x 50 to 64 um), so a gcell row with fewer free M6 tracks than pins
+finds no neighbouring row with room over that stretch. In bit order the runs end
+at random places along the stage and the neighbouring rows have room. This
+reading is from the guides and was not tested with a further run.
+
+Note that the probe with re-ordered pins in the previous section (1 overflow)
+left the ``core_clk`` and ``pb_clk`` port nets out of the route, while P15 and
+P16 route them. The two figures are therefore not strictly comparable.
+
+Global route of the built tree
+==============================
+
+The same probe ran on C9 (pins and stages in bit order) with 30 extra
+iterations on one thread, in 4,588 s (pin access 1,741 s). No constraints were
+read, so the tree nets were routed as ordinary nets on M2 to M7. The route did
+not converge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - M4
+     - M5
+     - M6
+     - total
+   * - overflow
+     - 1
+     - 13
+     - 100
+     - 114
+
+The congestion report lists 98 M6 gcells, all of capacity 3, on four rows over
+the banks (y 53.0, 107.7, 162.4 and 217.2 um), 74 of them over the east banks
+and the east edge and 24 at the west edge. The nets named are the pass-through
+port nets (``pbw_out_*`` 158, ``pbw_in_*`` 91) and repair buffer nets. The
+total wirelength is 1,186,244 um.
