@@ -81,7 +81,7 @@ at the west pass-through registers, but no overflow count or congestion map was
 written.
 
 Clock tree on the placed top P15
-================================
+--------------------------------
 
 These runs start from placement P15 (pass-through pins on every fourth M6
 track, port buffers on their flops) with the copies of the placed bank's views.
@@ -165,7 +165,7 @@ re-ordered) was stopped at its 21st extra iteration before it converged, so no
 overflow figure for the top's built tree exists yet.
 
 Pass-through stages in pin order
-================================
+--------------------------------
 
 Run P16 is P15 with the pins left in bit order and each pass-through stage
 placed in the order of its pins instead. After global placement the flops of a
@@ -222,13 +222,15 @@ the stage (x 50 to 64 um), so a gcell row with fewer free M6 tracks than pins
 finds no neighbouring row with room over that stretch. In bit order the runs end
 at random places along the stage and the neighbouring rows have room. This
 reading is from the guides and was not tested with a further run.
+The ordering of the stages gained nothing on overflow, so it is not kept in
+the flow, and the top is placed as in P15.
 
 Note that the probe with re-ordered pins in the previous section (1 overflow)
 left the ``core_clk`` and ``pb_clk`` port nets out of the route, while P15 and
 P16 route them. The two figures are therefore not strictly comparable.
 
 Global route of the built tree
-==============================
+------------------------------
 
 The same probe ran on C9 (pins and stages in bit order) with 30 extra
 iterations on one thread, in 4,588 s (pin access 1,741 s). No constraints were
