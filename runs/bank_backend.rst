@@ -262,8 +262,8 @@ third. It was still running when this record was written, and so far it does
 not converge. The violations were not yet sorted by place and rule, because
 the router writes its report at the end.
 
-B12's first global route did not converge in 100 extra iterations (B10's took
-58), and its second round was still running when this record was written. The
+B12's global route did not converge in 100 extra iterations (B10's took 58),
+nor in the rounds that followed, and we stopped it after 561 extra iterations. The
 convergence is therefore not yet robust, and the next pass looks at the
 column's mouths and the clock nets' double spacing, which the router gave up
 on some gated trees (GRT-0273). A probe of B12's tree with two extra iterations

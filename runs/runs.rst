@@ -310,11 +310,11 @@ The pictures and report excerpts here are copied from the build by ``make record
      - :doc:`top_backend`
    * - B12
      - rc_bank, input registers alone fenced at the pin edge
-     - global route (running when recorded)
+     - global route (stopped)
      - -12.2 placed
      - -18.4 placed
      -
-     - first round of 100 extra iterations not converged
+     - not converged after 561 extra iterations
      -
      - 4,081.6, 42.2% placed
      - 78f465e

@@ -36,7 +36,7 @@ route. Each row names the run that gave its figure, and the runs are listed in
 | bank at global route | no overflow, setup nearly met | no overflow; setup -14.4 ps after setup repair, -94.3 ps once the port registers sat at the pins; hold -36.2 ps at FF | B10, B11 |
 | top after its clock tree | 0 ps setup and hold, 42 ps skew | setup -41.0 ps, hold -82.6 ps (paths from the placed bank views left out of repair), skew 39.1 ps at the top registers, within 17.4 ps across the bank boundary | C9 |
 | `pb_clk` skew at its registers | 50 ps | 49.3 ps | C9 |
-| global route overflow, top | none | not converged; probe of the placed top 25 | P15 |
+| global route overflow, top | none | 114 after 30 extra iterations with the tree, not converged; 25 on the placed top | C9, P15 |
 | detailed route, bank | no violations | 9,323 after three iterations, not converged | B11 |
 | lookups per cycle, ports on different banks | 2.0 | 2.0000 | bench `test=workload` |
 | hit latency, uncontended | at most 10 cycles | 8 | bench `test=workload` |
