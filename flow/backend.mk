@@ -1,5 +1,5 @@
 # BANK CLOCK TREE
-.PHONY: cts-bank grt-bank route-bank final-bank gds-bank views-bank image-final-bank handoff-bank
+.PHONY: cts-bank grt-bank route-bank eco-bank final-bank gds-bank views-bank image-final-bank handoff-bank
 
 $(BANK)/5_cts.stamp: $(BANK)/4_place.odb FORCE
 	$(call stamp,$< flow/scripts/cts.tcl flow/scripts/fences.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS)
@@ -26,11 +26,20 @@ $(BANK)/5_route.odb: $(BANK)/5_route.stamp
 	$(call run,DESIGN=rc_bank $(OPENROAD) flow/scripts/route.tcl,$(BANK)/logs/5_route.log)
 	@cat $(BANK)/reports/5_route.summary.rpt
 
+# Timing repair on the extracted routing, with an incremental route of the nets it changed.
+$(BANK)/5_eco.stamp: $(BANK)/5_route.odb FORCE
+	$(call stamp,$< flow/scripts/eco.tcl flow/scripts/fences.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS)
+
+$(BANK)/5_eco.odb: $(BANK)/5_eco.stamp
+	$(call run,DESIGN=rc_bank $(OPENROAD) flow/scripts/eco.tcl,$(BANK)/logs/5_eco.log)
+	@cat $(BANK)/reports/5_eco.summary.rpt
+
 grt-bank: $(BANK)/5_grt.odb
 route-bank: $(BANK)/5_route.odb
+eco-bank: $(BANK)/5_eco.odb
 
 # BANK FINISH
-$(BANK)/6_final.stamp: $(BANK)/5_route.odb FORCE
+$(BANK)/6_final.stamp: $(BANK)/5_eco.odb FORCE
 	$(call stamp,$< flow/scripts/final.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS)
 
 $(BANK)/6_final.odb: $(BANK)/6_final.stamp

@@ -102,7 +102,7 @@ $(TOP_PLACED_BANK_VIEWS)/rc_bank.lef: $(BANK)/views/rc_bank.lef
 
 # TOP CLOCK TREE
 # The back-end scripts are the bank's, read with the top's settings and bank views.
-.PHONY: cts-top grt-top route-top final-top gds-top image-final-top
+.PHONY: cts-top grt-top route-top eco-top final-top gds-top image-final-top
 
 $(TOP)/5_cts.stamp: $(TOP)/4_place.odb $(TOP_BANK_LIBS) FORCE
 	$(call stamp,$< $(TOP_BANK_LIBS) flow/scripts/cts.tcl flow/scripts/scan.tcl flow/scripts/fences.tcl $(TOP_SETTINGS) $(TOP_SDC),TOOLS)
@@ -127,11 +127,19 @@ $(TOP)/5_route.odb: $(TOP)/5_route.stamp
 	$(call run,$(TOP_ENV) $(OPENROAD) flow/scripts/route.tcl,$(TOP)/logs/5_route.log)
 	@cat $(TOP)/reports/5_route.summary.rpt
 
+$(TOP)/5_eco.stamp: $(TOP)/5_route.odb FORCE
+	$(call stamp,$< $(TOP_BANK_LIBS) flow/scripts/eco.tcl flow/scripts/fences.tcl $(TOP_SETTINGS) $(TOP_SDC),TOOLS)
+
+$(TOP)/5_eco.odb: $(TOP)/5_eco.stamp
+	$(call run,$(TOP_ENV) $(OPENROAD) flow/scripts/eco.tcl,$(TOP)/logs/5_eco.log)
+	@cat $(TOP)/reports/5_eco.summary.rpt
+
 grt-top: $(TOP)/5_grt.odb
 route-top: $(TOP)/5_route.odb
+eco-top: $(TOP)/5_eco.odb
 
 # TOP FINISH
-$(TOP)/6_final.stamp: $(TOP)/5_route.odb FORCE
+$(TOP)/6_final.stamp: $(TOP)/5_eco.odb FORCE
 	$(call stamp,$< $(TOP_BANK_LIBS) flow/scripts/final.tcl $(TOP_SETTINGS) $(TOP_SDC),TOOLS)
 
 $(TOP)/6_final.odb: $(TOP)/6_final.stamp

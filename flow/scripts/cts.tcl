@@ -120,7 +120,7 @@ set clock_net_names [join [lmap net $clock_nets {$net getName}] " "]
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets \
-  -clk_nets $clock_net_names
+  -apply_ndr $clock_ndr -clk_nets $clock_net_names
 
 # Each macro clock pin gets a leaf buffer of its own beside the pin, fed from the net above the
 # nearest register leaf, so that it is clocked with the registers. Leaves that feed only

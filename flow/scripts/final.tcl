@@ -15,7 +15,7 @@ foreach corner [list $slow_corner $fast_corner] {
     read_liberty -corner $corner $lib
   }
 }
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_eco.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 read_sdc $sdc_flow

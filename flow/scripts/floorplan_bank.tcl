@@ -97,6 +97,7 @@ set other_halo [expr {round($halo_other_edge * $dbu)}]
 foreach name [concat $data_macros $tag_macros] {
   odb::dbBox_create [$block findInst $name] $pin_halo $other_halo $other_halo $other_halo
 }
+
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $halo_other_edge -halo_width_y $halo_other_edge
 
@@ -288,6 +289,45 @@ dict for {name inst} $port_cells {
 puts [format "fence input_registers %4d cells %6.1f um2 in %.2f %.2f %.2f %.2f" $port_members $port_area \
   $strip_x0 $core_y0 $core_x1 $core_y1]
 
+# OUTER CORNERS
+# North and south of the data macro the outer edge is walled in by that macro and the tag
+# pairs, and no horizontal wire crosses a macro below M5. Cells placed there reached the
+# logic only round a tag pair, so the corners are filled with fixed decoupling cells ahead of
+# placement. Their rows stay, because the channel's rails reach the straps through them.
+set corner_x1 [expr {round(($data_x + $data_width) * $dbu)}]
+set data_y0 [expr {round($data_y * $dbu)}]
+set data_y1 [expr {round(($data_y + $data_height) * $dbu)}]
+set fill_widths [lmap name $fill_masters {list $name [[[ord::get_db] findMaster $name] getWidth]}]
+set fill_count 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $corner_x1 || ([$box yMax] > $data_y0 && [$box yMin] < $data_y1)} continue
+  set taken {}
+  foreach inst [$block getInsts] {
+    set inst_box [$inst getBBox]
+    if {[$inst_box yMin] == [$box yMin] && [$inst_box xMin] < $corner_x1 && [$inst_box xMax] > [$box xMin]} {
+      lappend taken [list [$inst_box xMin] [$inst_box xMax]]
+    }
+  }
+  set x [$box xMin]
+  foreach span [concat [lsort -integer -index 0 $taken] [list [list $corner_x1 $corner_x1]]] {
+    lassign $span taken_x0 taken_x1
+    foreach entry $fill_widths {
+      lassign $entry master width
+      while {$x + $width <= $taken_x0} {
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] corner_fill_$fill_count]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [$box yMin]
+        $inst setPlacementStatus FIRM
+        incr fill_count
+        set x [expr {$x + $width}]
+      }
+    }
+    set x [expr {max($x, $taken_x1)}]
+  }
+}
+puts "corners: $fill_count fixed fill cells"
+
 # PINS
 # Every pin sits on the east edge on an M4 track, in the order of the settings: updates and
 # walker traffic to the north, lookups and results to the south, toward the ends of the
@@ -347,7 +387,7 @@ foreach inst [$block getInsts] {
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } else {
+  } elseif {![$master isFiller]} {
     set cell_area [expr {$cell_area + $area}]
   }
 }

@@ -107,6 +107,29 @@ buffer_ports -inputs -outputs
 # GLOBAL PLACEMENT
 # The placer's own buffering only sizes its bins. Kept, it left chains of buffers between
 # neighbouring gates once the cells had gathered, so repair starts afresh after placement.
+# Where the settings give a margin, the target density is that much over the share of the
+# free rows that the movable cells take, so that both revisions spread alike.
+if {[info exists place_density_margin]} {
+  set row_area 0.0
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [$box dx] * double([$box dy])}]
+  }
+  set fixed_area 0.0
+  set movable_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set area [expr {[$master getWidth] * double([$master getHeight])}]
+    if {[$inst isFixed] || [$inst getPlacementStatus] eq "FIRM"} {
+      set fixed_area [expr {$fixed_area + $area}]
+    } else {
+      set movable_area [expr {$movable_area + $area}]
+    }
+  }
+  set place_density [expr {$movable_area / ($row_area - $fixed_area) + $place_density_margin}]
+  puts [format "placement: target density %.3f" $place_density]
+}
 set place_options [expr {[info exists place_routability] && $place_routability ? "-routability_driven" : ""}]
 global_placement -timing_driven {*}$place_options -density $place_density -keep_resize_below_overflow 0
 
@@ -235,6 +258,7 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
+  if {[$master isFiller]} continue
   set cell_area [expr {$cell_area + $area}]
   if {[$master getType] ne "CORE"} continue
   dict incr counts cells

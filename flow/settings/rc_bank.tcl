@@ -83,7 +83,9 @@ set strap_pitch 5.4
 set strap_offset 0.3
 
 # PLACEMENT
-set place_density 0.75
+# The bank's cells gathered at 75% between the tag pairs and left the corners empty, and
+# the router overflowed beside the column. They now spread to 11 points over their share.
+set place_density_margin 0.11
 set repair_max_wire_length 150         ;# repeaters only on nets that cross most of the bank
 set signal_layers M2-M5
 set clock_layers M4-M5
@@ -112,6 +114,9 @@ set gated_tree_min_sinks 24            ;# gated nets with more sinks get a tree 
 set macro_clock_buffer BUFx16f_ASAP7_75t_L  ;# 40 um from its fence to the clock pin
 set gated_clock_buffer BUFx12f_ASAP7_75t_L
 set clock_slew_limit 60
+# The root nets of the gated trees crowd the column's edge, and the global router gave up
+# their double spacing one net at a time, each time restarting its overflow iterations.
+set clock_ndr none
 set hold_margin 8                      ;# ps over the SDC's uncertainty, for hold read flat at the top
 
 # ROUTING

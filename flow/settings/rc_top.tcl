@@ -176,6 +176,7 @@ set gated_nets_unbuffered 1            ;# placement's buffers leave the gated ne
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set gated_clock_buffer BUFx12f_ASAP7_75t_L
 set clock_slew_limit 60
+set clock_ndr root_only                 ;# double spacing on the root nets of each tree
 set skew_balance_clocks {core_clk}         ;# pb_clk's own tree meets its bar
 set skew_delay_buffer BUFx4_ASAP7_75t_L     ;# delay stage ahead of a gate or a register leaf
 set skew_drive_buffer BUFx8_ASAP7_75t_L     ;# driver of a delayed register leaf
