@@ -186,6 +186,16 @@ foreach {iterm net} $macro_clocks {
   incr index
 }
 
+# A north tag macro's clock pin is 43 um up its pin gap from the buffer at the gap's mouth.
+# Where the settings ask for it, the macro clock wires are drawn wider, which cuts their
+# resistance and the slew at the pin.
+if {[info exists macro_clock_width]} {
+  create_ndr -name macro_clock -width $macro_clock_width
+  for {set wire 0} {$wire < $index} {incr wire} {
+    assign_ndr -ndr macro_clock -net clknet_macro_$wire
+  }
+}
+
 # GATED LEAVES
 # The flops of a small gate lie up to 70 um apart, too far for the gate's own drive, so one
 # buffer at their centre drives them.

@@ -112,6 +112,7 @@ set cts_cluster_size 30
 set cts_cluster_diameter 30
 set gated_tree_min_sinks 24            ;# gated nets with more sinks get a tree of their own
 set macro_clock_buffer BUFx16f_ASAP7_75t_L  ;# 40 um from its fence to the clock pin
+set macro_clock_width {M4:2* M5:2*}        ;# double width up the pin gaps
 set gated_clock_buffer BUFx12f_ASAP7_75t_L
 set clock_slew_limit 60
 # The root nets of the gated trees crowd the column's edge, and the global router gave up
