@@ -202,6 +202,8 @@ module rc_bank_miss #(
   logic                           request_send;
   logic                           picked_q;
   logic [4:0]                     picked_entry_q;
+  logic [MISS_ENTRIES-1:0]        picked_select_q;  // picked_entry_q, one-hot
+  logic [39:0]                    picked_key;
   logic                           request_clk;
   logic                           miss_valid_q;
   logic [4:0]                     miss_entry_q;
@@ -494,6 +496,16 @@ module rc_bank_miss #(
   always_ff @(posedge clk) begin
     if (request_send) begin
       picked_entry_q <= request_entry;
+      picked_select_q <= {{(MISS_ENTRIES - 1){1'b0}}, 1'b1} << request_entry;
+    end
+  end
+
+  // The key is picked by a one-hot select, because a binary index into every
+  // entry's key reached 880 mux inputs through nine levels of buffers.
+  always_comb begin
+    picked_key = '0;
+    for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+      picked_key = picked_key | (key_q[entry] & {40{picked_select_q[entry]}});
     end
   end
 
@@ -506,7 +518,7 @@ module rc_bank_miss #(
 
   always_ff @(posedge request_clk) begin
     miss_entry_q <= picked_entry_q;
-    miss_key_q <= key_q[picked_entry_q[INDEX_BITS-1:0]];
+    miss_key_q <= picked_key;
   end
 
   // COMPLETIONS

@@ -279,3 +279,78 @@ channel, and was routed across the east tag macro.
    data macro on the west edge, the tag pairs along the north and south edges
    with empty pin gaps, the fenced column between the two mouths, the channel
    fence beside the data macro and the input register strip along the pin edge.
+
+Walled-in corners and clock spacing (B13)
+-----------------------------------------
+
+B12's global route log shows why its iterations never ended. Each time the
+router gave up the double spacing of a clock root net, it started its extra
+iterations again from the first:
+
+::
+
+  [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_core_clk_regs
+  [INFO GRT-0102] Start extra iteration 1/100
+
+The tree gave its 104 root nets that rule, most of them gated trees of the miss
+entries beside the column. Probes of B12's tree with five extra iterations
+then left 123 overflow without the rule. The rest sat east of the column,
+where the placer had packed the cells to about 80% in 10 um bins (x 50 to 70
+um, y 50 to 90 um) while the north-east rows and the outer edge stayed empty.
+
+A lower density alone (0.62) made it worse, 491 overflow: the placer filled
+the two corners of the outer edge north and south of the data macro. Those
+corners are walled in by the data macro and the tag pairs, and no horizontal
+wire crosses a macro below M5, so a net from a register there ran straight
+over a tag pair through gcells without capacity (eight such nets gave 435 of
+the 491). The placer's routability mode at the same density gave 2,877.
+
+B13 changes three things:
+
+- The walled-in corners are filled with fixed decoupling cells in the
+  floorplan, ahead of placement. Cutting their rows instead lost the channel
+  rails' only vias to the straps.
+- The target density is the movable cells' share of the free rows plus 11
+  points (0.592 for the base), so that the final revision spreads alike.
+- The trees are built without the double-spacing rule, and the tag macros'
+  clock wires are drawn at double width (below).
+
+A probe with five extra iterations left 15 overflow, and the flow's global
+route converged after 11 extra iterations, in 45 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - B12
+     - B13
+   * - placed WNS / TNS, ideal clocks (ps)
+     - -12.2 / -18.4
+     - -3.2 / -14.4
+   * - after the tree, setup / hold (ps)
+     - -3.3 / +7.5
+     - -0.8 / +7.7
+   * - global route
+     - not converged after 561 extra iterations
+     - no overflow after 11
+   * - setup at global route, before / after repair (ps)
+     -
+     - -133.4 / -37.0
+   * - hold at global route, before / after repair (ps)
+     -
+     - -32.7 / -0.8
+
+Setup repair at global route took the miss key registers from -118.2 to -37.0
+ps. Their path starts at the picked entry's five-bit index, which selects one
+of 22 keys for every key bit, so the index drives about 880 mux inputs through
+nine levels of buffers:
+
+::
+
+  u_miss.picked_entry_q[0]_reg/QN ... load_slew5686/Y (fanout 21) ... wire5674/Y
+  u_miss.miss_key[11]_reg/D (SDFHx1_ASAP7_75t_L)  1005.6 1042.7  -37.0 (VIOLATED)
+
+The tag macros of the north pair are clocked from a buffer at their pin gap's
+mouth, 43 um below the clock pin, and the tree's estimate gives that pin 84.7
+ps of slew at SS against the limit of 60 ps. The estimate uses one resistance
+per layer, so the double width of those wires shows only in extraction.

@@ -2,6 +2,7 @@ source flow/settings/$::env(DESIGN).tcl
 source flow/scripts/scan.tcl
 source flow/scripts/fences.tcl
 set_thread_count $::env(THREADS)
+set legalize_options [expr {[info exists legalize_displacement] ? [list -max_displacement $legalize_displacement] : {}}]
 file mkdir $build_dir/reports
 
 # LIBRARIES AND DATABASE
@@ -229,7 +230,7 @@ puts "clock: $index gated nets buffered"
 if {[info exists tag_master]} {
   fence_macro_buffers $tag_master
 }
-detailed_placement
+detailed_placement {*}$legalize_options
 
 # PROPAGATED CLOCKS
 # The port budgets count from the registers' mean arrival, which exists only with the tree.
@@ -383,7 +384,7 @@ proc update_arrivals {} {
   if {[info exists ::tag_master]} {
     fence_macro_buffers $::tag_master
   }
-  detailed_placement
+  detailed_placement {*}$legalize_options
   estimate_parasitics -placement
   report_worst_slack -max -digits 1
 }
@@ -916,7 +917,7 @@ repair_timing -setup -repair_tns 100 -max_passes 5
 if {[info exists tag_master]} {
   fence_macro_buffers $tag_master
 }
-detailed_placement
+detailed_placement {*}$legalize_options
 check_placement -verbose
 global_connect
 

@@ -1,6 +1,7 @@
 source flow/settings/$::env(DESIGN).tcl
 source flow/scripts/fences.tcl
 set_thread_count $::env(THREADS)
+set legalize_options [expr {[info exists legalize_displacement] ? [list -max_displacement $legalize_displacement] : {}}]
 file mkdir $build_dir/reports
 
 # LIBRARIES AND DATABASE
@@ -23,11 +24,11 @@ read_sdc $sdc_flow
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $repair_dont_use
+# Repair sizes its buffers by the layers' resistance, although the timing reads the SPEF.
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
 
 # EXTRACTED PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/5_route.spef
 foreach corner [list $slow_corner $fast_corner] {
   read_spef -corner $corner $build_dir/5_route.spef
 }
@@ -38,15 +39,17 @@ report_tns -min -digits 1 >> $report.summary.rpt
 report_worst_slack -min -digits 1 >> $report.summary.rpt
 
 # REPAIR
-# Only new and resized cells move in legalization. Every net that one of them touches loses
-# its wires and is routed again, so the rest of the routing stands.
+# Only new and resized cells are meant to move in legalization. Every net on a cell that is
+# new, resized or moved loses its wires and is routed again, so the rest of the routing stands.
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -max_passes 5
+# Rebuffering on the extracted parasitics stopped the resizer (signal 11 in makeBufferedNet),
+# so setup is repaired by sizing and pin swaps.
+repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -repair_tns 100 -max_passes 5
 set hold_options [expr {[info exists hold_buffer_percent] ? [list -max_buffer_percent $hold_buffer_percent] : {}}]
 if {[info exists hold_skipped_blocks]} {
   set skipped_pins [get_pins -quiet [lmap cell [get_cells -quiet -filter "ref_name =~ $hold_skipped_blocks" *] {
@@ -59,28 +62,28 @@ if {[info exists hold_skipped_blocks]} {
   unset_path_exceptions -hold -from $skipped_pins
 }
 
-set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-    continue
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-  lappend changed $inst
 }
 if {[info exists tag_master]} {
   fence_macro_buffers $tag_master
 }
-detailed_placement
+detailed_placement {*}$legalize_options
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+set changed 0
 set rerouted 0
-foreach inst $changed {
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -88,7 +91,7 @@ foreach inst $changed {
     incr rerouted
   }
 }
-puts "eco: [llength $changed] cells new or resized, $rerouted nets rerouted"
+puts "eco: $changed cells new, resized or moved, $rerouted nets rerouted"
 global_route -end_incremental
 
 # DETAILED ROUTE

@@ -1,6 +1,7 @@
 source flow/settings/$::env(DESIGN).tcl
 source flow/scripts/fences.tcl
 set_thread_count $::env(THREADS)
+set legalize_options [expr {[info exists legalize_displacement] ? [list -max_displacement $legalize_displacement] : {}}]
 file mkdir $build_dir/reports
 
 # LIBRARIES AND DATABASE
@@ -68,7 +69,7 @@ global_route -start_incremental
 if {[info exists tag_master]} {
   fence_macro_buffers $tag_master
 }
-detailed_placement
+detailed_placement {*}$legalize_options
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_grt_incremental.rpt
 
 # ANTENNAS

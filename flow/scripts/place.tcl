@@ -2,6 +2,7 @@ source flow/settings/$::env(DESIGN).tcl
 source flow/scripts/scan.tcl
 source flow/scripts/fences.tcl
 set_thread_count $::env(THREADS)
+set legalize_options [expr {[info exists legalize_displacement] ? [list -max_displacement $legalize_displacement] : {}}]
 set stop_after [expr {[info exists ::env(PLACE_STOP)] ? $::env(PLACE_STOP) : "detail"}]
 file mkdir $build_dir/reports
 
@@ -228,7 +229,7 @@ repair_timing -setup -repair_tns 100 -max_passes 10
 if {[info exists tag_master]} {
   fence_macro_buffers $tag_master
 }
-detailed_placement
+detailed_placement {*}$legalize_options
 optimize_mirroring
 check_placement -verbose
 global_connect

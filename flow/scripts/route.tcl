@@ -28,3 +28,10 @@ close $handle
 puts "route: $markers router violations"
 
 write_db $build_dir/5_route.odb
+
+# EXTRACTION
+# For the repair that follows. Extraction drops the router's patches from the database, so it
+# comes after the database is written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/5_route.spef

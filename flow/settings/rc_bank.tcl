@@ -87,6 +87,9 @@ set strap_offset 0.3
 # the router overflowed beside the column. They now spread to 11 points over their share.
 set place_density_margin 0.11
 set repair_max_wire_length 150         ;# repeaters only on nets that cross most of the bank
+# Repair can set a buffer on a net's straight line over the north-west tag macro, 38 um from
+# the nearest row that it may use, beyond the legalizer's default reach of 27 um.
+set legalize_displacement {1000 200}   ;# sites, rows
 set signal_layers M2-M5
 set clock_layers M4-M5
 set repair_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* ICG* SDF* DHL* DLL*}
