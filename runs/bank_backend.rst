@@ -354,3 +354,43 @@ The tag macros of the north pair are clocked from a buffer at their pin gap's
 mouth, 43 um below the clock pin, and the tree's estimate gives that pin 84.7
 ps of slew at SS against the limit of 60 ps. The estimate uses one resistance
 per layer, so the double width of those wires shows only in extraction.
+
+B13's detailed route (10 threads) converged in ten iterations and 11 minutes,
+against B11's 9,323 violations after three:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 13430.
+  [INFO DRT-0199]   Number of violations = 3921.
+  [INFO DRT-0199]   Number of violations = 3292.
+  [INFO DRT-0199]   Number of violations = 235.
+  ...
+  [INFO DRT-0199]   Number of violations = 0.
+  Total wire length = 242419 um.
+
+Extraction then read the miss key path at -91.6 ps, 55 ps worse than global
+route, with TNS -1,064.6 ps on 38 endpoints. The select net's wires are longer
+and more resistive than the estimate: the net of one select buffer with 34
+loads over 40 by 16 um carries 7.1 kOhm in the SPEF. Hold was -0.8 ps on 270
+endpoints, although global route had estimated -32.7 ps before its repair.
+Sizing in the ECO stage reached -80.3 ps, and the ECO's first runs showed two
+faults of the stage itself, both mended before B14: rebuffering on the SPEF
+stopped the resizer (signal 11), and extraction in the same session dropped
+the router's patches, so the incremental route found broken nets
+(``checkConnectivity break``).
+
+One-hot miss key select (B14)
+-----------------------------
+
+The picked entry is now kept one-hot beside its index, and the key is an
+AND-OR of the 22 entries' keys, so each select bit drives 40 gates. The bench
+passes (16 of 16 runs) and the bank has 22,934 cells at synthesis instead of
+23,331; the final revision's patch applies unchanged (28,867 cells).
+
+Global route converged after 21 extra iterations, and setup repair reached
+-9.2 ps. Hold repair then added 1.7% of area on 1,126 scan endpoints, and four
+repair buffers over the north-west tag macro lay beyond the legalizer's
+default reach of 27 um (DPL-0036). With a reach of 54 um, legalization moved
+cells by up to 40.5 um, among them a clock leaf buffer, and after the final
+incremental route setup read -69.3 ps, hold -54.1 ps and slew up to 515 ps
+(limit 320). We stopped B14 early in its detailed route.

@@ -47,6 +47,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 # Rebuffering on the extracted parasitics stopped the resizer (signal 11 in makeBufferedNet),
 # so setup is repaired by sizing and pin swaps.
 repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -repair_tns 100 -max_passes 5
@@ -93,6 +94,15 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $changed cells new, resized or moved, $rerouted nets rerouted"
 global_route -end_incremental
+
+# Every signal wire then goes, and the router starts again from the guides. Routing only the
+# changed nets stopped on a pin without an access point (DRT-1231) beside wires that the ECO
+# had not touched.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 # DETAILED ROUTE
 detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -verbose 1

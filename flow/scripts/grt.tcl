@@ -48,11 +48,14 @@ report_worst_slack -min -digits 1 >> $report.summary.rpt
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_passes 5
+set setup_options [expr {[info exists grt_setup_margin] ? [list -setup_margin $grt_setup_margin] : {}}]
+repair_timing -setup -repair_tns 100 -max_passes 5 {*}$setup_options
 # Setup repair removes buffers too, which left nets of 70 um over the slew limit.
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 estimate_parasitics -global_routing
+# Where the settings leave hold to the ECO on the extracted routing, this stage repairs setup only.
+set grt_hold [expr {![info exists grt_hold_repair] || $grt_hold_repair}]
 set hold_options [expr {[info exists hold_buffer_percent] ? [list -max_buffer_percent $hold_buffer_percent] : {}}]
 # Where the settings name blocks whose views misstate hold, paths from them are left out.
 if {[info exists hold_skipped_blocks]} {
@@ -61,7 +64,9 @@ if {[info exists hold_skipped_blocks]} {
   }]]
   set_false_path -hold -from $skipped_pins
 }
-repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+if {$grt_hold} {
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+}
 if {[info exists hold_skipped_blocks]} {
   unset_path_exceptions -hold -from $skipped_pins
 }

@@ -130,6 +130,12 @@ set hold_margin 8                      ;# ps over the SDC's uncertainty, for hol
 # cell, and nets from cells in the gap were pushed across the macros.
 set routing_adjustments {M2 0.4 M3 0.15 M4 0.15 M5 0.1}
 set congestion_iterations 100
+# Global route's estimates ran 55 ps short of extraction on the bank's long select nets (B13),
+# and called for hold buffers on 1,126 scan paths that extraction found nearly clean. Their
+# legalization then moved clock buffers by up to 40 um (B14). Setup is repaired here with a
+# margin, and hold only in the ECO on the extracted routing.
+set grt_setup_margin 20
+set grt_hold_repair 0
 
 # FINISH
 set fill_masters {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
