@@ -319,3 +319,25 @@ The pictures and report excerpts here are copied from the build by ``make record
      - 4,081.6, 42.2% placed
      - 78f465e
      - :doc:`bank_backend`
+   * - B13
+     - rc_bank, walled-in corners filled, density 0.592, trees without double spacing
+     - detailed route, ECO stopped
+     - -37.0 at global route, -91.6 extracted
+     - -116.3 at global route, -1,064.6 extracted
+     - -0.8 at global route, -0.8 extracted
+     - none after 11 extra iterations
+     - 0 after 10 iterations
+     - 4,103.0, 42.4% placed
+     - 73618d0
+     - :doc:`bank_backend`
+   * - B14
+     - rc_bank, one-hot miss key select (RTL)
+     - detailed route (stopped)
+     - -69.3 at global route
+     - -5,543.3 at global route
+     - -54.1 at global route
+     - none after 22 extra iterations
+     -
+     -
+     - b5dd79a
+     - :doc:`bank_backend`

@@ -39,3 +39,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches the chains after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["req_hash"]
+reason = "The flow hash is read only by the final revision's member selection. The base revision keeps the pins so that the final revision changes no pin."

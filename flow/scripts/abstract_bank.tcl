@@ -60,5 +60,6 @@ if {$routed} {
 write_timing_model -library_name rc_bank_$corner -cell_name $design $views_dir/rc_bank_$corner.lib
 if {$corner eq $slow_corner} {
   write_abstract_lef -bloat_occupied_layers $views_dir/rc_bank.lef
-  write_verilog -remove_cells [concat $fill_masters $tap_master] $views_dir/rc_bank.v
+  set fill_cells [concat {*}[lmap flavor {L R SL} {lmap master $fill_masters {regsub {_L$} $master "_$flavor"}}]]
+  write_verilog -remove_cells [concat $fill_cells $tap_master] $views_dir/rc_bank.v
 }

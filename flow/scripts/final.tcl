@@ -22,7 +22,10 @@ read_sdc $sdc_flow
 set_propagated_clock [all_clocks]
 
 # FILL
-filler_placement $fill_masters
+# Repair leaves cells of three threshold flavours, and each needs fill of its own implant
+# beside it.
+set fill_cells [concat {*}[lmap flavor {L R SL} {lmap master $fill_masters {regsub {_L$} $master "_$flavor"}}]]
+filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
@@ -30,7 +33,7 @@ global_connect
 # Both are written ahead of extraction, which drops the router's patches from the database.
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
-write_verilog -remove_cells [concat $fill_masters $tap_master] $build_dir/6_final.v
+write_verilog -remove_cells [concat $fill_cells $tap_master] $build_dir/6_final.v
 
 # EXTRACTION
 # The kit has one set of extraction rules, so each corner reads the same SPEF.
@@ -70,5 +73,5 @@ report_clock_skew -hold -scenes $fast_corner -digits 1 >> $report.summary.rpt
 report_checks -path_delay max -scenes $slow_corner -format end -group_path_count 5 -digits 1 >> $report.summary.rpt
 report_checks -path_delay min -scenes $fast_corner -format end -group_path_count 5 -digits 1 >> $report.summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report.summary.rpt
-report_cell_usage >> $report.summary.rpt
+tee -file $report.summary.rpt -append -quiet {report_cell_usage}
 puts [exec cat $report.summary.rpt]

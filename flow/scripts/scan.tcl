@@ -151,7 +151,13 @@ proc scan_drive_tail {name net} {
       set current [$input getNet]
     }
     if {$load eq "NULL"} {
+      # A tie net that keeps other loads keeps the port's name too, and the netlist would then
+      # drive the port from the tie and from the chain at once.
+      set tie_net [$bterm getNet]
       $bterm connect $net
+      if {$tie_net ne "NULL" && [$tie_net getName] eq $name} {
+        $tie_net rename "scan_tie_[$tie_net getId]"
+      }
       return
     }
   }
