@@ -394,3 +394,82 @@ default reach of 27 um (DPL-0036). With a reach of 54 um, legalization moved
 cells by up to 40.5 um, among them a clock leaf buffer, and after the final
 incremental route setup read -69.3 ps, hold -54.1 ps and slew up to 515 ps
 (limit 320). We stopped B14 early in its detailed route.
+
+Hold left to the ECO (B15)
+--------------------------
+
+B15 repairs setup at global route with a margin of 20 ps and leaves hold to
+the ECO stage, which reads the extracted routing. Global route converged after
+22 extra iterations in 399 s for the stage, at -19.4 ps setup (``scan_passed``,
+TNS -27.5 ps) after repair, and the detailed route ended with no violations
+after 30 iterations (991 s, 10 threads).
+
+Extracted, B15 reads -67.2 ps setup (``u_scan.len_q`` to ``entry_covered[9]``,
+TNS -318.2 ps on 16 endpoints) and -43.4 ps hold at FF (613 scan paths, TNS
+-4,946 ps). The ECO stage repaired slew on 20 nets, sized 25 cells, which took
+its own setup estimate to -0.6 ps, and inserted 2,022 hold buffers (+1.7% of
+area), which took hold to +8.0 ps. Routing only the changed nets then stopped
+on a pin without an access point:
+
+::
+
+  [ERROR DRT-1231] Pin u_miss.g_slot\[41\].entry\[1\]_reg/SE does not have access point
+
+Routing every net again from the guides went from 18,844 violations to 7 in
+about 40 iterations and then stalled, an hour in. The ECO's hold buffers crowd
+the scan paths beside the column, where B15's own route had needed 30
+iterations.
+
+First sign-off run of the bank (B15R)
+-------------------------------------
+
+To measure every check once, B15's routed database went through the final
+stage (fill, extraction, GDS and the three timing views) without the ECO, into
+a folder of its own, and ``signoff run`` read it with the bank's configuration
+and only its file paths changed. Of 28 checks, 20 passed (lock, design, bench,
+coverage, mutants, size, placement, macros, grid, routing, lvs, drc, power,
+ir, crossings, corners, parasitics, sdc, constrained, exceptions), six are not
+applicable, and these failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - structure, equiv, rtl
+     - ``scan_out[0]`` with two drivers; 60 tag write-data bits and
+       ``u_out.stage_tag_q[7]`` differ from synthesis
+     - the tie net kept the port's name after scan stitching moved the port
+       to the chain, so the written netlist drives the port from both (fixed
+       in the stitching, not yet rerun)
+   * - slack
+     - setup -67.2 ps at SS, hold -43.4 ps at FF
+     - no ECO on this database
+   * - clocks
+     - port register skew 76.3 ps at SS (bar 41.7 ps), clock pin slew up to
+       79.1 ps at TT on 49 pins (bar 60 ps)
+     - the extracted tree differs from its estimate, most at the entry
+       registers behind their clock gates
+   * - electrical
+     - slew up to 397 ps on 21 pins (bar 320 ps); three scan ports without a
+       port buffer
+     - the last incremental route, and scan stitching that moves the port off
+       its buffer
+   * - gatesim
+     - every run fails from the all-ones start: results valid at cycle 3
+     - not yet found
+   * - record
+     - no row in ``runs/signoff.csv``
+     - no run's figures are kept yet
+
+Figures of the run: 22,929 cells at synthesis, cell area 4,555.2 um2, wire
+length 240,300 um, power 39.7 mW on the workload at 0.833 ns (34.0 mW of it in the
+SRAMs), static IR drop 0.31% (2.2 mV) against the bank's 0.5%, DRC and LVS clean (the kit has no LVS deck, so the
+metal is traced to the cells' pins). The failures are listed in
+``signoff/pending``.
+
+.. figure:: rc_bank_route.png
+   :width: 480
+
+   The bank after detailed routing and fill in run B15R.

@@ -341,3 +341,25 @@ The pictures and report excerpts here are copied from the build by ``make record
      -
      - b5dd79a
      - :doc:`bank_backend`
+   * - B15
+     - rc_bank, setup margin at global route, hold left to the ECO
+     - ECO route (stalled at 7 violations)
+     - -19.4 at global route, -67.2 extracted
+     - -27.5 at global route, -318.2 extracted
+     - -43.4 extracted at FF
+     - none after 22 extra iterations
+     - 0 after 30 iterations; 7 in the ECO route
+     -
+     - 179cb00
+     - :doc:`bank_backend`
+   * - B15R
+     - rc_bank, B15's route with fill, GDS and views, no ECO
+     - sign-off run (SIGNOFF FAIL, 20 of 28 checks pass)
+     - -67.2
+     - -318.2
+     - -43.4 at FF
+     - none
+     - 0 (DRC deck clean)
+     - 4,555.2
+     - 179cb00
+     - :doc:`bank_backend`
