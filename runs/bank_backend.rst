@@ -473,3 +473,10 @@ metal is traced to the cells' pins). The failures are listed in
    :width: 480
 
    The bank after detailed routing and fill in run B15R.
+
+With the tie net renamed by scan stitching (commit c95fd5d), a placement of
+the bank read by ``signoff run --only structure,equiv,rtl`` passed all three
+checks: no net with two drivers, the 16 unread flow-hash inputs allowed, and
+every register and macro input equal to synthesis and to the RTL, the
+register ``u_out.stage_tag_q[7]`` included. The whole run on a routed
+database with that fix is still to be made.

@@ -22,22 +22,26 @@ The top level after placement (run P11, before the outline grew to 365.5 um): ba
 
 ## Status
 
-Not signed off. Both levels are placed at full size on the frozen outline. The bank's
-global route converged in runs B9 to B11 but not yet in B12, and the first detailed
-route of the bank (B11) had 9,323 violations after three iterations and did not
-converge in this pass. The top has a clock tree within its skew bars but no converged global
-route. Each row names the run that gave its figure, and the runs are listed in
-`runs/runs.rst` with their commits.
+Not signed off. Both levels are placed at full size on the frozen outline. The bank is
+routed with no router violations (runs B13 and B15), and its first whole sign-off run
+(B15R, B15's route with fill and GDS but without the ECO stage) passed 20 of its 28
+checks, with DRC, LVS, IR drop, power, crossings and the constraints among them. Its
+failures, timing among them, are listed in `signoff/pending` with their figures and causes. The
+ECO stage's route of B15 (2,022 hold buffers) stalled at 7 violations. The top has a clock
+tree within its skew bars, and its own run of sign-off has not been made. Each row names
+the run that gave its figure, and the runs are listed in `runs/runs.rst` with their
+commits.
 
 | target | bound | measured | run |
 |---|---|---|---|
 | `core_clk` setup at SS, placed, ideal clocks | -42 ps or better at placement, 0 at sign-off | bank -2.6 ps, top -1.9 ps (-26.0 ps after the pass-through pin change) | B10, P13, P15 (`runs/bank_backend.rst`, `runs/top_backend.rst`) |
 | `core_clk` setup and hold, bank after the clock tree | 0 ps | setup +3.3 ps at SS, hold +7.4 ps at FF | B10 |
-| bank at global route | no overflow, setup nearly met | no overflow; setup -14.4 ps after setup repair, -94.3 ps once the port registers sat at the pins; hold -36.2 ps at FF | B10, B11 |
+| bank at global route | no overflow, setup nearly met | no overflow after 22 extra iterations; setup -19.4 ps after repair | B15 (`runs/bank_backend.rst`) |
 | top after its clock tree | 0 ps setup and hold, 42 ps skew | setup -41.0 ps, hold -82.6 ps (paths from the placed bank views left out of repair), skew 39.1 ps at the top registers, within 17.4 ps across the bank boundary | C9 |
 | `pb_clk` skew at its registers | 50 ps | 49.3 ps | C9 |
 | global route overflow, top | none | 114 after 30 extra iterations with the tree, not converged; 25 on the placed top | C9, P15 |
-| detailed route, bank | no violations | 9,323 after three iterations, not converged | B11 |
+| `core_clk` setup and hold, bank, extracted | 0 ps | setup -67.2 ps at SS, hold -43.4 ps at FF (no ECO) | B15R |
+| detailed route, bank | no violations | none after 30 iterations (7 left in the ECO stage's route) | B15 |
 | lookups per cycle, ports on different banks | 2.0 | 2.0000 | bench `test=workload` |
 | hit latency, uncontended | at most 10 cycles | 8 | bench `test=workload` |
 | lookups per cycle, random keys on a warm cache | 1.99 | 1.999 | bench `test=workload` |
@@ -46,16 +50,16 @@ route. Each row names the run that gave its figure, and the runs are listed in
 | coverage, lines and branches | 90% | top 99.85% and 99.24%, bank 100% and 100% | `make coverage` (`runs/verification.rst`) |
 | mutants | 26 of 30 and 14 of 20 | top 26 and 15, bank 28 and 18 | `make mutants` |
 | control outputs after reset, four-state | none unknown | none of 14,182 values | `make xcheck` |
-| bank cells, base | about 23,000 | 23,331 at synthesis, 24,164 placed | `runs/size.rst`, B10 |
-| bank cells, final | about 25,000 (corrected to 29,000) | 29,332 at synthesis, 30,742 placed | `make synth-bank-final`, F2 |
+| bank cells, base | about 23,000 | 22,934 at synthesis (23,331 before the one-hot miss key select), 24,292 placed | `runs/size.rst`, B13, B14 |
+| bank cells, final | about 25,000 (corrected to 29,000) | 28,867 at synthesis (29,332 before the one-hot select), 30,742 placed | `make synth-bank-final`, F2 |
 | top cells of its own | about 17,000 (corrected to 41,000) | 41,261 at synthesis, 46,782 placed | P13 |
 | bank utilization outside the macros | 54% final, base about 50% | final 53.7% and 54.1%, base 42.2% | F1, F2, B10 |
 | outline | about 1.3:1, frozen at RTL freeze | bank 108 x 131 um, die 365.5 x 276.2 um (100,962 um2, 1.32:1), frozen | `make floorplan-top` |
 | channels between partitions | at most 12 um | 11.99 um | `make channels` |
 | SLVT share | at most 35% | top 566 cells, bank 65 cells (under 1.2%) | P9, P8 (`make slvt-share`) |
 | scan chains, shift and capture | every chain | bank 4 and top 18 chains pass on the placed netlists | `make scan-sim` |
-| static IR drop | 0.5% bank, 2.5% top | not run | |
-| sign-off | SIGNOFF PASS at every level | lock, design, bench, coverage, mutants and the early checks pass; the rest not run | `make ci`, `make early-bank early-top` |
+| static IR drop | 0.5% bank, 2.5% top | bank 0.31% (ideal supplies at its M5 pins); top not run | B15R |
+| sign-off | SIGNOFF PASS at every level | bank SIGNOFF FAIL, 20 of 28 checks pass (`signoff/pending`); top: lock, design, bench, coverage, mutants and the early checks pass, no whole run | B15R, `make ci` |
 
 ### Closed
 
