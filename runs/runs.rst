@@ -363,3 +363,36 @@ The pictures and report excerpts here are copied from the build by ``make record
      - 4,555.2
      - 179cb00
      - :doc:`bank_backend`
+   * - G3
+     - rc_top, C9 with no M6 routing margin
+     - global route
+     - -95.8
+     - -646.8
+     - -190.3 (bank paths left out of repair)
+     - 0
+     -
+     - not counted
+     - 16b31b3 scripts, settings of eb30ff6 and later
+     - :doc:`top_backend`
+   * - G4r
+     - rc_top, G3 with setup repaired again after hold
+     - global route
+     - -35.3
+     - -329.7
+     - -190.3 (bank paths left out of repair)
+     - 0
+     -
+     - not counted
+     - 16b31b3 scripts, settings of eb30ff6 and later
+     - :doc:`top_backend`
+   * - R1
+     - rc_top, detailed route of G4r
+     - detailed route (stopped)
+     - -35.3 at global route
+     - -329.7 at global route
+     - -190.3 at global route (bank paths left out of repair)
+     - 0
+     - 26,692 after the first iteration, 21,408 at 20% of the second
+     - not counted
+     - 16b31b3 scripts, settings of eb30ff6 and later
+     - :doc:`top_backend`

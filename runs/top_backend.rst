@@ -256,3 +256,219 @@ the banks (y 53.0, 107.7, 162.4 and 217.2 um), 74 of them over the east banks
 and the east edge and 24 at the west edge. The nets named are the pass-through
 port nets (``pbw_out_*`` 158, ``pbw_in_*`` 91) and repair buffer nets. The
 total wirelength is 1,186,244 um.
+
+M6 over the banks
+-----------------
+
+The congested gcells of the C9 probe lie on rows that hold no strap. Each of the
+four rows has eight M6 tracks, like 44 other rows of the die, and the router
+gives them the same capacity as the rows beside them, so neither the straps,
+the track pitch nor the 0.57 um gcell grid sets them apart. The guides show
+long detours that meet on these rows. For example, ``net18952`` leaves its
+repair buffer in the east channel at (253.7, 134.0) um, runs down to y 53 um,
+crosses ``u_bank3`` on M6 and climbs back to its flop at (347.3, 136.1) um.
+The nets named are the pass-through port nets and the nets between the two
+stages, which run the length of the 12 um channels and spill over the banks.
+
+The limit is the capacity that the router gives M6 over a bank. There M6 is
+the only horizontal layer, and the report gives a strap-free gcell row three
+tracks, although the row holds eight or nine. We measured it on copies of C9
+stripped of their nets, with twelve test nets along chosen rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - M6 resources
+     - capacity of a strap-free row over a bank
+   * - C9, M2 to M7 routed, 10% M6 margin
+     - 1,624,951
+     - 3
+   * - C9, M6 and M7 routed, or banks removed
+     - 2,420,416
+     -
+   * - C9, M2 to M7 routed, no M6 margin
+     - 1,624,951
+     - 4
+
+A die with one bank alone gave M6 604,675 with the bank's abstract and 818,056
+with the same abstract less its M5 obstruction. The router therefore takes
+about half of the M6 tracks above a macro's M5 obstruction, and the 10% margin
+comes on top. The bank routes up to M5, so M6 over a bank is in fact free
+apart from the straps. The pass-through edges have a pin on every fourth
+track, about two port wires a gcell row, and the stage-to-stage wires that
+leave the channel need the same rows, so three tracks were too few.
+
+M6 now keeps no margin (``flow/settings/rc_top.tcl``), which gives four tracks
+a row over the banks. Pins, straps and placement are unchanged. Keeping the
+margin outside the banks alone was tried with region adjustments, but the
+router's capacities on the strap rows then wrapped round (``GRT-0113 Underflow
+in reduce``, M6 resources reported 310% above the original), so it is not used.
+
+The same probe on C9 with the new margin converged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - C9, 10% M6 margin
+     - C9, no M6 margin
+   * - overflow, M4 / M5 / M6 / total
+     - 1 / 13 / 100 / 114
+     - 0 / 0 / 0 / 0
+   * - extra iterations
+     - 30, not converged
+     - 21
+   * - total wirelength (um)
+     - 1,186,244
+     - 1,094,429
+   * - threads, wall time (s)
+     - 1, 4,588
+     - 4, 1,403
+
+Global route of C9
+------------------
+
+Run G3 is the flow's global route stage (``flow/scripts/grt.tcl``, four
+threads) on C9 with the new margin. It reads the constraints and routes the
+3,779 clock nets on M4 to M7. Pin access took 424 s and global route 14 min,
+with 20 extra iterations, and no layer overflows. The total wirelength is
+1,097,483 um. The whole stage took 3,407 s, of which hold repair took about
+18 minutes.
+
+Repair at global route then inserted 351 buffers on 186 nets with slew or
+capacitance misses, took setup from -100.0 to -52.0 ps (285 buffers, 235 cells
+resized, 32 endpoints left, ``RSZ-0062``) and inserted 1,369 hold buffers for
+1,145 endpoints. Legalization after hold repair moved cells by up to 74.8 um.
+After it the pass-through output ``pbw_out_data[402]`` was the worst setup
+endpoint at -95.8 ps. Its path from the flop at x 303 um to the output inverter
+at x 359 um runs through a repair buffer at (254.7, 206.0) um, at the edge of
+the spine.
+
+Setup after hold
+----------------
+
+The stage now repairs slew and setup once more after the hold buffers are
+legalized, and legalizes and routes the changed nets again. Run G4 is that
+stage on C9. Its single session repaired setup to -43.8 ps before legalization
+and reported -34.9 / -287.3 ps at the end, but stopped at the last timing
+report with ``STA-0515``, because the script file had been edited while the
+session was reading it. Its database was not written. Run G4r therefore ran
+the new part of the stage, with the stage's own final reports, on the database
+of G3 in a session of its own (173 s). Its repair differs slightly from G4's
+(133 buffers against 131), and its database is the one that went on to
+detailed route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - result at global route (SS setup, FF hold)
+     - before repair
+     - G3
+     - G4r
+   * - overflow
+     - 0
+     - 0
+     - 0
+   * - setup WNS / TNS (ps)
+     - -163.3 / -7,916.9
+     - -95.8 / -646.8
+     - -35.3 / -329.7
+   * - worst ``core_clk`` setup endpoint (ps)
+     -
+     - -54.2 (``u_walker.u_root_request_gate``)
+     - -35.3 (``u_walker.g_walk[5].u_step_gate``)
+   * - worst ``pb_clk`` setup endpoint (ps)
+     -
+     - -95.8 (``pbw_out_data[402]``)
+     - -21.8 (``pbw_out_data[402]``)
+   * - hold WNS / TNS (ps)
+     - -190.3 / not reported
+     - -190.3 / -106,107.1
+     - -190.3 / -106,117.5
+   * - worst ``pb_clk`` hold endpoint (ps)
+     -
+     - +1.5
+     - -8.3 (``u_passthru.out_side[4]_reg/SI``)
+   * - max slew misses
+     -
+     - 134
+     - 113
+
+The remaining setup misses are five step-gate enables of the walker (-35.3 to
+-21.7 ps) and one pass-through output. The enables have failed since the clock
+tree (C9: -41.0 to -14.2 ps), because each gate is clocked ahead of the flops
+that launch its enable (by about 150 ps on the root request gate), and repair
+at global route did not close them.
+
+Hold repair ended at +5.0 ps on the paths it saw, so the paths still short of
+hold start at the banks, which it leaves out. The worst of them end at the miss
+slots of ``u_walker.g_miss[3]`` (-162.9 ps at FF). The second setup repair left
+two ``pb_clk`` scan inputs 8.3 and 1.4 ps short of hold, and no later step
+repairs them. Of the 113 slew misses, 112 are on the pass-through input ports
+and the wires to their port buffers on the flops (worst
+``pbw_in_side[31]_buffer/A``, 551.6 ps against 320 ps), and one is at the
+input of the clock buffer ``clkbuf_slew_leaf_3_drive_0`` (380.6 ps). Repair at
+global route did not take them up, and they remain open.
+
+Detailed route
+--------------
+
+Run R1 is the flow's detailed route stage (``flow/scripts/route.tcl``, four
+threads) on the database of G4r, which has 75,563 components and 67,808 nets.
+Setup at global route was -35.3 ps. The misses are the walker's gate enables,
+which have failed since the clock tree, so the route was started to learn how
+the top routes. Pin access took 331 s.
+The first iteration took 55 min and about 26 GB, and ended with 26,692
+violations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - vias
+   * - short
+     - 1,929
+     - 740
+     - 1,107
+     - 533
+     - 836
+     - 37
+     - 229
+   * - end-of-line keep-out and spacing
+     - 5,656
+     - 1,325
+     - 1,976
+     - 504
+     - 148
+     - 59
+     -
+   * - metal spacing
+     - 517
+     - 1,477
+     - 797
+     - 391
+     - 143
+     - 29
+     -
+   * - cut spacing
+     -
+     -
+     -
+     -
+     -
+     -
+     - 1,362
+
+Besides these, 139 M1 spacing violations, one corner spacing violation and
+6,757 markers to check again (``Recheck``) were counted.
+
+The second iteration had brought the count down to 21,408 at 20% of its work
+after 16 min, when this record was written. The route was still running, so
+its final count, the final stage and the GDS are not recorded here.

@@ -77,6 +77,22 @@ if {[info exists tag_master]} {
 detailed_placement {*}$legalize_options
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_grt_incremental.rpt
 
+# SETUP AFTER HOLD
+# Where the settings ask for it, setup is repaired once more on the legalized cells, because
+# hold buffers and their legalization lengthen some setup paths again.
+if {[info exists grt_setup_after_hold] && $grt_setup_after_hold} {
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 10 -cap_margin 10
+  estimate_parasitics -global_routing
+  repair_timing -setup -repair_tns 100 -max_passes 20
+  global_route -start_incremental
+  if {[info exists tag_master]} {
+    fence_macro_buffers $tag_master
+  }
+  detailed_placement {*}$legalize_options
+  global_route -end_incremental -congestion_report_file $build_dir/reports/5_grt_setup.rpt
+}
+
 # ANTENNAS
 # The kit's technology LEF has no antenna rules, so the check is expected to find nothing.
 if {[check_antennas -report_file $build_dir/reports/5_grt_antennas.rpt] > 0} {

@@ -205,9 +205,13 @@ set block_root_stage 25                ;# ps, delay of one root delay buffer
 
 # ROUTING
 # M8 and M9 carry the supply mesh alone. M2 keeps the most tracks free for pin access beside
-# the rails, as in the bank.
-set routing_adjustments {M2 0.4 M3 0.2 M4 0.2 M5 0.15 M6 0.1 M7 0.1}
+# the rails, as in the bank. M6 keeps no margin, because the global router already takes about
+# half of its tracks over a bank for the bank's M5 obstruction, although M6 is free there apart
+# from the straps. A margin kept only outside the banks would need region adjustments, which
+# wrap round to full capacity on the gcells that straps fill.
+set routing_adjustments {M2 0.4 M3 0.2 M4 0.2 M5 0.15 M6 0.0 M7 0.1}
 set congestion_iterations 100
+set grt_setup_after_hold 1              ;# hold buffers lengthened setup paths again (G3 to G4r)
 
 # FINISH
 set fill_masters {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
