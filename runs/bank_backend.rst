@@ -480,3 +480,13 @@ checks: no net with two drivers, the 16 unread flow-hash inputs allowed, and
 every register and macro input equal to synthesis and to the RTL, the
 register ``u_out.stage_tag_q[7]`` included. The whole run on a routed
 database with that fix is still to be made.
+
+The gate-level runs of B15R failed only from the all-ones start, with results
+valid at cycle 3, one edge after the bench expects them clear. The bench held
+both resets low from time zero, so the synchronizers' asynchronous reset saw
+no edge, and flops that powered up set kept their state until the first clock
+edge. In silicon the reset acts at once. The bench now lowers both resets 10
+ps after time zero. With that, ``signoff run --only gatesim`` passed all 24
+runs on the synthesized netlist and on the placed netlist with the renamed
+tie net, from three random starts and from all ones, and the RTL bench still
+passes its 16 runs.

@@ -372,7 +372,7 @@ The pictures and report excerpts here are copied from the build by ``make record
      - 0
      -
      - not counted
-     - 16b31b3 scripts, settings of eb30ff6 and later
+     - 16b31b3 with the settings of 6082c61
      - :doc:`top_backend`
    * - G4r
      - rc_top, G3 with setup repaired again after hold
@@ -383,7 +383,7 @@ The pictures and report excerpts here are copied from the build by ``make record
      - 0
      -
      - not counted
-     - 16b31b3 scripts, settings of eb30ff6 and later
+     - 16b31b3 with the settings of 6082c61
      - :doc:`top_backend`
    * - R1
      - rc_top, detailed route of G4r
@@ -394,5 +394,5 @@ The pictures and report excerpts here are copied from the build by ``make record
      - 0
      - 26,692 after the first iteration, 21,408 at 20% of the second
      - not counted
-     - 16b31b3 scripts, settings of eb30ff6 and later
+     - 16b31b3 with the settings of 6082c61
      - :doc:`top_backend`

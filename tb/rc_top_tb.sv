@@ -16,8 +16,17 @@ module rc_top_tb;
   // CLOCKS AND RESETS
   logic core_clk = 1'b0;
   logic pb_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic pb_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic pb_rst_n = 1'b1;
+
+  // The resets fall just after time zero. Held low from time zero, they give the
+  // synchronizers no edge, and gate-level flops that power up set keep their state
+  // until the first clock edge.
+  initial begin
+    #0.01;
+    core_rst_n = 1'b0;
+    pb_rst_n = 1'b0;
+  end
 
   // DESIGN PORTS
   logic [1:0]        lu_valid = 2'b00;

@@ -28,7 +28,9 @@ routed with no router violations (runs B13 and B15), and its first whole sign-of
 checks, with DRC, LVS, IR drop, power, crossings and the constraints among them. Its
 failures, timing among them, are listed in `signoff/pending` with their figures and causes. The
 ECO stage's route of B15 (2,022 hold buffers) stalled at 7 violations. The top has a clock
-tree within its skew bars, and its own run of sign-off has not been made. Each row names
+tree within its skew bars and a global route without overflow (G3, G4r), with setup 35.3
+ps short there. Its first detailed route (R1) had 26,692 violations after one iteration
+and was stopped, and its own run of sign-off has not been made. Each row names
 the run that gave its figure, and the runs are listed in `runs/runs.rst` with their
 commits.
 
@@ -39,7 +41,7 @@ commits.
 | bank at global route | no overflow, setup nearly met | no overflow after 22 extra iterations; setup -19.4 ps after repair | B15 (`runs/bank_backend.rst`) |
 | top after its clock tree | 0 ps setup and hold, 42 ps skew | setup -41.0 ps, hold -82.6 ps (paths from the placed bank views left out of repair), skew 39.1 ps at the top registers, within 17.4 ps across the bank boundary | C9 |
 | `pb_clk` skew at its registers | 50 ps | 49.3 ps | C9 |
-| global route overflow, top | none | 114 after 30 extra iterations with the tree, not converged; 25 on the placed top | C9, P15 |
+| global route overflow, top | none | none after 20 extra iterations with the tree (114 while M6 kept a 10% margin); setup -35.3 ps, hold -190.3 ps at FF (paths from the placed bank views left out of repair) | G3, G4r (`runs/top_backend.rst`) |
 | `core_clk` setup and hold, bank, extracted | 0 ps | setup -67.2 ps at SS, hold -43.4 ps at FF (no ECO) | B15R |
 | detailed route, bank | no violations | none after 30 iterations (7 left in the ECO stage's route) | B15 |
 | lookups per cycle, ports on different banks | 2.0 | 2.0000 | bench `test=workload` |
@@ -69,18 +71,23 @@ commits.
   coverage and mutants at their bars in CI.
 - Both levels placed within 5% of the period on their designed floorplans.
 - The outline, sized for the final revision at 54% of the bank's area outside its macros.
-- The bank's global route, with the cells on the macros' nets fenced in front of them.
+- The bank's global route, with the cells on the macros' nets fenced in front of them,
+  and its detailed route with no violations (B13, B15), GDS and timing views (B15R).
+- The top's global route without overflow (G3).
 
 ### Open
 
-- The bank's global route is not yet robust (B12 did not converge), its timing at global
-  route (the miss key select, and hold on scan paths), its detailed route (B11: 9,323
-  violations after three iterations), GDS and views from the routed block.
-- The top's global route (pass-through wires crossing over `u_bank1`), its hold against
-  routed bank views, routing and GDS.
-- The whole `signoff run` at both levels, and the project's checks that need a routed
-  design: flat timing with extracted parasitics, skew across the boundary after routing,
-  IR drop.
+- The bank's timing after extraction (B15R: setup -67.2 ps, hold -43.4 ps, port register
+  skew 76.3 ps, clock pin slew 79.1 ps at TT), the ECO stage's route, which stalled at 7
+  violations with 2,022 hold buffers, and the all-ones start of the gate-level simulation.
+  Each stands in `signoff/pending`.
+- A whole sign-off run of the bank on a routed database with the scan stitching fix of
+  c95fd5d, whose structure, equivalence and RTL checks passed on a placement.
+- The top's setup at global route (the walker's step-gate enables, -35.3 ps), the slew of
+  the pass-through input wires, its hold against routed bank views, its detailed route
+  (R1: 26,692 violations after one iteration, stopped), GDS and its whole sign-off run.
+- The project's checks that need routed levels: flat timing with extracted parasitics,
+  skew across the boundary after routing, the top's IR drop with its bumps.
 
 ## Building
 
@@ -96,7 +103,7 @@ commits.
 | `make check-floorplan check-floorplan-selftest` | the floorplan and scan check, and its cases that must fail |
 | `make bench` | sign-off's lock, design and bench checks on the testbench |
 | `make model` | the Murphi models (about three minutes, outside CI) |
-| `make cts-bank grt-bank route-bank final-bank handoff-bank` | the bank's back end, GDS and hand-off views |
+| `make cts-bank grt-bank route-bank eco-bank final-bank handoff-bank` | the bank's back end (the ECO stage repairs on the extracted routing), GDS and hand-off views |
 | `make coverage mutants` | sign-off's coverage and mutant checks at both levels |
 | `make xcheck xcheck-selftest` | the four-state reset simulation in Icarus, and its cases that must fail |
 | `make own-checks own-checks-selftest` | scan shift simulation, SLVT share, utilization, channels, clock skew, flat timing |
