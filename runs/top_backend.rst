@@ -470,5 +470,5 @@ Besides these, 139 M1 spacing violations, one corner spacing violation and
 6,757 markers to check again (``Recheck``) were counted.
 
 The second iteration had brought the count down to 21,408 at 20% of its work
-after 16 min, when this record was written. The route was still running, so
-its final count, the final stage and the GDS are not recorded here.
+after 16 min, and the route was stopped there, so no final count, final stage
+or GDS of the top exists yet.

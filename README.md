@@ -79,10 +79,10 @@ commits.
 
 - The bank's timing after extraction (B15R: setup -67.2 ps, hold -43.4 ps, port register
   skew 76.3 ps, clock pin slew 79.1 ps at TT), the ECO stage's route, which stalled at 7
-  violations with 2,022 hold buffers, and the all-ones start of the gate-level simulation.
-  Each stands in `signoff/pending`.
+  violations with 2,022 hold buffers. Each stands in `signoff/pending`.
 - A whole sign-off run of the bank on a routed database with the scan stitching fix of
-  c95fd5d, whose structure, equivalence and RTL checks passed on a placement.
+  c95fd5d and the bench's reset of 63297f0. On a placement, structure, equivalence, RTL
+  and every gate-level run passed with them.
 - The top's setup at global route (the walker's step-gate enables, -35.3 ps), the slew of
   the pass-through input wires, its hold against routed bank views, its detailed route
   (R1: 26,692 violations after one iteration, stopped), GDS and its whole sign-off run.
