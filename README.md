@@ -118,9 +118,9 @@ a fixed count. Stages rerun when the content of their inputs changes.
 The test command is `.ci/run`, which installs what it needs and runs `make ci THREADS=8`:
 the bench, coverage and mutants under sign-off, the four-state reset check, the bank
 through global placement with the flow's checks, sign-off's early checks on both levels,
-and the floorplan check with its self-test. On a clean clone it took 1,223 s and 1,486 s
-at earlier commits and 1,362 s at 2b4bed1, each beside other runs on the machine, against
-an aim of 20 minutes.
+and the floorplan check with its self-test. On a clean clone with an empty HOME it passed
+in 1,277 s at 35674f9 and 1,192 s at 63297f0 (earlier: 1,362 s at 2b4bed1), each beside
+other runs on the machine, against an aim of 20 minutes.
 
 ## Tools
 
