@@ -490,3 +490,15 @@ ps after time zero. With that, ``signoff run --only gatesim`` passed all 24
 runs on the synthesized netlist and on the placed netlist with the renamed
 tie net, from three random starts and from all ones, and the RTL bench still
 passes its 16 runs.
+
+Sign-off run of the current flow (B16R)
+---------------------------------------
+
+B16 rebuilt the bank with ``make route-bank`` from commit 63297f0, so with the
+renamed tie net, and its detailed route again ended with no violations. Its
+route went through the final stage without the ECO, as B15R did, and the
+bank's sign-off configuration, with only its file paths changed, gave
+SIGNOFF OPEN: 24 checks pass, among them structure, equiv, rtl and gatesim,
+which had failed in B15R, and the four that fail are those listed in
+``signoff/pending`` (slack, clocks, electrical and record), with the same
+figures as B15R.

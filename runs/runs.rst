@@ -396,3 +396,14 @@ The pictures and report excerpts here are copied from the build by ``make record
      - not counted
      - 16b31b3 with the settings of 6082c61
      - :doc:`top_backend`
+   * - B16R
+     - rc_bank, B16's route (commit 63297f0) with fill, GDS and views, no ECO
+     - sign-off run (SIGNOFF OPEN, 24 checks pass, 4 open)
+     - -67.2
+     - -318.2
+     - -43.4 at FF
+     - none
+     - 0 (DRC deck clean)
+     - 4,555.2
+     - 63297f0
+     - :doc:`bank_backend`

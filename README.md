@@ -23,11 +23,12 @@ The top level after placement (run P11, before the outline grew to 365.5 um): ba
 ## Status
 
 Not signed off. Both levels are placed at full size on the frozen outline. The bank is
-routed with no router violations (runs B13 and B15), and its first whole sign-off run
-(B15R, B15's route with fill and GDS but without the ECO stage) passed 20 of its 28
-checks, with DRC, LVS, IR drop, power, crossings and the constraints among them. Its
-failures, timing among them, are listed in `signoff/pending` with their figures and causes. The
-ECO stage's route of B15 (2,022 hold buffers) stalled at 7 violations. The top has a clock
+routed with no router violations (runs B13, B15 and B16). A whole sign-off run of the
+current flow's routed bank (B16R, with fill, GDS and views but without the ECO stage)
+gives SIGNOFF OPEN: 24 checks pass, DRC, LVS, equivalence, gate-level simulation, IR
+drop, power and crossings among them, and slack, clocks, electrical and record stay
+open, each in `signoff/pending` with its figure and cause. The ECO stage's route of B15
+(2,022 hold buffers) stalled at 7 violations. The top has a clock
 tree within its skew bars and a global route without overflow (G3, G4r), with setup 35.3
 ps short there. Its first detailed route (R1) had 26,692 violations after one iteration
 and was stopped, and its own run of sign-off has not been made. Each row names
@@ -42,7 +43,7 @@ commits.
 | top after its clock tree | 0 ps setup and hold, 42 ps skew | setup -41.0 ps, hold -82.6 ps (paths from the placed bank views left out of repair), skew 39.1 ps at the top registers, within 17.4 ps across the bank boundary | C9 |
 | `pb_clk` skew at its registers | 50 ps | 49.3 ps | C9 |
 | global route overflow, top | none | none after 20 extra iterations with the tree (114 while M6 kept a 10% margin); setup -35.3 ps, hold -190.3 ps at FF (paths from the placed bank views left out of repair) | G3, G4r (`runs/top_backend.rst`) |
-| `core_clk` setup and hold, bank, extracted | 0 ps | setup -67.2 ps at SS, hold -43.4 ps at FF (no ECO) | B15R |
+| `core_clk` setup and hold, bank, extracted | 0 ps | setup -67.2 ps at SS, hold -43.4 ps at FF (no ECO) | B15R, B16R |
 | detailed route, bank | no violations | none after 30 iterations (7 left in the ECO stage's route) | B15 |
 | lookups per cycle, ports on different banks | 2.0 | 2.0000 | bench `test=workload` |
 | hit latency, uncontended | at most 10 cycles | 8 | bench `test=workload` |
@@ -60,8 +61,8 @@ commits.
 | channels between partitions | at most 12 um | 11.99 um | `make channels` |
 | SLVT share | at most 35% | top 566 cells, bank 65 cells (under 1.2%) | P9, P8 (`make slvt-share`) |
 | scan chains, shift and capture | every chain | bank 4 and top 18 chains pass on the placed netlists | `make scan-sim` |
-| static IR drop | 0.5% bank, 2.5% top | bank 0.31% (ideal supplies at its M5 pins); top not run | B15R |
-| sign-off | SIGNOFF PASS at every level | bank SIGNOFF FAIL, 20 of 28 checks pass (`signoff/pending`); top: lock, design, bench, coverage, mutants and the early checks pass, no whole run | B15R, `make ci` |
+| static IR drop | 0.5% bank, 2.5% top | bank 0.31% (ideal supplies at its M5 pins); top not run | B15R, B16R |
+| sign-off | SIGNOFF PASS at every level | bank SIGNOFF OPEN, 24 checks pass, slack, clocks, electrical and record open (`signoff/pending`); top: lock, design, bench, coverage, mutants and the early checks pass, no whole run | B16R, `make ci` |
 
 ### Closed
 
@@ -72,7 +73,8 @@ commits.
 - Both levels placed within 5% of the period on their designed floorplans.
 - The outline, sized for the final revision at 54% of the bank's area outside its macros.
 - The bank's global route, with the cells on the macros' nets fenced in front of them,
-  and its detailed route with no violations (B13, B15), GDS and timing views (B15R).
+  its detailed route with no violations (B13, B15, B16), GDS and timing views, and 24 of
+  the 28 sign-off checks on it (B16R).
 - The top's global route without overflow (G3).
 
 ### Open
@@ -80,9 +82,6 @@ commits.
 - The bank's timing after extraction (B15R: setup -67.2 ps, hold -43.4 ps, port register
   skew 76.3 ps, clock pin slew 79.1 ps at TT), the ECO stage's route, which stalled at 7
   violations with 2,022 hold buffers. Each stands in `signoff/pending`.
-- A whole sign-off run of the bank on a routed database with the scan stitching fix of
-  c95fd5d and the bench's reset of 63297f0. On a placement, structure, equivalence, RTL
-  and every gate-level run passed with them.
 - The top's setup at global route (the walker's step-gate enables, -35.3 ps), the slew of
   the pass-through input wires, its hold against routed bank views, its detailed route
   (R1: 26,692 violations after one iteration, stopped), GDS and its whole sign-off run.
