@@ -25,7 +25,7 @@ if {[info exists env(CHECK_SPEF)] && $env(CHECK_SPEF) ne ""} {
   puts "parasitics: $env(CHECK_SPEF)"
 } else {
   source $platform/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layer $clock_wire_layer
   estimate_parasitics -placement
   puts "parasitics: estimated from placement"
 }

@@ -9,7 +9,7 @@ foreach lib $libs($slow_corner) {
 set block [read_level_database]
 
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement -spef_file $env(CHECK_SPEF)
 require_file $env(CHECK_SPEF)
 puts "estimate_spef $level: $env(CHECK_SPEF)"

@@ -52,7 +52,7 @@ if {$routed} {
   read_spef $views_dir/rc_bank_$corner.spef
 } else {
   source $platform/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layer $clock_wire_layer
   estimate_parasitics -placement
 }
 

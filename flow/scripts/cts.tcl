@@ -25,7 +25,7 @@ read_sdc $sdc_flow
 
 # PARASITICS
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $repair_dont_use
 
@@ -384,7 +384,7 @@ proc update_arrivals {} {
   if {[info exists ::tag_master]} {
     fence_macro_buffers $::tag_master
   }
-  detailed_placement {*}$legalize_options
+  detailed_placement {*}$::legalize_options
   estimate_parasitics -placement
   report_worst_slack -max -digits 1
 }

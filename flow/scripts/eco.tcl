@@ -26,7 +26,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $repair_dont_use
 # Repair sizes its buffers by the layers' resistance, although the timing reads the SPEF.
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_wire_layer
 
 # EXTRACTED PARASITICS
 foreach corner [list $slow_corner $fast_corner] {
@@ -80,11 +80,13 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 set changed 0
+set changed_names {}
 set rerouted 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
   incr changed
+  lappend changed_names $name
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -92,20 +94,81 @@ foreach inst [$block getInsts] {
     incr rerouted
   }
 }
-puts "eco: $changed cells new, resized or moved, $rerouted nets rerouted"
 global_route -end_incremental
 
-# Every signal wire then goes, and the router starts again from the guides. Routing only the
-# changed nets stopped on a pin without an access point (DRT-1231) beside wires that the ECO
-# had not touched.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# Nets on the cells beside a changed cell, in its row and the rows above and below, lose their
+# wires too, once the global router has routed the changed nets: a net that loses its wires
+# while the router is in incremental mode is routed again by it, one net after another (B17's
+# ECO spent 50 min there and was stopped). Routing only the changed nets had stopped on an untouched neighbour's pin without an
+# access point (DRT-1231), and routing every net again from the guides, with 2,022 hold buffers,
+# had not converged after 40 iterations (B16).
+set dbu [$block getDbUnitsPerMicron]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set reach [expr {int($eco_neighbour_reach * $dbu)}]
+set bucket [expr {2 * $dbu}]
+array set place_buckets {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller]} continue
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  for {set column [expr {[$box xMin] / $bucket}]} {$column <= [$box xMax] / $bucket} {incr column} {
+    lappend place_buckets($row,$column) $inst
   }
 }
+set neighbours 0
+foreach name $changed_names {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  set x_min [expr {[$box xMin] - $reach}]
+  set x_max [expr {[$box xMax] + $reach}]
+  foreach near_row [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+    for {set column [expr {$x_min / $bucket}]} {$column <= $x_max / $bucket} {incr column} {
+      if {![info exists place_buckets($near_row,$column)]} continue
+      foreach other $place_buckets($near_row,$column) {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x_min || [$other_box xMin] > $x_max} continue
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+          odb::dbWire_destroy [$net getWire]
+          incr neighbours
+        }
+      }
+    }
+  }
+}
+array unset place_buckets
+puts "eco: $changed cells new, resized or moved, $rerouted nets rerouted, $neighbours beside them"
 
 # DETAILED ROUTE
-detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -verbose 1
+# A pin that still has no access point has its net's wires taken off, and the router starts
+# again, up to eco_route_attempts times.
+set route_log $build_dir/reports/5_eco_route_attempt.log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {tee -file $route_log [list detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -verbose 1]} error]} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [exec cat $route_log]]
+  if {$attempt >= $eco_route_attempts || [llength $pins] == 0} {
+    error "eco: detailed route failed on attempt $attempt: $error"
+  }
+  foreach {match pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 $slash-1]]
+    if {$inst eq "NULL"} {
+      error "eco: the router named pin $pin, which the database does not hold"
+    }
+    set net [[$inst findITerm [string range $pin $slash+1 end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: attempt $attempt stopped at $pin without an access point; its net is routed again"
+  }
+}
 set markers 0
 if {[file exists $build_dir/reports/5_eco_drc.rpt]} {
   foreach line [split [exec cat $build_dir/reports/5_eco_drc.rpt] "\n"] {

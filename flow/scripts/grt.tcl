@@ -25,7 +25,7 @@ set_propagated_clock [all_clocks]
 
 # PARASITICS
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $repair_dont_use
 

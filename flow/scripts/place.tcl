@@ -19,9 +19,10 @@ tee -file $build_dir/reports/sdc_func.log -quiet [list read_sdc $sdc_func]
 tee -file $build_dir/reports/sdc_func.log -quiet -append [list read_sdc $sdc_flow]
 
 # PARASITICS
-# Clock nets are estimated on M5, which the tree will use, rather than the kit's average layer.
+# Clock nets are estimated on the layer that the settings name for them, rather than the kit's
+# average layer.
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $repair_dont_use
 

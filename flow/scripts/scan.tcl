@@ -77,6 +77,10 @@ proc scan_stitch {scan_masters chains band report} {
       set members [lrange $flops $start [expr {$start + $length - 1}]]
       incr start $length
       set net [scan_head_net [lindex $chain 1]]
+      if {[string first / [lindex $chain 1]] < 0} {
+        set bterm [sta::sta_to_db_port [get_ports [lindex $chain 1]]]
+        set net [scan_port_buffer $bterm $net [odb::dbNet_create $block "scan_head_$index"]]
+      }
       foreach flop $members {
         set inst [lindex $flop 3]
         set si [$inst findITerm SI]
@@ -102,6 +106,24 @@ proc scan_stitch {scan_masters chains band report} {
     puts "scan: [lindex $chain 1] joins [lindex $chain 2]"
   }
   close $handle
+}
+
+# A buffer beside a port between two nets, so that the chain meets no port directly: scan
+# ports that the logic does not read get no buffer from buffer_ports, and a tail port whose tie
+# had no buffer would otherwise sit on the last flop's output net.
+proc scan_port_buffer {bterm input output} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_port_buffer] \
+    "scan_port_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]"]
+  lassign [$bterm getFirstPinLocation] found x y
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  return $output
 }
 
 # The net that a chain starts from: an input port's, or that of an instance's output pin.
@@ -154,10 +176,12 @@ proc scan_drive_tail {name net} {
       # A tie net that keeps other loads keeps the port's name too, and the netlist would then
       # drive the port from the tie and from the chain at once.
       set tie_net [$bterm getNet]
-      $bterm connect $net
       if {$tie_net ne "NULL" && [$tie_net getName] eq $name} {
         $tie_net rename "scan_tie_[$tie_net getId]"
       }
+      set output [odb::dbNet_create [ord::get_db_block] $name]
+      $bterm connect $output
+      scan_port_buffer $bterm $net $output
       return
     }
   }

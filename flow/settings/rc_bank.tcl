@@ -91,11 +91,18 @@ set repair_max_wire_length 150         ;# repeaters only on nets that cross most
 # the nearest row that it may use, beyond the legalizer's default reach of 27 um.
 set legalize_displacement {1000 200}   ;# sites, rows
 set signal_layers M2-M5
-set clock_layers M4-M5
+# The global router keeps a clock net to the clock layers only above the leaves: the leaves route
+# as signals, mostly on M3. On M4 and M5 alone, trunk nets went round the crowded middle of the
+# bank (96 um of wire for 6 um between their pins, B16R), so the clock takes the signal layers.
+set clock_layers M2-M5
+# Clock nets are estimated on M3, where the leaves route. Extraction read 37 to 40 ohm/um on the
+# leaf nets (B16R), twice the M5 estimate that the tree was built to.
+set clock_wire_layer M3
 set repair_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* ICG* SDF* DHL* DLL*}
 set repair_timing_flavors {*_ASAP7_75t_SL}  ;# setup repair alone may swap cells to these
 set scan_flop_map {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
 set scan_enable_port scan_en
+set scan_port_buffer BUFx2_ASAP7_75t_L   ;# between a chain and a scan port
 set scan_chains [lmap index {0 1 2 3} {list core_clk "scan_in\[$index\]" "scan_out\[$index\]"}]
 set scan_band 5.4                      ;# band height of the serpentine that orders each chain
 set scan_enable_leaf {BUFx4f_ASAP7_75t_L 16}   ;# leaf buffer of the scan enable's tree and its sinks
@@ -136,6 +143,10 @@ set congestion_iterations 100
 # margin, and hold only in the ECO on the extracted routing.
 set grt_setup_margin 20
 set grt_hold_repair 0
+# The ECO routes again the nets of changed cells and of the cells within this many um of them,
+# and takes the wires off a pin's net where the router finds no access point, up to this many times.
+set eco_neighbour_reach 1.0
+set eco_route_attempts 10
 
 # FINISH
 set fill_masters {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \

@@ -132,10 +132,14 @@ set place_density 0.55
 set repair_max_wire_length 100                  ;# the pass-through crosses a bank in one hop
 set signal_layers M2-M7
 set clock_layers M4-M7
+# Clock nets are estimated on M5, as the top's tree was built (C9). The bank's extraction read
+# its leaves twice as resistive (they route on M3); the top has not been extracted yet.
+set clock_wire_layer M5
 set repair_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* ICG* SDF* DHL* DLL*}
 set repair_timing_flavors {*_ASAP7_75t_SL}  ;# setup repair alone may swap cells to these
 set scan_flop_map {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
 set scan_enable_port scan_en
+set scan_port_buffer BUFx2_ASAP7_75t_L   ;# between a chain and a scan port
 set scan_enable_leaf {BUFx4f_ASAP7_75t_L 16}   ;# leaf buffer of the scan enable's tree and its sinks
 set scan_enable_trunk BUFx12f_ASAP7_75t_L
 set reset_registers {core_rst_b_n_reg}         ;# registers whose loads get a tree like the scan enable's
@@ -212,6 +216,10 @@ set block_root_stage 25                ;# ps, delay of one root delay buffer
 set routing_adjustments {M2 0.4 M3 0.2 M4 0.2 M5 0.15 M6 0.0 M7 0.1}
 set congestion_iterations 100
 set grt_setup_after_hold 1              ;# hold buffers lengthened setup paths again (G3 to G4r)
+# The ECO routes again the nets of changed cells and of the cells within this many um of them,
+# and takes the wires off a pin's net where the router finds no access point, up to this many times.
+set eco_neighbour_reach 1.0
+set eco_route_attempts 10
 
 # FINISH
 set fill_masters {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
