@@ -469,11 +469,6 @@ SRAMs), static IR drop 0.31% (2.2 mV) against the bank's 0.5%, DRC and LVS clean
 metal is traced to the cells' pins). The failures are listed in
 ``signoff/pending``.
 
-.. figure:: rc_bank_route.png
-   :width: 480
-
-   The bank after detailed routing and fill in run B15R.
-
 With the tie net renamed by scan stitching (commit c95fd5d), a placement of
 the bank read by ``signoff run --only structure,equiv,rtl`` passed all three
 checks: no net with two drivers, the 16 unread flow-hash inputs allowed, and
@@ -502,3 +497,168 @@ SIGNOFF OPEN: 24 checks pass, among them structure, equiv, rtl and gatesim,
 which had failed in B15R, and the four that fail are those listed in
 ``signoff/pending`` (slack, clocks, electrical and record), with the same
 figures as B15R.
+
+Clock estimates, scan ports and the ECO's route (P-a to P-c, B17, B18)
+-----------------------------------------------------------------------
+
+B16R's extracted clock tree was read against its estimates. The global router
+keeps a clock net on the clock layers (then M4 and M5) only above the leaves,
+so every leaf net, the gated leaves included, routes as a signal, mostly on M3
+(``clknet_gated_21``: 89 um of its 140 um on M3). The tree had been built to
+the estimate ``set_wire_rc -clock -layer M5`` (19 ohm/um). The settings now name
+the layer of the clock estimate (``clock_wire_layer``): M3 for the bank. On B17's
+route, extraction read about 44 ohm/um and 0.18 fF/um on the leaf nets with
+their vias and 36 ohm/um on the nets above them, against 36 ohm/um and 0.15
+fF/um for M3. The top keeps M5 until its own extraction. The bank's clock nets
+above the leaves may now use M2 to M5, the leaves' own layers.
+
+Three probes of the tree stage alone on B16's placement, and B17's first try,
+judged the tree before B17:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - hold endpoints missed before the tree's hold repair
+     - hold buffers at the tree
+     - hold skew at FF (the tree's report)
+   * - B16
+     - as built (clock estimate on M5)
+     -
+     - 4,706
+     - -89.1 ps
+   * - P-a
+     - clock estimate on M3
+     - 3,282
+     - 5,574
+     - -98.2 ps
+   * - P-b
+     - P-a, and every register leaf brought to the latest one, as at the top
+     - 4,112 (2,268 of them scan inputs)
+     - stopped at 6,082 (RSZ-0060)
+     - -81.9 ps before repair
+   * - B17a
+     - P-b with scan chains ordered by clock net (each gate's flops together)
+     - 788
+     - 2,145
+     - -81.7 ps
+   * - P-c
+     - B17a without the leaf balance
+     - 618
+     - 1,494
+     - -98.7 ps
+
+The top's leaf balance works at SS: it brought the bank's registers within
+342.8 to 374.3 ps at SS (the SRAMs latest, at up to 394 ps), but not at FF, where
+a delay chain of BUFx4 cells and a tree of BUFx16f cells scale differently: the
+register that the port budgets count from was clocked at 180.9 ps and a
+capturing register at 227.6 ps (P-b). Its hold repair then ran out of buffers.
+P-b also showed a fault in ``cts.tcl``: the procedure that brings the arrivals up
+to date read the legalizer's options as a local variable, so the balance stopped
+on its first pass. The top's balance calls the same procedure, so the top's tree
+stage as committed since the options were added would have stopped the same
+way; it now reads the global.
+
+Chains ordered by clock net cut the hold misses at the tree from 4,112 to 788
+endpoints (B17a), and to 618 without the balance (P-c), but the chains grew from
+11.3 mm to 38.5 mm of wire, because a gate's flops lie up to 70 um apart. Global
+route then kept 229 overflow (B17a, 353,129 um of wire against B16's 298,543 um)
+and 164 (P-c, 336,232 um) after 100 extra iterations, in the column between the
+tag pairs (x 49 to 55 um, y 53 to 82 um). Neither the ordering nor the balance
+was kept.
+
+B17 (``make route-bank`` and ``make eco-bank`` from commit 41675d4, four threads)
+is B16's flow with the clock estimate on M3, the clock layers widened, and a
+port buffer for every scan port that a chain starts or ends on: scan stitching
+had left ``scan_in[0]``, ``scan_out[0]`` and ``scan_out[1]`` without one (B16R's
+electrical check). Its tree inserted 5,570 hold buffers (setup -0.2 ps, hold
++7.8 ps on the estimate), global route converged after 29 extra iterations
+(300,876 um), setup was -19.3 ps after repair there and hold -49.2 ps (no hold
+repair at global route), and detailed route ended with no violations after 22
+iterations (1,850 s). Extraction read setup -74.2 ps and hold -53.6 ps (850
+endpoints), no better than B16R. The B17R row is this route through the final
+stage without the ECO.
+
+The hold that extraction reads and the tree's estimate misses comes from the
+trunks of the gated trees. The net ``clknet_0_u_miss.g_entry[5].u_key_gate.gated_clk``
+has its five pins between x 37 and 65 um at y 51 to 53 um, and global route sent
+it round the south-east tag macro: down M3 beside the pin gap and beside the
+macro to the die's bottom edge, along M4 below the macro and back up, 154.5 um of
+wire. The second-level buffer behind it took 88.2 ps at FF extracted, against
+19.3 ps on the tree's estimate, so the entry-key registers behind it are
+clocked 76 ps later than estimated (215.9 ps against 139.7 ps at FF for
+``entry_key[209]``), and scan shifts into them miss hold. The same
+detour was on ``clknet_0_u_miss.g_entry[1]`` in B16R, with the clock on M4 and M5.
+Global route reads it (-49.2 ps at global route against -53.6 ps extracted).
+
+B18 repaired hold at global route instead, with the clock tree's cells held in
+place in the legalization. It was stopped after 27 minutes without a first
+progress line: the resizer routes every net it changes again with the global
+router, one hold buffer at a time (``updateParasitics`` in ``makeHoldDelay``, seen
+in a stack trace). B14 had inserted one buffer there.
+
+The ECO stage then repaired B17 on the extracted routing: 26 cells resized for
+setup, 1,827 hold buffers for 850 endpoints, 1,875 cells new, resized or moved.
+Its first version took the wires off the changed cells' 1,762 nets and off the
+14,666 nets of the cells beside them before the incremental global route, which
+then routed those nets again one after another, and was stopped after 50
+minutes. The nets beside the changed cells now lose their wires after the
+incremental global route; the detailed route then ended with no violations after
+51 iterations (65 minutes, 4,234 s for the stage), and no pin went without an
+access point.
+
+Sign-off runs of B17 (B17R and B17)
+------------------------------------
+
+B17R (B17's route through the final stage without the ECO, the bank's sign-off
+configuration with only its file paths changed) gave SIGNOFF OPEN: 24 checks
+pass and slack (setup -74.2 ps at SS, hold -53.6 ps at FF), clocks, electrical
+and record were open. The three scan ports now have port buffers, so the
+electrical check's port-buffer item passes.
+
+B17 after the ECO stage, through ``make handoff-bank`` and the committed
+configuration with ``--record``, gave 24 passing checks, DRC, LVS, routing,
+equivalence, gate-level simulation, IR drop and power among them, with:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - B16R (no ECO)
+     - B17 (after the ECO)
+   * - setup at SS
+     - -67.2 ps
+     - -40.6 ps (11 endpoints, ``u_scan.len_q[5]`` to ``entry_covered[19]``)
+   * - hold at FF
+     - -43.4 ps (613 endpoints)
+     - -16.5 ps (100 endpoints; the five worst from input ports,
+       ``fill_nexthop[18]`` the worst), -5.4 ps at TT
+   * - port register skew at SS
+     - 76.3 ps (bar 41.7 ps)
+     - 50.1 ps, 44.6 ps at TT and FF
+   * - clock pin slew at TT
+     - 79.1 ps on 49 pins (bar 60 ps)
+     - 74.7 ps on 50 pins
+   * - signal slew at SS
+     - 397 ps on 21 pins (bar 320 ps)
+     - 419 ps on 8 pins
+   * - scan ports without a port buffer
+     - 3
+     - 0
+   * - cell area
+     - 4,555.2 um2
+     - 4,769.1 um2
+   * - power on the workload
+     - 39.7 mW
+     - 39.8 mW
+
+The record check wrote the run's figures to ``runs/signoff.csv`` and then failed
+only because the pending row for it no longer had anything under it; the row
+is removed. The verdict with the row removed was not run again in full. Slack,
+clocks and electrical stay in ``signoff/pending`` with these figures.
+
+.. figure:: rc_bank_route.png
+   :width: 480
+
+   The bank after the ECO stage's route and fill in run B17 (commit 41675d4).

@@ -407,3 +407,82 @@ The pictures and report excerpts here are copied from the build by ``make record
      - 4,555.2
      - 63297f0
      - :doc:`bank_backend`
+   * - P-a
+     - rc_bank, B16's placement, tree with clock nets estimated on M3 (probe)
+     - clock tree
+     - -0.2
+     -
+     - +7.8 at FF after 5,574 hold buffers (hold skew -98.2 before)
+     -
+     -
+     -
+     - a89d93e with the clock estimate of 41675d4
+     - :doc:`bank_backend`
+   * - P-b
+     - rc_bank, P-a with every register leaf brought to the latest one (probe)
+     - clock tree (stopped by RSZ-0060)
+     -
+     -
+     - hold repair stopped at 6,082 buffers; 4,112 endpoints missed before it
+     -
+     -
+     -
+     - a89d93e with the settings of the probe
+     - :doc:`bank_backend`
+   * - B17a
+     - rc_bank, P-b with scan chains ordered by clock net
+     - global route (not converged)
+     -
+     -
+     - 788 endpoints missed before hold repair, 2,145 hold buffers
+     - 229 after 100 extra iterations
+     -
+     -
+     - a89d93e with the settings of the run
+     - :doc:`bank_backend`
+   * - P-c
+     - rc_bank, B17a's placement, tree without the leaf balance (probe)
+     - global route (not converged)
+     - +1.1 at the tree
+     -
+     - +7.5 at FF after 1,494 hold buffers (618 endpoints missed before)
+     - 164 after 100 extra iterations
+     -
+     -
+     - a89d93e with the settings of the run
+     - :doc:`bank_backend`
+   * - B17
+     - rc_bank, clock estimate on M3, clock layers M2-M5, scan port buffers
+     - sign-off run after the ECO stage (24 checks pass; slack, clocks and
+       electrical open; record failed only on its pending row, since removed)
+     - -19.3 at global route; -74.2 extracted before the ECO, -40.6 after
+     - -20.9 at global route; -484.9 extracted before the ECO, -148.9 after
+     - -49.2 at global route; -53.6 extracted before the ECO, -10.8 after
+     - none after 29 extra iterations
+     - 0 after 22 iterations; 0 after the ECO's 51
+     - 4,769.1 (5,570 hold buffers at the tree, 1,827 in the ECO)
+     - 41675d4
+     - :doc:`bank_backend`
+   * - B17R
+     - rc_bank, B17's route with fill, GDS and views, no ECO
+     - sign-off run (SIGNOFF OPEN, 24 checks pass; slack, clocks, electrical
+       and record open)
+     - -74.2
+     - -484.9
+     - -53.6 at FF
+     - none
+     - 0 (DRC deck clean)
+     - 4,632.2
+     - 41675d4
+     - :doc:`bank_backend`
+   * - B18
+     - rc_bank, B17 with hold repaired at global route, the tree's cells held
+     - global route (stopped in hold repair)
+     - -19.3 before hold repair
+     -
+     - -48.9 before hold repair
+     - none
+     -
+     -
+     - 41675d4 with the settings of the run
+     - :doc:`bank_backend`

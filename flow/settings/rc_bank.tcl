@@ -92,11 +92,12 @@ set repair_max_wire_length 150         ;# repeaters only on nets that cross most
 set legalize_displacement {1000 200}   ;# sites, rows
 set signal_layers M2-M5
 # The global router keeps a clock net to the clock layers only above the leaves: the leaves route
-# as signals, mostly on M3. On M4 and M5 alone, trunk nets went round the crowded middle of the
-# bank (96 um of wire for 6 um between their pins, B16R), so the clock takes the signal layers.
+# as signals, mostly on M3 (B16R). The nets above them may take the same layers, so that one
+# estimate fits both.
 set clock_layers M2-M5
-# Clock nets are estimated on M3, where the leaves route. Extraction read 37 to 40 ohm/um on the
-# leaf nets (B16R), twice the M5 estimate that the tree was built to.
+# Clock nets are estimated on M3. Extraction read about 44 ohm/um and 0.18 fF/um on the leaf nets
+# with their vias, and 36 ohm/um on the nets above them (B17), against 19 ohm/um on M5, the
+# layer that the tree had been built to, and 36 ohm/um and 0.15 fF/um on M3.
 set clock_wire_layer M3
 set repair_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* ICG* SDF* DHL* DLL*}
 set repair_timing_flavors {*_ASAP7_75t_SL}  ;# setup repair alone may swap cells to these

@@ -23,28 +23,31 @@ The top level after placement (run P11, before the outline grew to 365.5 um): ba
 ## Status
 
 Not signed off. Both levels are placed at full size on the frozen outline. The bank is
-routed with no router violations (runs B13, B15 and B16). A whole sign-off run of the
-current flow's routed bank (B16R, with fill, GDS and views but without the ECO stage)
-gives SIGNOFF OPEN: 24 checks pass, DRC, LVS, equivalence, gate-level simulation, IR
-drop, power and crossings among them, and slack, clocks, electrical and record stay
-open, each in `signoff/pending` with its figure and cause. The ECO stage's route of B15
-(2,022 hold buffers) stalled at 7 violations. The top has a clock
-tree within its skew bars and a global route without overflow (G3, G4r), with setup 35.3
-ps short there. Its first detailed route (R1) had 26,692 violations after one iteration
-and was stopped, and its own run of sign-off has not been made. Each row names
-the run that gave its figure, and the runs are listed in `runs/runs.rst` with their
-commits.
+routed, repaired on its extracted parasitics by the ECO stage and routed again with no
+router violations (run B17, commit 41675d4). Its whole sign-off run passes 24 checks,
+DRC, LVS, equivalence, gate-level simulation, IR drop and power among them; slack (setup
+-40.6 ps at SS, hold -16.5 ps at FF), clocks (port register skew 50.1 ps against 41.7 ps,
+clock pin slew 74.7 ps against 60 ps) and electrical (8 pins over the slew bar) stay open,
+each in `signoff/pending` with its figure and cause, and its figures are in
+`runs/signoff.csv`. That run failed one more check, record, only because the pending row
+for the missing figures was still there; the row is removed, and the run has not been
+repeated. The top has a clock tree within its skew bars and a global route without
+overflow (G3, G4r), with setup 35.3 ps short there. Its detailed route at ten threads
+(R2) brought the violations from 26,692 after the first iteration to 3 after the 43rd,
+and was still running when these figures were written; it has no GDS and no whole
+sign-off run yet. Each row names the run that gave its figure, and the runs are listed in
+`runs/runs.rst` with their commits.
 
 | target | bound | measured | run |
 |---|---|---|---|
 | `core_clk` setup at SS, placed, ideal clocks | -42 ps or better at placement, 0 at sign-off | bank -2.6 ps, top -1.9 ps (-26.0 ps after the pass-through pin change) | B10, P13, P15 (`runs/bank_backend.rst`, `runs/top_backend.rst`) |
 | `core_clk` setup and hold, bank after the clock tree | 0 ps | setup +3.3 ps at SS, hold +7.4 ps at FF | B10 |
-| bank at global route | no overflow, setup nearly met | no overflow after 22 extra iterations; setup -19.4 ps after repair | B15 (`runs/bank_backend.rst`) |
+| bank at global route | no overflow, setup nearly met | no overflow after 29 extra iterations; setup -19.3 ps after repair, hold -49.2 ps left to the ECO stage | B17 (`runs/bank_backend.rst`) |
 | top after its clock tree | 0 ps setup and hold, 42 ps skew | setup -41.0 ps, hold -82.6 ps (paths from the placed bank views left out of repair), skew 39.1 ps at the top registers, within 17.4 ps across the bank boundary | C9 |
 | `pb_clk` skew at its registers | 50 ps | 49.3 ps | C9 |
 | global route overflow, top | none | none after 20 extra iterations with the tree (114 while M6 kept a 10% margin); setup -35.3 ps, hold -190.3 ps at FF (paths from the placed bank views left out of repair) | G3, G4r (`runs/top_backend.rst`) |
-| `core_clk` setup and hold, bank, extracted | 0 ps | setup -67.2 ps at SS, hold -43.4 ps at FF (no ECO) | B15R, B16R |
-| detailed route, bank | no violations | none after 30 iterations (7 left in the ECO stage's route) | B15 |
+| `core_clk` setup and hold, bank, extracted | 0 ps | setup -40.6 ps at SS, hold -16.5 ps at FF after the ECO stage (-74.2 ps and -53.6 ps before it) | B17, B17R (`runs/bank_backend.rst`) |
+| detailed route, bank | no violations | none after 22 iterations, and none after the ECO stage's 51 | B17 |
 | lookups per cycle, ports on different banks | 2.0 | 2.0000 | bench `test=workload` |
 | hit latency, uncontended | at most 10 cycles | 8 | bench `test=workload` |
 | lookups per cycle, random keys on a warm cache | 1.99 | 1.999 | bench `test=workload` |
@@ -61,8 +64,8 @@ commits.
 | channels between partitions | at most 12 um | 11.99 um | `make channels` |
 | SLVT share | at most 35% | top 566 cells, bank 65 cells (under 1.2%) | P9, P8 (`make slvt-share`) |
 | scan chains, shift and capture | every chain | bank 4 and top 18 chains pass on the placed netlists | `make scan-sim` |
-| static IR drop | 0.5% bank, 2.5% top | bank 0.31% (ideal supplies at its M5 pins); top not run | B15R, B16R |
-| sign-off | SIGNOFF PASS at every level | bank SIGNOFF OPEN, 24 checks pass, slack, clocks, electrical and record open (`signoff/pending`); top: lock, design, bench, coverage, mutants and the early checks pass, no whole run | B16R, `make ci` |
+| static IR drop | 0.5% bank, 2.5% top | bank 0.32% (ideal supplies at its M5 pins); top not run | B17 |
+| sign-off | SIGNOFF PASS at every level | bank: 24 checks pass, slack, clocks and electrical open (`signoff/pending`), record failed on its stale pending row (since removed); top: lock, design, bench, coverage, mutants and the early checks pass, no whole run | B17, `make ci` |
 
 ### Closed
 
@@ -73,18 +76,20 @@ commits.
 - Both levels placed within 5% of the period on their designed floorplans.
 - The outline, sized for the final revision at 54% of the bank's area outside its macros.
 - The bank's global route, with the cells on the macros' nets fenced in front of them,
-  its detailed route with no violations (B13, B15, B16), GDS and timing views, and 24 of
-  the 28 sign-off checks on it (B16R).
+  its detailed route with no violations (B13, B15, B16, B17), the ECO stage's repair and
+  route on the extracted parasitics (B17), GDS and timing views, and 24 of the 28
+  sign-off checks on it (B17).
 - The top's global route without overflow (G3).
 
 ### Open
 
-- The bank's timing after extraction (B15R: setup -67.2 ps, hold -43.4 ps, port register
-  skew 76.3 ps, clock pin slew 79.1 ps at TT), the ECO stage's route, which stalled at 7
-  violations with 2,022 hold buffers. Each stands in `signoff/pending`.
+- The bank's timing after the ECO stage (B17: setup -40.6 ps, hold -16.5 ps, port
+  register skew 50.1 ps, clock pin slew 74.7 ps at TT, 8 pins over the slew bar). The
+  gated trees' trunks that global route sends round a tag macro come up to 76 ps later
+  than the tree's estimate. Each stands in `signoff/pending`.
 - The top's setup at global route (the walker's step-gate enables, -35.3 ps), the slew of
-  the pass-through input wires, its hold against routed bank views, its detailed route
-  (R1: 26,692 violations after one iteration, stopped), GDS and its whole sign-off run.
+  the pass-through input wires, its hold against routed bank views, the end of its
+  detailed route (R2), GDS and its whole sign-off run.
 - The project's checks that need routed levels: flat timing with extracted parasitics,
   skew across the boundary after routing, the top's IR drop with its bumps.
 
