@@ -486,3 +486,14 @@ The pictures and report excerpts here are copied from the build by ``make record
      -
      - 41675d4 with the settings of the run
      - :doc:`bank_backend`
+   * - R2
+     - rc_top, detailed route of G4r at ten threads
+     - detailed route (running when recorded)
+     - -35.3 at global route
+     - -329.7 at global route
+     - -190.3 at global route (bank paths left out of repair)
+     - 0
+     - 26,692 after the first iteration, 3 after the 43rd
+     - not counted
+     - a89d93e (route script), G4r's database
+     - :doc:`top_backend`

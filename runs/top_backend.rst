@@ -472,3 +472,18 @@ Besides these, 139 M1 spacing violations, one corner spacing violation and
 The second iteration had brought the count down to 21,408 at 20% of its work
 after 16 min, and the route was stopped there, so no final count, final stage
 or GDS of the top exists yet.
+
+Detailed route at ten threads (R2)
+----------------------------------
+
+R2 ran the same stage on G4r's database with ten threads (R1: four), from
+commit a89d93e, whose route script is R1's. Its first iteration ended with the
+same 26,692 violations in 23 minutes (R1: 55 minutes), at 26 to 30 GB. The
+counts after each later iteration were 6,393, 4,833, 1,323, 885, 677, 570, 401,
+328, 326, 221, 79, 37, 35 (three times), 8 (twice), 4 (eleven times) and 3 from
+the 30th iteration on. The second to fourth iterations took 30, 16 and 11
+minutes; the late ones took one to five minutes each, except the 43rd, which
+took about 40 minutes on a few of its workers, and the 44th, which was still
+running after about 30 minutes, when these records were written. The router stops after its
+64th iteration at the latest, and only then writes the database, so the top has
+no routed database, GDS or sign-off run yet.
