@@ -11,7 +11,10 @@ read_db $build_dir/5_grt.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # DETAILED ROUTE
-detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -verbose 1
+# Where the settings give a last iteration, the router stops there with what is left, and the
+# stage still writes its database.
+set route_options [expr {[info exists route_end_iteration] ? [list -droute_end_iter $route_end_iteration] : {}}]
+detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -verbose 1 {*}$route_options
 check_antennas -report_file $build_dir/reports/5_route_antennas.rpt
 
 set markers 0
