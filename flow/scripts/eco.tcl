@@ -32,6 +32,12 @@ set_wire_rc -clock -layer $clock_wire_layer
 foreach corner [list $slow_corner $fast_corner] {
   read_spef -corner $corner $build_dir/5_route.spef
 }
+# The port budgets count from the register nearest the mean clock arrival, chosen when the
+# constraints are read, so they are read again on the extracted parasitics, as sign-off reads
+# them. Read before the SPEF, they had put the input hold of B17's ECO on another register
+# (fill_nexthop[18]: +8.8 ps there, -14.3 ps on sign-off's register).
+read_sdc $sdc_func
+read_sdc $sdc_flow
 set report $build_dir/reports/5_eco
 report_tns -max -digits 1 > $report.summary.rpt
 report_worst_slack -max -digits 1 >> $report.summary.rpt
