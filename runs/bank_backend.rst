@@ -653,6 +653,14 @@ equivalence, gate-level simulation, IR drop and power among them, with:
      - 39.7 mW
      - 39.8 mW
 
+The hold left after the ECO is on input ports. The port budgets count from the
+register nearest the mean clock arrival, which the constraints pick when they
+are read (``at_mean_arrival``), and the ECO stage read them before the extracted
+parasitics, so it picked ``rsp_valid_reg`` where sign-off picks
+``entry_key[738]_reg``. On B17's route, ``fill_nexthop[18]`` had +8.8 ps of hold
+at FF against the first and -14.3 ps against the second. The ECO and final
+stages now read the constraints again once the SPEF is in (commit 4cece30).
+
 The record check wrote the run's figures to ``runs/signoff.csv`` and then failed
 only because the pending row for it no longer had anything under it; the row
 is removed. The verdict with the row removed was not run again in full. Slack,
