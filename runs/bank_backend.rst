@@ -653,6 +653,13 @@ equivalence, gate-level simulation, IR drop and power among them, with:
      - 39.7 mW
      - 39.8 mW
 
+The project's own checks on B17's final netlist and SPEF: ``make scan-sim-bank``
+passes (13 items: all four chains shift, capture and shift again, with the new
+port buffers), ``make slvt-share-bank`` passes (13 SLVT cells of 32,290), and
+``make clock-skew-bank`` fails: the registers' arrivals spread from 255.1 to
+353.9 ps at SS (98.8 ps against 41.7 ps), the latest ``u_fill.leaf_q[0]``, the
+register that sign-off's port skew names too.
+
 The hold left after the ECO is on input ports. The port budgets count from the
 register nearest the mean clock arrival, which the constraints pick when they
 are read (``at_mean_arrival``), and the ECO stage read them before the extracted
