@@ -62,9 +62,10 @@ sign-off run yet. Each row names the run that gave its figure, and the runs are 
 | bank utilization outside the macros | 54% final, base about 50% | final 53.7% and 54.1%, base 42.2% | F1, F2, B10 |
 | outline | about 1.3:1, frozen at RTL freeze | bank 108 x 131 um, die 365.5 x 276.2 um (100,962 um2, 1.32:1), frozen | `make floorplan-top` |
 | channels between partitions | at most 12 um | 11.99 um | `make channels` |
-| SLVT share | at most 35% | top 566 cells, bank 65 cells (under 1.2%) | P9, P8 (`make slvt-share`) |
-| scan chains, shift and capture | every chain | bank 4 and top 18 chains pass on the placed netlists | `make scan-sim` |
+| SLVT share | at most 35% | top 566 cells (P9), bank 13 of 32,290 cells after routing (B17) | `make slvt-share` |
+| scan chains, shift and capture | every chain | bank 4 chains pass on the routed netlist (B17), top 18 on the placed one | `make scan-sim` |
 | static IR drop | 0.5% bank, 2.5% top | bank 0.32% (ideal supplies at its M5 pins); top not run | B17 |
+| clock skew at the bank's registers | 41.7 ps (5% of the period) | 98.8 ps at SS on the extracted bank (255.1 to 353.9 ps) | B17 (`make clock-skew-bank`) |
 | sign-off | SIGNOFF PASS at every level | bank: 24 checks pass, slack, clocks and electrical open (`signoff/pending`), record failed on its stale pending row (since removed); top: lock, design, bench, coverage, mutants and the early checks pass, no whole run | B17, `make ci` |
 
 ### Closed
