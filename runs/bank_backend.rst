@@ -673,6 +673,52 @@ only because the pending row for it no longer had anything under it; the row
 is removed. The verdict with the row removed was not run again in full. Slack,
 clocks and electrical stay in ``signoff/pending`` with these figures.
 
+ECO with the constraints read on the extracted parasitics (B17e)
+-----------------------------------------------------------------
+
+B17e ran the ECO stage of commit 4cece30 on B17's route: the constraints are read
+again once the SPEF is in, so input hold counts from sign-off's register. It
+found 978 hold endpoints (B17's ECO: 850), inserted 2,052 hold buffers, resized
+26 cells, and its route ended with no violations after 15 iterations (2,341 s
+for the stage). Through the final stage, GDS and views, the bank's sign-off
+configuration with only its file paths changed gave 24 passing checks, with:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - B17 (ECO of 41675d4)
+     - B17e (ECO of 4cece30)
+   * - setup at SS
+     - -40.6 ps (11 endpoints)
+     - -12.1 ps (3 endpoints, ``u_scan.len_q[2]`` to ``entry_covered[9]``)
+   * - hold at FF
+     - -16.5 ps (100 endpoints)
+     - -12.1 ps (19 endpoints, scan shifts such as ``u_miss.answered_q[10]`` to
+       ``u_miss.answered_q[5]``), -4.2 ps at TT
+   * - port register skew at SS
+     - 50.1 ps
+     - 48.8 ps, 44.9 ps at TT and FF
+   * - clock pin slew at TT
+     - 74.7 ps on 50 pins
+     - 76.7 ps on 49 pins
+   * - signal slew at SS
+     - 419 ps on 8 pins
+     - 419 ps on 2 pins (``_38238_/A`` and ``compare_key[33]_reg/SI``)
+   * - cell area
+     - 4,769.1 um2
+     - 4,785.5 um2
+   * - IR drop, power
+     - 0.32%, 39.8 mW
+     - 0.32%, 39.8 mW
+
+Its record check failed because ``runs/signoff.csv`` held B17's setup figure
+(-40.6 ps, against a tolerance of 16.7 ps). The same database, placed where the
+committed configuration reads the bank (``build/rc_bank``), then gave SIGNOFF
+OPEN with ``signoff run signoff/rc_bank.toml --record`` at commit 5fc04df: 24
+checks pass, slack, clocks and electrical are open with the figures above, and
+its 19 figures are now the ones in ``runs/signoff.csv``.
+
 .. figure:: rc_bank_route.png
    :width: 480
 

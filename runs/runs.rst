@@ -497,3 +497,16 @@ The pictures and report excerpts here are copied from the build by ``make record
      - not counted
      - a89d93e (route script), G4r's database
      - :doc:`top_backend`
+   * - B17e
+     - rc_bank, B17's route through the ECO of 4cece30 (constraints read again
+       on the extracted parasitics), fill, GDS and views
+     - sign-off run, recorded (SIGNOFF OPEN: 24 checks pass; slack, clocks and
+       electrical open)
+     - -74.2 before the ECO, -12.1 after
+     - -484.9 before the ECO, -29.1 after
+     - -53.6 before the ECO, -12.1 after
+     - none
+     - 0 after the ECO's 15 iterations (DRC deck clean)
+     - 4,785.5 (2,052 hold buffers in the ECO)
+     - 4cece30
+     - :doc:`bank_backend`

@@ -24,17 +24,16 @@ The top level after placement (run P11, before the outline grew to 365.5 um): ba
 
 Not signed off. Both levels are placed at full size on the frozen outline. The bank is
 routed, repaired on its extracted parasitics by the ECO stage and routed again with no
-router violations (run B17, commit 41675d4). Its whole sign-off run passes 24 checks,
-DRC, LVS, equivalence, gate-level simulation, IR drop and power among them; slack (setup
--40.6 ps at SS, hold -16.5 ps at FF), clocks (port register skew 50.1 ps against 41.7 ps,
-clock pin slew 74.7 ps against 60 ps) and electrical (8 pins over the slew bar) stay open,
-each in `signoff/pending` with its figure and cause, and its figures are in
-`runs/signoff.csv`. That run failed one more check, record, only because the pending row
-for the missing figures was still there; the row is removed, and the run has not been
-repeated. The top has a clock tree within its skew bars and a global route without
+router violations (run B17e: B17's route, commit 41675d4, through the ECO stage of commit
+4cece30). Its whole sign-off run passes 24 checks, DRC, LVS, equivalence, gate-level
+simulation, IR drop and power among them; slack (setup -12.1 ps at SS on 3 endpoints,
+hold -12.1 ps at FF on 19), clocks (port register skew 48.8 ps against 41.7 ps, clock pin
+slew 76.7 ps against 60 ps) and electrical (2 pins over the slew bar) stay open, each in
+`signoff/pending` with its figure and cause, and its figures are recorded in
+`runs/signoff.csv` (SIGNOFF OPEN). The top has a clock tree within its skew bars and a global route without
 overflow (G3, G4r), with setup 35.3 ps short there. Its detailed route at ten threads
-(R2) brought the violations from 26,692 after the first iteration to 3 after the 43rd,
-and was still running when these figures were written; it has no GDS and no whole
+(R2) brought the violations from 26,692 after the first iteration to 3 after the 30th,
+and was still running, in its 51st iteration, when these figures were written; it has no GDS and no whole
 sign-off run yet. Each row names the run that gave its figure, and the runs are listed in
 `runs/runs.rst` with their commits.
 
@@ -46,8 +45,8 @@ sign-off run yet. Each row names the run that gave its figure, and the runs are 
 | top after its clock tree | 0 ps setup and hold, 42 ps skew | setup -41.0 ps, hold -82.6 ps (paths from the placed bank views left out of repair), skew 39.1 ps at the top registers, within 17.4 ps across the bank boundary | C9 |
 | `pb_clk` skew at its registers | 50 ps | 49.3 ps | C9 |
 | global route overflow, top | none | none after 20 extra iterations with the tree (114 while M6 kept a 10% margin); setup -35.3 ps, hold -190.3 ps at FF (paths from the placed bank views left out of repair) | G3, G4r (`runs/top_backend.rst`) |
-| `core_clk` setup and hold, bank, extracted | 0 ps | setup -40.6 ps at SS, hold -16.5 ps at FF after the ECO stage (-74.2 ps and -53.6 ps before it) | B17, B17R (`runs/bank_backend.rst`) |
-| detailed route, bank | no violations | none after 22 iterations, and none after the ECO stage's 51 | B17 |
+| `core_clk` setup and hold, bank, extracted | 0 ps | setup -12.1 ps at SS, hold -12.1 ps at FF after the ECO stage (-74.2 ps and -53.6 ps before it) | B17e, B17R (`runs/bank_backend.rst`) |
+| detailed route, bank | no violations | none after 22 iterations, and none after the ECO stage's 15 | B17, B17e |
 | lookups per cycle, ports on different banks | 2.0 | 2.0000 | bench `test=workload` |
 | hit latency, uncontended | at most 10 cycles | 8 | bench `test=workload` |
 | lookups per cycle, random keys on a warm cache | 1.99 | 1.999 | bench `test=workload` |
@@ -64,9 +63,9 @@ sign-off run yet. Each row names the run that gave its figure, and the runs are 
 | channels between partitions | at most 12 um | 11.99 um | `make channels` |
 | SLVT share | at most 35% | top 566 cells (P9), bank 13 of 32,290 cells after routing (B17) | `make slvt-share` |
 | scan chains, shift and capture | every chain | bank 4 chains pass on the routed netlist (B17), top 18 on the placed one | `make scan-sim` |
-| static IR drop | 0.5% bank, 2.5% top | bank 0.32% (ideal supplies at its M5 pins); top not run | B17 |
+| static IR drop | 0.5% bank, 2.5% top | bank 0.32% (ideal supplies at its M5 pins); top not run | B17e |
 | clock skew at the bank's registers | 41.7 ps (5% of the period) | 98.8 ps at SS on the extracted bank (255.1 to 353.9 ps) | B17 (`make clock-skew-bank`) |
-| sign-off | SIGNOFF PASS at every level | bank: 24 checks pass, slack, clocks and electrical open (`signoff/pending`), record failed on its stale pending row (since removed); top: lock, design, bench, coverage, mutants and the early checks pass, no whole run | B17, `make ci` |
+| sign-off | SIGNOFF PASS at every level | bank: 24 checks pass, slack, clocks and electrical open (`signoff/pending`); top: lock, design, bench, coverage, mutants and the early checks pass, no whole run | B17e, `make ci` |
 
 ### Closed
 
@@ -78,14 +77,14 @@ sign-off run yet. Each row names the run that gave its figure, and the runs are 
 - The outline, sized for the final revision at 54% of the bank's area outside its macros.
 - The bank's global route, with the cells on the macros' nets fenced in front of them,
   its detailed route with no violations (B13, B15, B16, B17), the ECO stage's repair and
-  route on the extracted parasitics (B17), GDS and timing views, and 24 of the 28
-  sign-off checks on it (B17).
+  route on the extracted parasitics (B17, B17e), GDS and timing views, and 24 of the 28
+  sign-off checks on it (B17e).
 - The top's global route without overflow (G3).
 
 ### Open
 
-- The bank's timing after the ECO stage (B17: setup -40.6 ps, hold -16.5 ps, port
-  register skew 50.1 ps, clock pin slew 74.7 ps at TT, 8 pins over the slew bar). The
+- The bank's timing after the ECO stage (B17e: setup -12.1 ps, hold -12.1 ps, port
+  register skew 48.8 ps, clock pin slew 76.7 ps at TT, 2 pins over the slew bar). The
   gated trees' trunks that global route sends round a tag macro come up to 76 ps later
   than the tree's estimate. Each stands in `signoff/pending`.
 - The top's setup at global route (the walker's step-gate enables, -35.3 ps), the slew of
