@@ -493,7 +493,7 @@ The pictures and report excerpts here are copied from the build by ``make record
      - -329.7 at global route
      - -190.3 at global route (bank paths left out of repair)
      - 0
-     - 26,692 after the first iteration, 3 after the 43rd
+     - 26,692 after the first iteration, 3 from the 30th to the 50th
      - not counted
      - a89d93e (route script), G4r's database
      - :doc:`top_backend`
