@@ -483,8 +483,8 @@ counts after each later iteration were 6,393, 4,833, 1,323, 885, 677, 570, 401,
 328, 326, 221, 79, 37, 35 (three times), 8 (twice), 4 (eleven times) and 3 from
 the 30th iteration on, through the 50th. The second to fourth iterations took
 30, 16 and 11 minutes; the late ones took one to five minutes each, except the
-43rd and 44th, which took about 40 and 35 minutes on one or a few of their
-workers, and the 46th. The route was in its 51st iteration when these records
+43rd, 44th and 46th, which took 46, 35 and 54 minutes on one or a few of their
+workers. The route was in its 51st iteration when these records
 were written. The router stops after its
 64th iteration at the latest, and only then writes the database, so the top has
 no routed database, GDS or sign-off run yet.
