@@ -25,12 +25,12 @@ exclusions.
      - branches, now
    * - ``rc_top``
      - 99.61% (1263 of 1268)
-     - 99.85% (1323 of 1325)
+     - 99.85% (1328 of 1330)
      - 97.92% (377 of 385)
      - 99.24% (391 of 394)
    * - ``rc_bank``
      - 99.49% (394 of 396)
-     - 100% (424 of 424)
+     - 100% (429 of 429)
      - 98.68% (150 of 152)
      - 100% (157 of 157)
 
@@ -69,6 +69,7 @@ Every run uses the sign-off's default draw (no ``--seed``). The bars are 26 of
      - first
      - after the first cases
      - after the sequencer change
+     - after the waiter rounds
      - now
    * - ``rc_top``
      - all
@@ -76,11 +77,13 @@ Every run uses the sign-off's default draw (no ``--seed``). The bars are 26 of
      - 26 of 30
      - 26 of 30
      - 26 of 30
+     - 27 of 30
    * - ``rc_top``
      - control
      - 14 of 20
      - 15 of 20
      - 14 of 20
+     - 15 of 20
      - 15 of 20
    * - ``rc_bank``
      - all
@@ -88,11 +91,13 @@ Every run uses the sign-off's default draw (no ``--seed``). The bars are 26 of
      - 26 of 30
      - 22 of 30
      - 28 of 30
+     - 30 of 30
    * - ``rc_bank``
      - control
      - 16 of 20
      - 17 of 20
      - 17 of 20
+     - 18 of 20
      - 18 of 20
 
 The first ``rc_top`` measurement already had the coverage cases above. The
@@ -100,7 +105,11 @@ first ``rc_bank`` measurement also had the first form of the waiter-pool phase
 and the filler walks of ``test=stale``. The column after the sequencer change
 is the bench of the first cases, run again after the bank's completion
 sequencer moved to its three stages (collect, ready, offer) and the fill's
-open entry became one-hot.
+open entry became one-hot. The column after the waiter rounds has the cases
+of the first table below, and the last column adds phases 13 to 15 of
+``test=waiters`` from the second. In the last ``rc_top`` draw two mutants of
+the walker's macro pins (26 and 30) were set aside by the sign-off's RAM rule
+and redrawn.
 
 Most survivors of the first draw sat in the high miss entries and waiter
 slots of bank 0, which no run reached. The first cases and what they caught:
@@ -171,10 +180,69 @@ its row.
 
 Each round of ``test=waiters`` also checks that the key's first result
 arrives at least 12 cycles after its last lookup was accepted, so that every
-lookup joined the one walk. Mutants 14 and 26 remain, with the two
-control mutants of the scan and the ``rc_top`` survivors below. The waiter
-rounds also catch the inverted port bit of slot 80 at the top (top 92),
-which the sequencer change had let through.
+lookup joined the one walk. The waiter rounds also catch the inverted port
+bit of slot 80 at the top (top 92), which the sequencer change had let
+through.
+
+Three survivors of that bench changed what the ports show, and
+``test=waiters`` now has a phase for each. The phases start from a second
+table of four VRFs with deep routes, so that every walker stall has fresh
+deep keys, and from eight cached keys in each bank, which a background task
+sends as a fixed pattern of hits on either port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 54
+
+   * - mutant
+     - change
+     - case
+   * - bank 14
+     - in the pair tree that marks the last waiter, the node over slots 76
+       to 79 reads as empty, so the first of two waiters, one of them in
+       slots 76 to 79, is sent as the last
+     - Phase 13. Four deep walks of bank 0 hold its walk credits, a deep
+       key gathers waiters from slot 4 on, and a key without a route takes
+       the last two or three slots up to slot 76. Hits of bank 0 take two
+       of every three bus cycles. The key's entry closes as its result
+       arrives, and its last waiter leaves a cycle after the one before it.
+       That waiter is already staged when the mutant frees the entry, so
+       its own result stays correct, but sending it marks the free entry
+       as answered. The entry's next key, without a route and with 8
+       waiters behind 40 of another key, is then freed as its result
+       arrives, new keys with a route take the entry, and the 8 are
+       answered WALKED.
+   * - bank 26
+     - bit 2 of the credit count missing from the test for a completion
+       that loses the bus to a hit
+     - Phase 14. Deep keys of all four banks gather 20 waiters each for
+       port 1 while port 0 sends bank 0 runs of 24 cached keys with 2 to 6
+       idle cycles between them. Port 1 then sends hits of banks 1 to 3
+       every cycle, so the completions of four banks share one lane and
+       bank 0 is left with four credits or fewer. Port 0 may see at most 20
+       hits of bank 0 in a row while the bank has completions waiting.
+       After 16 lost cycles the bank raises ``req_hold``, a register, and
+       the lookups at the pins in the deciding cycle, the next one and the
+       two before it still hit, each four cycles after it was at the pins.
+       The bench reaches exactly 20. The mutant restarts the count while
+       the bank has four credits and reaches 22.
+   * - top 28
+     - bit 33 of the lookup key stuck at 1 in the merge compare of entry 14
+       of bank 0
+     - Phase 15. A new VRF and its complement each get one route over the
+       whole VRF, and no VRF one bit away from either has a route. With the
+       walker stalled, 8 to 19 new keys take the lower entries of bank 0, a
+       key of the VRF takes the next entry, and its eight neighbours one VRF
+       bit away follow while it waits. Each neighbour must be answered
+       NO_ROUTE from its own walk. Between the two VRFs, every entry from 8
+       to 19 holds a waiting key with each VRF bit set and clear.
+
+Each case was run against the mutant applied by hand to a copy of the RTL
+and failed there, and passes on the RTL as it is. The sign-off's mutant
+groups then caught all three in ``test=waiters``. Phases 13 and 14 also
+check that the lookups they count on joined one walk.
+
+The survivors below remain, each for the reason in its row.
 
 .. list-table::
    :header-rows: 1
@@ -183,22 +251,6 @@ which the sequencer change had let through.
    * - mutant
      - change
      - why no run fails
-   * - bank 14
-     - in the pair tree that marks the last waiter when an entry's waiters
-       reach the offer stage, the node over slots 76 to 79 reads as empty
-     - The first of exactly two waiters, one of them in slots 76 to 79, is
-       sent as the last. The entry then frees early, which shows at the
-       ports only when its fill has closed, a new key takes the freed entry
-       and that key's walk returns before the second waiter leaves. That
-       needs 77 waiters in the pool and a completion held back longer than
-       a walk.
-   * - bank 26
-     - bit 2 of the credit count missing from the test for a completion
-       that loses the bus to a hit
-     - While exactly four credits are left the count of lost cycles
-       restarts, so the one-cycle hold after 16 hits comes as many cycles
-       later as the count stays at four. Credits return while hits hold the
-       bus, so the delay is a few cycles and every result stays correct.
    * - top 9
      - test enable of a hit-buffer clock gate stuck at 0
      - shows only with ``scan_en`` at 1, which the scan shift simulation
@@ -209,10 +261,6 @@ which the sequencer change had let through.
    * - top 22
      - one pair of the walker's age compare stuck
      - changes only which request walks first
-   * - top 28
-     - bit 33 of the lookup key stuck at 1 in one entry's merge compare
-     - needs a key whose bit 33 is set, waiting in that one entry, and a key
-       one bit apart that arrives while it waits
    * - top 94
      - the update command register loaded in every state
      - the banks latch it only with ``upd_valid``
@@ -274,7 +322,8 @@ Run times
 
 Wall times of one ``signoff run --only`` group for one level, on the shared
 machine under the load of other jobs. The first two columns are from the
-bench before the cases of section Mutants and its twelfth run.
+bench before the cases of section Mutants and its twelfth run, and the third
+is from the bench before phases 13 to 15 of ``test=waiters``.
 
 .. list-table::
    :header-rows: 1
@@ -282,37 +331,47 @@ bench before the cases of section Mutants and its twelfth run.
    * - group
      - ``-j 4``, earlier
      - ``-j 8``, earlier
-     - ``-j 6``, now
+     - ``-j 6``, earlier
+     - ``-j 2``, now
    * - ``bench``, ``rc_top``
      - 73 s
      - 74 s
      - 89 s
+     - 90 s
    * - ``coverage``, ``rc_top``
      - 82 s
      - 75 s
      - 82 s
+     - 109 s
    * - ``coverage``, ``rc_bank``
      - 86 s
      -
      - 84 s
+     - 106 s
    * - ``mutants``, ``rc_top``
      - 700 s
      -
      - 572 s
+     - 1,278 s
    * - ``mutants``, ``rc_bank``
      - 255 s
      - 181 s
      - 181 s
+     - 261 s
    * - ``make xcheck`` and ``make xcheck-selftest``
      - 63 s
      -
      -
+     -
 
-The twelve bench runs add up to 20.4 s of simulation in the logs of the
-``bench`` group (``test=stale`` 4.1 s, ``test=config`` 3.2 s,
-``test=fill_scan`` 2.9 s, ``test=waiters`` 1.0 s), against the limit of 40 s.
-Most of a group's time is the Verilator build, and most of a mutant group's
-time after that is spent on the proofs of undecided mutants.
+The twelve bench runs add up to 15.8 s of simulation in the logs of the
+``bench`` group (``test=stale`` 2.8 s, ``test=fill_scan`` 2.5 s,
+``test=config`` 2.4 s, ``test=waiters`` 1.5 s), against the limit of 40 s.
+Phases 13 to 15 take ``test=waiters`` from 9,651 to 22,898 cycles and leave
+the other runs as they were. The measurement before them gave 20.4 s under
+another load, with ``test=waiters`` at 1.0 s. Most of a group's time is the
+Verilator build, and most of a mutant group's time after that is spent on the
+proofs of undecided mutants.
 
 Not checked
 -----------

@@ -1236,15 +1236,9 @@
   endtask
 
   // WAITER POOL AND COMPLETIONS
-  // Deep walks of the other banks fill the walker while trie writes stall it, so that a new key
-  // of bank 0 gathers every lookup sent to it before its walk returns. With no walks of bank 0
-  // ahead of it, its waiters take the pool's slots from the lowest up, one per lookup.
-  task automatic gather_waiters(input int count, input int others, input int ahead, input bit second_key);
-    CfgPacket  p;
-    bit [39:0] k;
-    LookupRec  recs[$];
-    longint    last_accept;
-    longint    first_result;
+  // Deep walks of the other banks fill the walker while trie writes stall it
+  task automatic stall_walker(input int others);
+    CfgPacket p;
     p = begin_packet("walker stall", OP_WRITE);
     for (int i = 0; i < 150; i++) model.put(scratch(i % 2, i % 16));
     build(p);
@@ -1256,6 +1250,17 @@
       void'(lookup(1, d));
     end
     tick(12);
+  endtask
+
+  // With the walker stalled, a new key of bank 0 gathers every lookup sent to it before its walk
+  // returns. With no walks of bank 0 ahead of it, its waiters take the pool's slots from the
+  // lowest up, one per lookup.
+  task automatic gather_waiters(input int count, input int others, input int ahead, input bit second_key);
+    bit [39:0] k;
+    LookupRec  recs[$];
+    longint    last_accept;
+    longint    first_result;
+    stall_walker(others);
     for (int i = 0; i < ahead; i++) begin
       bit [39:0] d;
       do d = deep_key(); while (bank_of(d) != 0);
@@ -1278,8 +1283,212 @@
     end
   endtask
 
+  // HIT STREAMS
+  // Each port sends one lookup a cycle from its own repeating pattern, in which b + 1 takes a
+  // cached key of bank b and 0 leaves the cycle idle
+  bit        stream_on[2] = '{default: 0};
+  int        stream_pattern[2][$];
+  bit [39:0] stream_keys[4][$];
+  int        stream_step[2] = '{default: 0};
+
+  task automatic hit_stream();
+    forever begin
+      tick();
+      for (int p = 0; p < 2; p++) begin
+        if (stream_on[p] && port_queue[p].size() == 0) begin
+          int kind;
+          kind = stream_pattern[p][stream_step[p] % stream_pattern[p].size()];
+          stream_step[p]++;
+          if (kind > 0) void'(lookup(p, stream_keys[kind - 1][stream_step[p] % stream_keys[kind - 1].size()]));
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_answered(input LookupRec recs[$], input int limit);
+    longint start;
+    bit     open;
+    start = cycle;
+    do begin
+      open = 1'b0;
+      foreach (recs[i]) open |= !recs[i].answered;
+      if (open) tick();
+    end while (open && cycle - start <= limit);
+    if (open) fail($sformatf("lookups not answered within %0d cycles", limit));
+  endtask
+
+  function automatic bit [39:0] no_route_key_at(input int bank);
+    bit [39:0] k;
+    do k = steer(no_route_key(), bank, rng.below(256)); while (used_key.exists(k));
+    used_key[k] = 1'b1;
+    return k;
+  endfunction
+
+  // TWO WAITERS BESIDE A FULL POOL
+  // Four deep walks of bank 0 take entries 0 to 3 and its walk credits, so that the keys behind
+  // them wait. A deep key, or a key of the same VRF as the next, takes entry 4 and the slots from
+  // 4 on, and a key without a route takes entry 5 and the slots after them. Hits of bank 0 on
+  // port 1 then take two of every three bus cycles.
+  task automatic gather_behind_walks(input int count, input int k_count, input bit same_vrf, output LookupRec hot[$],
+                                     output LookupRec recs[$]);
+    bit [39:0] h;
+    bit [39:0] k;
+    stall_walker(24);
+    for (int i = 0; i < 4; i++) begin
+      do h = deep_key(); while (bank_of(h) != 0);
+      void'(lookup(0, h));
+    end
+    k = no_route_key_at(0);
+    if (same_vrf) begin
+      do h = steer({k[39:32], rng.next32()}, 0, rng.below(256)); while (used_key.exists(h));
+      used_key[h] = 1'b1;
+    end else begin
+      do h = deep_key(); while (bank_of(h) != 0);
+    end
+    for (int i = 0; i < count; i++) hot.push_back(lookup(0, h));
+    for (int i = 0; i < k_count; i++) recs.push_back(lookup(0, k, STATUS_NO_ROUTE));
+    while (port_queue[0].size() > 0) tick();
+    stream_pattern[1] = '{1, 1, 2};
+    stream_on[1] = 1'b1;
+  endtask
+
+  // Every lookup of the list joined one walk
+  function automatic void check_one_walk(input LookupRec recs[$]);
+    longint first_result;
+    first_result = recs[0].result_edge;
+    foreach (recs[i]) if (recs[i].result_edge < first_result) first_result = recs[i].result_edge;
+    if (first_result < recs[recs.size() - 1].accept_edge + 12) begin
+      fail($sformatf("bench: first result at %0d, before the last lookup (accepted at %0d) could join its walk",
+                     first_result, recs[recs.size() - 1].accept_edge));
+    end
+  endfunction
+
+  task automatic check_gathered(input LookupRec recs[$]);
+    wait_answered(recs, 4000);
+    check_one_walk(recs);
+    stream_on[1] = 1'b0;
+    drain(4000);
+    settle();
+  endtask
+
+  // The key without a route has two or three waiters, the last in slot 76, and its result closes
+  // its entry as it arrives. Its last waiter leaves at least two cycles after the one before it,
+  // and only then may the entry free. The same entry then takes another key without a route that
+  // gathers 8 waiters behind 40 of a key of its VRF, whose walk returns first. While those 40 are
+  // answered, new keys with a route take each entry that frees, and the 8 must still be answered
+  // from their own walk.
+  task automatic two_waiters(input int count);
+    LookupRec hot[$];
+    LookupRec recs[$];
+    gather_behind_walks(73 - count, count, 1'b0, hot, recs);
+    foreach (recs[i]) hot.push_back(recs[i]);
+    check_gathered(hot);
+    hot.delete();
+    recs.delete();
+    gather_behind_walks(40, 8, 1'b1, hot, recs);
+    for (int i = 0; i < 20; i++) begin
+      void'(lookup(0, key_at(0, rng.below(256))));
+      tick(4);
+    end
+    check_gathered(recs);
+  endtask
+
+  // KEYS ONE VRF BIT APART IN THE HIGHER ENTRIES
+  // With the walker stalled, new keys of bank 0 take entries 0 to ahead - 1, and a key of VRF v,
+  // which has one route over all of it, takes entry ahead. Eight keys, each one VRF bit away from
+  // it and without a route, follow while it waits and must each get their own walk.
+  task automatic vrf_neighbours(input int ahead, input int v);
+    bit [39:0] k;
+    stall_walker(12);
+    for (int i = 0; i < ahead; i++) void'(lookup(0, key_at(0, rng.below(256))));
+    do k = steer({v[7:0], rng.next32()}, 0, rng.below(256)); while (used_key.exists(k));
+    used_key[k] = 1'b1;
+    void'(lookup(0, k, STATUS_WALKED));
+    while (port_queue[0].size() > 0) tick();
+    tick(2);
+    for (int b = 32; b < 40; b++) void'(lookup(0, k ^ (40'h1 << b), STATUS_NO_ROUTE));
+    drain(4000);
+    settle();
+  endtask
+
+  // COMPLETIONS AGAINST A STREAM OF HITS
+  // Deep keys of all four banks gather 20 waiters each for port 1 behind deep walks that hold the
+  // walk credits, while port 0 sends bank 0 runs of 24 cached keys with a few idle cycles between
+  // them. Port 1 then sends hits of banks 1 to 3 every cycle, so that its completions share one
+  // lane and bank 0 gets its credits back late. A completion that has lost the bus to 16 hits in a
+  // row holds the bank's lookups for one cycle, and the lookups already at or inside the bank add
+  // at most 4 hits, so port 0 may see at most 20 hits of bank 0 in a row while bank 0 has a
+  // completion waiting.
+  task automatic completions_under_hits(input int gaps[$]);
+    bit [39:0] k[4];
+    LookupRec  piles[4][$];
+    longint    first_seen;
+    longint    start;
+    int        run;
+    longint    run_start;
+    int        longest;
+    int        left;
+    bit        open;
+    stall_walker(24);
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < 4; i++) begin
+        bit [39:0] d;
+        do d = deep_key(); while (bank_of(d) != b);
+        void'(lookup(0, d));
+      end
+    end
+    for (int b = 0; b < 4; b++) begin
+      do k[b] = deep_key(); while (bank_of(k[b]) != b);
+    end
+    for (int i = 0; i < 20; i++) begin
+      for (int b = 1; b <= 4; b++) piles[b % 4].push_back(lookup(1, k[b % 4]));
+    end
+    while (port_queue[0].size() > 0) tick();
+    stream_pattern[0].delete();
+    foreach (gaps[i]) begin
+      for (int t = 0; t < 24; t++) stream_pattern[0].push_back(1);
+      for (int t = 0; t < gaps[i]; t++) stream_pattern[0].push_back(0);
+    end
+    stream_pattern[1] = '{2, 3, 4};
+    stream_step = '{default: 0};
+    stream_on[0] = 1'b1;
+    while (port_queue[1].size() > 0) tick();
+    stream_on[1] = 1'b1;
+    first_seen = -1;
+    run = 0;
+    run_start = 0;
+    longest = 0;
+    start = cycle;
+    do begin
+      tick();
+      left = 0;
+      open = 1'b0;
+      for (int b = 0; b < 4; b++) foreach (piles[b][i]) open |= !piles[b][i].answered;
+      foreach (piles[0][i]) left += !piles[0][i].answered;
+      if (first_seen < 0 && left < 20) first_seen = cycle;
+      if ((rsp_valid[0] === 1'b1 && rsp_status[0] == STATUS_HIT) || (rsp_valid[1] === 1'b1 && rsp_status[1] == STATUS_HIT)) begin
+        if (run == 0) run_start = cycle;
+        run++;
+        if (first_seen >= 0 && run_start >= first_seen && left > 10) begin
+          if (run > longest) longest = run;
+          if (run == 21) fail($sformatf("%0d hits of bank 0 in a row from cycle %0d, with %0d completions of the bank still to come", run, run_start, left));
+        end
+      end else begin
+        run = 0;
+      end
+    end while (open && cycle - start <= 6000);
+    stream_on = '{0, 0};
+    if (open) fail("completions against a stream of hits: lookups not answered within 6000 cycles");
+    drain(4000);
+    settle();
+    check_one_walk(piles[0]);
+    note($sformatf("completions against a stream of hits: at most %0d hits of bank 0 in a row while it had completions waiting", longest));
+  endtask
+
   task automatic test_waiters();
     LookupRec recs[$];
+    int       v;
+    bit       clear;
     cycle_limit = 60000;
     setup_tables(8, 6, 1'b0);
     setup_scratch();
@@ -1307,4 +1516,48 @@
     gather_waiters(80, 24, 4, 1'b1);
     gather_waiters(84, 24, 8, 1'b1);
     report_phase("80 and more waiters of one key", 12);
+
+    // fresh deep keys for the walker stalls below, and cached keys of every bank for the hit
+    // streams
+    setup_tables(4, 6, 1'b0);
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < 8; i++) begin
+        stream_keys[b].push_back(key_at(b, 32 * i + rng.below(32)));
+        void'(lookup(b % 2, stream_keys[b][i], STATUS_WALKED));
+      end
+    end
+    drain();
+    fork
+      hit_stream();
+    join_none
+
+    phase = 13;
+    two_waiters(2);
+    two_waiters(3);
+    report_phase("two waiters beside a full pool", 13);
+
+    phase = 14;
+    completions_under_hits('{2, 4, 6, 3, 5});
+    completions_under_hits('{5, 3, 6, 2, 4});
+    completions_under_hits('{4, 6, 2, 5, 3});
+    report_phase("completions against a stream of hits", 14);
+
+    // VRF v and its complement each hold one route over the whole VRF, and no VRF one bit away
+    // from either has a route
+    phase = 15;
+    do begin
+      v = rng.range(1, 254);
+      clear = (model.newest().vrf[v] == null) && (model.newest().vrf[v ^ 255] == null);
+      for (int b = 0; b < 8; b++) begin
+        clear &= (model.newest().vrf[v ^ (1 << b)] == null) && !model.raw[v ^ (1 << b)];
+        clear &= (model.newest().vrf[v ^ 255 ^ (1 << b)] == null) && !model.raw[v ^ 255 ^ (1 << b)];
+      end
+    end while (!clear);
+    add_route_now(v, 32'h0, 0);
+    add_route_now(v ^ 255, 32'h0, 0);
+    for (int ahead = 8; ahead < 20; ahead++) begin
+      vrf_neighbours(ahead, v);
+      vrf_neighbours(ahead, v ^ 255);
+    end
+    report_phase("keys one VRF bit apart", 15);
   endtask
