@@ -146,12 +146,15 @@ scan_swap $scan_flop_map $scan_enable_port
 # PASS-THROUGH PORT BUFFERS
 # The bus ports get their buffers here, so that each buffer joins its stage's region below.
 # Their port nets are marked dont_touch, which keeps the placement step from buffering them again.
+# The new names carry no brackets: a bus index inside a name (pbw_in_data[192]_buffer) did not
+# match between the written netlist and SPEF, which left 2,208 nets without parasitics (R3).
 proc buffer_port {port master} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
   set port_net [$bterm getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "${port}_buffer"]
-  set inner_net [odb::dbNet_create $block "${port}_buffered"]
+  set stem [regsub -all {[^A-Za-z0-9_]} $port _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "${stem}_buffer"]
+  set inner_net [odb::dbNet_create $block "${stem}_buffered"]
   foreach iterm [$port_net getITerms] {
     $iterm disconnect
     $iterm connect $inner_net

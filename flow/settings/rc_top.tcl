@@ -216,8 +216,8 @@ set block_root_stage 25                ;# ps, delay of one root delay buffer
 set routing_adjustments {M2 0.4 M3 0.2 M4 0.2 M5 0.15 M6 0.0 M7 0.1}
 set congestion_iterations 100
 # The top's detailed route (R2, ten threads) had 4 violations left after its 18th iteration
-# (2 h 23 min), 3 from its 29th, and took 46, 35 and 54 minutes for its 39th, 40th and 42nd;
-# the router writes nothing until it stops. The last iteration is the 20th (index 20).
+# (2 h 23 min) and 3 from its 32nd, and took 46, 35 and 54 minutes for its 43rd, 44th and
+# 46th. The router writes nothing until it stops.
 set route_end_iteration 20
 set grt_setup_after_hold 1              ;# hold buffers lengthened setup paths again (G3 to G4r)
 # The ECO routes again the nets of changed cells and of the cells within this many um of them,
