@@ -723,3 +723,113 @@ its 19 figures are now the ones in ``runs/signoff.csv``.
    :width: 480
 
    The bank after the ECO stage's route and fill in run B17 (commit 41675d4).
+
+Gated leaves cut at the tree (B19)
+----------------------------------
+
+The clock pins over the slew bar in B17e sit on eleven leaves: eight gated leaves, where one
+``BUFx12f`` at the centre drives the 22 flops of a gate spread over up to 76 um, one
+register leaf of 14 flops stretched 45 um along the column, and the two macro clock wires
+up the pin gaps. Read with B17e's extraction at SS, 19 leaves have a clock pin over 60 ps.
+
+B19 cut each gated leaf along its longer side into groups of at most 30 um, one buffer at
+each group's centre (88 gated nets, 183 leaf buffers). The tree's hold repair then stopped
+at the resizer's default bound of 20% of the instances (5,858 buffers, RSZ-0060) and
+passed with a bound of 25% (5,873 buffers), with setup +2.0 ps and hold +7.7 ps on the
+estimate. Global route was worse than B17's in every figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - at global route
+     - B17
+     - B19
+   * - setup at SS before and after repair
+     - -144.9 ps, -19.3 ps
+     - -287.0 ps, -152.1 ps
+   * - hold at FF
+     - -49.2 ps
+     - -129.2 ps
+   * - wire
+     - 300,876 um
+     - 303,419 um
+
+The largest misses come from the root trunk ``clknet_0_core_clk_regs``, which the global
+router sent round the congested centre: its guides span about 100 um more than B17's for
+the same 74 um half perimeter, and ``clkbuf_2_3_0_core_clk_regs/A`` sees 404 ps of slew.
+The tree's own change to the gated leaves did not cause that detour, but a small change to
+the placement of the tree moves the router's detours of clock nets, and a run is judged at
+global route. B19 was stopped before detailed route and not kept.
+
+Second ECO round on B17e (E2)
+-----------------------------
+
+E2 ran the ECO stage once more on B17e's database and extraction. It found 4 slew misses
+(the buffers that B17e's hold repair had put on ``_38238_``'s net among them), 3 setup
+endpoints, fixed by sizing, and 184 hold endpoints at the 8 ps margin, for 213 buffers; its
+route ended clean after 14 iterations. Sign-off, stopped once slack and electrical had been
+read, was worse than B17e's: setup -37.1 ps at SS on 14 endpoints, a hold miss of
+-21.9 ps at every corner, and 5 pins over the slew bar. The hold miss is a scan shift from
+``u_miss.picked_select_q[21]`` straight to ``u_fill.nexthop_q[10]/SI``. Its clocks are as
+in B17e (capture at 357.7 and 358.3 ps at SS), but the register's output, which drove ten
+loads and 20.6 fF in B17e, drove three and 3.2 fF after E2's slew repair had buffered the
+rest, and its delay fell from 137.8 to 75.1 ps. The hold repair that followed had timed the
+changed net on its old extraction: a net that the resizer changes keeps the SPEF's values
+unless the resizer has estimates of its own. With ``estimate_parasitics -global_routing``
+after the incremental global route has started and the SPEF read over it, a probe on B17e
+read the same worst and total slack as on the SPEF alone, and after the slew repair its
+worst hold read -32.0 ps, down from -12.1 ps, so that the hold repair which follows sees
+what the slew repair did. The ECO stage now reads the extraction that way.
+
+Clock leaves cut in the ECO stage (E3)
+--------------------------------------
+
+E3 cut every clock leaf whose slowest pin saw more than 60 ps at SS on the extraction in
+two, along its longer side, with a copy of the leaf's buffer at the far half's centre,
+ahead of the repair (19 leaves: 18 gated leaves and ``clknet_leaf_2_core_clk_regs``). The
+round found 1,053 hold endpoints and inserted 2,355 buffers. Its route did not converge: after
+21 iterations it stood at 29 to 52 violations, shorts and spacing on M1, both in a first
+run that kept the wires of the clock nets beside the changed cells and in a second that
+routed them again. The estimator also refuses a net changed outside the resizer (EST-0104 after
+an estimate from placement, EST-0005 after one from global route), so the cut leaves would
+have been repaired on their old extraction. The cut was taken out of the stage and is open.
+
+ECO with its changed nets estimated (E4)
+----------------------------------------
+
+E4 ran the ECO stage with the estimate on B17's route, with nothing else changed from B17e.
+Its repair found 15 slew misses (30 buffers), 15 setup endpoints (18 cells sized, 4 pin
+swaps) and 988 hold endpoints, for 1,358 hold buffers where B17e's stage had inserted 2,052
+on the old extraction. Its route ended clean after 35 iterations (2,365 s for the stage).
+Sign-off through the final stage, GDS and views, with the bank's configuration and only its
+file paths changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - B17e
+     - E4
+   * - setup at SS
+     - -12.1 ps (3 endpoints)
+     - -15.9 ps (7 endpoints, ``u_miss.picked_select_q[8]`` to ``u_miss.miss_key[11]``)
+   * - hold
+     - -12.1 ps at FF (19 endpoints)
+     - met at every corner
+   * - signal slew at SS
+     - 2 pins over 320 ps
+     - none
+   * - port register skew at SS, TT, FF
+     - 48.8, 44.9, 44.9 ps
+     - 56.1, 43.7, 43.2 ps
+   * - clock pin slew at TT
+     - 76.7 ps on 49 pins
+     - 82.0 ps on 57 pins
+   * - cell area
+     - 4,785.5 um2
+     - 4,772.6 um2
+
+DRC, LVS, routing and the other checks pass as in B17e. A second round on E4's database
+(E5) stopped in its slew repair, because the estimate found no complete global route for a
+net of the first round's (RSZ-0074: "found route to 6 pins, expected 7"), so the stage keeps
+one round.

@@ -493,7 +493,7 @@ The pictures and report excerpts here are copied from the build by ``make record
      - -329.7 at global route
      - -190.3 at global route (bank paths left out of repair)
      - 0
-     - 26,692 after the first iteration, 3 from the 30th to the 50th
+     - 26,692 after the first iteration, 3 from the 32nd to the 50th
      - not counted
      - a89d93e (route script), G4r's database
      - :doc:`top_backend`
@@ -510,3 +510,48 @@ The pictures and report excerpts here are copied from the build by ``make record
      - 4,785.5 (2,052 hold buffers in the ECO)
      - 4cece30
      - :doc:`bank_backend`
+   * - B19
+     - rc_bank, gated leaves cut into groups of 30 um at the tree, hold buffers up to 25%
+     - global route (stopped)
+     - -287.0 before repair, -152.1 after
+     -
+     - -129.2
+     - none
+     -
+     - not counted (5,873 hold buffers at the tree)
+     - ec749fd with the tree change of the run (not kept)
+     - :doc:`bank_backend`
+   * - E2
+     - rc_bank, a second ECO round on B17e
+     - sign-off run (stopped after slack and electrical)
+     - -37.1 at sign-off
+     -
+     - -21.9 at sign-off (every corner)
+     - none
+     - 0 after 14 iterations
+     - 213 more hold buffers
+     - ec749fd (ECO script of 4cece30)
+     - :doc:`bank_backend`
+   * - E3
+     - rc_bank, B17's route with clock leaves cut in the ECO stage (two runs)
+     - ECO route (stopped)
+     - -74.2 before the ECO
+     -
+     - -53.6 before the ECO
+     - none
+     - 29 to 52 after 21 iterations
+     - 2,355 hold buffers
+     - not committed (the cut)
+     - :doc:`bank_backend`
+   * - R3
+     - rc_top, detailed route of G4r at ten threads, ending after its 20th iteration;
+       final stage without ECO, GDS with B17e's bank, sign-off and own checks
+     - sign-off run (SIGNOFF FAIL: 16 checks pass)
+     - -258.4 extracted, routed bank views
+     - -73,061.9
+     - -32.6 extracted
+     - 0
+     - 4 (3 shorts, one M3 spacing)
+     - 9,984 standard cells (171,426 instances with fill)
+     - ec749fd (route script), G4r's database
+     - :doc:`top_backend`

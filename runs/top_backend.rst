@@ -481,10 +481,153 @@ commit a89d93e, whose route script is R1's. Its first iteration ended with the
 same 26,692 violations in 23 minutes (R1: 55 minutes), at 26 to 30 GB. The
 counts after each later iteration were 6,393, 4,833, 1,323, 885, 677, 570, 401,
 328, 326, 221, 79, 37, 35 (three times), 8 (twice), 4 (eleven times) and 3 from
-the 30th iteration on, through the 50th. The second to fourth iterations took
+the 32nd iteration on, through the 50th (the router's own numbers, which skip
+the 22nd, 28th, 29th, 36th, 47th and 48th). The second to fourth iterations took
 30, 16 and 11 minutes; the late ones took one to five minutes each, except the
 43rd, 44th and 46th, which took 46, 35 and 54 minutes on one or a few of their
 workers. The route was in its 51st iteration when these records
 were written. The router stops after its
 64th iteration at the latest, and only then writes the database, so the top has
 no routed database, GDS or sign-off run yet.
+
+Detailed route that ends (R3), final stage and GDS
+--------------------------------------------------
+
+R3 ran the route stage of commit ec749fd on G4r's database at ten threads, with the last
+iteration set to the 20th. Its counts matched R2's iteration for iteration (26,692 after
+the first, 4 from the 18th), so the router repeats exactly at a fixed thread count. It
+stopped after the 20th iteration with 4 violations in 2 h 39 min (R2 had reached the same
+point in about 2 h 27 min, with fewer other runs on the machine), at 24 to 30 GB, and wrote
+the database and its SPEF. The four are in the pass-through's input corner:
+
+.. code-block:: text
+
+   violation type: Short          net:u_passthru.stage1_data\[213\] net:VDD   on Layer M4
+   violation type: Short          net:pbw_in_data[301] net:pbw_in_data[498]_buffered   on Layer M2
+   violation type: Short          net:VSS net:pbw_in_data[283]   on Layer M4
+   violation type: Metal Spacing  net:VDD net:net29656   on Layer M3
+
+The final stage (fill, netlist, extraction and reports, without the ECO stage) took 103 s
+and the GDS, with B17e's bank layout merged, 13 s. Timed on the extracted parasitics
+against B17e's routed bank views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - G4r, global route, placed bank views
+     - R3, extracted, routed bank views
+   * - setup at SS
+     - -35.3 ps
+     - -258.4 ps (``u_bank0/rsp_port`` to ``u_resp_merge.done_port[0][5]``),
+       TNS -73,061.9 ps
+   * - hold at FF
+     - -190.3 ps (paths from the banks left out of repair)
+     - -32.6 ps (``u_walker.g_miss[3].g_slot[0].stored[*]``)
+   * - clock pin slew at SS
+     -
+     - 124.8 ps (``u_walker.exit_slot[19]_reg/CLK``)
+   * - signal slew at SS
+     -
+     - 495 ps at ``pbw_in_side[15]``, the pass-through inputs
+
+The setup miss is the banks' outputs. The top's tree was built against the placed bank's
+views, whose arcs start at the bank pin with ideal clocks inside the bank (``rsp_port``
+122 ps at SS), and it put the bank clock pins 164 ps, the middle of those views' clock tree
+paths, ahead of the top's registers. The routed views' arcs carry the bank's own tree
+(``rsp_port`` 351 ps, clock tree paths 160 to 267 ps), so every path from a bank comes about
+230 ps later than the tree was balanced for. The top's tree has to be built again against
+the routed views, with the hold repair no longer leaving the banks' paths out. The clock pin
+slew is the top's leaves, estimated on M5 while they route on M3 as the bank's did.
+
+Whole sign-off run of the top (R3)
+----------------------------------
+
+The top's sign-off configuration, with its file paths pointed at R3's final database and GDS
+and at B17e's hand-off views and layout, ran every check in 31 minutes at ten threads:
+SIGNOFF FAIL, 16 checks pass (lock, design, bench, coverage, mutants, gatesim, size,
+placement, grid, crossings, corners, macros, exceptions, constrained, sdc, goals). The others,
+with what was read of each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - check
+     - finding
+     - cause
+   * - slack
+     - setup -258.4 ps at SS (562 endpoints), hold -32.6 ps at FF (484 endpoints, the worst
+       ``pbw_in_data[120]`` to ``u_passthru.stage1_data[120]``)
+     - the tree balanced against the placed bank views; no ECO stage on the top
+   * - clocks
+     - port register skew 127.2 ps (``core_clk``) and 143.2 ps (``pb_clk``) at SS, clock
+       pin slew 121.8 ps at TT on 63 pins
+     - leaves estimated on M5
+   * - electrical
+     - 114 pins over the slew bar at SS, the worst the pass-through inputs (495 ps);
+       ``scan_out[4]`` to ``scan_out[7]`` meet logic with no port buffer
+     - pass-through input wires; the top was placed before scan stitching put a buffer on
+       every scan port
+   * - structure, equiv, rtl
+     - ``scan_out[0]`` has two drivers, and 25 tied data inputs of the root table's SRAM
+       are on that net; the 16 bank ``scan_in`` pins differ from the synthesized netlist
+       (equiv); 40 walker counters undecided (rtl)
+     - the top was placed before the fix that keeps a scan port's name off the tie net;
+       the bank scan pins are driven by the top's chains
+   * - routing, lvs, drc
+     - the router's 4 violations: 3 shorts and one M3 spacing, seen by DRC as 4 bent M4
+       shapes
+     - route ended at its 20th iteration
+   * - parasitics, power, ir
+     - 2,208 of 67,783 loaded nets without parasitics, every one named a pass-through port
+       buffer's (``pbw_out_side[9]_buffered``); power and IR stop on
+       ``pbw_in_data\[192\]_buffer``, which the parasitics do not fit
+     - names with a bus index inside them; not yet traced further
+   * - levels, record
+     - the bank's GDS has no passing run of its own; no ``runs/signoff.csv`` row for the top
+     - the bank is OPEN; the top has not been run with ``--record``
+
+The scan chains of the top's final netlist pass the scan shift simulation (all 18 chains,
+55 items, through the banks' netlist), and its SLVT share is 0.2% (123 of 67,155 cells).
+The channels stay at 11.99 um.
+
+Flat timing and the project's own checks on the routed levels (R3 with B17e)
+----------------------------------------------------------------------------
+
+``make own-checks`` ran on R3's final netlist and SPEF with B17e's (the bank's hand-off
+views for the top's clock check). Flat timing reads both netlists into one timer, with the
+bank's SPEF under each of the four copies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - worst slack
+     - worst across a partition boundary
+   * - func, setup at SS
+     - -502.3 ps (TNS -250,620 ps)
+     - -340.8 ps, ``u_bank2/u_miss.result_queue_q[2]`` to ``scan_out[11]``; then
+       ``u_bank0/rsp_port_reg`` to ``u_resp_merge.done_port[0][5]`` at -260.2 ps
+   * - shift, setup at SS
+     - +1,668.8 ps
+     - +6,876.2 ps
+   * - func, hold at FF
+     - -287.4 ps
+     - -212.7 ps, ``scan_en`` to the banks' ``SE`` pins
+   * - shift, hold at FF
+     - -259.1 ps
+     - -16.4 ps, ``bank_rst_n[1]_reg`` to ``u_bank1/rst_reg``
+
+The bank-output paths read as at the top alone (-260.2 ps flat against -258.4 ps on the
+views). The clock check across the boundary fails too: the banks' registers sit 57.3 to
+80.0 ps after the mean of the top's registers (at most 41.7 ps), and the bank's own
+registers spread over 96.6 ps. The scan shift simulation passes on all 4 bank chains and all
+18 top chains (55 items), the SLVT share is 0.0% in the bank and 0.2% at the top, the bank's
+utilization outside its macros is 50.1% after routing, and both channels are 11.99 um.
+
+.. figure:: rc_top_route.png
+   :width: 480
+
+   The top after R3's route and the final stage's fill (commit ec749fd's route stage on
+   G4r's database), supplies hidden.

@@ -29,6 +29,12 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 
 # EXTRACTED PARASITICS
+# Nets that the repair changes are estimated from the incremental global route, and the rest
+# keep their extracted values, read over the estimate. Without the estimate a changed net kept
+# its old extraction: a round that put most of a register's ten loads behind a new buffer still
+# timed its output at about 20 fF, and its scan shift missed hold by 22 ps once extracted (E2).
+global_route -start_incremental
+estimate_parasitics -global_routing
 foreach corner [list $slow_corner $fast_corner] {
   read_spef -corner $corner $build_dir/5_route.spef
 }
@@ -52,7 +58,6 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 # Rebuffering on the extracted parasitics stopped the resizer (signal 11 in makeBufferedNet),
 # so setup is repaired by sizing and pin swaps.
@@ -105,9 +110,9 @@ global_route -end_incremental
 # Nets on the cells beside a changed cell, in its row and the rows above and below, lose their
 # wires too, once the global router has routed the changed nets: a net that loses its wires
 # while the router is in incremental mode is routed again by it, one net after another (B17's
-# ECO spent 50 min there and was stopped). Routing only the changed nets had stopped on an untouched neighbour's pin without an
-# access point (DRT-1231), and routing every net again from the guides, with 2,022 hold buffers,
-# had not converged after 40 iterations (B16).
+# ECO spent 50 min there and was stopped). Routing only the changed nets had stopped on an
+# untouched neighbour's pin without an access point (DRT-1231), and routing every net again
+# from the guides, with 2,022 hold buffers, had not converged after 40 iterations (B16).
 set dbu [$block getDbUnitsPerMicron]
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
