@@ -829,7 +829,11 @@ file paths changed:
      - 4,785.5 um2
      - 4,772.6 um2
 
-DRC, LVS, routing and the other checks pass as in B17e. A second round on E4's database
+DRC, LVS, routing and the other checks pass as in B17e. The committed configuration on E4's
+files (``signoff run signoff/rc_bank.toml --record``, commit c550a07 with E4's rows in
+``signoff/pending``) gave SIGNOFF OPEN: 25 checks pass, electrical among them, and slack
+and clocks are open, with IR drop 0.32% and power 39.8 mW; its figures replace B17e's in
+``runs/signoff.csv``. A second round on E4's database
 (E5) stopped in its slew repair, because the estimate found no complete global route for a
 net of the first round's (RSZ-0074: "found route to 6 pins, expected 7"), so the stage keeps
 one round.

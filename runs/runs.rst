@@ -546,7 +546,8 @@ The pictures and report excerpts here are copied from the build by ``make record
    * - R3
      - rc_top, detailed route of G4r at ten threads, ending after its 20th iteration;
        final stage without ECO, GDS with B17e's bank, sign-off and own checks
-     - sign-off run (SIGNOFF FAIL: 16 checks pass)
+     - sign-off run (SIGNOFF FAIL: 16 checks pass; recorded through the committed
+       configuration with the pending rows: SIGNOFF OPEN)
      - -258.4 extracted, routed bank views
      - -73,061.9
      - -32.6 extracted
@@ -554,4 +555,28 @@ The pictures and report excerpts here are copied from the build by ``make record
      - 4 (3 shorts, one M3 spacing)
      - 9,984 standard cells (171,426 instances with fill)
      - ec749fd (route script), G4r's database
+     - :doc:`top_backend`
+   * - E4
+     - rc_bank, B17's route through the ECO stage with its changed nets estimated; fill,
+       GDS, views
+     - sign-off run, recorded (SIGNOFF OPEN: 25 checks pass; slack and clocks open)
+     - -74.2 before the ECO, -15.9 after
+     - -484.9 before the ECO, -51.3 after
+     - -53.6 before the ECO, met after
+     - none
+     - 0 after the ECO's 35 iterations
+     - 4,772.6 (1,358 hold buffers in the ECO)
+     - c550a07
+     - :doc:`bank_backend`
+   * - G5
+     - rc_top, C9's placement, tree against B17e's views, clock wires estimated on M3,
+       hold repair over the banks' paths
+     - global route (legalization failed after hold repair)
+     - -163.4 after the tree, -174.7 at global route
+     - -35,883 after the tree
+     - -30.5 after the tree, -43.1 at global route
+     - 0
+     -
+     - not counted (15,347 hold buffers at the tree)
+     - 7f620cf with the settings of the run
      - :doc:`top_backend`

@@ -5,16 +5,35 @@ rc_bank,bench_lookups_per_cycle,2
 rc_bank,bench_lookups_per_cycle_random,1.999
 rc_bank,bench_walks_per_cycle,0.7006
 rc_bank,bench_walks_per_cycle_deep,0.5044
-rc_bank,cell_area_um2,4785.54
+rc_bank,cell_area_um2,4772.63
 rc_bank,core_area_um2,13885.7
 rc_bank,die_area_um2,14148
 rc_bank,excepted_endpoints,11180
 rc_bank,exceptions,3
-rc_bank,hold_slack_ns,-0.012073
+rc_bank,hold_slack_ns,0.000943
 rc_bank,multicycles,7
 rc_bank,period_ns,0.833
-rc_bank,power_mw,39.8235
-rc_bank,setup_slack_ns,-0.012081
+rc_bank,power_mw,39.8377
+rc_bank,setup_slack_ns,-0.015893
 rc_bank,synth_cells,22929
 rc_bank,timed_endpoints,28610
-rc_bank,wire_length_um,245519
+rc_bank,wire_length_um,245491
+rc_top,bench_cycles,13626
+rc_top,bench_hit_latency_max,8
+rc_top,bench_lookups_per_cycle,2
+rc_top,bench_lookups_per_cycle_random,1.999
+rc_top,bench_walks_per_cycle,0.7006
+rc_top,bench_walks_per_cycle_deep,0.5044
+rc_top,cell_area_um2,9984.05
+rc_top,core_area_um2,99580.5
+rc_top,die_area_um2,100962
+rc_top,excepted_endpoints,44636
+rc_top,exceptions,18
+rc_top,hold_slack_ns,-0.032638
+rc_top,max_delays_ns,7.165
+rc_top,multicycles,7
+rc_top,period_ns,0.833
+rc_top,setup_slack_ns,-0.258392
+rc_top,synth_cells,41683
+rc_top,timed_endpoints,58814
+rc_top,wire_length_um,937062

@@ -588,6 +588,12 @@ with what was read of each:
      - the bank's GDS has no passing run of its own; no ``runs/signoff.csv`` row for the top
      - the bank is OPEN; the top has not been run with ``--record``
 
+The committed configuration, with the banks' scan inputs held at 0 in functional
+comparison (they are tied in the RTL and driven by the top's chain segments in the layout)
+and the rows above in ``signoff/pending``, then gave SIGNOFF OPEN with ``--record`` on the
+same files: 16 checks pass, 13 are open, and equivalence now differs only on the 25 SRAM
+inputs. Its figures are the top's rows in ``runs/signoff.csv``.
+
 The scan chains of the top's final netlist pass the scan shift simulation (all 18 chains,
 55 items, through the banks' netlist), and its SLVT share is 0.2% (123 of 67,155 cells).
 The channels stay at 11.99 um.
@@ -631,3 +637,32 @@ utilization outside its macros is 50.1% after routing, and both channels are 11.
 
    The top after R3's route and the final stage's fill (commit ec749fd's route stage on
    G4r's database), supplies hidden.
+
+Tree against the routed bank's views (G5, probe)
+------------------------------------------------
+
+G5 built the top's tree again on C9's placement (P15), against B17e's hand-off views, with
+two settings changed from C9: the clock wires estimated on M3, as the bank's and R3's leaves
+route, and the hold repair no longer leaving out the paths from the banks. The feed put the
+bank pins due at 336.2 ps for an insertion of 213.5 ps (C9: 362.1 ps for 164.0 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - C9 (placed bank views)
+     - G5 (routed bank views)
+   * - the tree
+     - setup -41.0 ps, hold -82.6 ps (banks' paths left out), clock pin slew 58.9 ps
+     - setup -163.4 ps, hold -30.5 ps with 15,347 hold buffers, clock pin slew 55.9 ps
+   * - global route
+     - no overflow (G3), setup -35.3 ps after repair (G4r)
+     - no overflow, 1,107,214 um of wire; setup -174.7 ps after repair (474 endpoints);
+       hold stopped at -43.1 ps after 163 buffers (RSZ-0064)
+
+The worst setup paths run from the banks' outputs into ``u_resp_merge`` (the done gates and
+``done_port`` registers of bank 3), whose logic after the bank pin takes about 700 ps in R3,
+more than the 500 ps that the bank's budget leaves outside it. Legalization after the hold
+repair then failed (DPL-0036) on 276 cells, scan-enable, hold and pass-through clock buffers
+among them, so G5 has no global-route database. The top's next pass needs that logic cut or
+its budget moved, and room for the buffers in the pass-through regions.
