@@ -719,10 +719,6 @@ OPEN with ``signoff run signoff/rc_bank.toml --record`` at commit 5fc04df: 24
 checks pass, slack, clocks and electrical are open with the figures above, and
 its 19 figures are now the ones in ``runs/signoff.csv``.
 
-.. figure:: rc_bank_route.png
-   :width: 480
-
-   The bank after the ECO stage's route and fill in run B17 (commit 41675d4).
 
 Gated leaves cut at the tree (B19)
 ----------------------------------
@@ -833,7 +829,17 @@ DRC, LVS, routing and the other checks pass as in B17e. The committed configurat
 files (``signoff run signoff/rc_bank.toml --record``, commit c550a07 with E4's rows in
 ``signoff/pending``) gave SIGNOFF OPEN: 25 checks pass, electrical among them, and slack
 and clocks are open, with IR drop 0.32% and power 39.8 mW; its figures replace B17e's in
-``runs/signoff.csv``. A second round on E4's database
+``runs/signoff.csv``. The project's own checks on E4's final netlist and SPEF: the scan
+shift simulation passes on all four chains (13 items), the SLVT share is 14 of 32,327
+cells, the utilization outside the macros is 50.0%, and the clock skew check fails with the
+registers' arrivals from 255.3 to 360.1 ps at SS (104.8 ps; B17e: 96.6 ps). A second round
+on E4's database
 (E5) stopped in its slew repair, because the estimate found no complete global route for a
 net of the first round's (RSZ-0074: "found route to 6 pins, expected 7"), so the stage keeps
 one round.
+
+.. figure:: rc_bank_route.png
+   :width: 480
+
+   The bank after the ECO stage's route and fill in run E4 (B17's route through the ECO
+   stage of commit c550a07).

@@ -70,13 +70,13 @@ levels (R3 with B17e's bank). Each row names the run that gave its figure, and t
 | bank cells, base | about 23,000 | 22,934 at synthesis (23,331 before the one-hot miss key select), 24,292 placed | `runs/size.rst`, B13, B14 |
 | bank cells, final | about 25,000 (corrected to 29,000) | 28,867 at synthesis (29,332 before the one-hot select), 30,742 placed | `make synth-bank-final`, F2 |
 | top cells of its own | about 17,000 (corrected to 41,000) | 41,261 at synthesis, 46,782 placed | P13 |
-| bank utilization outside the macros | 54% final, base about 50% | final 53.7% and 54.1%, base 42.2% | F1, F2, B10 |
+| bank utilization outside the macros | 54% final, base about 50% | final 53.7% and 54.1% placed, base 42.2% placed and 50.0% routed | F1, F2, B10, E4 |
 | outline | about 1.3:1, frozen at RTL freeze | bank 108 x 131 um, die 365.5 x 276.2 um (100,962 um2, 1.32:1), frozen | `make floorplan-top` |
 | channels between partitions | at most 12 um | 11.99 um | `make channels` |
-| SLVT share | at most 35% | top 123 of 67,155 cells (0.2%, R3), bank 13 of 32,515 (B17e) | `make slvt-share` |
+| SLVT share | at most 35% | top 123 of 67,155 cells (0.2%, R3), bank 14 of 32,327 (E4) | `make slvt-share` |
 | scan chains, shift and capture | every chain | all 4 bank chains and all 18 top chains pass on the routed netlists | R3 with B17e (`make scan-sim`) |
 | static IR drop | 0.5% bank, 2.5% top | bank 0.32% (ideal supplies at its M5 pins); top with its bumps stopped on the parasitics of the pass-through port buffers | E4, R3 |
-| clock skew at the bank's registers | 41.7 ps (5% of the period) | 96.6 ps at SS on the extracted bank (252.5 to 349.1 ps) | B17e (`make clock-skew-bank`) |
+| clock skew at the bank's registers | 41.7 ps (5% of the period) | 104.8 ps at SS on the extracted bank (255.3 to 360.1 ps; B17e 96.6 ps) | E4 (`make clock-skew-bank`) |
 | clock skew across the boundary | 41.7 ps | bank registers 57.3 to 80.0 ps after the top registers' mean | R3 with B17e (`make clock-skew-top`) |
 | sign-off | SIGNOFF PASS at every level | bank: SIGNOFF OPEN, 25 checks pass, slack and clocks open; top: SIGNOFF OPEN, 16 checks pass, 13 open (`signoff/pending`) | E4, R3 |
 
