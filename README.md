@@ -101,18 +101,19 @@ levels (R3 with B17e's bank). Each row names the run that gave its figure, and t
 ### Open
 
 - The bank's timing after the ECO stage (E4: setup -15.9 ps, port register skew 56.1 ps,
-  clock pin slew 82.0 ps at TT). The
-  gated leaves that drive 22 flops over up to 76 um and the global router's detours of
-  clock nets round the congested centre are the traced causes. Each stands in
-  `signoff/pending`.
-- The top's tree against the routed bank's views (the probe G5 reached setup -174.7 ps
-  at global route, from the banks' outputs into `u_resp_merge`), its hold repair over the
-  banks' paths and room for its buffers in the pass-through regions, an ECO stage, the slew of the pass-through
-  input wires, and a route that ends clean. The top was placed before two fixes that its
-  sign-off run shows (a buffer on every scan port, and no scan port name on a tie net), so
-  it is rebuilt from placement.
+  clock pin slew 82.0 ps at TT). The gated leaves that drive 22 flops over up to 76 um and
+  the global router's detours of clock nets round the congested centre are the traced
+  causes. Each stands in `signoff/pending`.
+- The top's tree against the routed bank's views (the probe G5 reached setup -174.7 ps at
+  global route, from the banks' outputs into `u_resp_merge`), its hold repair over the
+  banks' paths with room for its buffers in the pass-through regions, an ECO stage, the
+  slew of the pass-through input wires, and a route that ends clean. The top was placed
+  before two fixes that its sign-off run shows (a buffer on every scan port, and no scan
+  port name on a tie net), so it is to be rebuilt from placement.
 - The top's IR drop with its bumps and its power, stopped on the parasitics of the
-  pass-through port buffers, whose names the flow now writes without brackets.
+  pass-through port buffers, whose names the flow now writes without brackets (not yet
+  rebuilt).
+- The bank's GDS has no passing run of its own, so the top's levels check stays open.
 
 ## Building
 
