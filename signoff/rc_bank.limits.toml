@@ -25,3 +25,9 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw = { fakeram_256x64 = 3.0, fakeram_256x128 = 5.0 }
+
+# OUTLINE
+# Frozen at RTL freeze: 108 x 131 um, 54% of the area outside the macros with the final revision.
+[[goal]]
+figure = "die_area_um2"
+max = 14148

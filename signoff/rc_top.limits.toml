@@ -79,3 +79,9 @@ max = 10
 [[goal]]
 figure = "bench_walks_per_cycle"
 min = 0.5
+
+# OUTLINE
+# Frozen at RTL freeze: 365.5 x 276.2 um, sized for the final revision at 54% bank utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 100962
