@@ -157,7 +157,7 @@ only in a cycle where the lane's valid is 1.
 
 Latency is the cycle in which the result is valid less the cycle of the
 accepting edge. A hit that meets no other lookup at its bank has a latency of
-8 cycles, and the bound is 10. A lookup issued at its bank in a cycle after a
+9 cycles, and the bound is 10. A lookup issued at its bank in a cycle after a
 fill or scan write of its set sees that write.
 
 Hash and bank select

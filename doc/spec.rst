@@ -70,7 +70,7 @@ it receives in the cycle after it arrives, reads its five macros, compares the
 four tags with the key and selects the way's 32-bit field from the data word.
 A hit goes back to the top on the bank's result bus, and the top places it on
 one of the two result lanes of its port. An uncontended hit is valid at the
-port eight cycles after the accepting edge.
+port nine cycles after the accepting edge.
 
 A miss looks for a miss entry with the same key that is still waiting for its
 walk. It joins that entry as a waiter or allocates a new entry, which sends one
@@ -89,7 +89,7 @@ Lookup pipeline
 ===============
 
 Cycle 0 ends with the edge at which a port accepts the lookup, and each of
-cycles 0 to 7 ends in a register.
+cycles 0 to 8 ends in a register.
 
 .. list-table::
    :header-rows: 1
@@ -124,15 +124,19 @@ cycles 0 to 7 ends in a register.
        selection in the final revision), output register at the pins
    * - 7
      - top
-     - hit buffer or completion queue bypass, lane choice, output register
+     - result stage register of ``rc_resp_merge``, one per bank
    * - 8
+     - top
+     - hit buffer or completion queue bypass, lane choice, output register
+   * - 9
      - port
      - ``lu<p>_rsp<l>_valid`` is 1
 
 The requirement of at most 10 cycles applies to hits that meet no other lookup
 at their bank. A hit that queues behind other lookups for its bank takes one
-more cycle for each one ahead of it. The two spare cycles are kept for the
-final revision and for timing repair.
+more cycle for each one ahead of it. The result stage of cycle 7 takes one of
+the two spare cycles (see Result merge), and the other is kept for the final
+revision.
 
 Bank partition
 ==============
@@ -400,16 +404,25 @@ budgets).
 Result merge
 ------------
 
-``rc_resp_merge`` holds, per bank, a completion queue of eight entries, which
-the bank uses against its eight credits, and per bank and port a hit buffer of
-six 36-bit entries (tag and next hop). Both are bypassed when empty.
+``rc_resp_merge`` registers each bank's result bus in a result stage and then
+holds, per bank, a completion queue of eight entries, which the bank uses
+against its eight credits, and per bank and port a hit buffer of seven 36-bit
+entries (tag and next hop). Both are bypassed when empty.
+
+The result stage was added after the first routed top. There the lane choice
+started at the bank pins, and the logic after the pin took about 700 ps,
+against the 500 ps that the bank's output budget leaves outside the bank,
+while the north banks' pins lie about 200 um from the merge. With the stage,
+the wire from the pins has the whole output budget and the lane choice has a
+whole cycle.
 
 Hits are not credited. The crossbar grants a lookup of port p to bank b only
 while the free places of hit buffer (b, p) exceed the lookups of p already
 between the crossbar register and the merge, each counted as a hit, so a hit
-always finds a place. The count relies on a bank returning a hit exactly four
-cycles after its lookup was at the pins. Six places is the least depth at
-which one port sending one lookup per cycle to one bank never stalls.
+always finds a place. The count relies on a hit reaching the result stage
+exactly five cycles after its lookup was at the bank pins. Seven places is the
+least depth at which one port sending one lookup per cycle to one bank never
+stalls.
 
 Each port has two lanes. The candidates of a cycle are the heads of the port's
 four hit buffers and the heads of the completion queues that hold a result of
@@ -762,7 +775,7 @@ The block holds 4 x 5 + 4 + 1 = 25 SRAMs.
 - The top has more than twice its planned cells. The walker takes about
   16,200 (18 walk contexts and a 16-place request pool chosen by start
   macro), the result merge about 12,300 (completion queues of eight per bank
-  and hit buffers of six per bank and port), the crossbar about 7,900 (eight
+  and hit buffers of six per bank and port, before the result stage), the crossbar about 7,900 (eight
   four-deep queues of 72-bit lookups), the configuration logic about 1,300
   and the pass-through about 1,200 (1,104 flops). The specification's cell
   limit for the top is 34,000, and its synthesized netlist may hold 1.5 times

@@ -22,14 +22,19 @@ module rc_resp_merge (
   // Result word: [38] port, [37:22] tag, [21:20] status, [19:0] next hop
   localparam int WORD_BITS = 39;
   localparam int HIT_BITS = 36;                 // tag and next hop, the status of a hit is HIT
-  localparam int HIT_DEPTH = 6;
-  localparam int HIT_FLIGHT = 4;                // cycles from the bank pins to this unit
+  localparam int HIT_DEPTH = 7;
+  localparam int HIT_FLIGHT = 5;                // cycles from the bank pins to the result stage
   localparam int DONE_DEPTH = 8;                // the bank's completion credits
   localparam logic [1:0] STATUS_HIT = 2'b00;
 
   // Arrays indexed by loop variables are unpacked, because Icarus takes a
   // variable index into a packed array only as the last index.
-  logic [WORD_BITS-1:0]  bank_word [4];
+  logic [3:0]            stage_valid;
+  wire  [3:0]            stage_hit;
+  wire  [3:0]            stage_port;
+  wire  [WORD_BITS-2:0]  stage_word [4];                 // port kept in stage_port
+  wire                   stage_clk [4];
+  logic [WORD_BITS-1:0]  in_word [4];
   logic [3:0]            in_hit;
   logic [3:0]            in_done;
 
@@ -118,27 +123,57 @@ module rc_resp_merge (
     return result;
   endfunction
 
-  // INCOMING RESULTS
-  for (genvar b = 0; b < 4; b++) begin : g_in
-    assign bank_word[b] = {bank_port[b], bank_tag[b], bank_status[b], bank_nexthop[b]};
+  // RESULT STAGE
+  // Every bank result is registered before the lane choice, because the north banks' pins
+  // lie about 200 um from this unit and the choice itself takes most of a cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= bank_valid;
+    end
   end
 
-  assign in_hit  = bank_valid & bank_hit;
-  assign in_done = bank_valid & ~bank_hit;
+  for (genvar b = 0; b < 4; b++) begin : g_stage
+    rc_clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (bank_valid[b] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[b])
+    );
+
+    logic                 hit_q;
+    logic                 port_q;
+    logic [WORD_BITS-2:0] word_q;
+
+    always_ff @(posedge stage_clk[b]) begin
+      hit_q  <= bank_hit[b];
+      port_q <= bank_port[b];
+      word_q <= {bank_tag[b], bank_status[b], bank_nexthop[b]};
+    end
+
+    assign stage_hit[b]  = hit_q;
+    assign stage_port[b] = port_q;
+    assign stage_word[b] = word_q;
+    assign in_word[b]  = {port_q, word_q};
+  end
+
+  assign in_hit  = stage_valid & stage_hit;
+  assign in_done = stage_valid & ~stage_hit;
 
   // CANDIDATES
   // Hits queue per bank and port, so that one port's backlog never blocks the
   // other's. An empty queue lets the arriving result bypass it.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      done_word[b] = done_fill[b][0] ? {done_port[b][0], done_entry[b][done_read_ptr[b]]} : bank_word[b];
+      done_word[b] = done_fill[b][0] ? {done_port[b][0], done_entry[b][done_read_ptr[b]]} : in_word[b];
     end
     for (int p = 0; p < 2; p++) begin
       for (int b = 0; b < 4; b++) begin
-        hit_arrive[p][b]   = in_hit[b] & (bank_port[b] == p[0]);
+        hit_arrive[p][b]   = in_hit[b] & (stage_port[b] == p[0]);
         hit_request[p][b]  = hit_fill[p][b][0] | hit_arrive[p][b];
-        hit_word[p][b]     = hit_fill[p][b][0] ? {p[0], hit_head[p][b][35:20], STATUS_HIT, hit_head[p][b][19:0]} : bank_word[b];
-        done_request[p][b] = done_fill[b][0] ? (done_port[b][0] == p[0]) : (in_done[b] & (bank_port[b] == p[0]));
+        hit_word[p][b]     = hit_fill[p][b][0] ? {p[0], hit_head[p][b][35:20], STATUS_HIT, hit_head[p][b][19:0]} : in_word[b];
+        done_request[p][b] = done_fill[b][0] ? (done_port[b][0] == p[0]) : (in_done[b] & (stage_port[b] == p[0]));
       end
     end
   end
@@ -214,7 +249,7 @@ module rc_resp_merge (
       kept_port = done_pop[b] ? {1'b0, done_port[b][DONE_DEPTH-1:1]} : done_port[b];
       free_slot = ~kept_fill & {kept_fill[DONE_DEPTH-2:0], 1'b1} & {DONE_DEPTH{done_push[b]}};
       done_fill_next[b] = kept_fill | free_slot;
-      done_port_next[b] = (kept_port & ~free_slot) | (free_slot & {DONE_DEPTH{bank_port[b]}});
+      done_port_next[b] = (kept_port & ~free_slot) | (free_slot & {DONE_DEPTH{stage_port[b]}});
     end
   end
 
@@ -277,8 +312,9 @@ module rc_resp_merge (
   // A hit never finds its buffer full, because the crossbar sends a lookup
   // only while hit_space, less the lookup in its request register, leaves a
   // place, and hit_space counts every lookup between the bank pins and this
-  // unit as a hit. A bank returns a hit exactly four cycles after its pins,
-  // so the oldest of those lookups pushes its hit or frees its place now.
+  // unit as a hit. A bank's hit reaches the result stage exactly five cycles
+  // after the bank pins, so the oldest of those lookups pushes its hit or
+  // frees its place now.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       for (int b = 0; b < 4; b++) begin
@@ -322,7 +358,7 @@ module rc_resp_merge (
         logic [HIT_BITS-1:0] stored;
 
         always_ff @(posedge hit_entry_clk[p][b][i]) begin
-          stored <= {bank_tag[b], bank_nexthop[b]};
+          stored <= {stage_word[b][37:22], stage_word[b][19:0]};
         end
 
         assign hit_entry[p][b][i] = stored;
@@ -344,7 +380,7 @@ module rc_resp_merge (
       logic [WORD_BITS-2:0] stored;
 
       always_ff @(posedge done_entry_clk[b][i]) begin
-        stored <= bank_word[b][WORD_BITS-2:0];
+        stored <= in_word[b][WORD_BITS-2:0];
       end
 
       assign done_entry[b][i] = stored;
