@@ -89,6 +89,11 @@ set_input_delay {*}$pb_outside -min 0 $pass_test_inputs
 set pass_test_outputs [get_ports {scan_out[16] scan_out[17]}]
 set_output_delay {*}$pb_outside -max 50 $pass_test_outputs
 set_output_delay {*}$pb_outside -min 0 $pass_test_outputs
+# The tester reads scan_out only while it shifts, at least four periods of the chain's clock
+# after the rising edge before (asserted by the scan shift simulation). Paths to scan_out
+# therefore get four cycles for setup and keep their hold check at the launching edge.
+set_multicycle_path -setup 4 -to [concat $core_test_outputs $pass_test_outputs]
+set_multicycle_path -hold 3 -to [concat $core_test_outputs $pass_test_outputs]
 
 # RESETS
 # core_rst_n and pb_rst_n are asynchronous and enter through reset synchronizers, so they get

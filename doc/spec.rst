@@ -577,11 +577,36 @@ flop, and every chain holds flops of one clock domain.
   chains.
 
 Shift runs at 100 MHz with 2 ns of input and output delay on the scan ports.
-``scan_en`` is held low in functional operation and changes only while the shift
-clock runs, at least four ``core_clk`` periods ahead of the next edge. Paths
-from ``scan_en`` therefore get four cycles for setup and keep their hold check,
-in the flow and in the sign-off functional mode alike. The scan shift
-simulation asserts the four periods.
+The tester uses the test ports as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - port
+     - functional mode
+     - shift mode
+   * - ``scan_en``
+     - held at 0
+     - held at 1, falls for a capture edge
+   * - ``scan_mode``
+     - held at 0
+     - held at 1
+   * - ``scan_in``
+     - held, not read
+     - driven 2 ns after the shift clock edge
+   * - ``scan_out``
+     - not read
+     - read 2 ns before the shift clock edge
+
+``scan_en`` changes only while the shift clock runs, at least four
+``core_clk`` periods ahead of the next edge, and ``scan_out`` is read at
+least four periods of its chain's clock after the edge before. Paths from
+``scan_en`` and to ``scan_out`` therefore get four cycles for setup and keep
+their hold check, in the flow and in the sign-off functional mode alike. The
+scan shift simulation asserts both. The flow's functional constraints leave
+``scan_en`` and ``scan_mode`` free, so that shift paths get hold repair.
+Sign-off's functional mode and the flat timing hold both at 0.
 
 Clock gating
 ============

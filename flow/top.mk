@@ -3,7 +3,7 @@ TOP := $(BUILD)/rc_top
 TOP_SETTINGS := flow/settings/rc_top.tcl
 TOP_SDC := constraints/rc_top_func.sdc constraints/rc_top_shift.sdc constraints/scan_enable_flow.sdc
 TOP_NETLIST ?= $(SYNTH)/rc_top.v
-TOP_BANK_VIEWS ?= $(BANK)/views
+TOP_BANK_VIEWS ?= $(BANK)/handoff
 TOP_BANK_LEF := $(TOP_BANK_VIEWS)/rc_bank.lef
 TOP_BANK_LIBS := $(foreach corner,$(VIEW_CORNERS),$(TOP_BANK_VIEWS)/rc_bank_$(corner).lib)
 

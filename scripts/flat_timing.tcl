@@ -62,6 +62,12 @@ if {$estimated} {
 # Clocks are propagated through the tree. A netlist whose clock ports still drive registers
 # directly has no tree, and is timed with ideal clocks.
 read_sdc $sdc
+# The tester holds both test controls low in functional operation, as sign-off's functional
+# mode does by case analysis. The shift constraints set them high themselves.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  puts "case analysis: scan_en 0, scan_mode 0"
+}
 set direct_sinks 0
 foreach clock [all_clocks] {
   set net [get_nets -quiet [get_name $clock]]

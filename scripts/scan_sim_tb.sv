@@ -37,15 +37,30 @@ module scan_sim_tb;
     end
   end
 
+  // SCAN OUTPUT STROBE
+  // The functional constraints give paths to scan_out four periods of their clock, so the
+  // tester must sample scan_out at least 4 ns (four pb_clk periods) after the rising edge before.
+  realtime edge_time = -1.0e6;
+  realtime strobe_settle = 1.0e6;
+  real     strobe_lag;
+
+  always @(posedge clock) begin
+    edge_time = $realtime;
+  end
+
   // SHIFT
   // scan_in changes and scan_out is sampled at the falling edge, so observed[k] is the
-  // state after k rising edges.
+  // state after k rising edges. +strobe_lag_ns shortens the high phase and so moves the
+  // sample toward the rising edge, for the self-test.
   task automatic shift(input bit [CHAINS-1:0] pattern [CYCLES], output bit [CHAINS-1:0] observed [CYCLES]);
     for (int k = 0; k < CYCLES; k++) begin
+      if ($realtime - edge_time < strobe_settle) begin
+        strobe_settle = $realtime - edge_time;
+      end
       observed[k] = scan_out;
       scan_in = pattern[k];
-      #5 clock = 1'b1;
-      #5 clock = 1'b0;
+      #(10.0 - strobe_lag) clock = 1'b1;
+      #(strobe_lag) clock = 1'b0;
     end
   endtask
 
@@ -84,6 +99,9 @@ module scan_sim_tb;
     int changed;
     int shifted;
 
+    if (!$value$plusargs("strobe_lag_ns=%f", strobe_lag)) begin
+      strobe_lag = 5.0;
+    end
     void'($urandom(SEED));
     for (int k = 0; k < CYCLES; k++) begin
       load[k] = {CHAINS{1'b0}};
@@ -173,6 +191,7 @@ module scan_sim_tb;
     end
 
     judge(enable_settle >= 3.332, $sformatf("scan_en settles %.3f ns ahead of every rising edge, at least 3.332", enable_settle));
+    judge(strobe_settle >= 4.0, $sformatf("scan_out is sampled %.3f ns after the rising edge before, at least 4.000", strobe_settle));
     $display("scan_sim: %0d passed, %0d failed", passed, failed);
     if (failed > 0 || passed == 0) $fatal(1, "scan simulation failed");
     $finish;

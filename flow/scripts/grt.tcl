@@ -65,7 +65,14 @@ if {[info exists hold_skipped_blocks]} {
   set_false_path -hold -from $skipped_pins
 }
 if {$grt_hold} {
+  # Hold repair may take the kit's delay cells, which the repair's dont-use list bars otherwise.
+  if {[info exists hold_delay_cells]} {
+    unset_dont_use $hold_delay_cells
+  }
   repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+  if {[info exists hold_delay_cells]} {
+    set_dont_use $hold_delay_cells
+  }
 }
 if {[info exists hold_skipped_blocks]} {
   unset_path_exceptions -hold -from $skipped_pins

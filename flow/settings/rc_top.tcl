@@ -106,7 +106,11 @@ set pin_groups {
 set passthru_width 552
 set passthru_stage1 {u_passthru.stage1_*}
 set passthru_stage2 {u_passthru.stage2_* u_passthru.out_* pbw_out_*}
-set passthru_region_length 64.0
+# Each stage takes the whole channel between its two banks. At 64 um, its 552 flops and their
+# port buffers filled 58% of the region, and the routes of its corner ended with 3 shorts and a
+# spacing fault and detours that took the input pins to 495 ps of slew (R3). The buffers stay on
+# their flops: gathered at the channel mouth, the 552 nets would come down on M7 within 22 um.
+set passthru_region_length 108.0
 set passthru_region_margin 1.35
 set passthru_port_buffer BUFx4f_ASAP7_75t_L
 set passthru_ports pbw_*                  ;# ports whose buffers are placed onto their flops
@@ -132,9 +136,9 @@ set place_density 0.55
 set repair_max_wire_length 100                  ;# the pass-through crosses a bank in one hop
 set signal_layers M2-M7
 set clock_layers M4-M7
-# Clock nets are estimated on M5, as the top's tree was built (C9). The bank's extraction read
-# its leaves twice as resistive (they route on M3); the top has not been extracted yet.
-set clock_wire_layer M5
+# Clock nets are estimated on M3, where the leaves route: R3's extraction read the top's clock
+# pin slew at 124.8 ps against a tree built for 60 ps on M5.
+set clock_wire_layer M3
 set repair_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* ICG* SDF* DHL* DLL*}
 set repair_timing_flavors {*_ASAP7_75t_SL}  ;# setup repair alone may swap cells to these
 set scan_flop_map {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
@@ -181,7 +185,9 @@ set macro_clock_buffer BUFx8_ASAP7_75t_L
 set gated_clock_buffer BUFx12f_ASAP7_75t_L
 set clock_slew_limit 60
 set clock_ndr root_only                 ;# double spacing on the root nets of each tree
-set skew_balance_clocks {core_clk}         ;# pb_clk's own tree meets its bar
+# pb_clk is balanced too: its tree clocked the stage-2 registers at the east edge up to 198 ps
+# after stage 1 (R3), 143.2 ps of port register skew.
+set skew_balance_clocks {core_clk pb_clk}
 set skew_delay_buffer BUFx4_ASAP7_75t_L     ;# delay stage ahead of a gate or a register leaf
 set skew_drive_buffer BUFx8_ASAP7_75t_L     ;# driver of a delayed register leaf
 set skew_delay_stage 27                     ;# ps, first guesses of their delays
@@ -193,10 +199,9 @@ set hold_margin 5                      ;# ps over the SDC's uncertainty
 # Hold repair stopped at its default bound of 20% of the cells (11,479 buffers, RSZ-0060) against
 # the placed bank's views, whose arcs leave out the insertion that the bank pins are balanced to.
 set hold_buffer_percent 30
-# Hold repair leaves the paths from the banks alone. The placed bank's views time them with ideal
-# internal clocks, while the bank pins are clocked the view's insertion ahead of the top's
-# registers, so these paths read some 150 ps short of hold that the routed bank's views will show.
-set hold_skipped_blocks rc_bank
+# Hold repair takes the kit's delay cells as well. Of G5's 15,347 hold buffers, 13,479 sat on
+# 7,304 shift paths into scan inputs, about two buffers each, and one delay cell does the same.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Bank clock pins, hooked up after the build against the insertion of the slow view
 set block_clock_pin core_clk
