@@ -162,6 +162,7 @@ in 1,233 s at c550a07 (earlier: 1,381 s at 1549beb, 1,337 s at 788002c, 1,192 s 
 
 - `doc/spec.rst`: the specification, with floorplan, clocking, resets, scan and budgets.
 - `doc/interface.rst`: ports, packet formats, orderings and resets as seen outside.
+- `doc/integration.rst`: integration notes, with budgets, clocks, resets, scan, bumps, the bank's hand-off views and the open misses.
 - `doc/design_review.rst`: review findings and the test or run that covers each.
 - `runs/`: the run table and a record of each run that decided something.
 - `eco/README.rst`: the final revision's patch.
