@@ -62,6 +62,10 @@ if {$estimated} {
 # Clocks are propagated through the tree. A netlist whose clock ports still drive registers
 # directly has no tree, and is timed with ideal clocks.
 read_sdc $sdc
+# The banks' data macros carry their level's 10% derate, which the top's constraints cannot
+# name, since the top holds no such macro.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # The tester holds both test controls low in functional operation, as sign-off's functional
 # mode does by case analysis. The shift constraints set them high themselves.
 if {$mode eq "func"} {
