@@ -666,3 +666,41 @@ more than the 500 ps that the bank's budget leaves outside it. Legalization afte
 repair then failed (DPL-0036) on 276 cells, scan-enable, hold and pass-through clock buffers
 among them, so G5 has no global-route database. The top's next pass needs that logic cut or
 its budget moved, and room for the buffers in the pass-through regions.
+
+Hold buffers of G5 by path class
+--------------------------------
+
+We followed every hold buffer chain of G5's tree database from its driver to its endpoints
+and counted the buffers by the class of the path (a probe in OpenROAD, not part of the flow).
+
+.. list-table::
+   :header-rows: 1
+
+   * - path class
+     - chains
+     - buffers
+   * - shift paths into a scan input (SI)
+     - 7,304
+     - 13,479
+   * - stage 1 to stage 2 of the pass-through
+     - 317
+     - 631
+   * - other register-to-register paths
+     - 454
+     - 668
+   * - from the lookup, configuration and scan input ports
+     - 192
+     - 443
+   * - from or into the banks
+     - 11
+     - 13
+
+Nine shift paths in ten needed hold repair, about two buffers each. A scan input's hold time
+is about -4 ps at FF, so a direct path from the flop before it misses hold by the non-common
+part of the two clock paths under the 5% derate, plus 15 ps of uncertainty and margin. The top
+delays its register leaves by about 200 ps to meet the banks' insertion (core_clk registers at
+531 to 576 ps after the tree), and neighbours in a chain often sit on different delayed
+leaves. The pass-through paths follow pb_clk's imbalance (stage 2 up to 198 ps after stage
+1 in R3). The flow now lets hold repair use the kit's delay cells (HB1xp67 to HB4xp67), one of
+which covers what two buffers did, and balances pb_clk. Shorter insertion in the bank would
+cut the top's delayed leaves, and with them the shift-path class.

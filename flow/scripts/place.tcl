@@ -177,6 +177,38 @@ if {[info exists passthru_ports]} {
   puts "placement: $moved pass-through port buffers moved to their flops"
 }
 
+# An input's buffer on its flop left the outside driver up to 186 um of wire and 375 ps of
+# slew, where the placer pulls the flop toward stage 2. Where the settings give a spread, each
+# input buffer instead sits at the region's edge end, the nets from farther pins nearer the
+# edge, each side of the channel on its own M7 tracks.
+if {[info exists passthru_input_spread]} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set sides {north {} south {}}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match $passthru_ports [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
+    set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    set box [lindex [[[$buffer getGroup] getRegion] getBoundaries] 0]
+    set pin_y [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]
+    set side [expr {$pin_y > [$box yMax] ? "north" : "south"}]
+    set distance [expr {$side eq "north" ? $pin_y - [$box yMax] : [$box yMin] - $pin_y}]
+    dict lappend sides $side [list $buffer $distance $box]
+  }
+  set spread [expr {round($passthru_input_spread * $dbu)}]
+  foreach side {north south} {
+    set entries [lsort -real -decreasing -index 1 [dict get $sides $side]]
+    set count [llength $entries]
+    set rank 0
+    foreach entry $entries {
+      lassign $entry buffer distance box
+      set x [expr {[$box xMin] + $spread * $rank / max($count, 1)}]
+      set y [expr {$side eq "north" ? [$box yMax] - [[$buffer getMaster] getHeight] : [$box yMin]}]
+      $buffer setLocation $x $y
+      incr rank
+    }
+  }
+  puts "placement: pass-through input buffers spread over [format %.1f $passthru_input_spread] um at the region's end"
+}
+
 # SCAN CHAINS
 # A level names its chains, or gets one chain of its clock for each pair of scan ports.
 if {![info exists scan_chains]} {
