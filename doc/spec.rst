@@ -124,7 +124,7 @@ cycles 0 to 8 ends in a register.
        selection in the final revision), output register at the pins
    * - 7
      - top
-     - result stage register of ``rc_resp_merge``, one per bank
+     - merge input register of ``rc_resp_merge``, one per bank
    * - 8
      - top
      - hit buffer or completion queue bypass, lane choice, output register
@@ -134,9 +134,10 @@ cycles 0 to 8 ends in a register.
 
 The requirement of at most 10 cycles applies to hits that meet no other lookup
 at their bank. A hit that queues behind other lookups for its bank takes one
-more cycle for each one ahead of it. The result stage of cycle 7 takes one of
-the two spare cycles (see Result merge), and the other is kept for the final
-revision.
+more cycle for each one ahead of it. A hit whose lookup its bank took in the
+first cycle it could is never passed over at the lanes (see Result merge), so
+it always takes exactly 9 cycles, in the final revision too, whose member
+selection stays in bank cycle 6. One cycle of the bound is left spare.
 
 Bank partition
 ==============
@@ -404,29 +405,39 @@ budgets).
 Result merge
 ------------
 
-``rc_resp_merge`` registers each bank's result bus in a result stage and then
-holds, per bank, a completion queue of eight entries, which the bank uses
+``rc_resp_merge`` registers each bank's result bus in a merge input register
+and then holds, per bank, a completion queue of eight entries, which the bank uses
 against its eight credits, and per bank and port a hit buffer of seven 36-bit
 entries (tag and next hop). Both are bypassed when empty.
 
-The result stage was added after the first routed top. There the lane choice
-started at the bank pins, and the logic after the pin took about 700 ps,
-against the 500 ps that the bank's output budget leaves outside the bank,
-while the north banks' pins lie about 200 um from the merge. With the stage,
-the wire from the pins has the whole output budget and the lane choice has a
-whole cycle.
+The merge input register was added after the first routed top. There the
+lane choice started at the bank pins, and the logic after the pin took about
+700 ps, against the 500 ps that the bank's output budget leaves outside the
+bank, while the north banks' pins lie about 200 um from the merge. With the
+register, the wire from the pins has the whole output budget and the lane
+choice has a whole cycle.
 
 Hits are not credited. The crossbar grants a lookup of port p to bank b only
-while the free places of hit buffer (b, p) exceed the lookups of p already
-between the crossbar register and the merge, each counted as a hit, so a hit
-always finds a place. The count relies on a hit reaching the result stage
-exactly five cycles after its lookup was at the bank pins. Seven places is the
-least depth at which one port sending one lookup per cycle to one bank never
+while the free places of hit buffer (b, p) exceed the lookups of p in flight,
+each counted as a hit, so a hit always finds a place. A lookup is in flight
+from the edge that loads the crossbar register to the edge at which its hit
+leaves the merge input register (into the lanes or its buffer), six registers
+in all. The count relies on a hit reaching the merge input register exactly
+five cycles after its lookup was at the bank pins. Seven places is the least
+depth at which one port sending one lookup per cycle to one bank never
 stalls.
 
-Each port has two lanes. The candidates of a cycle are the heads of the port's
-four hit buffers and the heads of the completion queues that hold a result of
-that port. Hits go before completions, and within each kind the banks take a
+Each port has two lanes. A hit whose lookup was taken by its bank in its first
+cycle in the crossbar queue is on time, and the crossbar marks it so with the
+grant. An on-time hit takes lane 0 straight from the merge input register,
+ahead of every other candidate and ahead of older hits in its own buffer.
+Without that rule the rotating precedence could pass over such a hit in two
+cycles running, which would take it to 11 cycles. A port accepts one lookup
+per cycle, so at most one on-time hit arrives for it in a cycle. The other
+candidates of a cycle are the heads of the port's four hit buffers and the
+heads of the completion queues that hold a result of that port, and with an
+on-time hit present lane 1 takes the first of them. Hits go before
+completions, and within each kind the banks take a
 precedence that rotates every cycle. Lane 0 takes the first candidate. Lane 1
 takes the last hit when two or more hits wait, the first completion when one
 hit waits, and otherwise the last completion, so neither lane waits for the
@@ -800,7 +811,8 @@ The block holds 4 x 5 + 4 + 1 = 25 SRAMs.
 - The top has more than twice its planned cells. The walker takes about
   16,200 (18 walk contexts and a 16-place request pool chosen by start
   macro), the result merge about 12,300 (completion queues of eight per bank
-  and hit buffers of six per bank and port, before the result stage), the crossbar about 7,900 (eight
+  and hit buffers of six per bank and port, before the merge input register
+  and the seventh place, which add about 800 cells), the crossbar about 7,900 (eight
   four-deep queues of 72-bit lookups), the configuration logic about 1,300
   and the pass-through about 1,200 (1,104 flops). The specification's cell
   limit for the top is 34,000, and its synthesized netlist may hold 1.5 times
@@ -919,7 +931,10 @@ at SS.
      - hit or miss decision, result stage, output register
      - member selection (16 x 5 multiply, 20-bit add) in the final revision
    * - 7
-     - spine wire to the merge, lane choice, output register
+     - spine wire from the bank's ``rsp_`` pins to the merge input register
+     - about 200 um from the north banks, in the 500 ps outside the bank
+   * - 8
+     - on-time rule, lane choice, output register
      - 808 - 330 = 478 ps to the port before its output delay
 
 Bank interface

@@ -4,6 +4,7 @@ module rc_resp_merge (
   input  logic                  rst_n,
   input  logic                  scan_en,
   input  logic [3:0]            lookup_sent,    // lookups at the bank pins
+  input  logic [3:0]            lookup_on_time, // taken by their bank in their first cycle
   input  logic [3:0]            lookup_port,
   output logic [1:0][3:0][2:0]  hit_space,      // [port][bank]
   input  logic [3:0]            bank_valid,
@@ -23,7 +24,7 @@ module rc_resp_merge (
   localparam int WORD_BITS = 39;
   localparam int HIT_BITS = 36;                 // tag and next hop, the status of a hit is HIT
   localparam int HIT_DEPTH = 7;
-  localparam int HIT_FLIGHT = 5;                // cycles from the bank pins to the result stage
+  localparam int HIT_FLIGHT = 5;                // cycles from the bank pins to the merge input registers
   localparam int DONE_DEPTH = 8;                // the bank's completion credits
   localparam logic [1:0] STATUS_HIT = 2'b00;
 
@@ -48,6 +49,8 @@ module rc_resp_merge (
   logic [3:0]            hit_sent [2];
   wire  [HIT_BITS-1:0]   hit_head [2][4];
   logic [3:0]            hit_arrive [2];
+  logic [HIT_FLIGHT-1:0] on_time_flight [4];             // on-time lookups on their way, oldest at the top
+  logic [3:0]            on_time_arrive [2];             // at most one per port
   logic [3:0]            hit_push [2];
   logic [3:0]            hit_pop [2];
   logic [3:0]            hit_taken [2];
@@ -123,7 +126,7 @@ module rc_resp_merge (
     return result;
   endfunction
 
-  // RESULT STAGE
+  // MERGE INPUT REGISTERS
   // Every bank result is registered before the lane choice, because the north banks' pins
   // lie about 200 um from this unit and the choice itself takes most of a cycle.
   always_ff @(posedge clk) begin
@@ -170,8 +173,9 @@ module rc_resp_merge (
     end
     for (int p = 0; p < 2; p++) begin
       for (int b = 0; b < 4; b++) begin
-        hit_arrive[p][b]   = in_hit[b] & (stage_port[b] == p[0]);
-        hit_request[p][b]  = hit_fill[p][b][0] | hit_arrive[p][b];
+        hit_arrive[p][b]     = in_hit[b] & (stage_port[b] == p[0]);
+        on_time_arrive[p][b] = hit_arrive[p][b] & on_time_flight[b][HIT_FLIGHT-1];
+        hit_request[p][b]    = hit_fill[p][b][0] | (hit_arrive[p][b] & ~on_time_arrive[p][b]);
         hit_word[p][b]     = hit_fill[p][b][0] ? {p[0], hit_head[p][b][35:20], STATUS_HIT, hit_head[p][b][19:0]} : in_word[b];
         done_request[p][b] = done_fill[b][0] ? (done_port[b][0] == p[0]) : (in_done[b] & (stage_port[b] == p[0]));
       end
@@ -179,7 +183,11 @@ module rc_resp_merge (
   end
 
   // LANE CHOICE
-  // Hits go first, then completions, each group in a bank order that turns
+  // A hit whose lookup its bank took in the first cycle goes first, on lane 0,
+  // straight from its input register. Without that rule it could be passed over
+  // twice by hits that had waited, and miss the 10-cycle bound. A port accepts
+  // one lookup a cycle, so at most one such hit arrives for it in a cycle.
+  // Other hits go next, then completions, each group in a bank order that turns
   // every cycle. Lane 0 takes the first request in that order and lane 1 the
   // last, so the two choices do not wait for each other.
   always_comb begin
@@ -188,23 +196,33 @@ module rc_resp_merge (
       logic [3:0] hit_last;
       logic [3:0] done_first;
       logic [3:0] done_last;
+      logic       on_time_any;
       logic       hit_any;
       logic       hit_two;
       logic       done_any;
       logic       done_two;
-      hit_first  = first_of(hit_request[p], ahead);
-      hit_last   = last_of(hit_request[p], ahead);
-      done_first = first_of(done_request[p], ahead);
-      done_last  = last_of(done_request[p], ahead);
-      hit_any    = |hit_request[p];
-      hit_two    = two_of(hit_request[p]);
-      done_any   = |done_request[p];
-      done_two   = two_of(done_request[p]);
-      hit_grant[p][0]  = hit_first;
-      done_grant[p][0] = done_first & {4{~hit_any}};
-      hit_grant[p][1]  = hit_last & {4{hit_two}};
-      done_grant[p][1] = (done_first & {4{hit_any & ~hit_two}}) | (done_last & {4{~hit_any & done_two}});
-      lane_load[p]     = {hit_two | (hit_any & done_any) | done_two, hit_any | done_any};
+      hit_first   = first_of(hit_request[p], ahead);
+      hit_last    = last_of(hit_request[p], ahead);
+      done_first  = first_of(done_request[p], ahead);
+      done_last   = last_of(done_request[p], ahead);
+      on_time_any = |on_time_arrive[p];
+      hit_any     = |hit_request[p];
+      hit_two     = two_of(hit_request[p]);
+      done_any    = |done_request[p];
+      done_two    = two_of(done_request[p]);
+      if (on_time_any) begin
+        hit_grant[p][0]  = 4'd0;
+        done_grant[p][0] = 4'd0;
+        hit_grant[p][1]  = hit_first;
+        done_grant[p][1] = done_first & {4{~hit_any}};
+        lane_load[p]     = {hit_any | done_any, 1'b1};
+      end else begin
+        hit_grant[p][0]  = hit_first;
+        done_grant[p][0] = done_first & {4{~hit_any}};
+        hit_grant[p][1]  = hit_last & {4{hit_two}};
+        done_grant[p][1] = (done_first & {4{hit_any & ~hit_two}}) | (done_last & {4{~hit_any & done_two}});
+        lane_load[p]     = {hit_two | (hit_any & done_any) | done_two, hit_any | done_any};
+      end
     end
   end
 
@@ -213,6 +231,9 @@ module rc_resp_merge (
       for (int l = 0; l < 2; l++) begin
         lane_word[p][l] = '0;
         for (int b = 0; b < 4; b++) begin
+          if (l == 0) begin
+            lane_word[p][l] = lane_word[p][l] | ({WORD_BITS{on_time_arrive[p][b]}} & in_word[b]);
+          end
           lane_word[p][l] = lane_word[p][l] | ({WORD_BITS{hit_grant[p][l][b]}} & hit_word[p][b]);
           lane_word[p][l] = lane_word[p][l] | ({WORD_BITS{done_grant[p][l][b]}} & done_word[b]);
         end
@@ -226,7 +247,7 @@ module rc_resp_merge (
       hit_taken[p] = hit_grant[p][0] | hit_grant[p][1];
       for (int b = 0; b < 4; b++) begin
         hit_pop[p][b]  = hit_taken[p][b] & hit_fill[p][b][0];
-        hit_push[p][b] = hit_arrive[p][b] & ~(hit_taken[p][b] & ~hit_fill[p][b][0]);
+        hit_push[p][b] = hit_arrive[p][b] & ~on_time_arrive[p][b] & ~(hit_taken[p][b] & ~hit_fill[p][b][0]);
       end
     end
     done_taken = 4'd0;
@@ -312,7 +333,7 @@ module rc_resp_merge (
   // A hit never finds its buffer full, because the crossbar sends a lookup
   // only while hit_space, less the lookup in its request register, leaves a
   // place, and hit_space counts every lookup between the bank pins and this
-  // unit as a hit. A bank's hit reaches the result stage exactly five cycles
+  // unit as a hit. A bank's hit reaches the input registers exactly five cycles
   // after the bank pins, so the oldest of those lookups pushes its hit or
   // frees its place now.
   always_comb begin
@@ -334,6 +355,16 @@ module rc_resp_merge (
           hit_free[p][b]   <= hit_free[p][b] - {2'b00, hit_sent[p][b]} + {2'b00, hit_pop[p][b]} +
                               {2'b00, hit_flight[p][b][HIT_FLIGHT-1] & ~hit_push[p][b]};
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (!rst_n) begin
+        on_time_flight[b] <= '0;
+      end else begin
+        on_time_flight[b] <= {on_time_flight[b][HIT_FLIGHT-2:0], lookup_sent[b] & lookup_on_time[b]};
       end
     end
   end

@@ -84,6 +84,7 @@ module rc_top (
 
   // BANK PINS
   logic [3:0]       bank_req_valid;
+  logic [3:0]       bank_req_on_time;
   logic [3:0]       bank_req_port;
   logic [3:0][7:0]  bank_req_set;
   logic [3:0][39:0] bank_req_key;
@@ -212,6 +213,7 @@ module rc_top (
     .bank_hold    (bank_req_hold),
     .hit_space    (hit_space),
     .req_valid    (bank_req_valid),
+    .req_on_time  (bank_req_on_time),
     .req_port     (bank_req_port),
     .req_set      (bank_req_set),
     .req_key      (bank_req_key),
@@ -378,23 +380,24 @@ module rc_top (
 
   // RESULTS
   rc_resp_merge u_resp_merge (
-    .clk          (core_clk),
-    .rst_n        (core_rst_b_n),
-    .scan_en      (scan_en),
-    .lookup_sent  (bank_req_valid),
-    .lookup_port  (bank_req_port),
-    .hit_space    (hit_space),
-    .bank_valid   (bank_rsp_valid),
-    .bank_hit     (bank_rsp_hit),
-    .bank_port    (bank_rsp_port),
-    .bank_tag     (bank_rsp_tag),
-    .bank_status  (bank_rsp_status),
-    .bank_nexthop (bank_rsp_nexthop),
-    .bank_credit  (bank_rsp_credit),
-    .lane_valid   (lane_valid),
-    .lane_tag     (lane_tag),
-    .lane_status  (lane_status),
-    .lane_nexthop (lane_nexthop)
+    .clk            (core_clk),
+    .rst_n          (core_rst_b_n),
+    .scan_en        (scan_en),
+    .lookup_sent    (bank_req_valid),
+    .lookup_on_time (bank_req_on_time),
+    .lookup_port    (bank_req_port),
+    .hit_space      (hit_space),
+    .bank_valid     (bank_rsp_valid),
+    .bank_hit       (bank_rsp_hit),
+    .bank_port      (bank_rsp_port),
+    .bank_tag       (bank_rsp_tag),
+    .bank_status    (bank_rsp_status),
+    .bank_nexthop   (bank_rsp_nexthop),
+    .bank_credit    (bank_rsp_credit),
+    .lane_valid     (lane_valid),
+    .lane_tag       (lane_tag),
+    .lane_status    (lane_status),
+    .lane_nexthop   (lane_nexthop)
   );
 
   assign lu0_rsp0_valid   = lane_valid[0][0];

@@ -12,6 +12,7 @@ module rc_xbar (
   input  logic [3:0]           bank_hold,
   input  logic [1:0][3:0][2:0] hit_space,      // [port][bank], from the result merge
   output logic [3:0]           req_valid,
+  output logic [3:0]           req_on_time,    // taken in its first cycle in the queue
   output wire  [3:0]           req_port,
   output wire  [3:0][7:0]      req_set,
   output wire  [3:0][39:0]     req_key,
@@ -39,6 +40,8 @@ module rc_xbar (
   logic [7:0]           order_fill [4];       // occupancy, thermometer coded
   logic [7:0]           order_next [4];
   logic [7:0]           order_fill_next [4];
+  logic [3:0]           fresh;                // the oldest lookup was queued in the cycle before
+  logic [3:0]           fresh_next;
   logic [3:0]           oldest_port;
   logic [3:0]           hit_room [2];
   logic [3:0]           grant;
@@ -126,6 +129,7 @@ module rc_xbar (
       slot1      = (push[0][b] ? {first_free[6:0], 1'b0} : first_free) & {8{push[1][b]}};
       order_fill_next[b] = kept_fill | slot0 | slot1;
       order_next[b]      = (kept_order & ~slot0) | slot1;
+      fresh_next[b]      = ~kept_fill[0] & (push[0][b] | push[1][b]);
     end
   end
 
@@ -134,9 +138,11 @@ module rc_xbar (
       if (!rst_n) begin
         order[b]      <= '0;
         order_fill[b] <= '0;
+        fresh[b]      <= 1'b0;
       end else begin
         order[b]      <= order_next[b];
         order_fill[b] <= order_fill_next[b];
+        fresh[b]      <= fresh_next[b];
       end
     end
   end
@@ -163,9 +169,11 @@ module rc_xbar (
   // REQUEST REGISTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_valid <= '0;
+      req_valid   <= '0;
+      req_on_time <= '0;
     end else begin
-      req_valid <= grant;
+      req_valid   <= grant;
+      req_on_time <= grant & fresh;
     end
   end
 
