@@ -132,12 +132,16 @@ cycles 0 to 8 ends in a register.
      - port
      - ``lu<p>_rsp<l>_valid`` is 1
 
-The requirement of at most 10 cycles applies to hits that meet no other lookup
-at their bank. A hit that queues behind other lookups for its bank takes one
-more cycle for each one ahead of it. A hit whose lookup its bank took in the
-first cycle it could is never passed over at the lanes (see Result merge), so
-it always takes exactly 9 cycles, in the final revision too, whose member
-selection stays in bank cycle 6. One cycle of the bound is left spare.
+The requirement of at most 10 cycles applies to hits without bank contention,
+which we read as on-time hits: the bank takes the lookup in its first cycle in
+the crossbar queue, with no other lookup ahead of it, no ``req_hold`` and no
+hit-buffer refusal in that cycle. An on-time hit is never passed over at the
+lanes (see Result merge), so it always takes exactly 9 cycles, in the final
+revision too, whose member selection stays in bank cycle 6. One cycle of the
+bound is left spare. Any other hit takes at least one more cycle for each
+cycle that its bank did not take it, and it can also wait at the lanes. The
+testbench measures the bound with the two ports on different banks and reports
+the spread of the other hits separately.
 
 Bank partition
 ==============
@@ -350,7 +354,8 @@ Crossbar
 port and bank, each four deep and bypassed when empty. Each bank takes at most
 one lookup per cycle from its two queue heads, the older first and port 0 on a
 tie. It takes none in a cycle where the ``req_hold`` it sees is 1, or where the
-hit buffer of the chosen port has no place left (see Result merge). The
+free places of the chosen port's hit buffer for this bank do not exceed that
+port's lookups to this bank in flight (see Result merge). The
 crossbar register toward each bank sits at the south end of the spine.
 
 A port's ready register is loaded with 1 when the port is open (out of reset
@@ -418,7 +423,7 @@ register, the wire from the pins has the whole output budget and the lane
 choice has a whole cycle.
 
 Hits are not credited. The crossbar grants a lookup of port p to bank b only
-while the free places of hit buffer (b, p) exceed the lookups of p in flight,
+while the free places of hit buffer (b, p) exceed the lookups of p to b in flight,
 each counted as a hit, so a hit always finds a place. A lookup is in flight
 from the edge that loads the crossbar register to the edge at which its hit
 leaves the merge input register (into the lanes or its buffer), six registers
@@ -440,8 +445,8 @@ on-time hit present lane 1 takes the first of them. Hits go before
 completions, and within each kind the banks take a
 precedence that rotates every cycle. Lane 0 takes the first candidate. Lane 1
 takes the last hit when two or more hits wait, the first completion when one
-hit waits, and otherwise the last completion, so neither lane waits for the
-other's choice. One completion credit returns to the bank for each completion
+hit waits, and the last completion when no hit and two or more completions
+wait, so neither lane waits for the other's choice. One completion credit returns to the bank for each completion
 taken. Results of one port can leave out of order, and the tag identifies
 them.
 
@@ -935,7 +940,10 @@ at SS.
      - about 200 um from the north banks, in the 500 ps outside the bank
    * - 8
      - on-time rule, lane choice, output register
-     - 808 - 330 = 478 ps to the port before its output delay
+     - a whole cycle from the merge input register
+   * - 9
+     - output register to the port
+     - 808 - 330 = 478 ps before the port's output delay
 
 Bank interface
 --------------
