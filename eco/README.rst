@@ -19,6 +19,127 @@ patch there with ``patch -p1``, and ``synth-bank-final`` synthesizes the
 patched bank into ``build/final/synth/``. Both rerun only when ``rtl/``, the
 patch or the synthesis script change.
 
+Final bank
+----------
+
+The final bank goes through the base's scripts and settings into
+``build/final/rc_bank/``, with ``BANK_DIR`` and ``BANK_NETLIST`` pointing them
+at that folder and the final netlist. Every stage has a content stamp like the
+base's, so it reruns only when its inputs change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result in ``build/final/rc_bank/``
+   * - ``place-bank-final``
+     - ``4_place.odb``
+   * - ``cts-bank-final``, ``grt-bank-final``, ``route-bank-final``,
+       ``eco-bank-final``, ``final-bank-final``
+     - ``5_cts.odb`` to ``6_final.odb``, with the final DEF, netlist and SPEF
+   * - ``gds-bank-final``
+     - ``6_final.gds``
+   * - ``views-bank-final``
+     - ``handoff/``: LEF abstract and netlist, and for each corner the
+       Liberty, SPEF, functional SDC and shift SDC
+   * - ``image-bank-final``
+     - ``reports/6_final.png``
+   * - ``handoff-bank-final``
+     - GDS, views and picture
+
+The views are written by ``flow/scripts/abstract_bank.tcl``, one corner a
+session, from the functional constraints without ``set_driving_cell``. The
+shift constraints are filtered the same way into ``rc_bank_shift_SS.sdc`` and
+its TT and FF copies, beside the final views and beside the base's in
+``build/rc_bank/handoff/``.
+
+Final top
+---------
+
+The top's RTL is the same in both revisions, so the final top is an ECO of the
+base's routed top in ``build/final/rc_top/``:
+
+1. ``5_route.odb`` is the base's ``build/rc_top/6_final.odb`` without its fill
+   (``eco/start_top.tcl``), and ``5_route.spef`` a copy of the base's
+   ``6_final.spef``, the extraction of the same wires. The fill must come out
+   because the ECO stage's legalization finds no room among it: one buffer
+   set down among fill on the final bank's placement had not been legalized
+   after 10 minutes (DPL-0037 warns of the fill).
+2. ``5_eco.odb`` is ``flow/scripts/eco.tcl`` run against the final bank's
+   views (``make eco-top-final``).
+3. ``6_final.odb`` is ``flow/scripts/final.tcl``, which fills again
+   (``make final-top-final``).
+4. ``6_final.gds`` is streamed with the final bank's GDS merged
+   (``make gds-top-final``). Only the SRAMs may stay empty cells, so the
+   stream fails without the bank's layout.
+
+The base's scripts read ``flow/settings/$DESIGN.tcl``, and the top's settings
+fix its folder at ``build/rc_top``. The final top's stages therefore run with
+``DESIGN=../../eco/rc_top_final``, whose file reads the top's settings and
+takes the folder from ``TOP_DIR``. No base script or setting changes, so no
+stamp of the base changes either. The start, its SPEF, the bank's views and
+the bank's GDS can be given as ``FINAL_TOP_START``, ``FINAL_TOP_START_SPEF``,
+``FINAL_TOP_BANK_VIEWS`` and ``FINAL_TOP_BANK_GDS``.
+
+Note that ``read_db`` replaces whatever was read before it, so the final top's
+database keeps the abstract of the base's bank that it was routed with. The
+final bank's LEF goes into the GDS's technology file and the hand-off. The
+two banks have the same outline and pins (``make compare-def``).
+
+Hand-off
+--------
+
+``make handoff`` builds the hand-off of both revisions, the base first, into
+``build/handoff/base/`` and ``build/handoff/final/``. ``make handoff-base`` and
+``make handoff-final`` build one. Each folder holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``rc_top.gds``
+     - the top's layout with the banks merged
+   * - ``rc_top.v``, ``rc_bank.v``
+     - final netlists of both levels, without fill and taps
+   * - ``rc_bank.lef``
+     - the bank's abstract
+   * - ``rc_bank_SS.lib``, ``_TT``, ``_FF``
+     - the bank's timing views
+   * - ``rc_top_SS.spef``, ``rc_bank_SS.spef``, and TT and FF
+     - parasitics by corner. The kit has one set of extraction rules, so the
+       three files of a level hold the same extraction.
+   * - ``rc_top_func.sdc``, ``rc_top_shift.sdc``
+     - the top's modes, the functional one followed by
+       ``scan_enable_flow.sdc`` as sign-off reads it
+   * - ``rc_bank_func_SS.sdc``, ``rc_bank_shift_SS.sdc``, and TT and FF
+     - the bank's modes as its views were written, without the driving cell
+
+The base top's stream merges the bank's GDS only if that file existed when
+make read ``flow/top.mk``, so ``handoff-base`` builds the bank's GDS in a make
+of its own first. Each hand-off then runs ``check-handoff-gds`` on its top's
+stream log, which fails if the log is missing or names a bank left empty. It
+passed on the log of the base top R3 and failed on a copy with the line that
+an empty bank gives.
+
+Sign-off
+--------
+
+``signoff/rc_bank_final_flow.toml`` and ``signoff/rc_top_final_flow.toml`` hold
+the final revision's files, modes, budgets and bank views, for the final
+configurations to include. Their ``[frozen]`` tables compare with the base's
+routed databases:
+
+- The bank is placed again, so it keeps only its ports, pin shapes, pin order
+  and outline.
+- The top keeps ports, logic, clock tree, placement, pins, pin order, outline
+  and the supply mesh on V7 to M9. Its fill cells (``FILLER_*``) are excepted,
+  because the ECO takes the base's fill out and the final stage fills again.
+  A resized cell that the ECO's legalization moves will show under placement.
+
+The top's bumps are the base's, and ``make signoff-bumps
+TOP_FLOW_SIGNOFF=signoff/rc_top_final_flow.toml`` writes them again.
+
 DEF comparison
 --------------
 
@@ -34,12 +155,25 @@ name and fails the target, as does a missing file or section, or an entry that
 cannot be parsed. The DEF paths can be given as ``COMPARE_BANK_BASE``,
 ``COMPARE_BANK_FINAL``, ``COMPARE_TOP_BASE`` and ``COMPARE_TOP_FINAL``.
 
-``final.mk`` builds the final bank only as far as placement, so the routed
-DEFs of the final revision must come from a full run of each level before the
-default comparison can pass.
+The routed DEFs of the final revision come from ``make final-bank-final``
+and ``make final-top-final``.
 
 ``make compare-def-selftest`` edits copies of the placed DEFs of both levels
 with the sed commands under ``tests/cases/compare_def`` (a moved pin, a pin on
 another layer, a taller die, a moved, turned, missing or replaced macro, a
 missing section, a cut-short file) and passes only if every edit is caught with
 the line its case gives. Each placed DEF must also pass against itself.
+
+Open
+----
+
+The final bank's tree stage stops in hold repair. On the final bank's placement
+with this flow (30,036 cells, 53.2% outside the macros, setup -12.4 ps), the
+tree stage found 4,240 hold endpoints at FF (worst -103.3 ps, hold skew
+-157.3 ps) and stopped at the resizer's bound of 20% of the instances after
+7,186 hold buffers (RSZ-0060). The bank's settings set no
+``hold_buffer_percent`` (the top's is 30). A probe with a bound of 30%, set in
+a settings file outside the repository, finished the stage with 9,048 hold
+buffers (+6.8% area), but then read setup -119.1 ps and hold -3.8 ps after
+legalization, with clock pin slew up to 129.3 ps. Nothing after the tree has
+run on the final bank, and the final top's stages have only been dry-run.

@@ -39,23 +39,280 @@ clean::
 
 # FLOORPLAN AND PLACEMENT
 # The final bank goes through the base's scripts and settings, into its own folder, so that
-# its utilization is measured in the frozen outline.
+# its utilization is measured in the frozen outline. Its stages are stamped like the base's.
 FINAL_BANK := $(FINAL)/rc_bank
-FINAL_BANK_ENV := DESIGN=rc_bank BANK_DIR=$(FINAL_BANK) BANK_NETLIST=$(FINAL_SYNTH)/rc_bank.v
+FINAL_BANK_NETLIST := $(FINAL_SYNTH)/rc_bank.v
+FINAL_BANK_ENV := DESIGN=rc_bank BANK_DIR=$(FINAL_BANK) BANK_NETLIST=$(FINAL_BANK_NETLIST)
 
-$(FINAL_BANK)/2_floorplan.odb: $(FINAL_SYNTH)/rc_bank.v flow/scripts/floorplan_bank.tcl flow/scripts/scan.tcl $(BANK_SETTINGS) $(BANK_SDC)
+.PHONY: place-bank-final cts-bank-final grt-bank-final route-bank-final eco-bank-final \
+  final-bank-final gds-bank-final views-bank-final image-bank-final handoff-bank-final
+
+$(FINAL_BANK)/2_floorplan.stamp: $(FINAL_BANK_NETLIST) FORCE
+	$(call stamp,$< flow/scripts/floorplan_bank.tcl flow/scripts/scan.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS)
+
+$(FINAL_BANK)/2_floorplan.odb: $(FINAL_BANK)/2_floorplan.stamp
 	$(call run,$(FINAL_BANK_ENV) $(OPENROAD) flow/scripts/floorplan_bank.tcl,$(FINAL_BANK)/logs/2_floorplan.log)
 
-$(FINAL_BANK)/3_pdn.odb: $(FINAL_BANK)/2_floorplan.odb flow/scripts/pdn_bank.tcl
+$(FINAL_BANK)/3_pdn.stamp: $(FINAL_BANK)/2_floorplan.odb FORCE
+	$(call stamp,$< flow/scripts/pdn_bank.tcl $(BANK_SETTINGS),TOOLS)
+
+$(FINAL_BANK)/3_pdn.odb: $(FINAL_BANK)/3_pdn.stamp
 	$(call run,$(FINAL_BANK_ENV) $(OPENROAD) flow/scripts/pdn_bank.tcl,$(FINAL_BANK)/logs/3_pdn.log)
 
-$(FINAL_BANK)/4_place.odb: $(FINAL_BANK)/3_pdn.odb flow/scripts/place.tcl
+$(FINAL_BANK)/4_place.stamp: $(FINAL_BANK)/3_pdn.odb FORCE
+	$(call stamp,$< flow/scripts/place.tcl flow/scripts/scan.tcl flow/scripts/fences.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS)
+
+$(FINAL_BANK)/4_place.odb: $(FINAL_BANK)/4_place.stamp
 	$(call run,$(FINAL_BANK_ENV) $(OPENROAD) flow/scripts/place.tcl,$(FINAL_BANK)/logs/4_place.log)
 	@head -3 $(FINAL_BANK)/reports/4_place.summary.rpt
 
 place-bank-final: $(FINAL_BANK)/4_place.odb
 
-.PHONY: place-bank-final
+# BANK BACK END
+# The base's back-end stages, each rerun when the content of its inputs changes.
+$(FINAL_BANK)/5_cts.stamp: $(FINAL_BANK)/4_place.odb FORCE
+	$(call stamp,$< flow/scripts/cts.tcl flow/scripts/scan.tcl flow/scripts/fences.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS)
+
+$(FINAL_BANK)/5_cts.odb: $(FINAL_BANK)/5_cts.stamp
+	$(call run,$(FINAL_BANK_ENV) $(OPENROAD) flow/scripts/cts.tcl,$(FINAL_BANK)/logs/5_cts.log)
+
+$(FINAL_BANK)/5_grt.stamp: $(FINAL_BANK)/5_cts.odb FORCE
+	$(call stamp,$< flow/scripts/grt.tcl flow/scripts/fences.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS)
+
+$(FINAL_BANK)/5_grt.odb: $(FINAL_BANK)/5_grt.stamp
+	$(call run,$(FINAL_BANK_ENV) $(OPENROAD) flow/scripts/grt.tcl,$(FINAL_BANK)/logs/5_grt.log)
+	@head -4 $(FINAL_BANK)/reports/5_grt.summary.rpt
+
+$(FINAL_BANK)/5_route.stamp: $(FINAL_BANK)/5_grt.odb FORCE
+	$(call stamp,$< flow/scripts/route.tcl $(BANK_SETTINGS),TOOLS)
+
+$(FINAL_BANK)/5_route.odb: $(FINAL_BANK)/5_route.stamp
+	$(call run,$(FINAL_BANK_ENV) $(OPENROAD) flow/scripts/route.tcl,$(FINAL_BANK)/logs/5_route.log)
+	@cat $(FINAL_BANK)/reports/5_route.summary.rpt
+
+$(FINAL_BANK)/5_eco.stamp: $(FINAL_BANK)/5_route.odb FORCE
+	$(call stamp,$< flow/scripts/eco.tcl flow/scripts/fences.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS)
+
+$(FINAL_BANK)/5_eco.odb: $(FINAL_BANK)/5_eco.stamp
+	$(call run,$(FINAL_BANK_ENV) $(OPENROAD) flow/scripts/eco.tcl,$(FINAL_BANK)/logs/5_eco.log)
+	@cat $(FINAL_BANK)/reports/5_eco.summary.rpt
+
+$(FINAL_BANK)/6_final.stamp: $(FINAL_BANK)/5_eco.odb FORCE
+	$(call stamp,$< flow/scripts/final.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS)
+
+$(FINAL_BANK)/6_final.odb: $(FINAL_BANK)/6_final.stamp
+	$(call run,$(FINAL_BANK_ENV) $(OPENROAD) flow/scripts/final.tcl,$(FINAL_BANK)/logs/6_final.log)
+
+$(FINAL_BANK)/6_final.def $(FINAL_BANK)/6_final.v $(FINAL_BANK)/6_final.spef: $(FINAL_BANK)/6_final.odb
+
+cts-bank-final: $(FINAL_BANK)/5_cts.odb
+grt-bank-final: $(FINAL_BANK)/5_grt.odb
+route-bank-final: $(FINAL_BANK)/5_route.odb
+eco-bank-final: $(FINAL_BANK)/5_eco.odb
+final-bank-final: $(FINAL_BANK)/6_final.odb
+
+# BANK GDS
+$(FINAL_BANK)/klayout.lyt: $(KIT)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --reference-dir $(FINAL_BANK) --lef-files $(KIT_LEFS)
+
+$(FINAL_BANK)/6_final.gds: $(FINAL_BANK)/6_final.def $(FINAL_BANK)/klayout.lyt
+	$(call run,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=rc_bank -rd in_def=$(FINAL_BANK)/6_final.def \
+	  -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd layer_map="" -rd tech_file=$(FINAL_BANK)/klayout.lyt \
+	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py,$(FINAL_BANK)/logs/6_gds.log)
+
+gds-bank-final: $(FINAL_BANK)/6_final.gds
+
+# BANK HAND-OFF VIEWS
+# One corner a session, from the functional constraints without the driving cell, as for the
+# base. Each corner's folder also gets the shift constraints, likewise without it.
+FINAL_BANK_VIEWS := $(FINAL_BANK)/handoff
+
+$(FINAL_BANK)/handoff.stamp: $(FINAL_BANK)/6_final.odb FORCE
+	$(call stamp,$< flow/scripts/abstract_bank.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS VIEW_CORNERS)
+
+$(FINAL_BANK_VIEWS)/rc_bank_%.lib: $(FINAL_BANK)/handoff.stamp
+	$(call run,$(FINAL_BANK_ENV) CORNER=$* VIEWS_DB=$(FINAL_BANK)/6_final.odb VIEWS_DIR=$(FINAL_BANK_VIEWS) \
+	  $(OPENROAD) flow/scripts/abstract_bank.tcl,$(FINAL_BANK)/logs/6_abstract_$*.log)
+
+$(FINAL_BANK_VIEWS)/rc_bank.lef $(FINAL_BANK_VIEWS)/rc_bank.v: $(FINAL_BANK_VIEWS)/rc_bank_SS.lib
+
+# The pattern matches abstract_bank.tcl's own filter of the functional constraints.
+BANK_SHIFT_SDCS := $(foreach views,$(BANK_HANDOFF) $(FINAL_BANK_VIEWS),\
+  $(foreach corner,$(VIEW_CORNERS),$(views)/rc_bank_shift_$(corner).sdc))
+
+$(BANK_SHIFT_SDCS): constraints/rc_bank_shift.sdc
+	@mkdir -p $(@D)
+	grep -v -E '^[[:space:]]*set_driving_cell([^[:alnum:]_]|$$)' $< > $@
+
+views-bank-final: $(foreach corner,$(VIEW_CORNERS),$(FINAL_BANK_VIEWS)/rc_bank_$(corner).lib \
+  $(FINAL_BANK_VIEWS)/rc_bank_shift_$(corner).sdc) $(FINAL_BANK_VIEWS)/rc_bank.lef
+
+# BANK PICTURE
+$(FINAL_BANK)/reports/6_final.png: $(FINAL_BANK)/6_final.odb
+	@mkdir -p $(@D)
+	@printf '%s\n' 'read_db $<' 'gui::fit' \
+	  'gui::set_display_controls "Nets/Power" visible false' \
+	  'gui::set_display_controls "Nets/Ground" visible false' \
+	  'save_image -area [ord::get_die_area] -width 1200 $(abspath $@)' > $(FINAL_BANK)/image_final.tcl
+	$(call run,xvfb-run -a openroad -no_init -gui -exit $(FINAL_BANK)/image_final.tcl,$(FINAL_BANK)/logs/image_final.log)
+	@test -s $@
+
+image-bank-final: $(FINAL_BANK)/reports/6_final.png
+
+handoff-bank-final: gds-bank-final views-bank-final image-bank-final
+
+# TOP ECO
+# The final top is the base's routed top, timed and repaired against the final bank's views by
+# the base's ECO and final stages. Those scripts read their database from their settings'
+# folder, which the top's settings fix at build/rc_top, and they find the settings by DESIGN:
+# eco/rc_top_final.tcl reads the top's settings and moves the folder to TOP_DIR.
+FINAL_TOP := $(FINAL)/rc_top
+FINAL_TOP_START ?= $(TOP)/6_final.odb
+FINAL_TOP_START_SPEF ?= $(TOP)/6_final.spef
+FINAL_TOP_BANK_VIEWS ?= $(FINAL_BANK_VIEWS)
+FINAL_TOP_BANK_LEF := $(FINAL_TOP_BANK_VIEWS)/rc_bank.lef
+FINAL_TOP_BANK_LIBS := $(foreach corner,$(VIEW_CORNERS),$(FINAL_TOP_BANK_VIEWS)/rc_bank_$(corner).lib)
+FINAL_TOP_BANK_GDS ?= $(FINAL_BANK)/6_final.gds
+FINAL_TOP_SETTINGS := eco/rc_top_final.tcl $(TOP_SETTINGS)
+FINAL_TOP_ENV := DESIGN=../../eco/rc_top_final TOP_DIR=$(FINAL_TOP) NETLIST=$(TOP_NETLIST) BANK_LEF=$(FINAL_TOP_BANK_LEF) \
+  $(foreach corner,$(VIEW_CORNERS),BANK_LIB_$(corner)=$(FINAL_TOP_BANK_VIEWS)/rc_bank_$(corner).lib)
+
+.PHONY: eco-top-final final-top-final gds-top-final
+
+# The base's final stage writes its extraction beside the database.
+$(TOP)/6_final.spef: $(TOP)/6_final.odb
+
+# The ECO stage reads 5_route.odb and 5_route.spef from its folder. Here they are the base's
+# final database without its fill and the base's own extraction of the same wires.
+$(FINAL_TOP)/5_route.stamp: $(FINAL_TOP_START) $(FINAL_TOP_START_SPEF) FORCE
+	$(call stamp,$(FINAL_TOP_START) $(FINAL_TOP_START_SPEF) eco/start_top.tcl $(FINAL_TOP_SETTINGS),TOOLS)
+
+$(FINAL_TOP)/5_route.odb: $(FINAL_TOP)/5_route.stamp
+	$(call run,$(FINAL_TOP_ENV) ECO_START_DB=$(FINAL_TOP_START) $(OPENROAD) eco/start_top.tcl,$(FINAL_TOP)/logs/5_start.log)
+	cp $(FINAL_TOP_START_SPEF) $(FINAL_TOP)/5_route.spef
+
+$(FINAL_TOP)/5_route.spef: $(FINAL_TOP)/5_route.odb
+
+$(FINAL_TOP)/5_eco.stamp: $(FINAL_TOP)/5_route.odb $(FINAL_TOP)/5_route.spef $(FINAL_TOP_BANK_LEF) $(FINAL_TOP_BANK_LIBS) FORCE
+	$(call stamp,$(FINAL_TOP)/5_route.odb $(FINAL_TOP)/5_route.spef $(FINAL_TOP_BANK_LEF) $(FINAL_TOP_BANK_LIBS) \
+	  flow/scripts/eco.tcl flow/scripts/fences.tcl $(FINAL_TOP_SETTINGS) $(TOP_SDC),TOOLS)
+
+$(FINAL_TOP)/5_eco.odb: $(FINAL_TOP)/5_eco.stamp
+	$(call run,$(FINAL_TOP_ENV) $(OPENROAD) flow/scripts/eco.tcl,$(FINAL_TOP)/logs/5_eco.log)
+	@cat $(FINAL_TOP)/reports/5_eco.summary.rpt
+
+$(FINAL_TOP)/6_final.stamp: $(FINAL_TOP)/5_eco.odb FORCE
+	$(call stamp,$< $(FINAL_TOP_BANK_LEF) $(FINAL_TOP_BANK_LIBS) flow/scripts/final.tcl $(FINAL_TOP_SETTINGS) $(TOP_SDC),TOOLS)
+
+$(FINAL_TOP)/6_final.odb: $(FINAL_TOP)/6_final.stamp
+	$(call run,$(FINAL_TOP_ENV) $(OPENROAD) flow/scripts/final.tcl,$(FINAL_TOP)/logs/6_final.log)
+
+$(FINAL_TOP)/6_final.def $(FINAL_TOP)/6_final.v $(FINAL_TOP)/6_final.spef: $(FINAL_TOP)/6_final.odb
+
+eco-top-final: $(FINAL_TOP)/5_eco.odb
+final-top-final: $(FINAL_TOP)/6_final.odb
+
+# TOP GDS
+# The final bank's layout is a prerequisite, and only the SRAMs may stay empty cells.
+FINAL_TOP_LEFS := $(filter-out $(abspath $(TOP_BANK_LEF)),$(TOP_KIT_LEFS)) $(abspath $(FINAL_TOP_BANK_LEF))
+
+$(FINAL_TOP)/klayout.lyt: $(KIT)/KLayout/asap7.lyt $(FINAL_TOP_BANK_LEF)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --reference-dir $(FINAL_TOP) --lef-files $(FINAL_TOP_LEFS)
+
+$(FINAL_TOP)/6_final.gds: $(FINAL_TOP)/6_final.def $(FINAL_TOP)/klayout.lyt $(FINAL_TOP_BANK_GDS)
+	$(call run,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=rc_top -rd in_def=$(FINAL_TOP)/6_final.def \
+	  -rd in_files="$(KIT_GDS) $(FINAL_TOP_BANK_GDS)" -rd seal_file="" -rd layer_map="" \
+	  -rd tech_file=$(FINAL_TOP)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py,$(FINAL_TOP)/logs/6_gds.log)
+
+gds-top-final: $(FINAL_TOP)/6_final.gds
+
+# HAND-OFF
+# Each revision's folder holds the top's GDS with the banks merged, the bank's abstract and
+# Liberty, both netlists, SPEF by corner (the kit has one set of extraction rules, so the
+# corners of a level hold the same extraction) and the constraints of each mode. The top's
+# functional file is the functional constraints followed by scan_enable_flow.sdc, as sign-off
+# reads them. The bank's are those its views were written from, without the driving cell.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_NAMES := rc_top.gds rc_top.v rc_top_func.sdc rc_top_shift.sdc rc_bank.lef rc_bank.v \
+  $(foreach corner,$(VIEW_CORNERS),rc_top_$(corner).spef rc_bank_$(corner).lib rc_bank_$(corner).spef \
+  rc_bank_func_$(corner).sdc rc_bank_shift_$(corner).sdc)
+define handoff_copy
+	@mkdir -p $(@D)
+	cp $< $@
+endef
+
+# Rules of one revision: its name, its top's folder and its bank's views.
+define handoff_rules
+$(HANDOFF)/$(1)/rc_top.gds: $(2)/6_final.gds
+	$$(handoff_copy)
+
+$(HANDOFF)/$(1)/rc_top.v: $(2)/6_final.v
+	$$(handoff_copy)
+
+$(HANDOFF)/$(1)/rc_top_%.spef: $(2)/6_final.spef
+	$$(handoff_copy)
+
+$(HANDOFF)/$(1)/rc_top_func.sdc: constraints/rc_top_func.sdc constraints/scan_enable_flow.sdc
+	@mkdir -p $$(@D)
+	cat $$^ > $$@
+
+$(HANDOFF)/$(1)/rc_top_shift.sdc: constraints/rc_top_shift.sdc
+	$$(handoff_copy)
+
+$(HANDOFF)/$(1)/rc_bank.lef: $(3)/rc_bank.lef
+	$$(handoff_copy)
+
+$(HANDOFF)/$(1)/rc_bank.v: $(3)/rc_bank.v
+	$$(handoff_copy)
+
+$(HANDOFF)/$(1)/rc_bank_%.lib: $(3)/rc_bank_%.lib
+	$$(handoff_copy)
+
+$(HANDOFF)/$(1)/rc_bank_%.spef: $(3)/rc_bank_%.lib
+	@mkdir -p $$(@D)
+	cp $(3)/rc_bank_$$*.spef $$@
+
+$(HANDOFF)/$(1)/rc_bank_func_%.sdc: $(3)/rc_bank_%.lib
+	@mkdir -p $$(@D)
+	cp $(3)/rc_bank_$$*.sdc $$@
+
+$(HANDOFF)/$(1)/rc_bank_shift_%.sdc: $(3)/rc_bank_shift_%.sdc
+	$$(handoff_copy)
+endef
+
+$(eval $(call handoff_rules,base,$(TOP),$(BANK_HANDOFF)))
+$(eval $(call handoff_rules,final,$(FINAL_TOP),$(FINAL_BANK_VIEWS)))
+
+.PHONY: handoff handoff-base handoff-final check-handoff-gds
+
+# The revisions one after the other, because the final top starts from the base's.
+handoff:
+	$(MAKE) --no-print-directory handoff-base
+	$(MAKE) --no-print-directory handoff-final
+
+# The base top's stream merges the bank's GDS only if it exists when make reads top.mk, so
+# the bank's GDS is built by a make of its own first.
+handoff-base:
+	$(MAKE) --no-print-directory gds-bank
+	$(MAKE) --no-print-directory $(addprefix $(HANDOFF)/base/,$(HANDOFF_NAMES))
+	$(MAKE) --no-print-directory check-handoff-gds GDS_LOG=$(TOP)/logs/6_gds.log
+
+handoff-final: $(addprefix $(HANDOFF)/final/,$(HANDOFF_NAMES))
+	$(MAKE) --no-print-directory check-handoff-gds GDS_LOG=$(FINAL_TOP)/logs/6_gds.log
+
+# The stream's log names every bank master that it left empty, whether it was allowed to or
+# not. This also catches a base top streamed in the same make as the bank's GDS.
+GDS_LOG ?= $(TOP)/logs/6_gds.log
+
+check-handoff-gds:
+	@test -f $(GDS_LOG) || { echo "FAIL $(GDS_LOG) is missing"; exit 1; }
+	@if grep -F "LEF Cell 'rc_bank'" $(GDS_LOG); then echo "FAIL the stream left the banks empty ($(GDS_LOG))"; exit 1; fi
+	@echo "check-handoff-gds: the banks' layout is merged ($(GDS_LOG))"
+
+clean::
+	rm -rf $(HANDOFF)
 
 # DEF COMPARISON
 # The final revision must keep the base's outline, pins and macros at both levels. Standard
@@ -64,7 +321,7 @@ COMPARE_DEF := python3 scripts/compare_def.py
 COMPARE_BANK_BASE ?= $(BANK)/6_final.def
 COMPARE_BANK_FINAL ?= $(FINAL_BANK)/6_final.def
 COMPARE_TOP_BASE ?= $(TOP)/6_final.def
-COMPARE_TOP_FINAL ?= $(FINAL)/rc_top/6_final.def
+COMPARE_TOP_FINAL ?= $(FINAL_TOP)/6_final.def
 
 .PHONY: compare-def compare-def-bank compare-def-top compare-def-selftest
 

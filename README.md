@@ -125,6 +125,8 @@ levels (R3 with B17e's bank). Each row names the run that gave its figure, and t
 | `make place-bank place-top` | placed databases in `build/rc_bank/`, `build/rc_top/` |
 | `make abstract-bank` | the bank's LEF and Liberty per corner, for the top |
 | `make synth-bank-final` | the final revision's bank netlist, from `eco/final.patch` |
+| `make handoff-bank-final eco-top-final gds-top-final` | the final bank's back end and views, and the ECO of the routed base top against them (`eco/README.rst`) |
+| `make handoff` | each revision's top GDS, bank views, netlists, SPEF and SDC in `build/handoff/` |
 | `make early-bank early-top` | sign-off's early checks on the placed databases |
 | `make check-floorplan check-floorplan-selftest` | the floorplan and scan check, and its cases that must fail |
 | `make bench` | sign-off's lock, design and bench checks on the testbench |
@@ -164,4 +166,4 @@ in 1,233 s at c550a07 (earlier: 1,381 s at 1549beb, 1,337 s at 788002c, 1,192 s 
 - `doc/interface.rst`: ports, packet formats, orderings and resets as seen outside.
 - `doc/design_review.rst`: review findings and the test or run that covers each.
 - `runs/`: the run table and a record of each run that decided something.
-- `eco/README.rst`: the final revision's patch.
+- `eco/README.rst`: the final revision's patch, back end, hand-off and sign-off files.
