@@ -228,6 +228,10 @@ set congestion_iterations 100
 # 46th. The router writes nothing until it stops.
 set route_end_iteration 20
 set grt_setup_after_hold 1              ;# hold buffers lengthened setup paths again (G3 to G4r)
+# Hold waits for the ECO stage on the extracted routing, as in the bank: at global route the
+# resizer routes each hold buffer's nets again one at a time, and T1's repair of 965 endpoints
+# had not finished its first pass after 15 minutes.
+set grt_hold_repair 0
 # The ECO routes again the nets of changed cells and of the cells within this many um of them,
 # and takes the wires off a pin's net where the router finds no access point, up to this many times.
 set eco_neighbour_reach 1.0
