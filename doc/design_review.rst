@@ -5,7 +5,10 @@ Coolabah-RC design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Rows R1 to R16
 are the faults found then. Rows C1 to C4 come from a second reading of the
-corrected plan. Every fix below is part of the specification. The last column
+corrected plan. Rows D1 to D11 come from two readings of the merge input
+register that took the hit latency from 8 to 9 cycles, and of the on-time
+rule that followed the first of them. Every fix below is part of the
+specification. The last column
 names the bench or flow run that covers the row, and a row marked planned has
 no run yet. Bench runs are named as the sign-off prints them
 (``run/test=NAME``), and other runs by their make target.
@@ -242,3 +245,82 @@ no run yet. Bench runs are named as the sign-off prints them
      - ``run/test=hotkey``: both ports send a cached key of bank 0 for 400
        cycles while 20 lookups of a new key of that bank wait, each of which
        must be answered within 200 cycles
+   * - D2
+     - The plan kept the second spare cycle for the final revision. With the
+       merge input register no cycle is spare, and a final-revision cycle
+       would need eight places per hit buffer and take hits to 12 cycles.
+     - minor
+     - Both revisions do member selection in bank cycle 6 at 9 cycles, and
+       the hit reaches the merge input register 5 cycles after the bank pins.
+     - ``run/test=workload`` (``hit_latency_max`` 9); the final revision's
+       bench repeats it
+   * - D3
+     - The stage timing table still put the spine wire and the lane choice in
+       one cycle, the path that the register removed.
+     - minor
+     - Cycle 7 is the wire into the merge input register in the 500 ps
+       outside the bank, cycle 8 the lane choice and output register, and
+       cycle 9 the 478 ps to the port.
+     - placement and tree timing of the top's rebuild (T2 in the run records)
+   * - D4
+     - The top's cell count predates the register and the seventh place.
+     - minor
+     - Cell figures taken again from synthesis.
+     - ``make synth-top`` (42,264 cells)
+   * - D5
+     - The in-flight window of the hit-buffer count was worded so that the hit
+       in the merge input register was counted nowhere, and six places would
+       seem enough.
+     - minor
+     - The window runs from the crossbar register's load to the edge at which
+       the hit leaves the merge input register, six registers.
+     - ``run/test=workload``: 2.0 lookups per cycle with ports on different
+       banks, no refusal
+   * - D6
+     - "Result stage" named both the bank's cycle 6 and the new top register,
+       so the ``req_hold`` and hit-buffer rules could be read with the wrong
+       one.
+     - minor
+     - The top register is the merge input register.
+     - none, a naming fix
+   * - D7
+     - "On time" was defined as taken in the first cycle the bank could, and
+       as taken in the first queue cycle. Under the first, a lookup held one
+       cycle by ``req_hold`` and the port's next lookup to another bank both
+       count as on time and claim lane 0 in one cycle.
+     - serious
+     - One definition throughout: taken in its first cycle in the crossbar
+       queue, which the crossbar marks with the grant. At most one such hit
+       per port per cycle.
+     - the lane case of D1
+   * - D8
+     - The 10-cycle bound was claimed for every hit that meets no other lookup
+       at its bank, but a lone lookup held by ``req_hold`` for two cycles is
+       valid after 11.
+     - serious
+     - The bound's scope is on-time hits, with holds and refusals counted as
+       bank contention. The bench measures it with the ports on different
+       banks and reports the other hits' spread.
+     - ``run/test=workload`` (``hit_latency_max``) and its latency histogram
+   * - D9
+     - "One more cycle for each lookup ahead" is false for a hit that is not
+       on time, since it can also wait at the lanes.
+     - minor
+     - At least one more cycle for each cycle its bank did not take it.
+     - none, a wording fix
+   * - D10
+     - Lane 1's rule "otherwise the last completion" read as sending a lone
+       completion on both lanes and returning two credits.
+     - minor
+     - Lane 1 takes the last completion only when no hit and two or more
+       completions wait, as the RTL does.
+     - ``run/test=waiters``: every completion answered once, credits in
+       balance
+   * - D11
+     - The crossbar's refusal rule ("no place left") differed from the
+       merge's count (free places exceed lookups in flight), and built to the
+       crossbar wording the hit buffers overflow.
+     - minor
+     - One rule: free places of the port's buffer for the bank exceed the
+       port's lookups to that bank in flight.
+     - ``run/test=workload`` and ``run/test=random``: no hit lost
