@@ -218,9 +218,9 @@ flat-timing-selftest: $(FLAT)/rc_bank_4_place.spef $(FLAT)/rc_top_4_place.spef
 # ALL OWN CHECKS
 # Every check runs, and the target fails if any of them failed.
 OWN_CHECKS := scan-sim-bank scan-sim-top slvt-share-bank slvt-share-top utilization channels \
-  clock-skew-bank clock-skew-top flat-timing
+  clock-skew-bank clock-skew-top flat-timing xcheck
 OWN_SELFTESTS := scan-sim-selftest slvt-share-selftest utilization-selftest channels-selftest \
-  clock-skew-selftest flat-timing-selftest
+  clock-skew-selftest flat-timing-selftest xcheck-selftest
 
 OWN_SUMMARY := ^(ok|FAIL|scan_sim|capture|chains|check_|flat_timing|parasitics|clocks|clock |bank |worst|cells|core |no channel)|^ +-?[0-9.]+ ps
 
