@@ -91,9 +91,18 @@ set_output_delay {*}$pb_outside -max 50 $pass_test_outputs
 set_output_delay {*}$pb_outside -min 0 $pass_test_outputs
 # The tester reads scan_out only while it shifts, at least four periods of the chain's clock
 # after the rising edge before (asserted by the scan shift simulation). Paths to scan_out
-# therefore get four cycles for setup and keep their hold check at the launching edge.
-set_multicycle_path -setup 4 -to [concat $core_test_outputs $pass_test_outputs]
-set_multicycle_path -hold 3 -to [concat $core_test_outputs $pass_test_outputs]
+# therefore get four cycles for setup and keep their hold check at the launching edge. The
+# chains reach scan_out only once the flow has stitched them, and before that no path would
+# match these exceptions.
+set test_output_starts [lmap pin [get_fanin -to [concat $core_test_outputs $pass_test_outputs] -startpoints_only -flat] {
+  get_full_name $pin
+}]
+if {[llength [lsearch -all -glob $test_output_starts */*]] > 0} {
+  # Four cycles of setup to scan_out, as the tester reads it (reason above)
+  set_multicycle_path -setup 4 -to [concat $core_test_outputs $pass_test_outputs]
+  # Hold stays at the launching edge
+  set_multicycle_path -hold 3 -to [concat $core_test_outputs $pass_test_outputs]
+}
 
 # RESETS
 # core_rst_n and pb_rst_n are asynchronous and enter through reset synchronizers, so they get

@@ -704,3 +704,74 @@ leaves. The pass-through paths follow pb_clk's imbalance (stage 2 up to 198 ps a
 1 in R3). The flow now lets hold repair use the kit's delay cells (HB1xp67 to HB4xp67), one of
 which covers what two buffers did, and balances pb_clk. Shorter insertion in the bank would
 cut the top's delayed leaves, and with them the shift-path class.
+
+Top rebuilt from the floorplan (T1, T2)
+---------------------------------------
+
+The top was built again from its floorplan with the current scan stitching and port buffer
+names, against the hand-off views of the routed bank E4, with these changes (commits ed81b3c
+to bc8c655):
+
+- the merge input register behind each bank's result bus (T1: RTL of 33d0749; T2 adds the
+  on-time lane rule of 4f4c3ed),
+- the pass-through regions the whole channel long (108 um) instead of 64 um,
+- the pass-through input buffers at the west region's edge end, spread over 32 um by their
+  pins' distance, instead of on their flops,
+- clock wires estimated on M3, pb_clk balanced like core_clk, hold repair over the banks'
+  paths (no paths left out) with the kit's delay cells allowed,
+- paths to ``scan_out`` with four cycles in the functional constraints,
+- hold left to the ECO stage at global route (from T2's global route on).
+
+T1's first placement kept the input buffers on their flops. The placer pulls each stage-1 flop
+toward stage 2, so the buffers of the far pins sat at the channel's east end, 186 um of port
+wire from their pins:
+
+.. code-block:: text
+
+   pbw_in_data_14__buffer/A              320.00  375.10  -55.10 (VIOLATED)
+   pbw_in_side_34__buffer/A              320.00  373.33  -53.33 (VIOLATED)
+
+With the buffers at the region's edge end, no pin is over the slew limit at placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - G5 (C9's placement)
+     - T1
+     - T2
+   * - placement
+     - 
+     - setup -21.9 ps, 50 slew misses (first), none (second); 47,108 cells
+     - setup -13.4 ps, no slew miss; 46,952 cells
+   * - the tree, core_clk registers
+     - 531.0 to 576.0 ps
+     - 564.6 to 625.2 ps (359.3 to 552.5 before balance)
+     - 575.0 to 619.8 ps
+   * - the tree, pb_clk registers
+     - 360.5 to 421.5 ps (not balanced)
+     - 426.9 to 456.6 ps
+     - 432.4 to 452.5 ps
+   * - bank registers from the top's mean
+     - +3.6 to +47.3 ps
+     - -4.9 to -0.3 ps
+     - +6.9 to +32.2 ps
+   * - hold buffers at the tree
+     - 15,347
+     - 7,521
+     - 6,508
+   * - after the tree
+     - setup -163.4 ps, hold -30.5 ps, clock pin slew 55.9 ps
+     - setup -42.6 ps, hold -17.4 ps, clock pin slew 54.6 ps
+     - setup -44.3 ps, hold -5.3 ps, clock pin slew 52.3 ps
+
+The worst setup paths after the tree are the walker's step-gate enables
+(``u_walker.g_walk[10].u_step_gate.u_icg/ENA``), as in C9 and G4r. The paths from the banks
+into ``u_resp_merge`` no longer appear among them.
+
+T1's global route converged with no overflow after 27 extra iterations (1,050,350 um of wire,
+G5: 1,107,214 um). Its hold repair at global route found 965 endpoints, the worst on a
+pass-through shift path (``u_passthru.stage1_data[174]_reg/SI``, -167.6 ps), and had not
+finished its first pass after 15 minutes, because the resizer routes the nets of each new
+buffer again. It was stopped, with no database, and the top now leaves hold to the ECO stage
+on the extracted routing, as the bank does.
