@@ -843,3 +843,35 @@ one round.
 
    The bank after the ECO stage's route and fill in run E4 (B17's route through the ECO
    stage of commit c550a07).
+
+Leaves balanced as at the top (B20, not kept)
+---------------------------------------------
+
+The bank's registers spread over 105 ps after routing (E4), because the tree builder clocks a
+gate's pin with the registers and the gated flops come later by the gate and its leaf. B20
+took B17's placement through the tree with the top's balance, in which every leaf is delayed
+to the latest one, with the macros' leaves kept on a BUFx16f driver and their wide wire, hold
+repair allowed 30% of the cells and the kit's delay cells (settings of a scratch branch, not
+committed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - B17
+     - B20
+   * - the tree
+     - registers 236.8 to 326.8 ps (B20 before its balance), setup -0.2 ps, hold +7.8 ps,
+       5,570 hold buffers, clock pin slew 84.7 ps
+     - registers 342.0 to 385.8 ps, setup +1.2 ps, hold +6.6 ps, 4,139 hold buffers, clock
+       pin slew 85.4 ps (a tag macro's pin; 99.0 ps before its leaf kept the BUFx16f)
+   * - global route
+     - no overflow after 29 extra iterations, setup -19.3 ps after repair
+     - no overflow after 47 extra iterations, setup -180.2 ps before repair and -63.4 ps
+       after; the incremental route after the repair had not finished in 50 minutes
+
+The balance took the skew at the tree from about 90 ps to about 44 ps, at the cost of 77 ps
+more insertion, but global route undid it: the 587 new leaf drivers and delay chains are
+clock nets that the router takes round the congested centre, which the tree's estimate does
+not see. B20 was stopped at global route. The bank's next attempt should shorten the gated
+leaves instead (gates placed with their flops), rather than delay every other leaf.
