@@ -5,10 +5,11 @@ Coolabah-RC design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Rows R1 to R16
 are the faults found then. Rows C1 to C4 come from a second reading of the
-corrected plan. Every fix below is part of the specification. The last column
-names the bench or flow run that covers the row, and a row marked planned has
-no run yet. Bench runs are named as the sign-off prints them
-(``run/test=NAME``), and other runs by their make target.
+corrected plan, and row M1 from the review of the merge input register that
+was added after the first routed top. Every fix below is part of the
+specification. The last column names the bench or flow run that covers the
+row, and a row marked planned has no run yet. Bench runs are named as the
+sign-off prints them (``run/test=NAME``), and other runs by their make target.
 
 .. list-table::
    :header-rows: 1
@@ -242,3 +243,14 @@ no run yet. Bench runs are named as the sign-off prints them
      - ``run/test=hotkey``: both ports send a cached key of bank 0 for 400
        cycles while 20 lookups of a new key of that bank wait, each of which
        must be answered within 200 cycles
+   * - M1
+     - A hit alone on its bank is passed over by the lanes twice while the
+       port's hits from other banks bunch up, and is valid after 11 cycles.
+     - serious
+     - On-time hits take lane 0 ahead of other candidates.
+     - ``run/test=workload``, case ``bunched_hits``: the lone hit of bank 3
+       arrives at the lanes with hits of banks 0 and 1 that waited behind
+       the other port's, at every rotation phase, with banks 1 and 3
+       swapped and with the ports swapped. Every on-time hit must be valid
+       within 10 cycles, and the largest latency is the figure
+       ``bench_on_time_hit_latency_max``

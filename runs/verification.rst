@@ -378,3 +378,69 @@ Not checked
 
 - The gate-level simulation of the sign-off, which the review table names for
   the random start states of R7 and R8, was not run here.
+
+Hit latency beside bunched hits
+-------------------------------
+
+The on-time rule of the specification's Result merge section is covered by
+case ``bunched_hits``, phase 16 at the end of ``test=workload``. After 16 new
+keys are walked into the cache, both ports send hits in rounds of seven edges.
+Port a sends bank 0 at edges 0 to 2 and bank 1 at edge 4. Port b sends bank 0
+at edges 0 to 3, bank 1 at edge 4, H alone on bank 3 at edge 5 and bank 2 at
+edge 6. Port b's hits of banks 0 and 1 wait behind port a's, so two of them
+reach the lanes with H and two more in the next cycle. The rounds start at
+each edge number modulo 4, with banks 1 and 3 as written and swapped (the
+case for a falling precedence), and with either port as port a, 16 rounds in
+all. A hit that the bench's count of bank contention finds alone at its bank
+is on time and must be valid within 10 cycles. The largest such latency is
+printed as figure ``bench_on_time_hit_latency_max``. The bench also fails a
+round whose lookups are not taken at their planned edges or whose H meets
+another lookup. Both checks were seen to fail on a scratch copy of the case,
+with port 1 idle at 30% of its edges and with port a also sending bank 3 at
+edge 5.
+
+We ran the bench group on the RTL as it is (4f4c3ed) and on the RTL of
+33d0749, which has the merge input register without the on-time rule. The
+old RTL was taken from git into ``build/rtl_33d0749`` with scratch copies of
+the design file and the configuration that name it, none of them committed.
+
+.. code-block:: text
+
+   signoff run signoff/rc_top.toml -j 4 --only lock,design,bench --out build/signoff/bench_top
+   signoff run build/rtl_33d0749/rc_top.toml -j 4 --only design,bench --out build/signoff/bench_top_33d0749
+
+On 33d0749 ``test=workload`` fails with one error, and the other 11 runs pass:
+
+.. code-block:: text
+
+   ERROR cycle 14157: bunched hits (port a 0, banks 1 and 3 as written, shift 2): on-time hit H of port 1, bank 3, accepted at 14147 took 11 cycles, bound 10
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``test=workload``
+     - on-time hits
+     - latency max
+     - H max
+   * - 33d0749
+     - FAIL, 1 error
+     - 64
+     - 11
+     - 11
+   * - 4f4c3ed
+     - PASS
+     - 64
+     - 9
+     - 9
+
+Only the round as written, with port 1 as port b, fails, and at one phase
+only. The RTL's precedence rises, so the swapped banks do not pass over H
+twice. With the ports swapped, port 0 wins the ties at the banks and its
+hits there wait less, and no on-time hit of those rounds exceeds 10 cycles on
+either RTL. On 4f4c3ed the other figures are unchanged (lookups 2.0 and
+1.9985 a cycle, ``bench_hit_latency_max`` 9, walks 0.7243 and 0.5044), and
+``test=workload`` grows from 14,066 to 14,449 cycles. The twelve runs took
+19.1 s of simulation. Coverage, mutants and the gate-level simulation were
+not run with the case. The one-port form of the finding, in which holds of
+banks 0 and 2 bunch the hits, has no case.

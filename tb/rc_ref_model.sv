@@ -774,6 +774,7 @@ package rc_ref_pkg;
     int        floor;
     int        expect_status;
     bit        bounded;
+    int        queue_wait;    // cycles behind other lookups at its bank, by the bench's count
     int        deadline;
     bit [19:0] allowed[$];    // next hops accepted in place of the table states, when not empty
     bit [1:0]  status;
@@ -791,6 +792,7 @@ package rc_ref_pkg;
       floor = 0;
       expect_status = -1;
       bounded = 1'b0;
+      queue_wait = 0;
       deadline = 0;
       status = 2'b00;
       nexthop = 20'h0;

@@ -353,7 +353,8 @@ module rc_top_tb;
         rec = port_queue[p].pop_front();
         presenting[p] = 1'b0;
         tag_queued.delete(p * 65536 + int'(rec.tag));
-        if (bank_queue_delay(rec.key, cycle + 1) > 0 && rec.bounded) begin
+        rec.queue_wait = bank_queue_delay(rec.key, cycle + 1);
+        if (rec.queue_wait > 0 && rec.bounded) begin
           rec.bounded = 1'b0;
           contended_bounded++;
         end

@@ -63,6 +63,72 @@
     return prefix;
   endfunction
 
+  // BUNCHED HITS
+  // Port b's hits of banks 0 and 1 queue behind port a's at those banks, so that two of them reach
+  // the lanes together with H, port b's lone hit of bank 3, and two more in the next cycle. A bank
+  // order that rotates every cycle can then pass over H in both cycles. Each schedule gives the
+  // bank of every edge of the round, -1 for an idle edge, and H is port b's lookup at edge 5.
+  int schedule_a[7] = '{0, 0, 0, -1, 1, -1, -1};
+  int schedule_b[7] = '{0, 0, 0, 0, 1, 3, 2};
+  int on_time_count = 0;
+  int on_time_most = 0;
+  int lone_hit_most = 0;
+
+  // A round starts at an edge whose number is shift modulo 4. Swapping banks 1 and 3 gives the
+  // same case for a precedence that falls instead of rising.
+  task automatic bunched_round(input int port_a, input bit swap_banks, input int shift);
+    LookupRec recs[$];
+    int       offsets[$];
+    string    label;
+    longint   first_edge;
+    label = $sformatf("port a %0d, banks 1 and 3 as written, shift %0d", port_a, shift);
+    if (swap_banks) label = $sformatf("port a %0d, banks 1 and 3 swapped, shift %0d", port_a, shift);
+    tick(4);
+    while ((cycle + 1) % 4 != shift) tick();
+    first_edge = cycle + 1;
+    for (int t = 0; t < 7; t++) begin
+      for (int p = 0; p < 2; p++) begin
+        int bank;
+        bank = (p == port_a) ? schedule_a[t] : schedule_b[t];
+        if (bank < 0) continue;
+        if (swap_banks) bank = (4 - bank) % 4;
+        recs.push_back(lookup(p, warm[bank][t % warm[bank].size()], STATUS_HIT));
+        offsets.push_back(t);
+      end
+      tick();
+    end
+    drain();
+
+    foreach (recs[i]) begin
+      int latency;
+      bit lone;
+      lone = (recs[i].port != port_a && offsets[i] == 5);
+      if (recs[i].accept_edge != first_edge + offsets[i]) begin
+        fail($sformatf("bench: bunched hits (%s): lookup of edge %0d accepted at %0d, not %0d", label, offsets[i],
+                       recs[i].accept_edge, first_edge + offsets[i]));
+      end
+      if (lone && recs[i].queue_wait != 0) fail($sformatf("bench: bunched hits (%s): H met another lookup at its bank", label));
+      if (!recs[i].answered || recs[i].status != STATUS_HIT || recs[i].queue_wait != 0) continue;
+      latency = int'(recs[i].result_edge - recs[i].accept_edge) + 1;
+      on_time_count++;
+      if (latency > on_time_most) on_time_most = latency;
+      if (lone && latency > lone_hit_most) lone_hit_most = latency;
+      if (latency > HIT_BOUND) begin
+        fail($sformatf("bunched hits (%s): on-time hit%s of port %0d, bank %0d, accepted at %0d took %0d cycles, bound %0d",
+                       label, lone ? " H" : "", recs[i].port, bank_of(recs[i].key), recs[i].accept_edge, latency, HIT_BOUND));
+      end
+    end
+  endtask
+
+  // every phase, both bank orders, either port as a
+  task automatic bunched_hits();
+    for (int port_a = 0; port_a < 2; port_a++) begin
+      for (int swap_banks = 0; swap_banks < 2; swap_banks++) begin
+        for (int shift = 0; shift < 4; shift++) bunched_round(port_a, swap_banks[0], shift);
+      end
+    end
+  endtask
+
   // WORKLOAD
   task automatic test_workload();
     int     n_disjoint;
@@ -153,6 +219,15 @@
     settle();
     report_phase("mixed traffic", 7);
     check_model();
+
+    // on-time hits beside bunched hits, on keys cached again after the route changes above
+    phase = 1;
+    warm_up(4);
+    phase = 16;
+    bunched_hits();
+    report_phase("bunched hits", 16);
+    $display("bunched hits: %0d on-time hits, latency max %0d, lone hit H max %0d", on_time_count, on_time_most, lone_hit_most);
+    $display("FIGURE on_time_hit_latency_max %0d", on_time_most);
   endtask
 
   // EIGHT-LEVEL WALKS ALONE
