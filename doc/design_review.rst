@@ -245,6 +245,17 @@ no run yet. Bench runs are named as the sign-off prints them
      - ``run/test=hotkey``: both ports send a cached key of bank 0 for 400
        cycles while 20 lookups of a new key of that bank wait, each of which
        must be answered within 200 cycles
+   * - D1
+     - A hit alone on its bank is passed over by the lanes twice while the
+       port's hits from other banks bunch up, and is valid after 11 cycles.
+     - serious
+     - On-time hits take lane 0 ahead of other candidates.
+     - ``run/test=workload``, case ``bunched_hits``: the lone hit of bank 3
+       arrives at the lanes with hits of banks 0 and 1 that waited behind
+       the other port's, at every rotation phase, with banks 1 and 3
+       swapped and with the ports swapped. Every on-time hit must be valid
+       within 10 cycles, and the largest latency is the figure
+       ``bench_on_time_hit_latency_max``
    * - D2
      - The plan kept the second spare cycle for the final revision. With the
        merge input register no cycle is spare, and a final-revision cycle
