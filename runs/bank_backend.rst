@@ -875,3 +875,16 @@ more insertion, but global route undid it: the 587 new leaf drivers and delay ch
 clock nets that the router takes round the congested centre, which the tree's estimate does
 not see. B20 was stopped at global route. The bank's next attempt should shorten the gated
 leaves instead (gates placed with their flops), rather than delay every other leaf.
+
+The final bank's tree (probe)
+-----------------------------
+
+The final revision's bank, placed by the base's scripts at 53.2% (30,036 cells), stops in
+the tree stage: hold repair at FF found 4,240 endpoints, the worst at -103.3 ps (hold skew
+-157.3 ps), and ran out of buffers at the default bound of 20% of the cells (RSZ-0060, 7,186
+buffers). With the bound at 30% it took 9,048 buffers and left setup at -119.1 ps after
+legalization and clock pin slew at 129.3 ps. With the bound at 30% and the kit's delay cells
+allowed, hold repair added 89 cells for 4.9% of the area, and the legalization after it moved
+cells by up to 83.3 um (HPWL +70%), leaving setup at -380.2 ps. Neither setting was kept. The
+final bank shows the base bank's tree faults at a higher density, so it follows the base's
+tree work.
