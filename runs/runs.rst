@@ -580,3 +580,40 @@ The pictures and report excerpts here are copied from the build by ``make record
      - not counted (15,347 hold buffers at the tree)
      - 7f620cf with the settings of the run
      - :doc:`top_backend`
+   * - T1
+     - rc_top from its floorplan, merge input register (RTL of 33d0749), pass-through regions
+       108 um long with the input buffers at the edge end, tree against E4's views on M3,
+       pb_clk balanced, hold delay cells allowed
+     - global route (the first run's hold repair there stopped by hand; the second run,
+       setup repair only, goes on to detailed route)
+     - -21.9 placed, -42.6 after the tree
+     - -448.1 after the tree
+     - -17.4 after the tree; -167.6 at global route before repair
+     - 0 after 27 extra iterations
+     -
+     - 8,305.4 placed (7,521 hold buffers at the tree)
+     - 0e6d288, bc8c655 for global route
+     - :doc:`top_backend`
+   * - T2
+     - rc_top as T1, RTL of 4f4c3ed (on-time lane rule)
+     - global route (not converged after 60 extra iterations)
+     - -13.4 placed, -44.3 after the tree
+     - -658.2 after the tree
+     - -5.3 after the tree
+     - not converged
+     -
+     - 8,304.1 placed (6,508 hold buffers at the tree)
+     - bc8c655
+     - :doc:`top_backend`
+   * - B20
+     - rc_bank, B17's placement, leaves balanced as at the top, macro leaves on their own
+       driver, hold delay cells allowed
+     - global route (stopped)
+     - +1.2 after the tree, -180.2 at global route before repair, -63.4 after
+     -
+     - +6.6 after the tree
+     - 0 after 47 extra iterations
+     -
+     - (4,139 hold buffers at the tree)
+     - 4f4c3ed with the settings of the run
+     - :doc:`bank_backend`
