@@ -27,49 +27,56 @@ The top level after its detailed route (run R3), supplies hidden.
 
 ## Status
 
-Not signed off. Both levels are routed to GDS on the frozen outline, and both have had
-a whole sign-off run. The bank is routed, repaired on its extracted parasitics by the ECO
-stage, whose repair estimates the nets it changes, and routed again with no router
-violations (run E4: B17's route, commit 41675d4, through the ECO stage of commit c550a07).
-Its sign-off run passes 25 checks, DRC, LVS, equivalence, gate-level simulation, IR drop,
-power and electrical among them, with hold met; slack (setup -15.9 ps at SS on 7
-endpoints) and clocks (port register skew 56.1 ps against 41.7 ps, clock pin slew 82.0 ps
-against 60 ps) stay open in `signoff/pending`, and its figures are in `runs/signoff.csv`
-(SIGNOFF OPEN). The top's detailed route (R3: G4r's database, route stage of commit ec749fd) ended
-after its 20th iteration with 4 router violations, and went through the final stage,
-without an ECO stage, to a GDS with the bank of run B17e (the ECO of commit 4cece30)
-merged. Its sign-off run is SIGNOFF OPEN with 16 checks passing, recorded in
-`runs/signoff.csv`: the top's tree was balanced against views of the placed bank, so
-every path from a bank comes about 230 ps later than it allowed for (setup -258.4 ps), and
-the other misses are listed with their causes in `signoff/pending`. Flat timing, the scan
-shift simulation of all 22 chains and the other own checks have run on both routed
-levels (R3 with B17e's bank). Each row names the run that gave its figure, and the runs are listed in
-`runs/runs.rst` with their commits.
+Not signed off. The figures below come from the runs that each row names, listed with their
+commits in `runs/runs.rst`.
+
+The bank is routed, repaired on its extracted parasitics by the ECO stage and routed again
+with no router violations (run E4: B17's route, commit 41675d4, through the ECO stage of
+commit c550a07). Its sign-off run passes 25 checks, DRC, LVS, equivalence, gate-level
+simulation, IR drop, power and electrical among them, with hold met. Slack (setup -15.9 ps
+at SS on 7 endpoints) and clocks (port register skew 56.1 ps against 41.7 ps, clock pin slew
+82.0 ps against 60 ps) stay open in `signoff/pending` (SIGNOFF OPEN, `runs/signoff.csv`).
+Balancing the bank's leaves as the top does (B20) cut the skew at the tree but not at global
+route, and was not kept.
+
+The top's last routed and signed-off database is R3 (SIGNOFF OPEN, 16 checks pass), whose
+tree was balanced against the placed bank's views. Since then the RTL has a register behind
+each bank's result bus and an on-time lane rule (hit latency 9, bound 10), after the
+sign-off run showed setup -258.4 ps on the bank results and two readings of the change found
+the lane fault that the rule fixes. The top has been rebuilt from its floorplan against the
+routed bank's views (T1 with the register alone, T2 with the rule too), with pass-through
+regions the whole channel long and the input buffers at the channel's edge end, clock wires
+estimated on M3, both clocks balanced and hold delay cells allowed. After the tree, setup is
+-44.3 ps (the walker's step-gate enables), hold -5.3 ps with 6,508 hold buffers (15,347 in
+the probe G5), clock pin slew 52.3 ps and the banks' registers within 32.2 ps of the top's
+(T2). T1's global route has no overflow and its detailed route is the next step; T2's global
+route had not converged after 60 extra iterations. No top database of the current RTL is
+routed yet, so the top's sign-off figures below are still R3's.
 
 | target | bound | measured | run |
 |---|---|---|---|
 | `core_clk` setup at SS, placed, ideal clocks | -42 ps or better at placement, 0 at sign-off | bank -2.6 ps, top -1.9 ps (-26.0 ps after the pass-through pin change) | B10, P13, P15 (`runs/bank_backend.rst`, `runs/top_backend.rst`) |
 | `core_clk` setup and hold, bank after the clock tree | 0 ps | setup +3.3 ps at SS, hold +7.4 ps at FF | B10 |
 | bank at global route | no overflow, setup nearly met | no overflow after 29 extra iterations; setup -19.3 ps after repair, hold -49.2 ps left to the ECO stage | B17 (`runs/bank_backend.rst`) |
-| top after its clock tree | 0 ps setup and hold, 42 ps skew | setup -41.0 ps, hold -82.6 ps (paths from the placed bank views left out of repair), skew 39.1 ps at the top registers, within 17.4 ps across the bank boundary | C9 |
-| `pb_clk` skew at its registers | 50 ps | 49.3 ps | C9 |
-| global route overflow, top | none | none after 20 extra iterations with the tree (114 while M6 kept a 10% margin); setup -35.3 ps, hold -190.3 ps at FF (paths from the placed bank views left out of repair) | G3, G4r (`runs/top_backend.rst`) |
+| top after its clock tree | 0 ps setup and hold, 42 ps skew | setup -44.3 ps, hold -5.3 ps with 6,508 hold buffers, core_clk registers 575.0 to 619.8 ps, the banks' registers +6.9 to +32.2 ps from the top's mean, clock pin slew 52.3 ps (against the routed bank's views) | T2 (`runs/top_backend.rst`) |
+| `pb_clk` skew at its registers | 50 ps | 20.1 ps after the tree (432.4 to 452.5 ps); R3 routed: port register skew 143.2 ps | T2, R3 |
+| global route overflow, top | none | none after 27 extra iterations (T1, 1,050,350 um); T2 not converged after 60; earlier G3 none after 20 | T1, T2, G3 (`runs/top_backend.rst`) |
 | `core_clk` setup and hold, bank, extracted | 0 ps | setup -15.9 ps at SS, hold met after the ECO stage (-74.2 ps and -53.6 ps before it; B17e: -12.1 ps and -12.1 ps) | E4, B17e (`runs/bank_backend.rst`) |
 | detailed route, bank | no violations | none after 22 iterations, and none after the ECO stage's 35 | B17, E4 |
 | detailed route, top | no violations | 4 after its 20th iteration (3 shorts, one spacing), as R2 had after its 18th | R3 (`runs/top_backend.rst`) |
 | `core_clk` setup and hold, top, extracted | 0 ps | setup -258.4 ps at SS (paths from the banks), hold -32.6 ps at FF, no ECO stage | R3 |
 | flat timing across the boundary | 0 ps | func setup -340.8 ps at SS, hold -212.7 ps at FF (`scan_en` to the banks) | R3 with B17e (`make flat-timing`) |
 | lookups per cycle, ports on different banks | 2.0 | 2.0000 | bench `test=workload` |
-| hit latency, uncontended | at most 10 cycles | 8 | bench `test=workload` |
-| lookups per cycle, random keys on a warm cache | 1.99 | 1.999 | bench `test=workload` |
-| walks per cycle, mixed VRFs and lengths | 0.5 | 0.7006 | bench `test=workload` |
+| hit latency, uncontended | at most 10 cycles | 9, and 9 for every on-time hit of the bunched-hits case (`bench_on_time_hit_latency_max`) | bench `test=workload` |
+| lookups per cycle, random keys on a warm cache | 1.99 | 1.9985 | bench `test=workload` |
+| walks per cycle, mixed VRFs and lengths | 0.5 | 0.7243 | bench `test=workload` |
 | eight-level walks alone | one every two cycles | 400 in 791 cycles (0.5044) | bench `test=walks` |
 | coverage, lines and branches | 90% | top 99.85% and 99.24%, bank 100% and 100% | `make coverage` (`runs/verification.rst`) |
 | mutants | 26 of 30 and 14 of 20 | top 27 and 15, bank 30 and 18 | `make mutants` (`runs/verification.rst`) |
 | control outputs after reset, four-state | none unknown | none of 14,182 values | `make xcheck` |
 | bank cells, base | about 23,000 | 22,934 at synthesis (23,331 before the one-hot miss key select), 24,292 placed | `runs/size.rst`, B13, B14 |
 | bank cells, final | about 25,000 (corrected to 29,000) | 28,867 at synthesis (29,332 before the one-hot select), 30,742 placed | `make synth-bank-final`, F2 |
-| top cells of its own | about 17,000 (corrected to 41,000) | 41,261 at synthesis, 46,782 placed | P13 |
+| top cells of its own | about 17,000 (corrected to 42,000) | 42,264 at synthesis, 46,952 placed | T2 |
 | bank utilization outside the macros | 54% final, base about 50% | final 53.7% and 54.1% placed, base 42.2% placed and 50.0% routed | F1, F2, B10, E4 |
 | outline | about 1.3:1, frozen at RTL freeze | bank 108 x 131 um, die 365.5 x 276.2 um (100,962 um2, 1.32:1), frozen | `make floorplan-top` |
 | channels between partitions | at most 12 um | 11.99 um | `make channels` |
@@ -97,23 +104,32 @@ levels (R3 with B17e's bank). Each row names the run that gave its figure, and t
 - The project's own checks on both routed levels (R3 with B17e): the scan shift
   simulation, SLVT share, utilization and channels pass; flat timing and the clock skew
   checks have run and fail, with the figures in the table.
+- The test ports' use by mode in the specification, with four-cycle paths to `scan_out` in
+  functional mode asserted by the scan shift simulation.
+- The DEF comparison of the final revision with the base (`make compare-def`, and its
+  self-test of 16 bad cases), the integration notes, and the final revision's back-end, ECO
+  and hand-off targets (run as far as the final bank's tree).
 
 ### Open
 
+- The top's detailed route, ECO stage, final stage and sign-off on the rebuilt database
+  (T1's route is the next step; T2, with the current RTL, did not converge at global route).
+  Its hold is left to the ECO stage on the extracted routing, and T1's global route read
+  -167.6 ps on a pass-through shift path before repair.
+- The walker's step-gate enables at the top (-44.3 ps after the tree, T2), a miss known since
+  C9.
 - The bank's timing after the ECO stage (E4: setup -15.9 ps, port register skew 56.1 ps,
-  clock pin slew 82.0 ps at TT). The gated leaves that drive 22 flops over up to 76 um and
-  the global router's detours of clock nets round the congested centre are the traced
-  causes. Each stands in `signoff/pending`.
-- The top's tree against the routed bank's views (the probe G5 reached setup -174.7 ps at
-  global route, from the banks' outputs into `u_resp_merge`), its hold repair over the
-  banks' paths with room for its buffers in the pass-through regions, an ECO stage, the
-  slew of the pass-through input wires, and a route that ends clean. The top was placed
-  before two fixes that its sign-off run shows (a buffer on every scan port, and no scan
-  port name on a tie net), so it is to be rebuilt from placement.
-- The top's IR drop with its bumps and its power, stopped on the parasitics of the
-  pass-through port buffers, whose names the flow now writes without brackets (not yet
-  rebuilt).
+  clock pin slew 82.0 ps at TT). Its registers spread over 105 ps because the gated flops come
+  late. The traced causes are the gated leaves that drive 22 flops over up to 76 um and the
+  global router's detours of clock nets round the congested centre. Each stands in
+  `signoff/pending`. The final revision's bank shows the same fault at a higher density and
+  stops in its tree stage (hold repair out of buffers), so the final revision has no
+  database past placement.
+- The top's IR drop with its bumps and its power (R3 stopped on the parasitics of the
+  pass-through port buffers, whose names the flow now writes without brackets).
 - The bank's GDS has no passing run of its own, so the top's levels check stays open.
+- Mutant survivors (top 8, bank 2) without a better test or a record that they change no
+  output.
 
 ## Building
 
