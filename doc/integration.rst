@@ -430,10 +430,12 @@ Open misses
        ``u_resp_merge``, and legalization failed after hold repair on 276
        cells
      - G5
-   * - result stage
-     - the register stage behind each bank's result bus (hit latency 9
-       cycles, bound 10) is in the RTL but in no back-end run
-     - none
+   * - merge input register
+     - the register behind each bank's result bus and the on-time lane rule
+       (hit latency 9 cycles, bound 10) have been built through the tree
+       (setup -44.3 ps on the walker's step-gate enables, hold -5.3 ps) and
+       global route, but not yet routed
+     - T1, T2
 
 The top was placed before scan stitching put a buffer on every scan port and
 before the fix that keeps a scan port's name off a tie net, and its
