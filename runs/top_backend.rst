@@ -775,3 +775,23 @@ pass-through shift path (``u_passthru.stage1_data[174]_reg/SI``, -167.6 ps), and
 finished its first pass after 15 minutes, because the resizer routes the nets of each new
 buffer again. It was stopped, with no database, and the top now leaves hold to the ECO stage
 on the extracted routing, as the bank does.
+
+T1's global route ran again with setup repair alone (commit bc8c655's settings) and repeated
+its first pass exactly: no overflow after 27 extra iterations. It read setup -166.3 ps before
+repair and -121.8 ps after it, the worst on the pass-through's stage-1 gate enable
+(``u_passthru.u_stage1_gate.u_icg/ENA``), whose gate sits 51 um into the region from the
+input buffer of ``pbw_in_side[0]``. The incremental global route after the repair then ran
+for more than an hour without a message.
+
+T2's global route did not converge in 70 extra iterations. The router then dropped the
+double-spacing rule of the ``pb_clk`` root net and started its extra iterations again:
+
+.. code-block:: text
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: pb_clk
+
+The bank met the same behaviour one root net at a time (B12) and builds its trees without
+the rule. The top's root nets keep it so far. With pb_clk now balanced, its root runs the
+width of the die to reach both stage gates, and T2's placement put it across a congested
+stretch that T1's did not. The next top run builds its trees without the rule, as the bank
+does.
