@@ -187,7 +187,10 @@ set gated_nets_unbuffered 1            ;# placement's buffers leave the gated ne
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set gated_clock_buffer BUFx12f_ASAP7_75t_L
 set clock_slew_limit 60
-set clock_ndr root_only                 ;# double spacing on the root nets of each tree
+# No double spacing on the root nets: T2's global route did not converge in 70 extra
+# iterations, then dropped the rule on pb_clk's root and started its iterations again, as the
+# bank's had done one root net at a time (B12).
+set clock_ndr none
 # pb_clk is balanced too: its tree clocked the stage-2 registers at the east edge up to 198 ps
 # after stage 1 (R3), 143.2 ps of port register skew.
 set skew_balance_clocks {core_clk pb_clk}
