@@ -596,7 +596,8 @@ The pictures and report excerpts here are copied from the build by ``make record
      - :doc:`top_backend`
    * - T2
      - rc_top as T1, RTL of 4f4c3ed (on-time lane rule)
-     - global route (not converged after 60 extra iterations)
+     - global route (not converged: 70 extra iterations, then 74 more after the router
+       dropped pb_clk's double spacing; stopped after 3 h 37 min)
      - -13.4 placed, -44.3 after the tree
      - -658.2 after the tree
      - -5.3 after the tree
@@ -617,3 +618,14 @@ The pictures and report excerpts here are copied from the build by ``make record
      - (4,139 hold buffers at the tree)
      - 4f4c3ed with the settings of the run
      - :doc:`bank_backend`
+   * - T3
+     - rc_top, T2's placement, trees without double spacing on their roots
+     - global route (repair and detailed route following)
+     - -44.3 after the tree, -116.3 at global route before repair
+     - -658.2 after the tree
+     - -5.3 after the tree
+     - 0 after 37 extra iterations
+     -
+     - as T2
+     - 6cd53c5
+     - :doc:`top_backend`

@@ -795,3 +795,11 @@ the rule. The top's root nets keep it so far. With pb_clk now balanced, its root
 width of the die to reach both stage gates, and T2's placement put it across a congested
 stretch that T1's did not. The next top run builds its trees without the rule, as the bank
 does.
+
+T2's global route was stopped after 3 h 37 min, 74 extra iterations into its second round,
+still with overflow. T3 took T2's placement through the tree again with the trees built
+without the double-spacing rule (commit 6cd53c5): the tree came out as T2's (setup -44.3 ps,
+hold -5.3 ps, clock pin slew 52.3 ps), and global route converged with no overflow after 37
+extra iterations (1,030,492 um of wire). It read setup -116.3 ps before repair, the worst on
+the crossbar's request registers toward bank 0 (``bank_req_set[0]_reg``). T1's second run
+was stopped in its incremental global route after 96 minutes.
