@@ -49,9 +49,11 @@ regions the whole channel long and the input buffers at the channel's edge end, 
 estimated on M3, both clocks balanced and hold delay cells allowed. After the tree, setup is
 -44.3 ps (the walker's step-gate enables), hold -5.3 ps with 6,508 hold buffers (15,347 in
 the probe G5), clock pin slew 52.3 ps and the banks' registers within 32.2 ps of the top's
-(T2). T1's global route has no overflow and its detailed route is the next step; T2's global
-route had not converged after 60 extra iterations. No top database of the current RTL is
-routed yet, so the top's sign-off figures below are still R3's.
+(T2). T1's global route had no overflow, but its incremental route after repair ran 96
+minutes without a message and was stopped. T2's did not converge until the router dropped
+pb_clk's double-spacing rule, so the trees are now built without it, and T3 (T2's placement
+so built) converged with no overflow after 37 extra iterations. No top database of the
+current RTL is routed yet, so the top's sign-off figures below are still R3's.
 
 | target | bound | measured | run |
 |---|---|---|---|
@@ -60,7 +62,7 @@ routed yet, so the top's sign-off figures below are still R3's.
 | bank at global route | no overflow, setup nearly met | no overflow after 29 extra iterations; setup -19.3 ps after repair, hold -49.2 ps left to the ECO stage | B17 (`runs/bank_backend.rst`) |
 | top after its clock tree | 0 ps setup and hold, 42 ps skew | setup -44.3 ps, hold -5.3 ps with 6,508 hold buffers, core_clk registers 575.0 to 619.8 ps, the banks' registers +6.9 to +32.2 ps from the top's mean, clock pin slew 52.3 ps (against the routed bank's views) | T2 (`runs/top_backend.rst`) |
 | `pb_clk` skew at its registers | 50 ps | 20.1 ps after the tree (432.4 to 452.5 ps); R3 routed: port register skew 143.2 ps | T2, R3 |
-| global route overflow, top | none | none after 27 extra iterations (T1, 1,050,350 um); T2 not converged after 60; earlier G3 none after 20 | T1, T2, G3 (`runs/top_backend.rst`) |
+| global route overflow, top | none | none after 37 extra iterations (T3, 1,030,492 um) and 27 (T1); T2, with double-spaced roots, not converged; earlier G3 none after 20 | T3, T1, T2, G3 (`runs/top_backend.rst`) |
 | `core_clk` setup and hold, bank, extracted | 0 ps | setup -15.9 ps at SS, hold met after the ECO stage (-74.2 ps and -53.6 ps before it; B17e: -12.1 ps and -12.1 ps) | E4, B17e (`runs/bank_backend.rst`) |
 | detailed route, bank | no violations | none after 22 iterations, and none after the ECO stage's 35 | B17, E4 |
 | detailed route, top | no violations | 4 after its 20th iteration (3 shorts, one spacing), as R2 had after its 18th | R3 (`runs/top_backend.rst`) |
@@ -113,7 +115,7 @@ routed yet, so the top's sign-off figures below are still R3's.
 ### Open
 
 - The top's detailed route, ECO stage, final stage and sign-off on the rebuilt database
-  (T1's route is the next step; T2, with the current RTL, did not converge at global route).
+  (T3, with the current RTL, is through global route).
   Its hold is left to the ECO stage on the extracted routing, and T1's global route read
   -167.6 ps on a pass-through shift path before repair.
 - The walker's step-gate enables at the top (-44.3 ps after the tree, T2), a miss known since
