@@ -620,10 +620,12 @@ The pictures and report excerpts here are copied from the build by ``make record
      - :doc:`bank_backend`
    * - T3
      - rc_top, T2's placement, trees without double spacing on their roots
-     - global route (repair and detailed route following)
-     - -44.3 after the tree, -116.3 at global route before repair
-     - -658.2 after the tree
-     - -5.3 after the tree
+     - global route (detailed route started and stopped: pass-through input slew and
+       timing not close enough)
+     - -44.3 after the tree, -116.3 at global route before repair, -45.4 after (pb_clk
+       -11.5)
+     - -658.2 after the tree, -882.2 at global route after repair
+     - -5.3 after the tree, -125.8 at global route (left to the ECO)
      - 0 after 37 extra iterations
      -
      - as T2

@@ -803,3 +803,13 @@ hold -5.3 ps, clock pin slew 52.3 ps), and global route converged with no overfl
 extra iterations (1,030,492 um of wire). It read setup -116.3 ps before repair, the worst on
 the crossbar's request registers toward bank 0 (``bank_req_set[0]_reg``). T1's second run
 was stopped in its incremental global route after 96 minutes.
+
+T3's repair at global route left setup at -45.4 ps on core_clk (``bank_req_set[0]_reg`` and
+the walker's step-gate enables) and -11.5 ps on pb_clk (the stage-1 gate enable), with hold,
+left to the ECO stage, at -125.8 ps. Fourteen pass-through input pins were over the 320 ps
+slew limit on their global routes, the worst at 550.7 ps (``pbw_in_data_317__buffer/A``),
+although none was at placement, and pb_clk's input hold read -99.6 ps on stage-1 data
+registers. Its detailed route was started and stopped after a few minutes, because timing
+and slew were not close enough to route: the input wires need their own M7 tracks over the
+region's first 32 um (about 276 nets a side, more than that span holds once the straps and
+other nets take their share), and the stage-1 clock arrivals move at global route.
