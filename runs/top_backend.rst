@@ -810,6 +810,7 @@ left to the ECO stage, at -125.8 ps. Fourteen pass-through input pins were over 
 slew limit on their global routes, the worst at 550.7 ps (``pbw_in_data_317__buffer/A``),
 although none was at placement, and pb_clk's input hold read -99.6 ps on stage-1 data
 registers. Its detailed route was started and stopped after a few minutes, because timing
-and slew were not close enough to route: the input wires need their own M7 tracks over the
-region's first 32 um (about 276 nets a side, more than that span holds once the straps and
-other nets take their share), and the stage-1 clock arrivals move at global route.
+and slew were not close enough to route. Not yet checked against the congestion map: whether
+the input wires, about 276 a side, find their own M7 tracks over the region's first 32 um once
+the straps and other nets take their share, and why the stage-1 clock arrivals move at global
+route.

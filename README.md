@@ -115,7 +115,9 @@ current RTL is routed yet, so the top's sign-off figures below are still R3's.
 ### Open
 
 - The top's detailed route, ECO stage, final stage and sign-off on the rebuilt database
-  (T3, with the current RTL, is through global route).
+  (T3, with the current RTL, is through global route: setup -45.4 ps on core_clk and
+  -11.5 ps on pb_clk after repair, 14 pass-through input pins over the slew limit on their
+  global routes, up to 550.7 ps, and hold left to the ECO stage at -125.8 ps).
   Its hold is left to the ECO stage on the extracted routing, and T1's global route read
   -167.6 ps on a pass-through shift path before repair.
 - The walker's step-gate enables at the top (-44.3 ps after the tree, T2), a miss known since
