@@ -24,7 +24,7 @@ OPENROAD := openroad -no_init -exit
 
 .PHONY: all synth-bank synth-top floorplan-bank pdn-bank place-bank abstract-bank image-bank \
   ci-place-bank ci-views-bank early-bank ci ci-flow model bench coverage mutants xcheck \
-  xcheck-selftest record clean FORCE
+  xcheck-selftest survivor-proofs survivor-proofs-selftest record clean FORCE
 all: abstract-bank image-bank
 
 # CONTENT STAMPS
@@ -197,6 +197,37 @@ xcheck-selftest:
 	  fi; \
 	done; \
 	echo "xcheck-selftest: $$caught passed, $$missed failed"; \
+	test $$missed -eq 0 -a $$caught -gt 0
+
+# SURVIVOR PROOFS
+# Each proof compares a unit with one surviving mutant of it, applied to a copy, and shows
+# that the unit's outputs agree wherever the units that read them sample them. Each self-test
+# case is a change that does reach those outputs, which the proof must fail.
+PROOF := python3 scripts/survivor_proof.py --out $(BUILD)/survivor_proof
+PROOF_CASES := tests/cases/survivor_proof
+
+survivor-proofs:
+	$(PROOF) formal/lookup_port_gate.proof
+	$(PROOF) formal/update_command.proof
+
+survivor-proofs-selftest:
+	@caught=0; missed=0; \
+	for case in $(PROOF_CASES)/*.case; do \
+	  name=$$(basename $$case .case); \
+	  proof=$$(sed -n 's/^proof *= *//p' $$case); \
+	  by=$$(sed -n 's/^by *= *//p' $$case); \
+	  expect=$$(sed -n 's/^expect *= *//p' $$case); \
+	  mkdir -p $(BUILD)/survivor_proof; \
+	  log=$(BUILD)/survivor_proof/selftest_$$name.txt; \
+	  if $(PROOF) $$proof --by "$$by" --name selftest_$$name > $$log 2>&1; then \
+	    echo "$$name: the proof passed a change that reaches the outputs"; missed=$$((missed + 1)); \
+	  elif ! grep -q -F -- "$$expect" $$log; then \
+	    echo "$$name: no line '$$expect' in $$log"; missed=$$((missed + 1)); \
+	  else \
+	    echo "$$name: caught, $$(grep -m1 -F -- "$$expect" $$log)"; caught=$$((caught + 1)); \
+	  fi; \
+	done; \
+	echo "survivor-proofs-selftest: $$caught passed, $$missed failed"; \
 	test $$missed -eq 0 -a $$caught -gt 0
 
 # CI

@@ -70,6 +70,7 @@ Every run uses the sign-off's default draw (no ``--seed``). The bars are 26 of
      - after the first cases
      - after the sequencer change
      - after the waiter rounds
+     - after phases 13 to 15
      - now
    * - ``rc_top``
      - all
@@ -78,6 +79,7 @@ Every run uses the sign-off's default draw (no ``--seed``). The bars are 26 of
      - 26 of 30
      - 26 of 30
      - 27 of 30
+     - 27 of 30
    * - ``rc_top``
      - control
      - 14 of 20
@@ -85,12 +87,14 @@ Every run uses the sign-off's default draw (no ``--seed``). The bars are 26 of
      - 14 of 20
      - 15 of 20
      - 15 of 20
+     - 19 of 20
    * - ``rc_bank``
      - all
      - 23 of 30
      - 26 of 30
      - 22 of 30
      - 28 of 30
+     - 30 of 30
      - 30 of 30
    * - ``rc_bank``
      - control
@@ -99,6 +103,7 @@ Every run uses the sign-off's default draw (no ``--seed``). The bars are 26 of
      - 17 of 20
      - 18 of 20
      - 18 of 20
+     - 20 of 20
 
 The first ``rc_top`` measurement already had the coverage cases above. The
 first ``rc_bank`` measurement also had the first form of the waiter-pool phase
@@ -106,10 +111,12 @@ and the filler walks of ``test=stale``. The column after the sequencer change
 is the bench of the first cases, run again after the bank's completion
 sequencer moved to its three stages (collect, ready, offer) and the fill's
 open entry became one-hot. The column after the waiter rounds has the cases
-of the first table below, and the last column adds phases 13 to 15 of
-``test=waiters`` from the second. In the last ``rc_top`` draw two mutants of
-the walker's macro pins (26 and 30) were set aside by the sign-off's RAM rule
-and redrawn.
+of the first table below, and the next adds phases 13 to 15 of
+``test=waiters`` from the second. The RTL with the result stage in
+``rc_resp_merge`` (hit latency 9) gave the same figures and the same ten
+survivors with that bench. The last column has the cases of the third table.
+In the last three ``rc_top`` draws two mutants of the walker's macro pins (26
+and 30) were set aside by the sign-off's RAM rule and redrawn.
 
 Most survivors of the first draw sat in the high miss entries and waiter
 slots of bank 0, which no run reached. The first cases and what they caught:
@@ -242,38 +249,137 @@ and failed there, and passes on the RTL as it is. The sign-off's mutant
 groups then caught all three in ``test=waiters``. Phases 13 and 14 also
 check that the lookups they count on joined one walk.
 
-The survivors below remain, each for the reason in its row.
+Ten mutants survived the draw on the RTL with the result stage, eight at the
+top and two in the bank. Six of them change what the ports show, and each
+now has a case, which leaves four survivors, all at the top. Every case failed on the mutant applied by hand to a copy of
+the RTL (on the drawn bank instance for the top's mutants, on all four banks
+for the bank's) and passes on the RTL as it is.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 40 50
+   :widths: 12 36 52
+
+   * - mutant
+     - change
+     - case
+   * - top 97, 100
+     - the fill's wait counter of bank 0 (97) or bank 2 (100) also counts
+       the cycle in which its slot is granted, so a fill write that waited
+       exactly 15 cycles raises ``req_hold``
+     - ``test=waiters``, phase 16. Port 0 sends each bank 20 runs of 15
+       lookups with two idle cycles between them, and a new key in each of
+       the first eight runs. Every fill write then waits through a whole run
+       and takes the next idle cycle. No fill waits 16 cycles and no
+       completion loses the bus to 16 hits, so nothing may hold the bank, and
+       each of the 1,200 hits must leave exactly 9 cycles after it was
+       accepted. The mutants' hold delays the next run by a cycle, and its
+       hits leave after 10.
+   * - top 103
+     - the write flag of a configuration access keeps its value outside
+       S_FINISH, so after a READ the root-table sweep of the next core reset
+       reads every entry instead of clearing it
+     - ``test=config``: a READ, then a core reset with no other access
+       between them. After the sweep, eight keys that had routes and one
+       that was cached must be answered NO_ROUTE until the tables are
+       written again. The mutant answers them from the old roots.
+   * - bank 90, 110
+     - the scan's passed flag is 1 for the whole scan, except in its finish
+       phase for 90, so a covered fill of an older walk is refused before
+       the scan reaches its set
+     - ``test=fill_scan``, phase 31. Each bank also has a set between 128
+       and 255 that holds four cached keys of other VRFs, and a fifth key
+       under the prefix goes there at every offset. Its fill is written long
+       before the scan reaches that set, so exactly one of the four must be
+       displaced. The mutants refuse the fill and leave all four, in bank 0
+       from offset 5 and in all four banks from offset 10 until the run
+       stops at its error limit (offset 17).
+   * - top 95
+     - in bank 1 the fill write is also blocked while the scan is about to
+       read the fill's set, so a fill write that wants a free cycle while
+       the scan waits to read that set loses it to the scan read and is then
+       refused
+     - ``test=fill_scan``, phase 29 (new). Port 0 sends bank 1 runs of 14
+       hits with one idle cycle between them. Set 0 holds four cached keys of
+       other VRFs, and a fifth key under the prefix goes there from the
+       stream. The update's last word is held until the fifth key's result
+       has left, so its fill is open before the banks latch the update. The
+       fill read and write take the idle cycles ahead of the scan read, and
+       the cycle after the read is never free (only the scan can wait 16
+       cycles, counted from the latch), so one of the four must be displaced.
+       With the mutant all four still hit in each of the 5 rounds. The
+       bank's mutants 90 and 110 fail here too.
+
+To hold the last word, a packet now carries a word index (``hold_at``) that
+the configuration driver does not present until the test clears it.
+
+The survivors below remain. Neither of the two with a proof can change an
+output of the top. The other two change outputs only in cases that no run
+reaches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 52
 
    * - mutant
      - change
      - why no run fails
    * - top 9
-     - test enable of a hit-buffer clock gate stuck at 0
-     - shows only with ``scan_en`` at 1, which the scan shift simulation
-       covers
+     - test enable of the clock gate of waiter slot 64 in bank 3 stuck at 0
+     - The term is ``scan_en`` ANDed with 0 in place of ``scan_en``, so the
+       unit is unchanged while ``scan_en`` is 0. The ports define no results
+       with ``scan_en`` at 1, which only opens the gates for scan shift, and
+       the RTL has no chains. A gate's test pin is exercised by the scan
+       shift simulation of the netlist.
    * - top 12
-     - reset term of the port register's gate inverted
-     - the gated registers hold only data that ``port_valid`` qualifies
+     - reset term of the port register's gate inverted in
+       ``u_lookup_in1``, so the register loads in every cycle outside reset
+       and only with a taken lookup during it
+     - Proof ``lookup_port_gate``: the unit's ready and valid always agree
+       with the RTL's, and key, hash, tag and bank agree whenever the valid
+       is 1. The crossbar writes those fields into a queue entry only with
+       the valid, or during reset, and grants an entry only after a push has
+       written it, so the banks see other values of them only with
+       ``req_valid`` at 0.
    * - top 22
-     - one pair of the walker's age compare stuck
-     - changes only which request walks first
+     - one pair of the walker's age compare stuck, in the oldest-request
+       choice
+     - The oldest request is used only to restart the 64-cycle wait and for
+       the urgent pick. The stuck term can only add a request to the oldest
+       set, so the mutant restarts the wait at least as often as the RTL. No
+       run keeps a request oldest for 64 cycles (the urgent pick is among
+       the uncovered branches in section Coverage), so the walks are chosen
+       alike.
    * - top 94
-     - the update command register loaded in every state
-     - the banks latch it only with ``upd_valid``
-   * - top 97, 100
-     - the fill's wait counter not cleared on a grant
-     - moves a one-cycle hold by at most a cycle
-   * - top 103
-     - write flag of a configuration access set in every state
-     - a READ clears it in the cycle it starts its access
-   * - top 95, bank 90, 110
-     - scan order flags with one phase term stuck or inverted
-     - change only when a fill write waits, or refusal after the scan has
-       finished, which the top never reaches
+     - the update command registers (``upd_cmd``, ``upd_vrf``,
+       ``upd_prefix``, ``upd_len``, ``upd_gen``) load in every state
+     - Proof ``update_command``: every other register of ``rc_cfg`` always
+       agrees with the RTL, and the update command agrees whenever
+       ``upd_valid`` is 1. The banks latch the command into the scan only
+       with ``upd_valid`` (or in reset), and every use of the latched command
+       is qualified by the active update.
+
+Survivor proofs
+---------------
+
+``make survivor-proofs`` runs ``scripts/survivor_proof.py`` on each proof in
+``formal/``. The script applies the mutant's change to a copy of the unit
+(the text must stand exactly once), and SymbiYosys compares the copy with the
+RTL in a miter from any state that the two share. ``lookup_port_gate`` is
+proved by ``abc pdr`` with both clock phases modelled for the gate's latch,
+and ``update_command`` by k-induction at depth 3 with yices, which needs the
+register equalities stated as assertions. ``make survivor-proofs-selftest``
+gives each proof a change that does reach the outputs.
+
+.. code-block:: text
+
+   survivor-proof lookup_port_gate: PASS, engine_0 (abc pdr) returned PASS
+   survivor-proof update_command: PASS, successful proof by k-induction.
+   port_register_never_loads: caught, FAIL failed assertion lookup_port_gate._witness_.check_174 ... step 3
+   update_command_late: caught, FAIL failed assertion update_command._witness_.check_879 ... step 1
+   survivor-proofs-selftest: 2 passed, 0 failed
+
+Each target takes about 3 s. Neither is part of ``make ci``, because CI does
+not check for SymbiYosys and yices.
 
 Four-state reset check
 ----------------------
@@ -322,8 +428,9 @@ Run times
 
 Wall times of one ``signoff run --only`` group for one level, on the shared
 machine under the load of other jobs. The first two columns are from the
-bench before the cases of section Mutants and its twelfth run, and the third
-is from the bench before phases 13 to 15 of ``test=waiters``.
+bench before the cases of section Mutants and its twelfth run, the third is
+from the bench before phases 13 to 15 of ``test=waiters``, and the fourth from
+the bench before the cases of the third table.
 
 .. list-table::
    :header-rows: 1
@@ -332,34 +439,41 @@ is from the bench before phases 13 to 15 of ``test=waiters``.
      - ``-j 4``, earlier
      - ``-j 8``, earlier
      - ``-j 6``, earlier
-     - ``-j 2``, now
+     - ``-j 2``, earlier
+     - ``-j 4``, now
    * - ``bench``, ``rc_top``
      - 73 s
      - 74 s
      - 89 s
      - 90 s
+     - 97 s
    * - ``coverage``, ``rc_top``
      - 82 s
      - 75 s
      - 82 s
      - 109 s
+     -
    * - ``coverage``, ``rc_bank``
      - 86 s
      -
      - 84 s
      - 106 s
+     -
    * - ``mutants``, ``rc_top``
      - 700 s
      -
      - 572 s
      - 1,278 s
+     - 680 s
    * - ``mutants``, ``rc_bank``
      - 255 s
      - 181 s
      - 181 s
      - 261 s
+     - 226 s
    * - ``make xcheck`` and ``make xcheck-selftest``
      - 63 s
+     -
      -
      -
      -
@@ -373,8 +487,18 @@ another load, with ``test=waiters`` at 1.0 s. Most of a group's time is the
 Verilator build, and most of a mutant group's time after that is spent on the
 proofs of undecided mutants.
 
+With the cases of the third table of section Mutants the twelve runs add up
+to 20.2 s in the logs of the ``bench`` group (``test=fill_scan`` 3.3 s,
+``test=stale`` 3.3 s, ``test=config`` 3.0 s, ``test=waiters`` 2.1 s). On the
+RTL with the result stage they take ``test=fill_scan`` from 39,873 to 47,729
+cycles, ``test=config`` from 39,033 to 40,180 and ``test=waiters`` from 22,970
+to 24,418, and leave the other runs as they were.
+
 Not checked
 -----------
 
 - The gate-level simulation of the sign-off, which the review table names for
   the random start states of R7 and R8, was not run here.
+- Coverage, the four-state reset check and ``make ci`` were not run again
+  after the cases of the third table of section Mutants, which change only
+  the bench. The coverage figures above are from before them.

@@ -725,6 +725,7 @@ package rc_ref_pkg;
     bit        lost_vrf[256];
     write_t    writes[$];
     int        sent;
+    int        hold_at;                  // a word not sent until the test clears this
     bit        started;
     bit        acked;
     bit        ack_done;
@@ -741,6 +742,7 @@ package rc_ref_pkg;
       id = 0;
       gappy = 1'b0;
       sent = 0;
+      hold_at = -1;
       started = 1'b0;
       acked = 1'b0;
       ack_done = 1'b0;

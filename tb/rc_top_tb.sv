@@ -363,7 +363,8 @@ module rc_top_tb;
   endfunction
 
   function automatic void drive_cfg_in();
-    if (cfg_queue.size() > 0 && (cfg_presenting || !rng.chance(cfg_gap_percent))) begin
+    if (cfg_queue.size() > 0 && cfg_queue[0].sent != cfg_queue[0].hold_at &&
+        (cfg_presenting || !rng.chance(cfg_gap_percent))) begin
       CfgPacket p;
       p = cfg_queue[0];
       cfg_presenting = 1'b1;

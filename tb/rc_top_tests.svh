@@ -404,8 +404,71 @@
     if (straddled == 0) fail("bench: no key was walked on both sides of a route write");
   endtask
 
+  // OLD FILL IN THE FIRST SET OF THE SCAN
+  // Port 0 sends bank 1 runs of 14 hits with one idle cycle between them. Set 0 of the bank holds
+  // four cached keys of other VRFs, and a fifth key under the update's prefix goes there from the
+  // stream. The update's last word waits for the fifth key's result, so its walk is older than
+  // the update and its fill wants a slot before the banks latch the update. The fill read and
+  // write take the idle cycles ahead of the scan. Only the scan can wait 16 cycles here, counted
+  // from the latch, so the cycle after the fill read is never free and the fill is written before
+  // the scan reads set 0. It takes the place of one of the four, and the scan then clears it.
+  task automatic old_fill_first_set();
+    int        v;
+    bit [31:0] prefix;
+    bit [39:0] hot[8];
+    bit [39:0] near[4];
+    CfgPacket  p;
+    phase = 29;
+    v = active_vrfs[2];
+    prefix = spare_prefix(v, 16);
+    add_route_now(v, prefix, 16);
+    p = begin_packet("flush", OP_FLUSH);
+    build(p);
+    send_wait(p);
+    for (int i = 0; i < 8; i++) hot[i] = key_at(1, 1 + 32 * i + rng.below(31));
+    for (int w = 0; w < 4; w++) begin
+      do near[w] = key_at(1, 0); while (near[w][39:32] == v[7:0]);
+    end
+    for (int i = 0; i < 8; i++) void'(lookup(i % 2, hot[i], STATUS_WALKED));
+    for (int w = 0; w < 4; w++) void'(lookup(w % 2, near[w], STATUS_WALKED));
+    drain();
+    // results can leave before their fills are written
+    tick(40);
+    for (int round = 0; round < 5; round++) begin
+      LookupRec  fifth;
+      LookupRec  kept[4];
+      longint    stop;
+      int        hits;
+      p = new_nexthop_packet(v, prefix, 16);
+      p.hold_at = p.words.size() - 1;
+      send(p);
+      fifth = null;
+      stop = 0;
+      for (int t = 0; stop == 0 || cycle < stop; t++) begin
+        if (t % 15 != 14) begin
+          if (t == 30 + 3 * round) fifth = lookup(0, key_under(v, prefix, 1, 0, 16), STATUS_WALKED);
+          else void'(lookup(0, hot[t % 8], STATUS_HIT));
+        end
+        if (fifth != null && fifth.answered && p.hold_at >= 0) p.hold_at = -1;
+        if (stop == 0 && p.last_edge != 0) stop = cycle + 60;
+        tick();
+      end
+      wait_acked(p);
+      drain();
+      settle();
+      for (int w = 0; w < 4; w++) kept[w] = lookup(w % 2, near[w]);
+      drain();
+      hits = 0;
+      for (int w = 0; w < 4; w++) hits += (kept[w].status == STATUS_HIT);
+      if (hits != 3) fail($sformatf("old fill in set 0 of bank 1, round %0d: %0d of the four keys beside it still hit, expected 3", round, hits));
+    end
+    report_phase("old fill in the first set of the scan", 29);
+  endtask
+
   task automatic test_fill_scan();
     bit [39:0] k[6];
+    bit [39:0] far[4][4];
+    int        far_set[4];
     bit [39:0] neighbours[$];
     LookupRec  rec[4];
     int        hits;
@@ -448,19 +511,39 @@
     // an update started at every offset around a miss, the same offset in all four banks. Set 0
     // is scanned first, so a walk that read the old leaf can still be filling when the scan has
     // passed its set.
+    //
+    // Each bank also has a set far from the start of the scan that holds four cached keys of
+    // other VRFs, and a fifth key under the prefix goes there with the others. Its fill is written
+    // long before the scan reaches that set, whatever walk it comes from, so it takes the place of
+    // exactly one of the four. The scan then clears it, and the lookups after the acknowledgement
+    // bring the displaced key back into its way.
     phase = 31;
     v = active_vrfs[0];
     prefix = spare_prefix(v, 16);
     add_route_now(v, prefix, 16);
+    for (int i = 0; i < 4; i++) begin
+      far_set[i] = rng.range(128, 255);
+      for (int w = 0; w < 4; w++) begin
+        do far[i][w] = key_at(i, far_set[i]); while (far[i][w][39:32] == v[7:0]);
+        void'(lookup(w % 2, far[i][w], STATUS_WALKED));
+      end
+    end
+    drain();
     for (int offset = -10; offset < 22; offset++) begin
       bit [39:0] miss[4];
+      bit [39:0] fifth[4];
+      LookupRec  kept[4][4];
       for (int i = 0; i < 4; i++) miss[i] = key_under(v, prefix, i, (offset + 20 + i) % 2, 16);
+      for (int i = 0; i < 4; i++) fifth[i] = key_under(v, prefix, i, far_set[i], 16);
       p = new_nexthop_packet(v, prefix, 16);
       if (offset < 0) begin
         send(p);
         tick(-offset);
       end
-      for (int i = 0; i < 4; i++) void'(lookup(i % 2, miss[i]));
+      for (int i = 0; i < 4; i++) begin
+        void'(lookup(i % 2, miss[i]));
+        void'(lookup(1 - i % 2, fifth[i], STATUS_WALKED));
+      end
       if (offset >= 0) begin
         tick(offset);
         send(p);
@@ -469,8 +552,22 @@
       for (int i = 0; i < 4; i++) void'(lookup(i % 2, miss[i]));
       drain();
       settle();
+      for (int i = 0; i < 4; i++) begin
+        for (int w = 0; w < 4; w++) kept[i][w] = lookup(w % 2, far[i][w]);
+      end
+      drain();
+      for (int i = 0; i < 4; i++) begin
+        hits = 0;
+        for (int w = 0; w < 4; w++) hits += (kept[i][w].status == STATUS_HIT);
+        if (hits != 3) begin
+          fail($sformatf("update offset %0d: %0d of the four keys beside the fifth in set %0d of bank %0d still hit, expected 3",
+                         offset, hits, far_set[i], i));
+        end
+      end
     end
     note("update offsets around a miss done");
+
+    old_fill_first_set();
 
     // a lookup of set 255 in the first cycle after the acknowledgement
     phase = 32;
@@ -772,6 +869,7 @@
     bit [3:0]  bad_ops[3];
     bit [38:0] earlier[16];
     bit [31:0] bases[33];
+    bit [39:0] k_routed[8];
     int        cut_at;
     cycle_limit = 80000;
     setup_tables(5, 0, 1'b1);
@@ -1089,6 +1187,20 @@
     drain();
     void'(lookup(0, c1, STATUS_WALKED));
     void'(lookup(1, c3, STATUS_WALKED));
+    drain();
+
+    // a core reset straight after a READ, the last table access before it: the sweep must still
+    // clear the root table, so keys that had a route walk to NO_ROUTE until the tables are restored
+    for (int i = 0; i < 8; i++) k_routed[i] = route_key();
+    read_back(root_write(v1, 0));
+    core_reset_pulse(4);
+    wait_ready(1000);
+    settle();
+    for (int i = 0; i < 8; i++) void'(lookup(i % 2, k_routed[i], STATUS_NO_ROUTE));
+    void'(lookup(0, c1, STATUS_NO_ROUTE));
+    drain();
+    restore_tables();
+    void'(lookup(0, c1, STATUS_WALKED));
     drain();
     send_wait(nop_packet());
   endtask
@@ -1485,6 +1597,39 @@
     note($sformatf("completions against a stream of hits: at most %0d hits of bank 0 in a row while it had completions waiting", longest));
   endtask
 
+  // FILLS BETWEEN RUNS OF HITS
+  // Port 0 sends one bank runs of 15 lookups with two idle cycles between them, and a new key in
+  // each of the first runs keeps a fill waiting. Each fill then takes a free cycle of one gap for
+  // its read and one of the next gap for its write, which has waited through a whole run. No
+  // fill waits 16 cycles, no completion loses the bus to 16 hits and few entries are busy, so the
+  // bank never holds and every hit of the runs must leave exactly 9 cycles after its acceptance.
+  task automatic fills_between_runs(input int bank);
+    LookupRec hits[$];
+    int       late;
+    foreach (stream_keys[bank][i]) void'(lookup(0, stream_keys[bank][i]));
+    drain();
+    for (int run = 0; run < 20; run++) begin
+      for (int t = 0; t < 15; t++) begin
+        if (run < 8 && t == 7) void'(lookup(0, key_at(bank, rng.below(256)), STATUS_WALKED));
+        else hits.push_back(lookup(0, stream_keys[bank][(15 * run + t) % stream_keys[bank].size()], STATUS_HIT));
+        tick();
+      end
+      tick(2);
+    end
+    drain();
+    late = 0;
+    foreach (hits[i]) begin
+      if (hits[i].result_edge - hits[i].accept_edge + 1 != 9) begin
+        if (late == 0) begin
+          fail($sformatf("fills between runs of hits, bank %0d: hit accepted at %0d left after %0d cycles, not 9", bank,
+                         hits[i].accept_edge, hits[i].result_edge - hits[i].accept_edge + 1));
+        end
+        late++;
+      end
+    end
+    if (late > 1) fail($sformatf("fills between runs of hits, bank %0d: %0d hits in all left late", bank, late));
+  endtask
+
   task automatic test_waiters();
     LookupRec recs[$];
     int       v;
@@ -1560,4 +1705,8 @@
       vrf_neighbours(ahead, v ^ 255);
     end
     report_phase("keys one VRF bit apart", 15);
+
+    phase = 16;
+    for (int b = 0; b < 4; b++) fills_between_runs(b);
+    report_phase("fills between runs of hits", 16);
   endtask

@@ -60,12 +60,12 @@ levels (R3 with B17e's bank). Each row names the run that gave its figure, and t
 | `core_clk` setup and hold, top, extracted | 0 ps | setup -258.4 ps at SS (paths from the banks), hold -32.6 ps at FF, no ECO stage | R3 |
 | flat timing across the boundary | 0 ps | func setup -340.8 ps at SS, hold -212.7 ps at FF (`scan_en` to the banks) | R3 with B17e (`make flat-timing`) |
 | lookups per cycle, ports on different banks | 2.0 | 2.0000 | bench `test=workload` |
-| hit latency, uncontended | at most 10 cycles | 8 | bench `test=workload` |
-| lookups per cycle, random keys on a warm cache | 1.99 | 1.999 | bench `test=workload` |
-| walks per cycle, mixed VRFs and lengths | 0.5 | 0.7006 | bench `test=workload` |
+| hit latency, uncontended | at most 10 cycles | 9 | bench `test=workload` |
+| lookups per cycle, random keys on a warm cache | 1.99 | 1.9985 | bench `test=workload` |
+| walks per cycle, mixed VRFs and lengths | 0.5 | 0.7243 | bench `test=workload` |
 | eight-level walks alone | one every two cycles | 400 in 791 cycles (0.5044) | bench `test=walks` |
 | coverage, lines and branches | 90% | top 99.85% and 99.24%, bank 100% and 100% | `make coverage` (`runs/verification.rst`) |
-| mutants | 26 of 30 and 14 of 20 | top 27 and 15, bank 30 and 18 | `make mutants` (`runs/verification.rst`) |
+| mutants | 26 of 30 and 14 of 20 | top 27 and 19, bank 30 and 20 | `make mutants` (`runs/verification.rst`) |
 | control outputs after reset, four-state | none unknown | none of 14,182 values | `make xcheck` |
 | bank cells, base | about 23,000 | 22,934 at synthesis (23,331 before the one-hot miss key select), 24,292 placed | `runs/size.rst`, B13, B14 |
 | bank cells, final | about 25,000 (corrected to 29,000) | 28,867 at synthesis (29,332 before the one-hot select), 30,742 placed | `make synth-bank-final`, F2 |
@@ -132,6 +132,7 @@ levels (R3 with B17e's bank). Each row names the run that gave its figure, and t
 | `make cts-bank grt-bank route-bank eco-bank final-bank handoff-bank` | the bank's back end (the ECO stage repairs on the extracted routing), GDS and hand-off views |
 | `make coverage mutants` | sign-off's coverage and mutant checks at both levels |
 | `make xcheck xcheck-selftest` | the four-state reset simulation in Icarus, and its cases that must fail |
+| `make survivor-proofs survivor-proofs-selftest` | proofs that two surviving mutants change no output the next unit reads, and their cases that must fail |
 | `make own-checks own-checks-selftest` | scan shift simulation, SLVT share, utilization, channels, clock skew, flat timing |
 | `make signoff` | `signoff run` at both levels, then the own checks |
 | `make ci` | everything CI runs |
@@ -156,6 +157,7 @@ in 1,233 s at c550a07 (earlier: 1,381 s at 1549beb, 1,337 s at 788002c, 1,192 s 
   OpenROAD-flow-scripts (`FLOW_HOME`).
 - Verilator 5 for the testbench, Icarus Verilog 13.
 - rumur (Debian package) and a C compiler for `make model`.
+- SymbiYosys with yices for `make survivor-proofs`.
 - xvfb-run for the layout pictures.
 
 ## Documents
