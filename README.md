@@ -74,7 +74,7 @@ current RTL is routed yet, so the top's sign-off figures below are still R3's.
 | walks per cycle, mixed VRFs and lengths | 0.5 | 0.7243 | bench `test=workload` |
 | eight-level walks alone | one every two cycles | 400 in 791 cycles (0.5044) | bench `test=walks` |
 | coverage, lines and branches | 90% | top 99.85% and 99.24%, bank 100% and 100% | `make coverage` (`runs/verification.rst`) |
-| mutants | 26 of 30 and 14 of 20 | top 27 and 15, bank 30 and 18 | `make mutants` (`runs/verification.rst`) |
+| mutants | 26 of 30 and 14 of 20 | top 27 and 19, bank 30 and 20 | `make mutants` (`runs/verification.rst`) |
 | control outputs after reset, four-state | none unknown | none of 14,182 values | `make xcheck` |
 | bank cells, base | about 23,000 | 22,934 at synthesis (23,331 before the one-hot miss key select), 24,292 placed | `runs/size.rst`, B13, B14 |
 | bank cells, final | about 25,000 (corrected to 29,000) | 28,867 at synthesis (29,332 before the one-hot select), 30,742 placed | `make synth-bank-final`, F2 |
@@ -154,6 +154,7 @@ current RTL is routed yet, so the top's sign-off figures below are still R3's.
 | `make cts-bank grt-bank route-bank eco-bank final-bank handoff-bank` | the bank's back end (the ECO stage repairs on the extracted routing), GDS and hand-off views |
 | `make coverage mutants` | sign-off's coverage and mutant checks at both levels |
 | `make xcheck xcheck-selftest` | the four-state reset simulation in Icarus, and its cases that must fail |
+| `make survivor-proofs survivor-proofs-selftest` | proofs that two surviving mutants change no output the next unit reads, and their cases that must fail |
 | `make own-checks own-checks-selftest` | scan shift simulation, SLVT share, utilization, channels, clock skew, flat timing |
 | `make signoff` | `signoff run` at both levels, then the own checks |
 | `make ci` | everything CI runs |
@@ -178,6 +179,7 @@ in 1,357 s at d889fa6 (earlier: 1,233 s at c550a07, 1,381 s at 1549beb, 1,337 s 
   OpenROAD-flow-scripts (`FLOW_HOME`).
 - Verilator 5 for the testbench, Icarus Verilog 13.
 - rumur (Debian package) and a C compiler for `make model`.
+- SymbiYosys with yices for `make survivor-proofs`.
 - xvfb-run for the layout pictures.
 
 ## Documents
