@@ -234,3 +234,4 @@ clean::
 -include flow/backend.mk
 -include flow/checks.mk
 -include eco/final.mk
+-include eco/final_bench.mk

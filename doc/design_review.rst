@@ -212,10 +212,15 @@ no run yet. Bench runs are named as the sign-off prints them
      - A covered bit per miss entry, registered and recomputed every cycle
        for the latched command: prefix by the entry's key, group by the
        fill's own leaf, flush always.
-     - planned: final-revision bench case with a group-leaf fill one cycle
-       after the scan read of its set, and the same for a flush.
-       ``run/test=config`` checks only that a GROUP in the base revision
-       covers nothing, and the models leave out group invalidate
+     - ``run/test=fill_scan`` of the final revision's bench
+       (``rc_top_final``): keys of sets 0 to 3 in every bank walk to a group
+       leaf at 20 offsets around a GROUP that resizes the group, and at 12
+       around a FLUSH, so that fills of the old leaf fall before the scan
+       read of their set, in the cycle after it and after its write, and
+       every lookup after the acknowledgement gets the new member.
+       ``run/test=config`` checks that a GROUP covers nothing in the base
+       revision, and in the final revision which cached ways it covers. The
+       models leave out group invalidate
    * - C3
      - The synchronizer's output asserts asynchronously. Fed straight to
        synchronous reset logic, an assertion just before an edge reaches

@@ -43,3 +43,40 @@ with the sed commands under ``tests/cases/compare_def`` (a moved pin, a pin on
 another layer, a taller die, a moved, turned, missing or replaced macro, a
 missing section, a cut-short file) and passes only if every edit is caught with
 the line its case gives. Each placed DEF must also pass against itself.
+
+Bench
+-----
+
+The final revision's bench is ``tb/`` with ``final_tb.patch`` applied, in a
+copy under ``build/final/tb/``. ``final_bench.mk`` holds its steps, and its
+``final-tb`` target patches the copy as ``final-rtl`` patches the RTL. The
+base bench is not changed and keeps running on ``rtl/``.
+
+In the patched reference model every expected next hop of a group leaf is
+base + ((flow hash x member count) >> 16), from the lookup's own hash, and a
+group change moves every route of a group base to a new base and count, one
+route per table state. The patch adds these cases to the runs of the same
+names:
+
+- ``workload``: sixteen groups of 1 to 16 members. Each member is looked up
+  with the lowest and the highest hash that pick it, first on completions and
+  then on hits, so hashes 0 and 16'hFFFF come in at every count. Eight
+  waiters of one walk each get their own member, and two groups wrap at the
+  top of the next-hop range. The expected member is set from the hash range
+  and not from the model's product.
+- ``config``: GROUP commands over cached keys of two VRFs. Members of the
+  group must walk again after the acknowledgement, and keys of a route with
+  the group's base but no group flag, or of groups whose bases differ from
+  it in one bit, must still hit. The group is then resized, moved to a new
+  base, and invalidated under its old and its new base.
+- ``fill_scan``: walks that read a group leaf just before a GROUP or FLUSH
+  resizes the group, with their fills landing around the scan of their set
+  (row C2 of the design review).
+- random packets (``random`` and the mixed traffic of ``workload``): a
+  GROUP resizes the group of a route with its group flag set, when it finds
+  one.
+
+``make bench-final`` runs sign-off's lock, design and bench checks on
+``signoff/rc_top_final.toml``, and ``coverage-final`` and ``mutants-final``
+run those checks at both levels. Each target builds the final RTL and bench
+copies first.

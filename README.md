@@ -128,6 +128,7 @@ levels (R3 with B17e's bank). Each row names the run that gave its figure, and t
 | `make early-bank early-top` | sign-off's early checks on the placed databases |
 | `make check-floorplan check-floorplan-selftest` | the floorplan and scan check, and its cases that must fail |
 | `make bench` | sign-off's lock, design and bench checks on the testbench |
+| `make bench-final coverage-final mutants-final` | the same checks and sign-off's coverage and mutants on the final revision, with its bench from `eco/final_tb.patch` |
 | `make model` | the Murphi models (about three minutes, outside CI) |
 | `make cts-bank grt-bank route-bank eco-bank final-bank handoff-bank` | the bank's back end (the ECO stage repairs on the extracted routing), GDS and hand-off views |
 | `make coverage mutants` | sign-off's coverage and mutant checks at both levels |
@@ -164,4 +165,4 @@ in 1,233 s at c550a07 (earlier: 1,381 s at 1549beb, 1,337 s at 788002c, 1,192 s 
 - `doc/interface.rst`: ports, packet formats, orderings and resets as seen outside.
 - `doc/design_review.rst`: review findings and the test or run that covers each.
 - `runs/`: the run table and a record of each run that decided something.
-- `eco/README.rst`: the final revision's patch.
+- `eco/README.rst`: the final revision's patch and its bench.
