@@ -121,7 +121,7 @@ Final revision's bench: member selection and group invalidate in the reference m
      endfunction
  
      // RESET
-@@ -899,7 +952,7 @@
+@@ -903,7 +956,7 @@
        s = "";
        for (int v = rec.floor; v <= newest; v++) begin
          bit [20:0] a;
@@ -130,7 +130,7 @@ Final revision's bench: member selection and group invalidate in the reference m
          s = {s, $sformatf(" v%0d:%s", v, a[20] ? $sformatf("%05h", a[19:0]) : "none")};
        end
        return s;
-@@ -941,7 +994,7 @@
+@@ -945,7 +998,7 @@
        end else begin
          for (int v = rec.floor; v <= newest && !ok; v++) begin
            bit [20:0] a;
@@ -139,7 +139,7 @@ Final revision's bench: member selection and group invalidate in the reference m
            if (status == STATUS_NO_ROUTE) ok = !a[20] && nexthop == 20'h0;
            else ok = a[20] && a[19:0] == nexthop;
          end
-@@ -950,11 +1003,11 @@
+@@ -954,11 +1007,11 @@
          string hops;
          hops = "";
          foreach (rec.allowed[i]) hops = {hops, $sformatf(" %05h", rec.allowed[i])};
@@ -157,7 +157,7 @@ Final revision's bench: member selection and group invalidate in the reference m
        if (rec.expect_status >= 0 && int'(status) != rec.expect_status) begin
 --- a/tb/rc_top_tb.sv
 +++ b/tb/rc_top_tb.sv
-@@ -1060,6 +1060,8 @@
+@@ -1062,6 +1062,8 @@
        Route r;
        p = begin_packet("group", OP_GROUP);
        r = any_route(active_vrfs[rng.below(active_vrfs.size())]);
@@ -168,10 +168,10 @@ Final revision's bench: member selection and group invalidate in the reference m
      end
 --- a/tb/rc_top_tests.svh
 +++ b/tb/rc_top_tests.svh
-@@ -153,6 +153,97 @@
-     settle();
-     report_phase("mixed traffic", 7);
-     check_model();
+@@ -228,6 +228,97 @@
+     report_phase("bunched hits", 16);
+     $display("bunched hits: %0d on-time hits, latency max %0d, lone hit H max %0d", on_time_count, on_time_most, lone_hit_most);
+     $display("FIGURE on_time_hit_latency_max %0d", on_time_most);
 +    member_selection();
 +  endtask
 +
@@ -199,7 +199,7 @@ Final revision's bench: member selection and group invalidate in the reference m
 +    bit [19:0] picks[$];
 +    int        slot;
 +    int        expected;
-+    phase = 16;
++    phase = 18;
 +    p = begin_packet("groups of every size", OP_WRITE);
 +    g = pick_vrf();
 +    rs = new();
@@ -260,13 +260,13 @@ Final revision's bench: member selection and group invalidate in the reference m
 +      end
 +    end
 +    drain();
-+    report_phase("member selection", 16);
++    report_phase("member selection", 18);
 +    expected = 2 * keys.size() + 128;
-+    if (board.stats[16].count != expected) fail($sformatf("member selection: %0d results, expected %0d", board.stats[16].count, expected));
++    if (board.stats[18].count != expected) fail($sformatf("member selection: %0d results, expected %0d", board.stats[18].count, expected));
    endtask
  
    // EIGHT-LEVEL WALKS ALONE
-@@ -361,6 +452,7 @@
+@@ -436,6 +527,7 @@
        LookupRec  again;
        bit        seen_old;
        bit        seen_new;
@@ -274,7 +274,7 @@ Final revision's bench: member selection and group invalidate in the reference m
        do s = rng.below(256); while (set_used[s]);
        set_used[s] = 1'b1;
        k = key_under(v, prefix, b, s);
-@@ -370,9 +462,14 @@
+@@ -445,9 +537,14 @@
        p = begin_packet("route write", OP_WRITE);
        model.change(v, prefix, 20, 1'b0, new_hop, r.leaf);
        build(p);
@@ -289,7 +289,7 @@ Final revision's bench: member selection and group invalidate in the reference m
          rec.allowed = '{old_hop, new_hop};
          recs.push_back(rec);
          void'(lookup(1, h, STATUS_HIT));
-@@ -397,6 +494,7 @@
+@@ -472,6 +569,7 @@
          continue;
        end
        again = lookup(0, k, STATUS_HIT);
@@ -297,8 +297,8 @@ Final revision's bench: member selection and group invalidate in the reference m
        again.allowed = '{last.nexthop};
        drain();
      end
-@@ -404,6 +502,61 @@
-     if (straddled == 0) fail("bench: no key was walked on both sides of a route write");
+@@ -540,6 +638,61 @@
+     report_phase("old fill in the first set of the scan", 29);
    endtask
  
 +  // OLD GROUP LEAF AGAINST THE SCAN
@@ -358,8 +358,8 @@ Final revision's bench: member selection and group invalidate in the reference m
 +
    task automatic test_fill_scan();
      bit [39:0] k[6];
-     bit [39:0] neighbours[$];
-@@ -414,7 +567,7 @@
+     bit [39:0] far[4][4];
+@@ -552,7 +705,7 @@
      int        s;
      bit [31:0] prefix;
      CfgPacket  p;
@@ -368,19 +368,19 @@ Final revision's bench: member selection and group invalidate in the reference m
      setup_tables(6, 0, 1'b0);
      walks_across_write();
  
-@@ -563,6 +716,11 @@
+@@ -735,6 +888,11 @@
        drain();
      end
      report_phase("fills and scans", 34);
 +
-+    phase = 29;
++    phase = 19;
 +    old_group_fills(1'b0, 4, 23);
 +    old_group_fills(1'b1, 12, 23);
-+    report_phase("old group leaf against the scan", 29);
++    report_phase("old group leaf against the scan", 19);
    endtask
  
    // STALE WALKS
-@@ -706,7 +864,7 @@
+@@ -878,7 +1036,7 @@
            if (bank_of(k2) != b) continue;
            k1 = k2 ^ (40'h1 << flip);
            if (used_key.exists(k1) || used_key.exists(k2)) continue;
@@ -389,7 +389,7 @@ Final revision's bench: member selection and group invalidate in the reference m
            found = 1'b1;
          end
          if (!found) continue;
-@@ -757,6 +915,110 @@
+@@ -929,6 +1087,110 @@
      end
    endtask
  
@@ -500,7 +500,7 @@ Final revision's bench: member selection and group invalidate in the reference m
    task automatic test_config();
      CfgPacket  p;
      write_t    w1;
-@@ -1026,7 +1288,7 @@
+@@ -1199,7 +1461,7 @@
      void'(lookup(1, c2, STATUS_WALKED));
      drain();
  
@@ -509,7 +509,7 @@ Final revision's bench: member selection and group invalidate in the reference m
      v3 = active_vrfs[1];
      r3 = any_route(v3);
      p = begin_packet("group leaf", OP_PREFIX);
-@@ -1046,6 +1308,8 @@
+@@ -1219,6 +1481,8 @@
      model.put(scratch(1, 7));
      build(p, 0, 0, 0, 20'h5A5A5);
      send_wait(p);
@@ -518,7 +518,7 @@ Final revision's bench: member selection and group invalidate in the reference m
      void'(lookup(0, c3, STATUS_HIT));
      drain();
      read_back(trie_write(scratch_macro[1], scratch_node[1], 6, 0));
-@@ -1054,6 +1318,8 @@
+@@ -1227,6 +1491,8 @@
      send_wait(p);
      void'(lookup(1, c3, STATUS_HIT));
      drain();
