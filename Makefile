@@ -245,7 +245,7 @@ ci-flow:
 	$(MAKE) early-top EARLY_TOP_DB=$(SYNTH)/rc_top.v EARLY_TOP_VARS="-D bank_views=$(CI_BANK_VIEWS)"
 	$(MAKE) floorplan-top check-floorplan-selftest $(CI_TOP)
 
-ci: ci-flow bench coverage mutants xcheck xcheck-selftest
+ci: ci-flow bench coverage mutants xcheck xcheck-selftest survivor-proofs survivor-proofs-selftest
 
 # RECORDS
 # The pictures and report excerpts under runs/ are copies of the build's, made here.

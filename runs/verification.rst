@@ -378,8 +378,10 @@ gives each proof a change that does reach the outputs.
    update_command_late: caught, FAIL failed assertion update_command._witness_.check_879 ... step 1
    survivor-proofs-selftest: 2 passed, 0 failed
 
-Each target takes about 3 s. Neither is part of ``make ci``, because CI does
-not check for SymbiYosys and yices.
+Each target takes about 3 s. Both are part of ``make ci``. SymbiYosys and
+Yices come with the machine, as Yosys does, and have no Debian package, so
+``.ci/run`` stops with ``missing tool`` when ``sby``, ``yosys-smtbmc``,
+``yosys-abc`` or ``yices-smt2`` is not on the path rather than installing them.
 
 Four-state reset check
 ----------------------
