@@ -126,9 +126,10 @@ Sign-off
 --------
 
 ``signoff/rc_bank_final_flow.toml`` and ``signoff/rc_top_final_flow.toml`` hold
-the final revision's files, modes, budgets and bank views, for the final
-configurations to include. Their ``[frozen]`` tables compare with the base's
-routed databases:
+the final revision's files, modes, budgets and bank views, which the final
+configurations ``signoff/rc_bank_final.toml`` and ``signoff/rc_top_final.toml``
+include. Their ``[frozen]`` tables compare with the base's routed
+databases:
 
 - The bank is placed again, so it keeps only its ports, pin shapes, pin order
   and outline.

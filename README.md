@@ -73,8 +73,9 @@ current RTL is routed yet, so the top's sign-off figures below are still R3's.
 | lookups per cycle, random keys on a warm cache | 1.99 | 1.9985 | bench `test=workload` |
 | walks per cycle, mixed VRFs and lengths | 0.5 | 0.7243 | bench `test=workload` |
 | eight-level walks alone | one every two cycles | 400 in 791 cycles (0.5044) | bench `test=walks` |
-| coverage, lines and branches | 90% | top 99.85% and 99.24%, bank 100% and 100% | `make coverage` (`runs/verification.rst`) |
-| mutants | 26 of 30 and 14 of 20 | top 27 and 19, bank 30 and 20 | `make mutants` (`runs/verification.rst`) |
+| coverage, lines and branches | 90% | top 99.85% and 99.50%, bank 100% and 100% | `make coverage` at 956bd7f (`runs/verification.rst`) |
+| mutants | 26 of 30 and 14 of 20 | top 27 and 19, bank 30 and 20 | `make mutants` at db841cb (`runs/verification.rst`) |
+| final revision's bench, coverage and mutants | as the base | bench 16 of 16 with the base's figures; top 99.86% and 99.52%, bank 100% and 100%; mutants top 26 and 19, bank 30 and 20 | `make bench-final coverage-final mutants-final` at 956bd7f and db841cb |
 | control outputs after reset, four-state | none unknown | none of 14,182 values | `make xcheck` |
 | bank cells, base | about 23,000 | 22,934 at synthesis (23,331 before the one-hot miss key select), 24,292 placed | `runs/size.rst`, B13, B14 |
 | bank cells, final | about 25,000 (corrected to 29,000) | 28,867 at synthesis (29,332 before the one-hot select), 30,742 placed | `make synth-bank-final`, F2 |
@@ -132,8 +133,11 @@ current RTL is routed yet, so the top's sign-off figures below are still R3's.
 - The top's IR drop with its bumps and its power (R3 stopped on the parasitics of the
   pass-through port buffers, whose names the flow now writes without brackets).
 - The bank's GDS has no passing run of its own, so the top's levels check stays open.
-- Mutant survivors (top 8, bank 2) without a better test or a record that they change no
-  output.
+- Two mutant survivors at the top with neither a case nor a proof: 9 (a clock gate's test
+  enable, seen only with `scan_en` at 1) and 22 (the walker's oldest-request choice, seen
+  only when a request stays oldest for 64 cycles). Top 12 and 93 are proved to change no
+  output that the next unit reads (`make survivor-proofs`). The final revision has one more,
+  top 25 in the scan's group match, without a case.
 
 ## Building
 
