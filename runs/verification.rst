@@ -624,3 +624,18 @@ bench gave top 26 of 30 and 15 of 20, bank 30 of 30 and 18 of 20 (ecdaa98).
 
 The mutant groups took 650 s at the top and 193 s in the bank, and 713 s and
 209 s in the final revision, beside other jobs on the machine.
+
+``make ci THREADS=4`` then passed in 1,354 s on the tree of e6268b1, with the
+survivor proofs and their self-test at its end and the same mutant figures.
+It ran in the work tree, not through ``.ci/run`` on a clean clone.
+
+Not checked
+-----------
+
+- The gate-level simulation of the sign-off, which the review table names for
+  the random start states of R7 and R8, was not run here.
+- ``.ci/run`` on a clean clone after the merge. Only its tool check was run,
+  with ``sby`` left off the path, where it stopped with ``missing tool: sby``.
+- The own checks' self-tests other than the four-state check's, and
+  ``compare-def-selftest``, which need placed or routed databases of both
+  levels. The merge changes none of their inputs.
