@@ -81,6 +81,67 @@ if {[info exists hold_skipped_blocks]} {
   unset_path_exceptions -hold -from $skipped_pins
 }
 
+# New cells that repair put inside a region, or whose every neighbour is in one region, join
+# that region. The legalizer keeps other cells out of regions, and in R4 it moved repair's
+# buffers on nets along the pass-through channel up to 101 um away, one of them ahead of a
+# hold cell that then drove the long wire at 661 ps of slew.
+if {[info exists eco_join_regions] && $eco_join_regions} {
+  set joined 0
+  set region_boxes {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} continue
+    foreach box [$region getBoundaries] {
+      lappend region_boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] || [$inst getGroup] ne "NULL"} continue
+    lassign [$inst getLocation] x y
+    foreach entry $region_boxes {
+      lassign $entry group x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {[dict exists $before [$inst getName]] || [$inst getGroup] ne "NULL"} continue
+      set groups {}
+      set outside 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          if {$other_inst eq $inst} continue
+          set group [$other_inst getGroup]
+          if {$group ne "NULL"} {
+            if {$group ni $groups} {
+              lappend groups $group
+            }
+          } elseif {[dict exists $before [$other_inst getName]]} {
+            set outside 1
+          }
+        }
+        if {[$net getBTerms] ne ""} {
+          set outside 1
+        }
+      }
+      if {$outside || [llength $groups] != 1} continue
+      [lindex $groups 0] addInst $inst
+      incr joined
+      set changed 1
+    }
+  }
+  puts "eco: $joined new cells joined their neighbours' region"
+}
+
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -239,6 +239,7 @@ set grt_hold_repair 0
 # and takes the wires off a pin's net where the router finds no access point, up to this many times.
 set eco_neighbour_reach 1.0
 set eco_route_attempts 10
+set eco_join_regions 1                  ;# new cells between pass-through cells stay in their region
 
 # FINISH
 set fill_masters {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
