@@ -155,8 +155,8 @@ clock runs, at least four ``core_clk`` periods (3332 ps) ahead of the next
 edge, so paths from it get four cycles for setup and keep their hold check.
 The tester reads ``scan_out`` only while it shifts, at least four periods of
 the chain's clock after the edge before, so paths to ``scan_out`` get four
-cycles for setup in func as well. Sign-off's func mode and the flat timing
-hold ``scan_en`` and ``scan_mode`` at 0.
+cycles for setup in func as well. Sign-off's func mode reads the flow's
+constraints, and the flat timing holds ``scan_en`` and ``scan_mode`` at 0.
 
 The bank's constraints give the top 60% of the period (500 ps) on either side
 of every bank pin, test pins included, and 2 ns in shift. The 308 ps left

@@ -621,8 +621,9 @@ least four periods of its chain's clock after the edge before. Paths from
 ``scan_en`` and to ``scan_out`` therefore get four cycles for setup and keep
 their hold check, in the flow and in the sign-off functional mode alike. The
 scan shift simulation asserts both. The flow's functional constraints leave
-``scan_en`` and ``scan_mode`` free, so that shift paths get hold repair.
-Sign-off's functional mode and the flat timing hold both at 0.
+``scan_en`` and ``scan_mode`` free, so that shift paths get hold repair, and
+sign-off's functional mode reads the same constraints. The flat timing holds
+both at 0.
 
 Clock gating
 ============
