@@ -110,6 +110,99 @@ if {[info exists gated_nets_unbuffered]} {
   }
   puts "clock: $moved clock pins taken off placement's buffers"
 }
+
+# GATE CLONES
+# A small gate's flops can lie 76 um apart, and one leaf buffer over that span drove a long net.
+# Where the settings give gated_clone_span, the flops are split by place into groups no wider and
+# no taller than that (um). The gate keeps the group nearest to it, and each other group gets a
+# copy of the gate at its centre, on the gate's clock, enable and scan enable nets.
+proc centre_of {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found iterm_x iterm_y
+    incr x $iterm_x
+    incr y $iterm_y
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+proc span_groups {iterms span} {
+  set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set limit [expr {$span * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  if {$width <= $limit && $height <= $limit} {
+    return [list $iterms]
+  }
+
+  # Cut at the widest gap along the longer side
+  set keyed {}
+  foreach iterm $iterms x $xs y $ys {
+    lappend keyed [list [expr {$width >= $height ? $x : $y}] $iterm]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set cut 1
+  set gap -1
+  for {set index 1} {$index < [llength $keyed]} {incr index} {
+    set step [expr {[lindex $keyed $index 0] - [lindex $keyed $index-1 0]}]
+    if {$step > $gap} {
+      set gap $step
+      set cut $index
+    }
+  }
+  set sorted [lmap pair $keyed {lindex $pair 1}]
+  return [concat [span_groups [lrange $sorted 0 $cut-1] $span] [span_groups [lrange $sorted $cut end] $span]]
+}
+
+if {[info exists gated_clone_span]} {
+  set gates 0
+  set clones 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $large_gate} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {[llength [$net getITerms]] > $gated_tree_min_sinks} continue
+    set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set groups [span_groups $sinks $gated_clone_span]
+    if {[llength $groups] < 2} continue
+
+    lassign [[$inst findITerm CLK] getAvgXY] found gate_x gate_y
+    set kept 0
+    set best inf
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [centre_of [lindex $groups $index]] x y
+      set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+      if {$distance < $best} {
+        set best $distance
+        set kept $index
+      }
+    }
+
+    set copy 0
+    foreach group [lreplace $groups $kept $kept] {
+      incr copy
+      set clone [odb::dbInst_create $block $large_master [$inst getName]_clone_$copy]
+      lassign [centre_of $group] x y
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set output [odb::dbNet_create $block [$net getName]_clone_$copy]
+      $output setSigType CLOCK
+      [$clone findITerm GCLK] connect $output
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $output
+      }
+    }
+    incr gates
+    incr clones $copy
+  }
+  puts "clock: $gates small gates split by place, $clones clones added"
+}
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $large_gate} continue
   set net [[$inst findITerm GCLK] getNet]
@@ -417,17 +510,6 @@ proc sink_clusters {iterms size extent} {
   set half [expr {[llength $sorted] / 2}]
   return [concat [sink_clusters [lrange $sorted 0 $half-1] $size $extent] \
     [sink_clusters [lrange $sorted $half end] $size $extent]]
-}
-
-proc centre_of {iterms} {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found iterm_x iterm_y
-    incr x $iterm_x
-    incr y $iterm_y
-  }
-  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
 
 proc is_sink {iterm} {
@@ -939,14 +1021,19 @@ report_checks -path_delay min -scenes $fast_corner -group_path_count $report_pat
 set handle [open $report.summary.rpt w]
 set slew_max 0.0
 set slew_pin ""
+set slow_pins 0
 foreach pin [all_registers -clock_pins] {
   set slew [get_property $pin slew_max]
+  if {$slew > $clock_slew_limit} {
+    incr slow_pins
+  }
   if {$slew > $slew_max} {
     set slew_max $slew
     set slew_pin [get_full_name $pin]
   }
 }
-puts $handle [format "clock pin slew at most %.1f ps (%s), limit %s" $slew_max $slew_pin $clock_slew_limit]
+puts $handle [format "clock pin slew at most %.1f ps (%s), limit %s, %d pins over it" $slew_max $slew_pin \
+  $clock_slew_limit $slow_pins]
 close $handle
 report_design_area >> $report.summary.rpt
 report_tns -max -digits 1 >> $report.summary.rpt
