@@ -888,3 +888,119 @@ allowed, hold repair added 89 cells for 4.9% of the area, and the legalization a
 cells by up to 83.3 um (HPWL +70%), leaving setup at -380.2 ps. Neither setting was kept. The
 final bank shows the base bank's tree faults at a higher density, so it follows the base's
 tree work.
+
+Small gates cloned by place (B21 to B24, not kept)
+--------------------------------------------------
+
+E4 misses the clock pin slew bar on 57 pins and the port register skew bar by 14.4 ps. In
+B17e eight of the eleven leaves over the slew bar were gated leaves, where one ``BUFx12f`` at
+the centre drives the flops of a gate too small for a tree of its own, spread over up to
+76 um. B22 to B24 split those flops by place before the tree is built. The tree stage's
+new step (gate clones, on only when the settings give ``gated_clone_span``) cuts a small
+gate's flops at the widest gap along the longer side until every group fits within the span
+in x and in y. The gate keeps the group nearest its clock pin, and every other group gets a
+copy of the ``ICGx4`` at its centre, on the gate's clock, enable and scan enable nets and
+with a gated net of its own. The copies are sinks of the tree, and the gated leaves step then
+gives each gated net its buffer. The bank's settings leave the span unset.
+
+All four runs took one placement (``make place-bank``, four threads) through the tree stage
+of commit 59e1f52. B21 is the stage as is (``make cts-bank``), and it reproduces B17's tree
+and global route. B22 sets the span to 25 um. B23 does the same and leaves groups of fewer
+than 10 flops on the gate's own drive (a scratch change, not committed). B24 sets 40 um. The
+figures below are the stage's own estimates at SS, from its summary and from its database.
+The register arrivals leave out the SRAMs and are not sign-off's port register skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree
+     - B21
+     - B22 (25 um)
+     - B23 (25 um, no small leaf buffers)
+     - B24 (40 um)
+   * - copies added
+     - none
+     - 178 of 88 gates
+     - 178 of 88 gates
+     - 67 of 52 gates
+   * - clock pins over 60 ps
+     - 32 (30 gated flops, 2 tag macros)
+     - 2 (tag macros)
+     - 2 (tag macros)
+     - 10 (8 gated flops, 2 tag macros)
+   * - register arrivals
+     - 236.8 to 326.8 ps
+     - 261.8 to 359.5 ps
+     - 241.1 to 359.5 ps
+     - 228.1 to 335.7 ps
+   * - setup skew (summary)
+     - 204.9 ps
+     - 175.7 ps
+     - 175.7 ps
+     - 161.1 ps
+   * - setup, hold
+     - -0.2 ps, +7.8 ps
+     - +0.8 ps, +7.7 ps
+     - +0.9 ps, +7.7 ps
+     - +0.9 ps, +7.8 ps
+   * - hold buffers
+     - 5,570
+     - 5,533
+     - 5,734
+     - 5,142
+   * - worst clock gate enable
+     - +1.3 ps
+     - +5.1 ps
+     - +1.2 ps
+     - +0.9 ps
+
+The copies cut the gated leaves as intended: in B22 no register clock pin is over 60 ps,
+and the two pins left are the tag macros' (84.7 ps in every run). The registers spread
+wider, though. The tree builder keeps clock gates on a branch of their own, apart from the
+registers, and the copies put 178 more sinks on that branch across the whole bank. The 137
+gates' clock pins came 20 to 90 ps later than in B21 (39 ps on average), so the flops below
+the large gates' own trees are now the latest (up to 359.5 ps). In B23 the flops left on a
+gate's own drive average 268.2 ps against 284.7 ps for B22's gated leaves, and the earliest
+is at 241.1 ps, which widens the spread to 118.4 ps, so the leaf buffer stays.
+
+B22 and B24 went through global route (``flow/scripts/grt.tcl`` unchanged), as did B21:
+
+.. list-table::
+   :header-rows: 1
+
+   * - at global route
+     - B21
+     - B22
+     - B24
+   * - extra iterations to no overflow
+     - 29
+     - 31
+     - 38
+   * - setup at SS before and after repair
+     - -144.9 ps, -19.3 ps
+     - -332.3 ps, -111.4 ps
+     - -205.8 ps, -29.3 ps
+   * - hold at FF
+     - -49.2 ps
+     - -149.9 ps
+     - -64.7 ps
+   * - wire
+     - 300,876 um
+     - 309,611 um
+     - 303,970 um
+
+B22's worst path starts at ``u_scan.len_q[0]_reg`` below ``u_scan.u_update_gate``, whose
+clock pin is at 374.7 ps against 217.2 ps in B21. The gate branch's root net
+``clknet_0_core_clk`` drives 38.7 fF instead of 17.8 fF over a half perimeter of 74 um
+instead of 52 um, and its guides add up to 216 um against 66 um in B21. The wire to
+``clkbuf_2_2_0_core_clk`` alone takes 97.1 ps and arrives with 292.7 ps of slew. It is a
+detour of the kind that B19 saw on the register trunk, now on the gate branch.
+B24's gate branch routed as in B21 (17.7 fF, 8.4 ps to ``clkbuf_2_2_0_core_clk``). Its worst
+path, like B21's, runs from ``u_scan.len_q[5]_reg`` to an ``entry_covered`` flag and is 10 ps
+worse after repair, and its route took nine more iterations.
+
+Neither run was better than B21 at global route, so detailed route, the ECO stage, the final
+stage and the equivalence and structure checks on a final netlist were not run, and nothing
+here is extracted or signed off. The step stays in the tree stage, unset for the bank. The
+copies would need to be clocked from the register leaves beside them rather than from a
+branch of their own, which was not tried.
