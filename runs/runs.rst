@@ -631,3 +631,28 @@ The pictures and report excerpts here are copied from the build by ``make record
      - as T2
      - 6cd53c5
      - :doc:`top_backend`
+   * - R4
+     - rc_top, T3's global route, route and ECO stage at ten threads
+     - sign-off groups logic, layout, timing and decks (pass but slack, clocks and
+       electrical)
+     - -81.4 extracted before the ECO, -122.9 after it (a displaced repair buffer);
+       sign-off -118.1
+     - -1,098.1 after the ECO
+     - -60.9 before the ECO, -19.7 after; sign-off -22.7
+     - as T3
+     - 0 after 6 iterations; 0 after the ECO's route
+     - 166,499 cells with fill and taps, 231 hold buffers in the ECO
+     - 6cd53c5
+     - :doc:`top_backend`
+   * - R5
+     - rc_top, R4's route through the ECO stage with new cells kept in their region, eight
+       threads
+     - whole sign-off run, SIGNOFF OPEN, 25 checks pass (``runs/signoff.csv``)
+     - -83.2 after the ECO; sign-off -77.7 (68 endpoints)
+     - -952.8 after the ECO
+     - -18.2 after the ECO; sign-off -22.7 (17 endpoints)
+     - as T3
+     - 0 after the ECO's route
+     - as R4, 299 new cells kept in their region
+     - 70b95cc
+     - :doc:`top_backend`

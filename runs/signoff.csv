@@ -18,22 +18,24 @@ rc_bank,setup_slack_ns,-0.015893
 rc_bank,synth_cells,22929
 rc_bank,timed_endpoints,28610
 rc_bank,wire_length_um,245491
-rc_top,bench_cycles,13626
-rc_top,bench_hit_latency_max,8
+rc_top,bench_cycles,14449
+rc_top,bench_hit_latency_max,9
 rc_top,bench_lookups_per_cycle,2
-rc_top,bench_lookups_per_cycle_random,1.999
-rc_top,bench_walks_per_cycle,0.7006
+rc_top,bench_lookups_per_cycle_random,1.9985
+rc_top,bench_on_time_hit_latency_max,9
+rc_top,bench_walks_per_cycle,0.7243
 rc_top,bench_walks_per_cycle_deep,0.5044
-rc_top,cell_area_um2,9984.05
+rc_top,cell_area_um2,10082.5
 rc_top,core_area_um2,99580.5
 rc_top,die_area_um2,100962
-rc_top,excepted_endpoints,44636
-rc_top,exceptions,18
-rc_top,hold_slack_ns,-0.032638
+rc_top,excepted_endpoints,46704
+rc_top,exceptions,20
+rc_top,hold_slack_ns,-0.022692
 rc_top,max_delays_ns,7.165
 rc_top,multicycles,7
 rc_top,period_ns,0.833
-rc_top,setup_slack_ns,-0.258392
-rc_top,synth_cells,41683
-rc_top,timed_endpoints,58814
-rc_top,wire_length_um,937062
+rc_top,power_mw,72.8216
+rc_top,setup_slack_ns,-0.07774
+rc_top,synth_cells,42255
+rc_top,timed_endpoints,61330
+rc_top,wire_length_um,887329

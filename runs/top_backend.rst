@@ -814,3 +814,162 @@ and slew were not close enough to route. Not yet checked against the congestion 
 the input wires, about 276 a side, find their own M7 tracks over the region's first 32 um once
 the straps and other nets take their share, and why the stage-1 clock arrivals move at global
 route.
+
+Detailed route, ECO and sign-off of the current RTL (R4)
+--------------------------------------------------------
+
+R4 is T3's global route taken on through the route, ECO and final stages of commit 6cd53c5 at
+ten threads. The detailed route ended clean after its sixth iteration in 22 minutes, against
+R2's and R3's 20 to 46 iterations with violations left in the pass-through corner:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.   Number of violations = 21458.
+   [INFO DRT-0195] Start 1st optimization iteration.   Number of violations = 2932.
+   [INFO DRT-0195] Start 3rd optimization iteration.   Number of violations = 81.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 888909 um.
+
+The extraction read setup -81.4 ps (the stage-1 gate enable) and hold -60.9 ps. The ECO
+resized 48 cells, added 47 buffers for slew and 231 hold buffers, and its route of 10,954
+neighbouring nets ended clean. Its hold repair stopped at -19.7 ps on stage-1 data inputs
+(RSZ-0064). The final stage read setup -122.9 ps and hold -19.7 ps, and sign-off runs of
+the logic, layout and timing groups and of the decks on R4's final database and GDS read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - R3
+     - R4
+   * - structure, equiv, rtl, routing, drc, lvs, parasitics, power, ir
+     - fail (two drivers on scan_out[0], shorts, unnamed parasitics)
+     - pass (power 72.9 mW)
+   * - slack, setup at SS
+     - -258.4 ps, 562 endpoints
+     - -118.1 ps, 72 endpoints
+   * - slack, hold
+     - -32.6 ps at FF, 484 endpoints
+     - -22.7 ps at SS, 17 endpoints (stage-1 data inputs)
+   * - clocks, port register skew
+     - 127.2 ps core_clk, 143.2 ps pb_clk
+     - 62.6 ps core_clk (limit 41.7), 56.3 ps pb_clk (limit 50)
+   * - clocks, clock pin slew
+     - 121.8 ps at TT on 63 pins
+     - 76.4 ps at TT on 11 pins
+   * - electrical
+     - 114 pins over the slew limit
+     - 19 pins at SS, the worst 710 ps
+
+The worst setup path and the worst slew are one net. Repair put a buffer on the long input net
+from ``pbw_in_data_121__buffer`` to its stage-1 flop at the east end of the region, just
+outside the region, and legalization moved it 85 um south into a free row, because the channel
+beside the region is full and the legalizer keeps cells that belong to no region out of one.
+Hold repair then put a delay cell (HB4xp67) ahead of that wire, which it drove at 661 ps. The
+other setup misses are the walker's step-gate enables (-58.6 ps, from the trie macros' read
+data, whose own address inputs have -4.1 to 5.3 ps of slack, so the macros cannot be clocked
+earlier), the stage-1 gate enable (-81.9 ps, from ``pbw_in_side[0]`` through 51 um to the gate)
+and the reset bypass from ``scan_mode`` to ``core_rst_a_n_reg`` (-18.9 ps at sign-off), whose
+input delay counts from pb_clk's mean register arrival although its bound leaves clock latency
+out. The stage-1 hold misses come from the stage-1 gated tree: one branch of
+``u_passthru.stage1_clk`` reaches its flops 81 ps after the mean at FF through a long trunk,
+and the same inputs have little setup slack left, so delay cells cannot cover them.
+
+R5 is R4's route through the ECO stage of commit 70b95cc at eight threads, in which new cells
+that repair puts inside a region, or between cells of one region, join that region (299 of
+them). The repair was R4's (967 cells new, resized or moved), and its route of 10,777
+neighbouring nets ended clean after its ninth iteration. The buffer of ``pbw_in_data[121]``
+now sits in the region and the stage-1 data paths meet setup. Legalization still moved
+repair buffers on the stage-1 to stage-2 nets up to 101 um (``wire31374``), from the rows
+between the region and the banks, which the neighbour rule does not reach, since those nets'
+other cells belong to no region. The whole sign-off run of R5 (``--record``):
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+   OPEN  slack        35 of 42 items passed
+   OPEN  clocks       11 of 16 items passed
+   OPEN  levels       0 of 1 items passed
+   SIGNOFF OPEN rc_top (not signed off): 25 passed; open: slack, clocks, electrical, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R3
+     - R4
+     - R5
+   * - setup at SS
+     - -258.4 ps, 562 endpoints
+     - -118.1 ps, 72 endpoints
+     - -77.7 ps, 68 endpoints (stage-1 gate enable; step-gate enables -57.8 ps)
+   * - hold
+     - -32.6 ps at FF
+     - -22.7 ps at SS, 17 endpoints
+     - -22.7 ps at SS, 17 endpoints
+   * - port register skew at SS
+     - 127.2 ps, 143.2 ps
+     - 62.6 ps, 56.3 ps
+     - 62.3 ps core_clk, 57.2 ps pb_clk
+   * - clock pin slew at TT
+     - 121.8 ps, 63 pins
+     - 76.4 ps, 11 pins
+     - 75.7 ps, 11 pins
+   * - pins over the slew limit at SS
+     - 114
+     - 19 (710 ps)
+     - 17 (537 ps, ``pbw_in_data_89__buffer/A``)
+   * - IR drop with the bumps
+     - stopped
+     - VDD 2.34%, VSS 1.78%
+     - VDD 2.35%, VSS 1.78% (bound 2.5%)
+   * - power at TT
+     - stopped
+     - 72.9 mW
+     - 72.8 mW
+   * - checks passed
+     - 16
+     - the logic, layout, timing and deck groups alone
+     - 25 (DRC on 208 of 1,036 windows, LVS, equivalence, gate-level simulation, mutants)
+
+The slew misses left are the input port wires themselves: the pass-through input pins are on
+M6 along the whole west edge (501 of the 552 outside the channel, as far as 81 um from it),
+and the wires cross the banks to their buffers at the region's end. Their buffers must stay
+in the region, since the banks abut the edge, so the fix lies in the wire's layer or in a
+buffer over the bank's edge, neither tried yet. The top's IR drop with its bumps adds to the
+bank's 0.32% (E4) for 2.67% on VDD, within the 3% of the two levels together.
+
+Flat timing (``make own-checks`` on R5's and E4's final netlists and SPEF) first read every
+port path about 450 ps late (func setup -437.1 ps on ``pbw_out_data[191]``), because the
+script read the constraints before marking the tree as built, so the port budgets counted
+from the ideal edge instead of the registers' mean arrival. With that fixed (commit
+alongside this record), flat timing agrees with sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - worst slack
+     - worst across a partition boundary
+   * - func, setup at SS
+     - -77.7 ps (TNS -954.1 ps)
+     - -8.8 ps, ``u_bank1/req_hold_reg`` to ``u_xbar.g_request[1].u_request_gate``
+   * - func, hold at FF
+     - -13.5 ps
+     - -2.4 ps, ``bank_req_tag[53]_reg`` to ``u_bank3/req_tag_q[5]_reg``
+   * - shift, setup at SS
+     - +1,607.6 ps
+     - +7,465.8 ps
+   * - shift, hold at FF
+     - +5.0 ps
+     - +5.9 ps
+
+The other own checks on R5 with E4: scan shift and capture pass on all 4 bank chains and all
+18 top chains (56 items), SLVT share, utilization and channels pass, the clock skew across the
+boundary passes for every bank (+25.1 to +36.2 ps against 41.7 ps, R3: 57.3 to 80.0 ps),
+and the skew at the top's registers fails (core_clk 95.5 ps, 483.5 to 579.1 ps; pb_clk
+90.5 ps), as does the bank's (104.8 ps).
+
+Not run on R5: an ECO round that treats the rows between a region and the banks like the
+region, the constraint for the ``scan_mode`` reset bypass, and any change to the stage-1
+gated tree or the stage-1 gate's place.
