@@ -59,36 +59,44 @@ if {$estimated} {
 }
 
 # CONSTRAINTS
-# Clocks are propagated through the tree. A netlist whose clock ports still drive registers
-# directly has no tree, and is timed with ideal clocks.
-read_sdc $sdc
-# The banks' data macros carry their level's 10% derate, which the top's constraints cannot
-# name, since the top holds no such macro.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
-# The tester holds both test controls low in functional operation, as sign-off's functional
-# mode does by case analysis. The shift constraints set them high themselves.
-if {$mode eq "func"} {
-  set_case_analysis 0 [get_ports {scan_en scan_mode}]
-  puts "case analysis: scan_en 0, scan_mode 0"
-}
+# A netlist whose clock ports still drive registers directly has no tree, and is timed with
+# ideal clocks. With a tree, the port budgets count from the registers' mean arrival, as in the
+# flow and in sign-off, and the constraints measure it only when they are read with the tree
+# marked as built. Read without the mark, every port path of R5 came out about 450 ps late.
 set direct_sinks 0
-foreach clock [all_clocks] {
-  set net [get_nets -quiet [get_name $clock]]
-  if {$net eq ""} {
-    stop "clock [get_name $clock] has no net of its name"
-  }
+foreach port [all_inputs] {
+  set net [get_nets -quiet [get_name $port]]
+  if {$net eq ""} continue
   foreach pin [get_pins -quiet -of_objects $net] {
     if {[get_property $pin direction] eq "input" && [get_property $pin is_register_clock]} {
       incr direct_sinks
     }
   }
 }
+if {$direct_sinks == 0} {
+  set ::clock_tree_built 1
+}
+read_sdc $sdc
+foreach clock [all_clocks] {
+  if {[get_nets -quiet [get_name $clock]] eq ""} {
+    stop "clock [get_name $clock] has no net of its name"
+  }
+}
 if {$direct_sinks > 0} {
-  puts "clocks: IDEAL, the netlists have no clock tree ($direct_sinks register pins on the clock ports' nets)"
+  puts "clocks: IDEAL, the netlists have no clock tree ($direct_sinks register pins on the input ports' nets)"
 } else {
   set_propagated_clock [all_clocks]
-  puts "clocks: propagated"
+  puts "clocks: propagated, port budgets from the registers' mean arrival"
+}
+# The banks' data macros carry their level's 10% derate, which the top's constraints cannot
+# name, since the top holds no such macro.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+# The tester holds both test controls low in functional operation (the specification's test
+# port table). The shift constraints set them high themselves.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  puts "case analysis: scan_en 0, scan_mode 0"
 }
 
 # WHOLE DESIGN
