@@ -23,7 +23,7 @@ The top level after placement (run P11, before the outline grew to 365.5 um): ba
 <img src="runs/rc_top_route.png" width="480" alt="rc_top after detailed route and fill:
 the pass-through wires cross the four banks on M6 and M7">
 
-The top level after its detailed route (run R3), supplies hidden.
+The top level after its detailed route, ECO stage and fill (run R5), supplies hidden.
 
 ## Status
 
@@ -39,21 +39,19 @@ at SS on 7 endpoints) and clocks (port register skew 56.1 ps against 41.7 ps, cl
 Balancing the bank's leaves as the top does (B20) cut the skew at the tree but not at global
 route, and was not kept.
 
-The top's last routed and signed-off database is R3 (SIGNOFF OPEN, 16 checks pass), whose
-tree was balanced against the placed bank's views. Since then the RTL has a register behind
-each bank's result bus and an on-time lane rule (hit latency 9, bound 10), after the
-sign-off run showed setup -258.4 ps on the bank results and two readings of the change found
-the lane fault that the rule fixes. The top has been rebuilt from its floorplan against the
-routed bank's views (T1 with the register alone, T2 with the rule too), with pass-through
-regions the whole channel long and the input buffers at the channel's edge end, clock wires
-estimated on M3, both clocks balanced and hold delay cells allowed. After the tree, setup is
--44.3 ps (the walker's step-gate enables), hold -5.3 ps with 6,508 hold buffers (15,347 in
-the probe G5), clock pin slew 52.3 ps and the banks' registers within 32.2 ps of the top's
-(T2). T1's global route had no overflow, but its incremental route after repair ran 96
-minutes without a message and was stopped. T2's did not converge until the router dropped
-pb_clk's double-spacing rule, so the trees are now built without it, and T3 (T2's placement
-so built) converged with no overflow after 37 extra iterations. No top database of the
-current RTL is routed yet, so the top's sign-off figures below are still R3's.
+The top is routed with the current RTL (a register behind each bank's result bus and an
+on-time lane rule, hit latency 9 against a bound of 10), against the routed bank's views
+(E4). It was rebuilt from its floorplan with pass-through regions the whole channel long,
+clock wires estimated on M3, both clocks balanced and the trees' roots without double
+spacing (T3), and its detailed route ended clean after 6 iterations (R4). The ECO stage on the
+extracted routing, which now keeps new cells in the region of the cells they serve, gave R5,
+whose whole sign-off run passes 25 checks (R3: 16), DRC, LVS, equivalence, the RTL match,
+gate-level simulation, power (72.8 mW at TT) and IR drop with the bumps (VDD 2.35%, VSS
+1.78%, bound 2.5%) among them. Slack (setup -77.7 ps at SS on 68 endpoints, hold -22.7 ps on
+17), clocks (port register skew 62.3 ps and 57.2 ps, clock pin slew 75.7 ps), electrical (17
+pass-through input wires over the slew limit) and levels (the bank has no passing run) stay
+open in `signoff/pending` (SIGNOFF OPEN, `runs/signoff.csv`). Flat timing of both levels
+agrees with sign-off (func setup -77.7 ps, hold -13.5 ps at FF).
 
 | target | bound | measured | run |
 |---|---|---|---|
@@ -65,9 +63,9 @@ current RTL is routed yet, so the top's sign-off figures below are still R3's.
 | global route overflow, top | none | none after 37 extra iterations (T3, 1,030,492 um) and 27 (T1); T2, with double-spaced roots, not converged; earlier G3 none after 20 | T3, T1, T2, G3 (`runs/top_backend.rst`) |
 | `core_clk` setup and hold, bank, extracted | 0 ps | setup -15.9 ps at SS, hold met after the ECO stage (-74.2 ps and -53.6 ps before it; B17e: -12.1 ps and -12.1 ps) | E4, B17e (`runs/bank_backend.rst`) |
 | detailed route, bank | no violations | none after 22 iterations, and none after the ECO stage's 35 | B17, E4 |
-| detailed route, top | no violations | 4 after its 20th iteration (3 shorts, one spacing), as R2 had after its 18th | R3 (`runs/top_backend.rst`) |
-| `core_clk` setup and hold, top, extracted | 0 ps | setup -258.4 ps at SS (paths from the banks), hold -32.6 ps at FF, no ECO stage | R3 |
-| flat timing across the boundary | 0 ps | func setup -340.8 ps at SS, hold -212.7 ps at FF (`scan_en` to the banks) | R3 with B17e (`make flat-timing`) |
+| detailed route, top | no violations | none after 6 iterations, and none after the ECO stage's route | R4, R5 (`runs/top_backend.rst`) |
+| setup and hold, top, extracted | 0 ps | setup -77.7 ps at SS (stage-1 gate enable; walker step-gate enables -57.8 ps), hold -22.7 ps at SS on stage-1 inputs, after the ECO stage (R3: -258.4 ps and -32.6 ps) | R5 sign-off |
+| flat timing across the boundary | 0 ps | func setup -8.8 ps at SS, hold -2.4 ps at FF; whole design -77.7 ps and -13.5 ps; shift passes | R5 with E4 (`make flat-timing`) |
 | lookups per cycle, ports on different banks | 2.0 | 2.0000 | bench `test=workload` |
 | hit latency, uncontended | at most 10 cycles | 9, and 9 for every on-time hit of the bunched-hits case (`bench_on_time_hit_latency_max`) | bench `test=workload` |
 | lookups per cycle, random keys on a warm cache | 1.99 | 1.9985 | bench `test=workload` |
@@ -83,12 +81,12 @@ current RTL is routed yet, so the top's sign-off figures below are still R3's.
 | bank utilization outside the macros | 54% final, base about 50% | final 53.7% and 54.1% placed, base 42.2% placed and 50.0% routed | F1, F2, B10, E4 |
 | outline | about 1.3:1, frozen at RTL freeze | bank 108 x 131 um, die 365.5 x 276.2 um (100,962 um2, 1.32:1), frozen | `make floorplan-top` |
 | channels between partitions | at most 12 um | 11.99 um | `make channels` |
-| SLVT share | at most 35% | top 123 of 67,155 cells (0.2%, R3), bank 14 of 32,327 (E4) | `make slvt-share` |
-| scan chains, shift and capture | every chain | all 4 bank chains and all 18 top chains pass on the routed netlists | R3 with B17e (`make scan-sim`) |
-| static IR drop | 0.5% bank, 2.5% top | bank 0.32% (ideal supplies at its M5 pins); top with its bumps stopped on the parasitics of the pass-through port buffers | E4, R3 |
+| SLVT share | at most 35% | top 157 of 62,765 cells (0.3%), bank 14 of 32,327 | R5 with E4 (`make slvt-share`) |
+| scan chains, shift and capture | every chain | all 4 bank chains and all 18 top chains pass on the routed netlists | R5 with E4 (`make scan-sim`) |
+| static IR drop | 0.5% bank, 2.5% top, 3% together | bank 0.32% (ideal supplies at its M5 pins); top with its bumps VDD 2.35%, VSS 1.78%; 2.67% together on VDD | E4, R5 |
 | clock skew at the bank's registers | 41.7 ps (5% of the period) | 104.8 ps at SS on the extracted bank (255.3 to 360.1 ps; B17e 96.6 ps) | E4 (`make clock-skew-bank`) |
-| clock skew across the boundary | 41.7 ps | bank registers 57.3 to 80.0 ps after the top registers' mean | R3 with B17e (`make clock-skew-top`) |
-| sign-off | SIGNOFF PASS at every level | bank: SIGNOFF OPEN, 25 checks pass, slack and clocks open; top: SIGNOFF OPEN, 16 checks pass, 13 open (`signoff/pending`) | E4, R3 |
+| clock skew across the boundary | 41.7 ps | bank registers +25.1 to +36.2 ps from the top registers' mean (top's own registers spread 95.5 ps on core_clk, 90.5 ps on pb_clk) | R5 with E4 (`make clock-skew-top`) |
+| sign-off | SIGNOFF PASS at every level | bank: SIGNOFF OPEN, 25 checks pass, slack and clocks open; top: SIGNOFF OPEN, 25 checks pass, slack, clocks, electrical and levels open (`signoff/pending`) | E4, R5 |
 
 ### Closed
 
@@ -102,11 +100,14 @@ current RTL is routed yet, so the top's sign-off figures below are still R3's.
   its detailed route with no violations (B13, B15, B16, B17), the ECO stage's repair and
   route on the extracted parasitics (B17, B17e, E4), GDS and timing views, and 25 of its
   sign-off checks, hold and electrical among them (E4).
-- The top's global route without overflow (G3), its detailed route to 4 violations (R3),
-  final stage and GDS with the bank merged, and 16 of its sign-off checks (R3).
-- The project's own checks on both routed levels (R3 with B17e): the scan shift
-  simulation, SLVT share, utilization and channels pass; flat timing and the clock skew
-  checks have run and fail, with the figures in the table.
+- The top with the current RTL: global route without overflow (T3), detailed route with
+  no violations (R4), the ECO stage on its extracted routing, final stage and GDS with the
+  bank merged, and 25 of its sign-off checks, DRC, LVS, equivalence, power and IR drop with
+  the bumps among them (R5).
+- The project's own checks on both routed levels (R5 with E4): the scan shift simulation,
+  SLVT share, utilization, channels and the clock skew across the boundary pass; flat
+  timing and the skew at each level's registers have run and fail, with the figures in the
+  table.
 - The test ports' use by mode in the specification, with four-cycle paths to `scan_out` in
   functional mode asserted by the scan shift simulation.
 - The DEF comparison of the final revision with the base (`make compare-def`, and its
@@ -115,23 +116,26 @@ current RTL is routed yet, so the top's sign-off figures below are still R3's.
 
 ### Open
 
-- The top's detailed route, ECO stage, final stage and sign-off on the rebuilt database
-  (T3, with the current RTL, is through global route: setup -45.4 ps on core_clk and
-  -11.5 ps on pb_clk after repair, 14 pass-through input pins over the slew limit on their
-  global routes, up to 550.7 ps, and hold left to the ECO stage at -125.8 ps).
-  Its hold is left to the ECO stage on the extracted routing, and T1's global route read
-  -167.6 ps on a pass-through shift path before repair.
-- The walker's step-gate enables at the top (-44.3 ps after the tree, T2), a miss known since
-  C9.
+- The top's timing after the ECO stage (R5): setup on the stage-1 gate enable (-77.7 ps),
+  whose clock pin leads the stage-1 flops by the gated tree, on the walker's step-gate
+  enables after the trie macros' read data (a miss known since C9), and on the reset bypass
+  from `scan_mode`; hold on stage-1 inputs (-22.7 ps), where one branch of the stage-1 gated
+  tree comes about 80 ps late at FF; port register skew 62.3 ps and 57.2 ps and clock pin
+  slew 75.7 ps. Each stands in `signoff/pending` with its cause.
+- Pass-through input wires over the slew limit (17 pins at SS, up to 537 ps, R5). The pins
+  lie along the whole west edge, up to 81 um from the channel, and the wires cross the banks
+  to buffers that must stay in the region. Routing those nets wider or on other layers has
+  not been tried.
+- Repair buffers on the stage-1 to stage-2 nets that legalization moves up to 101 um from the
+  full rows beside the pass-through region (R5).
 - The bank's timing after the ECO stage (E4: setup -15.9 ps, port register skew 56.1 ps,
   clock pin slew 82.0 ps at TT). Its registers spread over 105 ps because the gated flops come
   late. The traced causes are the gated leaves that drive 22 flops over up to 76 um and the
   global router's detours of clock nets round the congested centre. Each stands in
   `signoff/pending`. The final revision's bank shows the same fault at a higher density and
   stops in its tree stage (hold repair out of buffers), so the final revision has no
-  database past placement.
-- The top's IR drop with its bumps and its power (R3 stopped on the parasitics of the
-  pass-through port buffers, whose names the flow now writes without brackets).
+  database past placement. Cloning the small gates by place (B21 to B24) cut the gated
+  leaves' slew but spread the registers wider and made global route worse, so it is off.
 - The bank's GDS has no passing run of its own, so the top's levels check stays open.
 - Two mutant survivors at the top with neither a case nor a proof: 9 (a clock gate's test
   enable, seen only with `scan_en` at 1) and 22 (the walker's oldest-request choice, seen
@@ -173,7 +177,7 @@ The test command is `.ci/run`, which installs what it needs and runs `make ci TH
 the bench, coverage and mutants under sign-off, the four-state reset check, the survivor
 proofs with their self-test, the bank through global placement with the flow's checks,
 sign-off's early checks on both levels, and the floorplan check with its self-test. On a clean clone with an empty HOME it passed
-in 1,357 s at d889fa6 (earlier: 1,233 s at c550a07, 1,381 s at 1549beb, 1,337 s at 788002c, 1,192 s at 63297f0, 1,277 s at
+in 1,373 s at 59ab127 (earlier: 1,357 s at d889fa6, 1,233 s at c550a07, 1,381 s at 1549beb, 1,337 s at 788002c, 1,192 s at 63297f0, 1,277 s at
 35674f9), each beside other runs on the machine, against an aim of 20 minutes.
 
 ## Tools
