@@ -200,8 +200,8 @@ opens every clock gate, and it reaches the bank flops unregistered, so that the
 banks shift in the same cycle as the top.
 
 The scan shift simulation (``make scan-sim``) passes shift and capture on all
-4 bank chains and all 18 top chains of the routed netlists (R3 with B17e's
-bank, 55 items), and on all 4 chains of E4's bank (13 items).
+4 bank chains and all 18 top chains of the routed netlists (R5 with E4's
+bank, 56 items), and on all 4 chains of E4's bank (14 items).
 
 Pins
 ====
@@ -276,8 +276,9 @@ their drops add.
      - E4
    * - ``rc_top``
      - 2.5%
-     - not measured, the analysis stopped with power on the parasitics
-     - R3
+     - VDD 2.35%, VSS 1.78%, fed at its bumps (power 72.8 mW on the workload),
+       2.67% on VDD with the bank's
+     - R5
 
 The sign-off configurations give the SRAM power per macro as the
 specification assumes it (3 mW per 256x64, 5 mW per 256x128 and 6 mW per
@@ -288,9 +289,7 @@ Bank hand-off views
 
 ``make handoff-bank`` writes the bank's views from its routed and filled
 database into ``build/rc_bank/handoff``, with the GDS beside the database.
-Sign-off reads them from there. The top's back end reads them only when it is
-given ``TOP_BANK_VIEWS=build/rc_bank/handoff``, because its default is still
-the placed bank's views. Each corner (SS, TT, FF) is written by an OpenROAD
+Sign-off and the top's back end read them from there. Each corner (SS, TT, FF) is written by an OpenROAD
 run of its own, because with several corners loaded every view would take the
 slow clock-to-output. The slow corner's run also writes the abstract (pins, M5
 supply straps and obstructions over the layers the bank occupies, up to M5)
@@ -315,10 +314,11 @@ the routed ones). Integration must use the routed views only.
 Hand-off files
 ==============
 
-``make handoff`` is to build the list below for each revision. The target does
-not exist yet. Today ``make handoff-bank`` builds the bank's files for the base
-revision, ``make final-top gds-top`` builds the top's, and the final revision
-goes through placement alone (F2), so none of its files exist.
+``make handoff`` builds the list below for each revision into
+``build/handoff/``, the base first, because the final top starts from the
+base's routed database. The final revision has gone through placement alone in
+a run (F2), and its bank's tree stage stops on hold repair, so none of its
+files exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -338,7 +338,7 @@ goes through placement alone (F2), so none of its files exist.
      - E4
      - not built
    * - top GDS with the bank's layout merged, DEF, netlist and SPEF
-     - R3, with B17e's bank
+     - R5, with E4's bank
      - not built
    * - top constraints per mode, func and shift
      - the project's constraints
@@ -358,8 +358,8 @@ view plus or minus 10% at SS and FF alike. These figures rest on them:
 - the bank's SRAM cycle as the specification derives it in section Timing per
   stage (a 218 ps read taken as 240 ps),
 - every setup figure at SS and hold figure at FF of either level, among them
-  the bank's -15.9 ps and hold met at every corner (E4), the top's -258.4 ps
-  and -32.6 ps (R3), and the flat timing of R3 with B17e.
+  the bank's -15.9 ps and hold met at every corner (E4), the top's -77.7 ps
+  and -22.7 ps (R5), and the flat timing of R5 with E4.
 
 The bank's timing views do not rest on them, because their arcs start and end
 at registers next to the pins and pass through no SRAM.
@@ -391,55 +391,26 @@ Open misses
      - no passing run of its own, so the top's levels check stays open
      - B17e
    * - top setup
-     - -258.4 ps at SS on 562 endpoints (``u_bank0/rsp_port`` to
-       ``u_resp_merge.done_port[0][5]``), the tree balanced against the
-       placed bank's views
-     - R3
+     - -77.7 ps at SS on 68 endpoints: the stage-1 gate enable from
+       ``pbw_in_side[0]``, the walker's step-gate enables after the trie
+       macros' read data, and the reset bypass from ``scan_mode``
+     - R5
    * - top hold
-     - -32.6 ps at FF on 484 endpoints (``pbw_in_data[120]`` to
-       ``u_passthru.stage1_data[120]``), no ECO stage
-     - R3
+     - -22.7 ps at SS on 17 stage-1 data inputs, where one branch of the
+       stage-1 gated tree comes about 80 ps late at FF
+     - R5
    * - top clocks
-     - port register skew 127.2 ps (``core_clk``) and 143.2 ps (``pb_clk``)
-       at SS, clock pin slew 121.8 ps at TT on 63 pins
-     - R3
+     - port register skew 62.3 ps (``core_clk``) and 57.2 ps (``pb_clk``)
+       at SS, clock pin slew 75.7 ps at TT on 11 pins
+     - R5
    * - top electrical
-     - 114 pins over 320 ps at SS, the worst ``pbw_in_side[15]`` at 495 ps,
-       and ``scan_out[4]`` to ``scan_out[7]`` without a port buffer
-     - R3
-   * - top structure, equivalence, RTL
-     - ``scan_out[0]`` has two drivers, 25 tied data inputs of the root
-       table's SRAM are on that net, and 40 walker counters are undecided
-     - R3
-   * - top routing, LVS, DRC
-     - 4 router violations after the 20th iteration (3 shorts, one M3
-       spacing) in the pass-through's input corner, seen by DRC as 4 bent M4
-       shapes
-     - R3
-   * - top parasitics, power, IR
-     - 2,208 of 67,783 loaded nets without parasitics (pass-through port
-       buffers with a bus index in their names), so power and IR stopped
-     - R3
+     - 17 pass-through input wires over 320 ps at SS, the worst 537 ps at
+       ``pbw_in_data_89__buffer/A``, from pins along the west edge up to
+       81 um from the channel
+     - R5
    * - across the boundary
-     - flat func setup -340.8 ps at SS and hold -212.7 ps at FF (``scan_en``
-       to the banks' ``SE`` pins), the banks' registers 57.3 to 80.0 ps after
-       the mean of the top's against 41.7 ps
-     - R3 with B17e
-   * - top tree against routed views
-     - setup -174.7 ps at global route from the banks' outputs into
-       ``u_resp_merge``, and legalization failed after hold repair on 276
-       cells
-     - G5
-   * - merge input register
-     - the register behind each bank's result bus and the on-time lane rule
-       (hit latency 9 cycles, bound 10) have been built through the tree
-       (setup -44.3 ps on the walker's step-gate enables, hold -5.3 ps) and
-       global route, but not yet routed
-     - T1, T2
-
-The top was placed before scan stitching put a buffer on every scan port and
-before the fix that keeps a scan port's name off a tie net, and its
-pass-through port buffers are now named without brackets. It is therefore to
-be rebuilt from placement, after a new synthesis for the result stage, with its
-tree built against the routed bank's views, its hold repair over the banks'
-paths and an ECO stage.
+     - flat func setup -8.8 ps at SS (``u_bank1/req_hold_reg`` to a crossbar
+       gate enable) and hold -2.4 ps at FF (``bank_req_tag[53]_reg`` to
+       ``u_bank3``); the banks' registers are +25.1 to +36.2 ps from the mean
+       of the top's, within 41.7 ps
+     - R5 with E4
