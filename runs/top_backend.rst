@@ -937,7 +937,7 @@ M6 along the whole west edge (501 of the 552 outside the channel, as far as 81 u
 and the wires cross the banks to their buffers at the region's end. Their buffers must stay
 in the region, since the banks abut the edge. The nets over the limit are detoured: their
 extracted capacitance is 39 to 47 fF (``pbw_in_data[89]``, ``[8]``, ``[311]``, ``[470]``)
-against 11 to 18 fF for nets from pins as far or farther (``[0]``, ``[53]``, ``[200]``),
+against 11 to 18 fF for nets of similar pin-to-buffer distance (``[0]``, ``[53]``, ``[200]``),
 where 276 input wires a side reach the region's first 32 um. Spreading the input buffers
 over more of the region is the next change to judge at global route. The top's IR drop with its bumps adds to the
 bank's 0.32% (E4) for 2.67% on VDD, within the 3% of the two levels together.

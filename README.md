@@ -125,7 +125,7 @@ agrees with sign-off (func setup -77.7 ps, hold -13.5 ps at FF).
 - Pass-through input wires over the slew limit (17 pins at SS, up to 537 ps, R5). The pins
   lie along the whole west edge, up to 81 um from the channel, and the wires cross the banks
   to buffers that must stay in the region. The nets over the limit carry 39 to 47 fF against
-  11 to 18 fF for straight ones as long, so the router detours them where 276 wires a side
+  11 to 18 fF for nets of similar length, so the router detours them where 276 wires a side
   reach the region's first 32 um. Spreading the input buffers further along the region has
   not been tried.
 - Repair buffers on the stage-1 to stage-2 nets that legalization moves up to 101 um from the
