@@ -656,3 +656,14 @@ The pictures and report excerpts here are copied from the build by ``make record
      - as R4, 299 new cells kept in their region
      - 70b95cc
      - :doc:`top_backend`
+   * - T4
+     - rc_top, T3's power grid, input buffers over the whole 108 um region
+     - global route (not routed, not kept: input slew)
+     - -44.3 after the tree, -39.7 at global route after repair (pb_clk met)
+     - -701.2 at global route after repair
+     - -5.3 after the tree, -35.5 at global route
+     - 0 after 11 extra iterations
+     -
+     - as T2
+     - ae26e79 with ``passthru_input_spread`` 108
+     - :doc:`top_backend`

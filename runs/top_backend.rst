@@ -976,3 +976,37 @@ and the skew at the top's registers fails (core_clk 95.5 ps, 483.5 to 579.1 ps; 
 Not run on R5: an ECO round that treats the rows between a region and the banks like the
 region, the constraint for the ``scan_mode`` reset bypass, and any change to the stage-1
 gated tree or the stage-1 gate's place.
+
+Input buffers over the whole region (T4, not kept)
+--------------------------------------------------
+
+T4 placed the top again from T3's power grid with the pass-through input buffers spread over
+the region's whole 108 um instead of its first 32 um, everything else as in commit ae26e79,
+at six threads, and took it through the tree and global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - at global route, after repair
+     - T3 (32 um)
+     - T4 (108 um)
+   * - extra iterations to no overflow
+     - 37 (50 min)
+     - 11 (18 min)
+   * - setup at SS
+     - -45.4 ps core_clk, -11.5 ps pb_clk (stage-1 gate enable)
+     - -39.7 ps core_clk (step-gate enables), pb_clk met (stage-1 gate enable +38.2 ps)
+   * - hold
+     - -125.8 ps (pb_clk inputs -99.6 ps)
+     - -35.5 ps (pb_clk worst on shift paths, -34.6 ps)
+   * - pins over the 320 ps slew limit
+     - 14, up to 550.7 ps
+     - 116, up to 536.7 ps (``pbw_in_data_359__buffer/A``)
+
+The channel's mouth was the congestion that slowed T3's global route and put the stage-1
+clock and enable late, but the longer spread lengthens most port wires: the buffers are
+ordered by their pins' distance from the channel, the farthest nearest the edge, so every
+wire runs about as far as the farthest pin plus the spread (up to 108 um and 81 um), and many
+more inputs now miss the slew limit. T4 was not routed and its setting is not kept. The next
+step is an order that keeps each wire short as well as spread, such as buffers placed by their
+pins' height along the region.

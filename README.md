@@ -126,8 +126,10 @@ agrees with sign-off (func setup -77.7 ps, hold -13.5 ps at FF).
   lie along the whole west edge, up to 81 um from the channel, and the wires cross the banks
   to buffers that must stay in the region. The nets over the limit carry 39 to 47 fF against
   11 to 18 fF for nets of similar length, so the router detours them where 276 wires a side
-  reach the region's first 32 um. Spreading the input buffers further along the region has
-  not been tried.
+  reach the region's first 32 um. Spreading the buffers over the whole region (T4) ended
+  global route in 11 extra iterations instead of 37, met the stage-1 gate enable and cut
+  hold to -35.5 ps, but lengthened most port wires, so 116 pins missed the slew limit there;
+  it was not kept.
 - Repair buffers on the stage-1 to stage-2 nets that legalization moves up to 101 um from the
   full rows beside the pass-through region (R5).
 - The bank's timing after the ECO stage (E4: setup -15.9 ps, port register skew 56.1 ps,
