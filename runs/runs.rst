@@ -667,3 +667,15 @@ The pictures and report excerpts here are copied from the build by ``make record
      - as T2
      - ae26e79 with ``passthru_input_spread`` 108
      - :doc:`top_backend`
+   * - T5
+     - rc_top, T3's power grid, input buffers over the region's first 64 um
+     - global route (no pin over the slew limit); the setting kept
+     - -44.3 after the tree, -42.7 on core_clk at global route after repair, pb_clk met
+       (the ``scan_mode`` bypass -62.3)
+     - -1,224.3 at global route after repair
+     - -5.3 after the tree, -43.0 at global route
+     - 0 after 14 extra iterations
+     -
+     - as T2
+     - 768d8c6 with ``passthru_input_spread`` 64
+     - :doc:`top_backend`

@@ -1007,6 +1007,35 @@ The channel's mouth was the congestion that slowed T3's global route and put the
 clock and enable late, but the longer spread lengthens most port wires: the buffers are
 ordered by their pins' distance from the channel, the farthest nearest the edge, so every
 wire runs about as far as the farthest pin plus the spread (up to 108 um and 81 um), and many
-more inputs now miss the slew limit. T4 was not routed and its setting is not kept. The next
-step is an order that keeps each wire short as well as spread, such as buffers placed by their
-pins' height along the region.
+more inputs now miss the slew limit. T4 was not routed and its setting is not kept.
+
+T5 spread the buffers over 64 um, so that with the same order each wire runs at most about
+as far as the farthest pin (81 um), at eight threads otherwise as T4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - at global route, after repair
+     - T3 (32 um)
+     - T4 (108 um)
+     - T5 (64 um)
+   * - extra iterations to no overflow
+     - 37 (50 min)
+     - 11 (18 min)
+     - 14 (19 min), 996,161 um
+   * - setup at SS
+     - -45.4 ps core_clk, -11.5 ps pb_clk
+     - -39.7 ps core_clk, pb_clk met
+     - -42.7 ps core_clk (``u_resp_merge`` and step-gate enables), pb_clk met (stage-1
+       gate enable +6.6 ps); the ``scan_mode`` bypass -62.3 ps (T3: -46.0 ps)
+   * - hold
+     - -125.8 ps
+     - -35.5 ps
+     - -43.0 ps (pb_clk inputs -31.0 ps)
+   * - pins over the slew limit
+     - 14
+     - 116
+     - none
+
+T5's setting is the flow's from commit alongside this record. Its detailed route was started
+after global route; no figure of it is in these records.

@@ -113,9 +113,11 @@ set passthru_stage2 {u_passthru.stage2_* u_passthru.out_* pbw_out_*}
 set passthru_region_length 108.0
 set passthru_region_margin 1.35
 set passthru_port_buffer BUFx4f_ASAP7_75t_L
-# About 276 input nets on each side of the west channel come down on their own M7 tracks (64 nm
-# pitch, a quarter under straps), so the input buffers take the channel's first 32 um.
-set passthru_input_spread 32.0
+# About 276 input nets on each side of the west channel come down on M7 to their buffers. Over
+# the first 32 um of the channel the router detoured some of them to 537 ps of slew (R5), and
+# over all 108 um most wires grew too long (T4). At 64 um none is over the limit at global route
+# (T5), and the farthest pins still have the buffers nearest the edge.
+set passthru_input_spread 64.0
 set passthru_ports pbw_*                  ;# ports whose buffers are placed onto their flops
 
 # POWER GRID

@@ -129,7 +129,9 @@ agrees with sign-off (func setup -77.7 ps, hold -13.5 ps at FF).
   reach the region's first 32 um. Spreading the buffers over the whole region (T4) ended
   global route in 11 extra iterations instead of 37, met the stage-1 gate enable and cut
   hold to -35.5 ps, but lengthened most port wires, so 116 pins missed the slew limit there;
-  it was not kept.
+  it was not kept. Over the first 64 um (T5) no pin misses the limit at global route, with
+  14 extra iterations, pb_clk met and hold -43.0 ps, so the flow now spreads them so; T5 is
+  not yet routed.
 - Repair buffers on the stage-1 to stage-2 nets that legalization moves up to 101 um from the
   full rows beside the pass-through region (R5).
 - The bank's timing after the ECO stage (E4: setup -15.9 ps, port register skew 56.1 ps,
