@@ -669,13 +669,13 @@ The pictures and report excerpts here are copied from the build by ``make record
      - :doc:`top_backend`
    * - T5
      - rc_top, T3's power grid, input buffers over the region's first 64 um
-     - global route (no pin over the slew limit); the setting kept
+     - detailed route, clean (ECO stage not ended); the setting kept
      - -44.3 after the tree, -42.7 on core_clk at global route after repair, pb_clk met
-       (the ``scan_mode`` bypass -62.3)
+       (the ``scan_mode`` bypass -62.3); -54.5 extracted before the ECO
      - -1,224.3 at global route after repair
-     - -5.3 after the tree, -43.0 at global route
+     - -5.3 after the tree, -43.0 at global route, -46.6 extracted before the ECO
      - 0 after 14 extra iterations
-     -
+     - 0 after 4 optimization iterations
      - as T2
      - 768d8c6 with ``passthru_input_spread`` 64
      - :doc:`top_backend`

@@ -1037,5 +1037,8 @@ as far as the farthest pin (81 um), at eight threads otherwise as T4:
      - 116
      - none
 
-T5's setting is the flow's from commit alongside this record. Its detailed route was started
-after global route; no figure of it is in these records.
+T5's setting is the flow's from commit 9396ede. Its detailed route, at six threads, ended
+clean after its fourth optimization iteration and the guide and stubborn tile passes after
+it, in 29 minutes with 864,822 um of wire (R4: 888,909 um). Its extraction before repair read
+setup -54.5 ps and hold -46.6 ps (R4: -81.4 ps and -60.9 ps). Its ECO, final stage and
+sign-off had not ended when these records were written.

@@ -130,8 +130,9 @@ agrees with sign-off (func setup -77.7 ps, hold -13.5 ps at FF).
   global route in 11 extra iterations instead of 37, met the stage-1 gate enable and cut
   hold to -35.5 ps, but lengthened most port wires, so 116 pins missed the slew limit there;
   it was not kept. Over the first 64 um (T5) no pin misses the limit at global route, with
-  14 extra iterations, pb_clk met and hold -43.0 ps, so the flow now spreads them so; T5 is
-  not yet routed.
+  14 extra iterations, pb_clk met and hold -43.0 ps, so the flow now spreads them so. T5's
+  detailed route ended clean, and its extraction read setup -54.5 ps and hold -46.6 ps before
+  the ECO stage (R4: -81.4 ps and -60.9 ps); its ECO and sign-off have not ended.
 - Repair buffers on the stage-1 to stage-2 nets that legalization moves up to 101 um from the
   full rows beside the pass-through region (R5).
 - The bank's timing after the ECO stage (E4: setup -15.9 ps, port register skew 56.1 ps,
