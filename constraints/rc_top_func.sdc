@@ -66,16 +66,17 @@ set_input_delay {*}$core_outside -min 0 $core_test_inputs
 set_input_delay {*}$pb_outside -max 50 -add_delay [get_ports {scan_en scan_mode}]
 set_input_delay {*}$pb_outside -min 0 -add_delay [get_ports {scan_en scan_mode}]
 # Scan enable and scan mode carry an input delay for each clock, which makes a crossing of
-# each pairing of the two clocks through these ports. Such a crossing is bounded by the capture
-# clock's period, with the clock latency left out, and has no hold relation. scan_en changes at
-# least four core_clk periods (3332 ps) ahead of the next clock edge, which the scan shift
-# simulation asserts, so its crossings are bounded by 3332 ps instead.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_mode] -to [get_clocks pb_clk]
+# each pairing of the two clocks through these ports. Such a crossing has no hold relation and
+# is bounded with the clock latency left out. Both ports change at least four core_clk periods
+# (3332 ps) ahead of the next clock edge, which the scan shift simulation asserts, so their
+# crossings are bounded by 3332 ps. The input delay still counts from the launch clock's mean
+# register arrival, which the latency option does not remove.
+set_max_delay 3332 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_mode] -to [get_clocks pb_clk]
 set_max_delay 3332 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks pb_clk]
 # The same crossing of the test ports has no hold relation to pb_clk.
 set_false_path -hold -from [get_clocks core_clk] -through [get_ports {scan_en scan_mode}] -to [get_clocks pb_clk]
 # The reverse crossings through the test ports, bounded as above.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks pb_clk] -through [get_ports scan_mode] -to [get_clocks core_clk]
+set_max_delay 3332 -ignore_clock_latency -from [get_clocks pb_clk] -through [get_ports scan_mode] -to [get_clocks core_clk]
 set_max_delay 3332 -ignore_clock_latency -from [get_clocks pb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 # The reverse crossing of the test ports has no hold relation to core_clk.
 set_false_path -hold -from [get_clocks pb_clk] -through [get_ports {scan_en scan_mode}] -to [get_clocks core_clk]

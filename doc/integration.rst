@@ -42,12 +42,9 @@ because the pass-through registers take and give data at ports alone. The
 constraints hold no exception between the clocks, so a crossing that appeared
 would be timed and fail. The test ports are the one exception. ``scan_en`` and
 ``scan_mode`` reach registers of both clocks, and their crossings are bounded
-without a hold check, clock latency left out:
-
-- ``scan_mode`` by the capture clock's period, 1000 ps into ``pb_clk`` and
-  833 ps into ``core_clk``,
-- ``scan_en`` by 3332 ps in either direction, the four ``core_clk`` periods by
-  which it must lead the next edge.
+without a hold check, clock latency left out, by 3332 ps in either direction.
+These are the four ``core_clk`` periods by which both ports must lead the
+next edge.
 
 There is no separate scan clock. In shift both clock ports run at 10 ns
 (100 MHz) and stay asynchronous to each other.
@@ -153,6 +150,8 @@ buffer the scan enable within a cycle and repair hold on the shift paths.
 ``scan_en`` is low in functional operation and may change only while the shift
 clock runs, at least four ``core_clk`` periods (3332 ps) ahead of the next
 edge, so paths from it get four cycles for setup and keep their hold check.
+``scan_mode`` changes only on entry to and exit from test, with the same
+lead.
 The tester reads ``scan_out`` only while it shifts, at least four periods of
 the chain's clock after the edge before, so paths to ``scan_out`` get four
 cycles for setup in func as well. Sign-off's func mode reads the flow's

@@ -616,11 +616,13 @@ The tester uses the test ports as follows.
      - read 2 ns before the shift clock edge
 
 ``scan_en`` changes only while the shift clock runs, at least four
-``core_clk`` periods ahead of the next edge, and ``scan_out`` is read at
+``core_clk`` periods ahead of the next edge. ``scan_mode`` changes only on
+entry to and exit from test, with the same lead, so its crossings between the
+clocks are bounded by four ``core_clk`` periods as well. ``scan_out`` is read at
 least four periods of its chain's clock after the edge before. Paths from
 ``scan_en`` and to ``scan_out`` therefore get four cycles for setup and keep
 their hold check, in the flow and in the sign-off functional mode alike. The
-scan shift simulation asserts both. The flow's functional constraints leave
+scan shift simulation asserts all three. The flow's functional constraints leave
 ``scan_en`` and ``scan_mode`` free, so that shift paths get hold repair, and
 sign-off's functional mode reads the same constraints. The flat timing holds
 both at 0.

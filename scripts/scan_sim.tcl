@@ -137,10 +137,10 @@ link_design $level
 puts "scan_sim $level: [join $netlists {, }]"
 
 # PORT VALUES
-# Every functional input holds one random value through shift and capture. Test mode is on, so
-# the resets bypass their synchronizers, and they stay released.
+# Every functional input holds one random value through shift and capture. Test mode rises
+# before the first edge, so the resets bypass their synchronizers, and they stay released.
 expr {srand($seed)}
-set fixed {core_clk clock pb_clk clock scan_en scan_enable scan_mode 1 core_rst_n 1 pb_rst_n 1}
+set fixed {core_clk clock pb_clk clock scan_en scan_enable scan_mode test_mode core_rst_n 1 pb_rst_n 1}
 set port_value {}
 set widths {}
 set directions {}

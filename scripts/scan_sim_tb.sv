@@ -10,6 +10,7 @@ module scan_sim_tb;
 
   logic clock = 1'b0;
   logic scan_enable = 1'b1;
+  logic test_mode = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
 
@@ -35,6 +36,32 @@ module scan_sim_tb;
     if ($realtime - enable_change < enable_settle) begin
       enable_settle = $realtime - enable_change;
     end
+  end
+
+  // TEST MODE SETTLING
+  // The crossings through scan_mode are bounded by four core_clk periods, so scan_mode must
+  // also change at least 3.332 ns ahead of the next rising edge. It rises once, before the
+  // first shift edge, mode_lead ns ahead of it (+mode_lead_ns, for the self-test).
+  realtime mode_change = -1.0e6;
+  realtime mode_settle = 1.0e6;
+  real     mode_lead;
+  real     mode_strobe_lag;
+
+  always @(posedge clock) begin
+    if ($realtime - mode_change < mode_settle) begin
+      mode_settle = $realtime - mode_change;
+    end
+  end
+
+  initial begin
+    if (!$value$plusargs("mode_lead_ns=%f", mode_lead)) begin
+      mode_lead = 10.0;
+    end
+    if (!$value$plusargs("strobe_lag_ns=%f", mode_strobe_lag)) begin
+      mode_strobe_lag = 5.0;
+    end
+    #(15.0 - mode_strobe_lag - mode_lead) test_mode = 1'b1;
+    mode_change = $realtime;
   end
 
   // SCAN OUTPUT STROBE
@@ -191,6 +218,7 @@ module scan_sim_tb;
     end
 
     judge(enable_settle >= 3.332, $sformatf("scan_en settles %.3f ns ahead of every rising edge, at least 3.332", enable_settle));
+    judge(mode_settle >= 3.332, $sformatf("scan_mode settles %.3f ns ahead of every rising edge, at least 3.332", mode_settle));
     judge(strobe_settle >= 4.0, $sformatf("scan_out is sampled %.3f ns after the rising edge before, at least 4.000", strobe_settle));
     $display("scan_sim: %0d passed, %0d failed", passed, failed);
     if (failed > 0 || passed == 0) $fatal(1, "scan simulation failed");
