@@ -209,6 +209,51 @@ if {[info exists passthru_input_spread]} {
   puts "placement: pass-through input buffers spread over [format %.1f $passthru_input_spread] um at the region's end"
 }
 
+# PASS-THROUGH INPUT GATES
+# A clock gate whose enable comes from a bus input is clocked ahead of its flops, so the port's
+# budget leaves its enable little time. The placer set the stage-1 gate in the middle of its
+# region, 46 um from the input's buffer, and its enable logic at the far end (T5: -65.2 ps).
+# The gate and the cells between the buffer and its enable move onto the buffer instead.
+proc cells_toward {net target depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {$iterm eq $target} {
+      lappend found $inst
+      continue
+    }
+    if {$depth == 0 || [[$inst getMaster] isSequential]} continue
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      set below [cells_toward [$output getNet] $target [expr {$depth - 1}]]
+      if {[llength $below] > 0} {
+        lappend found $inst {*}$below
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+if {[info exists passthru_input_gates]} {
+  foreach {port gate} $passthru_input_gates {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    set inst [[ord::get_db_block] findInst $gate]
+    if {$bterm eq "NULL" || $inst eq "NULL"} {
+      error "placement: no port $port or gate $gate"
+    }
+    set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    set cells [cells_toward [[$buffer findITerm Y] getNet] [$inst findITerm ENA] 3]
+    if {[lsearch -exact $cells $inst] < 0} {
+      error "placement: $gate is not within three cells of $port"
+    }
+    foreach cell $cells {
+      $cell setLocation {*}[$buffer getLocation]
+    }
+    puts "placement: $gate and [expr {[llength $cells] - 1}] cells of its enable moved to the buffer of $port"
+  }
+}
+
 # SCAN CHAINS
 # A level names its chains, or gets one chain of its clock for each pair of scan ports.
 if {![info exists scan_chains]} {

@@ -119,6 +119,7 @@ set passthru_port_buffer BUFx4f_ASAP7_75t_L
 # (T5), and the farthest pins still have the buffers nearest the edge.
 set passthru_input_spread 64.0
 set passthru_ports pbw_*                  ;# ports whose buffers are placed onto their flops
+set passthru_input_gates {pbw_in_side[0] u_passthru.u_stage1_gate.u_icg}
 
 # POWER GRID
 # M1 and M2 rails under the top's rows, M5 straps in the spine and channels, M6 and M7 over the
