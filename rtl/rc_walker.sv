@@ -186,7 +186,6 @@ module rc_walker (
   logic [CONTEXTS-1:0]    walk_granted;
   logic [CONTEXTS-1:0]    walk_release;
   logic [CONTEXTS-1:0]    walk_step;
-  logic [CONTEXTS-1:0]    walk_read;            // its read is decoded in this cycle
   logic [CONTEXTS-1:0]    walk_finish;
   logic [6:0]             walk_child [CONTEXTS];
 
@@ -575,11 +574,9 @@ module rc_walker (
   end
 
   for (genvar j = 0; j < CONTEXTS; j++) begin : g_walk
-    // The gate opens for every decoded read of the context, because the word's kind arrives
-    // too late after the macro's clock for the gate's enable. The step then selects the data.
     rc_clock_gate u_step_gate (
       .clk         (clk),
-      .enable      (walk_start[j] | walk_read[j] | ~rst_n),
+      .enable      (walk_start[j] | walk_step[j] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (walk_step_clk[j])
     );
@@ -603,7 +600,7 @@ module rc_walker (
         level_q <= '0;
         addr_q  <= {root_rdata[7:1], look_dst[31:28]};
         rest_q  <= look_dst[27:0];
-      end else if (walk_step[j]) begin
+      end else begin
         level_q <= level_q + 3'd1;
         addr_q  <= {walk_child[j], rest_q[27:24]};
         rest_q  <= {rest_q[23:0], 4'd0};
@@ -776,12 +773,10 @@ module rc_walker (
     end
     for (int j = 0; j < CONTEXTS; j++) begin
       walk_step[j]   = 1'b0;
-      walk_read[j]   = 1'b0;
       walk_finish[j] = 1'b0;
       walk_child[j]  = '0;
       for (int m = 0; m < 4; m++) begin
         walk_step[j]   = walk_step[j] | (read_walk[m][j] & step[m]);
-        walk_read[j]   = walk_read[j] | (read_walk[m][j] & read_valid[m]);
         walk_finish[j] = walk_finish[j] | (read_walk[m][j] & finish[m] & ~read_last[m]);
         walk_child[j]  = walk_child[j] | ({7{read_walk[m][j] & ~read_last[m]}} & word[m][6:0]);
       end
