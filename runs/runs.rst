@@ -669,7 +669,7 @@ The pictures and report excerpts here are copied from the build by ``make record
      - :doc:`top_backend`
    * - T5
      - rc_top, T3's power grid, input buffers over the region's first 64 um
-     - detailed route, clean (ECO stage not ended); the setting kept
+     - detailed route, clean (ECO and final stage in R6); the setting kept
      - -44.3 after the tree, -42.7 on core_clk at global route after repair, pb_clk met
        (the ``scan_mode`` bypass -62.3); -54.5 extracted before the ECO
      - -1,224.3 at global route after repair
@@ -678,4 +678,27 @@ The pictures and report excerpts here are copied from the build by ``make record
      - 0 after 4 optimization iterations
      - as T2
      - 768d8c6 with ``passthru_input_spread`` 64
+     - :doc:`top_backend`
+   * - R6
+     - rc_top, T5's route through the ECO and final stages, eight threads
+     - whole sign-off run, SIGNOFF OPEN, 25 checks pass (``runs/signoff.csv``)
+     - -44.6 after the ECO's repair; sign-off -61.5 (67 endpoints)
+     - -719.3 after the ECO's repair
+     - met after the ECO (68 hold buffers); sign-off met at every corner
+     - as T5
+     - 0 after the ECO's route
+     - 62,424 cells placed, 270 new cells kept in their region
+     - 9396ede (constraints of d5d4c44 at sign-off)
+     - :doc:`top_backend`
+   * - T6
+     - rc_top, T3's power grid, the stage-1 gate on its input's buffer, walker step gates
+       opened on every decoded read
+     - tree (stopped; the RTL change taken back)
+     - -6.4 at placement, -72.1 after the tree (stage-1 gate enable +21.2)
+     - -10,485.8 after the tree
+     - -29.6 after the tree
+     -
+     -
+     - 48,649 cells placed
+     - 62bf211
      - :doc:`top_backend`

@@ -1040,5 +1040,93 @@ as far as the farthest pin (81 um), at eight threads otherwise as T4:
 T5's setting is the flow's from commit 9396ede. Its detailed route, at six threads, ended
 clean after its fourth optimization iteration and the guide and stubborn tile passes after
 it, in 29 minutes with 864,822 um of wire (R4: 888,909 um). Its extraction before repair read
-setup -54.5 ps and hold -46.6 ps (R4: -81.4 ps and -60.9 ps). Its ECO, final stage and
-sign-off had not ended when these records were written.
+setup -54.5 ps and hold -46.6 ps (R4: -81.4 ps and -60.9 ps).
+
+ECO, final stage and sign-off of T5 (R6)
+----------------------------------------
+
+R6 is T5's route through the ECO and final stages of commit 9396ede at eight threads (the ECO
+of the first attempt was cut off by the end of a working period and run again from T5's
+route). Setup repair sized 38 cells and swapped pins on 64, hold repair needed only 68
+buffers (R5: 231), 270 new cells joined their neighbours' region, and the ECO's route ended
+with no violations in 26 minutes:
+
+.. code-block:: text
+
+   0* |  0 |  0 | 0 | 0 |  0 | +0.0% | -54.451 | -531.6 | -1095.9 | 91 | u_walker.g_walk\[10\].u_step_gate.u_icg/ENA
+   final |  0 | 38 | 0 | 0 | 64 | +0.0% | -44.617 | -564.1 | -719.3 | 51 | u_walker.g_walk\[17\].u_step_gate.u_icg/ENA
+   [INFO RSZ-0032] Inserted 68 hold buffers.
+   eco: 270 new cells joined their neighbours' region
+   eco: 0 router violations
+
+Its whole sign-off run (``--record``) was read with the constraints of commit d5d4c44, in
+which the crossings through ``scan_mode`` are bounded like those through ``scan_en``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R5
+     - R6
+   * - setup at SS
+     - -77.7 ps, 68 endpoints
+     - -61.5 ps, 67 endpoints (stage-1 gate enable; step-gate enables -49.3 ps)
+   * - hold
+     - -22.7 ps at SS, 17 endpoints
+     - met at every corner
+   * - port register skew at SS
+     - 62.3 ps core_clk, 57.2 ps pb_clk
+     - 56.3 ps core_clk (``u_walker.exit_slot[21]_reg``, 142 of 10,336 registers over),
+       pb_clk within its 50 ps
+   * - clock pin slew at TT
+     - 75.7 ps, 11 pins
+     - within 60 ps
+   * - pins over the slew limit at SS
+     - 17 (537 ps)
+     - 8 (359.7 ps, ``pbw_in_data_319__buffer/A``)
+
+The run is SIGNOFF OPEN with 25 checks passing, as R5: DRC (208 of 1,036 windows), LVS,
+equivalence, the RTL match, gate-level simulation, mutants, power (72.1 mW at TT) and IR drop
+with the bumps (VDD 2.24%, VSS 1.80%, bound 2.5%) among them. Slack, clocks, electrical and
+levels stay open:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed
+   OPEN  slack        41 of 42 items passed
+   OPEN  clocks       15 of 16 items passed
+   OPEN  levels       0 of 1 items passed
+   SIGNOFF OPEN rc_top (not signed off): 25 passed; open: slack, clocks, electrical, levels
+
+The stage-1 gate enable is the worst path. Its clock pin is reached at 420.7 ps, some 220 ps
+ahead of the stage-1 flops, and its enable runs from the port buffer at the region's west end
+through an inverter and a 34.6 fF wire to a repair buffer 100 um east (``wire30785``) and
+back to a NAND gate at the region's east end, while the gate itself sits in the middle of the
+region. The step-gate enables follow the trie macros' read data through 11 gates.
+
+T6 (placement and tree, stopped)
+--------------------------------
+
+T6 took two changes from placement, with T3's power grid: the stage-1 gate and the cells
+between its enable and the buffer of ``pbw_in_side[0]`` are moved onto that buffer before
+repair, and an RTL change in the walker, whose step gates opened on every decoded read while
+the step selected the data. After the tree, the stage-1 gate enable met setup with 21.2 ps to
+spare (T5: +6.6 ps at global route and -61.5 ps at sign-off), but the walker's data paths failed:
+
+.. code-block:: text
+
+   u_walker.u_root_request_gate.u_icg/ENA (ICGx4_ASAP7_75t_L) 1189.8 1261.9  -72.1 (VIOLATED)
+   u_xbar.g_request[0].u_request_gate.u_icg/ENA (ICGx4_ASAP7_75t_L) 1062.3 1131.9  -69.6 (VIOLATED)
+   u_walker.g_walk[12].rest_q[13]_reg/D (SDFHx1_ASAP7_75t_L) 1287.1 1329.7  -42.6 (VIOLATED)
+
+Setup after the tree read -72.1 ps with TNS -10,485.8 ps (T5: -44.3 ps and -658.2 ps). The
+step registers hang on the gated tree, whose branch leaves the register tree at the clock
+port: the tree builder puts the clock gates on one tree and the registers and SRAMs on
+another, balanced by two delay buffers at the register tree's root (CTS-0033, CTS-0036). Paths between
+the two trees therefore share no clock path, so the 5% derates take some 55 ps from each
+(CRPR 0.0 ps), and the step registers were captured at 498 ps at SS with early derate while
+the trie macro that launched them was clocked at 602 ps. The data path from the read word
+through the step to 42 registers a context did not fit, so the RTL change was taken back
+(commit 865154f) and T6 was stopped after its tree. The placement change is kept and goes on
+in T7.
+
