@@ -836,6 +836,136 @@ if {[info exists skew_delay_buffer]} {
   set clock_ports $clock_ports_all
 }
 
+# GATE FEEDS
+# The tree builder hangs the clock gates on a tree of their own, which leaves the register tree
+# at the clock port, so a path between a register and a gate's enable or its flops shares no
+# clock path, and both derates count in full (T6: CRPR 0.0 ps on the walker's step gates).
+# Where the settings give a reach, each gate is fed instead from the latest trunk of the
+# register tree within that reach, through delay buffers beside the gate that keep its
+# arrival. The gate tree's buffers left without loads are removed.
+proc feeds_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[is_sink $iterm]} {
+      return 1
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+      if {[feeds_registers [[$inst findITerm Y] getNet]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc clock_root {net} {
+  for {set hops 0} {$hops < 64} {incr hops} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc prune_dead {net} {
+  set block [ord::get_db_block]
+  while {[llength [$net getBTerms]] == 0} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] > 0} {
+      return
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      odb::dbNet_destroy $net
+      return
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return
+    }
+    set above [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $above
+  }
+}
+
+if {[info exists gate_feed_reach] && [info exists skew_delay_buffer]} {
+  report_worst_slack -max -digits 1
+  set reach [expr {round($gate_feed_reach * [$block getDbUnitsPerMicron])}]
+  set index 0
+  set feeds {}
+  foreach port_name $skew_balance_clocks {
+    set port [$block findBTerm $port_name]
+    set trunks {}
+    foreach net [clock_trunks [$port getNet]] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![feeds_registers $net]} continue
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      lassign [$driver getAvgXY] found x y
+      lappend trunks [list $net [rise_arrival [lindex $loads 0]] $x $y]
+    }
+    set fed 0
+    foreach inst [$block getInsts] {
+      if {![string match ICG* [[$inst getMaster] getName]]} continue
+      set clock_pin [$inst findITerm CLK]
+      set old_net [$clock_pin getNet]
+      if {$old_net eq "NULL" || [clock_root $old_net] ne $port_name} continue
+      set arrival [rise_arrival $clock_pin]
+      lassign [$clock_pin getAvgXY] found x y
+      set chosen ""
+      foreach trunk $trunks {
+        lassign $trunk net time trunk_x trunk_y
+        if {abs($trunk_x - $x) + abs($trunk_y - $y) > $reach || $time + $stage > $arrival} continue
+        if {$chosen eq "" || $time > [lindex $chosen 1]} {
+          set chosen $trunk
+        }
+      }
+      if {$chosen eq ""} continue
+      lassign $chosen net time
+      $clock_pin disconnect
+      prune_dead $old_net
+      set count [expr {min(12, max(1, int(round(($arrival - $time) / $stage))))}]
+      delay_chain skew_feed_$index $net [list $clock_pin] $count $skew_delay_buffer "" 0 0
+      dict set feeds $index [list $inst $net $count $arrival]
+      incr index
+      incr fed
+    }
+    puts "clock: $port_name, $fed clock gates fed from the register tree"
+  }
+  update_arrivals
+
+  # A feed whose gate now comes more than half a stage off its old arrival gets its count again.
+  set changed 0
+  dict for {name feed} $feeds {
+    lassign $feed inst net count arrival
+    set clock_pin [$inst findITerm CLK]
+    set error [expr {[rise_arrival $clock_pin] - $arrival}]
+    if {abs($error) <= $stage / 2.0} continue
+    set better [expr {min(12, max(1, $count - int(round($error / $stage))))}]
+    if {$better == $count} continue
+    remove_chain skew_feed_$name $net [list $clock_pin]
+    delay_chain skew_feed_$name $net [list $clock_pin] $better $skew_delay_buffer "" 0 0
+    incr changed
+  }
+  puts "clock: $changed gate feeds set again"
+  update_arrivals
+  foreach port_name $clock_ports {
+    puts [format "clock: %s registers %.1f to %.1f ps, mean %.1f, %d registers" \
+      $port_name {*}[clock_spread [$block findBTerm $port_name]]]
+  }
+}
+
 # SLOW LEAVES
 # A leaf of an unbalanced clock whose clock pins are slower than the limit gets a driver for
 # each group of its registers. The pass-through's sideband registers sat 80 um from their leaf.

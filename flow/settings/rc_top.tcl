@@ -204,6 +204,9 @@ set skew_drive_stage 34
 set skew_tolerance 6                        ;# ps, a leaf's mean from the latest leaf
 set skew_leaf_size 24                       ;# registers of a delayed leaf's driver
 set skew_leaf_extent 40                     ;# um, half perimeter of their box
+# Each clock gate is fed from the register tree, whose trunks then carry its clock as well,
+# so that the derates of the shared part cancel on paths between gates and registers.
+set gate_feed_reach 60.0                    ;# um from the gate to the trunk's driver
 set hold_margin 5                      ;# ps over the SDC's uncertainty
 # Hold repair stopped at its default bound of 20% of the cells (11,479 buffers, RSZ-0060) against
 # the placed bank's views, whose arcs leave out the insertion that the bank pins are balanced to.
