@@ -242,13 +242,19 @@ own-checks-selftest:
 	if [ -n "$$failed" ]; then echo "self-tests failed:$$failed"; exit 1; fi
 
 # SIGN-OFF
-# Both levels are built to GDS first. Then the sign-off command judges them, the bank first,
-# and the project's own checks follow. Every part runs, and the target fails if any failed.
+# Both levels of the base revision are built to GDS first. Then the sign-off command judges
+# them, the bank first, and the project's own checks follow. The final revision's bank and the
+# ECO of the base top against it come next, each level judged by its own configuration. Every
+# part runs, and the target fails if any failed.
 signoff: handoff-bank gds-top
 	@failed=""; \
 	signoff run signoff/rc_bank.toml -j $(THREADS) || failed="$$failed rc_bank"; \
 	signoff run signoff/rc_top.toml -j $(THREADS) || failed="$$failed rc_top"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory handoff-final || failed="$$failed handoff-final"; \
+	signoff run signoff/rc_bank_final.toml -j $(THREADS) || failed="$$failed rc_bank_final"; \
+	signoff run signoff/rc_top_final.toml -j $(THREADS) || failed="$$failed rc_top_final"; \
+	$(MAKE) --no-print-directory compare-def || failed="$$failed compare-def"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 clean::
