@@ -900,6 +900,17 @@ proc prune_dead {net} {
   }
 }
 
+# The first buffer sits beside the trunk's driver, so that the trunk takes one pin and no long
+# wire, and the others beside the gate.
+proc gate_feed {name net trunk_x trunk_y clock_pin count} {
+  set net [clock_buffer skew_feed_${name}_0 $::skew_delay_buffer $trunk_x $trunk_y $net]
+  lassign [$clock_pin getAvgXY] found x y
+  for {set step 1} {$step < $count} {incr step} {
+    set net [clock_buffer skew_feed_${name}_$step $::skew_delay_buffer $x $y $net]
+  }
+  $clock_pin connect $net
+}
+
 if {[info exists gate_feed_reach] && [info exists skew_delay_buffer]} {
   report_worst_slack -max -digits 1
   set reach [expr {round($gate_feed_reach * [$block getDbUnitsPerMicron])}]
@@ -932,12 +943,12 @@ if {[info exists gate_feed_reach] && [info exists skew_delay_buffer]} {
         }
       }
       if {$chosen eq ""} continue
-      lassign $chosen net time
+      lassign $chosen net time trunk_x trunk_y
       $clock_pin disconnect
       prune_dead $old_net
       set count [expr {min(12, max(1, int(round(($arrival - $time) / $stage))))}]
-      delay_chain skew_feed_$index $net [list $clock_pin] $count $skew_delay_buffer "" 0 0
-      dict set feeds $index [list $inst $net $count $arrival]
+      gate_feed $index $net $trunk_x $trunk_y $clock_pin $count
+      dict set feeds $index [list $inst $net $trunk_x $trunk_y $count $arrival]
       incr index
       incr fed
     }
@@ -945,21 +956,26 @@ if {[info exists gate_feed_reach] && [info exists skew_delay_buffer]} {
   }
   update_arrivals
 
-  # A feed whose gate now comes more than half a stage off its old arrival gets its count again.
-  set changed 0
-  dict for {name feed} $feeds {
-    lassign $feed inst net count arrival
-    set clock_pin [$inst findITerm CLK]
-    set error [expr {[rise_arrival $clock_pin] - $arrival}]
-    if {abs($error) <= $stage / 2.0} continue
-    set better [expr {min(12, max(1, $count - int(round($error / $stage))))}]
-    if {$better == $count} continue
-    remove_chain skew_feed_$name $net [list $clock_pin]
-    delay_chain skew_feed_$name $net [list $clock_pin] $better $skew_delay_buffer "" 0 0
-    incr changed
+  # A feed whose gate comes more than half a stage off its old arrival gets its count again.
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set changed 0
+    dict for {name feed} $feeds {
+      lassign $feed inst net trunk_x trunk_y count arrival
+      set clock_pin [$inst findITerm CLK]
+      set error [expr {[rise_arrival $clock_pin] - $arrival}]
+      if {abs($error) <= $stage / 2.0} continue
+      set better [expr {min(12, max(1, $count - int(round($error / $stage))))}]
+      if {$better == $count} continue
+      remove_chain skew_feed_$name $net [list $clock_pin]
+      $clock_pin disconnect
+      gate_feed $name $net $trunk_x $trunk_y $clock_pin $better
+      dict set feeds $name [list $inst $net $trunk_x $trunk_y $better $arrival]
+      incr changed
+    }
+    puts "clock: pass $pass, $changed gate feeds set again"
+    if {$changed == 0} break
+    update_arrivals
   }
-  puts "clock: $changed gate feeds set again"
-  update_arrivals
   foreach port_name $clock_ports {
     puts [format "clock: %s registers %.1f to %.1f ps, mean %.1f, %d registers" \
       $port_name {*}[clock_spread [$block findBTerm $port_name]]]
