@@ -23,7 +23,7 @@ The top level after placement (run P11, before the outline grew to 365.5 um): ba
 <img src="runs/rc_top_route.png" width="480" alt="rc_top after detailed route and fill:
 the pass-through wires cross the four banks on M6 and M7">
 
-The top level after its detailed route, ECO stage and fill (run R5), supplies hidden.
+The top level after its detailed route, ECO stage and fill (run R6), supplies hidden.
 
 ## Status
 
@@ -43,15 +43,17 @@ The top is routed with the current RTL (a register behind each bank's result bus
 on-time lane rule, hit latency 9 against a bound of 10), against the routed bank's views
 (E4). It was rebuilt from its floorplan with pass-through regions the whole channel long,
 clock wires estimated on M3, both clocks balanced and the trees' roots without double
-spacing (T3), and its detailed route ended clean after 6 iterations (R4). The ECO stage on the
-extracted routing, which now keeps new cells in the region of the cells they serve, gave R5,
-whose whole sign-off run passes 25 checks (R3: 16), DRC, LVS, equivalence, the RTL match,
-gate-level simulation, power (72.8 mW at TT) and IR drop with the bumps (VDD 2.35%, VSS
-1.78%, bound 2.5%) among them. Slack (setup -77.7 ps at SS on 68 endpoints, hold -22.7 ps on
-17), clocks (port register skew 62.3 ps and 57.2 ps, clock pin slew 75.7 ps), electrical (17
-pass-through input wires over the slew limit) and levels (the bank has no passing run) stay
-open in `signoff/pending` (SIGNOFF OPEN, `runs/signoff.csv`). Flat timing of both levels
-agrees with sign-off (func setup -77.7 ps, hold -13.5 ps at FF).
+spacing (T3), and its detailed route ended clean after 6 iterations (R4). With the pass-through
+input buffers spread over the region's first 64 um (T5), the route ended clean in 29 minutes,
+and the ECO stage on the extracted routing, which keeps new cells in the region of the cells
+they serve, gave R6. Its whole sign-off run passes 25 checks, DRC, LVS, equivalence, the RTL
+match, gate-level simulation, power (72.1 mW at TT) and IR drop with the bumps (VDD 2.24%,
+VSS 1.80%, bound 2.5%) among them, with hold met at every corner and the clock pin slew and
+pb_clk's port skew within their bounds. Slack (setup -61.5 ps at SS on 67 endpoints), clocks
+(core_clk port register skew 56.3 ps), electrical (8 pass-through input wires over the slew
+limit) and levels (the bank has no passing run) stay open in `signoff/pending` (SIGNOFF OPEN,
+`runs/signoff.csv`). Flat timing of both levels agrees with sign-off (func setup -61.5 ps,
+hold -0.9 ps at FF).
 
 | target | bound | measured | run |
 |---|---|---|---|
@@ -63,9 +65,9 @@ agrees with sign-off (func setup -77.7 ps, hold -13.5 ps at FF).
 | global route overflow, top | none | none after 37 extra iterations (T3, 1,030,492 um) and 27 (T1); T2, with double-spaced roots, not converged; earlier G3 none after 20 | T3, T1, T2, G3 (`runs/top_backend.rst`) |
 | `core_clk` setup and hold, bank, extracted | 0 ps | setup -15.9 ps at SS, hold met after the ECO stage (-74.2 ps and -53.6 ps before it; B17e: -12.1 ps and -12.1 ps) | E4, B17e (`runs/bank_backend.rst`) |
 | detailed route, bank | no violations | none after 22 iterations, and none after the ECO stage's 35 | B17, E4 |
-| detailed route, top | no violations | none after 6 iterations, and none after the ECO stage's route | R4, R5 (`runs/top_backend.rst`) |
-| setup and hold, top, extracted | 0 ps | setup -77.7 ps at SS (stage-1 gate enable; walker step-gate enables -57.8 ps), hold -22.7 ps at SS on stage-1 inputs, after the ECO stage (R3: -258.4 ps and -32.6 ps) | R5 sign-off |
-| flat timing across the boundary | 0 ps | func setup -8.8 ps at SS, hold -2.4 ps at FF; whole design -77.7 ps and -13.5 ps; shift passes | R5 with E4 (`make flat-timing`) |
+| detailed route, top | no violations | none after 4 iterations (T5), and none after the ECO stage's route | T5, R6 (`runs/top_backend.rst`) |
+| setup and hold, top, extracted | 0 ps | setup -61.5 ps at SS (stage-1 gate enable; walker step-gate enables -49.3 ps), hold met at every corner, after the ECO stage (R5: -77.7 ps and -22.7 ps; R3: -258.4 ps and -32.6 ps) | R6 sign-off |
+| flat timing across the boundary | 0 ps | func setup -4.6 ps at SS, hold -0.9 ps at FF (`bank_req_key[133]_reg` into `u_bank3`); whole design -61.5 ps and -0.9 ps; shift passes | R6 with E4 (`make flat-timing`) |
 | lookups per cycle, ports on different banks | 2.0 | 2.0000 | bench `test=workload` |
 | hit latency, uncontended | at most 10 cycles | 9, and 9 for every on-time hit of the bunched-hits case (`bench_on_time_hit_latency_max`) | bench `test=workload` |
 | lookups per cycle, random keys on a warm cache | 1.99 | 1.9985 | bench `test=workload` |
@@ -81,12 +83,12 @@ agrees with sign-off (func setup -77.7 ps, hold -13.5 ps at FF).
 | bank utilization outside the macros | 54% final, base about 50% | final 53.7% and 54.1% placed, base 42.2% placed and 50.0% routed | F1, F2, B10, E4 |
 | outline | about 1.3:1, frozen at RTL freeze | bank 108 x 131 um, die 365.5 x 276.2 um (100,962 um2, 1.32:1), frozen | `make floorplan-top` |
 | channels between partitions | at most 12 um | 11.99 um | `make channels` |
-| SLVT share | at most 35% | top 157 of 62,765 cells (0.3%), bank 14 of 32,327 | R5 with E4 (`make slvt-share`) |
-| scan chains, shift and capture | every chain | all 4 bank chains and all 18 top chains pass on the routed netlists | R5 with E4 (`make scan-sim`) |
-| static IR drop | 0.5% bank, 2.5% top, 3% together | bank 0.32% (ideal supplies at its M5 pins); top with its bumps VDD 2.35%, VSS 1.78%; 2.67% together on VDD | E4, R5 |
+| SLVT share | at most 35% | top 155 of 62,424 cells (0.2%), bank 14 of 32,327 | R6 with E4 (`make slvt-share`) |
+| scan chains, shift and capture | every chain | all 4 bank chains and all 18 top chains pass on the routed netlists, with the scan_mode and scan_en leads asserted | R6 with E4 (`make scan-sim`) |
+| static IR drop | 0.5% bank, 2.5% top, 3% together | bank 0.32% (ideal supplies at its M5 pins); top with its bumps VDD 2.24%, VSS 1.80%; 2.56% together on VDD | E4, R6 |
 | clock skew at the bank's registers | 41.7 ps (5% of the period) | 104.8 ps at SS on the extracted bank (255.3 to 360.1 ps; B17e 96.6 ps) | E4 (`make clock-skew-bank`) |
-| clock skew across the boundary | 41.7 ps | bank registers +25.1 to +36.2 ps from the top registers' mean (top's own registers spread 95.5 ps on core_clk, 90.5 ps on pb_clk) | R5 with E4 (`make clock-skew-top`) |
-| sign-off | SIGNOFF PASS at every level | bank: SIGNOFF OPEN, 25 checks pass, slack and clocks open; top: SIGNOFF OPEN, 25 checks pass, slack, clocks, electrical and levels open (`signoff/pending`) | E4, R5 |
+| clock skew across the boundary | 41.7 ps | bank registers +25.0 to +33.8 ps from the top registers' mean (top's own registers spread 91.1 ps on core_clk, 90.4 ps on pb_clk) | R6 with E4 (`make clock-skew-top`) |
+| sign-off | SIGNOFF PASS at every level | bank: SIGNOFF OPEN, 25 checks pass, slack and clocks open; top: SIGNOFF OPEN, 25 checks pass, slack, clocks, electrical and levels open (`signoff/pending`) | E4, R6 |
 
 ### Closed
 
@@ -103,8 +105,8 @@ agrees with sign-off (func setup -77.7 ps, hold -13.5 ps at FF).
 - The top with the current RTL: global route without overflow (T3), detailed route with
   no violations (R4), the ECO stage on its extracted routing, final stage and GDS with the
   bank merged, and 25 of its sign-off checks, DRC, LVS, equivalence, power and IR drop with
-  the bumps among them (R5).
-- The project's own checks on both routed levels (R5 with E4): the scan shift simulation,
+  the bumps among them, hold at every corner, clock pin slew and pb_clk's port skew (R6).
+- The project's own checks on both routed levels (R6 with E4): the scan shift simulation,
   SLVT share, utilization, channels and the clock skew across the boundary pass; flat
   timing and the skew at each level's registers have run and fail, with the figures in the
   table.
@@ -116,25 +118,25 @@ agrees with sign-off (func setup -77.7 ps, hold -13.5 ps at FF).
 
 ### Open
 
-- The top's timing after the ECO stage (R5): setup on the stage-1 gate enable (-77.7 ps),
-  whose clock pin leads the stage-1 flops by the gated tree, on the walker's step-gate
-  enables after the trie macros' read data (a miss known since C9), and on the reset bypass
-  from `scan_mode`; hold on stage-1 inputs (-22.7 ps), where one branch of the stage-1 gated
-  tree comes about 80 ps late at FF; port register skew 62.3 ps and 57.2 ps and clock pin
-  slew 75.7 ps. Each stands in `signoff/pending` with its cause.
-- Pass-through input wires over the slew limit (17 pins at SS, up to 537 ps, R5). The pins
-  lie along the whole west edge, up to 81 um from the channel, and the wires cross the banks
-  to buffers that must stay in the region. The nets over the limit carry 39 to 47 fF against
-  11 to 18 fF for nets of similar length, so the router detours them where 276 wires a side
-  reach the region's first 32 um. Spreading the buffers over the whole region (T4) ended
-  global route in 11 extra iterations instead of 37, met the stage-1 gate enable and cut
-  hold to -35.5 ps, but lengthened most port wires, so 116 pins missed the slew limit there;
-  it was not kept. Over the first 64 um (T5) no pin misses the limit at global route, with
-  14 extra iterations, pb_clk met and hold -43.0 ps, so the flow now spreads them so. T5's
-  detailed route ended clean, and its extraction read setup -54.5 ps and hold -46.6 ps before
-  the ECO stage (R4: -81.4 ps and -60.9 ps); its ECO and sign-off have not ended.
-- Repair buffers on the stage-1 to stage-2 nets that legalization moves up to 101 um from the
-  full rows beside the pass-through region (R5).
+- The top's setup after the ECO stage (R6, -61.5 ps on 67 endpoints): the stage-1 gate
+  enable, whose clock pin leads the stage-1 flops by about 220 ps while the placer had put the
+  gate in the middle of its region and its enable logic at the far end, and the walker's
+  step-gate enables after the trie macros' read data (-49.3 ps). The clock gates hang on a
+  tree of their own that leaves the register tree at the clock port, so paths between gates
+  and registers share no clock path and carry both derates in full. Placement now moves the
+  stage-1 gate onto its input's buffer (T6: the enable met by 21.2 ps after the tree), and
+  the tree stage can feed each gate from the register tree's trunk (`gate_feed_reach`); both
+  are judged at the tree and global route only (T8, T9). Opening the step gates on every
+  decoded read (T6) moved the miss onto 756 step registers and was taken back.
+- core_clk port register skew 56.3 ps against 41.7 ps (R6). In the functional constraints
+  `scan_en` reaches every flop, so every register counts as a port register.
+- Pass-through input wires over the slew limit (8 pins at SS, up to 359.7 ps, R6; R5: 17 and
+  537 ps). The pins lie along the whole west edge, up to 81 um from the channel, and the wires
+  cross the banks to buffers that must stay in the region. The nets over the limit are
+  detoured by the router. Spreading the buffers over the whole region (T4) lengthened most
+  port wires, so the flow spreads them over the first 64 um (T5).
+- Repair buffers on pass-through nets that legalization moves up to 100 um from the rows
+  beside the region (R5; R6: `wire30785` on the stage-1 gate enable).
 - The bank's timing after the ECO stage (E4: setup -15.9 ps, port register skew 56.1 ps,
   clock pin slew 82.0 ps at TT). Its registers spread over 105 ps because the gated flops come
   late. The traced causes are the gated leaves that drive 22 flops over up to 76 um and the
@@ -172,7 +174,7 @@ agrees with sign-off (func setup -77.7 ps, hold -13.5 ps at FF).
 | `make xcheck xcheck-selftest` | the four-state reset simulation in Icarus, and its cases that must fail |
 | `make survivor-proofs survivor-proofs-selftest` | proofs that two surviving mutants change no output the next unit reads, and their cases that must fail |
 | `make own-checks own-checks-selftest` | scan shift simulation, SLVT share, utilization, channels, clock skew, flat timing |
-| `make signoff` | `signoff run` at both levels, then the own checks |
+| `make signoff` | `signoff run` at both levels of the base, the own checks, then the final revision's back end, its sign-off at both levels and the DEF comparison |
 | `make ci` | everything CI runs |
 
 `THREADS` (default 4) sets the thread count of every tool, and runs repeat exactly at
