@@ -540,6 +540,9 @@ Clocks
 bank clock pins, the top's registers and its five macros, and it is balanced
 against the banks' insertion delay as their timing models give it. The SRAM
 clock pins hang on the register tree, not on a tree of their own.
+At the top the clock gates are fed from the register tree's trunks as well, so
+that a path between a gate and a register shares the trunk's clock path and
+the derates of that part cancel.
 
 ``pb_clk`` (1000 ps) enters at the west edge and drives only the 1,104
 pass-through registers. It is asynchronous to ``core_clk``, and no signal
