@@ -702,3 +702,38 @@ The pictures and report excerpts here are copied from the build by ``make record
      - 48,649 cells placed
      - 62bf211
      - :doc:`top_backend`
+   * - T7
+     - rc_top, T6's flow with the RTL change taken back, gates fed from the register tree with
+       the feed's wire on the trunk
+     - tree (stopped)
+     - -120.7 before the tree stage's repair
+     -
+     -
+     -
+     -
+     - as T8
+     - eb6f0b8
+     - :doc:`top_backend`
+   * - T8
+     - rc_top, T7's placement, no feeds (control)
+     - tree (stopped at global route in favour of T9)
+     - -44.3 after the tree
+     - -658.2 after the tree
+     - -5.3 after the tree, 6,596 hold buffers
+     -
+     -
+     - T7's placement
+     - 865154f
+     - :doc:`top_backend`
+   * - T9
+     - rc_top, T7's placement, gates fed from the register tree, the feed's first buffer at
+       the trunk
+     - global route; detailed route as R7
+     - -19.3 after the tree, -16.4 at global route after repair
+     - -152.4 after the tree, -102.7 at global route after repair
+     - +3.6 after the tree (784 hold buffers), -40.5 at global route
+     - 0 after 13 extra iterations
+     -
+     - T7's placement
+     - 93ad86f
+     - :doc:`top_backend`
