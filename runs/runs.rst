@@ -737,3 +737,14 @@ The pictures and report excerpts here are copied from the build by ``make record
      - T7's placement
      - 93ad86f
      - :doc:`top_backend`
+   * - R7
+     - rc_top, T9's route through the ECO and final stages, eight threads
+     - whole sign-off run, SIGNOFF OPEN (``runs/signoff.csv``)
+     - -22.8 after the ECO's repair; sign-off -22.1 (15 endpoints)
+     - -129.6 after the ECO's repair; sign-off -137.2
+     - sign-off -0.5 at FF (3 endpoints), 91 hold buffers in the ECO
+     - as T9
+     - 0 after 4 iterations; 0 after the ECO's route
+     - 59,917 cells placed
+     - 93ad86f
+     - :doc:`top_backend`
