@@ -18,6 +18,10 @@ proc fence_macro_buffers {tag_master} {
 
   # A buffer moves when its output reaches a tag macro or a buffer already moved, or when its
   # input comes from a tag macro's output.
+  # Where the settings clear fence_clock_trunk, a clock buffer moves only for a tag macro that it
+  # drives itself. The tree buffers above a macro's clock buffer also drive register leaves, and
+  # one drawn into the column left its leaves up to 55 um away.
+  set trunk_follows [expr {![info exists ::fence_clock_trunk] || $::fence_clock_trunk}]
   set targets [dict create]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $tag_master} {
@@ -38,7 +42,9 @@ proc fence_macro_buffers {tag_master} {
         foreach other [$net getITerms] {
           set other_inst [$other getInst]
           if {$other_inst eq $inst || ![dict exists $targets [$other_inst getName]]} continue
-          if {[$iterm isOutputSignal] || [[$other_inst getMaster] getName] eq $tag_master} {
+          set is_tag [expr {[[$other_inst getMaster] getName] eq $tag_master}]
+          if {!$trunk_follows && !$is_tag && [$net getSigType] eq "CLOCK"} continue
+          if {[$iterm isOutputSignal] || $is_tag} {
             set touches 1
             break
           }
