@@ -43,6 +43,10 @@ clean::
 FINAL_BANK := $(FINAL)/rc_bank
 FINAL_BANK_NETLIST := $(FINAL_SYNTH)/rc_bank.v
 FINAL_BANK_ENV := DESIGN=rc_bank BANK_DIR=$(FINAL_BANK) BANK_NETLIST=$(FINAL_BANK_NETLIST)
+# From placement on the stages read eco/rc_bank_final.tcl, the base's settings with the final
+# bank's own additions.
+FINAL_BANK_SETTINGS := eco/rc_bank_final.tcl $(BANK_SETTINGS)
+FINAL_STAGE_ENV := DESIGN=../../eco/rc_bank_final BANK_DIR=$(FINAL_BANK) BANK_NETLIST=$(FINAL_BANK_NETLIST)
 
 .PHONY: place-bank-final cts-bank-final grt-bank-final route-bank-final eco-bank-final \
   final-bank-final gds-bank-final views-bank-final image-bank-final handoff-bank-final
@@ -60,52 +64,48 @@ $(FINAL_BANK)/3_pdn.odb: $(FINAL_BANK)/3_pdn.stamp
 	$(call run,$(FINAL_BANK_ENV) $(OPENROAD) flow/scripts/pdn_bank.tcl,$(FINAL_BANK)/logs/3_pdn.log)
 
 $(FINAL_BANK)/4_place.stamp: $(FINAL_BANK)/3_pdn.odb FORCE
-	$(call stamp,$< flow/scripts/place.tcl flow/scripts/scan.tcl flow/scripts/fences.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS)
+	$(call stamp,$< flow/scripts/place.tcl flow/scripts/scan.tcl flow/scripts/fences.tcl $(FINAL_BANK_SETTINGS) $(BANK_SDC),TOOLS)
 
 $(FINAL_BANK)/4_place.odb: $(FINAL_BANK)/4_place.stamp
-	$(call run,$(FINAL_BANK_ENV) $(OPENROAD) flow/scripts/place.tcl,$(FINAL_BANK)/logs/4_place.log)
+	$(call run,$(FINAL_STAGE_ENV) $(OPENROAD) flow/scripts/place.tcl,$(FINAL_BANK)/logs/4_place.log)
 	@head -3 $(FINAL_BANK)/reports/4_place.summary.rpt
 
 place-bank-final: $(FINAL_BANK)/4_place.odb
 
 # BANK BACK END
-# The base's back-end stages, each rerun when the content of its inputs changes. From the tree
-# on they read eco/rc_bank_final.tcl, the base's settings with the final bank's own additions.
-FINAL_BANK_SETTINGS := eco/rc_bank_final.tcl $(BANK_SETTINGS)
-FINAL_BACKEND_ENV := DESIGN=../../eco/rc_bank_final BANK_DIR=$(FINAL_BANK) BANK_NETLIST=$(FINAL_BANK_NETLIST)
-
+# The base's back-end stages, each rerun when the content of its inputs changes.
 $(FINAL_BANK)/5_cts.stamp: $(FINAL_BANK)/4_place.odb FORCE
 	$(call stamp,$< flow/scripts/cts.tcl flow/scripts/scan.tcl flow/scripts/fences.tcl $(FINAL_BANK_SETTINGS) $(BANK_SDC),TOOLS)
 
 $(FINAL_BANK)/5_cts.odb: $(FINAL_BANK)/5_cts.stamp
-	$(call run,$(FINAL_BACKEND_ENV) $(OPENROAD) flow/scripts/cts.tcl,$(FINAL_BANK)/logs/5_cts.log)
+	$(call run,$(FINAL_STAGE_ENV) $(OPENROAD) flow/scripts/cts.tcl,$(FINAL_BANK)/logs/5_cts.log)
 
 $(FINAL_BANK)/5_grt.stamp: $(FINAL_BANK)/5_cts.odb FORCE
 	$(call stamp,$< flow/scripts/grt.tcl flow/scripts/fences.tcl $(FINAL_BANK_SETTINGS) $(BANK_SDC),TOOLS)
 
 $(FINAL_BANK)/5_grt.odb: $(FINAL_BANK)/5_grt.stamp
-	$(call run,$(FINAL_BACKEND_ENV) $(OPENROAD) flow/scripts/grt.tcl,$(FINAL_BANK)/logs/5_grt.log)
+	$(call run,$(FINAL_STAGE_ENV) $(OPENROAD) flow/scripts/grt.tcl,$(FINAL_BANK)/logs/5_grt.log)
 	@head -4 $(FINAL_BANK)/reports/5_grt.summary.rpt
 
 $(FINAL_BANK)/5_route.stamp: $(FINAL_BANK)/5_grt.odb FORCE
 	$(call stamp,$< flow/scripts/route.tcl $(FINAL_BANK_SETTINGS),TOOLS)
 
 $(FINAL_BANK)/5_route.odb: $(FINAL_BANK)/5_route.stamp
-	$(call run,$(FINAL_BACKEND_ENV) $(OPENROAD) flow/scripts/route.tcl,$(FINAL_BANK)/logs/5_route.log)
+	$(call run,$(FINAL_STAGE_ENV) $(OPENROAD) flow/scripts/route.tcl,$(FINAL_BANK)/logs/5_route.log)
 	@cat $(FINAL_BANK)/reports/5_route.summary.rpt
 
 $(FINAL_BANK)/5_eco.stamp: $(FINAL_BANK)/5_route.odb FORCE
 	$(call stamp,$< flow/scripts/eco.tcl flow/scripts/fences.tcl $(FINAL_BANK_SETTINGS) $(BANK_SDC),TOOLS)
 
 $(FINAL_BANK)/5_eco.odb: $(FINAL_BANK)/5_eco.stamp
-	$(call run,$(FINAL_BACKEND_ENV) $(OPENROAD) flow/scripts/eco.tcl,$(FINAL_BANK)/logs/5_eco.log)
+	$(call run,$(FINAL_STAGE_ENV) $(OPENROAD) flow/scripts/eco.tcl,$(FINAL_BANK)/logs/5_eco.log)
 	@cat $(FINAL_BANK)/reports/5_eco.summary.rpt
 
 $(FINAL_BANK)/6_final.stamp: $(FINAL_BANK)/5_eco.odb FORCE
 	$(call stamp,$< flow/scripts/final.tcl $(FINAL_BANK_SETTINGS) $(BANK_SDC),TOOLS)
 
 $(FINAL_BANK)/6_final.odb: $(FINAL_BANK)/6_final.stamp
-	$(call run,$(FINAL_BACKEND_ENV) $(OPENROAD) flow/scripts/final.tcl,$(FINAL_BANK)/logs/6_final.log)
+	$(call run,$(FINAL_STAGE_ENV) $(OPENROAD) flow/scripts/final.tcl,$(FINAL_BANK)/logs/6_final.log)
 
 $(FINAL_BANK)/6_final.def $(FINAL_BANK)/6_final.v $(FINAL_BANK)/6_final.spef: $(FINAL_BANK)/6_final.odb
 

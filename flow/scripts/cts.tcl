@@ -1007,6 +1007,31 @@ if {[info exists tag_master]} {
   fence_macro_buffers $tag_master
 }
 detailed_placement {*}$legalize_options
+
+# Where the settings set improve_after_hold, detailed improvement follows, with the tree's cells
+# held where they are. The final bank's hold buffers found no room beside their loads, and
+# legalization moved port cells up to 88 um and nearly doubled the wirelength. Fenced cells are
+# held too, because the improver took members of the channel fence out of it.
+if {[info exists improve_after_hold] && $improve_after_hold} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set kept [expr {[string match ICG* [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"}]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set kept 1
+      }
+    }
+    if {$kept} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  improve_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
 check_placement -verbose
 global_connect
 
