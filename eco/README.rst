@@ -22,10 +22,30 @@ patch or the synthesis script change.
 Final bank
 ----------
 
-The final bank goes through the base's scripts and settings into
-``build/final/rc_bank/``, with ``BANK_DIR`` and ``BANK_NETLIST`` pointing them
-at that folder and the final netlist. Every stage has a content stamp like the
-base's, so it reruns only when its inputs change.
+The final bank goes through the base's scripts into ``build/final/rc_bank/``,
+with ``BANK_DIR`` and ``BANK_NETLIST`` pointing them at that folder and the
+final netlist. The floorplan and grid read the base's settings. From placement
+on, the stages run with ``DESIGN=../../eco/rc_bank_final``, so they read
+``rc_bank_final.tcl``, which reads the base's settings and adds the final
+bank's own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - effect
+   * - ``fence_clock_trunk 0``
+     - the fence step moves a clock buffer into the macro column only if it
+       drives a tag macro itself, so the tree's trunk stays with its leaves
+   * - ``hold_buffer_percent 25``
+     - hold repair at the tree may insert buffers up to 25% of the cells
+   * - ``improve_after_hold 1``
+     - detailed improvement after the tree's last legalization, with the
+       tree's cells, the clock gates and the fenced cells held in place
+
+The base's settings set none of them, so the base's stages run as before.
+Every stage has a content stamp like the base's, so it reruns only when its
+inputs change.
 
 .. list-table::
    :header-rows: 1
@@ -205,13 +225,13 @@ copies first.
 Open
 ----
 
-The final bank's tree stage stops in hold repair. On the final bank's placement
-with this flow (30,036 cells, 53.2% outside the macros, setup -12.4 ps), the
-tree stage found 4,240 hold endpoints at FF (worst -103.3 ps, hold skew
--157.3 ps) and stopped at the resizer's bound of 20% of the instances after
-7,186 hold buffers (RSZ-0060). The bank's settings set no
-``hold_buffer_percent`` (the top's is 30). A probe with a bound of 30%, set in
-a settings file outside the repository, finished the stage with 9,048 hold
-buffers (+6.8% area), but then read setup -119.1 ps and hold -3.8 ps after
-legalization, with clock pin slew up to 129.3 ps. Nothing after the tree has
-run on the final bank, and the final top's stages have only been dry-run.
+The final bank's global route does not converge. Its tree stage completes
+(run F8: setup -15.2 ps and hold -8.1 ps on the placement estimate, 7,794 hold
+buffers), but global route had overflow left after 96 extra iterations, and a
+run with five left 70,521 against 124 for the base, 82% of it in the
+waiter slots' south-east corner. The slots keep their flow hashes in the final
+revision, each slot gate has a tree of its own, and scan shifts between those
+trees need most of the hold buffers, for which the corner has no room. So the
+final bank has no route, GDS or views, its sign-off has not run, and the final
+top's stages have only been dry-run. The runs are recorded in the bank's back-end
+record, and the open items in ``signoff/pending`` under ``rc_bank_final``.

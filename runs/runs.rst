@@ -679,3 +679,82 @@ The pictures and report excerpts here are copied from the build by ``make record
      - as T2
      - 768d8c6 with ``passthru_input_spread`` 64
      - :doc:`top_backend`
+   * - F3
+     - rc_bank, final revision, flow of 09bb395
+     - clock tree (stopped in hold repair, RSZ-0060)
+     - -12.4 placed
+     - -110.0 placed
+     - -103.3 before repair, -43.7 at the stop (7,186 buffers)
+     -
+     -
+     - 5,145.8 placed, 53.2%
+     - 09bb395
+     - :doc:`bank_backend`
+   * - F4
+     - rc_bank, final revision, trunk buffers kept out of the macro column
+     - clock tree (stopped in hold repair, RSZ-0060)
+     - as F3 placed
+     - as F3 placed
+     - -59.1 before repair, -8.7 at the stop (7,184 buffers)
+     -
+     -
+     - as F3
+     - a981ffc
+     - :doc:`bank_backend`
+   * - F5
+     - rc_bank, final revision, F4 with hold buffers up to 25% of the cells
+     - clock tree (not kept: legalization, HPWL +87%)
+     - -115.5 after the tree
+     - -2,604.6 after the tree
+     - +2.2 after the tree (7,794 hold buffers)
+     -
+     -
+     - as F3
+     - a981ffc with ``hold_buffer_percent`` 25
+     - :doc:`bank_backend`
+   * - F6
+     - rc_bank, final revision, F5 with the placed cells locked in the legalization after hold
+       repair
+     - clock tree (not kept)
+     - -228.6 after the tree
+     - -3,037.0 after the tree
+     - +7.8 after the tree
+     -
+     -
+     - as F3
+     - a981ffc with the settings of the run
+     - :doc:`bank_backend`
+   * - F7
+     - rc_bank, final revision, F5 placed at 3 points over the cells' share
+     - clock tree (not kept: the placer's target stayed 0.75)
+     - -11.6 placed, -133.8 after the tree
+     - -2,294.1 after the tree
+     - -4.7 after the tree (7,395 hold buffers)
+     -
+     -
+     - 5,147.6 placed, 53.2%
+     - a981ffc with the settings of the run
+     - :doc:`bank_backend`
+   * - F8
+     - rc_bank, final revision, F5 with detailed improvement after the legalization of the
+       hold buffers, the tree's and the fenced cells held
+     - global route (stopped after 96 extra iterations, not converged)
+     - -15.2 after the tree
+     - -31.9 after the tree
+     - -8.1 after the tree (7,794 hold buffers)
+     - not converged; 70,521 after five extra iterations (probe outside the flow)
+     -
+     - as F3
+     - 1fa7431
+     - :doc:`bank_backend`
+   * - B25
+     - rc_bank, base, rebuilt with the final bank's script changes in place (settings unset)
+     - clock tree (check of the base's results)
+     - -0.2 after the tree, as B17
+     - -0.2 after the tree
+     - +7.8 after the tree (5,570 hold buffers)
+     - 124 after five extra iterations (probe outside the flow)
+     -
+     - as B17
+     - 1fa7431
+     - :doc:`bank_backend`

@@ -57,6 +57,7 @@ agrees with sign-off (func setup -77.7 ps, hold -13.5 ps at FF).
 |---|---|---|---|
 | `core_clk` setup at SS, placed, ideal clocks | -42 ps or better at placement, 0 at sign-off | bank -2.6 ps, top -1.9 ps (-26.0 ps after the pass-through pin change) | B10, P13, P15 (`runs/bank_backend.rst`, `runs/top_backend.rst`) |
 | `core_clk` setup and hold, bank after the clock tree | 0 ps | setup +3.3 ps at SS, hold +7.4 ps at FF | B10 |
+| final bank after the clock tree and at global route | 0 ps; no overflow | setup -15.2 ps at SS, hold -8.1 ps at FF with 7,794 hold buffers; global route not converged (stopped after 96 extra iterations) | F8 (bank back-end record) |
 | bank at global route | no overflow, setup nearly met | no overflow after 29 extra iterations; setup -19.3 ps after repair, hold -49.2 ps left to the ECO stage | B17 (`runs/bank_backend.rst`) |
 | top after its clock tree | 0 ps setup and hold, 42 ps skew | setup -44.3 ps, hold -5.3 ps with 6,508 hold buffers, core_clk registers 575.0 to 619.8 ps, the banks' registers +6.9 to +32.2 ps from the top's mean, clock pin slew 52.3 ps (against the routed bank's views) | T2 (`runs/top_backend.rst`) |
 | `pb_clk` skew at its registers | 50 ps | 20.1 ps after the tree (432.4 to 452.5 ps); R3 routed: port register skew 143.2 ps | T2, R3 |
@@ -112,7 +113,7 @@ agrees with sign-off (func setup -77.7 ps, hold -13.5 ps at FF).
   functional mode asserted by the scan shift simulation.
 - The DEF comparison of the final revision with the base (`make compare-def`, and its
   self-test of 16 bad cases), the integration notes, and the final revision's back-end, ECO
-  and hand-off targets (run as far as the final bank's tree).
+  and hand-off targets (run as far as the final bank's global route, which does not converge).
 
 ### Open
 
@@ -139,10 +140,17 @@ agrees with sign-off (func setup -77.7 ps, hold -13.5 ps at FF).
   clock pin slew 82.0 ps at TT). Its registers spread over 105 ps because the gated flops come
   late. The traced causes are the gated leaves that drive 22 flops over up to 76 um and the
   global router's detours of clock nets round the congested centre. Each stands in
-  `signoff/pending`. The final revision's bank shows the same fault at a higher density and
-  stops in its tree stage (hold repair out of buffers), so the final revision has no
-  database past placement. Cloning the small gates by place (B21 to B24) cut the gated
+  `signoff/pending`. Cloning the small gates by place (B21 to B24) cut the gated
   leaves' slew but spread the registers wider and made global route worse, so it is off.
+- The final revision's bank has no route. Its tree stage now completes (F8: setup -15.2 ps,
+  hold -8.1 ps on the estimate), after the north-east trunk buffer that the north tag macros'
+  clock had drawn into the macro column was left with its leaves (registers 236.3 to 311.1 ps
+  before repair, against 255.3 to 353.3 ps). Its global route does not converge (70,521
+  overflow after five extra iterations, against 124 for the base). The waiter slots keep their
+  flow hashes in the final revision, and their corner has no room for the 7,794 hold buffers
+  that the shifts between the slots' gated trees need, so the buffers stand far from their
+  loads and their nets carry 4.6 times the base's wire. The final bank's sign-off, GDS and
+  views have not run (`signoff/pending`, rows `rc_bank_final`).
 - The bank's GDS has no passing run of its own, so the top's levels check stays open.
 - Two mutant survivors at the top with neither a case nor a proof: 9 (a clock gate's test
   enable, seen only with `scan_en` at 1) and 22 (the walker's oldest-request choice, seen
