@@ -758,3 +758,14 @@ The pictures and report excerpts here are copied from the build by ``make record
      - as B17
      - 1fa7431
      - :doc:`bank_backend`
+   * - F9
+     - rc_bank, final revision, F8 with delay buffers ahead of the slot gates' clock pins
+     - clock tree (not kept: the hold buffers' wire hardly changed)
+     - -23.3 after the tree
+     - -60.8 after the tree
+     - -34.6 after the tree (7,242 hold buffers)
+     -
+     -
+     - as F3
+     - 1fa7431 with a scratch change of the tree stage
+     - :doc:`bank_backend`
