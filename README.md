@@ -23,7 +23,7 @@ The top level after placement (run P11, before the outline grew to 365.5 um): ba
 <img src="runs/rc_top_route.png" width="480" alt="rc_top after detailed route and fill:
 the pass-through wires cross the four banks on M6 and M7">
 
-The top level after its detailed route, ECO stage and fill (run R6), supplies hidden.
+The top level after its detailed route, ECO stage and fill (run R7), supplies hidden.
 
 ## Status
 
@@ -44,16 +44,18 @@ on-time lane rule, hit latency 9 against a bound of 10), against the routed bank
 (E4). It was rebuilt from its floorplan with pass-through regions the whole channel long,
 clock wires estimated on M3, both clocks balanced and the trees' roots without double
 spacing (T3), and its detailed route ended clean after 6 iterations (R4). With the pass-through
-input buffers spread over the region's first 64 um (T5), the route ended clean in 29 minutes,
-and the ECO stage on the extracted routing, which keeps new cells in the region of the cells
-they serve, gave R6. Its whole sign-off run passes 25 checks, DRC, LVS, equivalence, the RTL
-match, gate-level simulation, power (72.1 mW at TT) and IR drop with the bumps (VDD 2.24%,
-VSS 1.80%, bound 2.5%) among them, with hold met at every corner and the clock pin slew and
-pb_clk's port skew within their bounds. Slack (setup -61.5 ps at SS on 67 endpoints), clocks
-(core_clk port register skew 56.3 ps), electrical (8 pass-through input wires over the slew
-limit) and levels (the bank has no passing run) stay open in `signoff/pending` (SIGNOFF OPEN,
-`runs/signoff.csv`). Flat timing of both levels agrees with sign-off (func setup -61.5 ps,
-hold -0.9 ps at FF).
+input buffers spread over the region's first 64 um (T5), the stage-1 gate placed on its
+input's buffer, and the clock gates fed from the register tree's trunks so that paths between
+gates and registers share a clock path (T9), the route ended clean in 29 minutes and the ECO
+stage on the extracted routing gave R7. Its whole sign-off run passes 25 checks, DRC, LVS,
+equivalence, the RTL match, gate-level simulation, mutants, power (69.9 mW at TT) and IR drop
+with the bumps (VDD 2.28%, VSS 1.88%, bound 2.5%) among them. Slack (setup -22.1 ps at SS on 15 endpoints, hold -0.5 ps at FF on 3), clocks (port
+register skew 57.5 ps on core_clk and 68.3 ps on pb_clk, clock pin slew 76.0 ps on 8 pins),
+electrical (9 pass-through input wires over the slew limit) and levels (the bank has no
+passing run) stay open in `signoff/pending` (SIGNOFF OPEN, `runs/signoff.csv`). R6, the same
+flow without the gate feeds, read setup -61.5 ps with hold, clock pin slew and pb_clk's skew
+met. Flat timing of both levels agrees with sign-off (R7: func setup -22.1 ps, hold -2.4 ps
+at FF), and the banks' registers sit within 4.1 ps of the top's mean.
 
 | target | bound | measured | run |
 |---|---|---|---|
@@ -66,9 +68,9 @@ hold -0.9 ps at FF).
 | global route overflow, top | none | none after 37 extra iterations (T3, 1,030,492 um) and 27 (T1); T2, with double-spaced roots, not converged; earlier G3 none after 20 | T3, T1, T2, G3 (`runs/top_backend.rst`) |
 | `core_clk` setup and hold, bank, extracted | 0 ps | setup -15.9 ps at SS, hold met after the ECO stage (-74.2 ps and -53.6 ps before it; B17e: -12.1 ps and -12.1 ps) | E4, B17e (`runs/bank_backend.rst`) |
 | detailed route, bank | no violations | none after 22 iterations, and none after the ECO stage's 35 | B17, E4 |
-| detailed route, top | no violations | none after 4 iterations (T5), and none after the ECO stage's route | T5, R6 (`runs/top_backend.rst`) |
-| setup and hold, top, extracted | 0 ps | setup -61.5 ps at SS (stage-1 gate enable; walker step-gate enables -49.3 ps), hold met at every corner, after the ECO stage (R5: -77.7 ps and -22.7 ps; R3: -258.4 ps and -32.6 ps) | R6 sign-off |
-| flat timing across the boundary | 0 ps | func setup -4.6 ps at SS, hold -0.9 ps at FF (`bank_req_key[133]_reg` into `u_bank3`); whole design -61.5 ps and -0.9 ps; shift passes | R6 with E4 (`make flat-timing`) |
+| detailed route, top | no violations | none after 4 iterations (T5, T9), and none after the ECO stage's route | T9, R7 (`runs/top_backend.rst`) |
+| setup and hold, top, extracted | 0 ps | setup -22.1 ps at SS (the walker's request choice), hold -0.5 ps at FF on 3 pass-through inputs, after the ECO stage (R6 without gate feeds: -61.5 ps and met; R3: -258.4 ps and -32.6 ps) | R7 sign-off |
+| flat timing across the boundary | 0 ps | func setup +21.6 ps at SS, hold -2.4 ps at FF (`u_bank1/u_miss.miss_key[10]_reg` into the walker's miss slots); whole design -22.1 ps and -2.4 ps; shift setup passes, shift hold -0.0 ps | R7 with E4 (`make flat-timing`) |
 | lookups per cycle, ports on different banks | 2.0 | 2.0000 | bench `test=workload` |
 | hit latency, uncontended | at most 10 cycles | 9, and 9 for every on-time hit of the bunched-hits case (`bench_on_time_hit_latency_max`) | bench `test=workload` |
 | lookups per cycle, random keys on a warm cache | 1.99 | 1.9985 | bench `test=workload` |
@@ -84,12 +86,12 @@ hold -0.9 ps at FF).
 | bank utilization outside the macros | 54% final, base about 50% | final 53.7% and 54.1% placed, base 42.2% placed and 50.0% routed | F1, F2, B10, E4 |
 | outline | about 1.3:1, frozen at RTL freeze | bank 108 x 131 um, die 365.5 x 276.2 um (100,962 um2, 1.32:1), frozen | `make floorplan-top` |
 | channels between partitions | at most 12 um | 11.99 um | `make channels` |
-| SLVT share | at most 35% | top 155 of 62,424 cells (0.2%), bank 14 of 32,327 | R6 with E4 (`make slvt-share`) |
-| scan chains, shift and capture | every chain | all 4 bank chains and all 18 top chains pass on the routed netlists, with the scan_mode and scan_en leads asserted | R6 with E4 (`make scan-sim`) |
-| static IR drop | 0.5% bank, 2.5% top, 3% together | bank 0.32% (ideal supplies at its M5 pins); top with its bumps VDD 2.24%, VSS 1.80%; 2.56% together on VDD | E4, R6 |
+| SLVT share | at most 35% | top 0.3% of 59,917 cells, bank 14 of 32,327 | R7 with E4 (`make slvt-share`) |
+| scan chains, shift and capture | every chain | all 4 bank chains and all 18 top chains pass on the routed netlists, with the scan_mode and scan_en leads asserted | R6 and R7 with E4 (`make scan-sim`) |
+| static IR drop | 0.5% bank, 2.5% top, 3% together | bank 0.32% (ideal supplies at its M5 pins); top with its bumps VDD 2.28%, VSS 1.88%; 2.60% together on VDD | E4, R7 |
 | clock skew at the bank's registers | 41.7 ps (5% of the period) | 104.8 ps at SS on the extracted bank (255.3 to 360.1 ps; B17e 96.6 ps) | E4 (`make clock-skew-bank`) |
-| clock skew across the boundary | 41.7 ps | bank registers +25.0 to +33.8 ps from the top registers' mean (top's own registers spread 91.1 ps on core_clk, 90.4 ps on pb_clk) | R6 with E4 (`make clock-skew-top`) |
-| sign-off | SIGNOFF PASS at every level | bank: SIGNOFF OPEN, 25 checks pass, slack and clocks open; top: SIGNOFF OPEN, 25 checks pass, slack, clocks, electrical and levels open (`signoff/pending`) | E4, R6 |
+| clock skew across the boundary | 41.7 ps | bank registers -0.4 to +4.1 ps from the top registers' mean (R6: +25.0 to +33.8 ps); the top's own registers spread 89.3 ps on core_clk, 110.3 ps on pb_clk | R7 with E4 (`make clock-skew-top`) |
+| sign-off | SIGNOFF PASS at every level | bank: SIGNOFF OPEN, 25 checks pass, slack and clocks open; top: SIGNOFF OPEN, 25 checks pass, slack, clocks, electrical and levels open (`signoff/pending`) | E4, R7 |
 
 ### Closed
 
@@ -103,11 +105,11 @@ hold -0.9 ps at FF).
   its detailed route with no violations (B13, B15, B16, B17), the ECO stage's repair and
   route on the extracted parasitics (B17, B17e, E4), GDS and timing views, and 25 of its
   sign-off checks, hold and electrical among them (E4).
-- The top with the current RTL: global route without overflow (T3), detailed route with
-  no violations (R4), the ECO stage on its extracted routing, final stage and GDS with the
-  bank merged, and 25 of its sign-off checks, DRC, LVS, equivalence, power and IR drop with
-  the bumps among them, hold at every corner, clock pin slew and pb_clk's port skew (R6).
-- The project's own checks on both routed levels (R6 with E4): the scan shift simulation,
+- The top with the current RTL: global route without overflow (T3, T9), detailed route
+  with no violations (R4, T5, T9), the ECO stage on its extracted routing, final stage and
+  GDS with the bank merged, and 25 of its sign-off checks, DRC, LVS, equivalence, mutants,
+  power and IR drop with the bumps among them (R6, R7).
+- The project's own checks on both routed levels (R7 with E4): the scan shift simulation,
   SLVT share, utilization, channels and the clock skew across the boundary pass; flat
   timing and the skew at each level's registers have run and fail, with the figures in the
   table.
@@ -119,23 +121,25 @@ hold -0.9 ps at FF).
 
 ### Open
 
-- The top's setup after the ECO stage (R6, -61.5 ps on 67 endpoints): the stage-1 gate
-  enable, whose clock pin leads the stage-1 flops by about 220 ps while the placer had put the
-  gate in the middle of its region and its enable logic at the far end, and the walker's
-  step-gate enables after the trie macros' read data (-49.3 ps). The clock gates hang on a
-  tree of their own that leaves the register tree at the clock port, so paths between gates
-  and registers share no clock path and carry both derates in full. Placement now moves the
-  stage-1 gate onto its input's buffer (T6: the enable met by 21.2 ps after the tree), and
-  the tree stage can feed each gate from the register tree's trunk (`gate_feed_reach`); both
-  are judged at the tree and global route only (T8, T9). Opening the step gates on every
-  decoded read (T6) moved the miss onto 756 step registers and was taken back.
-- core_clk port register skew 56.3 ps against 41.7 ps (R6). In the functional constraints
-  `scan_en` reaches every flop, so every register counts as a port register.
-- Pass-through input wires over the slew limit (8 pins at SS, up to 359.7 ps, R6; R5: 17 and
-  537 ps). The pins lie along the whole west edge, up to 81 um from the channel, and the wires
-  cross the banks to buffers that must stay in the region. The nets over the limit are
-  detoured by the router. Spreading the buffers over the whole region (T4) lengthened most
-  port wires, so the flow spreads them over the first 64 um (T5).
+- The top's timing after the ECO stage (R7): setup -22.1 ps on 15 endpoints, a logic path of
+  the walker's request choice after the miss slots' stored keys that the ECO stage's sizing
+  alone did not close, and hold -0.5 ps at FF on 3 pass-through inputs. R7 feeds the clock
+  gates from the register tree's trunks (`gate_feed_reach`), which took setup from -61.5 ps
+  (R6) and cut the tree's hold buffers from 6,596 to 784 (T8, T9), because paths between gates
+  and registers now share a clock path. The stage-1 gate now sits on its input's buffer, and
+  its enable meets setup (R6: -61.5 ps). Opening the step gates on every decoded read (T6)
+  moved the miss onto 756 step registers and was taken back.
+- Clocks at the top (R7): port register skew 57.5 ps on core_clk and 68.3 ps on pb_clk, clock
+  pin slew 76.0 ps on 8 pins at TT. Each feed is set by its gate's clock pin, so the fed
+  gates' flops come up to 35 ps after the other registers. Setting the feeds by the flops is
+  the next change. R6, without feeds, met the slew and pb_clk's skew and read 56.3 ps on
+  core_clk. In the functional constraints `scan_en` reaches every flop, so every register
+  counts as a port register.
+- Pass-through input wires over the slew limit (9 pins at SS, up to 392.2 ps, R7; R6: 8 and
+  359.7 ps; R5: 17 and 537 ps). The pins lie along the whole west edge, up to 81 um from the
+  channel, and the wires cross the banks to buffers that must stay in the region. The nets
+  over the limit are detoured by the router. Spreading the buffers over the whole region (T4)
+  lengthened most port wires, so the flow spreads them over the first 64 um (T5).
 - Repair buffers on pass-through nets that legalization moves up to 100 um from the rows
   beside the region (R5; R6: `wire30785` on the stage-1 gate enable).
 - The bank's timing after the ECO stage (E4: setup -15.9 ps, port register skew 56.1 ps,
