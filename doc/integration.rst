@@ -199,8 +199,8 @@ opens every clock gate, and it reaches the bank flops unregistered, so that the
 banks shift in the same cycle as the top.
 
 The scan shift simulation (``make scan-sim``) passes shift and capture on all
-4 bank chains and all 18 top chains of the routed netlists (R5 with E4's
-bank, 56 items), and on all 4 chains of E4's bank (14 items).
+4 bank chains and all 18 top chains of the routed netlists (R7 with E4's
+bank, 57 items), and on all 4 chains of E4's bank (15 items).
 
 Pins
 ====
@@ -275,9 +275,9 @@ their drops add.
      - E4
    * - ``rc_top``
      - 2.5%
-     - VDD 2.35%, VSS 1.78%, fed at its bumps (power 72.8 mW on the workload),
-       2.67% on VDD with the bank's
-     - R5
+     - VDD 2.28%, VSS 1.88%, fed at its bumps (power 69.9 mW on the workload),
+       2.60% on VDD with the bank's
+     - R7
 
 The sign-off configurations give the SRAM power per macro as the
 specification assumes it (3 mW per 256x64, 5 mW per 256x128 and 6 mW per
@@ -337,7 +337,7 @@ files exist yet.
      - E4
      - not built
    * - top GDS with the bank's layout merged, DEF, netlist and SPEF
-     - R5, with E4's bank
+     - R7, with E4's bank
      - not built
    * - top constraints per mode, func and shift
      - the project's constraints
@@ -357,8 +357,8 @@ view plus or minus 10% at SS and FF alike. These figures rest on them:
 - the bank's SRAM cycle as the specification derives it in section Timing per
   stage (a 218 ps read taken as 240 ps),
 - every setup figure at SS and hold figure at FF of either level, among them
-  the bank's -15.9 ps and hold met at every corner (E4), the top's -77.7 ps
-  and -22.7 ps (R5), and the flat timing of R5 with E4.
+  the bank's -15.9 ps and hold met at every corner (E4), the top's -22.1 ps
+  and -0.5 ps (R7), and the flat timing of R7 with E4.
 
 The bank's timing views do not rest on them, because their arcs start and end
 at registers next to the pins and pass through no SRAM.
@@ -390,26 +390,30 @@ Open misses
      - no passing run of its own, so the top's levels check stays open
      - B17e
    * - top setup
-     - -77.7 ps at SS on 68 endpoints: the stage-1 gate enable from
-       ``pbw_in_side[0]``, the walker's step-gate enables after the trie
-       macros' read data, and the reset bypass from ``scan_mode``
-     - R5
+     - -22.1 ps at SS on 15 endpoints, the walker's request choice after the
+       miss slots' stored keys (``u_walker.request_on[2]_reg``)
+     - R7
    * - top hold
-     - -22.7 ps at SS on 17 stage-1 data inputs, where one branch of the
-       stage-1 gated tree comes about 80 ps late at FF
-     - R5
+     - -0.5 ps at FF on 3 pass-through data inputs (``pbw_in_data[443]``)
+     - R7
    * - top clocks
-     - port register skew 62.3 ps (``core_clk``) and 57.2 ps (``pb_clk``)
-       at SS, clock pin slew 75.7 ps at TT on 11 pins
-     - R5
+     - port register skew 57.5 ps (``core_clk``) and 68.3 ps (``pb_clk``)
+       at SS, clock pin slew 76.0 ps at TT on 8 pins
+     - R7
    * - top electrical
-     - 17 pass-through input wires over 320 ps at SS, the worst 537 ps at
-       ``pbw_in_data_89__buffer/A``, from pins along the west edge up to
+     - 9 pass-through input wires over 320 ps at SS, the worst 392.2 ps at
+       ``pbw_in_data_328__buffer/A``, from pins along the west edge up to
        81 um from the channel
-     - R5
+     - R7
    * - across the boundary
-     - flat func setup -8.8 ps at SS (``u_bank1/req_hold_reg`` to a crossbar
-       gate enable) and hold -2.4 ps at FF (``bank_req_tag[53]_reg`` to
-       ``u_bank3``); the banks' registers are +25.1 to +36.2 ps from the mean
-       of the top's, within 41.7 ps
-     - R5 with E4
+     - flat func setup +21.6 ps at SS and hold -2.4 ps at FF
+       (``u_bank1/u_miss.miss_key[10]_reg`` into the walker's miss slots);
+       the banks' registers are -0.4 to +4.1 ps from the mean of the top's,
+       within 41.7 ps
+     - R7 with E4
+   * - final bank
+     - the tree stage completes (setup -15.2 ps, hold -8.1 ps on the
+       placement estimate), but global route does not converge: the waiter
+       slots' corner has no room for the hold buffers of the shifts between
+       the slots' gated trees
+     - F8
