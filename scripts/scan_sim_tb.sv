@@ -32,12 +32,6 @@ module scan_sim_tb;
   realtime enable_settle = 1.0e6;
   real     enable_lead;
 
-  always @(posedge clock) begin
-    if ($realtime - enable_change < enable_settle) begin
-      enable_settle = $realtime - enable_change;
-    end
-  end
-
   // TEST MODE SETTLING
   // The crossings through scan_mode are bounded by four core_clk periods, so scan_mode must
   // also change at least 3.332 ns ahead of the next rising edge. It rises once, before the
@@ -48,9 +42,8 @@ module scan_sim_tb;
   real     mode_strobe_lag;
 
   always @(posedge clock) begin
-    if ($realtime - mode_change < mode_settle) begin
-      mode_settle = $realtime - mode_change;
-    end
+    if ($realtime - enable_change < enable_settle) enable_settle = $realtime - enable_change;
+    if ($realtime - mode_change < mode_settle) mode_settle = $realtime - mode_change;
   end
 
   initial begin

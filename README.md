@@ -49,13 +49,15 @@ input's buffer, and the clock gates fed from the register tree's trunks so that 
 gates and registers share a clock path (T9), the route ended clean in 29 minutes and the ECO
 stage on the extracted routing gave R7. Its whole sign-off run passes 25 checks, DRC, LVS,
 equivalence, the RTL match, gate-level simulation, mutants, power (69.9 mW at TT) and IR drop
-with the bumps (VDD 2.28%, VSS 1.88%, bound 2.5%) among them. Slack (setup -22.1 ps at SS on 15 endpoints, hold -0.5 ps at FF on 3), clocks (port
-register skew 57.5 ps on core_clk and 68.3 ps on pb_clk, clock pin slew 76.0 ps on 8 pins),
-electrical (9 pass-through input wires over the slew limit) and levels (the bank has no
-passing run) stay open in `signoff/pending` (SIGNOFF OPEN, `runs/signoff.csv`). R6, the same
-flow without the gate feeds, read setup -61.5 ps with hold, clock pin slew and pb_clk's skew
-met. Flat timing of both levels agrees with sign-off (R7: func setup -22.1 ps, hold -2.4 ps
-at FF), and the banks' registers sit within 4.1 ps of the top's mean.
+with the bumps (VDD 2.28%, VSS 1.88%, bound 2.5%) among them. Slack (setup -22.1 ps at SS
+on 15 endpoints, hold -0.5 ps at FF on 3), clocks (port register skew 57.5 ps on core_clk
+and 68.3 ps on pb_clk, clock pin slew 76.0 ps on 8 pins), electrical (9 pass-through input
+wires over the slew limit) and levels (the bank has no passing run) stay open in `signoff/pending` (SIGNOFF OPEN, `runs/signoff.csv`). R6, without
+the stage-1 gate's move and the gate feeds, read setup -61.5 ps with hold, clock pin slew and
+pb_clk's skew met. Flat timing of both levels reads R7's func setup as sign-off does
+(-22.1 ps) and hold -2.4 ps at FF on paths from the banks into the walker's miss slots, which
+the top's sign-off times against the banks' views, and the banks' registers sit within 4.1 ps
+of the top's mean.
 
 | target | bound | measured | run |
 |---|---|---|---|
