@@ -748,6 +748,17 @@ The pictures and report excerpts here are copied from the build by ``make record
      - 59,917 cells placed
      - 93ad86f
      - :doc:`top_backend`
+   * - T10
+     - rc_top, T9's placement, gate feeds set again by the gates' flops
+     - tree (stopped at global route, not kept)
+     - -25.3 after the tree
+     - -404.3 after the tree
+     - -4.6 after the tree, 4,915 hold buffers
+     -
+     -
+     - T7's placement
+     - ccffe61
+     - :doc:`top_backend`
    * - F3
      - rc_bank, final revision, flow of 09bb395
      - clock tree (stopped in hold repair, RSZ-0060)

@@ -132,9 +132,10 @@ of the top's mean.
   its enable meets setup (R6: -61.5 ps). Opening the step gates on every decoded read (T6)
   moved the miss onto 756 step registers and was taken back.
 - Clocks at the top (R7): port register skew 57.5 ps on core_clk and 68.3 ps on pb_clk, clock
-  pin slew 76.0 ps on 8 pins at TT. Each feed is set by its gate's clock pin, so the fed
-  gates' flops come up to 35 ps after the other registers. Setting the feeds by the flops is
-  the next change. R6, without feeds, met the slew and pb_clk's skew and read 56.3 ps on
+  pin slew 76.0 ps on 8 pins at TT. The fed gates' flops come up to 35 ps after the other
+  registers: the latest fed gates have a single delay stage, and the feed's first buffer and
+  its wire from the trunk make them late, so they need an earlier trunk (setting the feeds by
+  the gates' flops instead, T10, left the late end as it was and cost hold). R6, without feeds, met the slew and pb_clk's skew and read 56.3 ps on
   core_clk. In the functional constraints `scan_en` reaches every flop, so every register
   counts as a port register.
 - Pass-through input wires over the slew limit (9 pins at SS, up to 392.2 ps, R7; R6: 8 and
