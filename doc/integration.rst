@@ -194,7 +194,11 @@ chains after global placement. It orders the scan flops of each clock along a
 serpentine and cuts them into runs of equal length, so the chains of one clock
 differ by at most one flop. The stitching prints every chain's length in the
 placement log and lists its members in the placement stage's chain report, but
-no run record holds those lengths yet, so we give none here. ``scan_en`` also
+no run record holds those lengths yet, so we give none here. In the final
+revision's bank the tree stage stitches the chains again before hold repair,
+along the clock tree: the flops of one leaf in a row and the leaves of one
+clock gate together, with the same heads, tails and lengths. Its chain report
+then replaces the placement's. ``scan_en`` also
 opens every clock gate, and it reaches the bank flops unregistered, so that the
 banks shift in the same cycle as the top.
 

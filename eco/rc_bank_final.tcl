@@ -10,3 +10,22 @@ set fence_clock_trunk 0
 # shift paths took hold repair past the resizer's default bound of 20% of the cells.
 set hold_buffer_percent 25
 set improve_after_hold 1
+# The same shifts are stitched again along the tree before hold repair, so that each runs within
+# one slot's gated tree (F10: 1,636 hold buffers).
+set scan_order_by_tree 1
+
+# The miss entries' result registers spread over some 40 um below each leaf, and 283 clock pins
+# came over the slew limit (F10). Each leaf over it gets a driver for each group of its flops.
+set skew_drive_buffer BUFx8_ASAP7_75t_L
+set skew_leaf_size 16
+set skew_leaf_extent 30                 ;# um, half perimeter of a group's box
+
+# ROUTING
+# Global route left about 1,600 overflow after five extra iterations (F10) in the band between
+# the tag pairs' pin gaps and over the north-east tag macro, and did not converge in 100. The
+# rest goes to the detailed router. The macro clock wires keep the default width, because the
+# router drops a wide net's rule one net at a time, each time starting its iterations again
+# (F11), and the north wires run up the congested pin gaps.
+set grt_allow_congestion 1
+set congestion_iterations 50
+unset macro_clock_width

@@ -998,7 +998,7 @@ if {[info exists skew_drive_buffer]} {
         set slew_max [expr {max($slew_max, [get_property $pin slew_max])}]
       }
       if {$slew_max <= $clock_slew_limit} continue
-      delay_chain slew_leaf_$index $net $sinks 0 $skew_delay_buffer $skew_drive_buffer \
+      delay_chain slew_leaf_$index $net $sinks 0 "" $skew_drive_buffer \
         $skew_leaf_size $skew_leaf_extent
       incr index
     }
@@ -1120,6 +1120,27 @@ if {[llength $block_clocks] > 0} {
 }
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
+
+# SCAN ORDER BY TREE
+# Placement orders the chains by place alone, so in the final bank a shift ran from each waiter
+# slot's flow hash to the same bit of the next slot, between two gated trees, and hold repair
+# put 7,794 buffers into the slots' corner (F8). Where the settings ask for it, the chains are
+# stitched again along the tree before hold repair, and buffers left driving nothing go.
+if {[info exists scan_order_by_tree] && $scan_order_by_tree} {
+  if {![info exists scan_chains]} {
+    set scan_chains [lmap head $scan_in_ports tail $scan_out_ports {list $clock_port $head $tail}]
+  }
+  set cells [llength [$block getInsts]]
+  set names [lmap net [scan_restitch $scan_chains $scan_band $clock_gate_masters $build_dir/reports/scan_chains.txt] {$net getName}]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      prune_dead $net
+    }
+  }
+  puts "scan: [expr {$cells - [llength [$block getInsts]]}] buffers removed after the restitch"
+  estimate_parasitics -placement
+}
 
 # REPAIR
 repair_design -slew_margin 10 -cap_margin 10

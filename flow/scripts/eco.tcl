@@ -60,8 +60,16 @@ foreach inst [$block getInsts] {
 }
 repair_design -slew_margin 10 -cap_margin 10
 # Rebuffering on the extracted parasitics stopped the resizer (signal 11 in makeBufferedNet),
-# so setup is repaired by sizing and pin swaps.
-repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -repair_tns 100 -max_passes 5
+# so setup is repaired by sizing and pin swaps. The sizing may take SLVT cells, as placement's
+# setup repair does: with LVT alone, R7's walker paths kept -22.8 ps after 43 upsizes.
+# A resized cell's nets are timed on the global route's estimate from then on, which reads
+# faster than their extraction, so the settings can give the repair a margin (R8: +0.0 ps
+# here and -22.5 ps extracted after the final stage, E6: +1.8 and -5.7 ps).
+set setup_options [expr {[info exists eco_setup_margin] ? [list -setup_margin $eco_setup_margin] : {}}]
+unset_dont_use $repair_timing_flavors
+repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -repair_tns 100 -max_passes 5 \
+  {*}$setup_options
+set_dont_use $repair_timing_flavors
 set hold_options [expr {[info exists hold_buffer_percent] ? [list -max_buffer_percent $hold_buffer_percent] : {}}]
 if {[info exists hold_skipped_blocks]} {
   set skipped_pins [get_pins -quiet [lmap cell [get_cells -quiet -filter "ref_name =~ $hold_skipped_blocks" *] {
@@ -173,7 +181,8 @@ foreach inst [$block getInsts] {
     incr rerouted
   }
 }
-global_route -end_incremental
+set congestion_options [expr {[info exists grt_allow_congestion] && $grt_allow_congestion ? "-allow_congestion" : ""}]
+global_route -end_incremental {*}$congestion_options
 
 # Nets on the cells beside a changed cell, in its row and the rows above and below, lose their
 # wires too, once the global router has routed the changed nets: a net that loses its wires

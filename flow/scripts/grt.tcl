@@ -30,12 +30,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $repair_dont_use
 
 # GLOBAL ROUTE
-# The router stops with an error while any overflow remains, and so does this stage.
+# The router stops with an error while any overflow remains, and so does this stage. Where the
+# settings allow congestion, the overflow left after the iterations goes to the detailed router,
+# and the congestion report and the log's final table give its size and place.
 dict for {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+set congestion_options [expr {[info exists grt_allow_congestion] && $grt_allow_congestion ? "-allow_congestion" : ""}]
 pin_access
-global_route -congestion_iterations $congestion_iterations \
+global_route -congestion_iterations $congestion_iterations {*}$congestion_options \
   -congestion_report_file $build_dir/reports/5_grt_congestion.rpt -verbose
 set report $build_dir/reports/5_grt
 estimate_parasitics -global_routing
@@ -82,7 +85,7 @@ if {[info exists tag_master]} {
   fence_macro_buffers $tag_master
 }
 detailed_placement {*}$legalize_options
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_grt_incremental.rpt
+global_route -end_incremental {*}$congestion_options -congestion_report_file $build_dir/reports/5_grt_incremental.rpt
 
 # SETUP AFTER HOLD
 # Where the settings ask for it, setup is repaired once more on the legalized cells, because
@@ -97,7 +100,7 @@ if {[info exists grt_setup_after_hold] && $grt_setup_after_hold} {
     fence_macro_buffers $tag_master
   }
   detailed_placement {*}$legalize_options
-  global_route -end_incremental -congestion_report_file $build_dir/reports/5_grt_setup.rpt
+  global_route -end_incremental {*}$congestion_options -congestion_report_file $build_dir/reports/5_grt_setup.rpt
 }
 
 # ANTENNAS

@@ -108,6 +108,163 @@ proc scan_stitch {scan_masters chains band report} {
   close $handle
 }
 
+# RESTITCH
+# Once a clock's tree is built, its chains can be stitched again by tree: the flops of one leaf
+# net in a row, the leaves below one clock gate together, and gates, leaves and flops each in
+# serpentine order of their centres. The chains keep their heads and tails. Returns the nets
+# that lost a scan load, whose buffers may now drive nothing.
+proc serpentine {items band} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set band_dbu [expr {int($band * $dbu)}]
+  set keyed {}
+  foreach item $items {
+    lassign $item name x y
+    set row [expr {$y / $band_dbu}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $name]
+  }
+  set keyed [lsort -integer -index 1 [lsort -dictionary -index 2 $keyed]]
+  return [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 2}]
+}
+
+proc centre {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set count [llength $insts]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# The clock gate above a clock net, or root for a net that the port's tree drives
+proc clock_gate_above {net gate_masters} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return root
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] in $gate_masters} {
+      return [$inst getName]
+    }
+    set input "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input $iterm
+      }
+    }
+    if {$input eq "NULL"} {
+      return root
+    }
+    set net [$input getNet]
+  }
+}
+
+# Walk back from a chain's tail through buffers that feed nothing else, to the pin that sits on
+# the last flop's output net.
+proc scan_tail_load {name} {
+  if {[string first / $name] >= 0} {
+    set load [sta::sta_to_db_pin [get_pins $name]]
+  } else {
+    set load [sta::sta_to_db_port [get_ports $name]]
+  }
+  while {1} {
+    set net [$load getNet]
+    set driver [$net getFirstOutput]
+    set others [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 2}]
+    if {$driver eq "NULL" || $others > 0 || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $load
+    }
+    set load [[$driver getInst] findITerm A]
+  }
+}
+
+proc scan_restitch {chains band gate_masters report} {
+  set block [ord::get_db_block]
+  set touched {}
+  set lines {}
+  foreach clock [lsort -unique [lmap chain $chains {lindex $chain 0}]] {
+    if {$clock eq ""} continue
+    set own [lmap chain [lsearch -all -inline -index 0 -exact $chains $clock] {lsearch -exact $chains $chain}]
+
+    # Heads and tails before anything moves
+    set heads [dict create]
+    set tails [dict create]
+    foreach index $own {
+      lassign [lindex $chains $index] - head tail
+      if {[string first / $head] < 0} {
+        dict set heads $index [$block findNet "scan_head_$index"]
+      } else {
+        dict set heads $index [scan_head_net $head]
+      }
+      dict set tails $index [scan_tail_load $tail]
+    }
+    set flops {}
+    foreach cell [all_registers -clock $clock -cells] {
+      set inst [sta::sta_to_db_inst $cell]
+      if {[$inst findITerm SI] ne "NULL"} {
+        lappend flops $inst
+      }
+    }
+
+    # Flops by leaf net and leaves by gate, all keyed by name so that ties sort alike in every run
+    set leaves [dict create]
+    foreach inst $flops {
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set gates [dict create]
+    dict for {name insts} $leaves {
+      dict lappend gates [clock_gate_above [$block findNet $name] $gate_masters] $name
+    }
+    set gate_items {}
+    dict for {gate names} $gates {
+      set insts [concat {*}[lmap name $names {dict get $leaves $name}]]
+      lappend gate_items [list $gate {*}[centre $insts]]
+    }
+    set order {}
+    foreach gate [serpentine $gate_items [expr {4 * $band}]] {
+      set leaf_items [lmap name [dict get $gates $gate] {list $name {*}[centre [dict get $leaves $name]]}]
+      foreach name [serpentine $leaf_items [expr {2 * $band}]] {
+        set flop_items [lmap inst [dict get $leaves $name] {list [$inst getName] {*}[centre [list $inst]]}]
+        lappend order {*}[lmap flop [serpentine $flop_items $band] {$block findInst $flop}]
+      }
+    }
+    puts "scan: [llength $flops] flops on $clock restitched over [dict size $leaves] leaves below [dict size $gates] gates"
+
+    foreach inst $order {
+      set si [$inst findITerm SI]
+      lappend touched [$si getNet]
+      $si disconnect
+    }
+    set start 0
+    set position 0
+    set total [llength $order]
+    set count [llength $own]
+    foreach index $own {
+      set length [expr {$total / $count + ($position < $total % $count)}]
+      incr position
+      set net [dict get $heads $index]
+      foreach inst [lrange $order $start [expr {$start + $length - 1}]] {
+        [$inst findITerm SI] connect $net
+        set net [[$inst findITerm QN] getNet]
+        lappend lines "$index [$inst getName]"
+      }
+      incr start $length
+      set tail [dict get $tails $index]
+      lappend touched [$tail getNet]
+      $tail disconnect
+      $tail connect $net
+    }
+  }
+
+  set handle [open $report w]
+  puts $handle [join $lines \n]
+  close $handle
+  return [lsort -unique $touched]
+}
+
 # A buffer beside a port between two nets, so that the chain meets no port directly: scan
 # ports that the logic does not read get no buffer from buffer_ports, and a tail port whose tie
 # had no buffer would otherwise sit on the last flop's output net.

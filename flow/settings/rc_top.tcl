@@ -208,6 +208,7 @@ set skew_leaf_extent 40                     ;# um, half perimeter of their box
 # so that the derates of the shared part cancel on paths between gates and registers.
 set gate_feed_reach 60.0                    ;# um from the gate to the trunk's driver
 set hold_margin 5                      ;# ps over the SDC's uncertainty
+set eco_setup_margin 25                 ;# ps, the ECO stage's setup repair
 # Hold repair stopped at its default bound of 20% of the cells (11,479 buffers, RSZ-0060) against
 # the placed bank's views, whose arcs leave out the insertion that the bank pins are balanced to.
 set hold_buffer_percent 30
