@@ -38,7 +38,7 @@ load_ff = 10
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps every flop for a scan flop and stitches the chains after global placement"
+reason = "the flow swaps every flop for a scan flop, stitches the chains after global placement and stitches them again along the clock tree before hold repair"
 
 # FROZEN BOUNDARY
 # The final bank is synthesized and placed again inside the base's outline, so only what the
