@@ -64,7 +64,7 @@ repair_design -slew_margin 10 -cap_margin 10
 # setup repair does: with LVT alone, R7's walker paths kept -22.8 ps after 43 upsizes.
 # A resized cell's nets are timed on the global route's estimate from then on, which reads
 # faster than their extraction, so the settings can give the repair a margin (R8: +0.0 ps
-# here and -22.5 ps extracted after the final stage, E6: +1.8 and -5.7 ps).
+# here and -22.5 ps after the final stage, R9 with a margin of 25 ps: +22.7 and -20.4 ps).
 set setup_options [expr {[info exists eco_setup_margin] ? [list -setup_margin $eco_setup_margin] : {}}]
 unset_dont_use $repair_timing_flavors
 repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -repair_tns 100 -max_passes 5 \

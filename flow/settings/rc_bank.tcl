@@ -130,7 +130,6 @@ set clock_slew_limit 60
 # their double spacing one net at a time, each time restarting its overflow iterations.
 set clock_ndr none
 set hold_margin 8                      ;# ps over the SDC's uncertainty, for hold read flat at the top
-set eco_setup_margin 10                 ;# ps, the ECO stage's setup repair
 
 # ROUTING
 # M2 carries the pin access of every cell beside the rails, so it keeps the most tracks free.
