@@ -849,3 +849,69 @@ The pictures and report excerpts here are copied from the build by ``make record
      - as F3
      - 1fa7431 with a scratch change of the tree stage
      - :doc:`bank_backend`
+   * - F10
+     - rc_bank, final revision, F8's placement with the chains stitched again along the tree
+     - global route (stopped after 115 extra iterations, not converged)
+     - +0.9 after the tree
+     - 0 after the tree
+     - +0.9 after the tree (1,636 hold buffers)
+     - not converged; 1,607 after five extra iterations (probe outside the flow)
+     -
+     - as F3
+     - 40f2a3e's scripts
+     - :doc:`bank_backend`
+   * - F11
+     - rc_bank, final revision, F10 with drivers on the slow leaves
+     - global route (stopped after 92 extra iterations, not converged)
+     - +1.0 after the tree
+     - 0 after the tree
+     - +3.4 after the tree (1,714 hold buffers)
+     - not converged
+     -
+     - as F3
+     - 40f2a3e's scripts
+     - :doc:`bank_backend`
+   * - E6
+     - rc_bank, B17's route through the ECO stage with SLVT in its sizing; fill, GDS, views
+     - sign-off run, recorded (SIGNOFF OPEN: 26 checks pass; slack and clocks open)
+     - -74.2 before the ECO, +1.8 after its repair, -5.7 after the final stage
+     - -14.0 after the final stage
+     - +0.7 after the final stage (1,363 hold buffers in the ECO)
+     - none
+     - 0 after the ECO's route
+     - as E4
+     - 7cf33d7
+     - :doc:`bank_backend`
+   * - E7
+     - rc_bank, E6 with a 10 ps setup margin in the ECO's repair
+     - final stage (not kept)
+     - +10.9 after the ECO's repair, -17.0 after the final stage
+     - -35.7 after the final stage
+     - +0.5 after the final stage
+     - none
+     -
+     - as E4
+     - 40f2a3e
+     - :doc:`bank_backend`
+   * - R8
+     - rc_top, T9's route through the ECO stage with SLVT in its sizing, against E6's views
+     - final stage (sign-off stopped, superseded by R9)
+     - -47.5 before the ECO, +0.0 after its repair, -22.5 after the final stage
+     - -165.9 after the final stage
+     - +0.4 after the final stage (50 hold buffers in the ECO)
+     - as T9
+     - 0 after the ECO's route
+     - as R7
+     - 40f2a3e without the setup margin
+     - :doc:`top_backend`
+   * - R9
+     - rc_top, R8 with a 25 ps setup margin in the ECO's repair
+     - whole sign-off run, SIGNOFF OPEN (``runs/signoff.csv``)
+     - +22.7 after the ECO's repair; sign-off -20.4 (15 endpoints)
+     - -98.8 after the final stage
+     - sign-off -0.4 at FF (3 endpoints), 51 hold buffers in the ECO
+     - as T9
+     - 0 after the ECO's route
+     - as R7 (492 cells resized in the ECO, 468 of them to SLVT)
+     - 7cf33d7
+     - :doc:`top_backend`

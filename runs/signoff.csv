@@ -1,23 +1,24 @@
 name,figure,value
-rc_bank,bench_cycles,13626
-rc_bank,bench_hit_latency_max,8
+rc_bank,bench_cycles,14449
+rc_bank,bench_hit_latency_max,9
 rc_bank,bench_lookups_per_cycle,2
-rc_bank,bench_lookups_per_cycle_random,1.999
-rc_bank,bench_walks_per_cycle,0.7006
+rc_bank,bench_lookups_per_cycle_random,1.9985
+rc_bank,bench_on_time_hit_latency_max,9
+rc_bank,bench_walks_per_cycle,0.7243
 rc_bank,bench_walks_per_cycle_deep,0.5044
-rc_bank,cell_area_um2,4772.63
+rc_bank,cell_area_um2,4772.69
 rc_bank,core_area_um2,13885.7
 rc_bank,die_area_um2,14148
 rc_bank,excepted_endpoints,11180
 rc_bank,exceptions,3
-rc_bank,hold_slack_ns,0.000943
+rc_bank,hold_slack_ns,0.000728
 rc_bank,multicycles,7
 rc_bank,period_ns,0.833
-rc_bank,power_mw,39.8377
-rc_bank,setup_slack_ns,-0.015893
+rc_bank,power_mw,39.7888
+rc_bank,setup_slack_ns,-0.005677
 rc_bank,synth_cells,22929
 rc_bank,timed_endpoints,28610
-rc_bank,wire_length_um,245491
+rc_bank,wire_length_um,245480
 rc_top,bench_cycles,14449
 rc_top,bench_hit_latency_max,9
 rc_top,bench_lookups_per_cycle,2
@@ -25,17 +26,17 @@ rc_top,bench_lookups_per_cycle_random,1.9985
 rc_top,bench_on_time_hit_latency_max,9
 rc_top,bench_walks_per_cycle,0.7243
 rc_top,bench_walks_per_cycle_deep,0.5044
-rc_top,cell_area_um2,9768.95
+rc_top,cell_area_um2,9768.21
 rc_top,core_area_um2,99580.5
 rc_top,die_area_um2,100962
 rc_top,excepted_endpoints,46704
 rc_top,exceptions,20
-rc_top,hold_slack_ns,-0.000525
+rc_top,hold_slack_ns,-0.000404
 rc_top,max_delays_ns,7.165
 rc_top,multicycles,7
 rc_top,period_ns,0.833
-rc_top,power_mw,69.89
-rc_top,setup_slack_ns,-0.022058
+rc_top,power_mw,69.914
+rc_top,setup_slack_ns,-0.020403
 rc_top,synth_cells,42255
 rc_top,timed_endpoints,61330
-rc_top,wire_length_um,865136
+rc_top,wire_length_um,864851

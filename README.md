@@ -23,7 +23,7 @@ The top level after placement (run P11, before the outline grew to 365.5 um): ba
 <img src="runs/rc_top_route.png" width="480" alt="rc_top after detailed route and fill:
 the pass-through wires cross the four banks on M6 and M7">
 
-The top level after its detailed route, ECO stage and fill (run R7), supplies hidden.
+The top level after its detailed route, ECO stage and fill (run R9), supplies hidden.
 
 ## Status
 
@@ -31,13 +31,13 @@ Not signed off. The figures below come from the runs that each row names, listed
 commits in `runs/runs.rst`.
 
 The bank is routed, repaired on its extracted parasitics by the ECO stage and routed again
-with no router violations (run E4: B17's route, commit 41675d4, through the ECO stage of
-commit c550a07). Its sign-off run passes 25 checks, DRC, LVS, equivalence, gate-level
-simulation, IR drop, power and electrical among them, with hold met. Slack (setup -15.9 ps
-at SS on 7 endpoints) and clocks (port register skew 56.1 ps against 41.7 ps, clock pin slew
-82.0 ps against 60 ps) stay open in `signoff/pending` (SIGNOFF OPEN, `runs/signoff.csv`).
-Balancing the bank's leaves as the top does (B20) cut the skew at the tree but not at global
-route, and was not kept.
+with no router violations (run E6: B17's route, commit 41675d4, through the ECO stage of
+commit 7cf33d7, whose setup repair may take SLVT). Its sign-off run passes 26 checks, DRC,
+LVS, equivalence, gate-level simulation, IR drop, power and electrical among them, with hold
+met. Slack (setup -5.7 ps at SS on 4 endpoints) and clocks (port register skew 56.4 ps against
+41.7 ps, clock pin slew 77.4 ps against 60 ps) stay open in `signoff/pending` (SIGNOFF OPEN,
+`runs/signoff.csv`; E4, with LVT sizing only, read -15.9 ps). Balancing the bank's leaves as
+the top does (B20) cut the skew at the tree but not at global route, and was not kept.
 
 The top is routed with the current RTL (a register behind each bank's result bus and an
 on-time lane rule, hit latency 9 against a bound of 10), against the routed bank's views
@@ -46,33 +46,32 @@ clock wires estimated on M3, both clocks balanced and the trees' roots without d
 spacing (T3), and its detailed route ended clean after 6 iterations (R4). With the pass-through
 input buffers spread over the region's first 64 um (T5), the stage-1 gate placed on its
 input's buffer, and the clock gates fed from the register tree's trunks so that paths between
-gates and registers share a clock path (T9), the route ended clean in 29 minutes and the ECO
-stage on the extracted routing gave R7. Its whole sign-off run passes 25 checks, DRC, LVS,
-equivalence, the RTL match, gate-level simulation, mutants, power (69.9 mW at TT) and IR drop
-with the bumps (VDD 2.28%, VSS 1.88%, bound 2.5%) among them. Slack (setup -22.1 ps at SS
-on 15 endpoints, hold -0.5 ps at FF on 3), clocks (port register skew 57.5 ps on core_clk
-and 68.3 ps on pb_clk, clock pin slew 76.0 ps on 8 pins), electrical (9 pass-through input
-wires over the slew limit) and levels (the bank has no passing run) stay open in `signoff/pending` (SIGNOFF OPEN, `runs/signoff.csv`). R6, without
-the stage-1 gate's move and the gate feeds, read setup -61.5 ps with hold, clock pin slew and
-pb_clk's skew met. Flat timing of both levels reads R7's func setup as sign-off does
-(-22.1 ps) and hold -2.4 ps at FF on paths from the banks into the walker's miss slots, which
-the top's sign-off times against the banks' views, and the banks' registers sit within 4.1 ps
-of the top's mean.
+gates and registers share a clock path (T9), the route ended clean in 29 minutes. Its ECO stage
+on the extracted routing, whose setup repair may now take SLVT with a margin of 25 ps, against
+E6's bank views, gave R9. Its whole sign-off run passes 25 checks, DRC, LVS, equivalence, the
+RTL match, gate-level simulation, mutants, power and IR drop with the bumps among them. Slack
+(setup -20.4 ps at SS on 15 endpoints, the walker's step-gate enables after the trie macros'
+read data; hold -0.4 ps at FF on 3 pass-through inputs), clocks (port register skew 58.3 ps on
+core_clk and 68.0 ps on pb_clk, clock pin slew 77.1 ps on 8 pins), electrical (10 pass-through
+input wires over the slew limit) and levels (the bank has no passing run) stay open in
+`signoff/pending` (SIGNOFF OPEN, `runs/signoff.csv`). R7, the same route through the ECO stage
+with LVT sizing only, read setup -22.1 ps and hold -0.5 ps, and R6, without the stage-1 gate's
+move and the gate feeds, read setup -61.5 ps with hold, clock pin slew and pb_clk's skew met.
 
 | target | bound | measured | run |
 |---|---|---|---|
 | `core_clk` setup at SS, placed, ideal clocks | -42 ps or better at placement, 0 at sign-off | bank -2.6 ps, top -1.9 ps (-26.0 ps after the pass-through pin change) | B10, P13, P15 (`runs/bank_backend.rst`, `runs/top_backend.rst`) |
 | `core_clk` setup and hold, bank after the clock tree | 0 ps | setup +3.3 ps at SS, hold +7.4 ps at FF | B10 |
-| final bank after the clock tree and at global route | 0 ps; no overflow | setup -15.2 ps at SS, hold -8.1 ps at FF with 7,794 hold buffers; global route not converged (stopped after 96 extra iterations) | F8 (bank back-end record) |
+| final bank after the clock tree and at global route | 0 ps; no overflow | setup +1.0 ps at SS, hold +3.4 ps at FF with 1,714 hold buffers (F8: 7,794), the chains stitched again along the tree; global route leaves 1,455 overflow after 50 extra iterations, and the detailed router given it had about 32,000 violations after four iterations | F11, F12 (bank back-end record) |
 | bank at global route | no overflow, setup nearly met | no overflow after 29 extra iterations; setup -19.3 ps after repair, hold -49.2 ps left to the ECO stage | B17 (`runs/bank_backend.rst`) |
 | top after its clock tree | 0 ps setup and hold, 42 ps skew | setup -44.3 ps, hold -5.3 ps with 6,508 hold buffers, core_clk registers 575.0 to 619.8 ps, the banks' registers +6.9 to +32.2 ps from the top's mean, clock pin slew 52.3 ps (against the routed bank's views) | T2 (`runs/top_backend.rst`) |
 | `pb_clk` skew at its registers | 50 ps | 20.1 ps after the tree (432.4 to 452.5 ps); R3 routed: port register skew 143.2 ps | T2, R3 |
 | global route overflow, top | none | none after 37 extra iterations (T3, 1,030,492 um) and 27 (T1); T2, with double-spaced roots, not converged; earlier G3 none after 20 | T3, T1, T2, G3 (`runs/top_backend.rst`) |
-| `core_clk` setup and hold, bank, extracted | 0 ps | setup -15.9 ps at SS, hold met after the ECO stage (-74.2 ps and -53.6 ps before it; B17e: -12.1 ps and -12.1 ps) | E4, B17e (`runs/bank_backend.rst`) |
+| `core_clk` setup and hold, bank, extracted | 0 ps | setup -5.7 ps at SS, hold met after the ECO stage with SLVT in its sizing (-74.2 ps and -53.6 ps before it; E4 with LVT: -15.9 ps; B17e: -12.1 ps and -12.1 ps) | E6, E4, B17e (`runs/bank_backend.rst`) |
 | detailed route, bank | no violations | none after 22 iterations, and none after the ECO stage's 35 | B17, E4 |
 | detailed route, top | no violations | none after 4 iterations (T5, T9), and none after the ECO stage's route | T9, R7 (`runs/top_backend.rst`) |
-| setup and hold, top, extracted | 0 ps | setup -22.1 ps at SS (the walker's request choice), hold -0.5 ps at FF on 3 pass-through inputs, after the ECO stage (R6 without gate feeds: -61.5 ps and met; R3: -258.4 ps and -32.6 ps) | R7 sign-off |
-| flat timing across the boundary | 0 ps | func setup +21.6 ps at SS, hold -2.4 ps at FF (`u_bank1/u_miss.miss_key[10]_reg` into the walker's miss slots); whole design -22.1 ps and -2.4 ps; shift setup passes, shift hold -0.0 ps | R7 with E4 (`make flat-timing`) |
+| setup and hold, top, extracted | 0 ps | setup -20.4 ps at SS (the walker's step-gate enables), hold -0.4 ps at FF on 3 pass-through inputs, after the ECO stage (R7 with LVT sizing: -22.1 ps and -0.5 ps; R6 without gate feeds: -61.5 ps and met; R3: -258.4 ps and -32.6 ps) | R9 sign-off |
+| flat timing across the boundary | 0 ps | func setup +29.3 ps at SS, hold -2.8 ps at FF (`u_bank1/u_miss.miss_key[10]_reg` into the walker's miss slots); whole design -20.4 ps and -2.8 ps; shift setup passes, shift hold +0.1 ps | R9 with E6 (`make flat-timing`) |
 | lookups per cycle, ports on different banks | 2.0 | 2.0000 | bench `test=workload` |
 | hit latency, uncontended | at most 10 cycles | 9, and 9 for every on-time hit of the bunched-hits case (`bench_on_time_hit_latency_max`) | bench `test=workload` |
 | lookups per cycle, random keys on a warm cache | 1.99 | 1.9985 | bench `test=workload` |
@@ -88,12 +87,12 @@ of the top's mean.
 | bank utilization outside the macros | 54% final, base about 50% | final 53.7% and 54.1% placed, base 42.2% placed and 50.0% routed | F1, F2, B10, E4 |
 | outline | about 1.3:1, frozen at RTL freeze | bank 108 x 131 um, die 365.5 x 276.2 um (100,962 um2, 1.32:1), frozen | `make floorplan-top` |
 | channels between partitions | at most 12 um | 11.99 um | `make channels` |
-| SLVT share | at most 35% | top 0.3% of 59,917 cells, bank 14 of 32,327 | R7 with E4 (`make slvt-share`) |
-| scan chains, shift and capture | every chain | all 4 bank chains and all 18 top chains pass on the routed netlists, with the scan_mode and scan_en leads asserted | R6 and R7 with E4 (`make scan-sim`) |
-| static IR drop | 0.5% bank, 2.5% top, 3% together | bank 0.32% (ideal supplies at its M5 pins); top with its bumps VDD 2.28%, VSS 1.88%; 2.60% together on VDD | E4, R7 |
-| clock skew at the bank's registers | 41.7 ps (5% of the period) | 104.8 ps at SS on the extracted bank (255.3 to 360.1 ps; B17e 96.6 ps) | E4 (`make clock-skew-bank`) |
-| clock skew across the boundary | 41.7 ps | bank registers -0.4 to +4.1 ps from the top registers' mean (R6: +25.0 to +33.8 ps); the top's own registers spread 89.3 ps on core_clk, 110.3 ps on pb_clk | R7 with E4 (`make clock-skew-top`) |
-| sign-off | SIGNOFF PASS at every level | bank: SIGNOFF OPEN, 25 checks pass, slack and clocks open; top: SIGNOFF OPEN, 25 checks pass, slack, clocks, electrical and levels open (`signoff/pending`) | E4, R7 |
+| SLVT share | at most 35% | top 1.0% of 59,919 cells, bank 0.1% of 32,332 | R9 with E6 (`make slvt-share`) |
+| scan chains, shift and capture | every chain | all 4 bank chains and all 18 top chains pass on the routed netlists, with the scan_mode and scan_en leads asserted; the final bank's 4 chains, stitched again along its tree, pass on its tree's netlist | R9 with E6 (`make scan-sim`), F11 |
+| static IR drop | 0.5% bank, 2.5% top, 3% together | bank 0.32% (ideal supplies at its M5 pins); top with its bumps VDD 2.28%, VSS 1.88%; 2.60% together on VDD | E4, R7 (R9: VDD 2.28%) |
+| clock skew at the bank's registers | 41.7 ps (5% of the period) | 106.3 ps at SS on the extracted bank (E4 104.8 ps, B17e 96.6 ps) | E6 (`make clock-skew-bank`) |
+| clock skew across the boundary | 41.7 ps | bank registers -1.2 to +3.8 ps from the top registers' mean (R6: +25.0 to +33.8 ps); the top's own registers spread 90.9 ps on core_clk, 109.8 ps on pb_clk | R9 with E6 (`make clock-skew-top`) |
+| sign-off | SIGNOFF PASS at every level | bank: SIGNOFF OPEN, 26 checks pass, slack and clocks open; top: SIGNOFF OPEN, 25 checks pass, slack, clocks, electrical and levels open (`signoff/pending`); final revision: not run, the final bank has no route | E6, R9 |
 
 ### Closed
 
@@ -105,13 +104,13 @@ of the top's mean.
 - The outline, sized for the final revision at 54% of the bank's area outside its macros.
 - The bank's global route, with the cells on the macros' nets fenced in front of them,
   its detailed route with no violations (B13, B15, B16, B17), the ECO stage's repair and
-  route on the extracted parasitics (B17, B17e, E4), GDS and timing views, and 25 of its
-  sign-off checks, hold and electrical among them (E4).
+  route on the extracted parasitics (B17, B17e, E4, E6), GDS and timing views, and 26 of its
+  sign-off checks, hold and electrical among them (E6).
 - The top with the current RTL: global route without overflow (T3, T9), detailed route
   with no violations (R4, T5, T9), the ECO stage on its extracted routing, final stage and
   GDS with the bank merged, and 25 of its sign-off checks, DRC, LVS, equivalence, mutants,
-  power and IR drop with the bumps among them (R6, R7).
-- The project's own checks on both routed levels (R7 with E4): the scan shift simulation,
+  power and IR drop with the bumps among them (R6, R7, R9).
+- The project's own checks on both routed levels (R9 with E6): the scan shift simulation,
   SLVT share, utilization, channels and the clock skew across the boundary pass; flat
   timing and the skew at each level's registers have run and fail, with the figures in the
   table.
@@ -119,47 +118,49 @@ of the top's mean.
   functional mode asserted by the scan shift simulation.
 - The DEF comparison of the final revision with the base (`make compare-def`, and its
   self-test of 16 bad cases), the integration notes, and the final revision's back-end, ECO
-  and hand-off targets (run as far as the final bank's global route, which does not converge).
+  and hand-off targets (run as far as the final bank's detailed route, which has not ended).
 
 ### Open
 
-- The top's timing after the ECO stage (R7): setup -22.1 ps on 15 endpoints, a logic path of
-  the walker's request choice after the miss slots' stored keys that the ECO stage's sizing
-  alone did not close, and hold -0.5 ps at FF on 3 pass-through inputs. R7 feeds the clock
+- The top's timing after the ECO stage (R9): setup -20.4 ps on 15 endpoints, the walker's
+  step-gate enables after the trie macros' read data (386 ps of logic and a 55 ps setup time at
+  the gate), which the ECO's sizing with SLVT takes to +22.7 ps on its estimate while the
+  extraction after the final stage reads them 20 to 43 ps slower, and hold -0.4 ps at FF on 3
+  pass-through inputs. R7, with LVT sizing only, read -22.1 ps and -0.5 ps. R7 and R9 feed the clock
   gates from the register tree's trunks (`gate_feed_reach`), which took setup from -61.5 ps
   (R6) and cut the tree's hold buffers from 6,596 to 784 (T8, T9), because paths between gates
   and registers now share a clock path. The stage-1 gate now sits on its input's buffer, and
   its enable meets setup (R6: -61.5 ps). Opening the step gates on every decoded read (T6)
   moved the miss onto 756 step registers and was taken back.
-- Clocks at the top (R7): port register skew 57.5 ps on core_clk and 68.3 ps on pb_clk, clock
-  pin slew 76.0 ps on 8 pins at TT. The fed gates' flops come up to 35 ps after the other
+- Clocks at the top (R9, T9's tree): port register skew 58.3 ps on core_clk and 68.0 ps on
+  pb_clk, clock pin slew 77.1 ps on 8 pins at TT. The fed gates' flops come up to 35 ps after the other
   registers: the latest fed gates have a single delay stage, and the feed's first buffer and
   its wire from the trunk make them late, so they need an earlier trunk (setting the feeds by
   the gates' flops instead, T10, left the late end as it was and cost hold). R6, without feeds, met the slew and pb_clk's skew and read 56.3 ps on
   core_clk. In the functional constraints `scan_en` reaches every flop, so every register
   counts as a port register.
-- Pass-through input wires over the slew limit (9 pins at SS, up to 392.2 ps, R7; R6: 8 and
+- Pass-through input wires over the slew limit (10 pins at SS, up to 391.9 ps, R9; R7: 9; R6: 8 and
   359.7 ps; R5: 17 and 537 ps). The pins lie along the whole west edge, up to 81 um from the
   channel, and the wires cross the banks to buffers that must stay in the region. The nets
   over the limit are detoured by the router. Spreading the buffers over the whole region (T4)
   lengthened most port wires, so the flow spreads them over the first 64 um (T5).
 - Repair buffers on pass-through nets that legalization moves up to 100 um from the rows
   beside the region (R5; R6: `wire30785` on the stage-1 gate enable).
-- The bank's timing after the ECO stage (E4: setup -15.9 ps, port register skew 56.1 ps,
-  clock pin slew 82.0 ps at TT). Its registers spread over 105 ps because the gated flops come
+- The bank's timing after the ECO stage (E6: setup -5.7 ps, port register skew 56.4 ps,
+  clock pin slew 77.4 ps at TT on 42 pins; E4 with LVT sizing: -15.9 ps). Its registers spread over 105 ps because the gated flops come
   late. The traced causes are the gated leaves that drive 22 flops over up to 76 um and the
   global router's detours of clock nets round the congested centre. Each stands in
   `signoff/pending`. Cloning the small gates by place (B21 to B24) cut the gated
   leaves' slew but spread the registers wider and made global route worse, so it is off.
-- The final revision's bank has no route. Its tree stage now completes (F8: setup -15.2 ps,
-  hold -8.1 ps on the estimate), after the north-east trunk buffer that the north tag macros'
-  clock had drawn into the macro column was left with its leaves (registers 236.3 to 311.1 ps
-  before repair, against 255.3 to 353.3 ps). Its global route does not converge (70,521
-  overflow after five extra iterations, against 124 for the base). The waiter slots keep their
-  flow hashes in the final revision, and their corner has no room for the 7,794 hold buffers
-  that the shifts between the slots' gated trees need, so the buffers stand far from their
-  loads and their nets carry 4.6 times the base's wire. The final bank's sign-off, GDS and
-  views have not run (`signoff/pending`, rows `rc_bank_final`).
+- The final revision's bank has no route. Its tree stage now stitches the scan chains again
+  along the clock tree before hold repair, so that shifts stay within one slot gate's tree, and
+  gives the slow leaves a driver per group: 1,714 hold buffers instead of 7,794, setup and hold
+  met on the estimate, 2 clock pins over the slew limit instead of 352 (F11). Its global route
+  still leaves 1,455 overflow after 50 extra iterations (F12; F8: 70,521 after five), in the
+  band between the tag pairs, through which every east-west net must pass because the tag
+  macros block the horizontal layers, and the detailed router given that overflow had about
+  32,000 violations after four iterations. The final bank's sign-off, GDS and views, and so the
+  final top's ECO, have not run (`signoff/pending`, rows `rc_bank_final`).
 - The bank's GDS has no passing run of its own, so the top's levels check stays open.
 - Two mutant survivors at the top with neither a case nor a proof: 9 (a clock gate's test
   enable, seen only with `scan_en` at 1) and 22 (the walker's oldest-request choice, seen
