@@ -34,7 +34,14 @@ set_wire_rc -clock -layer $clock_wire_layer
 # its old extraction: a round that put most of a register's ten loads behind a new buffer still
 # timed its output at about 20 fF, and its scan shift missed hold by 22 ps once extracted (E2).
 global_route -start_incremental
-estimate_parasitics -global_routing
+# A second ECO on a database that has been through the final stage stopped in the first slew
+# repair, where the resizer could not rebuild a net's tree from its global route (RSZ-0074,
+# R10). Where the settings ask for it, the changed nets are estimated from placement instead.
+if {[info exists eco_estimate_placement] && $eco_estimate_placement} {
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -global_routing
+}
 foreach corner [list $slow_corner $fast_corner] {
   read_spef -corner $corner $build_dir/5_route.spef
 }
