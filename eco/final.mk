@@ -170,22 +170,20 @@ handoff-bank-final: gds-bank-final views-bank-final image-bank-final
 # The final top is the base's routed top, timed and repaired against the final bank's views by
 # the base's ECO and final stages. Those scripts read their database from their settings'
 # folder, which the top's settings fix at build/rc_top, and they find the settings by DESIGN:
-# eco/rc_top_final.tcl reads the top's settings and moves the folder to TOP_DIR.
+# eco/rc_top_final.tcl reads flow/settings/rc_top_eco.tcl, which moves the folder to TOP_DIR,
+# as for the base's second round.
 FINAL_TOP := $(FINAL)/rc_top
-FINAL_TOP_START ?= $(TOP)/6_final.odb
-FINAL_TOP_START_SPEF ?= $(TOP)/6_final.spef
+FINAL_TOP_START ?= $(TOP_OUT)/6_final.odb
+FINAL_TOP_START_SPEF ?= $(TOP_OUT)/6_final.spef
 FINAL_TOP_BANK_VIEWS ?= $(FINAL_BANK_VIEWS)
 FINAL_TOP_BANK_LEF := $(FINAL_TOP_BANK_VIEWS)/rc_bank.lef
 FINAL_TOP_BANK_LIBS := $(foreach corner,$(VIEW_CORNERS),$(FINAL_TOP_BANK_VIEWS)/rc_bank_$(corner).lib)
 FINAL_TOP_BANK_GDS ?= $(FINAL_BANK)/6_final.gds
-FINAL_TOP_SETTINGS := eco/rc_top_final.tcl $(TOP_SETTINGS)
+FINAL_TOP_SETTINGS := eco/rc_top_final.tcl flow/settings/rc_top_eco.tcl $(TOP_SETTINGS)
 FINAL_TOP_ENV := DESIGN=../../eco/rc_top_final TOP_DIR=$(FINAL_TOP) NETLIST=$(TOP_NETLIST) BANK_LEF=$(FINAL_TOP_BANK_LEF) \
   $(foreach corner,$(VIEW_CORNERS),BANK_LIB_$(corner)=$(FINAL_TOP_BANK_VIEWS)/rc_bank_$(corner).lib)
 
 .PHONY: eco-top-final final-top-final gds-top-final
-
-# The base's final stage writes its extraction beside the database.
-$(TOP)/6_final.spef: $(TOP)/6_final.odb
 
 # The ECO stage reads 5_route.odb and 5_route.spef from its folder. Here they are the base's
 # final database without its fill and the base's own extraction of the same wires.
@@ -286,7 +284,7 @@ $(HANDOFF)/$(1)/rc_bank_shift_%.sdc: $(3)/rc_bank_shift_%.sdc
 	$$(handoff_copy)
 endef
 
-$(eval $(call handoff_rules,base,$(TOP),$(BANK_HANDOFF)))
+$(eval $(call handoff_rules,base,$(TOP_OUT),$(BANK_HANDOFF)))
 $(eval $(call handoff_rules,final,$(FINAL_TOP),$(FINAL_BANK_VIEWS)))
 
 .PHONY: handoff handoff-base handoff-final check-handoff-gds
@@ -301,14 +299,14 @@ handoff:
 handoff-base:
 	$(MAKE) --no-print-directory gds-bank
 	$(MAKE) --no-print-directory $(addprefix $(HANDOFF)/base/,$(HANDOFF_NAMES))
-	$(MAKE) --no-print-directory check-handoff-gds GDS_LOG=$(TOP)/logs/6_gds.log
+	$(MAKE) --no-print-directory check-handoff-gds GDS_LOG=$(TOP_OUT)/logs/6_gds.log
 
 handoff-final: $(addprefix $(HANDOFF)/final/,$(HANDOFF_NAMES))
 	$(MAKE) --no-print-directory check-handoff-gds GDS_LOG=$(FINAL_TOP)/logs/6_gds.log
 
 # The stream's log names every bank master that it left empty, whether it was allowed to or
 # not. This also catches a base top streamed in the same make as the bank's GDS.
-GDS_LOG ?= $(TOP)/logs/6_gds.log
+GDS_LOG ?= $(TOP_OUT)/logs/6_gds.log
 
 check-handoff-gds:
 	@test -f $(GDS_LOG) || { echo "FAIL $(GDS_LOG) is missing"; exit 1; }
@@ -324,7 +322,7 @@ clean::
 COMPARE_DEF := python3 scripts/compare_def.py
 COMPARE_BANK_BASE ?= $(BANK)/6_final.def
 COMPARE_BANK_FINAL ?= $(FINAL_BANK)/6_final.def
-COMPARE_TOP_BASE ?= $(TOP)/6_final.def
+COMPARE_TOP_BASE ?= $(TOP_OUT)/6_final.def
 COMPARE_TOP_FINAL ?= $(FINAL_TOP)/6_final.def
 
 .PHONY: compare-def compare-def-bank compare-def-top compare-def-selftest

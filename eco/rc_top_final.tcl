@@ -1,9 +1,2 @@
-source flow/settings/rc_top.tcl
-
-# The final top is an ECO of the base's routed top, in a folder of its own.
-set build_dir $::env(TOP_DIR)
-
-# The ECO starts from a database that has been through the final stage, where the resizer could
-# not rebuild a net's tree from its global route (RSZ-0074 in R10's first run), so its changed
-# nets are estimated from placement.
-set eco_estimate_placement 1
+# The final top is an ECO of the base's routed top, like the base's second round.
+source flow/settings/rc_top_eco.tcl

@@ -4,11 +4,13 @@
 CHECKS := $(BUILD)/checks
 OWN_STAGE ?= 6_final
 OWN_BANK_DB ?= $(BANK)/$(OWN_STAGE).odb
-OWN_TOP_DB ?= $(TOP)/$(OWN_STAGE).odb
+# The top's final stage is its second ECO round's.
+OWN_TOP_DIR ?= $(if $(filter 6_final,$(OWN_STAGE)),$(TOP_OUT),$(TOP))
+OWN_TOP_DB ?= $(OWN_TOP_DIR)/$(OWN_STAGE).odb
 OWN_BANK_NETLIST ?= $(BANK)/$(OWN_STAGE).v
-OWN_TOP_NETLIST ?= $(TOP)/$(OWN_STAGE).v
+OWN_TOP_NETLIST ?= $(OWN_TOP_DIR)/$(OWN_STAGE).v
 OWN_BANK_SPEF ?= $(BANK)/$(OWN_STAGE).spef
-OWN_TOP_SPEF ?= $(TOP)/$(OWN_STAGE).spef
+OWN_TOP_SPEF ?= $(OWN_TOP_DIR)/$(OWN_STAGE).spef
 CHECK_TCL := $(OPENROAD) -threads 1
 
 .PHONY: own-checks own-checks-selftest signoff scan-sim scan-sim-bank scan-sim-top scan-sim-selftest \

@@ -149,6 +149,49 @@ $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
 
 final-top: $(TOP)/6_final.odb
 
+# SECOND ECO ROUND
+# The first round times the nets that it changes on the global route's estimate, which reads
+# them faster than their extraction (R9: +22.7 ps on the estimate, -20.4 ps extracted). The
+# second round starts from the first round's final database without its fill and from its
+# extraction, in a folder of its own, and estimates only the nets that it changes, from
+# placement (R10). Its final database is the top's result.
+TOP_OUT := $(TOP)/round2
+TOP_ROUND2_SETTINGS := flow/settings/rc_top_eco.tcl $(TOP_SETTINGS)
+TOP_ROUND2_ENV := DESIGN=rc_top_eco TOP_DIR=$(TOP_OUT) NETLIST=$(TOP_NETLIST) BANK_LEF=$(TOP_BANK_LEF) \
+  $(foreach corner,$(VIEW_CORNERS),BANK_LIB_$(corner)=$(TOP_BANK_VIEWS)/rc_bank_$(corner).lib)
+
+.PHONY: eco2-top final2-top
+
+$(TOP)/6_final.spef: $(TOP)/6_final.odb
+
+$(TOP_OUT)/5_route.stamp: $(TOP)/6_final.odb $(TOP)/6_final.spef FORCE
+	$(call stamp,$(TOP)/6_final.odb $(TOP)/6_final.spef eco/start_top.tcl $(TOP_ROUND2_SETTINGS),TOOLS)
+
+$(TOP_OUT)/5_route.odb: $(TOP_OUT)/5_route.stamp
+	$(call run,$(TOP_ROUND2_ENV) ECO_START_DB=$(TOP)/6_final.odb $(OPENROAD) eco/start_top.tcl,$(TOP_OUT)/logs/5_start.log)
+	cp $(TOP)/6_final.spef $(TOP_OUT)/5_route.spef
+
+$(TOP_OUT)/5_route.spef: $(TOP_OUT)/5_route.odb
+
+$(TOP_OUT)/5_eco.stamp: $(TOP_OUT)/5_route.odb $(TOP_OUT)/5_route.spef FORCE
+	$(call stamp,$(TOP_OUT)/5_route.odb $(TOP_OUT)/5_route.spef $(TOP_BANK_LIBS) flow/scripts/eco.tcl \
+	  flow/scripts/fences.tcl $(TOP_ROUND2_SETTINGS) $(TOP_SDC),TOOLS)
+
+$(TOP_OUT)/5_eco.odb: $(TOP_OUT)/5_eco.stamp
+	$(call run,$(TOP_ROUND2_ENV) $(OPENROAD) flow/scripts/eco.tcl,$(TOP_OUT)/logs/5_eco.log)
+	@cat $(TOP_OUT)/reports/5_eco.summary.rpt
+
+$(TOP_OUT)/6_final.stamp: $(TOP_OUT)/5_eco.odb FORCE
+	$(call stamp,$< $(TOP_BANK_LIBS) flow/scripts/final.tcl $(TOP_ROUND2_SETTINGS) $(TOP_SDC),TOOLS)
+
+$(TOP_OUT)/6_final.odb: $(TOP_OUT)/6_final.stamp
+	$(call run,$(TOP_ROUND2_ENV) $(OPENROAD) flow/scripts/final.tcl,$(TOP_OUT)/logs/6_final.log)
+
+$(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.v $(TOP_OUT)/6_final.spef: $(TOP_OUT)/6_final.odb
+
+eco2-top: $(TOP_OUT)/5_eco.odb
+final2-top: $(TOP_OUT)/6_final.odb
+
 # TOP GDS
 # The bank's layout is merged when its GDS exists. Without it the banks stay empty cells, like
 # the SRAMs, and the stream says so in its log.
@@ -157,19 +200,19 @@ TOP_KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavor,L R SL,$(KI
   $(KIT)/lef/fakeram7_2048x39.lef $(KIT)/lef/fakeram_256x64.lef $(abspath $(TOP_BANK_LEF))
 TOP_GDS_EMPTY := $(if $(wildcard $(TOP_BANK_GDS)),fakeram.*,fakeram.*|rc_bank)
 
-$(TOP)/klayout.lyt: $(KIT)/KLayout/asap7.lyt $(TOP_BANK_LEF)
+$(TOP_OUT)/klayout.lyt: $(KIT)/KLayout/asap7.lyt $(TOP_BANK_LEF)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	  --reference-dir $(TOP) --lef-files $(TOP_KIT_LEFS)
+	  --reference-dir $(TOP_OUT) --lef-files $(TOP_KIT_LEFS)
 
-$(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP)/klayout.lyt $(wildcard $(TOP_BANK_GDS))
-	$(call run,GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)' klayout -zz -rd design_name=rc_top -rd in_def=$(TOP)/6_final.def \
+$(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.def $(TOP_OUT)/klayout.lyt $(wildcard $(TOP_BANK_GDS))
+	$(call run,GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)' klayout -zz -rd design_name=rc_top -rd in_def=$(TOP_OUT)/6_final.def \
 	  -rd in_files="$(KIT_GDS) $(wildcard $(TOP_BANK_GDS))" -rd seal_file="" -rd layer_map="" \
-	  -rd tech_file=$(TOP)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py,$(TOP)/logs/6_gds.log)
+	  -rd tech_file=$(TOP_OUT)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py,$(TOP_OUT)/logs/6_gds.log)
 
-gds-top: $(TOP)/6_final.gds
+gds-top: $(TOP_OUT)/6_final.gds
 
 # TOP FINAL PICTURE
-$(TOP)/reports/6_final.png: $(TOP)/6_final.odb
+$(TOP)/reports/6_final.png: $(TOP_OUT)/6_final.odb
 	@mkdir -p $(@D)
 	@printf '%s\n' 'read_db $<' 'gui::fit' \
 	  'gui::set_display_controls "Nets/Power" visible false' \

@@ -915,3 +915,27 @@ The pictures and report excerpts here are copied from the build by ``make record
      - as R7 (492 cells resized in the ECO, 468 of them to SLVT)
      - 7cf33d7
      - :doc:`top_backend`
+   * - F12
+     - rc_bank, final revision, F11 with the macro clock wires at default width and the
+       overflow left after 50 global route iterations passed to the detailed router
+     - detailed route (stopped after seven iterations, 20,982 violations)
+     - +1.0 after the tree, -148.4 after repair at global route
+     - -2,036.8 at global route
+     - +3.4 after the tree, -135.7 at global route (left to the ECO stage)
+     - 1,455 after 50 extra iterations
+     - 20,982 after seven iterations
+     - as F3
+     - 8595430's scripts
+     - :doc:`bank_backend`
+   * - R10
+     - rc_top, R9's final database and extraction through a second ECO round (changed nets
+       estimated from placement) and the final stage, six threads
+     - whole sign-off run on a copy of the configuration; slack open on hold alone
+     - -20.4 before the round, +25.8 after its repair; sign-off met
+     - 0 after the final stage
+     - sign-off -0.43 at FF (2 endpoints)
+     - as T9
+     - 0 after the round's route
+     - as R9 (11 cells resized in the round)
+     - 8595430's scripts, by hand
+     - :doc:`top_backend`

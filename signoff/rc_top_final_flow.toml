@@ -64,7 +64,7 @@ reason = "the flow swaps every flop for a scan flop and stitches the chains, thr
 # so the fill cells of the start are removed and others added under the same prefix. The
 # supply mesh above the signal layers stays as it was.
 [frozen]
-start = "build/rc_top/6_final.odb"
+start = "build/rc_top/round2/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 except = ["FILLER_*"]

@@ -23,7 +23,7 @@ The top level after placement (run P11, before the outline grew to 365.5 um): ba
 <img src="runs/rc_top_route.png" width="480" alt="rc_top after detailed route and fill:
 the pass-through wires cross the four banks on M6 and M7">
 
-The top level after its detailed route, ECO stage and fill (run R9), supplies hidden.
+The top level after its detailed route, two ECO rounds and fill (run R10), supplies hidden.
 
 ## Status
 
@@ -48,21 +48,22 @@ input buffers spread over the region's first 64 um (T5), the stage-1 gate placed
 input's buffer, and the clock gates fed from the register tree's trunks so that paths between
 gates and registers share a clock path (T9), the route ended clean in 29 minutes. Its ECO stage
 on the extracted routing, whose setup repair may now take SLVT with a margin of 25 ps, against
-E6's bank views, gave R9. Its whole sign-off run passes 25 checks, DRC, LVS, equivalence, the
-RTL match, gate-level simulation, mutants, power and IR drop with the bumps among them. Slack
-(setup -20.4 ps at SS on 15 endpoints, the walker's step-gate enables after the trie macros'
-read data; hold -0.4 ps at FF on 3 pass-through inputs), clocks (port register skew 58.3 ps on
+E6's bank views, gave R9 (setup -20.4 ps, whole sign-off run SIGNOFF OPEN with 25 checks
+passing). A second ECO round on R9's final database and extraction, which estimates only the
+nets that it changes, gave R10: setup met at every corner and mode. Slack stays open on hold
+alone (-0.43 ps at FF on 2 pass-through inputs), with clocks (port register skew 58.3 ps on
 core_clk and 68.0 ps on pb_clk, clock pin slew 77.1 ps on 8 pins), electrical (10 pass-through
-input wires over the slew limit) and levels (the bank has no passing run) stay open in
-`signoff/pending` (SIGNOFF OPEN, `runs/signoff.csv`). R7, the same route through the ECO stage
-with LVT sizing only, read setup -22.1 ps and hold -0.5 ps, and R6, without the stage-1 gate's
-move and the gate feeds, read setup -61.5 ps with hold, clock pin slew and pb_clk's skew met.
+input wires over the slew limit) and levels (the bank has no passing run), in
+`signoff/pending`. DRC, LVS, equivalence, the RTL match, gate-level simulation, power and IR
+drop with the bumps pass as in R9. R7, the same route through one ECO round with LVT sizing
+only, read setup -22.1 ps and hold -0.5 ps, and R6, without the stage-1 gate's move and the
+gate feeds, read setup -61.5 ps with hold, clock pin slew and pb_clk's skew met.
 
 | target | bound | measured | run |
 |---|---|---|---|
 | `core_clk` setup at SS, placed, ideal clocks | -42 ps or better at placement, 0 at sign-off | bank -2.6 ps, top -1.9 ps (-26.0 ps after the pass-through pin change) | B10, P13, P15 (`runs/bank_backend.rst`, `runs/top_backend.rst`) |
 | `core_clk` setup and hold, bank after the clock tree | 0 ps | setup +3.3 ps at SS, hold +7.4 ps at FF | B10 |
-| final bank after the clock tree and at global route | 0 ps; no overflow | setup +1.0 ps at SS, hold +3.4 ps at FF with 1,714 hold buffers (F8: 7,794), the chains stitched again along the tree; global route leaves 1,455 overflow after 50 extra iterations, and the detailed router given it had about 32,000 violations after four iterations | F11, F12 (bank back-end record) |
+| final bank after the clock tree and at global route | 0 ps; no overflow | setup +1.0 ps at SS, hold +3.4 ps at FF with 1,714 hold buffers (F8: 7,794), the chains stitched again along the tree; global route leaves 1,455 overflow after 50 extra iterations, and the detailed router given it still had 20,982 violations after seven iterations (stopped) | F11, F12 (bank back-end record) |
 | bank at global route | no overflow, setup nearly met | no overflow after 29 extra iterations; setup -19.3 ps after repair, hold -49.2 ps left to the ECO stage | B17 (`runs/bank_backend.rst`) |
 | top after its clock tree | 0 ps setup and hold, 42 ps skew | setup -44.3 ps, hold -5.3 ps with 6,508 hold buffers, core_clk registers 575.0 to 619.8 ps, the banks' registers +6.9 to +32.2 ps from the top's mean, clock pin slew 52.3 ps (against the routed bank's views) | T2 (`runs/top_backend.rst`) |
 | `pb_clk` skew at its registers | 50 ps | 20.1 ps after the tree (432.4 to 452.5 ps); R3 routed: port register skew 143.2 ps | T2, R3 |
@@ -70,7 +71,7 @@ move and the gate feeds, read setup -61.5 ps with hold, clock pin slew and pb_cl
 | `core_clk` setup and hold, bank, extracted | 0 ps | setup -5.7 ps at SS, hold met after the ECO stage with SLVT in its sizing (-74.2 ps and -53.6 ps before it; E4 with LVT: -15.9 ps; B17e: -12.1 ps and -12.1 ps) | E6, E4, B17e (`runs/bank_backend.rst`) |
 | detailed route, bank | no violations | none after 22 iterations, and none after the ECO stage's 35 | B17, E4 |
 | detailed route, top | no violations | none after 4 iterations (T5, T9), and none after the ECO stage's route | T9, R7 (`runs/top_backend.rst`) |
-| setup and hold, top, extracted | 0 ps | setup -20.4 ps at SS (the walker's step-gate enables), hold -0.4 ps at FF on 3 pass-through inputs, after the ECO stage (R7 with LVT sizing: -22.1 ps and -0.5 ps; R6 without gate feeds: -61.5 ps and met; R3: -258.4 ps and -32.6 ps) | R9 sign-off |
+| setup and hold, top, extracted | 0 ps | setup met, hold -0.43 ps at FF on 2 pass-through inputs, after the second ECO round (R9 after one round: -20.4 ps and -0.4 ps; R7 with LVT sizing: -22.1 ps and -0.5 ps; R6 without gate feeds: -61.5 ps and met; R3: -258.4 ps and -32.6 ps) | R10 sign-off |
 | flat timing across the boundary | 0 ps | func setup +29.3 ps at SS, hold -2.8 ps at FF (`u_bank1/u_miss.miss_key[10]_reg` into the walker's miss slots); whole design -20.4 ps and -2.8 ps; shift setup passes, shift hold +0.1 ps | R9 with E6 (`make flat-timing`) |
 | lookups per cycle, ports on different banks | 2.0 | 2.0000 | bench `test=workload` |
 | hit latency, uncontended | at most 10 cycles | 9, and 9 for every on-time hit of the bunched-hits case (`bench_on_time_hit_latency_max`) | bench `test=workload` |
@@ -92,7 +93,7 @@ move and the gate feeds, read setup -61.5 ps with hold, clock pin slew and pb_cl
 | static IR drop | 0.5% bank, 2.5% top, 3% together | bank 0.32% (ideal supplies at its M5 pins); top with its bumps VDD 2.28%, VSS 1.88%; 2.60% together on VDD | E4, R7 (R9: VDD 2.28%) |
 | clock skew at the bank's registers | 41.7 ps (5% of the period) | 106.3 ps at SS on the extracted bank (E4 104.8 ps, B17e 96.6 ps) | E6 (`make clock-skew-bank`) |
 | clock skew across the boundary | 41.7 ps | bank registers -1.2 to +3.8 ps from the top registers' mean (R6: +25.0 to +33.8 ps); the top's own registers spread 90.9 ps on core_clk, 109.8 ps on pb_clk | R9 with E6 (`make clock-skew-top`) |
-| sign-off | SIGNOFF PASS at every level | bank: SIGNOFF OPEN, 26 checks pass, slack and clocks open; top: SIGNOFF OPEN, 25 checks pass, slack, clocks, electrical and levels open (`signoff/pending`); final revision: not run, the final bank has no route | E6, R9 |
+| sign-off | SIGNOFF PASS at every level | bank: SIGNOFF OPEN, 26 checks pass, slack and clocks open; top: slack (hold only), clocks, electrical and levels open (`signoff/pending`), R9 SIGNOFF OPEN with 25 passing; final revision: not run, the final bank has no route | E6, R10, R9 |
 
 ### Closed
 
@@ -118,15 +119,16 @@ move and the gate feeds, read setup -61.5 ps with hold, clock pin slew and pb_cl
   functional mode asserted by the scan shift simulation.
 - The DEF comparison of the final revision with the base (`make compare-def`, and its
   self-test of 16 bad cases), the integration notes, and the final revision's back-end, ECO
-  and hand-off targets (run as far as the final bank's detailed route, which has not ended).
+  and hand-off targets (run as far as the final bank's detailed route, which was stopped).
 
 ### Open
 
-- The top's timing after the ECO stage (R9): setup -20.4 ps on 15 endpoints, the walker's
-  step-gate enables after the trie macros' read data (386 ps of logic and a 55 ps setup time at
-  the gate), which the ECO's sizing with SLVT takes to +22.7 ps on its estimate while the
-  extraction after the final stage reads them 20 to 43 ps slower, and hold -0.4 ps at FF on 3
-  pass-through inputs. R7, with LVT sizing only, read -22.1 ps and -0.5 ps. R7 and R9 feed the clock
+- The top's hold after the second ECO round (R10): -0.43 ps at FF on 2 pass-through inputs,
+  where the flow reads +5.0 ps because sign-off's input delay counts from another register near
+  the mean arrival. Setup is met. One round (R9) left -20.4 ps on the walker's step-gate
+  enables, because the ECO's repair times the nets that it changes on the global route's
+  estimate, which reads them faster than their extraction. R7 with LVT sizing only read
+  -22.1 ps and -0.5 ps. R7 to R10 feed the clock
   gates from the register tree's trunks (`gate_feed_reach`), which took setup from -61.5 ps
   (R6) and cut the tree's hold buffers from 6,596 to 784 (T8, T9), because paths between gates
   and registers now share a clock path. The stage-1 gate now sits on its input's buffer, and
@@ -158,8 +160,8 @@ move and the gate feeds, read setup -61.5 ps with hold, clock pin slew and pb_cl
   met on the estimate, 2 clock pins over the slew limit instead of 352 (F11). Its global route
   still leaves 1,455 overflow after 50 extra iterations (F12; F8: 70,521 after five), in the
   band between the tag pairs, through which every east-west net must pass because the tag
-  macros block the horizontal layers, and the detailed router given that overflow had about
-  32,000 violations after four iterations. The final bank's sign-off, GDS and views, and so the
+  macros block the horizontal layers, and the detailed router given that overflow still had
+  20,982 violations after seven iterations, when it was stopped. The final bank's sign-off, GDS and views, and so the
   final top's ECO, have not run (`signoff/pending`, rows `rc_bank_final`).
 - The bank's GDS has no passing run of its own, so the top's levels check stays open.
 - Two mutant survivors at the top with neither a case nor a proof: 9 (a clock gate's test
@@ -186,6 +188,7 @@ move and the gate feeds, read setup -61.5 ps with hold, clock pin slew and pb_cl
 | `make bench-final coverage-final mutants-final` | the same checks and sign-off's coverage and mutants on the final revision, with its bench from `eco/final_tb.patch` |
 | `make model` | the Murphi models (about three minutes, outside CI) |
 | `make cts-bank grt-bank route-bank eco-bank final-bank handoff-bank` | the bank's back end (the ECO stage repairs on the extracted routing), GDS and hand-off views |
+| `make eco-top final-top eco2-top final2-top gds-top` | the top's two ECO rounds on its extracted routing, its final database in `build/rc_top/round2/`, and its GDS with the bank merged |
 | `make coverage mutants` | sign-off's coverage and mutant checks at both levels |
 | `make xcheck xcheck-selftest` | the four-state reset simulation in Icarus, and its cases that must fail |
 | `make survivor-proofs survivor-proofs-selftest` | proofs that two surviving mutants change no output the next unit reads, and their cases that must fail |
