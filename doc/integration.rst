@@ -203,8 +203,8 @@ opens every clock gate, and it reaches the bank flops unregistered, so that the
 banks shift in the same cycle as the top.
 
 The scan shift simulation (``make scan-sim``) passes shift and capture on all
-4 bank chains and all 18 top chains of the routed netlists (R7 with E4's
-bank, 57 items), and on all 4 chains of E4's bank (15 items).
+4 bank chains and all 18 top chains of the routed netlists (R9 with E6's
+bank, 57 items), and on all 4 chains of E6's bank (15 items).
 
 Pins
 ====
@@ -276,12 +276,12 @@ their drops add.
      - 0.5%
      - 0.32%, with ideal supplies at its M5 pins (power 39.8 mW on the
        workload)
-     - E4
+     - E4, E6 (39.8 mW)
    * - ``rc_top``
      - 2.5%
      - VDD 2.28%, VSS 1.88%, fed at its bumps (power 69.9 mW on the workload),
        2.60% on VDD with the bank's
-     - R7
+     - R7, R9 (VDD 2.28%, 69.9 mW)
 
 The sign-off configurations give the SRAM power per macro as the
 specification assumes it (3 mW per 256x64, 5 mW per 256x128 and 6 mW per
@@ -332,16 +332,16 @@ files exist yet.
    * - bank abstract (``rc_bank.lef``), netlist without fill and taps
        (``rc_bank.v``), timing model and parasitics per corner
        (``rc_bank_SS.lib`` and ``rc_bank_SS.spef``, TT and FF alike)
-     - from E4's database
+     - from E6's database
      - not built
    * - bank constraints per mode, func and shift
      - only the func copy of the views, written once per corner
      - not built
    * - bank GDS, the SRAMs as empty cells
-     - E4
+     - E6
      - not built
    * - top GDS with the bank's layout merged, DEF, netlist and SPEF
-     - R7, with E4's bank
+     - R10, with E6's bank
      - not built
    * - top constraints per mode, func and shift
      - the project's constraints
@@ -361,8 +361,8 @@ view plus or minus 10% at SS and FF alike. These figures rest on them:
 - the bank's SRAM cycle as the specification derives it in section Timing per
   stage (a 218 ps read taken as 240 ps),
 - every setup figure at SS and hold figure at FF of either level, among them
-  the bank's -15.9 ps and hold met at every corner (E4), the top's -22.1 ps
-  and -0.5 ps (R7), and the flat timing of R7 with E4.
+  the bank's -5.7 ps and hold met at every corner (E6), the top's setup met
+  and hold -0.43 ps (R10), and the flat timing of R9 with E6.
 
 The bank's timing views do not rest on them, because their arcs start and end
 at registers next to the pins and pass through no SRAM.
@@ -382,42 +382,40 @@ Open misses
      - figure
      - run
    * - bank setup
-     - -15.9 ps at SS on 7 endpoints (``u_miss.picked_select_q[8]`` to
-       ``u_miss.miss_key[11]``), hold met
-     - E4
+     - -5.7 ps at SS on 4 endpoints (``u_scan.len_q[5]`` to
+       ``entry_covered[3]``), hold met
+     - E6
    * - bank clocks
-     - port register skew 56.1 ps at SS, 43.7 ps at TT and 43.2 ps at FF,
-       register skew 104.8 ps at SS (arrivals 255.3 to 360.1 ps), all against
-       41.7 ps, clock pin slew up to 82.0 ps at TT on 57 pins against 60 ps
-     - E4
+     - port register skew 56.4 ps at SS, 46.6 ps at TT and 46.1 ps at FF,
+       register skew 106.3 ps at SS, all against 41.7 ps, clock pin slew up to
+       77.4 ps at TT on 42 pins against 60 ps
+     - E6
    * - bank GDS
      - no passing run of its own, so the top's levels check stays open
      - B17e
-   * - top setup
-     - -22.1 ps at SS on 15 endpoints, the walker's request choice after the
-       miss slots' stored keys (``u_walker.request_on[2]_reg``)
-     - R7
    * - top hold
-     - -0.5 ps at FF on 3 pass-through data inputs (``pbw_in_data[443]``)
-     - R7
+     - -0.43 ps at FF on 2 pass-through data inputs (``pbw_in_data[196]``);
+       setup is met after the second ECO round (R9 after one: -20.4 ps)
+     - R10
    * - top clocks
-     - port register skew 57.5 ps (``core_clk``) and 68.3 ps (``pb_clk``)
-       at SS, clock pin slew 76.0 ps at TT on 8 pins
-     - R7
+     - port register skew 58.3 ps (``core_clk``) and 68.0 ps (``pb_clk``)
+       at SS, clock pin slew 77.1 ps at TT on 8 pins
+     - R9, R10
    * - top electrical
-     - 9 pass-through input wires over 320 ps at SS, the worst 392.2 ps at
+     - 10 pass-through input wires over 320 ps at SS, the worst 391.9 ps at
        ``pbw_in_data_328__buffer/A``, from pins along the west edge up to
        81 um from the channel
-     - R7
+     - R9, R10
    * - across the boundary
-     - flat func setup +21.6 ps at SS and hold -2.4 ps at FF
+     - flat func setup +29.3 ps at SS and hold -2.8 ps at FF
        (``u_bank1/u_miss.miss_key[10]_reg`` into the walker's miss slots);
-       the banks' registers are -0.4 to +4.1 ps from the mean of the top's,
+       the banks' registers are -1.2 to +3.8 ps from the mean of the top's,
        within 41.7 ps
-     - R7 with E4
+     - R9 with E6
    * - final bank
-     - the tree stage completes (setup -15.2 ps, hold -8.1 ps on the
-       placement estimate), but global route does not converge: the waiter
-       slots' corner has no room for the hold buffers of the shifts between
-       the slots' gated trees
-     - F8
+     - no route: global route leaves 1,455 overflow after 50 extra
+       iterations in the band between the tag pairs, and the detailed router
+       given it still had 20,982 violations after seven iterations; the tree
+       meets setup and hold on the estimate with the chains stitched again
+       along it
+     - F11, F12
