@@ -279,9 +279,10 @@ their drops add.
      - E4, E6 (39.8 mW)
    * - ``rc_top``
      - 2.5%
-     - VDD 2.28%, VSS 1.88%, fed at its bumps (power 69.9 mW on the workload),
-       2.60% on VDD with the bank's
-     - R7, R9 (VDD 2.28%, 69.9 mW)
+     - VDD 2.34%, VSS 2.42%, fed at its bumps, with each bank's 39.8 mW
+       counted (229.1 mW on the workload in all), 2.74% on VSS with the
+       bank's; without the banks' power VDD 2.28% and VSS 1.88% (R7, R9)
+     - R10
 
 The sign-off configurations give the SRAM power per macro as the
 specification assumes it (3 mW per 256x64, 5 mW per 256x128 and 6 mW per

@@ -930,7 +930,7 @@ The pictures and report excerpts here are copied from the build by ``make record
    * - R10
      - rc_top, R9's final database and extraction through a second ECO round (changed nets
        estimated from placement) and the final stage, six threads
-     - whole sign-off run on a copy of the configuration; slack open on hold alone
+     - whole sign-off run, SIGNOFF OPEN (``runs/signoff.csv``); slack open on hold alone
      - -20.4 before the round, +25.8 after its repair; sign-off met
      - 0 after the final stage
      - sign-off -0.43 at FF (2 endpoints)

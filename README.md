@@ -50,12 +50,16 @@ gates and registers share a clock path (T9), the route ended clean in 29 minutes
 on the extracted routing, whose setup repair may now take SLVT with a margin of 25 ps, against
 E6's bank views, gave R9 (setup -20.4 ps, whole sign-off run SIGNOFF OPEN with 25 checks
 passing). A second ECO round on R9's final database and extraction, which estimates only the
-nets that it changes, gave R10: setup met at every corner and mode. Slack stays open on hold
+nets that it changes, gave R10 (run by hand with the committed scripts; make now runs the
+same round as `eco2-top` and `final2-top`): setup met at every corner and mode, whole sign-off
+run SIGNOFF OPEN with 25 checks passing (recorded). Slack stays open on hold
 alone (-0.43 ps at FF on 2 pass-through inputs), with clocks (port register skew 58.3 ps on
 core_clk and 68.0 ps on pb_clk, clock pin slew 77.1 ps on 8 pins), electrical (10 pass-through
 input wires over the slew limit) and levels (the bank has no passing run), in
 `signoff/pending`. DRC, LVS, equivalence, the RTL match, gate-level simulation, power and IR
-drop with the bumps pass as in R9. R7, the same route through one ECO round with LVT sizing
+drop with the bumps pass. With the bank's recorded run in place, sign-off now adds each bank's
+39.8 mW to the top's power (229.1 mW in all) and its current to the IR drop (VDD 2.34%, VSS
+2.42%). R7, the same route through one ECO round with LVT sizing
 only, read setup -22.1 ps and hold -0.5 ps, and R6, without the stage-1 gate's move and the
 gate feeds, read setup -61.5 ps with hold, clock pin slew and pb_clk's skew met.
 
@@ -90,7 +94,7 @@ gate feeds, read setup -61.5 ps with hold, clock pin slew and pb_clk's skew met.
 | channels between partitions | at most 12 um | 11.99 um | `make channels` |
 | SLVT share | at most 35% | top 1.0% of 59,919 cells, bank 0.1% of 32,332 | R9 with E6 (`make slvt-share`) |
 | scan chains, shift and capture | every chain | all 4 bank chains and all 18 top chains pass on the routed netlists, with the scan_mode and scan_en leads asserted; the final bank's 4 chains, stitched again along its tree, pass on its tree's netlist | R9 with E6 (`make scan-sim`), F11 |
-| static IR drop | 0.5% bank, 2.5% top, 3% together | bank 0.32% (ideal supplies at its M5 pins); top with its bumps VDD 2.28%, VSS 1.88%; 2.60% together on VDD | E4, R7 (R9: VDD 2.28%) |
+| static IR drop | 0.5% bank, 2.5% top, 3% together | bank 0.32% (ideal supplies at its M5 pins); top with its bumps and the banks' power VDD 2.34%, VSS 2.42%; 2.74% together on VSS (R7 and R9 without the banks' power: VDD 2.28%, VSS 1.88%) | E4, R10 |
 | clock skew at the bank's registers | 41.7 ps (5% of the period) | 106.3 ps at SS on the extracted bank (E4 104.8 ps, B17e 96.6 ps) | E6 (`make clock-skew-bank`) |
 | clock skew across the boundary | 41.7 ps | bank registers -1.2 to +3.8 ps from the top registers' mean (R6: +25.0 to +33.8 ps); the top's own registers spread 90.9 ps on core_clk, 109.8 ps on pb_clk | R9 with E6 (`make clock-skew-top`) |
 | sign-off | SIGNOFF PASS at every level | bank: SIGNOFF OPEN, 26 checks pass, slack and clocks open; top: slack (hold only), clocks, electrical and levels open (`signoff/pending`), R9 SIGNOFF OPEN with 25 passing; final revision: not run, the final bank has no route | E6, R10, R9 |
