@@ -108,24 +108,7 @@ proc scan_stitch {scan_masters chains band report} {
   close $handle
 }
 
-# RESTITCH
-# Once a clock's tree is built, its chains can be stitched again by tree: the flops of one leaf
-# net in a row, the leaves below one clock gate together, and gates, leaves and flops each in
-# serpentine order of their centres. The chains keep their heads and tails. Returns the nets
-# that lost a scan load, whose buffers may now drive nothing.
-proc serpentine {items band} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set band_dbu [expr {int($band * $dbu)}]
-  set keyed {}
-  foreach item $items {
-    lassign $item name x y
-    set row [expr {$y / $band_dbu}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $name]
-  }
-  set keyed [lsort -integer -index 1 [lsort -dictionary -index 2 $keyed]]
-  return [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 2}]
-}
-
+# Centre of a group of instances
 proc centre {insts} {
   set x 0
   set y 0
@@ -181,6 +164,24 @@ proc scan_tail_load {name} {
   }
 }
 
+proc compare_names {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
+# Centre of a net's driver, or of its port
+proc net_driver_xy {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    return [centre [list [$driver getInst]]]
+  }
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# RESTITCH
+# Once a clock's tree is built, its chains can be stitched again by tree, so that each shift runs
+# between two flops below one clock gate wherever it can. The chains keep their heads and tails.
+# Returns the nets that lost a scan load, whose buffers may now drive nothing.
 proc scan_restitch {chains band gate_masters report} {
   set block [ord::get_db_block]
   set touched {}
@@ -209,29 +210,58 @@ proc scan_restitch {chains band gate_masters report} {
       }
     }
 
-    # Flops by leaf net and leaves by gate, all keyed by name so that ties sort alike in every run
-    set leaves [dict create]
-    foreach inst $flops {
-      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    # Flops by clock gate, with their leaf nets and centres, sorted by name so that ties
+    # resolve alike in every run
+    set groups [dict create]
+    set gate_of [dict create]
+    foreach inst [lsort -command compare_names $flops] {
+      set leaf [[$inst findITerm CLK] getNet]
+      set leaf_name [$leaf getName]
+      if {![dict exists $gate_of $leaf_name]} {
+        dict set gate_of $leaf_name [clock_gate_above $leaf $gate_masters]
+      }
+      lassign [centre [list $inst]] x y
+      dict lappend groups [dict get $gate_of $leaf_name] [list $inst $x $y $leaf_name]
     }
-    set gates [dict create]
-    dict for {name insts} $leaves {
-      dict lappend gates [clock_gate_above [$block findNet $name] $gate_masters] $name
-    }
-    set gate_items {}
-    dict for {gate names} $gates {
-      set insts [concat {*}[lmap name $names {dict get $leaves $name}]]
-      lappend gate_items [list $gate {*}[centre $insts]]
-    }
+
+    # The walk starts at the first chain's head. The nearest flop of any gate opens that gate,
+    # and every flop below it follows, each the nearest to the last, with a hop to another leaf
+    # counted one band longer.
+    lassign [net_driver_xy [dict get $heads [lindex $own 0]]] x y
+    set leaf_name ""
+    set penalty [expr {int($band * [$block getDbUnitsPerMicron])}]
     set order {}
-    foreach gate [serpentine $gate_items [expr {4 * $band}]] {
-      set leaf_items [lmap name [dict get $gates $gate] {list $name {*}[centre [dict get $leaves $name]]}]
-      foreach name [serpentine $leaf_items [expr {2 * $band}]] {
-        set flop_items [lmap inst [dict get $leaves $name] {list [$inst getName] {*}[centre [list $inst]]}]
-        lappend order {*}[lmap flop [serpentine $flop_items $band] {$block findInst $flop}]
+    while {[dict size $groups] > 0} {
+      set best ""
+      dict for {gate items} $groups {
+        foreach item $items {
+          set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+          if {$best eq "" || $distance < $best} {
+            set best $distance
+            set next $gate
+          }
+        }
+      }
+      set items [dict get $groups $next]
+      dict unset groups $next
+      while {[llength $items] > 0} {
+        set best ""
+        set index 0
+        foreach item $items {
+          lassign $item - item_x item_y item_leaf
+          set distance [expr {abs($item_x - $x) + abs($item_y - $y) + ($item_leaf eq $leaf_name ? 0 : $penalty)}]
+          if {$best eq "" || $distance < $best} {
+            set best $distance
+            set pick $index
+          }
+          incr index
+        }
+        lassign [lindex $items $pick] inst x y leaf_name
+        lappend order $inst
+        set items [lreplace $items $pick $pick]
       }
     }
-    puts "scan: [llength $flops] flops on $clock restitched over [dict size $leaves] leaves below [dict size $gates] gates"
+    puts "scan: [llength $flops] flops on $clock restitched over [dict size $gate_of] leaves below [llength [lsort -unique [dict values $gate_of]]] gates"
 
     foreach inst $order {
       set si [$inst findITerm SI]
