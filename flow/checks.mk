@@ -244,11 +244,12 @@ own-checks-selftest:
 	if [ -n "$$failed" ]; then echo "self-tests failed:$$failed"; exit 1; fi
 
 # SIGN-OFF
-# Both levels of the base revision are built to GDS first. Then the sign-off command judges
-# them, the bank first, and the project's own checks follow. The final revision's bank and the
-# ECO of the base top against it come next, each level judged by its own configuration. Every
-# part runs, and the target fails if any failed.
-signoff: handoff-bank gds-top
+# Both levels of the base revision are built to GDS first, and the final revision's bank beside
+# them, since it needs nothing of the base's (make -j2 builds it in parallel). Then the sign-off
+# command judges the base, the bank first, and the project's own checks follow. The ECO of the
+# base top against the final bank comes next, and each final level is judged by its own
+# configuration. Every part runs, and the target fails if any failed.
+signoff: handoff-bank gds-top handoff-bank-final
 	@failed=""; \
 	signoff run signoff/rc_bank.toml -j $(THREADS) || failed="$$failed rc_bank"; \
 	signoff run signoff/rc_top.toml -j $(THREADS) || failed="$$failed rc_top"; \
