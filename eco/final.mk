@@ -117,6 +117,7 @@ final-bank-final: $(FINAL_BANK)/6_final.odb
 
 # BANK GDS
 $(FINAL_BANK)/klayout.lyt: $(KIT)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --reference-dir $(FINAL_BANK) --lef-files $(KIT_LEFS)
 
@@ -220,6 +221,7 @@ final-top-final: $(FINAL_TOP)/6_final.odb
 FINAL_TOP_LEFS := $(filter-out $(abspath $(TOP_BANK_LEF)),$(TOP_KIT_LEFS)) $(abspath $(FINAL_TOP_BANK_LEF))
 
 $(FINAL_TOP)/klayout.lyt: $(KIT)/KLayout/asap7.lyt $(FINAL_TOP_BANK_LEF)
+	@mkdir -p $(@D)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --reference-dir $(FINAL_TOP) --lef-files $(FINAL_TOP_LEFS)
 

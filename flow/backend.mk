@@ -58,6 +58,7 @@ KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavor,L R SL,$(KIT)/l
 KIT_GDS := $(foreach flavor,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
 $(BANK)/klayout.lyt: $(KIT)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --reference-dir $(BANK) --lef-files $(KIT_LEFS)
 

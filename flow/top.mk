@@ -201,6 +201,7 @@ TOP_KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavor,L R SL,$(KI
 TOP_GDS_EMPTY := $(if $(wildcard $(TOP_BANK_GDS)),fakeram.*,fakeram.*|rc_bank)
 
 $(TOP_OUT)/klayout.lyt: $(KIT)/KLayout/asap7.lyt $(TOP_BANK_LEF)
+	@mkdir -p $(@D)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --reference-dir $(TOP_OUT) --lef-files $(TOP_KIT_LEFS)
 
