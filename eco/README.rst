@@ -42,8 +42,22 @@ bank's own:
    * - ``improve_after_hold 1``
      - detailed improvement after the tree's last legalization, with the
        tree's cells, the clock gates and the fenced cells held in place
+   * - ``scan_order_by_tree 1``
+     - the tree stage stitches the chains again before hold repair, each
+       flop followed by the nearest one below the same clock gate
+   * - ``skew_drive_buffer``, ``skew_leaf_size``, ``skew_leaf_extent``
+     - a driver for each group of flops on a leaf whose clock pins are over
+       the slew limit
+   * - ``grt_allow_congestion 1``, ``congestion_iterations 50``
+     - global route passes the overflow left after 50 extra iterations to
+       the detailed router
+   * - ``macro_clock_width`` unset
+     - the macro clock wires keep the default width
 
-The base's settings set none of them, so the base's stages run as before.
+Detailed route reads ``rc_bank_final_route.tcl`` instead, which adds
+``route_end_iteration 20``: the router stops after 20 iterations with what is
+left, as the top's does. The base's settings set none of these, so the base's
+stages run as before.
 Every stage has a content stamp like the base's, so it reruns only when its
 inputs change.
 

@@ -87,11 +87,15 @@ $(FINAL_BANK)/5_grt.odb: $(FINAL_BANK)/5_grt.stamp
 	$(call run,$(FINAL_STAGE_ENV) $(OPENROAD) flow/scripts/grt.tcl,$(FINAL_BANK)/logs/5_grt.log)
 	@head -4 $(FINAL_BANK)/reports/5_grt.summary.rpt
 
+# Detailed route reads its own settings file, with the router's last iteration.
+FINAL_ROUTE_SETTINGS := eco/rc_bank_final_route.tcl $(FINAL_BANK_SETTINGS)
+FINAL_ROUTE_ENV := DESIGN=../../eco/rc_bank_final_route BANK_DIR=$(FINAL_BANK) BANK_NETLIST=$(FINAL_BANK_NETLIST)
+
 $(FINAL_BANK)/5_route.stamp: $(FINAL_BANK)/5_grt.odb FORCE
-	$(call stamp,$< flow/scripts/route.tcl $(FINAL_BANK_SETTINGS),TOOLS)
+	$(call stamp,$< flow/scripts/route.tcl $(FINAL_ROUTE_SETTINGS),TOOLS)
 
 $(FINAL_BANK)/5_route.odb: $(FINAL_BANK)/5_route.stamp
-	$(call run,$(FINAL_STAGE_ENV) $(OPENROAD) flow/scripts/route.tcl,$(FINAL_BANK)/logs/5_route.log)
+	$(call run,$(FINAL_ROUTE_ENV) $(OPENROAD) flow/scripts/route.tcl,$(FINAL_BANK)/logs/5_route.log)
 	@cat $(FINAL_BANK)/reports/5_route.summary.rpt
 
 $(FINAL_BANK)/5_eco.stamp: $(FINAL_BANK)/5_route.odb FORCE
