@@ -255,6 +255,7 @@ record:
 	cp $(BANK)/reports/4_place.summary.rpt runs/reports/rc_bank_4_place.summary.rpt
 	cp $(BUILD)/final/rc_bank/reports/4_place.summary.rpt runs/reports/rc_bank_final_4_place.summary.rpt
 	cp $(BUILD)/rc_top/reports/4_place.summary.rpt runs/reports/rc_top_4_place.summary.rpt
+	head -40 $(BUILD)/final/rc_bank/reports/5_grt.summary.rpt > runs/reports/rc_bank_final_5_grt.summary.rpt
 	sed -n '/group core_clk/,/group pb_clk/p' $(BUILD)/rc_top/reports/4_place.endpoints.rpt | sed -n 1,16p \
 	  > runs/reports/rc_top_4_place.endpoints.rpt
 

@@ -320,9 +320,9 @@ Hand-off files
 
 ``make handoff`` builds the list below for each revision into
 ``build/handoff/``, the base first, because the final top starts from the
-base's routed database. The final revision has gone through placement alone in
-a run (F2), and its bank's tree stage stops on hold repair, so none of its
-files exist yet.
+base's routed database. The final bank has not finished its detailed route in
+any run yet (F13 is the furthest), so none of the final revision's files exist
+yet.
 
 .. list-table::
    :header-rows: 1
@@ -414,9 +414,9 @@ Open misses
        within 41.7 ps
      - R9 with E6
    * - final bank
-     - no route: global route leaves 1,455 overflow after 50 extra
-       iterations in the band between the tag pairs, and the detailed router
-       given it still had 20,982 violations after seven iterations; the tree
-       meets setup and hold on the estimate with the chains stitched again
-       along it
-     - F11, F12
+     - no finished route: with each clock gate's flops stitched nearest
+       first, global route leaves 357 overflow after 50 extra iterations, at
+       the pin gaps' mouths and in the columns under them, and the detailed
+       router went from 39,999 violations to 1,588 in 14 iterations; the tree
+       misses setup by 4.8 ps on the estimate and meets hold
+     - F13

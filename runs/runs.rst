@@ -939,3 +939,115 @@ The pictures and report excerpts here are copied from the build by ``make record
      - as R9 (11 cells resized in the round)
      - 8595430's scripts, by hand
      - :doc:`top_backend`
+   * - F13
+     - rc_bank, final revision, F8's placement with each gate's flops stitched nearest first
+     - detailed route (stopped in its fifteenth iteration; the flow now stops after 20)
+     - -4.8 after the tree, -168.6 after repair at global route
+     - -6.2 after the tree, -1,063.1 at global route
+     - +0.7 after the tree (1,942 hold buffers), -80.8 at global route (left to the ECO stage)
+     - 779 after five extra iterations (probe), 357 after 50
+     - 1,588 after iteration 14
+     - as F3
+     - 6674093
+     - :doc:`bank_backend`
+   * - F14
+     - rc_bank, final revision, F8's placement, the slot gates without trees of their own
+     - clock tree (not kept: 2,481 hold buffers, clock wire hardly shorter)
+     -
+     -
+     -
+     -
+     -
+     - as F3
+     - d0c902b with a settings change
+     - :doc:`bank_backend`
+   * - F15
+     - rc_bank, final revision, F14 with the chains stitched nearest first
+     - clock tree (not kept: 2,697 hold buffers)
+     -
+     -
+     -
+     -
+     -
+     - as F3
+     - 6674093 with a settings change
+     - :doc:`bank_backend`
+   * - F16
+     - rc_bank, final revision, placed with 20% of the band's rows under fixed fill cells, as F13
+       from there
+     - global route probe (not kept)
+     - -12.1 placed, -5.2 after the tree
+     - -5.2 after the tree
+     - 2,106 hold buffers
+     - 3,174 after five extra iterations, mostly in the south-east corner
+     -
+     - 5,145.0, 53.2%
+     - 6674093 with a scratch change of the placement stage
+     - :doc:`bank_backend`
+   * - F17
+     - rc_bank, final revision, as F16 with 30% of the band's rows
+     - global route probe (not kept)
+     - -9.6 placed, +1.0 after the tree
+     - 0 after the tree
+     - 1,908 hold buffers
+     - 3,922 after five extra iterations, mostly in the south-east corner
+     -
+     - 5,144.7, 53.2%
+     - 6674093 with a scratch change of the placement stage
+     - :doc:`bank_backend`
+   * - F18
+     - rc_bank, final revision, F13 without the walk's penalty for a hop into another leaf
+     - global route probe (not kept)
+     - -4.3 after the tree
+     - -6.8 after the tree
+     - 2,107 hold buffers
+     - 766 after five extra iterations
+     -
+     - as F3
+     - 6674093 with a scratch change of the restitch
+     - :doc:`bank_backend`
+   * - F19
+     - rc_bank, final revision, as F16 with 10% of the band's rows
+     - global route probe (not kept)
+     - -14.3 placed, -2.1 after the tree
+     - -2.1 after the tree
+     - 2,523 hold buffers
+     - 933 after five extra iterations
+     -
+     - as F16
+     - 6674093 with a scratch change of the placement stage
+     - :doc:`bank_backend`
+   * - F20
+     - rc_bank, final revision, as F16 with 20% of the band's west part alone
+     - global route probe (not kept)
+     - -11.8 placed, +1.8 after the tree
+     - 0 after the tree
+     - 2,176 hold buffers
+     - 1,089 after five extra iterations
+     -
+     - as F16
+     - 6674093 with a scratch change of the placement stage
+     - :doc:`bank_backend`
+   * - E8
+     - rc_bank, E6's final database and extraction through a second ECO round (changed nets
+       estimated from placement), by hand
+     - final stage (not kept)
+     - -5.7 before the round, +0.1 after its repair, -10.8 after the final stage
+     - -18.0 after the final stage
+     - +2.3 after the final stage (212 hold buffers in the round)
+     - none
+     - 0 after the round's route
+     - as E4
+     - 6674093's scripts
+     - :doc:`bank_backend`
+   * - F21
+     - rc_bank, final revision, placed in the placer's routability mode, as F13 from there
+     - global route probe (not kept)
+     - -14.6 placed, -19.4 after the tree
+     - -38.4 after the tree
+     - 1,938 hold buffers
+     - 64,125 after five extra iterations
+     -
+     - 5,137.7, 53.1%
+     - 621b4e1 with a settings change
+     - :doc:`bank_backend`

@@ -67,7 +67,7 @@ gate feeds, read setup -61.5 ps with hold, clock pin slew and pb_clk's skew met.
 |---|---|---|---|
 | `core_clk` setup at SS, placed, ideal clocks | -42 ps or better at placement, 0 at sign-off | bank -2.6 ps, top -1.9 ps (-26.0 ps after the pass-through pin change) | B10, P13, P15 (`runs/bank_backend.rst`, `runs/top_backend.rst`) |
 | `core_clk` setup and hold, bank after the clock tree | 0 ps | setup +3.3 ps at SS, hold +7.4 ps at FF | B10 |
-| final bank after the clock tree and at global route | 0 ps; no overflow | setup +1.0 ps at SS, hold +3.4 ps at FF with 1,714 hold buffers (F8: 7,794), the chains stitched again along the tree; global route leaves 1,455 overflow after 50 extra iterations, and the detailed router given it still had 20,982 violations after seven iterations (stopped) | F11, F12 (bank back-end record) |
+| final bank after the clock tree and at global route | 0 ps; no overflow | setup -4.8 ps at SS, hold +0.7 ps at FF with 1,942 hold buffers (F8: 7,794), each clock gate's flops stitched nearest first; global route leaves 357 overflow after 50 extra iterations (F12: 1,455), and the detailed router went from 39,999 violations to 1,588 in 14 iterations, when it was stopped | F13 (bank back-end record) |
 | bank at global route | no overflow, setup nearly met | no overflow after 29 extra iterations; setup -19.3 ps after repair, hold -49.2 ps left to the ECO stage | B17 (`runs/bank_backend.rst`) |
 | top after its clock tree | 0 ps setup and hold, 42 ps skew | setup -44.3 ps, hold -5.3 ps with 6,508 hold buffers, core_clk registers 575.0 to 619.8 ps, the banks' registers +6.9 to +32.2 ps from the top's mean, clock pin slew 52.3 ps (against the routed bank's views) | T2 (`runs/top_backend.rst`) |
 | `pb_clk` skew at its registers | 50 ps | 20.1 ps after the tree (432.4 to 452.5 ps); R3 routed: port register skew 143.2 ps | T2, R3 |
@@ -97,7 +97,7 @@ gate feeds, read setup -61.5 ps with hold, clock pin slew and pb_clk's skew met.
 | static IR drop | 0.5% bank, 2.5% top, 3% together | bank 0.32% (ideal supplies at its M5 pins); top with its bumps and the banks' power VDD 2.34%, VSS 2.42%; 2.74% together on VSS (R7 and R9 without the banks' power: VDD 2.28%, VSS 1.88%) | E4, R10 |
 | clock skew at the bank's registers | 41.7 ps (5% of the period) | 106.3 ps at SS on the extracted bank (E4 104.8 ps, B17e 96.6 ps) | E6 (`make clock-skew-bank`) |
 | clock skew across the boundary | 41.7 ps | bank registers -1.2 to +3.8 ps from the top registers' mean (R6: +25.0 to +33.8 ps); the top's own registers spread 90.9 ps on core_clk, 109.8 ps on pb_clk | R9 with E6 (`make clock-skew-top`) |
-| sign-off | SIGNOFF PASS at every level | bank: SIGNOFF OPEN, 26 checks pass, slack and clocks open; top: slack (hold only), clocks, electrical and levels open (`signoff/pending`), R9 SIGNOFF OPEN with 25 passing; final revision: not run, the final bank has no route | E6, R10, R9 |
+| sign-off | SIGNOFF PASS at every level | bank: SIGNOFF OPEN, 26 checks pass, slack and clocks open; top: slack (hold only), clocks, electrical and levels open (`signoff/pending`), R9 SIGNOFF OPEN with 25 passing; final revision: not run, the final bank has no finished route | E6, R10, R9, F13 |
 
 ### Closed
 
@@ -123,13 +123,16 @@ gate feeds, read setup -61.5 ps with hold, clock pin slew and pb_clk's skew met.
   functional mode asserted by the scan shift simulation.
 - The DEF comparison of the final revision with the base (`make compare-def`, and its
   self-test of 16 bad cases), the integration notes, and the final revision's back-end, ECO
-  and hand-off targets (run as far as the final bank's detailed route, which was stopped).
+  and hand-off targets (run as far as the final bank's detailed route, which was stopped, F13).
 
 ### Open
 
 - The top's hold after the second ECO round (R10): -0.43 ps at FF on 2 pass-through inputs,
-  where the flow reads +5.0 ps because sign-off's input delay counts from another register near
-  the mean arrival. Setup is met. One round (R9) left -20.4 ps on the walker's step-gate
+  where the flow reads +5.0 ps. Sign-off times the fast corner in a run of its own and counts
+  the input delay from the register nearest that corner's mean clock arrival, while the flow,
+  with both corners loaded, takes the register nearest both means (the same constraints on
+  R10's files read +5.04 ps with both corners and -0.43 ps with the fast corner alone). Setup
+  is met. One round (R9) left -20.4 ps on the walker's step-gate
   enables, because the ECO's repair times the nets that it changes on the global route's
   estimate, which reads them faster than their extraction. R7 with LVT sizing only read
   -22.1 ps and -0.5 ps. R7 to R10 feed the clock
@@ -157,16 +160,23 @@ gate feeds, read setup -61.5 ps with hold, clock pin slew and pb_clk's skew met.
   late. The traced causes are the gated leaves that drive 22 flops over up to 76 um and the
   global router's detours of clock nets round the congested centre. Each stands in
   `signoff/pending`. Cloning the small gates by place (B21 to B24) cut the gated
-  leaves' slew but spread the registers wider and made global route worse, so it is off.
-- The final revision's bank has no route. Its tree stage now stitches the scan chains again
-  along the clock tree before hold repair, so that shifts stay within one slot gate's tree, and
-  gives the slow leaves a driver per group: 1,714 hold buffers instead of 7,794, setup and hold
-  met on the estimate, 2 clock pins over the slew limit instead of 352 (F11). Its global route
-  still leaves 1,455 overflow after 50 extra iterations (F12; F8: 70,521 after five), in the
-  band between the tag pairs, through which every east-west net must pass because the tag
-  macros block the horizontal layers, and the detailed router given that overflow still had
-  20,982 violations after seven iterations, when it was stopped. The final bank's sign-off, GDS and views, and so the
-  final top's ECO, have not run (`signoff/pending`, rows `rc_bank_final`).
+  leaves' slew but spread the registers wider and made global route worse, so it is off. A
+  second ECO round on E6's final database, as the top's, added 212 hold buffers against the
+  bank's 8 ps hold margin and read -10.8 ps (E8), so the bank keeps one round.
+- The final revision's bank has no finished route. Its tree stage stitches the scan chains
+  again along the clock tree before hold repair, each flop followed by the nearest one below
+  the same clock gate, and gives the slow leaves a driver per group: 1,942 hold buffers
+  instead of 7,794, 4 clock pins over the slew limit instead of 352 (F13). Its global route
+  leaves 357 overflow after 50 extra iterations (F12, stitched by serpentines: 1,455), at the
+  tag pairs' pin gap mouths and in the columns under them. Every east-west net passes through
+  the band between the tag pairs, because the tag macros block the horizontal layers, and the
+  final revision fills that band to 66 to 93% of each 10 um bin (base: 43 to 72%). The
+  detailed router went from 39,999 violations to 1,588 in 14 iterations, the later ones 13 to
+  20 minutes each, and was stopped; the flow now ends it after 20 iterations with what is
+  left. Holding back rows of the band in global placement moved the cells into the south-east
+  corner and raised the overflow (F16, F17, F19, F20), and the placer's routability mode gave
+  64,125 (F21). The final bank's sign-off, GDS and views, and so the final top's ECO, have not
+  run (`signoff/pending`, rows `rc_bank_final`).
 - The bank's GDS has no passing run of its own, so the top's levels check stays open.
 - Two mutant survivors at the top with neither a case nor a proof: 9 (a clock gate's test
   enable, seen only with `scan_en` at 1) and 22 (the walker's oldest-request choice, seen
@@ -197,7 +207,7 @@ gate feeds, read setup -61.5 ps with hold, clock pin slew and pb_clk's skew met.
 | `make xcheck xcheck-selftest` | the four-state reset simulation in Icarus, and its cases that must fail |
 | `make survivor-proofs survivor-proofs-selftest` | proofs that two surviving mutants change no output the next unit reads, and their cases that must fail |
 | `make own-checks own-checks-selftest` | scan shift simulation, SLVT share, utilization, channels, clock skew, flat timing |
-| `make signoff` | `signoff run` at both levels of the base, the own checks, then the final revision's back end, its sign-off at both levels and the DEF comparison |
+| `make -j2 signoff` | both levels of the base to GDS with the final bank beside them, `signoff run` at both levels of the base, the own checks, then the final top's ECO, the final revision's sign-off at both levels and the DEF comparison |
 | `make ci` | everything CI runs |
 
 `THREADS` (default 4) sets the thread count of every tool, and runs repeat exactly at
@@ -209,7 +219,7 @@ The test command is `.ci/run`, which installs what it needs and runs `make ci TH
 the bench, coverage and mutants under sign-off, the four-state reset check, the survivor
 proofs with their self-test, the bank through global placement with the flow's checks,
 sign-off's early checks on both levels, and the floorplan check with its self-test. On a clean clone with an empty HOME it passed
-in 1,919 s at ee4d124 (earlier: 1,622 s at 8595430, 1,909 s at ec23a1c, 1,641 s at 7cf33d7, 1,224 s at d5fca17, 1,429 s at 9744aed, 1,381 s at acf2520, 1,084 s at 9396ede, 1,165 s at 294e681, 1,373 s at 59ab127, 1,357 s at d889fa6, 1,233 s at c550a07, 1,381 s at 1549beb, 1,337 s at 788002c, 1,192 s at 63297f0, 1,277 s at
+in 1,886 s at 621b4e1 (earlier: 1,527 s at 6674093, 1,919 s at ee4d124, 1,622 s at 8595430, 1,909 s at ec23a1c, 1,641 s at 7cf33d7, 1,224 s at d5fca17, 1,429 s at 9744aed, 1,381 s at acf2520, 1,084 s at 9396ede, 1,165 s at 294e681, 1,373 s at 59ab127, 1,357 s at d889fa6, 1,233 s at c550a07, 1,381 s at 1549beb, 1,337 s at 788002c, 1,192 s at 63297f0, 1,277 s at
 35674f9), each beside other runs on the machine, against an aim of 20 minutes.
 
 ## Tools
