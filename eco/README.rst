@@ -56,7 +56,9 @@ bank's own:
 
 Detailed route reads ``rc_bank_final_route.tcl`` instead, which adds
 ``route_end_iteration 20``: the router stops after 20 iterations with what is
-left, as the top's does. The base's settings set none of these, so the base's
+left, as the top's does. The ECO stage reads ``rc_bank_final_eco.tcl``, which
+adds ``eco_route_end_iteration 8``, so that its router does not work on that
+rest for up to 64 iterations. The base's settings set none of these, so the base's
 stages run as before.
 Every stage has a content stamp like the base's, so it reruns only when its
 inputs change.

@@ -87,9 +87,11 @@ $(FINAL_BANK)/5_grt.odb: $(FINAL_BANK)/5_grt.stamp
 	$(call run,$(FINAL_STAGE_ENV) $(OPENROAD) flow/scripts/grt.tcl,$(FINAL_BANK)/logs/5_grt.log)
 	@head -4 $(FINAL_BANK)/reports/5_grt.summary.rpt
 
-# Detailed route reads its own settings file, with the router's last iteration.
+# Detailed route and the ECO stage read settings files of their own, with the router's last iteration.
 FINAL_ROUTE_SETTINGS := eco/rc_bank_final_route.tcl $(FINAL_BANK_SETTINGS)
 FINAL_ROUTE_ENV := DESIGN=../../eco/rc_bank_final_route BANK_DIR=$(FINAL_BANK) BANK_NETLIST=$(FINAL_BANK_NETLIST)
+FINAL_ECO_SETTINGS := eco/rc_bank_final_eco.tcl $(FINAL_BANK_SETTINGS)
+FINAL_ECO_ENV := DESIGN=../../eco/rc_bank_final_eco BANK_DIR=$(FINAL_BANK) BANK_NETLIST=$(FINAL_BANK_NETLIST)
 
 $(FINAL_BANK)/5_route.stamp: $(FINAL_BANK)/5_grt.odb FORCE
 	$(call stamp,$< flow/scripts/route.tcl $(FINAL_ROUTE_SETTINGS),TOOLS)
@@ -99,10 +101,10 @@ $(FINAL_BANK)/5_route.odb: $(FINAL_BANK)/5_route.stamp
 	@cat $(FINAL_BANK)/reports/5_route.summary.rpt
 
 $(FINAL_BANK)/5_eco.stamp: $(FINAL_BANK)/5_route.odb FORCE
-	$(call stamp,$< flow/scripts/eco.tcl flow/scripts/fences.tcl $(FINAL_BANK_SETTINGS) $(BANK_SDC),TOOLS)
+	$(call stamp,$< flow/scripts/eco.tcl flow/scripts/fences.tcl $(FINAL_ECO_SETTINGS) $(BANK_SDC),TOOLS)
 
 $(FINAL_BANK)/5_eco.odb: $(FINAL_BANK)/5_eco.stamp
-	$(call run,$(FINAL_STAGE_ENV) $(OPENROAD) flow/scripts/eco.tcl,$(FINAL_BANK)/logs/5_eco.log)
+	$(call run,$(FINAL_ECO_ENV) $(OPENROAD) flow/scripts/eco.tcl,$(FINAL_BANK)/logs/5_eco.log)
 	@cat $(FINAL_BANK)/reports/5_eco.summary.rpt
 
 $(FINAL_BANK)/6_final.stamp: $(FINAL_BANK)/5_eco.odb FORCE

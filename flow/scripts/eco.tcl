@@ -241,10 +241,12 @@ puts "eco: $changed cells new, resized or moved, $rerouted nets rerouted, $neigh
 
 # DETAILED ROUTE
 # A pin that still has no access point has its net's wires taken off, and the router starts
-# again, up to eco_route_attempts times.
+# again, up to eco_route_attempts times. On a route that ended with violations left, the router
+# would work on those too, so the settings can give it a last iteration.
 set route_log $build_dir/reports/5_eco_route_attempt.log
+set route_options [expr {[info exists eco_route_end_iteration] ? [list -droute_end_iter $eco_route_end_iteration] : {}}]
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {tee -file $route_log [list detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -verbose 1]} error]} {
+  if {![catch {tee -file $route_log [list detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -verbose 1 {*}$route_options]} error]} {
     break
   }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} [exec cat $route_log]]
