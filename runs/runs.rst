@@ -1051,3 +1051,15 @@ The pictures and report excerpts here are copied from the build by ``make record
      - 5,137.7, 53.1%
      - 621b4e1 with a settings change
      - :doc:`bank_backend`
+   * - F22
+     - rc_bank, final revision, F13's global route through a detailed route stopped after
+       iteration 3, to place its violations
+     - detailed route (three iterations)
+     - as F13
+     - as F13
+     - as F13
+     - as F13
+     - 9,972 after iteration 3, 6,383 of them in and east of the columns
+     - as F3
+     - 7091e1e
+     - :doc:`bank_backend`

@@ -173,7 +173,9 @@ gate feeds, read setup -61.5 ps with hold, clock pin slew and pb_clk's skew met.
   final revision fills that band to 66 to 93% of each 10 um bin (base: 43 to 72%). The
   detailed router went from 39,999 violations to 1,588 in 14 iterations, the later ones 13 to
   20 minutes each, and was stopped; the flow now ends it after 20 iterations with what is
-  left. Holding back rows of the band in global placement moved the cells into the south-east
+  left, and the ECO stage's router after 8. After iteration 3, two thirds of the violations
+  lie in the columns under the pin gaps and in the band's rows east of them, 84 to 93% full
+  (F22). Holding back rows of the band in global placement moved the cells into the south-east
   corner and raised the overflow (F16, F17, F19, F20), and the placer's routability mode gave
   64,125 (F21). The final bank's sign-off, GDS and views, and so the final top's ECO, have not
   run (`signoff/pending`, rows `rc_bank_final`).
@@ -219,7 +221,7 @@ The test command is `.ci/run`, which installs what it needs and runs `make ci TH
 the bench, coverage and mutants under sign-off, the four-state reset check, the survivor
 proofs with their self-test, the bank through global placement with the flow's checks,
 sign-off's early checks on both levels, and the floorplan check with its self-test. On a clean clone with an empty HOME it passed
-in 1,886 s at 621b4e1 (earlier: 1,527 s at 6674093, 1,919 s at ee4d124, 1,622 s at 8595430, 1,909 s at ec23a1c, 1,641 s at 7cf33d7, 1,224 s at d5fca17, 1,429 s at 9744aed, 1,381 s at acf2520, 1,084 s at 9396ede, 1,165 s at 294e681, 1,373 s at 59ab127, 1,357 s at d889fa6, 1,233 s at c550a07, 1,381 s at 1549beb, 1,337 s at 788002c, 1,192 s at 63297f0, 1,277 s at
+in 1,806 s at 7d04b69 (earlier: 1,913 s at 0bb2e9f, 1,886 s at 621b4e1, 1,527 s at 6674093, 1,919 s at ee4d124, 1,622 s at 8595430, 1,909 s at ec23a1c, 1,641 s at 7cf33d7, 1,224 s at d5fca17, 1,429 s at 9744aed, 1,381 s at acf2520, 1,084 s at 9396ede, 1,165 s at 294e681, 1,373 s at 59ab127, 1,357 s at d889fa6, 1,233 s at c550a07, 1,381 s at 1549beb, 1,337 s at 788002c, 1,192 s at 63297f0, 1,277 s at
 35674f9), each beside other runs on the machine, against an aim of 20 minutes.
 
 ## Tools
