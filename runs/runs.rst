@@ -1054,10 +1054,10 @@ The pictures and report excerpts here are copied from the build by ``make record
    * - F22
      - rc_bank, final revision, F13's global route through a detailed route stopped after
        iteration 3, to place its violations
-     - detailed route (three iterations)
-     - as F13
-     - as F13
-     - as F13
+     - ECO stage (stopped in hold repair's legalization, DPL-0036)
+     - -92.4 extracted, -20.2 after the ECO's setup repair
+     - -2,565.4 extracted, -158.4 after the repair
+     - -53.4 at FF on 640 endpoints before hold repair
      - as F13
      - 9,972 after iteration 3, 6,383 of them in and east of the columns
      - as F3
