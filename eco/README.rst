@@ -58,7 +58,8 @@ Detailed route reads ``rc_bank_final_route.tcl`` instead, which adds
 ``route_end_iteration 20``: the router stops after 20 iterations with what is
 left, as the top's does. The ECO stage reads ``rc_bank_final_eco.tcl``, which
 adds ``eco_route_end_iteration 8``, so that its router does not work on that
-rest for up to 64 iterations. The base's settings set none of these, so the base's
+rest for up to 64 iterations, and lets hold repair take the kit's delay cells,
+as the top's does, because buffers alone found no room in the band's rows. The base's settings set none of these, so the base's
 stages run as before.
 Every stage has a content stamp like the base's, so it reruns only when its
 inputs change.

@@ -5,3 +5,10 @@ source eco/rc_bank_final.tcl
 # router would work on them for up to 64 iterations, the later ones some ten minutes each
 # (F13). It stops after 8, as many as the base bank's ECO needs for its own changes (E8: 6).
 set eco_route_end_iteration 8
+
+# HOLD
+# With buffers alone the ECO's hold repair stopped in its own legalization (F22: DPL-0036 on 24
+# cells after about 1,170 buffers for 640 endpoints at -53.4 ps), because the band's rows are
+# full. With the kit's delay cells, as at the top, it reached -31.9 ps with 1.0% more area and
+# legalized (F23).
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
