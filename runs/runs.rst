@@ -1063,3 +1063,25 @@ The pictures and report excerpts here are copied from the build by ``make record
      - as F3
      - 7091e1e
      - :doc:`bank_backend`
+   * - F23
+     - rc_bank, final revision, F22's ECO stage with the kit's delay cells in hold repair
+     - ECO stage, past hold repair and legalization (its route not finished here)
+     - -20.2 after the ECO's setup repair
+     -
+     - -31.9 at FF after hold repair (TNS -36.3, from -53.4 on 640 endpoints)
+     - as F13
+     -
+     - about 1% more than F22
+     - 7091e1e with the delay cells in the settings
+     - :doc:`bank_backend`
+   * - F24
+     - rc_bank, final revision, F23 with a hold margin of 3 ps
+     - ECO stage, past hold repair (stopped, not kept)
+     - as F23
+     -
+     - -31.9 at FF after hold repair (504 endpoints before it)
+     - as F13
+     -
+     - about 0.8% more than F22
+     - 7091e1e with settings changes
+     - :doc:`bank_backend`
