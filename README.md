@@ -175,12 +175,12 @@ gate feeds, read setup -61.5 ps with hold, clock pin slew and pb_clk's skew met.
   20 minutes each, and was stopped; the flow now ends it after 20 iterations with what is
   left, and the ECO stage's router after 8. After iteration 3, two thirds of the violations
   lie in the columns under the pin gaps and in the band's rows east of them, 84 to 93% full
-  (F22). On that route the ECO stage met setup within 20.2 ps but stopped in hold repair,
+  (F22). On that route the ECO stage brought setup to -20.2 ps but stopped in hold repair,
   whose legalizer found no room for 24 cells after about 1,170 hold buffers (DPL-0036). With
-  the kit's delay cells allowed, as at the top, hold repair reached -31.9 ps with 1% more area
-  and legalized (F23), and the final bank's ECO now allows them. Holding back rows of the band in global placement moved the cells into the south-east
-  corner and raised the overflow (F16, F17, F19, F20), and the placer's routability mode gave
-  64,125 (F21). The final bank's sign-off, GDS and views, and so the final top's ECO, have not
+  the kit's delay cells allowed, as at the top, hold repair reached -31.9 ps with 1% more
+  area and legalized (F23), and the final bank's ECO now allows them. Holding back rows of
+  the band in global placement moved the cells into the south-east corner and raised the
+  overflow (F16, F17, F19, F20), and the placer's routability mode gave 64,125 (F21). The final bank's sign-off, GDS and views, and so the final top's ECO, have not
   run (`signoff/pending`, rows `rc_bank_final`).
 - The bank's GDS has no passing run of its own, so the top's levels check stays open.
 - Two mutant survivors at the top with neither a case nor a proof: 9 (a clock gate's test
