@@ -224,7 +224,7 @@ The test command is `.ci/run`, which installs what it needs and runs `make ci TH
 the bench, coverage and mutants under sign-off, the four-state reset check, the survivor
 proofs with their self-test, the bank through global placement with the flow's checks,
 sign-off's early checks on both levels, and the floorplan check with its self-test. On a clean clone with an empty HOME it passed
-in 1,806 s at 7d04b69 (earlier: 1,913 s at 0bb2e9f, 1,886 s at 621b4e1, 1,527 s at 6674093, 1,919 s at ee4d124, 1,622 s at 8595430, 1,909 s at ec23a1c, 1,641 s at 7cf33d7, 1,224 s at d5fca17, 1,429 s at 9744aed, 1,381 s at acf2520, 1,084 s at 9396ede, 1,165 s at 294e681, 1,373 s at 59ab127, 1,357 s at d889fa6, 1,233 s at c550a07, 1,381 s at 1549beb, 1,337 s at 788002c, 1,192 s at 63297f0, 1,277 s at
+in 1,801 s at 294a52a (earlier: 1,806 s at 7d04b69, 1,913 s at 0bb2e9f, 1,886 s at 621b4e1, 1,527 s at 6674093, 1,919 s at ee4d124, 1,622 s at 8595430, 1,909 s at ec23a1c, 1,641 s at 7cf33d7, 1,224 s at d5fca17, 1,429 s at 9744aed, 1,381 s at acf2520, 1,084 s at 9396ede, 1,165 s at 294e681, 1,373 s at 59ab127, 1,357 s at d889fa6, 1,233 s at c550a07, 1,381 s at 1549beb, 1,337 s at 788002c, 1,192 s at 63297f0, 1,277 s at
 35674f9), each beside other runs on the machine, against an aim of 20 minutes.
 
 ## Tools
