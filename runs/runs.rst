@@ -1065,12 +1065,12 @@ The pictures and report excerpts here are copied from the build by ``make record
      - :doc:`bank_backend`
    * - F23
      - rc_bank, final revision, F22's ECO stage with the kit's delay cells in hold repair
-     - ECO stage, past hold repair and legalization (its route not finished here)
+     - ECO stage's route (third attempt; 128,535 violations after iteration 1)
      - -20.2 after the ECO's setup repair
      -
      - -31.9 at FF after hold repair (TNS -36.3, from -53.4 on 640 endpoints)
      - as F13
-     -
+     - 194,210 after the ECO route's iteration 0, 128,535 after iteration 1
      - about 1% more than F22
      - 7091e1e with the delay cells in the settings
      - :doc:`bank_backend`

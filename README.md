@@ -178,7 +178,10 @@ gate feeds, read setup -61.5 ps with hold, clock pin slew and pb_clk's skew met.
   (F22). On that route the ECO stage brought setup to -20.2 ps but stopped in hold repair,
   whose legalizer found no room for 24 cells after about 1,170 hold buffers (DPL-0036). With
   the kit's delay cells allowed, as at the top, hold repair reached -31.9 ps with 1% more
-  area and legalized (F23), and the final bank's ECO now allows them. Holding back rows of
+  area and legalized (F23), and the final bank's ECO now allows them, but its incremental
+  route over the 13,753 nets beside the changed cells then read 194,210 violations after
+  iteration 0 and 128,535 after iteration 1, so the final bank needs a route that closes
+  before its ECO. Holding back rows of
   the band in global placement moved the cells into the south-east corner and raised the
   overflow (F16, F17, F19, F20), and the placer's routability mode gave 64,125 (F21). The final bank's sign-off, GDS and views, and so the final top's ECO, have not
   run (`signoff/pending`, rows `rc_bank_final`).
