@@ -205,14 +205,14 @@ $(FINAL_TOP)/5_route.spef: $(FINAL_TOP)/5_route.odb
 
 $(FINAL_TOP)/5_eco.stamp: $(FINAL_TOP)/5_route.odb $(FINAL_TOP)/5_route.spef $(FINAL_TOP_BANK_LEF) $(FINAL_TOP_BANK_LIBS) FORCE
 	$(call stamp,$(FINAL_TOP)/5_route.odb $(FINAL_TOP)/5_route.spef $(FINAL_TOP_BANK_LEF) $(FINAL_TOP_BANK_LIBS) \
-	  flow/scripts/eco.tcl flow/scripts/fences.tcl $(FINAL_TOP_SETTINGS) $(TOP_SDC),TOOLS)
+	  flow/scripts/eco.tcl flow/scripts/fences.tcl $(FINAL_TOP_SETTINGS) $(TOP_ROUND2_SDC),TOOLS)
 
 $(FINAL_TOP)/5_eco.odb: $(FINAL_TOP)/5_eco.stamp
 	$(call run,$(FINAL_TOP_ENV) $(OPENROAD) flow/scripts/eco.tcl,$(FINAL_TOP)/logs/5_eco.log)
 	@cat $(FINAL_TOP)/reports/5_eco.summary.rpt
 
 $(FINAL_TOP)/6_final.stamp: $(FINAL_TOP)/5_eco.odb FORCE
-	$(call stamp,$< $(FINAL_TOP_BANK_LEF) $(FINAL_TOP_BANK_LIBS) flow/scripts/final.tcl $(FINAL_TOP_SETTINGS) $(TOP_SDC),TOOLS)
+	$(call stamp,$< $(FINAL_TOP_BANK_LEF) $(FINAL_TOP_BANK_LIBS) flow/scripts/final.tcl $(FINAL_TOP_SETTINGS) $(TOP_ROUND2_SDC),TOOLS)
 
 $(FINAL_TOP)/6_final.odb: $(FINAL_TOP)/6_final.stamp
 	$(call run,$(FINAL_TOP_ENV) $(OPENROAD) flow/scripts/final.tcl,$(FINAL_TOP)/logs/6_final.log)

@@ -157,6 +157,8 @@ final-top: $(TOP)/6_final.odb
 # placement (R10). Its final database is the top's result.
 TOP_OUT := $(TOP)/round2
 TOP_ROUND2_SETTINGS := flow/settings/rc_top_eco.tcl $(TOP_SETTINGS)
+# The round also reads the pass-through inputs' hold reference at the fast corner.
+TOP_ROUND2_SDC := $(TOP_SDC) constraints/pass_hold_reference.sdc
 TOP_ROUND2_ENV := DESIGN=rc_top_eco TOP_DIR=$(TOP_OUT) NETLIST=$(TOP_NETLIST) BANK_LEF=$(TOP_BANK_LEF) \
   $(foreach corner,$(VIEW_CORNERS),BANK_LIB_$(corner)=$(TOP_BANK_VIEWS)/rc_bank_$(corner).lib)
 
@@ -175,14 +177,14 @@ $(TOP_OUT)/5_route.spef: $(TOP_OUT)/5_route.odb
 
 $(TOP_OUT)/5_eco.stamp: $(TOP_OUT)/5_route.odb $(TOP_OUT)/5_route.spef FORCE
 	$(call stamp,$(TOP_OUT)/5_route.odb $(TOP_OUT)/5_route.spef $(TOP_BANK_LIBS) flow/scripts/eco.tcl \
-	  flow/scripts/fences.tcl $(TOP_ROUND2_SETTINGS) $(TOP_SDC),TOOLS)
+	  flow/scripts/fences.tcl $(TOP_ROUND2_SETTINGS) $(TOP_ROUND2_SDC),TOOLS)
 
 $(TOP_OUT)/5_eco.odb: $(TOP_OUT)/5_eco.stamp
 	$(call run,$(TOP_ROUND2_ENV) $(OPENROAD) flow/scripts/eco.tcl,$(TOP_OUT)/logs/5_eco.log)
 	@cat $(TOP_OUT)/reports/5_eco.summary.rpt
 
 $(TOP_OUT)/6_final.stamp: $(TOP_OUT)/5_eco.odb FORCE
-	$(call stamp,$< $(TOP_BANK_LIBS) flow/scripts/final.tcl $(TOP_ROUND2_SETTINGS) $(TOP_SDC),TOOLS)
+	$(call stamp,$< $(TOP_BANK_LIBS) flow/scripts/final.tcl $(TOP_ROUND2_SETTINGS) $(TOP_ROUND2_SDC),TOOLS)
 
 $(TOP_OUT)/6_final.odb: $(TOP_OUT)/6_final.stamp
 	$(call run,$(TOP_ROUND2_ENV) $(OPENROAD) flow/scripts/final.tcl,$(TOP_OUT)/logs/6_final.log)
