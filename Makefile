@@ -76,14 +76,14 @@ BANK_SETTINGS := flow/settings/rc_bank.tcl
 BANK_SDC := constraints/rc_bank_func.sdc constraints/rc_bank_shift.sdc constraints/scan_enable_flow.sdc
 
 $(BANK)/2_floorplan.stamp: $(SYNTH)/rc_bank.v FORCE
-	$(call stamp,$< flow/scripts/floorplan_bank.tcl flow/scripts/scan.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS)
+	$(call stamp,$< flow/scripts/floorplan_bank.tcl flow/scripts/scan.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS THREADS)
 
 $(BANK)/2_floorplan.odb: $(BANK)/2_floorplan.stamp
 	$(call run,$(OPENROAD) flow/scripts/floorplan_bank.tcl,$(BANK)/logs/2_floorplan.log)
 	@cat $(BANK)/reports/2_floorplan.rpt
 
 $(BANK)/3_pdn.stamp: $(BANK)/2_floorplan.odb FORCE
-	$(call stamp,$< flow/scripts/pdn_bank.tcl $(BANK_SETTINGS),TOOLS)
+	$(call stamp,$< flow/scripts/pdn_bank.tcl $(BANK_SETTINGS),TOOLS THREADS)
 
 $(BANK)/3_pdn.odb: $(BANK)/3_pdn.stamp
 	$(call run,$(OPENROAD) flow/scripts/pdn_bank.tcl,$(BANK)/logs/3_pdn.log)
@@ -93,7 +93,7 @@ pdn-bank: $(BANK)/3_pdn.odb
 
 # BANK PLACEMENT
 $(BANK)/4_place.stamp: $(BANK)/3_pdn.odb FORCE
-	$(call stamp,$< flow/scripts/place.tcl flow/scripts/scan.tcl flow/scripts/fences.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS)
+	$(call stamp,$< flow/scripts/place.tcl flow/scripts/scan.tcl flow/scripts/fences.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS THREADS)
 
 $(BANK)/4_place.odb: $(BANK)/4_place.stamp
 	$(call run,DESIGN=rc_bank $(OPENROAD) flow/scripts/place.tcl,$(BANK)/logs/4_place.log)
@@ -118,7 +118,7 @@ early-bank:
 VIEW_CORNERS := SS TT FF
 
 $(BANK)/views.stamp: $(BANK)/4_place.odb FORCE
-	$(call stamp,$< flow/scripts/abstract_bank.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS VIEW_CORNERS)
+	$(call stamp,$< flow/scripts/abstract_bank.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS VIEW_CORNERS THREADS)
 
 $(BANK)/views/rc_bank_%.lib: $(BANK)/views.stamp
 	$(call run,CORNER=$* $(OPENROAD) flow/scripts/abstract_bank.tcl,$(BANK)/logs/5_abstract_$*.log)
@@ -141,7 +141,7 @@ ci-views-bank: $(foreach corner,$(VIEW_CORNERS),$(CI_BANK_VIEWS)/rc_bank_$(corne
 # PICTURE
 # The layout viewer draws only with a display, so it runs under a virtual one.
 $(BANK)/image.stamp: $(BANK)/4_place.odb FORCE
-	$(call stamp,$<,TOOLS)
+	$(call stamp,$<,TOOLS THREADS)
 
 $(BANK)/reports/4_place.png: $(BANK)/image.stamp
 	@mkdir -p $(@D)
@@ -267,3 +267,19 @@ clean::
 -include flow/checks.mk
 -include eco/final.mk
 -include eco/final_bench.mk
+
+# THREAD COUNTS
+# Placement, the tree, global route and repair give slightly different results at another thread
+# count: the base bank's placement mirrored one cell more at six threads than at four, and every
+# later stage differed from there. So each level runs at the count of its recorded runs, whatever
+# THREADS says, and the count is part of each stage's stamp. The final bank's detailed route read
+# the same violations after each iteration at four threads (F13) and at ten on the same global
+# route, so the route stages take more. THREADS still sets the sign-off runs and the checks.
+BANK_THREADS := 4
+TOP_THREADS := 8
+ROUTE_THREADS := 8
+$(BANK)/%: override THREADS := $(BANK_THREADS)
+$(FINAL_BANK)/%: override THREADS := $(BANK_THREADS)
+$(TOP)/%: override THREADS := $(TOP_THREADS)
+$(FINAL_TOP)/%: override THREADS := $(TOP_THREADS)
+$(foreach level,$(BANK) $(FINAL_BANK) $(TOP),$(level)/5_route.stamp $(level)/5_route.odb): override THREADS := $(ROUTE_THREADS)

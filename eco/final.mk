@@ -52,19 +52,19 @@ FINAL_STAGE_ENV := DESIGN=../../eco/rc_bank_final BANK_DIR=$(FINAL_BANK) BANK_NE
   final-bank-final gds-bank-final views-bank-final image-bank-final handoff-bank-final
 
 $(FINAL_BANK)/2_floorplan.stamp: $(FINAL_BANK_NETLIST) FORCE
-	$(call stamp,$< flow/scripts/floorplan_bank.tcl flow/scripts/scan.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS)
+	$(call stamp,$< flow/scripts/floorplan_bank.tcl flow/scripts/scan.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS THREADS)
 
 $(FINAL_BANK)/2_floorplan.odb: $(FINAL_BANK)/2_floorplan.stamp
 	$(call run,$(FINAL_BANK_ENV) $(OPENROAD) flow/scripts/floorplan_bank.tcl,$(FINAL_BANK)/logs/2_floorplan.log)
 
 $(FINAL_BANK)/3_pdn.stamp: $(FINAL_BANK)/2_floorplan.odb FORCE
-	$(call stamp,$< flow/scripts/pdn_bank.tcl $(BANK_SETTINGS),TOOLS)
+	$(call stamp,$< flow/scripts/pdn_bank.tcl $(BANK_SETTINGS),TOOLS THREADS)
 
 $(FINAL_BANK)/3_pdn.odb: $(FINAL_BANK)/3_pdn.stamp
 	$(call run,$(FINAL_BANK_ENV) $(OPENROAD) flow/scripts/pdn_bank.tcl,$(FINAL_BANK)/logs/3_pdn.log)
 
 $(FINAL_BANK)/4_place.stamp: $(FINAL_BANK)/3_pdn.odb FORCE
-	$(call stamp,$< flow/scripts/place.tcl flow/scripts/scan.tcl flow/scripts/fences.tcl $(FINAL_BANK_SETTINGS) $(BANK_SDC),TOOLS)
+	$(call stamp,$< flow/scripts/place.tcl flow/scripts/scan.tcl flow/scripts/fences.tcl $(FINAL_BANK_SETTINGS) $(BANK_SDC),TOOLS THREADS)
 
 $(FINAL_BANK)/4_place.odb: $(FINAL_BANK)/4_place.stamp
 	$(call run,$(FINAL_STAGE_ENV) $(OPENROAD) flow/scripts/place.tcl,$(FINAL_BANK)/logs/4_place.log)
@@ -75,13 +75,13 @@ place-bank-final: $(FINAL_BANK)/4_place.odb
 # BANK BACK END
 # The base's back-end stages, each rerun when the content of its inputs changes.
 $(FINAL_BANK)/5_cts.stamp: $(FINAL_BANK)/4_place.odb FORCE
-	$(call stamp,$< flow/scripts/cts.tcl flow/scripts/scan.tcl flow/scripts/fences.tcl $(FINAL_BANK_SETTINGS) $(BANK_SDC),TOOLS)
+	$(call stamp,$< flow/scripts/cts.tcl flow/scripts/scan.tcl flow/scripts/fences.tcl $(FINAL_BANK_SETTINGS) $(BANK_SDC),TOOLS THREADS)
 
 $(FINAL_BANK)/5_cts.odb: $(FINAL_BANK)/5_cts.stamp
 	$(call run,$(FINAL_STAGE_ENV) $(OPENROAD) flow/scripts/cts.tcl,$(FINAL_BANK)/logs/5_cts.log)
 
 $(FINAL_BANK)/5_grt.stamp: $(FINAL_BANK)/5_cts.odb FORCE
-	$(call stamp,$< flow/scripts/grt.tcl flow/scripts/fences.tcl $(FINAL_BANK_SETTINGS) $(BANK_SDC),TOOLS)
+	$(call stamp,$< flow/scripts/grt.tcl flow/scripts/fences.tcl $(FINAL_BANK_SETTINGS) $(BANK_SDC),TOOLS THREADS)
 
 $(FINAL_BANK)/5_grt.odb: $(FINAL_BANK)/5_grt.stamp
 	$(call run,$(FINAL_STAGE_ENV) $(OPENROAD) flow/scripts/grt.tcl,$(FINAL_BANK)/logs/5_grt.log)
@@ -94,21 +94,21 @@ FINAL_ECO_SETTINGS := eco/rc_bank_final_eco.tcl $(FINAL_BANK_SETTINGS)
 FINAL_ECO_ENV := DESIGN=../../eco/rc_bank_final_eco BANK_DIR=$(FINAL_BANK) BANK_NETLIST=$(FINAL_BANK_NETLIST)
 
 $(FINAL_BANK)/5_route.stamp: $(FINAL_BANK)/5_grt.odb FORCE
-	$(call stamp,$< flow/scripts/route.tcl $(FINAL_ROUTE_SETTINGS),TOOLS)
+	$(call stamp,$< flow/scripts/route.tcl $(FINAL_ROUTE_SETTINGS),TOOLS THREADS)
 
 $(FINAL_BANK)/5_route.odb: $(FINAL_BANK)/5_route.stamp
 	$(call run,$(FINAL_ROUTE_ENV) $(OPENROAD) flow/scripts/route.tcl,$(FINAL_BANK)/logs/5_route.log)
 	@cat $(FINAL_BANK)/reports/5_route.summary.rpt
 
 $(FINAL_BANK)/5_eco.stamp: $(FINAL_BANK)/5_route.odb FORCE
-	$(call stamp,$< flow/scripts/eco.tcl flow/scripts/fences.tcl $(FINAL_ECO_SETTINGS) $(BANK_SDC),TOOLS)
+	$(call stamp,$< flow/scripts/eco.tcl flow/scripts/fences.tcl $(FINAL_ECO_SETTINGS) $(BANK_SDC),TOOLS THREADS)
 
 $(FINAL_BANK)/5_eco.odb: $(FINAL_BANK)/5_eco.stamp
 	$(call run,$(FINAL_ECO_ENV) $(OPENROAD) flow/scripts/eco.tcl,$(FINAL_BANK)/logs/5_eco.log)
 	@cat $(FINAL_BANK)/reports/5_eco.summary.rpt
 
 $(FINAL_BANK)/6_final.stamp: $(FINAL_BANK)/5_eco.odb FORCE
-	$(call stamp,$< flow/scripts/final.tcl $(FINAL_BANK_SETTINGS) $(BANK_SDC),TOOLS)
+	$(call stamp,$< flow/scripts/final.tcl $(FINAL_BANK_SETTINGS) $(BANK_SDC),TOOLS THREADS)
 
 $(FINAL_BANK)/6_final.odb: $(FINAL_BANK)/6_final.stamp
 	$(call run,$(FINAL_STAGE_ENV) $(OPENROAD) flow/scripts/final.tcl,$(FINAL_BANK)/logs/6_final.log)
@@ -140,7 +140,7 @@ gds-bank-final: $(FINAL_BANK)/6_final.gds
 FINAL_BANK_VIEWS := $(FINAL_BANK)/handoff
 
 $(FINAL_BANK)/handoff.stamp: $(FINAL_BANK)/6_final.odb FORCE
-	$(call stamp,$< flow/scripts/abstract_bank.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS VIEW_CORNERS)
+	$(call stamp,$< flow/scripts/abstract_bank.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS VIEW_CORNERS THREADS)
 
 $(FINAL_BANK_VIEWS)/rc_bank_%.lib: $(FINAL_BANK)/handoff.stamp
 	$(call run,$(FINAL_BANK_ENV) CORNER=$* VIEWS_DB=$(FINAL_BANK)/6_final.odb VIEWS_DIR=$(FINAL_BANK_VIEWS) \
@@ -195,7 +195,7 @@ FINAL_TOP_ENV := DESIGN=../../eco/rc_top_final TOP_DIR=$(FINAL_TOP) NETLIST=$(TO
 # The ECO stage reads 5_route.odb and 5_route.spef from its folder. Here they are the base's
 # final database without its fill and the base's own extraction of the same wires.
 $(FINAL_TOP)/5_route.stamp: $(FINAL_TOP_START) $(FINAL_TOP_START_SPEF) FORCE
-	$(call stamp,$(FINAL_TOP_START) $(FINAL_TOP_START_SPEF) eco/start_top.tcl $(FINAL_TOP_SETTINGS),TOOLS)
+	$(call stamp,$(FINAL_TOP_START) $(FINAL_TOP_START_SPEF) eco/start_top.tcl $(FINAL_TOP_SETTINGS),TOOLS THREADS)
 
 $(FINAL_TOP)/5_route.odb: $(FINAL_TOP)/5_route.stamp
 	$(call run,$(FINAL_TOP_ENV) ECO_START_DB=$(FINAL_TOP_START) $(OPENROAD) eco/start_top.tcl,$(FINAL_TOP)/logs/5_start.log)
@@ -205,14 +205,14 @@ $(FINAL_TOP)/5_route.spef: $(FINAL_TOP)/5_route.odb
 
 $(FINAL_TOP)/5_eco.stamp: $(FINAL_TOP)/5_route.odb $(FINAL_TOP)/5_route.spef $(FINAL_TOP_BANK_LEF) $(FINAL_TOP_BANK_LIBS) FORCE
 	$(call stamp,$(FINAL_TOP)/5_route.odb $(FINAL_TOP)/5_route.spef $(FINAL_TOP_BANK_LEF) $(FINAL_TOP_BANK_LIBS) \
-	  flow/scripts/eco.tcl flow/scripts/fences.tcl $(FINAL_TOP_SETTINGS) $(TOP_ROUND2_SDC),TOOLS)
+	  flow/scripts/eco.tcl flow/scripts/fences.tcl $(FINAL_TOP_SETTINGS) $(TOP_ROUND2_SDC),TOOLS THREADS)
 
 $(FINAL_TOP)/5_eco.odb: $(FINAL_TOP)/5_eco.stamp
 	$(call run,$(FINAL_TOP_ENV) $(OPENROAD) flow/scripts/eco.tcl,$(FINAL_TOP)/logs/5_eco.log)
 	@cat $(FINAL_TOP)/reports/5_eco.summary.rpt
 
 $(FINAL_TOP)/6_final.stamp: $(FINAL_TOP)/5_eco.odb FORCE
-	$(call stamp,$< $(FINAL_TOP_BANK_LEF) $(FINAL_TOP_BANK_LIBS) flow/scripts/final.tcl $(FINAL_TOP_SETTINGS) $(TOP_ROUND2_SDC),TOOLS)
+	$(call stamp,$< $(FINAL_TOP_BANK_LEF) $(FINAL_TOP_BANK_LIBS) flow/scripts/final.tcl $(FINAL_TOP_SETTINGS) $(TOP_ROUND2_SDC),TOOLS THREADS)
 
 $(FINAL_TOP)/6_final.odb: $(FINAL_TOP)/6_final.stamp
 	$(call run,$(FINAL_TOP_ENV) $(OPENROAD) flow/scripts/final.tcl,$(FINAL_TOP)/logs/6_final.log)

@@ -2,7 +2,7 @@
 .PHONY: cts-bank grt-bank route-bank eco-bank final-bank gds-bank views-bank image-final-bank handoff-bank
 
 $(BANK)/5_cts.stamp: $(BANK)/4_place.odb FORCE
-	$(call stamp,$< flow/scripts/cts.tcl flow/scripts/fences.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS)
+	$(call stamp,$< flow/scripts/cts.tcl flow/scripts/fences.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS THREADS)
 
 $(BANK)/5_cts.odb: $(BANK)/5_cts.stamp
 	$(call run,DESIGN=rc_bank $(OPENROAD) flow/scripts/cts.tcl,$(BANK)/logs/5_cts.log)
@@ -13,14 +13,14 @@ cts-bank: $(BANK)/5_cts.odb
 # Global routing and its repair are a stage of their own, to judge congestion and timing
 # before the detailed router's long run.
 $(BANK)/5_grt.stamp: $(BANK)/5_cts.odb FORCE
-	$(call stamp,$< flow/scripts/grt.tcl flow/scripts/fences.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS)
+	$(call stamp,$< flow/scripts/grt.tcl flow/scripts/fences.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS THREADS)
 
 $(BANK)/5_grt.odb: $(BANK)/5_grt.stamp
 	$(call run,DESIGN=rc_bank $(OPENROAD) flow/scripts/grt.tcl,$(BANK)/logs/5_grt.log)
 	@head -4 $(BANK)/reports/5_grt.summary.rpt
 
 $(BANK)/5_route.stamp: $(BANK)/5_grt.odb FORCE
-	$(call stamp,$< flow/scripts/route.tcl $(BANK_SETTINGS),TOOLS)
+	$(call stamp,$< flow/scripts/route.tcl $(BANK_SETTINGS),TOOLS THREADS)
 
 $(BANK)/5_route.odb: $(BANK)/5_route.stamp
 	$(call run,DESIGN=rc_bank $(OPENROAD) flow/scripts/route.tcl,$(BANK)/logs/5_route.log)
@@ -28,7 +28,7 @@ $(BANK)/5_route.odb: $(BANK)/5_route.stamp
 
 # Timing repair on the extracted routing, with an incremental route of the nets it changed.
 $(BANK)/5_eco.stamp: $(BANK)/5_route.odb FORCE
-	$(call stamp,$< flow/scripts/eco.tcl flow/scripts/fences.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS)
+	$(call stamp,$< flow/scripts/eco.tcl flow/scripts/fences.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS THREADS)
 
 $(BANK)/5_eco.odb: $(BANK)/5_eco.stamp
 	$(call run,DESIGN=rc_bank $(OPENROAD) flow/scripts/eco.tcl,$(BANK)/logs/5_eco.log)
@@ -40,7 +40,7 @@ eco-bank: $(BANK)/5_eco.odb
 
 # BANK FINISH
 $(BANK)/6_final.stamp: $(BANK)/5_eco.odb FORCE
-	$(call stamp,$< flow/scripts/final.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS)
+	$(call stamp,$< flow/scripts/final.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS THREADS)
 
 $(BANK)/6_final.odb: $(BANK)/6_final.stamp
 	$(call run,DESIGN=rc_bank $(OPENROAD) flow/scripts/final.tcl,$(BANK)/logs/6_final.log)
@@ -75,7 +75,7 @@ gds-bank: $(BANK)/6_final.gds
 BANK_HANDOFF := $(BANK)/handoff
 
 $(BANK)/handoff.stamp: $(BANK)/6_final.odb FORCE
-	$(call stamp,$< flow/scripts/abstract_bank.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS VIEW_CORNERS)
+	$(call stamp,$< flow/scripts/abstract_bank.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS VIEW_CORNERS THREADS)
 
 $(BANK_HANDOFF)/rc_bank_%.lib: $(BANK)/handoff.stamp
 	$(call run,CORNER=$* VIEWS_DB=$(BANK)/6_final.odb VIEWS_DIR=$(BANK_HANDOFF) $(OPENROAD) \

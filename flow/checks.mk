@@ -244,20 +244,40 @@ own-checks-selftest:
 	if [ -n "$$failed" ]; then echo "self-tests failed:$$failed"; exit 1; fi
 
 # SIGN-OFF
-# Both levels of the base revision are built to GDS first, and the final revision's bank beside
-# them, since it needs nothing of the base's (make -j2 builds it in parallel). Then the sign-off
-# command judges the base, the bank first, and the project's own checks follow. The ECO of the
-# base top against the final bank comes next, and each final level is judged by its own
-# configuration. Every part runs, and the target fails if any failed.
-signoff: handoff-bank gds-top handoff-bank-final
-	@failed=""; \
-	signoff run signoff/rc_bank.toml -j $(THREADS) || failed="$$failed rc_bank"; \
-	signoff run signoff/rc_top.toml -j $(THREADS) || failed="$$failed rc_top"; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	$(MAKE) --no-print-directory handoff-final || failed="$$failed handoff-final"; \
-	signoff run signoff/rc_bank_final.toml -j $(THREADS) || failed="$$failed rc_bank_final"; \
-	signoff run signoff/rc_top_final.toml -j $(THREADS) || failed="$$failed rc_top_final"; \
-	$(MAKE) --no-print-directory compare-def || failed="$$failed compare-def"; \
+# Each part starts as soon as what it judges is built, so that with make -j2 the bank's sign-off
+# runs beside the top's build, and the final top's ECO beside the base's sign-off. A part keeps
+# its result in build/signoff/status and passes itself, so that every part runs; make signoff
+# then fails if any part failed. The final top starts from the base's second round.
+SIGNOFF_STATUS := $(BUILD)/signoff/status
+SIGNOFF_PARTS := rc_bank rc_top own-checks rc_bank_final rc_top_final compare-def
+
+# $(1) part, $(2) command
+define signoff_part
+	@mkdir -p $(SIGNOFF_STATUS)
+	@rm -f $(SIGNOFF_STATUS)/$(1)
+	@if $(2); then echo pass > $(SIGNOFF_STATUS)/$(1); else echo fail > $(SIGNOFF_STATUS)/$(1); fi
+endef
+
+.PHONY: $(addprefix signoff-,$(SIGNOFF_PARTS))
+signoff-rc_bank: handoff-bank
+	$(call signoff_part,rc_bank,signoff run signoff/rc_bank.toml -j $(THREADS))
+signoff-rc_top: handoff-bank gds-top
+	$(call signoff_part,rc_top,signoff run signoff/rc_top.toml -j $(THREADS))
+signoff-own-checks: handoff-bank gds-top
+	$(call signoff_part,own-checks,$(MAKE) --no-print-directory own-checks)
+signoff-rc_bank_final: handoff-bank-final
+	$(call signoff_part,rc_bank_final,signoff run signoff/rc_bank_final.toml -j $(THREADS))
+signoff-rc_top_final: handoff-final
+	$(call signoff_part,rc_top_final,signoff run signoff/rc_top_final.toml -j $(THREADS))
+signoff-compare-def: handoff-bank-final handoff-final
+	$(call signoff_part,compare-def,$(MAKE) --no-print-directory compare-def)
+
+signoff: $(addprefix signoff-,$(SIGNOFF_PARTS))
+	@failed=""; for part in $(SIGNOFF_PARTS); do \
+	  result=$$(cat $(SIGNOFF_STATUS)/$$part 2>/dev/null || echo missing); \
+	  echo "$$part: $$result"; \
+	  [ "$$result" = pass ] || failed="$$failed $$part"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 clean::

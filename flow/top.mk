@@ -17,14 +17,14 @@ TOP_ENV := DESIGN=rc_top NETLIST=$(TOP_NETLIST) BANK_LEF=$(TOP_BANK_LEF) \
 # TOP FLOORPLAN AND GRID
 $(TOP)/2_floorplan.stamp: $(TOP_NETLIST) $(TOP_BANK_LEF) $(TOP_BANK_LIBS) FORCE
 	$(call stamp,$(TOP_NETLIST) $(TOP_BANK_LEF) $(TOP_BANK_LIBS) flow/scripts/floorplan_top.tcl \
-	  flow/scripts/scan.tcl $(TOP_SETTINGS),TOOLS)
+	  flow/scripts/scan.tcl $(TOP_SETTINGS),TOOLS THREADS)
 
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.stamp
 	$(call run,$(TOP_ENV) $(OPENROAD) flow/scripts/floorplan_top.tcl,$(TOP)/logs/2_floorplan.log)
 	@cat $(TOP)/reports/2_floorplan.rpt
 
 $(TOP)/3_pdn.stamp: $(TOP)/2_floorplan.odb FORCE
-	$(call stamp,$< flow/scripts/pdn_top.tcl $(TOP_SETTINGS),TOOLS)
+	$(call stamp,$< flow/scripts/pdn_top.tcl $(TOP_SETTINGS),TOOLS THREADS)
 
 # The grid stage also writes the bumps' feed points for the sign-off configuration.
 $(TOP)/3_pdn.odb: $(TOP)/3_pdn.stamp
@@ -38,7 +38,7 @@ pdn-top: $(TOP)/3_pdn.odb
 # TOP PLACEMENT
 # Placement times against the bank's views, which the floorplan's database does not hold.
 $(TOP)/4_place.stamp: $(TOP)/3_pdn.odb $(TOP_BANK_LIBS) FORCE
-	$(call stamp,$< $(TOP_BANK_LIBS) flow/scripts/place.tcl flow/scripts/scan.tcl flow/scripts/fences.tcl $(TOP_SETTINGS) $(TOP_SDC),TOOLS)
+	$(call stamp,$< $(TOP_BANK_LIBS) flow/scripts/place.tcl flow/scripts/scan.tcl flow/scripts/fences.tcl $(TOP_SETTINGS) $(TOP_SDC),TOOLS THREADS)
 
 $(TOP)/4_place.odb: $(TOP)/4_place.stamp
 	$(call run,$(TOP_ENV) $(OPENROAD) flow/scripts/place.tcl,$(TOP)/logs/4_place.log)
@@ -105,7 +105,7 @@ $(TOP_PLACED_BANK_VIEWS)/rc_bank.lef: $(BANK)/views/rc_bank.lef
 .PHONY: cts-top grt-top route-top eco-top final-top gds-top image-final-top
 
 $(TOP)/5_cts.stamp: $(TOP)/4_place.odb $(TOP_BANK_LIBS) FORCE
-	$(call stamp,$< $(TOP_BANK_LIBS) flow/scripts/cts.tcl flow/scripts/scan.tcl flow/scripts/fences.tcl $(TOP_SETTINGS) $(TOP_SDC),TOOLS)
+	$(call stamp,$< $(TOP_BANK_LIBS) flow/scripts/cts.tcl flow/scripts/scan.tcl flow/scripts/fences.tcl $(TOP_SETTINGS) $(TOP_SDC),TOOLS THREADS)
 
 $(TOP)/5_cts.odb: $(TOP)/5_cts.stamp
 	$(call run,$(TOP_ENV) $(OPENROAD) flow/scripts/cts.tcl,$(TOP)/logs/5_cts.log)
@@ -114,21 +114,21 @@ cts-top: $(TOP)/5_cts.odb
 
 # TOP ROUTING
 $(TOP)/5_grt.stamp: $(TOP)/5_cts.odb FORCE
-	$(call stamp,$< $(TOP_BANK_LIBS) flow/scripts/grt.tcl flow/scripts/fences.tcl $(TOP_SETTINGS) $(TOP_SDC),TOOLS)
+	$(call stamp,$< $(TOP_BANK_LIBS) flow/scripts/grt.tcl flow/scripts/fences.tcl $(TOP_SETTINGS) $(TOP_SDC),TOOLS THREADS)
 
 $(TOP)/5_grt.odb: $(TOP)/5_grt.stamp
 	$(call run,$(TOP_ENV) $(OPENROAD) flow/scripts/grt.tcl,$(TOP)/logs/5_grt.log)
 	@head -4 $(TOP)/reports/5_grt.summary.rpt
 
 $(TOP)/5_route.stamp: $(TOP)/5_grt.odb FORCE
-	$(call stamp,$< flow/scripts/route.tcl $(TOP_SETTINGS),TOOLS)
+	$(call stamp,$< flow/scripts/route.tcl $(TOP_SETTINGS),TOOLS THREADS)
 
 $(TOP)/5_route.odb: $(TOP)/5_route.stamp
 	$(call run,$(TOP_ENV) $(OPENROAD) flow/scripts/route.tcl,$(TOP)/logs/5_route.log)
 	@cat $(TOP)/reports/5_route.summary.rpt
 
 $(TOP)/5_eco.stamp: $(TOP)/5_route.odb FORCE
-	$(call stamp,$< $(TOP_BANK_LIBS) flow/scripts/eco.tcl flow/scripts/fences.tcl $(TOP_SETTINGS) $(TOP_SDC),TOOLS)
+	$(call stamp,$< $(TOP_BANK_LIBS) flow/scripts/eco.tcl flow/scripts/fences.tcl $(TOP_SETTINGS) $(TOP_SDC),TOOLS THREADS)
 
 $(TOP)/5_eco.odb: $(TOP)/5_eco.stamp
 	$(call run,$(TOP_ENV) $(OPENROAD) flow/scripts/eco.tcl,$(TOP)/logs/5_eco.log)
@@ -140,7 +140,7 @@ eco-top: $(TOP)/5_eco.odb
 
 # TOP FINISH
 $(TOP)/6_final.stamp: $(TOP)/5_eco.odb FORCE
-	$(call stamp,$< $(TOP_BANK_LIBS) flow/scripts/final.tcl $(TOP_SETTINGS) $(TOP_SDC),TOOLS)
+	$(call stamp,$< $(TOP_BANK_LIBS) flow/scripts/final.tcl $(TOP_SETTINGS) $(TOP_SDC),TOOLS THREADS)
 
 $(TOP)/6_final.odb: $(TOP)/6_final.stamp
 	$(call run,$(TOP_ENV) $(OPENROAD) flow/scripts/final.tcl,$(TOP)/logs/6_final.log)
@@ -167,7 +167,7 @@ TOP_ROUND2_ENV := DESIGN=rc_top_eco TOP_DIR=$(TOP_OUT) NETLIST=$(TOP_NETLIST) BA
 $(TOP)/6_final.spef: $(TOP)/6_final.odb
 
 $(TOP_OUT)/5_route.stamp: $(TOP)/6_final.odb $(TOP)/6_final.spef FORCE
-	$(call stamp,$(TOP)/6_final.odb $(TOP)/6_final.spef eco/start_top.tcl $(TOP_ROUND2_SETTINGS),TOOLS)
+	$(call stamp,$(TOP)/6_final.odb $(TOP)/6_final.spef eco/start_top.tcl $(TOP_ROUND2_SETTINGS),TOOLS THREADS)
 
 $(TOP_OUT)/5_route.odb: $(TOP_OUT)/5_route.stamp
 	$(call run,$(TOP_ROUND2_ENV) ECO_START_DB=$(TOP)/6_final.odb $(OPENROAD) eco/start_top.tcl,$(TOP_OUT)/logs/5_start.log)
@@ -177,14 +177,14 @@ $(TOP_OUT)/5_route.spef: $(TOP_OUT)/5_route.odb
 
 $(TOP_OUT)/5_eco.stamp: $(TOP_OUT)/5_route.odb $(TOP_OUT)/5_route.spef FORCE
 	$(call stamp,$(TOP_OUT)/5_route.odb $(TOP_OUT)/5_route.spef $(TOP_BANK_LIBS) flow/scripts/eco.tcl \
-	  flow/scripts/fences.tcl $(TOP_ROUND2_SETTINGS) $(TOP_ROUND2_SDC),TOOLS)
+	  flow/scripts/fences.tcl $(TOP_ROUND2_SETTINGS) $(TOP_ROUND2_SDC),TOOLS THREADS)
 
 $(TOP_OUT)/5_eco.odb: $(TOP_OUT)/5_eco.stamp
 	$(call run,$(TOP_ROUND2_ENV) $(OPENROAD) flow/scripts/eco.tcl,$(TOP_OUT)/logs/5_eco.log)
 	@cat $(TOP_OUT)/reports/5_eco.summary.rpt
 
 $(TOP_OUT)/6_final.stamp: $(TOP_OUT)/5_eco.odb FORCE
-	$(call stamp,$< $(TOP_BANK_LIBS) flow/scripts/final.tcl $(TOP_ROUND2_SETTINGS) $(TOP_ROUND2_SDC),TOOLS)
+	$(call stamp,$< $(TOP_BANK_LIBS) flow/scripts/final.tcl $(TOP_ROUND2_SETTINGS) $(TOP_ROUND2_SDC),TOOLS THREADS)
 
 $(TOP_OUT)/6_final.odb: $(TOP_OUT)/6_final.stamp
 	$(call run,$(TOP_ROUND2_ENV) $(OPENROAD) flow/scripts/final.tcl,$(TOP_OUT)/logs/6_final.log)

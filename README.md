@@ -215,11 +215,14 @@ gate feeds, read setup -61.5 ps with hold, clock pin slew and pb_clk's skew met.
 | `make xcheck xcheck-selftest` | the four-state reset simulation in Icarus, and its cases that must fail |
 | `make survivor-proofs survivor-proofs-selftest` | proofs that two surviving mutants change no output the next unit reads, and their cases that must fail |
 | `make own-checks own-checks-selftest` | scan shift simulation, SLVT share, utilization, channels, clock skew, flat timing |
-| `make -j2 signoff` | both levels of the base to GDS with the final bank beside them, `signoff run` at both levels of the base, the own checks, then the final top's ECO, the final revision's sign-off at both levels and the DEF comparison |
+| `make -k -j2 signoff` | both levels of both revisions to GDS (the final top by its ECO on the base's), `signoff run` at each level of each revision as soon as it is built, the own checks and the DEF comparison; each part's result in `build/signoff/status/` |
 | `make ci` | everything CI runs |
 
-`THREADS` (default 4) sets the thread count of every tool, and runs repeat exactly at
-a fixed count. Stages rerun when the content of their inputs changes.
+Runs repeat exactly only at a fixed thread count, so the back-end stages run at counts
+pinned in the `Makefile` whatever `THREADS` says: 4 for both revisions' banks, 8 for the top,
+and 8 for the detailed route stages, whose results did not change with the count. `THREADS`
+(default 4) sets the sign-off runs and the checks. Stages rerun when the content of their
+inputs or their thread count changes.
 
 ## Testing
 
