@@ -194,7 +194,7 @@ chains after global placement. It orders the scan flops of each clock along a
 serpentine and cuts them into runs of equal length, so the chains of one clock
 differ by at most one flop. The stitching prints every chain's length in the
 placement log and lists its members in the placement stage's chain report, but
-no run record holds those lengths yet, so we give none here. In the final
+no run record holds those lengths yet, so none is given here. In the final
 revision's bank the tree stage stitches the chains again before hold repair,
 along the clock tree: the flops of one leaf in a row and the leaves of one
 clock gate together, with the same heads, tails and lengths. Its chain report

@@ -133,7 +133,7 @@ cycles 0 to 8 ends in a register.
      - ``lu<p>_rsp<l>_valid`` is 1
 
 The requirement of at most 10 cycles applies to hits without bank contention,
-which we read as on-time hits: the bank takes the lookup in its first cycle in
+which this specification reads as on-time hits: the bank takes the lookup in its first cycle in
 the crossbar queue, with no other lookup ahead of it, no ``req_hold`` and no
 hit-buffer refusal in that cycle. An on-time hit is never passed over at the
 lanes (see Result merge), so it always takes exactly 9 cycles, in the final
@@ -206,7 +206,7 @@ refusal qualifier and the wait counters, and it drives the macro addresses and
 enables, the grants and the refusal. The refusal depends on the scan pointer,
 and the pointer moves only when the choice gives the scan its slot, so the
 pointer, the compare and the choice form a loop that no pipeline register may
-break. We keep the issue cycle short by comparing the fill's set with the
+break. The issue cycle stays short by comparing the fill's set with the
 next scan pointer and registering the result as two flags (scan passed, scan
 conflict). The covered bit of each entry and the old-generation compare are
 registers as well, so the refusal costs two gates in the issue cycle.
@@ -654,7 +654,7 @@ their drops add: 0.5% for the bank and 2.5% for the top.
 - The top's analysis feeds each rail at flip-chip bumps on a 50 um pitch per
   rail, at the M9 straps under each bump's pad.
 
-For IR we take 3 mW per 256x64, 5 mW per 256x128 and 6 mW per 2048x39 at one
+For IR the specification takes 3 mW per 256x64, 5 mW per 256x128 and 6 mW per 2048x39 at one
 access per cycle. A bank is 108 x 131 um = 0.014 mm2, so 3 W/mm2 is about
 42 mW, of which its macros take 4 x 3 + 5 = 17 mW. The top's macros take
 4 x 6 + 3 = 27 mW.
@@ -814,7 +814,7 @@ The block holds 4 x 5 + 4 + 1 = 25 SRAMs.
 - ``MISS_ENTRIES`` moves the bank most. Each entry costs about 950 cells,
   mostly its four waiter slots, its key and state and the held walk result.
   The bank is 17,224 cells at 16 entries, 21,379 at 20, 22,991 at 22 and
-  25,014 at 24, and we set 22, the value nearest the planned 23,000.
+  25,014 at 24, and the RTL sets 22, the value nearest the planned 23,000.
 - The final bank grows by 26% rather than 8%. The base never reads the flow
   hash, so synthesis removes the hash bits of the waiter slots (88 slots of 16
   bits, 1,408 flops). The final revision keeps them and adds member selection
@@ -834,7 +834,7 @@ Outline
 
 The bank's core is sized so that standard cells fill 54% of the area outside
 its macros with the final revision. The final bank's cells take 4,122 um2 at
-synthesis, and we allow 25% growth in placement, which gives 5,150 um2. At 54%
+synthesis, and 25% growth in placement is allowed, which gives 5,150 um2. At 54%
 that needs 9,540 um2, and the macros add 4 x 702 + 1,404 = 4,213 um2, so the
 bank needs about 13,750 um2. The first outline of 106 x 131 um held the final
 bank at 55.3% once placed, so the bank is widened to 108 x 131 um (14,148 um2,

@@ -13,7 +13,7 @@ in ``core_clk``. The scan enable reaches about 11,000 scan flops and clock gates
 at the top, and placement had buffered it as an ordinary net, with chains that
 crossed the die twice. The reset register's output had the same shape.
 
-We build both nets as location-split trees in ``flow/scripts/scan.tcl``. The
+Both nets are built as location-split trees in ``flow/scripts/scan.tcl``. The
 sinks are cut at the median of the longer side into up to eight parts per level,
 each leaf buffer drives at most 16 sinks, and each trunk buffer stands at the
 centre of its parts. Sinks behind an inverter get their own tree. The buffers are
@@ -54,7 +54,7 @@ through the exit choice and the start-macro choice into the context registers:
   slack (VIOLATED)                                         -61.6
 
 About 20 gates deep, with two strings of repair buffers. The settings barred SLVT
-from every repair step. We let setup repair, and only setup repair, swap cells to
+from every repair step. Setup repair, and only setup repair, may now swap cells to
 SLVT (``repair_timing_flavors``), so buffering and slew repair stay in LVT and
 the SLVT share stays with the paths that need it.
 

@@ -1,9 +1,9 @@
 Bench coverage, mutants and the four-state reset check
 ======================================================
 
-We measured the bench with the sign-off's coverage and mutant checks at both
-levels, added directed cases where the checks showed gaps, and added a
-four-state reset simulation in Icarus. Every run passes with no mutant,
+The bench was measured with the sign-off's coverage and mutant checks at both
+levels, directed cases were added where the checks showed gaps, and a
+four-state reset simulation in Icarus was added. Every run passes with no mutant,
 ``test=walks`` included (400 eight-level walks complete in 791 cycles against
 a bound of 802), so both checks run on the configurations in ``signoff/`` as
 they stand.
@@ -516,7 +516,7 @@ another lookup. Both checks were seen to fail on a scratch copy of the case,
 with port 1 idle at 30% of its edges and with port a also sending bank 3 at
 edge 5.
 
-We ran the bench group on the RTL as it is (4f4c3ed) and on the RTL of
+The bench group ran on the RTL as it is (4f4c3ed) and on the RTL of
 33d0749, which has the merge input register without the on-time rule. The
 old RTL was taken from git into ``build/rtl_33d0749`` with scratch copies of
 the design file and the configuration that name it, none of them committed.
@@ -574,7 +574,7 @@ old group leaf from phase 29 to 19 of ``test=fill_scan``, because the base
 bench already uses both numbers and member selection checks its own count of
 results. Nothing else in the patch changed.
 
-We ran each target at ``-j 4`` on 956bd7f, or on db841cb for
+Each target ran at ``-j 4`` on 956bd7f, or on db841cb for
 ``coverage-final`` and both mutant targets, which has the same RTL, bench and
 configurations.
 
