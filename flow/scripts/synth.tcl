@@ -7,7 +7,9 @@ set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 file mkdir $out_dir/$design
 
 # LIBRARIES
-# ABC reads plain Liberty only, so the slow-corner LVT files are unpacked under build/.
+# ABC reads plain Liberty only, so the slow-corner LVT files are unpacked under build/. Each
+# design unpacks into a file of its own name first, since make -j2 runs both levels' synthesis
+# at once in the same folder (one rename found the other's file gone).
 set std_libs {}
 foreach group {AO INVBUF OA SIMPLE SEQ} {
   set packed [glob $lib_dir/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib*]
@@ -15,11 +17,11 @@ foreach group {AO INVBUF OA SIMPLE SEQ} {
   if {![file exists $plain]} {
     file mkdir $out_dir/lib
     if {[file extension $packed] eq ".gz"} {
-      exec gzip -dc $packed > $plain.part
+      exec gzip -dc $packed > $plain.$design.part
     } else {
-      file copy -force $packed $plain.part
+      file copy -force $packed $plain.$design.part
     }
-    file rename -force $plain.part $plain
+    file rename -force $plain.$design.part $plain
   }
   lappend std_libs $plain
 }
