@@ -246,37 +246,46 @@ own-checks-selftest:
 # SIGN-OFF
 # Each part starts as soon as what it judges is built, so that with make -j2 the bank's sign-off
 # runs beside the top's build, and the final top's ECO beside the base's sign-off. A part keeps
-# its result in build/signoff/status and passes itself, so that every part runs; make signoff
-# then fails if any part failed. The final top starts from the base's second round.
+# its result in build/signoff/status and passes itself, so that every part runs. A level counts
+# only with SIGNOFF PASS: SIGNOFF OPEN exits 0, so the verdict is read from the run's last line.
+# make signoff then fails if any part did. The final top starts from the base's second round.
 SIGNOFF_STATUS := $(BUILD)/signoff/status
-SIGNOFF_PARTS := rc_bank rc_top own-checks rc_bank_final rc_top_final compare-def
+SIGNOFF_LEVELS := rc_bank rc_top rc_bank_final rc_top_final
+SIGNOFF_PARTS := $(SIGNOFF_LEVELS) own-checks compare-def
 
-# $(1) part, $(2) command
-define signoff_part
+define signoff_level
 	@mkdir -p $(SIGNOFF_STATUS)
 	@rm -f $(SIGNOFF_STATUS)/$(1)
-	@if $(2); then echo pass > $(SIGNOFF_STATUS)/$(1); else echo fail > $(SIGNOFF_STATUS)/$(1); fi
+	@{ signoff run signoff/$(1).toml -j $(THREADS) 2>&1 || true; } | tee $(SIGNOFF_STATUS)/$(1).log
+	@verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(SIGNOFF_STATUS)/$(1).log | tail -1); \
+	echo "$${verdict:-no verdict}" > $(SIGNOFF_STATUS)/$(1)
+endef
+
+define signoff_check
+	@mkdir -p $(SIGNOFF_STATUS)
+	@rm -f $(SIGNOFF_STATUS)/$(1)
+	@if $(MAKE) --no-print-directory $(1); then echo pass > $(SIGNOFF_STATUS)/$(1); else echo fail > $(SIGNOFF_STATUS)/$(1); fi
 endef
 
 .PHONY: $(addprefix signoff-,$(SIGNOFF_PARTS))
 signoff-rc_bank: handoff-bank
-	$(call signoff_part,rc_bank,signoff run signoff/rc_bank.toml -j $(THREADS))
+	$(call signoff_level,rc_bank)
 signoff-rc_top: handoff-bank gds-top
-	$(call signoff_part,rc_top,signoff run signoff/rc_top.toml -j $(THREADS))
+	$(call signoff_level,rc_top)
 signoff-own-checks: handoff-bank gds-top
-	$(call signoff_part,own-checks,$(MAKE) --no-print-directory own-checks)
+	$(call signoff_check,own-checks)
 signoff-rc_bank_final: handoff-bank-final
-	$(call signoff_part,rc_bank_final,signoff run signoff/rc_bank_final.toml -j $(THREADS))
+	$(call signoff_level,rc_bank_final)
 signoff-rc_top_final: handoff-final
-	$(call signoff_part,rc_top_final,signoff run signoff/rc_top_final.toml -j $(THREADS))
+	$(call signoff_level,rc_top_final)
 signoff-compare-def: handoff-bank-final handoff-final
-	$(call signoff_part,compare-def,$(MAKE) --no-print-directory compare-def)
+	$(call signoff_check,compare-def)
 
 signoff: $(addprefix signoff-,$(SIGNOFF_PARTS))
 	@failed=""; for part in $(SIGNOFF_PARTS); do \
 	  result=$$(cat $(SIGNOFF_STATUS)/$$part 2>/dev/null || echo missing); \
 	  echo "$$part: $$result"; \
-	  [ "$$result" = pass ] || failed="$$failed $$part"; \
+	  case "$$result" in pass|"SIGNOFF PASS") ;; *) failed="$$failed $$part" ;; esac; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
