@@ -1085,3 +1085,16 @@ The pictures and report excerpts here are copied from the build by ``make record
      - about 0.8% more than F22
      - 7091e1e with settings changes
      - :doc:`bank_backend`
+   * - K1 bank
+     - rc_bank, ``make -k -j2 signoff THREADS=6`` on a clean clone, with the back end's thread
+       counts pinned (bank 4, route 8)
+     - sign-off run by make (SIGNOFF OPEN: 26 checks pass; slack and clocks open)
+     - -144.9 at global route before repair, -19.3 after it, -74.2 before the ECO, -5.7 after
+       the final stage, as E6
+     - -14.0 after the final stage
+     - +0.7 after the final stage
+     - none
+     - 0 after the route (1,349 s at 8 threads) and after the ECO's route
+     - as E6
+     - 9225c56
+     - :doc:`bank_backend`
