@@ -389,7 +389,7 @@ Final revision's bench: member selection and group invalidate in the reference m
            found = 1'b1;
          end
          if (!found) continue;
-@@ -929,6 +1087,110 @@
+@@ -929,6 +1087,182 @@
      end
    endtask
  
@@ -497,10 +497,82 @@ Final revision's bench: member selection and group invalidate in the reference m
 +    report_phase("group invalidate", 17);
 +  endtask
 +
++  // LATE FILL OF A GROUP MEMBER
++  // Eighteen eight-level walks of bank 1 take its miss entries 0 to 17, and a key of a /32 group
++  // route in set 0 takes entry 18 behind them. Their fills follow one another, five cycles each,
++  // so the key's own fill still waits when a GROUP packet that resizes the group is latched. The
++  // scan passes set 0 at once, and the fill of the older walk must be refused. The base has bit 1
++  // set, and the high hash picks the group's last member, which moves with the count.
++  task automatic late_group_fill();
++    int        v;
++    int        count;
++    bit [19:0] base;
++    bit [11:0] leaf;
++    bit [39:0] member_key;
++    bit [31:0] block;
++    RouteSet   rs;
++    Route      r;
++    CfgPacket  p;
++    bit [39:0] others[$];
++    LookupRec  first;
++    LookupRec  again;
++    LookupRec  waiting[$];
++    phase = 42;
++    do base = 20'(rng.range(1, 20'hFFFEF)) | 20'h00002; while (base_used(base));
++    count = 4;
++    v = pick_vrf();
++    member_key = steer({v[7:0], rng.next32()}, 1, 0);
++    rs = new();
++    r = new(32'h0, 0, 20'(rng.range(1, 20'hFFFFF)), 12'(rng.next32()) & 12'hFFE);
++    rs.routes.push_back(r);
++    // Formed apart, because Verilator gave a zero leaf for group_leaf() inside the arguments of new()
++    leaf = group_leaf(count);
++    r = new(member_key[31:0], 32, base, leaf);
++    rs.routes.push_back(r);
++
++    // Every /28 block with a /32 route walks all eight levels, and holds four keys of each bank
++    for (int b = 0; b < 5; b++) begin
++      block = (b == 0) ? (member_key[31:0] & ~32'hF) : (rng.next32() & ~32'hF);
++      if (b > 0) begin
++        r = new(block | 32'(rng.below(16)), 32, 20'(rng.range(1, 20'hFFFFF)), 12'(rng.next32()) & 12'hFFE);
++        rs.routes.push_back(r);
++      end
++      for (int n = 0; n < 16; n++) begin
++        bit [39:0] k;
++        k = {v[7:0], block | 32'(n)};
++        if (bank_of(k) == 1 && k != member_key && others.size() < 18) others.push_back(k);
++      end
++    end
++    p = begin_packet("group member route", OP_WRITE);
++    model.set_vrf(v, rs);
++    build(p);
++    send_wait(p);
++    tick(20);
++
++    // The member key is answered long before its fill, and the packet goes out then
++    foreach (others[i]) void'(lookup(0, others[i], STATUS_WALKED));
++    first = lookup(0, member_key, STATUS_WALKED);
++    first.hash = 16'hFFFF;
++    first.allowed.push_back(base + 20'(count - 1));
++    waiting.push_back(first);
++    wait_answered(waiting, 2000);
++    p = begin_packet("group resize", OP_GROUP);
++    void'(model.regroup(base, base, count + 1));
++    build(p, 0, 0, 0, base);
++    send_wait(p);
++    drain();
++    again = lookup(1, member_key, STATUS_WALKED);
++    again.hash = 16'hFFFF;
++    again.allowed.push_back(base + 20'(count));
++    drain();
++    note($sformatf("late fill of a group member: base %05h, key %010h answered %0d cycles after its acceptance, packet acknowledged at %0d",
++                   base, member_key, first.result_edge - first.accept_edge + 1, p.ack_edge));
++  endtask
++
    task automatic test_config();
      CfgPacket  p;
      write_t    w1;
-@@ -1199,7 +1461,7 @@
+@@ -1199,7 +1533,7 @@
      void'(lookup(1, c2, STATUS_WALKED));
      drain();
  
@@ -509,7 +581,7 @@ Final revision's bench: member selection and group invalidate in the reference m
      v3 = active_vrfs[1];
      r3 = any_route(v3);
      p = begin_packet("group leaf", OP_PREFIX);
-@@ -1219,6 +1481,8 @@
+@@ -1219,6 +1553,8 @@
      model.put(scratch(1, 7));
      build(p, 0, 0, 0, 20'h5A5A5);
      send_wait(p);
@@ -518,11 +590,12 @@ Final revision's bench: member selection and group invalidate in the reference m
      void'(lookup(0, c3, STATUS_HIT));
      drain();
      read_back(trie_write(scratch_macro[1], scratch_node[1], 6, 0));
-@@ -1227,6 +1491,8 @@
+@@ -1227,6 +1563,9 @@
      send_wait(p);
      void'(lookup(1, c3, STATUS_HIT));
      drain();
 +    group_invalidates();
++    late_group_fill();
 +    phase = 40;
  
      // core reset in mid-packet: the rest of the packet must not be taken for a header. Every

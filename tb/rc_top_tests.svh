@@ -1705,6 +1705,91 @@
     if (late > 1) fail($sformatf("fills between runs of hits, bank %0d: %0d hits in all left late", bank, late));
   endtask
 
+  // OLDEST MISSES HELD BACK
+  // Eighteen walks of a VRF that starts on macro m read m at their first and fifth levels, so that
+  // m carries the longest queue of walks while trie writes take every other read cycle. Misses of
+  // a VRF that starts on the macro before m, each with a walk that ends on m, then win every root
+  // read. Two misses of m's VRF wait behind them as the oldest in the walker's queue, the first in
+  // place 15 (the last of bank 3, behind three of the others) and the second in place 4 (the first
+  // of bank 1). Only the urgent pick can take them, one at a time, after 64 cycles each.
+  function automatic int vrf_starting_on(input int macro);
+    int v;
+    do v = pick_vrf(); while (v % 4 != macro);
+    return v;
+  endfunction
+
+  task automatic oldest_misses_held(input int macro);
+    int        slow_vrf;
+    int        feed_vrf;
+    bit [31:0] slow_prefix;
+    bit [31:0] feed_prefix;
+    RouteSet   rs;
+    Route      r;
+    CfgPacket  p;
+    LookupRec  held[2];
+    LookupRec  feed[$];
+    int        passed[2];
+
+    // a /20 route gives five-level walks, a /8 route two-level ones
+    p = begin_packet("routes for held misses", OP_WRITE);
+    slow_vrf = vrf_starting_on(macro);
+    slow_prefix = rng.next32() & mask_of(20);
+    rs = new();
+    r = new(slow_prefix, 20, 20'(rng.range(1, 20'hFFFFF)), 12'(rng.next32()));
+    rs.routes.push_back(r);
+    model.set_vrf(slow_vrf, rs);
+    feed_vrf = vrf_starting_on((macro + 3) % 4);
+    feed_prefix = rng.next32() & mask_of(8);
+    rs = new();
+    r = new(feed_prefix, 8, 20'(rng.range(1, 20'hFFFFF)), 12'(rng.next32()));
+    rs.routes.push_back(r);
+    model.set_vrf(feed_vrf, rs);
+    build(p);
+    send_wait(p);
+
+    p = begin_packet("walker stall", OP_WRITE);
+    for (int i = 0; i < 200; i++) model.put(scratch(i % 2, i % 16));
+    build(p);
+    send(p);
+    tick(6);
+
+    // The slow walks take every context. The feed starts once the last of them has had its
+    // root read, because a slow miss still queued would be older than the held ones.
+    for (int i = 0; i < 18; i++) void'(lookup(i % 2, key_under(slow_vrf, slow_prefix, (i / 2) % 4, rng.below(256), 20), STATUS_WALKED));
+    while (port_queue[0].size() + port_queue[1].size() > 0) tick();
+    tick(16);
+
+    // Banks 0 and 2 are fed first, so that the three misses ahead of the first held one are
+    // younger than theirs and stay queued until it has its place.
+    for (int t = 0; t < 200; t++) begin
+      feed.push_back(lookup(1, key_under(feed_vrf, feed_prefix, 2 * (t % 2), rng.below(256), 8), STATUS_WALKED));
+      if (t == 8) begin
+        for (int i = 0; i < 3; i++) feed.push_back(lookup(0, key_under(feed_vrf, feed_prefix, 3, rng.below(256), 8), STATUS_WALKED));
+        held[0] = lookup(0, key_under(slow_vrf, slow_prefix, 3, rng.below(256), 20), STATUS_WALKED);
+        held[1] = lookup(0, key_under(slow_vrf, slow_prefix, 1, rng.below(256), 20), STATUS_WALKED);
+      end
+      if (t > 16) feed.push_back(lookup(0, key_under(feed_vrf, feed_prefix, 1 + 2 * (t % 2), rng.below(256), 8), STATUS_WALKED));
+      tick();
+    end
+    drain(4000);
+    settle();
+
+    // The walker takes a miss every other cycle, so a held miss is passed by at least 32 others
+    for (int h = 0; h < 2; h++) begin
+      passed[h] = 0;
+      foreach (feed[i]) passed[h] += (feed[i].accept_edge > held[h].accept_edge && feed[i].answered &&
+                                      feed[i].result_edge < held[h].result_edge);
+      if (held[h].answered && passed[h] < 32) begin
+        fail($sformatf("bench: held miss %0d of macro %0d passed by only %0d later misses", h, macro, passed[h]));
+      end
+    end
+    if (held[0].answered && held[1].answered) begin
+      note($sformatf("oldest misses held, macro %0d: answered after %0d and %0d cycles, passed by %0d and %0d later misses", macro,
+                     held[0].result_edge - held[0].accept_edge + 1, held[1].result_edge - held[1].accept_edge + 1,
+                     passed[0], passed[1]));
+    end
+  endtask
+
   task automatic test_waiters();
     LookupRec recs[$];
     int       v;
@@ -1784,4 +1869,7 @@
     phase = 16;
     for (int b = 0; b < 4; b++) fills_between_runs(b);
     report_phase("fills between runs of hits", 16);
+
+    phase = 41;
+    for (int m = 0; m < 4; m++) oldest_misses_held(m);
   endtask
