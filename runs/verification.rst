@@ -53,7 +53,9 @@ branches of ``rc_walker``) is never taken, because no request of any run waits
 ``rc_resp_merge`` (line 107) was reached by an earlier form of the bench,
 before the bank's completion sequencer changed, and is not reached now. The
 walker's start-macro choice and the new completion sequencer came after the
-first measurement, so the totals differ between the columns.
+first measurement, so the totals differ between the columns. The urgent pick
+is now taken by phase 41 of ``test=waiters`` (section Held misses and a late
+group fill).
 
 Mutants
 -------
@@ -71,6 +73,7 @@ Every run uses the sign-off's default draw (no ``--seed``). The bars are 26 of
      - after the sequencer change
      - after the waiter rounds
      - after phases 13 to 15
+     - after the third table
      - now
    * - ``rc_top``
      - all
@@ -80,6 +83,7 @@ Every run uses the sign-off's default draw (no ``--seed``). The bars are 26 of
      - 26 of 30
      - 27 of 30
      - 27 of 30
+     - 28 of 30
    * - ``rc_top``
      - control
      - 14 of 20
@@ -87,6 +91,7 @@ Every run uses the sign-off's default draw (no ``--seed``). The bars are 26 of
      - 14 of 20
      - 15 of 20
      - 15 of 20
+     - 19 of 20
      - 19 of 20
    * - ``rc_bank``
      - all
@@ -96,6 +101,7 @@ Every run uses the sign-off's default draw (no ``--seed``). The bars are 26 of
      - 28 of 30
      - 30 of 30
      - 30 of 30
+     - 30 of 30
    * - ``rc_bank``
      - control
      - 16 of 20
@@ -103,6 +109,7 @@ Every run uses the sign-off's default draw (no ``--seed``). The bars are 26 of
      - 17 of 20
      - 18 of 20
      - 18 of 20
+     - 20 of 20
      - 20 of 20
 
 The first ``rc_top`` measurement already had the coverage cases above. The
@@ -114,7 +121,9 @@ open entry became one-hot. The column after the waiter rounds has the cases
 of the first table below, and the next adds phases 13 to 15 of
 ``test=waiters`` from the second. The RTL with the result stage in
 ``rc_resp_merge`` (hit latency 9) gave the same figures and the same ten
-survivors with that bench. The last column has the cases of the third table.
+survivors with that bench. The next column has the cases of the third table,
+and the last adds phase 41 of ``test=waiters`` (section Held misses and a late
+group fill).
 In the last three ``rc_top`` draws two mutants of the walker's macro pins (26
 and 30) were set aside by the sign-off's RAM rule and redrawn.
 
@@ -313,8 +322,9 @@ To hold the last word, a packet now carries a word index (``hold_at``) that
 the configuration driver does not present until the test clears it.
 
 The survivors below remain. Neither of the two with a proof can change an
-output of the top. The other two change outputs only in cases that no run
-reaches.
+output of the top, and top 9 changes one only with ``scan_en`` at 1. Top 22,
+which changes outputs only when a miss stays oldest for 64 cycles, stood here
+until its case of section Held misses and a late group fill.
 
 .. list-table::
    :header-rows: 1
@@ -340,15 +350,6 @@ reaches.
        the valid, or during reset, and grants an entry only after a push has
        written it, so the banks see other values of them only with
        ``req_valid`` at 0.
-   * - top 22
-     - one pair of the walker's age compare stuck, in the oldest-request
-       choice
-     - The oldest request is used only to restart the 64-cycle wait and for
-       the urgent pick. The stuck term can only add a request to the oldest
-       set, so the mutant restarts the wait at least as often as the RTL. No
-       run keeps a request oldest for 64 cycles (the urgent pick is among
-       the uncovered branches in section Coverage), so the walks are chosen
-       alike.
    * - top 93
      - the update command registers (``upd_cmd``, ``upd_vrf``,
        ``upd_prefix``, ``upd_len``, ``upd_gen``) load in every state
@@ -609,8 +610,9 @@ configurations.
      - top 26 of 30 and 19 of 20, bank 30 of 30 and 20 of 20
 
 The top's two uncovered branches, in both revisions, are the walker's urgent
-pick (``rc_walker`` lines 411 and 439). The wrap of a hit buffer's place
-pointer in ``rc_resp_merge`` is reached again.
+pick (``rc_walker`` lines 411 and 439), which phase 41 of ``test=waiters`` now
+takes. The wrap of a hit buffer's place pointer in ``rc_resp_merge`` is
+reached again.
 
 The base's mutant figures are those of 33d0749 with the same cases, but the
 control draw is not the same on the current RTL. Its survivor 93 is the
@@ -619,7 +621,7 @@ update command mutant that was 94 there (``rc_cfg.sv`` line 527,
 22 as before. The final revision keeps these four and adds top 25 of its full
 draw, in which bit 1 of the next hop of miss entry 18 in bank 1 is stuck at 0
 in the scan's group match (``nexthop == prefix_q[19:0]`` in
-``rc_bank_scan``). That mutant has no case yet. Before the merge the final
+``rc_bank_scan``). That mutant had no case then. Before the merge the final
 bench gave top 26 of 30 and 15 of 20, bank 30 of 30 and 18 of 20 (ecdaa98).
 
 The mutant groups took 650 s at the top and 193 s in the bank, and 713 s and
@@ -629,9 +631,152 @@ The mutant groups took 650 s at the top and 193 s in the bank, and 713 s and
 survivor proofs and their self-test at its end and the same mutant figures.
 It ran in the work tree, not through ``.ci/run`` on a clean clone.
 
+Held misses and a late group fill
+---------------------------------
+
+Two survivors changed outputs only in cases that no run reached: top 22 in
+both revisions and top 25 in the final one. Each now has a case, and each
+case failed on its mutant applied by hand to a copy of the RTL under
+``build/`` and passes on the RTL as it is. The exact terms were read from
+the sign-off's mutant lists of both revisions:
+
+.. code-block:: text
+
+   survivor 22 (all): rtl/rc_walker.sv:80: '~(request[j] & ~ahead[pair_of(i, j)])' stuck at 1, in the logic of u_walker.oldest
+   survivor 25 (all): ../../var/cache/cb-surv/final/rtl/rc_bank_scan.sv:88: u_bank1.u_miss.g_entry[18].nexthop[1] stuck at 0 in 'nexthop == prefix_q[19:0]', in the logic of u_bank1.u_scan.covered_q (Yosys's $eq, pin A, bit 1 of 20)
+
+In the netlist, the stuck term of top 22 is the one for places 4 and 15 of
+the walker's queue (``pair_of(4, 15)`` is bit 64 of the order), and only in
+the oldest-request choice. Whenever place 15 waits and is older than place
+4, the mutant marks both as oldest. The urgent pick then takes both in one
+root read, walks the OR of their keys for bank 3, returns both credits and
+drops the miss of bank 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - mutant
+     - case
+   * - top 22
+     - ``test=waiters``, phase 41 (new), once for each macro m. A /20 route
+       of a VRF that starts on m gives five-level walks that read m twice,
+       and a /8 route of a VRF that starts on the macro before m gives
+       two-level walks that end on m. Under 200 trie writes, which take
+       every other read cycle, 18 of the five-level walks take every
+       context and leave the longest queue on m. The two-level misses then
+       win every root read, and each of them ends on m again, so the queue
+       there stays. Banks 0 and 2 are fed first. Three misses of bank 3 and
+       one five-level miss follow, which takes place 15, and then one
+       five-level miss of bank 1, which takes place 4. Neither is ever
+       preferred, so the urgent pick takes place 15 after 64 cycles as the
+       oldest and place 4 after another 64. Each held miss must then be
+       passed by at least 32 later misses, one for every two of its 64
+       cycles.
+   * - top 25
+     - ``test=config`` of the final bench, the new ``late_group_fill`` after
+       the group invalidates (phase 42, in ``eco/final_tb.patch``). A fresh
+       VRF has a default route, four /32 routes and a /32 group route of
+       four members whose base has bit 1 set. Eighteen keys of bank 1 from
+       the /28 blocks of those routes walk all eight levels and take miss
+       entries 0 to 17, and the member key, in set 0, takes entry 18. The
+       fills follow one another at five cycles each, so when the member key
+       is answered its own fill is still waiting. A GROUP packet that
+       resizes the group to five members is then sent. The scan passes set
+       0 at once, the fill of the older walk must be refused, and after the
+       acknowledgement the key must walk again. Hash FFFF picks the last
+       member, which moves from base + 3 to base + 4.
+
+A scratch copy of ``rc_walker`` that prints each urgent pick showed places 15
+and then 4 taken that way in all four rounds. A scratch copy of the final
+bank that prints its fill writes during an update showed the fill of entry
+18 refused 37 cycles after the banks latched the GROUP packet. The held
+misses were answered 140 to 144 and 205 to 209 cycles after acceptance, and
+passed by 35 to 38 and 65 to 68 later misses.
+
+The hand-applied mutants were built with Verilator 5.046 from the sign-off's
+file lists, with the copy in place of ``rtl/`` (or ``build/final/rtl``) and
+the C++ at ``-O0``. For top 22, the copy's ``first_arrived`` takes a flag
+that forces the term for i = 4 and j = 15 to 1, and only the oldest-request
+choice sets it. For top 25, a parameter on the copies of ``rc_bank`` and
+``rc_bank_scan``, set only on ``u_bank1``, clears bit 1 of entry 18's next
+hop in the ``covered_q`` compare. The first failure of each:
+
+.. code-block:: text
+
+   top 22, base RTL and bench (test=waiters):
+   ERROR cycle 28863: lookups not answered within 4000 cycles (0 queued, 1 outstanding)
+   ...
+   BENCH FAIL: test waiters, 41 errors
+
+   top 25, final RTL and bench (test=config):
+   ERROR cycle 45089: port 1 tag 010c key 07c46a3ad6 hash ffff (bank 1 set 0) accepted at 45081: status 0 next hop ff9ca, allowed ff9cb
+   ERROR cycle 45089: port 1 tag 010c key 07c46a3ad6 accepted at 45081: status 0, expected 1
+   BENCH FAIL: test config, 2 errors
+
+With top 22 the first held miss is still answered correctly, and the miss of
+bank 1 never is. The run stops at its error limit. With top 25 the fill is
+written with the old leaf, and the key hits with the old member.
+
+The check on the passed misses failed, as it must, on a scratch copy of
+phase 41 whose two-level VRF starts on m itself, so that the held misses
+are taken in order:
+
+.. code-block:: text
+
+   ERROR cycle 25306: bench: held miss 0 of macro 0 passed by only 3 later misses
+   BENCH FAIL: test waiters, 8 errors
+
+The group leaf of the new case is formed ahead of the route's constructor,
+because Verilator gave a zero leaf for ``group_leaf()`` called inside the
+arguments of ``new()``. The first form of the case failed on the RTL that
+way, before the mutant was tried.
+
+Every target below ran at ``-j 3`` on fbdf0ae. Every workload figure is as
+before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - result
+   * - ``make bench``
+     - 16 of 16 pass, 19.6 s of simulation. Lookups 2.0 and 1.9985 a cycle,
+       hit latency max 9 (on time 9), walks 0.7243 and 0.5044.
+       ``test=workload`` 14,449 cycles, ``test=waiters`` 28,027 (was
+       24,418)
+   * - ``make bench-final``
+     - 16 of 16 pass, 24.5 s of simulation, with the same figures. ``test=workload`` 15,064 cycles,
+       ``test=config`` 47,877 (was 45,415), ``test=waiters`` 28,027
+   * - ``make mutants``
+     - top 28 of 30 and 19 of 20 (704 s), bank 30 of 30 and 20 of 20. Top
+       22 is caught by ``test=waiters``. Survivors are top 9, 12 and 93, and
+       26 and 30 were set aside and redrawn as before
+   * - ``make mutants-final``
+     - top 28 of 30 and 19 of 20 (755 s), bank 30 of 30 and 20 of 20. Top
+       22 is caught by ``test=waiters`` and top 25 by ``test=config``.
+       Survivors are top 9, 12 and 93, and 27 was set aside and redrawn
+   * - ``make coverage``
+     - top lines 100% (1363 of 1363) and branches 100% (402 of 402), bank
+       100% (429 of 429) and 100% (157 of 157)
+   * - ``make coverage-final``
+     - top lines 100% (1394 of 1394) and branches 100% (418 of 418), bank
+       100% (460 of 460) and 100% (173 of 173)
+
+Both sums of simulation time were taken beside other jobs on the machine. An
+earlier run of the final top's draw, with phase 41 in place and the old final
+bench patch, gave 27 of 30 and 19 of 20, with top 22 caught and top 25
+surviving.
+
 Not checked
 -----------
 
+- The cases of section Held misses and a late group fill were not run through
+  ``make xcheck``, the survivor proofs or ``make ci``, and the gate-level
+  simulation was not run with them. Top 22 was applied by hand only on the
+  base RTL (the final top's draw catches it in ``test=waiters``), and top 25
+  only on the final RTL.
 - The gate-level simulation of the sign-off, which the review table names for
   the random start states of R7 and R8, was not run here.
 - ``.ci/run`` on a clean clone after the merge. Only its tool check was run,
