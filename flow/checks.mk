@@ -248,7 +248,8 @@ own-checks-selftest:
 # runs beside the top's build, and the final top's ECO beside the base's sign-off. A part keeps
 # its result in build/signoff/status and passes itself, so that every part runs. A level counts
 # only with SIGNOFF PASS: SIGNOFF OPEN exits 0, so the verdict is read from the run's last line.
-# make signoff then fails if any part did. The final top starts from the base's second round.
+# make signoff then fails if any part did. The final top starts from the base's second round,
+# and the final revision's runs read its patched RTL and bench under build/final.
 SIGNOFF_STATUS := $(BUILD)/signoff/status
 SIGNOFF_LEVELS := rc_bank rc_top rc_bank_final rc_top_final
 SIGNOFF_PARTS := $(SIGNOFF_LEVELS) own-checks compare-def
@@ -274,9 +275,9 @@ signoff-rc_top: handoff-bank gds-top
 	$(call signoff_level,rc_top)
 signoff-own-checks: handoff-bank gds-top
 	$(call signoff_check,own-checks)
-signoff-rc_bank_final: handoff-bank-final
+signoff-rc_bank_final: handoff-bank-final final-rtl final-tb
 	$(call signoff_level,rc_bank_final)
-signoff-rc_top_final: handoff-final
+signoff-rc_top_final: handoff-final final-rtl final-tb
 	$(call signoff_level,rc_top_final)
 signoff-compare-def: handoff-bank-final handoff-final
 	$(call signoff_check,compare-def)
