@@ -82,9 +82,9 @@ gate feeds, read setup -61.5 ps with hold, clock pin slew and pb_clk's skew met.
 | lookups per cycle, random keys on a warm cache | 1.99 | 1.9985 | bench `test=workload` |
 | walks per cycle, mixed VRFs and lengths | 0.5 | 0.7243 | bench `test=workload` |
 | eight-level walks alone | one every two cycles | 400 in 791 cycles (0.5044) | bench `test=walks` |
-| coverage, lines and branches | 90% | top 99.85% and 99.50%, bank 100% and 100% | `make coverage` at 956bd7f (`runs/verification.rst`) |
-| mutants | 26 of 30 and 14 of 20 | top 27 and 19, bank 30 and 20 | `make mutants` at db841cb (`runs/verification.rst`) |
-| final revision's bench, coverage and mutants | as the base | bench 16 of 16 with the base's figures; top 99.86% and 99.52%, bank 100% and 100%; mutants top 26 and 19, bank 30 and 20 | `make bench-final coverage-final mutants-final` at 956bd7f and db841cb |
+| coverage, lines and branches | 90% | top 100% and 100%, bank 100% and 100% | `make coverage` at fbdf0ae (`runs/verification.rst`) |
+| mutants | 26 of 30 and 14 of 20 | top 28 and 19, bank 30 and 20 | `make mutants` at fbdf0ae (`runs/verification.rst`) |
+| final revision's bench, coverage and mutants | as the base | bench 16 of 16 with the base's figures; top 100% and 100%, bank 100% and 100%; mutants top 28 and 19, bank 30 and 20 | `make bench-final coverage-final mutants-final` at fbdf0ae |
 | control outputs after reset, four-state | none unknown | none of 14,182 values | `make xcheck` |
 | bank cells, base | about 23,000 | 22,934 at synthesis (23,331 before the one-hot miss key select), 24,292 placed | `runs/size.rst`, B13, B14 |
 | bank cells, final | about 25,000 (corrected to 29,000) | 28,867 at synthesis (29,332 before the one-hot select), 30,742 placed | `make synth-bank-final`, F2 |
@@ -186,11 +186,12 @@ gate feeds, read setup -61.5 ps with hold, clock pin slew and pb_clk's skew met.
   overflow (F16, F17, F19, F20), and the placer's routability mode gave 64,125 (F21). The final bank's sign-off, GDS and views, and so the final top's ECO, have not
   run (`signoff/pending`, rows `rc_bank_final`).
 - The bank's GDS has no passing run of its own, so the top's levels check stays open.
-- Two mutant survivors at the top with neither a case nor a proof: 9 (a clock gate's test
-  enable, seen only with `scan_en` at 1) and 22 (the walker's oldest-request choice, seen
-  only when a request stays oldest for 64 cycles). Top 12 and 93 are proved to change no
-  output that the next unit reads (`make survivor-proofs`). The final revision has one more,
-  top 25 in the scan's group match, without a case.
+- One mutant survivor at the top with neither a case nor a proof in both revisions: 9 (a
+  clock gate's test enable, seen only with `scan_en` at 1, where the ports define no result).
+  Top 12 and 93 are proved to change no output that the next unit reads
+  (`make survivor-proofs`). Top 22 (the walker's oldest-request choice) and the final
+  revision's top 25 (the scan's group match) now have cases, phase 41 of `test=waiters` and
+  the final bench's late group fill, each seen to fail on its mutant applied by hand.
 
 ## Building
 
