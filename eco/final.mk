@@ -101,7 +101,7 @@ $(FINAL_BANK)/5_route.odb: $(FINAL_BANK)/5_route.stamp
 	@cat $(FINAL_BANK)/reports/5_route.summary.rpt
 
 $(FINAL_BANK)/5_eco.stamp: $(FINAL_BANK)/5_route.odb FORCE
-	$(call stamp,$< flow/scripts/eco.tcl flow/scripts/fences.tcl $(FINAL_ECO_SETTINGS) $(BANK_SDC),TOOLS THREADS)
+	$(call stamp,$< flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/fences.tcl $(FINAL_ECO_SETTINGS) $(BANK_SDC),TOOLS THREADS)
 
 $(FINAL_BANK)/5_eco.odb: $(FINAL_BANK)/5_eco.stamp
 	$(call run,$(FINAL_ECO_ENV) $(OPENROAD) flow/scripts/eco.tcl,$(FINAL_BANK)/logs/5_eco.log)
@@ -205,7 +205,7 @@ $(FINAL_TOP)/5_route.spef: $(FINAL_TOP)/5_route.odb
 
 $(FINAL_TOP)/5_eco.stamp: $(FINAL_TOP)/5_route.odb $(FINAL_TOP)/5_route.spef $(FINAL_TOP_BANK_LEF) $(FINAL_TOP_BANK_LIBS) FORCE
 	$(call stamp,$(FINAL_TOP)/5_route.odb $(FINAL_TOP)/5_route.spef $(FINAL_TOP_BANK_LEF) $(FINAL_TOP_BANK_LIBS) \
-	  flow/scripts/eco.tcl flow/scripts/fences.tcl $(FINAL_TOP_SETTINGS) $(TOP_ROUND2_SDC),TOOLS THREADS)
+	  flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/fences.tcl $(FINAL_TOP_SETTINGS) $(TOP_ROUND2_SDC),TOOLS THREADS)
 
 $(FINAL_TOP)/5_eco.odb: $(FINAL_TOP)/5_eco.stamp
 	$(call run,$(FINAL_TOP_ENV) $(OPENROAD) flow/scripts/eco.tcl,$(FINAL_TOP)/logs/5_eco.log)

@@ -28,7 +28,7 @@ $(BANK)/5_route.odb: $(BANK)/5_route.stamp
 
 # Timing repair on the extracted routing, with an incremental route of the nets it changed.
 $(BANK)/5_eco.stamp: $(BANK)/5_route.odb FORCE
-	$(call stamp,$< flow/scripts/eco.tcl flow/scripts/fences.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS THREADS)
+	$(call stamp,$< flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/fences.tcl $(BANK_SETTINGS) $(BANK_SDC),TOOLS THREADS)
 
 $(BANK)/5_eco.odb: $(BANK)/5_eco.stamp
 	$(call run,DESIGN=rc_bank $(OPENROAD) flow/scripts/eco.tcl,$(BANK)/logs/5_eco.log)

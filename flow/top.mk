@@ -128,7 +128,7 @@ $(TOP)/5_route.odb: $(TOP)/5_route.stamp
 	@cat $(TOP)/reports/5_route.summary.rpt
 
 $(TOP)/5_eco.stamp: $(TOP)/5_route.odb FORCE
-	$(call stamp,$< $(TOP_BANK_LIBS) flow/scripts/eco.tcl flow/scripts/fences.tcl $(TOP_SETTINGS) $(TOP_SDC),TOOLS THREADS)
+	$(call stamp,$< $(TOP_BANK_LIBS) flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/fences.tcl $(TOP_SETTINGS) $(TOP_SDC),TOOLS THREADS)
 
 $(TOP)/5_eco.odb: $(TOP)/5_eco.stamp
 	$(call run,$(TOP_ENV) $(OPENROAD) flow/scripts/eco.tcl,$(TOP)/logs/5_eco.log)
@@ -176,7 +176,7 @@ $(TOP_OUT)/5_route.odb: $(TOP_OUT)/5_route.stamp
 $(TOP_OUT)/5_route.spef: $(TOP_OUT)/5_route.odb
 
 $(TOP_OUT)/5_eco.stamp: $(TOP_OUT)/5_route.odb $(TOP_OUT)/5_route.spef FORCE
-	$(call stamp,$(TOP_OUT)/5_route.odb $(TOP_OUT)/5_route.spef $(TOP_BANK_LIBS) flow/scripts/eco.tcl \
+	$(call stamp,$(TOP_OUT)/5_route.odb $(TOP_OUT)/5_route.spef $(TOP_BANK_LIBS) flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
 	  flow/scripts/fences.tcl $(TOP_ROUND2_SETTINGS) $(TOP_ROUND2_SDC),TOOLS THREADS)
 
 $(TOP_OUT)/5_eco.odb: $(TOP_OUT)/5_eco.stamp

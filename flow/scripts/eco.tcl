@@ -240,32 +240,39 @@ array unset place_buckets
 puts "eco: $changed cells new, resized or moved, $rerouted nets rerouted, $neighbours beside them"
 
 # DETAILED ROUTE
-# A pin that still has no access point has its net's wires taken off, and the router starts
-# again, up to eco_route_attempts times. On a route that ended with violations left, the router
-# would work on those too, so the settings can give it a last iteration.
+# A pin that still has no access point stops the router (DRT-1231). The router keeps its own
+# copy of the design within a session, and after a run that stopped mid-route the next run in
+# the same session froze with violations that it could not remove (K1's top: 13,427 after the
+# third attempt, 2,060 in its second round). So each further attempt runs in a process of its
+# own (flow/scripts/eco_route.tcl) on the database as it was before routing, with the nets of
+# every pin named so far taken off, up to eco_route_attempts in all. On a route that ended with
+# violations left, the router would work on those too, so the settings can give it a last
+# iteration.
 set route_log $build_dir/reports/5_eco_route_attempt.log
 set route_options [expr {[info exists eco_route_end_iteration] ? [list -droute_end_iter $eco_route_end_iteration] : {}}]
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {tee -file $route_log [list detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -verbose 1 {*}$route_options]} error]} {
-    break
-  }
+set unrouted_db $build_dir/5_eco_unrouted.odb
+set no_access_file $build_dir/reports/5_eco_no_access.txt
+file delete -force $no_access_file
+write_db $unrouted_db
+set routed_here [expr {![catch {tee -file $route_log [list detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -verbose 1 {*}$route_options]} error]}]
+set no_access {}
+for {set attempt 2} {!$routed_here} {incr attempt} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} [exec cat $route_log]]
-  if {$attempt >= $eco_route_attempts || [llength $pins] == 0} {
-    error "eco: detailed route failed on attempt $attempt: $error"
+  if {$attempt > $eco_route_attempts || [llength $pins] == 0} {
+    error "eco: detailed route failed on attempt [expr {$attempt - 1}]: $error"
   }
   foreach {match pin} $pins {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 $slash-1]]
-    if {$inst eq "NULL"} {
-      error "eco: the router named pin $pin, which the database does not hold"
-    }
-    set net [[$inst findITerm [string range $pin $slash+1 end]] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco: attempt $attempt stopped at $pin without an access point; its net is routed again"
+    lappend no_access $pin
+    puts "eco: attempt [expr {$attempt - 1}] stopped at $pin without an access point; its net is routed again"
+  }
+  set handle [open $no_access_file w]
+  puts $handle [join $no_access "\n"]
+  close $handle
+  if {![catch {exec openroad -no_init -exit flow/scripts/eco_route.tcl > $route_log 2>@1} error]} {
+    break
   }
 }
+file delete -force $unrouted_db
 set markers 0
 if {[file exists $build_dir/reports/5_eco_drc.rpt]} {
   foreach line [split [exec cat $build_dir/reports/5_eco_drc.rpt] "\n"] {
@@ -278,4 +285,7 @@ puts "eco: $markers router violations"
 set handle [open $report.summary.rpt a]
 puts $handle "router violations $markers"
 close $handle
-write_db $build_dir/5_eco.odb
+# A route in a process of its own wrote the stage's database itself.
+if {$routed_here} {
+  write_db $build_dir/5_eco.odb
+}
