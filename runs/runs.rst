@@ -1098,3 +1098,18 @@ The pictures and report excerpts here are copied from the build by ``make record
      - as E6
      - 9225c56
      - :doc:`bank_backend`
+   * - K1 top
+     - rc_top, the same make, top stages at 8 threads, against K1's bank views
+     - both ECO rounds and final stage; sign-off run by make
+     - -139.0 at global route before repair; +8.9 after round 1's final stage, +24.3 after
+       round 2's
+     - 0 after round 2's final stage
+     - +1.2 and +2.6 after the rounds' final stages (on the flow's reference register in
+       round 1 and the fast corner's in round 2)
+     - none
+     - 0 after the route; 13,427 after round 1's ECO route, 2,060 after round 2's (router
+       calls after stops on DRT-1231 in the same session)
+     - as T9
+     - 9225c56 (round 2 with 2477ab7's files, the same for these stages)
+     - :doc:`top_backend`
+
