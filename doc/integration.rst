@@ -362,7 +362,7 @@ view plus or minus 10% at SS and FF alike. These figures rest on them:
 - the bank's SRAM cycle as the specification derives it in section Timing per
   stage (a 218 ps read taken as 240 ps),
 - every setup figure at SS and hold figure at FF of either level, among them
-  the bank's -5.7 ps and hold met at every corner (E6), the top's setup met
+  the bank's -5.7 ps and hold met at every corner (E6, K1), the top's setup met
   and hold -0.43 ps (R10), and the flat timing of R9 with E6.
 
 The bank's timing views do not rest on them, because their arcs start and end
@@ -394,10 +394,12 @@ Open misses
    * - bank GDS
      - no passing run of its own, so the top's levels check stays open
      - B17e
-   * - top hold
-     - -0.43 ps at FF on 2 pass-through data inputs (``pbw_in_data[196]``);
-       setup is met after the second ECO round (R9 after one: -20.4 ps)
-     - R10
+   * - top hold and route
+     - R10: -0.43 ps at FF on 2 pass-through data inputs (``pbw_in_data[196]``),
+       setup met. K1, whose second ECO round counts those inputs' hold from
+       the fast corner's reference register: setup and hold met at every
+       corner, but 2,060 router violations left by the ECO rounds' routes
+     - R10, K1
    * - top clocks
      - port register skew 58.3 ps (``core_clk``) and 68.0 ps (``pb_clk``)
        at SS, clock pin slew 77.1 ps at TT on 8 pins
@@ -414,9 +416,9 @@ Open misses
        within 41.7 ps
      - R9 with E6
    * - final bank
-     - no finished route: with each clock gate's flops stitched nearest
-       first, global route leaves 357 overflow after 50 extra iterations, at
-       the pin gaps' mouths and in the columns under them, and the detailed
-       router went from 39,999 violations to 1,588 in 14 iterations; the tree
+     - with each clock gate's flops stitched nearest first, global route
+       leaves 357 overflow after 50 extra iterations, at the pin gaps' mouths
+       and in the columns under them, and the detailed route ends after 21
+       iterations with 2,363 violations (1,555 after iteration 16); the tree
        misses setup by 4.8 ps on the estimate and meets hold
-     - F13
+     - F13, K1

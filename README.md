@@ -30,6 +30,17 @@ The top level after its detailed route, two ECO rounds and fill (run R10), suppl
 Not signed off. The figures below come from the runs that each row names, listed with their
 commits in `runs/runs.rst`.
 
+Release candidate K1 is `make -k -j2 signoff THREADS=6` on a clean clone (commit 9225c56, with
+the later files of the same content for the stages that it ran). It rebuilds the base bank to
+E6's figures exactly (SIGNOFF OPEN, 26 checks pass, setup -5.7 ps), now that the back end's
+thread counts are pinned. Its top met setup and hold at every corner at sign-off, the
+pass-through inputs included, but both ECO rounds left the route with violations (13,427 and
+2,060), because the stage called the router again in the same session after a stop on a pin
+without an access point. Each such attempt now runs in a process of its own (d649212), and the
+top is to be rebuilt from its first ECO round; K1's top is not the release's. The final bank's
+detailed route ended after its 21 iterations with 2,363 violations; its ECO stage, views, the
+final top and the final revision's sign-off had not finished when these figures were taken.
+
 The bank is routed, repaired on its extracted parasitics by the ECO stage and routed again
 with no router violations (run E6: B17's route, commit 41675d4, through the ECO stage of
 commit 7cf33d7, whose setup repair may take SLVT). Its sign-off run passes 26 checks, DRC,
@@ -67,15 +78,15 @@ gate feeds, read setup -61.5 ps with hold, clock pin slew and pb_clk's skew met.
 |---|---|---|---|
 | `core_clk` setup at SS, placed, ideal clocks | -42 ps or better at placement, 0 at sign-off | bank -2.6 ps, top -1.9 ps (-26.0 ps after the pass-through pin change) | B10, P13, P15 (`runs/bank_backend.rst`, `runs/top_backend.rst`) |
 | `core_clk` setup and hold, bank after the clock tree | 0 ps | setup +3.3 ps at SS, hold +7.4 ps at FF | B10 |
-| final bank after the clock tree and at global route | 0 ps; no overflow | setup -4.8 ps at SS, hold +0.7 ps at FF with 1,942 hold buffers (F8: 7,794), each clock gate's flops stitched nearest first; global route leaves 357 overflow after 50 extra iterations (F12: 1,455), and the detailed router went from 39,999 violations to 1,588 in 14 iterations, when it was stopped | F13 (bank back-end record) |
+| final bank after the clock tree and at global route | 0 ps; no overflow | setup -4.8 ps at SS, hold +0.7 ps at FF with 1,942 hold buffers (F8: 7,794), each clock gate's flops stitched nearest first; global route leaves 357 overflow after 50 extra iterations (F12: 1,455), and the detailed router went from 39,999 violations to 1,555 in 16 iterations and ended at 2,363 after 21 | F13, K1 (bank back-end record) |
 | bank at global route | no overflow, setup nearly met | no overflow after 29 extra iterations; setup -19.3 ps after repair, hold -49.2 ps left to the ECO stage | B17 (`runs/bank_backend.rst`) |
 | top after its clock tree | 0 ps setup and hold, 42 ps skew | setup -44.3 ps, hold -5.3 ps with 6,508 hold buffers, core_clk registers 575.0 to 619.8 ps, the banks' registers +6.9 to +32.2 ps from the top's mean, clock pin slew 52.3 ps (against the routed bank's views) | T2 (`runs/top_backend.rst`) |
 | `pb_clk` skew at its registers | 50 ps | 20.1 ps after the tree (432.4 to 452.5 ps); R3 routed: port register skew 143.2 ps | T2, R3 |
 | global route overflow, top | none | none after 37 extra iterations (T3, 1,030,492 um) and 27 (T1); T2, with double-spaced roots, not converged; earlier G3 none after 20 | T3, T1, T2, G3 (`runs/top_backend.rst`) |
 | `core_clk` setup and hold, bank, extracted | 0 ps | setup -5.7 ps at SS, hold met after the ECO stage with SLVT in its sizing (-74.2 ps and -53.6 ps before it; E4 with LVT: -15.9 ps; B17e: -12.1 ps and -12.1 ps) | E6, E4, B17e (`runs/bank_backend.rst`) |
 | detailed route, bank | no violations | none after 22 iterations, and none after the ECO stage's 35 | B17, E4 |
-| detailed route, top | no violations | none after 4 iterations (T5, T9), and none after the ECO stage's route | T9, R7 (`runs/top_backend.rst`) |
-| setup and hold, top, extracted | 0 ps | setup met, hold -0.43 ps at FF on 2 pass-through inputs, after the second ECO round (R9 after one round: -20.4 ps and -0.4 ps; R7 with LVT sizing: -22.1 ps and -0.5 ps; R6 without gate feeds: -61.5 ps and met; R3: -258.4 ps and -32.6 ps) | R10 sign-off |
+| detailed route, top | no violations | none after 4 iterations (T5, T9, K1), and none after the ECO stage's route (R7 to R10); K1's ECO rounds left 13,427 and 2,060 after router calls in the session of a stop on a pin without access | T9, R7, R10, K1 (`runs/top_backend.rst`) |
+| setup and hold, top, extracted | 0 ps | met at every corner and mode after the second ECO round with the pass-through hold reference of the fast corner, on a route with 2,060 violations (K1); R10, before that reference: setup met, hold -0.43 ps at FF on 2 pass-through inputs (R9 after one round: -20.4 ps and -0.4 ps; R7 with LVT sizing: -22.1 ps and -0.5 ps; R3: -258.4 ps and -32.6 ps) | K1, R10 sign-off |
 | flat timing across the boundary | 0 ps | func setup +29.3 ps at SS, hold -2.8 ps at FF (`u_bank1/u_miss.miss_key[10]_reg` into the walker's miss slots); whole design -20.4 ps and -2.8 ps; shift setup passes, shift hold +0.1 ps | R9 with E6 (`make flat-timing`) |
 | lookups per cycle, ports on different banks | 2.0 | 2.0000 | bench `test=workload` |
 | hit latency, uncontended | at most 10 cycles | 9, and 9 for every on-time hit of the bunched-hits case (`bench_on_time_hit_latency_max`) | bench `test=workload` |
@@ -127,12 +138,13 @@ gate feeds, read setup -61.5 ps with hold, clock pin slew and pb_clk's skew met.
 
 ### Open
 
-- The top's hold after the second ECO round (R10): -0.43 ps at FF on 2 pass-through inputs,
-  where the flow reads +5.0 ps. Sign-off times the fast corner in a run of its own and counts
-  the input delay from the register nearest that corner's mean clock arrival, while the flow,
-  with both corners loaded, takes the register nearest both means (the same constraints on
-  R10's files read +5.04 ps with both corners and -0.43 ps with the fast corner alone). Setup
-  is met. One round (R9) left -20.4 ps on the walker's step-gate
+- The top's ECO route. K1's two rounds left 13,427 and 2,060 router violations after router
+  calls that followed a stop on a pin without an access point (DRT-1231) in the same session;
+  the stage now makes each later attempt in a process of its own, which has not yet run on
+  the top. K1's sign-off met setup and hold at every corner (its slack check failed only on
+  the pending row, now removed), with the second round counting the pass-through inputs' hold
+  from the fast corner's reference register as sign-off does (R10, before that: -0.43 ps at FF,
+  where the flow read +5.0 ps). One round (R9) left -20.4 ps on the walker's step-gate
   enables, because the ECO's repair times the nets that it changes on the global route's
   estimate, which reads them faster than their extraction. R7 with LVT sizing only read
   -22.1 ps and -0.5 ps. R7 to R10 feed the clock
