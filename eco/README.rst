@@ -55,8 +55,9 @@ bank's own:
      - the macro clock wires keep the default width
 
 Detailed route reads ``rc_bank_final_route.tcl`` instead, which adds
-``route_end_iteration 20``: the router stops after 20 iterations with what is
-left, as the top's does. The ECO stage reads ``rc_bank_final_eco.tcl``, which
+``route_end_iteration 16``: the router stops after iteration 16 with what is
+left (1,555 violations in K1; from iteration 17 its rip-up rules change and the
+count rose again). The ECO stage reads ``rc_bank_final_eco.tcl``, which
 adds ``eco_route_end_iteration 8``, so that its router does not work on that
 rest for up to 64 iterations, and lets hold repair take the kit's delay cells,
 as the top's does, because buffers alone found no room in the band's rows. The base's settings set none of these, so the base's

@@ -183,9 +183,9 @@ gate feeds, read setup -61.5 ps with hold, clock pin slew and pb_clk's skew met.
   tag pairs' pin gap mouths and in the columns under them. Every east-west net passes through
   the band between the tag pairs, because the tag macros block the horizontal layers, and the
   final revision fills that band to 66 to 93% of each 10 um bin (base: 43 to 72%). The
-  detailed router went from 39,999 violations to 1,588 in 14 iterations, the later ones 13 to
-  20 minutes each, and was stopped; the flow now ends it after 20 iterations with what is
-  left, and the ECO stage's router after 8. After iteration 3, two thirds of the violations
+  detailed router went from 39,999 violations to 1,555 in 16 iterations, then to 8,689 in
+  iteration 17, when its rip-up rules change, and to 2,363 after iteration 20 (K1); the flow
+  now ends it after iteration 16 with what is left, and the ECO stage's router after 8. After iteration 3, two thirds of the violations
   lie in the columns under the pin gaps and in the band's rows east of them, 84 to 93% full
   (F22). On that route the ECO stage brought setup to -20.2 ps but stopped in hold repair,
   whose legalizer found no room for 24 cells after about 1,170 hold buffers (DPL-0036). With
