@@ -1112,4 +1112,16 @@ The pictures and report excerpts here are copied from the build by ``make record
      - as T9
      - 9225c56 (round 2 with 2477ab7's files, the same for these stages)
      - :doc:`top_backend`
+   * - K1 final bank
+     - rc_bank, final revision, the same make: four threads through global route, eight in
+       detailed route (end iteration 20)
+     - detailed route (ECO stage stopped for a new route)
+     - as F13 through global route
+     -
+     - as F13 through global route
+     - as F13 (357 after 50 extra iterations)
+     - 2,363 after iteration 20 (1,555 after iteration 16)
+     - as F13
+     - 9225c56
+     - :doc:`bank_backend`
 
