@@ -108,7 +108,7 @@ gate feeds, read setup -61.5 ps with hold, clock pin slew and pb_clk's skew met.
 | static IR drop | 0.5% bank, 2.5% top, 3% together | bank 0.32% (ideal supplies at its M5 pins); top with its bumps and the banks' power VDD 2.34%, VSS 2.42%; 2.74% together on VSS (R7 and R9 without the banks' power: VDD 2.28%, VSS 1.88%) | E4, R10 |
 | clock skew at the bank's registers | 41.7 ps (5% of the period) | 106.3 ps at SS on the extracted bank (E4 104.8 ps, B17e 96.6 ps) | E6 (`make clock-skew-bank`) |
 | clock skew across the boundary | 41.7 ps | bank registers -1.2 to +3.8 ps from the top registers' mean (R6: +25.0 to +33.8 ps); the top's own registers spread 90.9 ps on core_clk, 109.8 ps on pb_clk | R9 with E6 (`make clock-skew-top`) |
-| sign-off | SIGNOFF PASS at every level | bank: SIGNOFF OPEN, 26 checks pass, slack and clocks open; top: slack (hold only), clocks, electrical and levels open (`signoff/pending`), R9 SIGNOFF OPEN with 25 passing; final revision: not run, the final bank has no finished route | E6, R10, R9, F13 |
+| sign-off | SIGNOFF PASS at every level | bank: SIGNOFF OPEN, 26 checks pass, slack and clocks open (E6, and K1 the same); top: K1 SIGNOFF FAIL with 25 passing, slack met but failed on its stale pending row (now removed), clocks, electrical and levels open; R10 SIGNOFF OPEN with 25 passing, slack (hold only), clocks, electrical and levels open; final revision: not run, the final bank's ECO stage and views have not finished | E6, K1, R10, F13 |
 
 ### Closed
 
