@@ -1100,12 +1100,13 @@ The pictures and report excerpts here are copied from the build by ``make record
      - :doc:`bank_backend`
    * - K1 top
      - rc_top, the same make, top stages at 8 threads, against K1's bank views
-     - both ECO rounds and final stage; sign-off run by make
+     - both ECO rounds and final stage; sign-off run by make, SIGNOFF FAIL with 25 passing
+       (slack met, failed on its stale pending row; clocks, electrical, levels open)
      - -139.0 at global route before repair; +8.9 after round 1's final stage, +24.3 after
        round 2's
      - 0 after round 2's final stage
      - +1.2 and +2.6 after the rounds' final stages (on the flow's reference register in
-       round 1 and the fast corner's in round 2)
+       round 1 and the fast corner's in round 2); sign-off +2.6 at FF
      - none
      - 0 after the route; 13,427 after round 1's ECO route, 2,060 after round 2's (router
        calls after stops on DRT-1231 in the same session)
