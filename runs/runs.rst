@@ -1125,4 +1125,16 @@ The pictures and report excerpts here are copied from the build by ``make record
      - as F13
      - 9225c56
      - :doc:`bank_backend`
+   * - F25
+     - rc_bank, final revision, K1's route through the ECO stage with only abutting cells' nets
+       rerouted and no hold margin, by hand
+     - ECO route (not kept)
+     - -221.9 before repair
+     -
+     - -69.3 before repair (43 hold buffers)
+     - as F13
+     - 86,394 after the ECO route's iteration 0
+     - as K1
+     - d649212 with settings changes
+     - :doc:`bank_backend`
 
