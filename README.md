@@ -195,7 +195,11 @@ gate feeds, read setup -61.5 ps with hold, clock pin slew and pb_clk's skew met.
   iteration 0 and 128,535 after iteration 1, so the final bank needs a route that closes
   before its ECO. Holding back rows of
   the band in global placement moved the cells into the south-east corner and raised the
-  overflow (F16, F17, F19, F20), and the placer's routability mode gave 64,125 (F21). The final bank's sign-off, GDS and views, and so the final top's ECO, have not
+  overflow (F16, F17, F19, F20), and the placer's routability mode gave 64,125 (F21). On K1's
+  route the ECO stage with only abutting cells' nets rerouted (6,673 nets, against F23's
+  13,753) read 86,394 violations after its route's first iteration (F25), so the final bank's
+  ECO must take up far fewer nets; 235 of its 1,053 changed cells were swaps to SLVT, which
+  keep their pins but are still routed again. The final bank's sign-off, GDS and views, and so the final top's ECO, have not
   run (`signoff/pending`, rows `rc_bank_final`).
 - The bank's GDS has no passing run of its own, so the top's levels check stays open.
 - One mutant survivor at the top with neither a case nor a proof in both revisions: 9 (a
@@ -243,7 +247,7 @@ The test command is `.ci/run`, which installs what it needs and runs `make ci TH
 the bench, coverage and mutants under sign-off, the four-state reset check, the survivor
 proofs with their self-test, the bank through global placement with the flow's checks,
 sign-off's early checks on both levels, and the floorplan check with its self-test. On a clean clone with an empty HOME it passed
-in 1,801 s at 294a52a (earlier: 1,806 s at 7d04b69, 1,913 s at 0bb2e9f, 1,886 s at 621b4e1, 1,527 s at 6674093, 1,919 s at ee4d124, 1,622 s at 8595430, 1,909 s at ec23a1c, 1,641 s at 7cf33d7, 1,224 s at d5fca17, 1,429 s at 9744aed, 1,381 s at acf2520, 1,084 s at 9396ede, 1,165 s at 294e681, 1,373 s at 59ab127, 1,357 s at d889fa6, 1,233 s at c550a07, 1,381 s at 1549beb, 1,337 s at 788002c, 1,192 s at 63297f0, 1,277 s at
+in 1,371 s at 663d3d0 (earlier: 1,182 s at 88802be, 1,170 s at 9225c56, 1,801 s at 294a52a, 1,806 s at 7d04b69, 1,913 s at 0bb2e9f, 1,886 s at 621b4e1, 1,527 s at 6674093, 1,919 s at ee4d124, 1,622 s at 8595430, 1,909 s at ec23a1c, 1,641 s at 7cf33d7, 1,224 s at d5fca17, 1,429 s at 9744aed, 1,381 s at acf2520, 1,084 s at 9396ede, 1,165 s at 294e681, 1,373 s at 59ab127, 1,357 s at d889fa6, 1,233 s at c550a07, 1,381 s at 1549beb, 1,337 s at 788002c, 1,192 s at 63297f0, 1,277 s at
 35674f9), each beside other runs on the machine, against an aim of 20 minutes.
 
 ## Tools
