@@ -130,6 +130,11 @@ gate feeds, read setup -61.5 ps with hold, clock pin slew and pb_clk's skew met.
   SLVT share, utilization, channels and the clock skew across the boundary pass; flat
   timing and the skew at each level's registers have run and fail, with the figures in the
   table.
+- A clean rebuild by `make -k -j2 signoff` reproduces the base bank's recorded run (K1 gives
+  E6's figures to the digit), with the back end's thread counts pinned and stamped.
+- The pass-through inputs' hold at the top, counted in the second ECO round from the fast
+  corner's reference register as sign-off counts it: K1's sign-off meets setup and hold at
+  every corner.
 - The test ports' use by mode in the specification, with four-cycle paths to `scan_out` in
   functional mode asserted by the scan shift simulation.
 - The DEF comparison of the final revision with the base (`make compare-def`, and its
