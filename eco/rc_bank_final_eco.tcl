@@ -12,3 +12,12 @@ set eco_route_end_iteration 8
 # full. With the kit's delay cells, as at the top, it reached -31.9 ps with 1.0% more area and
 # legalized (F23).
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# REROUTED NETS
+# The band and the slots' corner have no room for the nets that the ECO takes up again (F23:
+# 194,210 violations after iteration 0 with the nets of cells within 1 um of a changed cell).
+# Only the nets of cells that abut a changed cell are taken up, and hold repair adds no margin
+# to the constraints' uncertainty, so that fewer hold cells go into the full rows (F25: 43 hold
+# buffers and 6,673 nets beside the changed cells, 86,394 violations after iteration 0).
+set eco_neighbour_reach 0
+set hold_margin 0
