@@ -124,7 +124,7 @@ $(BANK)/views/rc_bank_%.lib: $(BANK)/views.stamp
 	$(call run,CORNER=$* $(OPENROAD) flow/scripts/abstract_bank.tcl,$(BANK)/logs/5_abstract_$*.log)
 
 # The slow corner's run writes the LEF as well.
-$(BANK)/views/rc_bank.lef: $(BANK)/views/rc_bank_SS.lib
+$(BANK)/views/rc_bank.lef: $(BANK)/views/rc_bank_SS.lib ;
 
 abstract-bank: $(foreach corner,$(VIEW_CORNERS),$(BANK)/views/rc_bank_$(corner).lib) $(BANK)/views/rc_bank.lef
 
@@ -134,7 +134,7 @@ CI_BANK_VIEWS := $(BANK)/ci_views
 $(CI_BANK_VIEWS)/rc_bank_%.lib: $(BANK)/3_gpl.odb flow/scripts/abstract_bank.tcl $(BANK_SETTINGS) $(BANK_SDC)
 	$(call run,CORNER=$* VIEWS_DB=$< VIEWS_DIR=$(CI_BANK_VIEWS) $(OPENROAD) flow/scripts/abstract_bank.tcl,$(BANK)/logs/ci_abstract_$*.log)
 
-$(CI_BANK_VIEWS)/rc_bank.lef: $(CI_BANK_VIEWS)/rc_bank_SS.lib
+$(CI_BANK_VIEWS)/rc_bank.lef: $(CI_BANK_VIEWS)/rc_bank_SS.lib ;
 
 ci-views-bank: $(foreach corner,$(VIEW_CORNERS),$(CI_BANK_VIEWS)/rc_bank_$(corner).lib) $(CI_BANK_VIEWS)/rc_bank.lef
 

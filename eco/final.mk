@@ -113,7 +113,7 @@ $(FINAL_BANK)/6_final.stamp: $(FINAL_BANK)/5_eco.odb FORCE
 $(FINAL_BANK)/6_final.odb: $(FINAL_BANK)/6_final.stamp
 	$(call run,$(FINAL_STAGE_ENV) $(OPENROAD) flow/scripts/final.tcl,$(FINAL_BANK)/logs/6_final.log)
 
-$(FINAL_BANK)/6_final.def $(FINAL_BANK)/6_final.v $(FINAL_BANK)/6_final.spef: $(FINAL_BANK)/6_final.odb
+$(FINAL_BANK)/6_final.def $(FINAL_BANK)/6_final.v $(FINAL_BANK)/6_final.spef: $(FINAL_BANK)/6_final.odb ;
 
 cts-bank-final: $(FINAL_BANK)/5_cts.odb
 grt-bank-final: $(FINAL_BANK)/5_grt.odb
@@ -146,7 +146,7 @@ $(FINAL_BANK_VIEWS)/rc_bank_%.lib: $(FINAL_BANK)/handoff.stamp
 	$(call run,$(FINAL_BANK_ENV) CORNER=$* VIEWS_DB=$(FINAL_BANK)/6_final.odb VIEWS_DIR=$(FINAL_BANK_VIEWS) \
 	  $(OPENROAD) flow/scripts/abstract_bank.tcl,$(FINAL_BANK)/logs/6_abstract_$*.log)
 
-$(FINAL_BANK_VIEWS)/rc_bank.lef $(FINAL_BANK_VIEWS)/rc_bank.v: $(FINAL_BANK_VIEWS)/rc_bank_SS.lib
+$(FINAL_BANK_VIEWS)/rc_bank.lef $(FINAL_BANK_VIEWS)/rc_bank.v: $(FINAL_BANK_VIEWS)/rc_bank_SS.lib ;
 
 # The pattern matches abstract_bank.tcl's own filter of the functional constraints.
 BANK_SHIFT_SDCS := $(foreach views,$(BANK_HANDOFF) $(FINAL_BANK_VIEWS),\
@@ -201,7 +201,7 @@ $(FINAL_TOP)/5_route.odb: $(FINAL_TOP)/5_route.stamp
 	$(call run,$(FINAL_TOP_ENV) ECO_START_DB=$(FINAL_TOP_START) $(OPENROAD) eco/start_top.tcl,$(FINAL_TOP)/logs/5_start.log)
 	cp $(FINAL_TOP_START_SPEF) $(FINAL_TOP)/5_route.spef
 
-$(FINAL_TOP)/5_route.spef: $(FINAL_TOP)/5_route.odb
+$(FINAL_TOP)/5_route.spef: $(FINAL_TOP)/5_route.odb ;
 
 $(FINAL_TOP)/5_eco.stamp: $(FINAL_TOP)/5_route.odb $(FINAL_TOP)/5_route.spef $(FINAL_TOP_BANK_LEF) $(FINAL_TOP_BANK_LIBS) FORCE
 	$(call stamp,$(FINAL_TOP)/5_route.odb $(FINAL_TOP)/5_route.spef $(FINAL_TOP_BANK_LEF) $(FINAL_TOP_BANK_LIBS) \
@@ -217,7 +217,7 @@ $(FINAL_TOP)/6_final.stamp: $(FINAL_TOP)/5_eco.odb FORCE
 $(FINAL_TOP)/6_final.odb: $(FINAL_TOP)/6_final.stamp
 	$(call run,$(FINAL_TOP_ENV) $(OPENROAD) flow/scripts/final.tcl,$(FINAL_TOP)/logs/6_final.log)
 
-$(FINAL_TOP)/6_final.def $(FINAL_TOP)/6_final.v $(FINAL_TOP)/6_final.spef: $(FINAL_TOP)/6_final.odb
+$(FINAL_TOP)/6_final.def $(FINAL_TOP)/6_final.v $(FINAL_TOP)/6_final.spef: $(FINAL_TOP)/6_final.odb ;
 
 eco-top-final: $(FINAL_TOP)/5_eco.odb
 final-top-final: $(FINAL_TOP)/6_final.odb

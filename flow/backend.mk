@@ -45,7 +45,7 @@ $(BANK)/6_final.stamp: $(BANK)/5_eco.odb FORCE
 $(BANK)/6_final.odb: $(BANK)/6_final.stamp
 	$(call run,DESIGN=rc_bank $(OPENROAD) flow/scripts/final.tcl,$(BANK)/logs/6_final.log)
 
-$(BANK)/6_final.def $(BANK)/6_final.v: $(BANK)/6_final.odb
+$(BANK)/6_final.def $(BANK)/6_final.v: $(BANK)/6_final.odb ;
 
 final-bank: $(BANK)/6_final.odb
 
@@ -81,7 +81,7 @@ $(BANK_HANDOFF)/rc_bank_%.lib: $(BANK)/handoff.stamp
 	$(call run,CORNER=$* VIEWS_DB=$(BANK)/6_final.odb VIEWS_DIR=$(BANK_HANDOFF) $(OPENROAD) \
 	  flow/scripts/abstract_bank.tcl,$(BANK)/logs/6_abstract_$*.log)
 
-$(BANK_HANDOFF)/rc_bank.lef $(BANK_HANDOFF)/rc_bank.v: $(BANK_HANDOFF)/rc_bank_SS.lib
+$(BANK_HANDOFF)/rc_bank.lef $(BANK_HANDOFF)/rc_bank.v: $(BANK_HANDOFF)/rc_bank_SS.lib ;
 
 views-bank: $(foreach corner,$(VIEW_CORNERS),$(BANK_HANDOFF)/rc_bank_$(corner).lib) $(BANK_HANDOFF)/rc_bank.lef
 

@@ -30,7 +30,7 @@ $(TOP)/3_pdn.stamp: $(TOP)/2_floorplan.odb FORCE
 $(TOP)/3_pdn.odb: $(TOP)/3_pdn.stamp
 	$(call run,$(TOP_ENV) $(OPENROAD) flow/scripts/pdn_top.tcl,$(TOP)/logs/3_pdn.log)
 
-$(TOP)/bumps.toml: $(TOP)/3_pdn.odb
+$(TOP)/bumps.toml: $(TOP)/3_pdn.odb ;
 
 floorplan-top: $(TOP)/2_floorplan.odb
 pdn-top: $(TOP)/3_pdn.odb
@@ -145,7 +145,7 @@ $(TOP)/6_final.stamp: $(TOP)/5_eco.odb FORCE
 $(TOP)/6_final.odb: $(TOP)/6_final.stamp
 	$(call run,$(TOP_ENV) $(OPENROAD) flow/scripts/final.tcl,$(TOP)/logs/6_final.log)
 
-$(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
+$(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb ;
 
 final-top: $(TOP)/6_final.odb
 
@@ -164,7 +164,7 @@ TOP_ROUND2_ENV := DESIGN=rc_top_eco TOP_DIR=$(TOP_OUT) NETLIST=$(TOP_NETLIST) BA
 
 .PHONY: eco2-top final2-top
 
-$(TOP)/6_final.spef: $(TOP)/6_final.odb
+$(TOP)/6_final.spef: $(TOP)/6_final.odb ;
 
 $(TOP_OUT)/5_route.stamp: $(TOP)/6_final.odb $(TOP)/6_final.spef FORCE
 	$(call stamp,$(TOP)/6_final.odb $(TOP)/6_final.spef eco/start_top.tcl $(TOP_ROUND2_SETTINGS),TOOLS THREADS)
@@ -173,7 +173,7 @@ $(TOP_OUT)/5_route.odb: $(TOP_OUT)/5_route.stamp
 	$(call run,$(TOP_ROUND2_ENV) ECO_START_DB=$(TOP)/6_final.odb $(OPENROAD) eco/start_top.tcl,$(TOP_OUT)/logs/5_start.log)
 	cp $(TOP)/6_final.spef $(TOP_OUT)/5_route.spef
 
-$(TOP_OUT)/5_route.spef: $(TOP_OUT)/5_route.odb
+$(TOP_OUT)/5_route.spef: $(TOP_OUT)/5_route.odb ;
 
 $(TOP_OUT)/5_eco.stamp: $(TOP_OUT)/5_route.odb $(TOP_OUT)/5_route.spef FORCE
 	$(call stamp,$(TOP_OUT)/5_route.odb $(TOP_OUT)/5_route.spef $(TOP_BANK_LIBS) flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
@@ -189,7 +189,7 @@ $(TOP_OUT)/6_final.stamp: $(TOP_OUT)/5_eco.odb FORCE
 $(TOP_OUT)/6_final.odb: $(TOP_OUT)/6_final.stamp
 	$(call run,$(TOP_ROUND2_ENV) $(OPENROAD) flow/scripts/final.tcl,$(TOP_OUT)/logs/6_final.log)
 
-$(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.v $(TOP_OUT)/6_final.spef: $(TOP_OUT)/6_final.odb
+$(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.v $(TOP_OUT)/6_final.spef: $(TOP_OUT)/6_final.odb ;
 
 eco2-top: $(TOP_OUT)/5_eco.odb
 final2-top: $(TOP_OUT)/6_final.odb
