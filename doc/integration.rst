@@ -203,8 +203,8 @@ opens every clock gate, and it reaches the bank flops unregistered, so that the
 banks shift in the same cycle as the top.
 
 The scan shift simulation (``make scan-sim``) passes shift and capture on all
-4 bank chains and all 18 top chains of the routed netlists (R9 with E6's
-bank, 57 items), and on all 4 chains of E6's bank (15 items).
+4 bank chains and all 18 top chains of the routed netlists (K2, 57 items),
+and on all 4 chains of the bank (15 items).
 
 Pins
 ====
@@ -274,15 +274,15 @@ their drops add.
      - run
    * - ``rc_bank``
      - 0.5%
-     - 0.32%, with ideal supplies at its M5 pins (power 39.8 mW on the
-       workload)
-     - E4, E6 (39.8 mW)
+     - VDD 0.32%, VSS 0.26%, with ideal supplies at its M5 pins (power
+       39.8 mW on the workload)
+     - K2 (as E6)
    * - ``rc_top``
      - 2.5%
-     - VDD 2.34%, VSS 2.42%, fed at its bumps, with each bank's 39.8 mW
-       counted (229.1 mW on the workload in all), 2.74% on VSS with the
-       bank's; without the banks' power VDD 2.28% and VSS 1.88% (R7, R9)
-     - R10
+     - VDD 2.38%, VSS 2.43%, fed at its bumps, with each bank's 39.8 mW
+       counted (229.1 mW on the workload in all), 2.70% on VDD and 2.69% on
+       VSS with the bank's
+     - K2
 
 The sign-off configurations give the SRAM power per macro as the
 specification assumes it (3 mW per 256x64, 5 mW per 256x128 and 6 mW per
@@ -362,8 +362,8 @@ view plus or minus 10% at SS and FF alike. These figures rest on them:
 - the bank's SRAM cycle as the specification derives it in section Timing per
   stage (a 218 ps read taken as 240 ps),
 - every setup figure at SS and hold figure at FF of either level, among them
-  the bank's -5.7 ps and hold met at every corner (E6, K1), the top's setup met
-  and hold -0.43 ps (R10), and the flat timing of R9 with E6.
+  the bank's -5.7 ps and hold met at every corner, the top's setup and hold
+  met at every corner, and the flat timing (K2).
 
 The bank's timing views do not rest on them, because their arcs start and end
 at registers next to the pins and pass through no SRAM.
@@ -385,36 +385,32 @@ Open misses
    * - bank setup
      - -5.7 ps at SS on 4 endpoints (``u_scan.len_q[5]`` to
        ``entry_covered[3]``), hold met
-     - E6
+     - K2 (as E6)
    * - bank clocks
      - port register skew 56.4 ps at SS, 46.6 ps at TT and 46.1 ps at FF,
        register skew 106.3 ps at SS, all against 41.7 ps, clock pin slew up to
        77.4 ps at TT on 42 pins against 60 ps
-     - E6
+     - K2 (as E6)
    * - bank GDS
      - no passing run of its own, so the top's levels check stays open
-     - B17e
-   * - top hold and route
-     - R10: -0.43 ps at FF on 2 pass-through data inputs (``pbw_in_data[196]``),
-       setup met. K1, whose second ECO round counts those inputs' hold from
-       the fast corner's reference register: setup and hold met at every
-       corner, but 2,060 router violations left by the ECO rounds' routes
-     - R10, K1
+     - K2
    * - top clocks
-     - port register skew 58.3 ps (``core_clk``) and 68.0 ps (``pb_clk``)
-       at SS, clock pin slew 77.1 ps at TT on 8 pins
-     - R9, R10
+     - port register skew 52.5 ps (``core_clk``) and 104.1 ps (``pb_clk``)
+       at SS, register skew 84.6 ps and 166.5 ps; clock pin slew within
+       60 ps (54.7 ps)
+     - K2
    * - top electrical
-     - 10 pass-through input wires over 320 ps at SS, the worst 391.9 ps at
-       ``pbw_in_data_328__buffer/A``, from pins along the west edge up to
+     - 8 pass-through input wires over 320 ps at SS, the worst 392.0 ps at
+       ``pbw_in_data_319__buffer/A``, from pins along the west edge up to
        81 um from the channel
-     - R9, R10
+     - K2
    * - across the boundary
-     - flat func setup +29.3 ps at SS and hold -2.8 ps at FF
-       (``u_bank1/u_miss.miss_key[10]_reg`` into the walker's miss slots);
-       the banks' registers are -1.2 to +3.8 ps from the mean of the top's,
+     - flat func setup +6.3 ps at SS, hold -2.5 ps at FF in func
+       (``u_bank1/u_miss.miss_key[32]_reg`` into the walker's miss slots)
+       and -0.8 ps in shift (``bank_rst_n[3]_reg`` into ``u_bank3``); the
+       banks' registers are -6.5 to +1.1 ps from the mean of the top's,
        within 41.7 ps
-     - R9 with E6
+     - K2
    * - final bank
      - with each clock gate's flops stitched nearest first, global route
        leaves 357 overflow after 50 extra iterations, at the pin gaps' mouths

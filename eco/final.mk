@@ -100,12 +100,23 @@ $(FINAL_BANK)/5_route.odb: $(FINAL_BANK)/5_route.stamp
 	$(call run,$(FINAL_ROUTE_ENV) $(OPENROAD) flow/scripts/route.tcl,$(FINAL_BANK)/logs/5_route.log)
 	@cat $(FINAL_BANK)/reports/5_route.summary.rpt
 
+# On K1's route the final bank's ECO stage left 25,777 router violations against the route's
+# 2,363, and setup at -1,567 ps against -222 ps before it (K2), because the band and the slots'
+# corner have no room for the nets that it routes again. So by default the final stage takes
+# the detailed route's database as it is, and FINAL_BANK_ECO=1 runs the ECO stage.
+FINAL_BANK_ECO ?= 0
+
 $(FINAL_BANK)/5_eco.stamp: $(FINAL_BANK)/5_route.odb FORCE
-	$(call stamp,$< flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/fences.tcl $(FINAL_ECO_SETTINGS) $(BANK_SDC),TOOLS THREADS)
+	$(call stamp,$< flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/fences.tcl $(FINAL_ECO_SETTINGS) $(BANK_SDC),TOOLS THREADS FINAL_BANK_ECO)
 
 $(FINAL_BANK)/5_eco.odb: $(FINAL_BANK)/5_eco.stamp
+ifeq ($(FINAL_BANK_ECO),1)
 	$(call run,$(FINAL_ECO_ENV) $(OPENROAD) flow/scripts/eco.tcl,$(FINAL_BANK)/logs/5_eco.log)
 	@cat $(FINAL_BANK)/reports/5_eco.summary.rpt
+else
+	cp $(FINAL_BANK)/5_route.odb $@
+	@echo "no ECO stage: the detailed route's database (FINAL_BANK_ECO=0)" | tee $(FINAL_BANK)/reports/5_eco.summary.rpt
+endif
 
 $(FINAL_BANK)/6_final.stamp: $(FINAL_BANK)/5_eco.odb FORCE
 	$(call stamp,$< flow/scripts/final.tcl $(FINAL_BANK_SETTINGS) $(BANK_SDC),TOOLS THREADS)
