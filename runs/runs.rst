@@ -1138,3 +1138,29 @@ The pictures and report excerpts here are copied from the build by ``make record
      - d649212 with settings changes
      - :doc:`bank_backend`
 
+   * - K2 top
+     - rc_top, K1's clone taken on by make at later commits: both ECO rounds again, each
+       router attempt after a stop in a process of its own
+     - both ECO rounds, final stage, GDS; sign-off run by make, SIGNOFF OPEN with 26 passing
+       (clocks, electrical, levels open)
+     - +9.0 after round 1's final stage, +24.3 after round 2's; sign-off +23.4
+     - 0
+     - +1.2 and +2.6 after the rounds' final stages; sign-off +2.8 at FF
+     - none
+     - 0 after each round's ECO route (round 1: 21,991 after iteration 0 of its third
+       attempt; round 2: 3,657 after iteration 0 of its second)
+     - as T9
+     - e306066 (round 2 routed at 359cd27 with the same stage inputs)
+     - :doc:`top_backend`
+   * - K2 final bank
+     - rc_bank, final revision, the same make: K1's route through the ECO stage with F25's
+       settings, then the final stage on the route's database instead
+     - ECO stage (not used); final stage, GDS and views from the detailed route
+     - -1,567.2 after the ECO stage; -221.9 on the route's database
+     - -76,330.4 after the ECO; -2,845.7 on the route's
+     - -38.9 after the ECO; -69.3 on the route's
+     - as F13
+     - 25,777 after the ECO's route (8 iterations); 2,363 on the route's
+     - as F13
+     - 359cd27 (ECO), ec5b639 (final stage)
+     - :doc:`bank_backend`
