@@ -55,13 +55,15 @@ bank's own:
      - the macro clock wires keep the default width
 
 Detailed route reads ``rc_bank_final_route.tcl`` instead, which adds
-``route_end_iteration 16``: the router stops after iteration 16 with what is
-left (1,555 violations in K1; from iteration 17 its rip-up rules change and the
-count rose again). The ECO stage reads ``rc_bank_final_eco.tcl``, which
-adds ``eco_route_end_iteration 8``, so that its router does not work on that
-rest for up to 64 iterations, and lets hold repair take the kit's delay cells,
-as the top's does, because buffers alone found no room in the band's rows. The base's settings set none of these, so the base's
-stages run as before.
+``route_end_iteration 20``: the router stops after iteration 20 with what is
+left (2,363 violations in K1). The ECO stage reads ``rc_bank_final_eco.tcl``,
+which adds ``eco_route_end_iteration 8``, lets hold repair take the kit's delay
+cells, and routes again only the nets of cells that abut a changed cell. On K1's
+route that stage left 25,777 router violations and setup at -1,567 ps (K2), so
+make runs it only with ``FINAL_BANK_ECO=1``. Otherwise ``5_eco.odb`` is a copy
+of the detailed route's database, and the final stage, GDS and views are built
+from it. The base's settings set none of these, so the base's stages run as
+before.
 Every stage has a content stamp like the base's, so it reruns only when its
 inputs change.
 
