@@ -60,15 +60,13 @@ reason = "the flow swaps every flop for a scan flop and stitches the chains, thr
 # FROZEN LAYOUT
 # The final top is an ECO of the base's routed top against the final bank's views. Its repair
 # sizes cells, adds buffers and swaps like pins, and its legalization holds every cell that
-# kept its size. The ECO takes the base's fill out for room and the final stage fills again,
-# so the fill cells of the start are removed and others added under the same prefix. The
-# supply mesh above the signal layers stays as it was.
+# kept its size. The ECO takes the base's fill out for room and the final stage fills again;
+# with K2's 22 changed cells the fill came back in the same places under the same names, so
+# no fill cell is excepted. The supply mesh above the signal layers stays as it was.
 [frozen]
 start = "build/rc_top/round2/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["FILLER_*"]
-reason = "fill of the base's final stage, taken out ahead of the ECO's legalization and placed again by the final stage"
 
 # BUMPS
 # Written by make signoff-bumps from the grid stage (flow/scripts/pdn_top.tcl).
