@@ -252,6 +252,9 @@ ci: ci-flow bench coverage mutants xcheck xcheck-selftest survivor-proofs surviv
 record:
 	cp $(BANK)/reports/4_place.png runs/rc_bank_place.png
 	cp $(BUILD)/rc_top/reports/4_place.png runs/rc_top_place.png
+	cp $(BANK)/reports/6_final.png runs/rc_bank_route.png
+	cp $(BUILD)/rc_top/reports/6_final.png runs/rc_top_route.png
+	cp $(BUILD)/final/rc_bank/reports/6_final.png runs/rc_bank_final_route.png
 	cp $(BANK)/reports/4_place.summary.rpt runs/reports/rc_bank_4_place.summary.rpt
 	cp $(BUILD)/final/rc_bank/reports/4_place.summary.rpt runs/reports/rc_bank_final_4_place.summary.rpt
 	cp $(BUILD)/rc_top/reports/4_place.summary.rpt runs/reports/rc_top_4_place.summary.rpt
