@@ -320,9 +320,7 @@ Hand-off files
 
 ``make handoff`` builds the list below for each revision into
 ``build/handoff/``, the base first, because the final top starts from the
-base's routed database. The final bank has not finished its detailed route in
-any run yet (F13 is the furthest), so none of the final revision's files exist
-yet.
+base's routed database. Both were built in run K2.
 
 .. list-table::
    :header-rows: 1
@@ -333,17 +331,15 @@ yet.
    * - bank abstract (``rc_bank.lef``), netlist without fill and taps
        (``rc_bank.v``), timing model and parasitics per corner
        (``rc_bank_SS.lib`` and ``rc_bank_SS.spef``, TT and FF alike)
-     - from E6's database
-     - not built
+     - from the bank's ECO stage (K2, as E6)
+     - from the final bank's detailed route, which left 2,363 router
+       violations and 137 shorts (K2)
    * - bank constraints per mode, func and shift
-     - only the func copy of the views, written once per corner
-     - not built
-   * - bank GDS, the SRAMs as empty cells
-     - E6
-     - not built
+     - the func copy of the views and the shift constraints, per corner
+     - the same
    * - top GDS with the bank's layout merged, DEF, netlist and SPEF
-     - R10, with E6's bank
-     - not built
+     - after the second ECO round (K2)
+     - after the final top's ECO against the final bank's views (K2)
    * - top constraints per mode, func and shift
      - the project's constraints
      - the same
@@ -412,9 +408,16 @@ Open misses
        within 41.7 ps
      - K2
    * - final bank
-     - with each clock gate's flops stitched nearest first, global route
-       leaves 357 overflow after 50 extra iterations, at the pin gaps' mouths
-       and in the columns under them, and the detailed route ends after 21
-       iterations with 2,363 violations (1,555 after iteration 16); the tree
-       misses setup by 4.8 ps on the estimate and meets hold
-     - F13, K1
+     - released from its detailed route, whose 21 iterations left 2,363
+       router violations in the band between the tag pairs and the waiter
+       slots' corner: 137 shorts (VDD to VSS among them), 186 DRC markers,
+       127 input pins over the slew limit, setup -221.9 ps at SS and hold
+       -69.3 ps at FF, port register skew 155.2 ps and clock pin slew
+       301.2 ps. The ECO stage on that route left 25,777 violations and is
+       not used
+     - K2
+   * - final top
+     - hold -1.1 ps at FF into ``u_walker.g_miss[1].g_slot[0].stored[33]_reg``
+       from the final bank's miss key; clocks and pass-through input slew as
+       the base's; levels open while the final bank is
+     - K2
