@@ -1164,3 +1164,15 @@ The pictures and report excerpts here are copied from the build by ``make record
      - as F13
      - 359cd27 (ECO), ec5b639 (final stage)
      - :doc:`bank_backend`
+   * - K2 final top
+     - rc_top, final revision: the ECO stage on K2's base top against the views of K2's final
+       bank
+     - ECO, final stage, GDS, hand-off; sign-off run with ``--record``
+     - +24.1 before repair, +25.1 after the final stage
+     - 0
+     - -8.5 before repair, -1.1 at FF after the final stage (one endpoint)
+     - none
+     - 0 after the ECO's route (664 after iteration 0 of its second attempt)
+     - as K2's base top, 2 hold buffers added
+     - ec5b639 (ECO), 4b87a91 (sign-off)
+     - :doc:`top_backend`
