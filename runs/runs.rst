@@ -1167,7 +1167,8 @@ The pictures and report excerpts here are copied from the build by ``make record
    * - K2 final top
      - rc_top, final revision: the ECO stage on K2's base top against the views of K2's final
        bank
-     - ECO, final stage, GDS, hand-off; sign-off run with ``--record``
+     - ECO, final stage, GDS, hand-off; sign-off run with ``--record``, SIGNOFF OPEN with 24
+       passing (DRC, slack, clocks, electrical, levels open)
      - +24.1 before repair, +25.1 after the final stage
      - 0
      - -8.5 before repair, -1.1 at FF after the final stage (one endpoint)
