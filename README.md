@@ -33,7 +33,7 @@ recorded run needs, and the own checks, the DEF comparison and the hand-off by t
 targets. Two databases differ from a straight run, as the records say: the final bank's
 detailed route is the one make finished at 9225c56 from the same inputs, and the base top's
 second ECO round is the database that its routing process wrote after the kernel had stopped
-the round's session for memory.
+the round's main process for lack of memory.
 
 The final revision keeps the base's outline, pins and macro places at both levels (the DEF
 comparison passes), and both revisions' hand-off views are built. Its bank is released from
