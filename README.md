@@ -58,7 +58,7 @@ ECO of the base's routed top against that bank's views, changed 22 cells and rou
 | skew at each level's registers | 41.7 ps core_clk, 50 ps pb_clk | bank 106.3 ps; top 84.6 ps and 166.5 ps; banks within -6.5 to +1.1 ps of the top's mean | not run | K2 (`make clock-skew-bank clock-skew-top`) |
 | scan shift through every chain | all pass | 4 bank and 18 top chains | the bank's 4 chains on its tree's netlist | K2, F11 |
 | SLVT share | at most 35% | bank 0.1%, top 1.3% of 60,027 cells | not run | K2 |
-| bank utilization outside the macros | 54% final, base about 50% | 50.0% routed | 54.1% placed (F2), 58.5% routed (30,742 placed cells, 33,703 routed) | K2 (`make utilization` on the final bank's database), F2 |
+| bank utilization outside the macros | 54% final, base about 50% | 50.0% routed | 53.2% placed, 58.5% routed (30,036 placed cells, 33,703 routed) | K2 (`make utilization` on the final bank's database) |
 | channels between partitions | at most 12 um | 11.99 um | the same outline | K2 |
 | outline, pins and macros of the final against the base | identical | | identical at both levels: die, 291 bank pins and 5 macros, 1,522 top pins and 9 macros | K2 (`make compare-def`) |
 | lookups per cycle, ports on different banks | 2.0 | 2.0000 | 2.0000 | bench `test=workload` |
