@@ -25,7 +25,7 @@ MY, and the trie macros and root table in the spine between them.
 Neither revision is signed off. No level has reached SIGNOFF PASS, and every open item stands
 in `signoff/pending` with its figure and cause.
 
-Release 1.0 is the commit tagged `v1.0`, the last of this README's history. No file that a flow
+Release 1.0 is the commit tagged `v1.0`. No file that a flow
 stage reads changed after 7a8320a; later commits change documents, records, the pending list
 and the sign-off record. Its figures come from run K2: `make -k -j2 signoff
 THREADS=6` on a clean clone started at 9225c56 and taken on by make at later commits up to the
