@@ -1,0 +1,378 @@
+source flow/settings/$::env(DESIGN).tcl
+set_thread_count $::env(THREADS)
+file mkdir $build_dir/reports
+
+# CLOCK ROUND AT THE TOP
+# The tree stage balanced both clocks on estimated wires (T9: pb_clk registers 424 to 446 ps),
+# but the extracted routing of the second ECO round clocks them 508 to 682 ps (K2): the stage-2
+# registers early, the stage-1 sideband registers late, and on core_clk the walker's miss slots
+# late. This stage starts from the second round's final database and its extraction, and moves
+# each clock's port registers towards their mean by taking delay stages out of the tree's delay
+# chains or adding stages to them, judged on the extracted arrivals at the slow corner. It
+# also routes again the input nets whose slew is over a bound. The nets that it changes are
+# routed globally here, and the ECO stage that follows (flow/scripts/eco.tcl) repairs timing
+# and routes them in detail.
+
+# LIBRARIES AND DATABASE
+suppress_message STA 1111
+suppress_message STA 1140
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib $libs($slow_corner) {
+  read_liberty $lib
+}
+read_db $::env(ECO_START_DB)
+set block [ord::get_db_block]
+set cells [llength [$block getInsts]]
+remove_fillers
+puts "clock round: [expr {$cells - [llength [$block getInsts]]}] fill cells removed from $::env(ECO_START_DB)"
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+read_spef $::env(ECO_START_SPEF)
+read_sdc $sdc_func
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+proc pin_of {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc rise_arrival {iterm} {
+  return [expr {[get_property [pin_of $iterm] arrival_max_rise]}]
+}
+
+# CHAINS
+# A chain is a run of delay stages named clkbuf_<chain>_<n> (skew_leaf, skew_gate and
+# skew_feed chains of the tree stage, skew_eco chains of this stage). Each port register is
+# traced up its clock path; every chain on the way moves it. A register leaf without a chain
+# can get one ahead of its driver.
+set chain_pattern {^clkbuf_(skew_(?:leaf|gate|feed|eco)_\d+)_(\d+)$}
+array set stages {}      ;# chain -> number of delay stages
+array set stage_delay {} ;# chain -> measured delay of one stage, ps
+array set fresh_leaf {}  ;# new chain -> the driver that it goes ahead of
+set sinks {}             ;# {clock pin arrival chains leaf_point}
+array set measured {}
+foreach clock $eco_clock_balance {
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![string match $eco_clock_port_registers [[[$iterm getInst] getMaster] getName]]} continue
+    set chains {}
+    set leaf_point ""
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp $chain_pattern [$inst getName] -> chain step]} {
+        if {$chain ni $chains} {
+          lappend chains $chain
+        }
+        set stages($chain) [expr {max([info exists stages($chain)] ? $stages($chain) : 0, $step + 1)}]
+        if {$step > 0} {
+          set previous [$block findInst clkbuf_${chain}_[expr {$step - 1}]]
+          if {$previous ne "NULL"} {
+            lappend measured($chain) [expr {[rise_arrival $driver] - [rise_arrival [$previous findITerm Y]]}]
+          }
+        }
+      } elseif {$leaf_point eq "" && ![llength $chains] && [string match BUF* $master]} {
+        set leaf_point [$inst getName]
+      }
+      if {[string match ICG* $master]} {
+        set net [[$inst findITerm CLK] getNet]
+      } else {
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+      }
+    }
+    lappend sinks [list $clock [$iterm getInst] [get_property $pin arrival_max_rise] $chains $leaf_point]
+  }
+}
+# A stage's delay is the median of its chain's measured stages after the first (whose input
+# wire can be long), or the median of all chains where a chain has one stage.
+set all_delays {}
+foreach chain [array names measured] {
+  set values [lsort -real $measured($chain)]
+  set stage_delay($chain) [lindex $values [expr {[llength $values] / 2}]]
+  lappend all_delays $stage_delay($chain)
+}
+set all_delays [lsort -real $all_delays]
+set default_delay [expr {[llength $all_delays] ? [lindex $all_delays [expr {[llength $all_delays] / 2}]] : $skew_delay_stage}]
+proc delay_of {chain} {
+  global stage_delay default_delay
+  return [expr {[info exists stage_delay($chain)] ? $stage_delay($chain) : $default_delay}]
+}
+puts [format "clock round: %d port registers, %d chains, median stage %.1f ps" \
+  [llength $sinks] [array size stages] $default_delay]
+
+# BALANCE
+# Each clock is balanced towards a trial centre T: going down from the root, every chain (and
+# every plain register leaf) takes the whole number of stages that brings its registers, as
+# moved by the chains above it, nearest T at their farthest. Centres are tried 1 ps apart, and
+# of those that keep the clock's mean within eco_clock_mean_shift of where it was, the one whose
+# registers end nearest their new mean is kept, with fewer moved stages on a tie. The banks'
+# registers stay where they are, so core_clk's mean may move only a little. A leaf or gate chain can lose all its stages, which
+# stand beside its loads; a feed keeps its first stage, which stands beside the trunk at the
+# start of the feed's long wire. New stages go after a chain's last one or ahead of a plain
+# leaf's driver, up to eco_clock_added_stages on each.
+proc key_range {key} {
+  global stages eco_clock_added_stages
+  if {[string match leaf:* $key]} {
+    return [list 0 $eco_clock_added_stages]
+  }
+  set removable [expr {[string match skew_feed_* $key] ? $stages($key) - 1 : $stages($key)}]
+  set addable [expr {$stages($key) > 0 ? $eco_clock_added_stages : 0}]
+  return [list [expr {-max(0, $removable)}] $addable]
+}
+array set shift {}
+foreach clock $eco_clock_balance {
+  # Registers under each key, and the keys in order from the root.
+  array unset under
+  set order {}
+  set times {}
+  set index 0
+  foreach sink $sinks {
+    lassign $sink sink_clock inst arrival chains leaf_point
+    if {$sink_clock ne $clock} {
+      incr index
+      continue
+    }
+    set keys [lreverse $chains]
+    if {$leaf_point ne ""} {
+      lappend keys leaf:$leaf_point
+    }
+    set depth 0
+    foreach key $keys {
+      lappend under($key) $index
+      lappend order [list $depth $key]
+      incr depth
+    }
+    set arrival_of($index) $arrival
+    lappend times $arrival
+    incr index
+  }
+  set keys_in_order {}
+  foreach entry [lsort -integer -index 0 [lsort -unique $order]] {
+    set key [lindex $entry 1]
+    if {$key ni $keys_in_order} {
+      lappend keys_in_order $key
+    }
+  }
+  set count [llength $times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / $count}]
+  set worst 0.0
+  foreach time $times {
+    set worst [expr {max($worst, abs($time - $mean))}]
+  }
+  puts [format "clock round: %s before, mean %.1f ps, farthest %.1f ps, %d keys" $clock $mean $worst [llength $keys_in_order]]
+  set best ""
+  set reach [dict get $eco_clock_mean_shift $clock]
+  for {set centre [expr {$mean - $reach - 20}]} {$centre <= $mean + $reach + 20} {set centre [expr {$centre + 1}]} {
+    array unset moved
+    foreach index [array names arrival_of] {
+      set moved($index) $arrival_of($index)
+    }
+    set trial {}
+    set stages_moved 0
+    foreach key $keys_in_order {
+      lassign [key_range $key] low high
+      if {$low == 0 && $high == 0} continue
+      set low_time inf
+      set high_time -inf
+      foreach index $under($key) {
+        set low_time [expr {min($low_time, $moved($index))}]
+        set high_time [expr {max($high_time, $moved($index))}]
+      }
+      set delay [delay_of $key]
+      set choice 0
+      set choice_error [expr {max(abs($low_time - $centre), abs($high_time - $centre))}]
+      for {set step $low} {$step <= $high} {incr step} {
+        set error [expr {max(abs($low_time + $step * $delay - $centre), abs($high_time + $step * $delay - $centre))}]
+        if {$error < $choice_error - 0.5} {
+          set choice $step
+          set choice_error $error
+        }
+      }
+      if {$choice != 0} {
+        lappend trial $key $choice
+        incr stages_moved [expr {abs($choice)}]
+        foreach index $under($key) {
+          set moved($index) [expr {$moved($index) + $choice * $delay}]
+        }
+      }
+    }
+    set total 0.0
+    foreach index [array names moved] {
+      set total [expr {$total + $moved($index)}]
+    }
+    set new_mean [expr {$total / $count}]
+    set new_worst 0.0
+    foreach index [array names moved] {
+      set new_worst [expr {max($new_worst, abs($moved($index) - $new_mean))}]
+    }
+    if {abs($new_mean - $mean) > $reach} continue
+    if {$best eq "" || $new_worst < [lindex $best 0] - 0.5 ||
+        ($new_worst < [lindex $best 0] + 0.5 && $stages_moved < [lindex $best 2])} {
+      set best [list $new_worst $new_mean $stages_moved $trial $centre]
+    }
+  }
+  lassign $best new_worst new_mean stages_moved trial centre
+  foreach {key choice} $trial {
+    set shift($key) $choice
+  }
+  array unset arrival_of
+  puts [format "clock round: %s predicted, mean %.1f ps, farthest %.1f ps (target %.1f ps), %d stages moved, centre %.1f ps" \
+    $clock $new_mean $new_worst [dict get $eco_clock_target $clock] $stages_moved $centre]
+}
+set report [open $build_dir/reports/5_clock_moves.rpt w]
+foreach key [lsort [array names shift]] {
+  if {$shift($key) != 0} {
+    puts $report [format "%-48s %+d stages of %.1f ps" $key $shift($key) [delay_of $key]]
+  }
+}
+close $report
+if {[info exists ::env(ECO_CLOCK_DRY)]} {
+  exit
+}
+
+# EDITS
+# Changed nets lose their wires while the global router is in incremental mode, which routes
+# them again, and new stages are legalized with every other cell locked.
+global_route -start_incremental
+set changed_nets {}
+set new_insts {}
+proc move_loads {from to} {
+  foreach iterm [$from getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $to
+  }
+}
+# A new stage stands where the cell that it is cloned from stands, and joins its region.
+proc new_stage {name master beside} {
+  global block new_insts
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_$name]
+  $buffer setLocation {*}[$beside getLocation]
+  $buffer setPlacementStatus PLACED
+  if {[$beside getGroup] ne "NULL"} {
+    [$beside getGroup] addInst $buffer
+  }
+  lappend new_insts $buffer
+  return $buffer
+}
+proc add_stage {name master beside input_net} {
+  global block
+  set buffer [new_stage $name $master $beside]
+  set output [odb::dbNet_create $block clknet_$name]
+  $output setSigType CLOCK
+  move_loads $input_net $output
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+set removed 0
+set added 0
+set eco_index 0
+foreach key [lsort [array names shift]] {
+  set count $shift($key)
+  if {$count == 0} continue
+  if {[string match leaf:* $key]} {
+    # A new chain ahead of a register leaf's driver.
+    set driver [$block findInst [string range $key 5 end]]
+    set input [[$driver findITerm A] getNet]
+    set chain skew_eco_$eco_index
+    incr eco_index
+    [$driver findITerm A] disconnect
+    lappend changed_nets [$input getName]
+    set previous_output $input
+    for {set step 0} {$step < $count} {incr step} {
+      set buffer [new_stage ${chain}_$step $skew_delay_buffer $driver]
+      set output [odb::dbNet_create $block clknet_${chain}_$step]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $previous_output
+      [$buffer findITerm Y] connect $output
+      set previous_output $output
+      incr added
+    }
+    [$driver findITerm A] connect $previous_output
+    continue
+  }
+  if {$count < 0} {
+    for {set step 0} {$step < -$count} {incr step} {
+      set last [$block findInst clkbuf_${key}_[expr {$stages($key) - 1}]]
+      set input [[$last findITerm A] getNet]
+      set output [[$last findITerm Y] getNet]
+      odb::dbInst_destroy $last
+      move_loads $output $input
+      odb::dbNet_destroy $output
+      lappend changed_nets [$input getName]
+      incr stages($key) -1
+      incr removed
+    }
+  } else {
+    for {set step 0} {$step < $count} {incr step} {
+      set last [$block findInst clkbuf_${key}_[expr {$stages($key) - 1}]]
+      set output [[$last findITerm Y] getNet]
+      add_stage ${key}_$stages($key) [[$last getMaster] getName] $last $output
+      lappend changed_nets [$output getName]
+      incr stages($key)
+      incr added
+    }
+  }
+}
+
+# Input nets over the slew bound are routed again.
+set slow_inputs {}
+foreach port [get_ports -quiet $eco_reroute_inputs] {
+  if {[get_property $port direction] ne "input"} continue
+  set net [$block findNet [get_full_name $port]]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[get_property [pin_of $iterm] slew_max] > $eco_reroute_slew} {
+      lappend slow_inputs $net
+      break
+    }
+  }
+}
+foreach net $slow_inputs {
+  lappend changed_nets [$net getName]
+}
+
+set locked {}
+foreach inst $new_insts {
+  set is_new([$inst getName]) 1
+}
+foreach inst [$block getInsts] {
+  if {![info exists is_new([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend changed_nets [$net getName]
+    }
+  }
+}
+# A net that a later removal destroyed is gone by now.
+set rerouted 0
+foreach name [lsort -unique $changed_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+global_route -end_incremental
+puts "clock round: $removed delay stages taken out, $added added, [llength $slow_inputs] input nets over\
+  $eco_reroute_slew ps, $rerouted nets routed again"
+write_db $build_dir/5_route.odb
