@@ -53,6 +53,7 @@ array set stage_delay {} ;# chain -> measured delay of one stage, ps
 array set fresh_leaf {}  ;# new chain -> the driver that it goes ahead of
 set sinks {}             ;# {clock pin arrival chains leaf_point}
 array set measured {}
+array set stage_cell {}  ;# chain,stage -> the stage's delay from its input pin, ps
 foreach clock $eco_clock_balance {
   foreach pin [all_registers -clock $clock -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -70,6 +71,7 @@ foreach clock $eco_clock_balance {
           lappend chains $chain
         }
         set stages($chain) [expr {max([info exists stages($chain)] ? $stages($chain) : 0, $step + 1)}]
+        set stage_cell($chain,$step) [expr {[rise_arrival $driver] - [rise_arrival [$inst findITerm A]]}]
         if {$step > 0} {
           set previous [$block findInst clkbuf_${chain}_[expr {$step - 1}]]
           if {$previous ne "NULL"} {
@@ -104,15 +106,44 @@ proc delay_of {chain} {
   global stage_delay default_delay
   return [expr {[info exists stage_delay($chain)] ? $stage_delay($chain) : $default_delay}]
 }
+# Taking stages out of a chain saves their own delays from input pin to output, last stage
+# first: the first stage's is the largest, since the long wire ahead of it slows its input
+# (R11 took out all three stages of four sideband leaves, predicted at 81 ps and measured at
+# about 107 ps). A new stage adds the chain's median stage.
+proc key_delta {key step} {
+  global stages stage_cell
+  if {$step >= 0} {
+    return [expr {$step * [delay_of $key]}]
+  }
+  set saved 0.0
+  for {set stage [expr {$stages($key) - 1}]} {$stage >= $stages($key) + $step} {incr stage -1} {
+    set saved [expr {$saved + ([info exists stage_cell($key,$stage)] ? $stage_cell($key,$stage) : [delay_of $key])}]
+  }
+  return [expr {-$saved}]
+}
+proc predicted {sink} {
+  global shift
+  lassign $sink clock inst arrival chains leaf_point
+  set time $arrival
+  foreach key [concat $chains [expr {$leaf_point ne "" ? "leaf:$leaf_point" : ""}]] {
+    if {[info exists shift($key)]} {
+      set time [expr {$time + [key_delta $key $shift($key)]}]
+    }
+  }
+  return $time
+}
 puts [format "clock round: %d port registers, %d chains, median stage %.1f ps" \
   [llength $sinks] [array size stages] $default_delay]
 
 # BALANCE
 # Each clock is balanced towards a trial centre T: going down from the root, every chain (and
-# every plain register leaf) takes the whole number of stages that brings its registers, as
-# moved by the chains above it, nearest T at their farthest. Centres are tried 1 ps apart, and
-# of those that keep the clock's mean within eco_clock_mean_shift of where it was, the one whose
-# registers end nearest their new mean is kept, with fewer moved stages on a tie. The banks'
+# every plain register leaf) whose registers, as moved by the chains above it, do not all lie
+# within a band round T takes the fewest stages that bring them into it, or else the stages that
+# bring them nearest T at their farthest. Centres are tried 1 ps apart over
+# the means within eco_clock_mean_shift of where it was: of those that bring every register
+# within the target of the new mean, the one whose registers move least against the mean on
+# average is kept, else the one whose registers end nearest their new mean, with fewer moved stages on a
+# tie. The banks'
 # registers stay where they are, so core_clk's mean may move only a little. A leaf or gate chain can lose all its stages, which
 # stand beside its loads; a feed keeps its first stage, which stands beside the trunk at the
 # start of the feed's long wire. New stages go after a chain's last one or ahead of a plain
@@ -169,6 +200,8 @@ foreach clock $eco_clock_balance {
   puts [format "clock round: %s before, mean %.1f ps, farthest %.1f ps, %d keys" $clock $mean $worst [llength $keys_in_order]]
   set best ""
   set reach [dict get $eco_clock_mean_shift $clock]
+  # The band leaves room for the mean itself to move from the centre.
+  set band [expr {[dict get $eco_clock_target $clock] - 6}]
   for {set centre [expr {$mean - $reach - 20}]} {$centre <= $mean + $reach + 20} {set centre [expr {$centre + 1}]} {
     array unset moved
     foreach index [array names arrival_of] {
@@ -185,21 +218,29 @@ foreach clock $eco_clock_balance {
         set low_time [expr {min($low_time, $moved($index))}]
         set high_time [expr {max($high_time, $moved($index))}]
       }
-      set delay [delay_of $key]
+      # The fewest stages that bring the registers within the target of the centre, else
+      # those that bring them nearest it.
       set choice 0
       set choice_error [expr {max(abs($low_time - $centre), abs($high_time - $centre))}]
-      for {set step $low} {$step <= $high} {incr step} {
-        set error [expr {max(abs($low_time + $step * $delay - $centre), abs($high_time + $step * $delay - $centre))}]
-        if {$error < $choice_error - 0.5} {
-          set choice $step
-          set choice_error $error
+      if {$choice_error > $band} {
+        for {set step $low} {$step <= $high} {incr step} {
+          set delta [key_delta $key $step]
+          set error [expr {max(abs($low_time + $delta - $centre), abs($high_time + $delta - $centre))}]
+          set fits [expr {$error <= $band}]
+          set choice_fits [expr {$choice_error <= $band}]
+          if {($fits && (!$choice_fits || abs($step) < abs($choice))) ||
+              (!$fits && !$choice_fits && $error < $choice_error - 0.5)} {
+            set choice $step
+            set choice_error $error
+          }
         }
       }
       if {$choice != 0} {
         lappend trial $key $choice
         incr stages_moved [expr {abs($choice)}]
+        set delta [key_delta $key $choice]
         foreach index $under($key) {
-          set moved($index) [expr {$moved($index) + $choice * $delay}]
+          set moved($index) [expr {$moved($index) + $delta}]
         }
       }
     }
@@ -213,26 +254,77 @@ foreach clock $eco_clock_balance {
       set new_worst [expr {max($new_worst, abs($moved($index) - $new_mean))}]
     }
     if {abs($new_mean - $mean) > $reach} continue
-    if {$best eq "" || $new_worst < [lindex $best 0] - 0.5 ||
-        ($new_worst < [lindex $best 0] + 0.5 && $stages_moved < [lindex $best 2])} {
-      set best [list $new_worst $new_mean $stages_moved $trial $centre]
+    # Within the target, the trial whose registers move least against the mean on average is kept:
+    # the port budgets count from the mean register, so a register brought earlier against it
+    # loses setup on its input paths, and one brought later loses hold.
+    set within [expr {$new_worst <= [dict get $eco_clock_target $clock]}]
+    set largest_move 0.0
+    foreach index [array names moved] {
+      set largest_move [expr {$largest_move + abs($moved($index) - $arrival_of($index) - ($new_mean - $mean)) / $count}]
+    }
+    if {$best eq ""} {
+      set better 1
+    } elseif {$within && [lindex $best 5]} {
+      set better [expr {$largest_move < [lindex $best 6] - 0.5 ||
+        ($largest_move < [lindex $best 6] + 0.5 && $stages_moved < [lindex $best 2])}]
+    } elseif {$within || [lindex $best 5]} {
+      set better $within
+    } else {
+      set better [expr {$new_worst < [lindex $best 0] - 0.5 ||
+        ($new_worst < [lindex $best 0] + 0.5 && $stages_moved < [lindex $best 2])}]
+    }
+    if {$better} {
+      set best [list $new_worst $new_mean $stages_moved $trial $centre $within $largest_move]
     }
   }
-  lassign $best new_worst new_mean stages_moved trial centre
+  lassign $best new_worst new_mean stages_moved trial centre within largest_move
   foreach {key choice} $trial {
     set shift($key) $choice
   }
+  set mean_shift($clock) [expr {$new_mean - $mean}]
   array unset arrival_of
-  puts [format "clock round: %s predicted, mean %.1f ps, farthest %.1f ps (target %.1f ps), %d stages moved, centre %.1f ps" \
-    $clock $new_mean $new_worst [dict get $eco_clock_target $clock] $stages_moved $centre]
+  puts [format "clock round: %s predicted, mean %.1f ps, farthest %.1f ps (target %.1f ps), %d stages moved,\
+    mean move against the mean %.1f ps" $clock $new_mean $new_worst [dict get $eco_clock_target $clock] $stages_moved $largest_move]
 }
 set report [open $build_dir/reports/5_clock_moves.rpt w]
 foreach key [lsort [array names shift]] {
   if {$shift($key) != 0} {
-    puts $report [format "%-48s %+d stages of %.1f ps" $key $shift($key) [delay_of $key]]
+    puts $report [format "%-48s %+d stages, %+.1f ps" $key $shift($key) [key_delta $key $shift($key)]]
   }
 }
 close $report
+
+# HOLD CELLS
+# Hold repair put delay cells on input paths whose register was clocked late against the mean
+# register, from which the port budgets count. Where the balance brings such a register earlier
+# against that mean by more than eco_clock_hold_release, the hold cells between its input ports
+# and its data pin come out, and the ECO stage's hold repair adds what the new clock needs (R11
+# kept them and missed setup by 28.5 ps on the stage-1 sideband inputs).
+set released {}
+foreach sink $sinks {
+  lassign $sink clock inst arrival chains leaf_point
+  set moved_by [expr {[predicted $sink] - $arrival - $mean_shift($clock)}]
+  if {$moved_by > -$eco_clock_hold_release} continue
+  set data_pin [sta::find_pin "[$inst getName]/D"]
+  if {$data_pin ne "NULL" && $data_pin ne ""} {
+    foreach cell [get_fanin -to $data_pin -flat -only_cells -levels 12] {
+      set cell_name [get_full_name $cell]
+      if {![regexp {^hold\d+$} $cell_name]} continue
+      set starts [get_fanin -to [get_pins $cell_name/A] -flat -startpoints_only]
+      set from_ports 1
+      foreach start $starts {
+        if {![$start is_top_level_port]} {
+          set from_ports 0
+        }
+      }
+      if {$from_ports && $cell_name ni $released} {
+        lappend released $cell_name
+      }
+    }
+  }
+}
+puts "clock round: [llength $released] hold cells on input paths come out"
+# A dry run (ECO_CLOCK_DRY set) stops here, with the moves and counts reported.
 if {[info exists ::env(ECO_CLOCK_DRY)]} {
   exit
 }
@@ -323,6 +415,16 @@ foreach key [lsort [array names shift]] {
   }
 }
 
+foreach cell_name $released {
+  set cell [$block findInst $cell_name]
+  set input [[$cell findITerm A] getNet]
+  set output [[$cell findITerm Y] getNet]
+  odb::dbInst_destroy $cell
+  move_loads $output $input
+  odb::dbNet_destroy $output
+  lappend changed_nets [$input getName]
+}
+
 # Input nets over the slew bound are routed again.
 set slow_inputs {}
 foreach port [get_ports -quiet $eco_reroute_inputs] {
@@ -376,3 +478,42 @@ global_route -end_incremental
 puts "clock round: $removed delay stages taken out, $added added, [llength $slow_inputs] input nets over\
   $eco_reroute_slew ps, $rerouted nets routed again"
 write_db $build_dir/5_route.odb
+
+# PARASITICS
+# The ECO stage reads the start's extraction over its own estimate, so the nets changed here
+# leave it and are estimated there (R11 read them stale from the extraction, and its repair
+# missed the clock moves).
+set dropped [dict create]
+foreach name $changed_nets {
+  dict set dropped [string map {\\ {}} $name] 1
+}
+set source [open $::env(ECO_START_SPEF)]
+set target [open $build_dir/5_route.spef w]
+array set index_name {}
+set in_map 0
+set skipping 0
+set skipped 0
+while {[gets $source line] >= 0} {
+  if {[string match "\*NAME_MAP*" $line]} {
+    set in_map 1
+  } elseif {$in_map && [regexp {^\*(\d+)\s+(\S+)$} $line -> index name]} {
+    set index_name($index) [string map {\\ {}} $name]
+  } elseif {[string match "\*D_NET *" $line]} {
+    set in_map 0
+    set reference [string range [lindex $line 1] 1 end]
+    set name [expr {[info exists index_name($reference)] ? $index_name($reference) : [string map {\\ {}} [lindex $line 1]]}]
+    set skipping [dict exists $dropped $name]
+    if {$skipping} {
+      incr skipped
+    }
+  }
+  if {!$skipping} {
+    puts $target $line
+  }
+  if {$skipping && [string match "\*END*" $line]} {
+    set skipping 0
+  }
+}
+close $source
+close $target
+puts "clock round: $skipped changed nets left out of the extraction"

@@ -154,8 +154,9 @@ final-top: $(TOP)/6_final.odb
 # them faster than their extraction (R9: +22.7 ps on the estimate, -20.4 ps extracted). The
 # second round starts from the first round's final database without its fill and from its
 # extraction, in a folder of its own, and estimates only the nets that it changes, from
-# placement (R10).
+# placement (R10). Its final database is the top's result.
 TOP_ROUND2 := $(TOP)/round2
+TOP_OUT := $(TOP_ROUND2)
 TOP_ROUND2_SETTINGS := flow/settings/rc_top_eco.tcl $(TOP_SETTINGS)
 # The round also reads the pass-through inputs' hold reference at the fast corner.
 TOP_ROUND2_SDC := $(TOP_SDC) constraints/pass_hold_reference.sdc
@@ -195,48 +196,49 @@ eco2-top: $(TOP_ROUND2)/5_eco.odb
 final2-top: $(TOP_ROUND2)/6_final.odb
 
 # CLOCK ROUND
-# The third round starts from the second round's final database and extraction, moves the
-# pb_clk port registers towards their mean by the delay stages of the tree's chains and routes
-# the slow pass-through inputs again (eco/clock_top.tcl), and then runs the ECO stage and the
-# final stage in a folder of its own. Its final database is the top's result.
-TOP_OUT := $(TOP)/round3
+# A third round starts from the second round's final database and extraction, moves the pb_clk
+# port registers towards their mean by the delay stages of the tree's chains and routes the slow
+# pass-through inputs again (eco/clock_top.tcl), and then runs the ECO stage and the final stage
+# in a folder of its own. It is not the top's result: R11 met pb_clk's port skew but left setup
+# at -28.5 ps on the pass-through sideband inputs, whose earlier hold buffers stayed after their
+# registers' clock came earlier, and it is built only on request (make final3-top).
+TOP_ROUND3 := $(TOP)/round3
 TOP_ROUND3_SETTINGS := flow/settings/rc_top_clock.tcl $(TOP_ROUND2_SETTINGS)
-TOP_ROUND3_ENV := DESIGN=rc_top_clock TOP_DIR=$(TOP_OUT) NETLIST=$(TOP_NETLIST) BANK_LEF=$(TOP_BANK_LEF) \
+TOP_ROUND3_ENV := DESIGN=rc_top_clock TOP_DIR=$(TOP_ROUND3) NETLIST=$(TOP_NETLIST) BANK_LEF=$(TOP_BANK_LEF) \
   $(foreach corner,$(VIEW_CORNERS),BANK_LIB_$(corner)=$(TOP_BANK_VIEWS)/rc_bank_$(corner).lib)
 
 .PHONY: clock3-top eco3-top final3-top
 
-$(TOP_OUT)/5_route.stamp: $(TOP_ROUND2)/6_final.odb $(TOP_ROUND2)/6_final.spef FORCE
+$(TOP_ROUND3)/5_route.stamp: $(TOP_ROUND2)/6_final.odb $(TOP_ROUND2)/6_final.spef FORCE
 	$(call stamp,$(TOP_ROUND2)/6_final.odb $(TOP_ROUND2)/6_final.spef $(TOP_BANK_LIBS) eco/clock_top.tcl \
 	  $(TOP_ROUND3_SETTINGS) $(TOP_SDC),TOOLS THREADS)
 
-$(TOP_OUT)/5_route.odb: $(TOP_OUT)/5_route.stamp
+$(TOP_ROUND3)/5_route.odb: $(TOP_ROUND3)/5_route.stamp
 	$(call run,$(TOP_ROUND3_ENV) ECO_START_DB=$(TOP_ROUND2)/6_final.odb ECO_START_SPEF=$(TOP_ROUND2)/6_final.spef \
-	  $(OPENROAD) eco/clock_top.tcl,$(TOP_OUT)/logs/5_clock.log)
-	@cat $(TOP_OUT)/reports/5_clock_moves.rpt
-	cp $(TOP_ROUND2)/6_final.spef $(TOP_OUT)/5_route.spef
+	  $(OPENROAD) eco/clock_top.tcl,$(TOP_ROUND3)/logs/5_clock.log)
+	@cat $(TOP_ROUND3)/reports/5_clock_moves.rpt
 
-$(TOP_OUT)/5_route.spef: $(TOP_OUT)/5_route.odb ;
+$(TOP_ROUND3)/5_route.spef: $(TOP_ROUND3)/5_route.odb ;
 
-$(TOP_OUT)/5_eco.stamp: $(TOP_OUT)/5_route.odb $(TOP_OUT)/5_route.spef FORCE
-	$(call stamp,$(TOP_OUT)/5_route.odb $(TOP_OUT)/5_route.spef $(TOP_BANK_LIBS) flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
+$(TOP_ROUND3)/5_eco.stamp: $(TOP_ROUND3)/5_route.odb $(TOP_ROUND3)/5_route.spef FORCE
+	$(call stamp,$(TOP_ROUND3)/5_route.odb $(TOP_ROUND3)/5_route.spef $(TOP_BANK_LIBS) flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
 	  flow/scripts/fences.tcl $(TOP_ROUND3_SETTINGS) $(TOP_ROUND2_SDC),TOOLS THREADS)
 
-$(TOP_OUT)/5_eco.odb: $(TOP_OUT)/5_eco.stamp
-	$(call run,$(TOP_ROUND3_ENV) $(OPENROAD) flow/scripts/eco.tcl,$(TOP_OUT)/logs/5_eco.log)
-	@cat $(TOP_OUT)/reports/5_eco.summary.rpt
+$(TOP_ROUND3)/5_eco.odb: $(TOP_ROUND3)/5_eco.stamp
+	$(call run,$(TOP_ROUND3_ENV) $(OPENROAD) flow/scripts/eco.tcl,$(TOP_ROUND3)/logs/5_eco.log)
+	@cat $(TOP_ROUND3)/reports/5_eco.summary.rpt
 
-$(TOP_OUT)/6_final.stamp: $(TOP_OUT)/5_eco.odb FORCE
+$(TOP_ROUND3)/6_final.stamp: $(TOP_ROUND3)/5_eco.odb FORCE
 	$(call stamp,$< $(TOP_BANK_LIBS) flow/scripts/final.tcl $(TOP_ROUND3_SETTINGS) $(TOP_ROUND2_SDC),TOOLS THREADS)
 
-$(TOP_OUT)/6_final.odb: $(TOP_OUT)/6_final.stamp
-	$(call run,$(TOP_ROUND3_ENV) $(OPENROAD) flow/scripts/final.tcl,$(TOP_OUT)/logs/6_final.log)
+$(TOP_ROUND3)/6_final.odb: $(TOP_ROUND3)/6_final.stamp
+	$(call run,$(TOP_ROUND3_ENV) $(OPENROAD) flow/scripts/final.tcl,$(TOP_ROUND3)/logs/6_final.log)
 
-$(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.v $(TOP_OUT)/6_final.spef: $(TOP_OUT)/6_final.odb ;
+$(TOP_ROUND3)/6_final.def $(TOP_ROUND3)/6_final.v $(TOP_ROUND3)/6_final.spef: $(TOP_ROUND3)/6_final.odb ;
 
-clock3-top: $(TOP_OUT)/5_route.odb
-eco3-top: $(TOP_OUT)/5_eco.odb
-final3-top: $(TOP_OUT)/6_final.odb
+clock3-top: $(TOP_ROUND3)/5_route.odb
+eco3-top: $(TOP_ROUND3)/5_eco.odb
+final3-top: $(TOP_ROUND3)/6_final.odb
 
 # TOP GDS
 # The bank's layout is merged when its GDS exists. Without it the banks stay empty cells, like

@@ -5,14 +5,21 @@ source flow/settings/rc_top_eco.tcl
 # mean on the second round's extracted arrivals at the slow corner, by delay stages taken out
 # of the tree's chains or added to them, and then runs the ECO stage. The targets leave room
 # under the limits (core_clk 41.7 ps, pb_clk 50 ps) for the moves' own error and for the other
-# corners.
+# corners. core_clk is left as it is: its late registers (the walker's miss slots and walk
+# registers, K2) sit under gate feeds whose one stage stands beside the trunk, and the balance
+# could bring its farthest register only from 52.4 to 49.4 ps without moving the mean, which
+# the banks' registers do not follow (predicted on K2's extraction).
 set eco_clock_balance {pb_clk}
 set eco_clock_port_registers SDFH*      ;# the scan flops, which are the port registers
 set eco_clock_target {pb_clk 36}
-set eco_clock_added_stages 2            ;# new stages on one chain at most
+set eco_clock_added_stages 4            ;# new stages on one chain at most
+# Hold cells on the input paths of a register that the balance brings earlier against the mean
+# by more than this (ps) come out, and the ECO stage repairs hold again.
+set eco_clock_hold_release 40
 # Pass-through inputs whose slew at SS is over this bound (ps) are routed again.
 set eco_reroute_inputs pbw_in_*
 set eco_reroute_slew 300
-# How far each clock's mean may move (ps): the banks' registers, within a few ps of the top's
-# mean on core_clk now (K2: -6.5 to +1.1 ps), do not move with it.
-set eco_clock_mean_shift {pb_clk 40}
+# How far each clock's mean may move (ps). pb_clk clocks only the pass-through registers,
+# whose port budgets count from its mean register; on core_clk the banks' registers would not
+# move with the mean (K2: -6.5 to +1.1 ps from it).
+set eco_clock_mean_shift {pb_clk 60}
