@@ -1,6 +1,6 @@
 source flow/settings/$::env(DESIGN).tcl
 set_thread_count $::env(THREADS)
-file mkdir $build_dir/reports
+file mkdir $build_dir/reports $build_dir/logs
 
 # CLOCK ROUND AT THE TOP
 # The tree stage balanced both clocks on estimated wires (T9: pb_clk registers 424 to 446 ps),
@@ -20,7 +20,12 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-foreach lib $libs($slow_corner) {
+# A run in measuring mode (ECO_CLOCK_MEASURE set, started by this script itself) reads the
+# fast corner instead, replays the resized feed stages and writes the arrivals and stage delays
+# there, since one run of the timer times one corner as sign-off does.
+set measuring [info exists ::env(ECO_CLOCK_MEASURE)]
+set corner [expr {$measuring ? $eco_clock_fast_corner : $slow_corner}]
+foreach lib $libs($corner) {
   read_liberty $lib
 }
 read_db $::env(ECO_START_DB)
@@ -70,7 +75,12 @@ proc clock_spread {pins} {
   }
   return [list $mean $worst $times]
 }
-foreach clock [expr {[info exists eco_clock_resize] ? $eco_clock_resize : {}}] {
+if {$measuring} {
+  foreach {name master} [exec cat $::env(ECO_CLOCK_RESIZED)] {
+    replace_cell $name $master
+  }
+}
+foreach clock [expr {[info exists eco_clock_resize] && !$measuring ? $eco_clock_resize : {}}] {
   set pins [port_register_pins $clock]
   set target [dict get $eco_clock_target $clock]
   for {set pass 1} {$pass <= $eco_clock_resize_passes} {incr pass} {
@@ -210,6 +220,70 @@ proc predicted {sink} {
 }
 puts [format "clock round: %d port registers, %d chains, median stage %.1f ps" \
   [llength $sinks] [array size stages] $default_delay]
+
+# FAST CORNER
+if {$measuring} {
+  set handle [open $::env(ECO_CLOCK_MEASURE) w]
+  foreach sink $sinks {
+    puts $handle [list sink [[lindex $sink 1] getName] [lindex $sink 2]]
+  }
+  foreach key [array names stage_cell] {
+    puts $handle [list stage $key $stage_cell($key)]
+  }
+  foreach chain [array names stage_delay] {
+    puts $handle [list median $chain $stage_delay($chain)]
+  }
+  puts $handle [list default $default_delay]
+  close $handle
+  exit
+}
+array set fast_arrival {}
+array set fast_cell {}
+array set fast_delay {}
+set fast_default $default_delay
+if {[info exists eco_clock_fast_corner]} {
+  set handle [open $build_dir/reports/5_clock_resized.txt w]
+  foreach inst $resized {
+    puts $handle [list [$inst getName] [[$inst getMaster] getName]]
+  }
+  close $handle
+  set ::env(ECO_CLOCK_RESIZED) $build_dir/reports/5_clock_resized.txt
+  set ::env(ECO_CLOCK_MEASURE) $build_dir/reports/5_clock_fast.txt
+  exec openroad -no_init -exit [info script] > $build_dir/logs/5_clock_fast.log 2>@1
+  unset ::env(ECO_CLOCK_MEASURE)
+  foreach line [split [string trim [exec cat $build_dir/reports/5_clock_fast.txt]] "\n"] {
+    switch [lindex $line 0] {
+      sink {set fast_arrival([lindex $line 1]) [lindex $line 2]}
+      stage {set fast_cell([lindex $line 1]) [lindex $line 2]}
+      median {set fast_delay([lindex $line 1]) [lindex $line 2]}
+      default {set fast_default [lindex $line 1]}
+    }
+  }
+  puts "clock round: [array size fast_arrival] port registers timed at $eco_clock_fast_corner as well"
+}
+proc fast_key_delta {key step} {
+  global stages fast_cell fast_delay fast_default
+  set one [expr {[info exists fast_delay($key)] ? $fast_delay($key) : $fast_default}]
+  if {$step >= 0} {
+    return [expr {$step * $one}]
+  }
+  set saved 0.0
+  for {set stage [expr {$stages($key) - 1}]} {$stage >= $stages($key) + $step} {incr stage -1} {
+    set saved [expr {$saved + ([info exists fast_cell($key,$stage)] ? $fast_cell($key,$stage) : $one)}]
+  }
+  return [expr {-$saved}]
+}
+proc fast_predicted {sink} {
+  global shift fast_arrival
+  lassign $sink clock inst arrival chains leaf_point
+  set time $fast_arrival([$inst getName])
+  foreach key [concat $chains [expr {$leaf_point ne "" ? "leaf:$leaf_point" : ""}]] {
+    if {[info exists shift($key)]} {
+      set time [expr {$time + [fast_key_delta $key $shift($key)]}]
+    }
+  }
+  return $time
+}
 
 # BALANCE
 # Each clock is balanced towards a trial centre T: going down from the root, every chain (and
@@ -358,10 +432,90 @@ foreach clock $eco_clock_balance {
     set shift($key) $choice
   }
   set mean_shift($clock) [expr {$new_mean - $mean}]
+  set mean_before($clock) $mean
   array unset arrival_of
   puts [format "clock round: %s predicted, mean %.1f ps, farthest %.1f ps (target %.1f ps), %d stages moved,\
     mean move against the mean %.1f ps" $clock $new_mean $new_worst [dict get $eco_clock_target $clock] $stages_moved $largest_move]
 }
+# The fast corner: sign-off judges the port register skew at each corner, and delay stages save
+# less there than the wires that they balance (R12: pb_clk 37.8 ps from the mean at SS, 58.7 ps
+# at FF, the sideband leaves late). Where a clock's farthest register at the fast corner lies
+# over the target, single stages are moved on its path, or on the path of the register at the
+# other end, as long as the slow corner stays within the target or no farther than it was.
+proc corner_spread {clock fast} {
+  global sinks
+  set times {}
+  foreach sink $sinks {
+    if {[lindex $sink 0] eq $clock} {
+      lappend times [expr {$fast ? [fast_predicted $sink] : [predicted $sink]}]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set worst 0.0
+  set latest ""
+  set earliest ""
+  set index 0
+  foreach sink $sinks {
+    if {[lindex $sink 0] ne $clock} continue
+    set time [lindex $times $index]
+    incr index
+    set worst [expr {max($worst, abs($time - $mean))}]
+    if {$latest eq "" || $time > [lindex $latest 1]} {
+      set latest [list $sink $time]
+    }
+    if {$earliest eq "" || $time < [lindex $earliest 1]} {
+      set earliest [list $sink $time]
+    }
+  }
+  return [list $worst $mean [lindex $latest 0] [lindex $earliest 0]]
+}
+if {[info exists eco_clock_fast_corner]} {
+  foreach clock $eco_clock_balance {
+    set target [dict get $eco_clock_target $clock]
+    for {set move 0} {$move < 40} {incr move} {
+      lassign [corner_spread $clock 1] fast_worst fast_mean latest earliest
+      lassign [corner_spread $clock 0] slow_worst
+      if {$move == 0} {
+        puts [format "clock round: %s at %s, farthest %.1f ps" $clock $eco_clock_fast_corner $fast_worst]
+      }
+      if {$fast_worst <= $target} break
+      set options {}
+      foreach {sink step} [list $latest -1 $earliest 1] {
+        lassign $sink - - - chains leaf_point
+        foreach key [concat $chains [expr {$leaf_point ne "" ? "leaf:$leaf_point" : ""}]] {
+          lassign [key_range $key] low high
+          set now [expr {[info exists shift($key)] ? $shift($key) : 0}]
+          if {$now + $step >= $low && $now + $step <= $high} {
+            lappend options [list $key $step]
+          }
+        }
+      }
+      set chosen ""
+      set chosen_worst $fast_worst
+      foreach option $options {
+        lassign $option key step
+        set now [expr {[info exists shift($key)] ? $shift($key) : 0}]
+        set shift($key) [expr {$now + $step}]
+        lassign [corner_spread $clock 1] trial_fast
+        lassign [corner_spread $clock 0] trial_slow
+        set shift($key) $now
+        if {$trial_fast < $chosen_worst - 0.5 && $trial_slow <= max($target, $slow_worst)} {
+          set chosen $option
+          set chosen_worst $trial_fast
+        }
+      }
+      if {$chosen eq ""} break
+      lassign $chosen key step
+      set shift($key) [expr {([info exists shift($key)] ? $shift($key) : 0) + $step}]
+    }
+    lassign [corner_spread $clock 1] fast_worst fast_mean
+    lassign [corner_spread $clock 0] slow_worst slow_mean
+    set mean_shift($clock) [expr {$slow_mean - $mean_before($clock)}]
+    puts [format "clock round: %s predicted, farthest %.1f ps at %s and %.1f ps at %s" \
+      $clock $slow_worst $slow_corner $fast_worst $eco_clock_fast_corner]
+  }
+}
+
 set report [open $build_dir/reports/5_clock_moves.rpt w]
 foreach key [lsort [array names shift]] {
   if {$shift($key) != 0} {

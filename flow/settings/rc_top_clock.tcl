@@ -16,6 +16,8 @@ set eco_clock_resize_master BUFx6f_ASAP7_75t_L
 set eco_clock_resize_passes 3
 set eco_clock_port_registers SDFH*      ;# the scan flops, which are the port registers
 set eco_clock_target {pb_clk 36 core_clk 32}
+# The moves are checked at the fast corner too, in a run of the timer of its own.
+set eco_clock_fast_corner FF
 set eco_clock_added_stages 4            ;# new stages on one chain at most
 # Hold cells on the input paths of a register that the balance brings earlier against the mean
 # by more than this (ps) come out, and the ECO stage repairs hold again.
