@@ -240,6 +240,45 @@ clock3-top: $(TOP_ROUND3)/5_route.odb
 eco3-top: $(TOP_ROUND3)/5_eco.odb
 final3-top: $(TOP_ROUND3)/6_final.odb
 
+# REPAIR ROUND AFTER THE CLOCK ROUND
+# The clock round's ECO stage times the nets that it changed on placement estimates, so a
+# fourth round repairs on its extraction, as the second round does on the first's (R13: setup
+# -4.0 ps and hold -14.8 ps after the clock round's final stage). Built only on request
+# (make final4-top), like the clock round.
+TOP_ROUND4 := $(TOP)/round4
+TOP_ROUND4_ENV := DESIGN=rc_top_eco TOP_DIR=$(TOP_ROUND4) NETLIST=$(TOP_NETLIST) BANK_LEF=$(TOP_BANK_LEF) \
+  $(foreach corner,$(VIEW_CORNERS),BANK_LIB_$(corner)=$(TOP_BANK_VIEWS)/rc_bank_$(corner).lib)
+
+.PHONY: eco4-top final4-top
+
+$(TOP_ROUND4)/5_route.stamp: $(TOP_ROUND3)/6_final.odb $(TOP_ROUND3)/6_final.spef FORCE
+	$(call stamp,$(TOP_ROUND3)/6_final.odb $(TOP_ROUND3)/6_final.spef eco/start_top.tcl $(TOP_ROUND2_SETTINGS),TOOLS THREADS)
+
+$(TOP_ROUND4)/5_route.odb: $(TOP_ROUND4)/5_route.stamp
+	$(call run,$(TOP_ROUND4_ENV) ECO_START_DB=$(TOP_ROUND3)/6_final.odb $(OPENROAD) eco/start_top.tcl,$(TOP_ROUND4)/logs/5_start.log)
+	cp $(TOP_ROUND3)/6_final.spef $(TOP_ROUND4)/5_route.spef
+
+$(TOP_ROUND4)/5_route.spef: $(TOP_ROUND4)/5_route.odb ;
+
+$(TOP_ROUND4)/5_eco.stamp: $(TOP_ROUND4)/5_route.odb $(TOP_ROUND4)/5_route.spef FORCE
+	$(call stamp,$(TOP_ROUND4)/5_route.odb $(TOP_ROUND4)/5_route.spef $(TOP_BANK_LIBS) flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
+	  flow/scripts/fences.tcl $(TOP_ROUND2_SETTINGS) $(TOP_ROUND2_SDC),TOOLS THREADS)
+
+$(TOP_ROUND4)/5_eco.odb: $(TOP_ROUND4)/5_eco.stamp
+	$(call run,$(TOP_ROUND4_ENV) $(OPENROAD) flow/scripts/eco.tcl,$(TOP_ROUND4)/logs/5_eco.log)
+	@cat $(TOP_ROUND4)/reports/5_eco.summary.rpt
+
+$(TOP_ROUND4)/6_final.stamp: $(TOP_ROUND4)/5_eco.odb FORCE
+	$(call stamp,$< $(TOP_BANK_LIBS) flow/scripts/final.tcl $(TOP_ROUND2_SETTINGS) $(TOP_ROUND2_SDC),TOOLS THREADS)
+
+$(TOP_ROUND4)/6_final.odb: $(TOP_ROUND4)/6_final.stamp
+	$(call run,$(TOP_ROUND4_ENV) $(OPENROAD) flow/scripts/final.tcl,$(TOP_ROUND4)/logs/6_final.log)
+
+$(TOP_ROUND4)/6_final.def $(TOP_ROUND4)/6_final.v $(TOP_ROUND4)/6_final.spef: $(TOP_ROUND4)/6_final.odb ;
+
+eco4-top: $(TOP_ROUND4)/5_eco.odb
+final4-top: $(TOP_ROUND4)/6_final.odb
+
 # TOP GDS
 # The bank's layout is merged when its GDS exists. Without it the banks stay empty cells, like
 # the SRAMs, and the stream says so in its log.
