@@ -279,6 +279,38 @@ $(TOP_ROUND4)/6_final.def $(TOP_ROUND4)/6_final.v $(TOP_ROUND4)/6_final.spef: $(
 eco4-top: $(TOP_ROUND4)/5_eco.odb
 final4-top: $(TOP_ROUND4)/6_final.odb
 
+# THRESHOLD SWAPS AFTER THE FOURTH ROUND
+# The last setup misses are mended by swapping cells on the failing paths to SLVT in place
+# (eco/swap_top.tcl): the kit's flavours share their footprints, so the fourth round's wires
+# stand and its extraction still holds, and the final stage then fills and extracts again.
+# Built only on request (make final5-top).
+TOP_ROUND5 := $(TOP)/round5
+TOP_ROUND5_SETTINGS := flow/settings/rc_top_swap.tcl $(TOP_ROUND2_SETTINGS)
+TOP_ROUND5_ENV := DESIGN=rc_top_swap TOP_DIR=$(TOP_ROUND5) NETLIST=$(TOP_NETLIST) BANK_LEF=$(TOP_BANK_LEF) \
+  $(foreach corner,$(VIEW_CORNERS),BANK_LIB_$(corner)=$(TOP_BANK_VIEWS)/rc_bank_$(corner).lib)
+
+.PHONY: swap5-top final5-top
+
+$(TOP_ROUND5)/5_eco.stamp: $(TOP_ROUND4)/5_eco.odb $(TOP_ROUND4)/6_final.spef FORCE
+	$(call stamp,$(TOP_ROUND4)/5_eco.odb $(TOP_ROUND4)/6_final.spef $(TOP_BANK_LIBS) eco/swap_top.tcl \
+	  $(TOP_ROUND5_SETTINGS) $(TOP_ROUND2_SDC),TOOLS THREADS)
+
+$(TOP_ROUND5)/5_eco.odb: $(TOP_ROUND5)/5_eco.stamp
+	$(call run,$(TOP_ROUND5_ENV) SWAP_START_DB=$(TOP_ROUND4)/5_eco.odb SWAP_START_SPEF=$(TOP_ROUND4)/6_final.spef \
+	  $(OPENROAD) eco/swap_top.tcl,$(TOP_ROUND5)/logs/5_swap.log)
+	@cat $(TOP_ROUND5)/reports/5_swap.rpt
+
+$(TOP_ROUND5)/6_final.stamp: $(TOP_ROUND5)/5_eco.odb FORCE
+	$(call stamp,$< $(TOP_BANK_LIBS) flow/scripts/final.tcl $(TOP_ROUND5_SETTINGS) $(TOP_ROUND2_SDC),TOOLS THREADS)
+
+$(TOP_ROUND5)/6_final.odb: $(TOP_ROUND5)/6_final.stamp
+	$(call run,$(TOP_ROUND5_ENV) $(OPENROAD) flow/scripts/final.tcl,$(TOP_ROUND5)/logs/6_final.log)
+
+$(TOP_ROUND5)/6_final.def $(TOP_ROUND5)/6_final.v $(TOP_ROUND5)/6_final.spef: $(TOP_ROUND5)/6_final.odb ;
+
+swap5-top: $(TOP_ROUND5)/5_eco.odb
+final5-top: $(TOP_ROUND5)/6_final.odb
+
 # TOP GDS
 # The bank's layout is merged when its GDS exists. Without it the banks stay empty cells, like
 # the SRAMs, and the stream says so in its log.

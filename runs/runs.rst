@@ -1177,3 +1177,52 @@ The pictures and report excerpts here are copied from the build by ``make record
      - as K2's base top, 2 hold buffers added
      - ec5b639 (ECO), 4b87a91 (sign-off)
      - :doc:`top_backend`
+   * - R11
+     - rc_top, a clock round on K2's second round: pb_clk balanced by the tree's delay stages,
+       slow pass-through inputs routed again, then the ECO and final stages
+     - clock round, ECO, final stage; sign-off's clocks check alone (pb_clk passes at every
+       corner, core_clk as K2)
+     - -28.5 (stage-1 sideband inputs, whose hold cells stayed)
+     - -134.1
+     - -10.4
+     - none
+     - 0 after the ECO's route (2,034 after iteration 0 of its second attempt)
+     - as K2, 15 stages out and 30 in
+     - 7f499d9
+     - :doc:`top_backend`
+   * - R12
+     - rc_top, the clock round with the hold cells of registers brought earlier taken out and
+       the changed nets estimated
+     - clock round, ECO, final stage; sign-off run with ``--record``, SIGNOFF OPEN with 25
+       passing (clocks: pb_clk at FF 54.9 ps, core_clk as K2; electrical, levels)
+     - +1.3 after the final stage; sign-off +14.4
+     - 0
+     - +4.8; sign-off +4.8 at FF
+     - none
+     - 0 after the ECO's route (3,063 after iteration 0 of its second attempt)
+     - as K2, 38 hold cells out
+     - 62bb0dc
+     - :doc:`top_backend`
+   * - R13
+     - rc_top, the clock round on both clocks, checked at FF: core_clk's late feeds resized,
+       both clocks balanced by stages
+     - clock round, ECO, final stage
+     - -4.0
+     - -16.6
+     - -14.8
+     - none
+     - 0 after the ECO's route (8,768 after iteration 0 of its second attempt)
+     - as K2, 31 feed stages resized, 15 stages out and 56 in, 40 hold cells out
+     - 177dff3
+     - :doc:`top_backend`
+   * - R14
+     - rc_top, a fourth round: the ECO and final stages on R13's extraction
+     - ECO, final stage
+     - -1.5 on one endpoint
+     - -1.5
+     - +0.2
+     - none
+     - 0 after the ECO's route (8,510 after iteration 0 of its second attempt)
+     - as R13, 26 hold buffers added
+     - 3ec553d
+     - :doc:`top_backend`
