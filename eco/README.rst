@@ -99,7 +99,7 @@ Final top
 The top's RTL is the same in both revisions, so the final top is an ECO of the
 base's routed top in ``build/final/rc_top/``:
 
-1. ``5_route.odb`` is the base's ``build/rc_top/round2/6_final.odb`` without its fill
+1. ``5_route.odb`` is the base's ``build/rc_top/round5/6_final.odb`` without its fill
    (``eco/start_top.tcl``), and ``5_route.spef`` a copy of the base's
    ``6_final.spef``, the extraction of the same wires. The fill must come out
    because the ECO stage's legalization finds no room among it: one buffer

@@ -4,7 +4,7 @@
 CHECKS := $(BUILD)/checks
 OWN_STAGE ?= 6_final
 OWN_BANK_DB ?= $(BANK)/$(OWN_STAGE).odb
-# The top's final stage is its second ECO round's.
+# The top's final stage is its last round's (build/rc_top/round5).
 OWN_TOP_DIR ?= $(if $(filter 6_final,$(OWN_STAGE)),$(TOP_OUT),$(TOP))
 OWN_TOP_DB ?= $(OWN_TOP_DIR)/$(OWN_STAGE).odb
 OWN_BANK_NETLIST ?= $(BANK)/$(OWN_STAGE).v
@@ -248,7 +248,7 @@ own-checks-selftest:
 # runs beside the top's build, and the final top's ECO beside the base's sign-off. A part keeps
 # its result in build/signoff/status and passes itself, so that every part runs. A level counts
 # only with SIGNOFF PASS: SIGNOFF OPEN exits 0, so the verdict is read from the run's last line.
-# make signoff then fails if any part did. The final top starts from the base's second round,
+# make signoff then fails if any part did. The final top starts from the base top's last round,
 # and the final revision's runs read its patched RTL and bench under build/final.
 SIGNOFF_STATUS := $(BUILD)/signoff/status
 SIGNOFF_LEVELS := rc_bank rc_top rc_bank_final rc_top_final

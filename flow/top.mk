@@ -154,9 +154,8 @@ final-top: $(TOP)/6_final.odb
 # them faster than their extraction (R9: +22.7 ps on the estimate, -20.4 ps extracted). The
 # second round starts from the first round's final database without its fill and from its
 # extraction, in a folder of its own, and estimates only the nets that it changes, from
-# placement (R10). Its final database is the top's result.
+# placement (R10).
 TOP_ROUND2 := $(TOP)/round2
-TOP_OUT := $(TOP_ROUND2)
 TOP_ROUND2_SETTINGS := flow/settings/rc_top_eco.tcl $(TOP_SETTINGS)
 # The round also reads the pass-through inputs' hold reference at the fast corner.
 TOP_ROUND2_SDC := $(TOP_SDC) constraints/pass_hold_reference.sdc
@@ -199,9 +198,9 @@ final2-top: $(TOP_ROUND2)/6_final.odb
 # A third round starts from the second round's final database and extraction, moves the pb_clk
 # port registers towards their mean by the delay stages of the tree's chains and routes the slow
 # pass-through inputs again (eco/clock_top.tcl), and then runs the ECO stage and the final stage
-# in a folder of its own. It is not the top's result: R11 met pb_clk's port skew but left setup
-# at -28.5 ps on the pass-through sideband inputs, whose earlier hold buffers stayed after their
-# registers' clock came earlier, and it is built only on request (make final3-top).
+# in a folder of its own. On the extracted arrivals of the second round it resizes core_clk's late
+# gate feeds, balances both clocks by the tree's delay stages, checked at SS and FF, and takes
+# out hold cells whose registers' clock comes earlier (R11 to R13).
 TOP_ROUND3 := $(TOP)/round3
 TOP_ROUND3_SETTINGS := flow/settings/rc_top_clock.tcl $(TOP_ROUND2_SETTINGS)
 TOP_ROUND3_ENV := DESIGN=rc_top_clock TOP_DIR=$(TOP_ROUND3) NETLIST=$(TOP_NETLIST) BANK_LEF=$(TOP_BANK_LEF) \
@@ -243,8 +242,7 @@ final3-top: $(TOP_ROUND3)/6_final.odb
 # REPAIR ROUND AFTER THE CLOCK ROUND
 # The clock round's ECO stage times the nets that it changed on placement estimates, so a
 # fourth round repairs on its extraction, as the second round does on the first's (R13: setup
-# -4.0 ps and hold -14.8 ps after the clock round's final stage). Built only on request
-# (make final4-top), like the clock round.
+# -4.0 ps and hold -14.8 ps after the clock round's final stage).
 TOP_ROUND4 := $(TOP)/round4
 TOP_ROUND4_ENV := DESIGN=rc_top_eco TOP_DIR=$(TOP_ROUND4) NETLIST=$(TOP_NETLIST) BANK_LEF=$(TOP_BANK_LEF) \
   $(foreach corner,$(VIEW_CORNERS),BANK_LIB_$(corner)=$(TOP_BANK_VIEWS)/rc_bank_$(corner).lib)
@@ -283,8 +281,9 @@ final4-top: $(TOP_ROUND4)/6_final.odb
 # The last setup misses are mended by swapping cells on the failing paths to SLVT in place
 # (eco/swap_top.tcl): the kit's flavours share their footprints, so the fourth round's wires
 # stand and its extraction still holds, and the final stage then fills and extracts again.
-# Built only on request (make final5-top).
+# Its final database is the top's result (R15).
 TOP_ROUND5 := $(TOP)/round5
+TOP_OUT := $(TOP_ROUND5)
 TOP_ROUND5_SETTINGS := flow/settings/rc_top_swap.tcl $(TOP_ROUND2_SETTINGS)
 TOP_ROUND5_ENV := DESIGN=rc_top_swap TOP_DIR=$(TOP_ROUND5) NETLIST=$(TOP_NETLIST) BANK_LEF=$(TOP_BANK_LEF) \
   $(foreach corner,$(VIEW_CORNERS),BANK_LIB_$(corner)=$(TOP_BANK_VIEWS)/rc_bank_$(corner).lib)

@@ -64,7 +64,7 @@ reason = "the flow swaps every flop for a scan flop and stitches the chains, thr
 # with K2's 22 changed cells the fill came back in the same places under the same names, so
 # no fill cell is excepted. The supply mesh above the signal layers stays as it was.
 [frozen]
-start = "build/rc_top/round2/6_final.odb"
+start = "build/rc_top/round5/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 

@@ -6,8 +6,8 @@ bank_views = "build/rc_bank/handoff"
 # FILES
 [files]
 synth = "build/synth/rc_top.v"
-odb = "build/rc_top/round2/6_final.odb"
-gds = "build/rc_top/round2/6_final.gds"
+odb = "build/rc_top/round5/6_final.odb"
+gds = "build/rc_top/round5/6_final.gds"
 
 # MODES
 [[mode]]

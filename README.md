@@ -37,6 +37,19 @@ detailed route is the one make finished at 9225c56 from the same inputs, and the
 second ECO round is the database that its routing process wrote after the kernel had stopped
 the round's main process for lack of memory.
 
+After the release the base top gained a clock round and two repair rounds, and its result is
+now their last (runs R11 to R15 at commits 7f499d9 to a815280, in the release clone's build,
+by make's targets and with the same thread counts). The tree stage had balanced both clocks on
+estimated wires, and the extracted routing left pb_clk's registers 508 to 682 ps at SS and
+core_clk's walker registers late. The clock round (`eco/clock_top.tcl`) works on the second
+round's extraction: it gives core_clk's late gate feeds a larger first stage, moves both
+clocks' registers towards their means by the tree's delay stages, checked at SS and at FF, and
+takes out hold cells on input paths whose registers' clock comes earlier; a fourth round
+repairs on its extraction, and a fifth swaps six cells to SLVT in place for the last setup
+miss. R15's sign-off run (recorded) is SIGNOFF OPEN with only electrical and levels open at
+the top: clocks and slack pass. The final top was not built again from it; its figures below
+are K2's.
+
 The final revision keeps the base's outline, pins and macro places at both levels (the DEF
 comparison passes), and both revisions' hand-off views are built. Its bank is released from
 its detailed route, which left 2,363 router violations, 137 shorts and setup at -221.9 ps in
