@@ -338,8 +338,11 @@ base's routed database. Both were built in run K2.
      - the func copy of the views and the shift constraints, per corner
      - the same
    * - top GDS with the bank's layout merged, DEF, netlist and SPEF
-     - after the second ECO round (K2)
-     - after the final top's ECO against the final bank's views (K2)
+     - after the second ECO round (K2, release 1.0); the top's result is now
+       its fifth round (R15), which ``make handoff`` takes, but no hand-off
+       has been built from it yet
+     - after the final top's ECO against the final bank's views (K2), which
+       started from the base's second round
    * - top constraints per mode, func and shift
      - the project's constraints
      - the same
@@ -359,7 +362,7 @@ view plus or minus 10% at SS and FF alike. These figures rest on them:
   stage (a 218 ps read taken as 240 ps),
 - every setup figure at SS and hold figure at FF of either level, among them
   the bank's -5.7 ps and hold met at every corner, the top's setup and hold
-  met at every corner, and the flat timing (K2).
+  met at every corner (K2, R15), and the flat timing (K2, R14).
 
 The bank's timing views do not rest on them, because their arcs start and end
 at registers next to the pins and pass through no SRAM.
@@ -391,22 +394,22 @@ Open misses
      - no passing run of its own, so the top's levels check stays open
      - K2
    * - top clocks
-     - port register skew 52.5 ps (``core_clk``) and 104.1 ps (``pb_clk``)
-       at SS, register skew 84.6 ps and 166.5 ps; clock pin slew within
-       60 ps (54.7 ps)
-     - K2
+     - port register skew within 41.7 ps (``core_clk``) and 50 ps (``pb_clk``)
+       at every corner after the clock round (sign-off's clocks check passes;
+       K2: 52.5 ps and 104.1 ps at SS); the whole spread at the registers
+       59.3 ps and 72.8 ps (K2: 84.6 ps and 166.5 ps)
+     - R14, R15
    * - top electrical
-     - 8 pass-through input wires over 320 ps at SS, the worst 392.0 ps at
+     - 8 pass-through input wires over 320 ps at SS, the worst 386.8 ps at
        ``pbw_in_data_319__buffer/A``, from pins along the west edge up to
        81 um from the channel
-     - K2
+     - R15
    * - across the boundary
-     - flat func setup +6.3 ps at SS, hold -2.5 ps at FF in func
-       (``u_bank1/u_miss.miss_key[32]_reg`` into the walker's miss slots)
-       and -0.8 ps in shift (``bank_rst_n[3]_reg`` into ``u_bank3``); the
-       banks' registers are -6.5 to +1.1 ps from the mean of the top's,
-       within 41.7 ps
-     - K2
+     - flat func setup +4.3 ps at SS, hold -9.7 ps at FF in func
+       (``u_bank1/u_miss.miss_key[32]_reg`` into the walker's miss slots),
+       shift hold +3.8 ps; the banks' registers are -10.8 to -3.8 ps from
+       the mean of the top's, within 41.7 ps
+     - R14
    * - final bank
      - released from its detailed route, whose 21 iterations left 2,363
        router violations in the band between the tag pairs and the waiter

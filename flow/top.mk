@@ -159,40 +159,46 @@ TOP_ROUND2 := $(TOP)/round2
 TOP_ROUND2_SETTINGS := flow/settings/rc_top_eco.tcl $(TOP_SETTINGS)
 # The round also reads the pass-through inputs' hold reference at the fast corner.
 TOP_ROUND2_SDC := $(TOP_SDC) constraints/pass_hold_reference.sdc
-TOP_ROUND2_ENV := DESIGN=rc_top_eco TOP_DIR=$(TOP_ROUND2) NETLIST=$(TOP_NETLIST) BANK_LEF=$(TOP_BANK_LEF) \
+
+# A repair round: the ECO stage and the final stage on a finished round's database without fill
+# and its extraction, in a folder of its own. Arguments: the round's folder, the folder it
+# starts from, and the round's number for the targets.
+define repair_round
+.PHONY: eco$(3)-top final$(3)-top
+
+$(1)/5_route.stamp: $(2)/6_final.odb $(2)/6_final.spef FORCE
+	$$(call stamp,$(2)/6_final.odb $(2)/6_final.spef eco/start_top.tcl $$(TOP_ROUND2_SETTINGS),TOOLS THREADS)
+
+$(1)/5_route.odb: $(1)/5_route.stamp
+	$$(call run,$$(call round_env,$(1)) ECO_START_DB=$(2)/6_final.odb $$(OPENROAD) eco/start_top.tcl,$(1)/logs/5_start.log)
+	cp $(2)/6_final.spef $(1)/5_route.spef
+
+$(1)/5_route.spef: $(1)/5_route.odb ;
+
+$(1)/5_eco.stamp: $(1)/5_route.odb $(1)/5_route.spef FORCE
+	$$(call stamp,$(1)/5_route.odb $(1)/5_route.spef $$(TOP_BANK_LIBS) flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
+	  flow/scripts/fences.tcl $$(TOP_ROUND2_SETTINGS) $$(TOP_ROUND2_SDC),TOOLS THREADS)
+
+$(1)/5_eco.odb: $(1)/5_eco.stamp
+	$$(call run,$$(call round_env,$(1)) $$(OPENROAD) flow/scripts/eco.tcl,$(1)/logs/5_eco.log)
+	@cat $(1)/reports/5_eco.summary.rpt
+
+$(1)/6_final.stamp: $(1)/5_eco.odb FORCE
+	$$(call stamp,$$< $$(TOP_BANK_LIBS) flow/scripts/final.tcl $$(TOP_ROUND2_SETTINGS) $$(TOP_ROUND2_SDC),TOOLS THREADS)
+
+$(1)/6_final.odb: $(1)/6_final.stamp
+	$$(call run,$$(call round_env,$(1)) $$(OPENROAD) flow/scripts/final.tcl,$(1)/logs/6_final.log)
+
+$(1)/6_final.def $(1)/6_final.v $(1)/6_final.spef: $(1)/6_final.odb ;
+
+eco$(3)-top: $(1)/5_eco.odb
+final$(3)-top: $(1)/6_final.odb
+endef
+round_env = DESIGN=rc_top_eco TOP_DIR=$(1) NETLIST=$(TOP_NETLIST) BANK_LEF=$(TOP_BANK_LEF) \
   $(foreach corner,$(VIEW_CORNERS),BANK_LIB_$(corner)=$(TOP_BANK_VIEWS)/rc_bank_$(corner).lib)
 
-.PHONY: eco2-top final2-top
-
 $(TOP)/6_final.spef: $(TOP)/6_final.odb ;
-
-$(TOP_ROUND2)/5_route.stamp: $(TOP)/6_final.odb $(TOP)/6_final.spef FORCE
-	$(call stamp,$(TOP)/6_final.odb $(TOP)/6_final.spef eco/start_top.tcl $(TOP_ROUND2_SETTINGS),TOOLS THREADS)
-
-$(TOP_ROUND2)/5_route.odb: $(TOP_ROUND2)/5_route.stamp
-	$(call run,$(TOP_ROUND2_ENV) ECO_START_DB=$(TOP)/6_final.odb $(OPENROAD) eco/start_top.tcl,$(TOP_ROUND2)/logs/5_start.log)
-	cp $(TOP)/6_final.spef $(TOP_ROUND2)/5_route.spef
-
-$(TOP_ROUND2)/5_route.spef: $(TOP_ROUND2)/5_route.odb ;
-
-$(TOP_ROUND2)/5_eco.stamp: $(TOP_ROUND2)/5_route.odb $(TOP_ROUND2)/5_route.spef FORCE
-	$(call stamp,$(TOP_ROUND2)/5_route.odb $(TOP_ROUND2)/5_route.spef $(TOP_BANK_LIBS) flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
-	  flow/scripts/fences.tcl $(TOP_ROUND2_SETTINGS) $(TOP_ROUND2_SDC),TOOLS THREADS)
-
-$(TOP_ROUND2)/5_eco.odb: $(TOP_ROUND2)/5_eco.stamp
-	$(call run,$(TOP_ROUND2_ENV) $(OPENROAD) flow/scripts/eco.tcl,$(TOP_ROUND2)/logs/5_eco.log)
-	@cat $(TOP_ROUND2)/reports/5_eco.summary.rpt
-
-$(TOP_ROUND2)/6_final.stamp: $(TOP_ROUND2)/5_eco.odb FORCE
-	$(call stamp,$< $(TOP_BANK_LIBS) flow/scripts/final.tcl $(TOP_ROUND2_SETTINGS) $(TOP_ROUND2_SDC),TOOLS THREADS)
-
-$(TOP_ROUND2)/6_final.odb: $(TOP_ROUND2)/6_final.stamp
-	$(call run,$(TOP_ROUND2_ENV) $(OPENROAD) flow/scripts/final.tcl,$(TOP_ROUND2)/logs/6_final.log)
-
-$(TOP_ROUND2)/6_final.def $(TOP_ROUND2)/6_final.v $(TOP_ROUND2)/6_final.spef: $(TOP_ROUND2)/6_final.odb ;
-
-eco2-top: $(TOP_ROUND2)/5_eco.odb
-final2-top: $(TOP_ROUND2)/6_final.odb
+$(eval $(call repair_round,$(TOP_ROUND2),$(TOP),2))
 
 # CLOCK ROUND
 # A third round starts from the second round's final database and extraction, moves the pb_clk
@@ -244,38 +250,7 @@ final3-top: $(TOP_ROUND3)/6_final.odb
 # fourth round repairs on its extraction, as the second round does on the first's (R13: setup
 # -4.0 ps and hold -14.8 ps after the clock round's final stage).
 TOP_ROUND4 := $(TOP)/round4
-TOP_ROUND4_ENV := DESIGN=rc_top_eco TOP_DIR=$(TOP_ROUND4) NETLIST=$(TOP_NETLIST) BANK_LEF=$(TOP_BANK_LEF) \
-  $(foreach corner,$(VIEW_CORNERS),BANK_LIB_$(corner)=$(TOP_BANK_VIEWS)/rc_bank_$(corner).lib)
-
-.PHONY: eco4-top final4-top
-
-$(TOP_ROUND4)/5_route.stamp: $(TOP_ROUND3)/6_final.odb $(TOP_ROUND3)/6_final.spef FORCE
-	$(call stamp,$(TOP_ROUND3)/6_final.odb $(TOP_ROUND3)/6_final.spef eco/start_top.tcl $(TOP_ROUND2_SETTINGS),TOOLS THREADS)
-
-$(TOP_ROUND4)/5_route.odb: $(TOP_ROUND4)/5_route.stamp
-	$(call run,$(TOP_ROUND4_ENV) ECO_START_DB=$(TOP_ROUND3)/6_final.odb $(OPENROAD) eco/start_top.tcl,$(TOP_ROUND4)/logs/5_start.log)
-	cp $(TOP_ROUND3)/6_final.spef $(TOP_ROUND4)/5_route.spef
-
-$(TOP_ROUND4)/5_route.spef: $(TOP_ROUND4)/5_route.odb ;
-
-$(TOP_ROUND4)/5_eco.stamp: $(TOP_ROUND4)/5_route.odb $(TOP_ROUND4)/5_route.spef FORCE
-	$(call stamp,$(TOP_ROUND4)/5_route.odb $(TOP_ROUND4)/5_route.spef $(TOP_BANK_LIBS) flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
-	  flow/scripts/fences.tcl $(TOP_ROUND2_SETTINGS) $(TOP_ROUND2_SDC),TOOLS THREADS)
-
-$(TOP_ROUND4)/5_eco.odb: $(TOP_ROUND4)/5_eco.stamp
-	$(call run,$(TOP_ROUND4_ENV) $(OPENROAD) flow/scripts/eco.tcl,$(TOP_ROUND4)/logs/5_eco.log)
-	@cat $(TOP_ROUND4)/reports/5_eco.summary.rpt
-
-$(TOP_ROUND4)/6_final.stamp: $(TOP_ROUND4)/5_eco.odb FORCE
-	$(call stamp,$< $(TOP_BANK_LIBS) flow/scripts/final.tcl $(TOP_ROUND2_SETTINGS) $(TOP_ROUND2_SDC),TOOLS THREADS)
-
-$(TOP_ROUND4)/6_final.odb: $(TOP_ROUND4)/6_final.stamp
-	$(call run,$(TOP_ROUND4_ENV) $(OPENROAD) flow/scripts/final.tcl,$(TOP_ROUND4)/logs/6_final.log)
-
-$(TOP_ROUND4)/6_final.def $(TOP_ROUND4)/6_final.v $(TOP_ROUND4)/6_final.spef: $(TOP_ROUND4)/6_final.odb ;
-
-eco4-top: $(TOP_ROUND4)/5_eco.odb
-final4-top: $(TOP_ROUND4)/6_final.odb
+$(eval $(call repair_round,$(TOP_ROUND4),$(TOP_ROUND3),4))
 
 # THRESHOLD SWAPS AFTER THE FOURTH ROUND
 # The last setup misses are mended by swapping cells on the failing paths to SLVT in place

@@ -1226,3 +1226,15 @@ The pictures and report excerpts here are copied from the build by ``make record
      - as R13, 26 hold buffers added
      - 3ec553d
      - :doc:`top_backend`
+   * - R15
+     - rc_top, six cells on R14's last setup path swapped to SLVT in place, then the final stage
+     - swap stage, final stage, GDS; sign-off run with ``--record``, SIGNOFF OPEN with 26
+       passing (electrical and levels open; clocks and slack pass)
+     - +14.0 after the final stage; sign-off +14.4
+     - 0
+     - +0.2; sign-off +0.2 at FF
+     - none
+     - as R14 (no routing)
+     - as R14, 6 cells swapped
+     - a815280 (sign-off at 74532d3)
+     - :doc:`top_backend`

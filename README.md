@@ -13,12 +13,14 @@ The top level `rc_top` holds four placed copies of the hardened partition `rc_ba
 25 SRAMs in all. The base revision is in `rtl/`. The final revision (ECMP member
 selection and group invalidate) is a patch in `eco/` that the build applies to a copy.
 
-<img src="runs/rc_top_route.png" width="480" alt="rc_top after detailed route, two ECO
-rounds and fill: four banks beside a spine with the four trie macros and the root table">
+<img src="runs/rc_top_route.png" width="480" alt="rc_top after detailed route, its ECO,
+clock and swap rounds and fill: four banks beside a spine with the four trie macros and the
+root table">
 
-The top level of the base revision after its detailed route, two ECO rounds and fill (run K2),
-supplies hidden. Banks `u_bank0` and `u_bank2` sit west in R0, `u_bank1` and `u_bank3` east in
-MY, and the trie macros and root table in the spine between them.
+The top level of the base revision after its detailed route, its five ECO, clock and swap
+rounds and fill (run R15), supplies hidden. Banks `u_bank0` and `u_bank2` sit west in R0,
+`u_bank1` and `u_bank3` east in MY, and the trie macros and root table in the spine between
+them.
 
 ## Status
 
@@ -60,19 +62,19 @@ ECO of the base's routed top against that bank's views, changed 22 cells and rou
 | target | bound | base | final | run |
 |---|---|---|---|---|
 | sign-off, bank | SIGNOFF PASS | OPEN, 26 checks pass; slack and clocks open | OPEN (recorded), 22 checks pass; routing, DRC, LVS, electrical, slack and clocks open | K2 (base bank as E6) |
-| sign-off, top | SIGNOFF PASS | OPEN, 26 checks pass; clocks, electrical and levels open | OPEN (recorded), 24 checks pass; DRC (the final bank's markers in the merged GDS), slack, clocks, electrical and levels open | K2 |
+| sign-off, top | SIGNOFF PASS | R15: OPEN (recorded), 26 checks pass; electrical and levels open (K2: clocks open as well) | OPEN (recorded), 24 checks pass; DRC (the final bank's markers in the merged GDS), slack, clocks, electrical and levels open | K2 |
 | setup at SS and hold at FF, bank, extracted | 0 ps | setup -5.7 ps on 4 endpoints, hold +0.7 ps | setup -221.9 ps on 79 endpoints, hold -69.3 ps, without the ECO's repair | K2 |
-| setup at SS and hold at FF, top, extracted | 0 ps | setup +23.4 ps, hold +2.8 ps | setup met, hold -1.1 ps at FF on one walker slot from the final bank's miss key | K2 |
-| router violations after the ECO stage | none | bank 0, top 0 after each of two rounds | bank 2,363 after its detailed route, no ECO stage (the ECO's route left 25,777); top 0 | K2 |
-| port register skew at SS | 41.7 ps core_clk, 50 ps pb_clk | bank 56.4 ps; top 52.5 ps core_clk, 104.1 ps pb_clk | bank 155.2 ps; top 51.7 ps core_clk, 104.1 ps pb_clk | K2 |
-| clock pin slew | 60 ps | bank 77.4 ps on 42 pins; top 54.7 ps | bank 301.2 ps on 125 pins; top within 60 ps | K2 |
-| slew at cell inputs at SS | 320 ps | top: 8 pass-through input buffers over, up to 392.0 ps | bank: 127 pins over, up to 891.1 ps; top: the same 8 inputs, up to 392.0 ps | K2 |
-| static IR drop | bank 0.5%, top 2.5%, 3% together | bank VDD 0.32%, VSS 0.26%; top VSS 2.43%, VDD 2.38% with the banks' current; 2.70% together | bank VDD 0.30%, VSS 0.35%; top VSS 2.48%, VDD 2.38% with the banks' current; 2.83% together | K2 |
-| power | | bank 39.8 mW, top 229.1 mW in all | bank 40.7 mW, top 232.8 mW in all | K2 |
-| flat timing across the boundary | 0 ps | func setup +6.3 ps at SS, hold -2.5 ps at FF (shift -0.8 ps) | not run | K2 (`make flat-timing`) |
-| skew at each level's registers | 41.7 ps core_clk, 50 ps pb_clk | bank 106.3 ps; top 84.6 ps and 166.5 ps; banks within -6.5 to +1.1 ps of the top's mean | not run | K2 (`make clock-skew-bank clock-skew-top`) |
+| setup at SS and hold at FF, top, extracted | 0 ps | R15: setup +14.4 ps, hold +0.2 ps (K2: +23.4 ps, +2.8 ps) | setup met, hold -1.1 ps at FF on one walker slot from the final bank's miss key | K2 |
+| router violations after the ECO stage | none | bank 0, top 0 after each of its rounds (R15) | bank 2,363 after its detailed route, no ECO stage (the ECO's route left 25,777); top 0 | K2 |
+| port register skew at SS | 41.7 ps core_clk, 50 ps pb_clk | bank 56.4 ps; top R15 31.9 ps core_clk, 45.2 ps pb_clk, within both at TT and FF (K2: 52.5 ps, 104.1 ps) | bank 155.2 ps; top 51.7 ps core_clk, 104.1 ps pb_clk | K2 |
+| clock pin slew | 60 ps | bank 77.4 ps on 42 pins; top 55.3 ps (R15) | bank 301.2 ps on 125 pins; top within 60 ps | K2 |
+| slew at cell inputs at SS | 320 ps | top: 8 pass-through input buffers over, up to 386.8 ps (R15) | bank: 127 pins over, up to 891.1 ps; top: the same 8 inputs, up to 392.0 ps | K2 |
+| static IR drop | bank 0.5%, top 2.5%, 3% together | bank VDD 0.32%, VSS 0.26%; top R15 VSS 2.43%, VDD 2.17% with the banks' current; 2.69% together | bank VDD 0.30%, VSS 0.35%; top VSS 2.48%, VDD 2.38% with the banks' current; 2.83% together | K2 |
+| power | | bank 39.8 mW, top 229.2 mW in all (R15) | bank 40.7 mW, top 232.8 mW in all | K2 |
+| flat timing across the boundary | 0 ps | R14: func setup +4.3 ps at SS, hold -9.7 ps at FF, shift hold +3.8 ps (K2: +6.3, -2.5, -0.8 ps) | not run | K2, R14 (`make flat-timing`) |
+| skew at each level's registers | 41.7 ps core_clk, 50 ps pb_clk | bank 106.3 ps; top R14 59.3 ps and 72.8 ps (K2: 84.6, 166.5 ps); banks within -10.8 to -3.8 ps of the top's mean | not run | K2, R14 (`make clock-skew-bank clock-skew-top`) |
 | scan shift through every chain | all pass | 4 bank and 18 top chains | the bank's 4 chains on its tree's netlist | K2, F11 |
-| SLVT share | at most 35% | bank 0.1%, top 1.3% of 60,027 cells | not run | K2 |
+| SLVT share | at most 35% | bank 0.1%, top 1.4% of 60,570 cells (R14) | not run | K2 |
 | bank utilization outside the macros | 54% final, base about 50% | 50.0% routed | 53.2% placed, 58.5% routed (30,036 placed cells, 33,703 routed) | K2 (`make utilization` on the final bank's database) |
 | channels between partitions | at most 12 um | 11.99 um | the same outline | K2 |
 | outline, pins and macros of the final against the base | identical | | identical at both levels: die, 291 bank pins and 5 macros, 1,522 top pins and 9 macros | K2 (`make compare-def`) |
@@ -82,7 +84,7 @@ ECO of the base's routed top against that bank's views, changed 22 cells and rou
 | coverage, lines and branches | 90% | 100% and 100% at both levels | 100% and 100% at both levels | `make coverage coverage-final` at fbdf0ae |
 | mutants killed | 26 of 30 and 14 of 20 | top 28 and 19, bank 30 and 20 | the same | `make mutants mutants-final` at fbdf0ae |
 | control outputs unknown after reset | none | none of 14,182 values | not run | `make xcheck` |
-| cells | bank about 23,000 (final about 25,000, corrected to 29,000), top about 17,000 (corrected to 42,000) | bank 22,929 at synthesis, 32,332 routed; top 42,255 at synthesis, 60,027 routed | bank 28,862 at synthesis, 33,703 routed; top 60,048 routed | K2 |
+| cells | bank about 23,000 (final about 25,000, corrected to 29,000), top about 17,000 (corrected to 42,000) | bank 22,929 at synthesis, 32,332 routed; top 42,255 at synthesis, 60,570 routed (R15) | bank 28,862 at synthesis, 33,703 routed; top 60,048 routed | K2 |
 | outline | about 1.3:1 | die 365.5 x 276.2 um (1.32:1), bank 108 x 131 um | the same | `make floorplan-top` |
 
 ### Closed
@@ -96,8 +98,11 @@ ECO of the base's routed top against that bank's views, changed 22 cells and rou
   reproducing its recorded run E6 to the digit: routing, DRC, LVS, equivalence, gate-level
   simulation, power and IR drop pass at both levels, and the top's setup and hold are met at
   every corner and mode.
+- The top's clocks at sign-off (R15, and R14 before its swaps): port register skew within
+  41.7 ps on core_clk and 50 ps on pb_clk at SS, TT and FF, and clock pin slew within 60 ps,
+  with setup and hold met at every corner and mode.
 - The scan shift simulation, SLVT share, utilization, channels and the skew across the
-  boundary.
+  boundary (R14 for the top).
 - The final revision's scripted flow on the base's databases, with its own sign-off files,
   the DEF comparison (`make compare-def`, seen to fail on 16 bad cases) and the hand-off
   views of both revisions (`make handoff`).
@@ -106,11 +111,15 @@ ECO of the base's routed top against that bank's views, changed 22 cells and rou
 
 - The bank's setup (-5.7 ps) and clocks (port register skew 56.4 ps, clock pin slew 77.4 ps on
   42 gated leaves), which also keep the top's levels check open.
-- The top's clocks: port register skew 52.5 ps on core_clk (the walker's miss slots) and
-  104.1 ps on pb_clk (the stage-1 side registers), not yet traced to a fix.
-- Eight pass-through inputs over the slew limit at the top (up to 392.0 ps): the pins lie
-  along the whole west edge and their wires are detoured across the banks.
-- Flat hold across the boundary (-2.5 ps at FF) and the skew at each level's registers.
+- Eight pass-through inputs over the slew limit at the top (up to 386.8 ps, R15): the pins
+  lie along the whole west edge and their wires are detoured across the banks; routing them
+  again gave the same wires.
+- Flat hold across the boundary (-9.7 ps at FF in func, from bank 1's miss key into the
+  walker's miss slots, R14) and the whole spread of each level's registers (top 59.3 ps on
+  core_clk and 72.8 ps on pb_clk, R14; bank 106.3 ps), which this project's own check takes
+  against 5% of the period, although sign-off's port register skew now passes at the top.
+- The final top has not been built again from the base top's new result, so its clocks are
+  still K2's (about 52 ps on core_clk and 104 ps on pb_clk).
 - The final bank's route (K2): 2,363 router violations, 137 shorts with VDD to VSS among them,
   186 DRC markers, 127 input pins over the slew limit, setup -221.9 ps and hold -69.3 ps,
   port register skew 155.2 ps and clock pin slew 301.2 ps. The band between the tag pairs and
@@ -139,7 +148,8 @@ ECO of the base's routed top against that bank's views, changed 22 cells and rou
 | `make bench-final coverage-final mutants-final` | the same checks and sign-off's coverage and mutants on the final revision, with its bench from `eco/final_tb.patch` |
 | `make model` | the Murphi models (about three minutes, outside CI) |
 | `make cts-bank grt-bank route-bank eco-bank final-bank handoff-bank` | the bank's back end (the ECO stage repairs on the extracted routing), GDS and hand-off views |
-| `make eco-top final-top eco2-top final2-top gds-top` | the top's two ECO rounds on its extracted routing, its final database in `build/rc_top/round2/`, and its GDS with the bank merged |
+| `make eco-top final-top eco2-top final2-top gds-top` | the top's two ECO rounds on its extracted routing, then (for `gds-top`) the rounds below, and its GDS with the bank merged |
+| `make final3-top final4-top final5-top` | the clock round, the repair round on its extraction and the threshold swaps in place, with the top's final database in `build/rc_top/round5/` |
 | `make coverage mutants` | sign-off's coverage and mutant checks at both levels |
 | `make xcheck xcheck-selftest` | the four-state reset simulation in Icarus, and its cases that must fail |
 | `make survivor-proofs survivor-proofs-selftest` | proofs that two surviving mutants change no output the next unit reads, and their cases that must fail |
@@ -158,9 +168,10 @@ inputs or their thread count changes.
 The test command is `.ci/run`, which installs what it needs and runs `make ci THREADS=8`:
 the bench, coverage and mutants under sign-off, the four-state reset check, the survivor
 proofs with their self-test, the bank through global placement with the flow's checks,
-sign-off's early checks on both levels, and the floorplan check with its self-test. On a clean clone with an empty HOME it passed
-in 1,096 s at e6d4ebc (earlier: 1,041 s at 7a8320a, 1,123 s at dfa9edd, 1,371 s at 663d3d0, 1,182 s at 88802be, 1,170 s at 9225c56), each
-beside other runs on the machine, against an aim of 20 minutes.
+sign-off's early checks on both levels, and the floorplan check with its self-test. On a
+clean clone with an empty HOME it passed in 1,045 s at 74532d3 (earlier: 1,096 s at e6d4ebc, 1,041 s at 7a8320a, 1,123 s at dfa9edd, 1,371 s at
+663d3d0, 1,182 s at 88802be, 1,170 s at 9225c56), each beside other runs on the machine,
+against an aim of 20 minutes. CI does not run the back end's ECO rounds.
 
 ## Tools
 
