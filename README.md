@@ -169,7 +169,8 @@ The test command is `.ci/run`, which installs what it needs and runs `make ci TH
 the bench, coverage and mutants under sign-off, the four-state reset check, the survivor
 proofs with their self-test, the bank through global placement with the flow's checks,
 sign-off's early checks on both levels, and the floorplan check with its self-test. On a
-clean clone with an empty HOME it passed in 1,045 s at 74532d3 (earlier: 1,096 s at e6d4ebc, 1,041 s at 7a8320a, 1,123 s at dfa9edd, 1,371 s at
+clean clone with an empty HOME it passed in 1,032 s at 79b676f, the last change to a flow
+input (earlier: 1,045 s at 74532d3, 1,096 s at e6d4ebc, 1,041 s at 7a8320a, 1,123 s at dfa9edd, 1,371 s at
 663d3d0, 1,182 s at 88802be, 1,170 s at 9225c56), each beside other runs on the machine,
 against an aim of 20 minutes. CI does not run the back end's ECO rounds.
 
