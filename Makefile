@@ -23,7 +23,7 @@ YOSYS := yosys -q
 OPENROAD := openroad -no_init -exit
 
 .PHONY: all synth-bank synth-top floorplan-bank pdn-bank place-bank abstract-bank image-bank \
-  ci-place-bank ci-views-bank early-bank ci ci-flow model bench coverage mutants xcheck \
+  ci-place-bank ci-views-bank early-bank ci ci-base ci-flow model bench coverage mutants xcheck \
   xcheck-selftest survivor-proofs survivor-proofs-selftest record clean FORCE
 all: abstract-bank image-bank
 
@@ -245,7 +245,10 @@ ci-flow:
 	$(MAKE) early-top EARLY_TOP_DB=$(SYNTH)/rc_top.v EARLY_TOP_VARS="-D bank_views=$(CI_BANK_VIEWS)"
 	$(MAKE) floorplan-top check-floorplan-selftest $(CI_TOP)
 
-ci: ci-flow bench coverage mutants xcheck xcheck-selftest survivor-proofs survivor-proofs-selftest
+ci-base: ci-flow bench coverage mutants xcheck xcheck-selftest survivor-proofs survivor-proofs-selftest
+
+# The final revision's rules are in eco/.
+ci: ci-base ci-final
 
 # RECORDS
 # The pictures and report excerpts under runs/ are copies of the build's, made here.

@@ -11,11 +11,18 @@ $(FINAL)/rtl.stamp: FORCE
 	$(call stamp,$(wildcard rtl/*.sv) $(FINAL_PATCH),)
 
 # The copy is patched aside and moved in whole, so a failed patch leaves no half-patched tree.
+# A hunk must apply exactly where it was written: a hunk that needs fuzz fails, and one that
+# lands at an offset fails the rule, because either means the base RTL moved under the patch.
+define apply_patch
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(1) -i $(abspath $(2)) | tee $(1).log
+	@if grep -E 'offset|fuzz' $(1).log; then echo "FAIL $(2) does not apply where it was written"; exit 1; fi
+endef
+
 $(FINAL)/rtl/.patched: $(FINAL)/rtl.stamp
 	@rm -rf $(FINAL)/rtl $(FINAL)/patch
 	@mkdir -p $(FINAL)/patch
 	@cp -r rtl $(FINAL)/patch/rtl
-	patch -p1 --batch --forward --no-backup-if-mismatch -d $(FINAL)/patch -i $(abspath $(FINAL_PATCH))
+	$(call apply_patch,$(FINAL)/patch,$(FINAL_PATCH))
 	@mv $(FINAL)/patch/rtl $(FINAL)/rtl
 	@rm -rf $(FINAL)/patch
 	@touch $@
@@ -146,8 +153,8 @@ $(FINAL_BANK)/6_final.gds: $(FINAL_BANK)/6_final.def $(FINAL_BANK)/klayout.lyt
 gds-bank-final: $(FINAL_BANK)/6_final.gds
 
 # BANK HAND-OFF VIEWS
-# One corner a session, from the functional constraints without the driving cell, as for the
-# base. Each corner's folder also gets the shift constraints, likewise without it.
+# One corner a session, from the functional and scan-enable constraints without the driving
+# cell, as for the base. Each corner's folder also gets the shift constraints, likewise without it.
 FINAL_BANK_VIEWS := $(FINAL_BANK)/handoff
 
 $(FINAL_BANK)/handoff.stamp: $(FINAL_BANK)/6_final.odb FORCE
@@ -183,6 +190,44 @@ $(FINAL_BANK)/reports/6_final.png: $(FINAL_BANK)/6_final.odb
 image-bank-final: $(FINAL_BANK)/reports/6_final.png
 
 handoff-bank-final: gds-bank-final views-bank-final image-bank-final
+
+# CI
+# The final revision as CI checks the base: the final bank through global placement with the
+# flow's checks, and sign-off's early checks on both final levels, the top on its netlist against
+# views of the globally placed final bank. The bench, coverage and mutants follow in
+# eco/final_bench.mk. The patched copies are made first, so that no two makes make them at once.
+CI_FINAL_BANK_VIEWS := $(FINAL_BANK)/ci_views
+
+.PHONY: ci-place-bank-final ci-views-bank-final early-bank-final early-top-final ci-flow-final ci-final
+
+ci-place-bank-final: $(FINAL_BANK)/3_pdn.odb
+	$(call run,$(FINAL_STAGE_ENV) PLACE_STOP=global $(OPENROAD) flow/scripts/place.tcl,$(FINAL_BANK)/logs/3_gpl.log)
+
+$(CI_FINAL_BANK_VIEWS)/rc_bank_%.lib: $(FINAL_BANK)/3_gpl.odb flow/scripts/abstract_bank.tcl $(BANK_SETTINGS) $(BANK_SDC)
+	$(call run,$(FINAL_BANK_ENV) CORNER=$* VIEWS_DB=$< VIEWS_DIR=$(CI_FINAL_BANK_VIEWS) \
+	  $(OPENROAD) flow/scripts/abstract_bank.tcl,$(FINAL_BANK)/logs/ci_abstract_$*.log)
+
+$(CI_FINAL_BANK_VIEWS)/rc_bank.lef: $(CI_FINAL_BANK_VIEWS)/rc_bank_SS.lib ;
+
+ci-views-bank-final: $(foreach corner,$(VIEW_CORNERS),$(CI_FINAL_BANK_VIEWS)/rc_bank_$(corner).lib) $(CI_FINAL_BANK_VIEWS)/rc_bank.lef
+
+EARLY_FINAL_BANK_DB ?= $(FINAL_BANK)/3_gpl.odb
+EARLY_FINAL_TOP_DB ?= $(SYNTH)/rc_top.v
+EARLY_FINAL_TOP_VARS ?= -D bank_views=$(CI_FINAL_BANK_VIEWS)
+
+early-bank-final:
+	signoff run signoff/rc_bank_final.toml -j $(THREADS) --early $(EARLY_FINAL_BANK_DB) --out $(FINAL_BANK)/early
+
+early-top-final:
+	signoff run signoff/rc_top_final.toml -j $(THREADS) $(EARLY_FINAL_TOP_VARS) --early $(EARLY_FINAL_TOP_DB) --out $(FINAL_TOP)/early
+
+ci-flow-final: final-rtl final-tb
+	$(MAKE) ci-place-bank-final
+	$(MAKE) early-bank-final
+	$(MAKE) ci-views-bank-final synth-top
+	$(MAKE) early-top-final
+
+ci-final: ci-flow-final bench-final coverage-final mutants-final
 
 # TOP ECO
 # The final top is the base's routed top, timed and repaired against the final bank's views by
@@ -254,7 +299,8 @@ gds-top-final: $(FINAL_TOP)/6_final.gds
 # Liberty, both netlists, SPEF by corner (the kit has one set of extraction rules, so the
 # corners of a level hold the same extraction) and the constraints of each mode. The top's
 # functional file is the functional constraints followed by scan_enable_flow.sdc, as sign-off
-# reads them. The bank's are those its views were written from, without the driving cell.
+# reads them. The bank's are those its views were written from: the functional constraints
+# without the driving cell, followed by scan_enable_flow.sdc.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_NAMES := rc_top.gds rc_top.v rc_top_func.sdc rc_top_shift.sdc rc_bank.lef rc_bank.v \
   $(foreach corner,$(VIEW_CORNERS),rc_top_$(corner).spef rc_bank_$(corner).lib rc_bank_$(corner).spef \

@@ -15,7 +15,7 @@ $(FINAL)/tb/.patched: $(FINAL)/tb.stamp
 	@rm -rf $(FINAL)/tb $(FINAL)/tb_patch
 	@mkdir -p $(FINAL)/tb_patch
 	@cp -r tb $(FINAL)/tb_patch/tb
-	patch -p1 --batch --forward --no-backup-if-mismatch -d $(FINAL)/tb_patch -i $(abspath $(FINAL_TB_PATCH))
+	$(call apply_patch,$(FINAL)/tb_patch,$(FINAL_TB_PATCH))
 	@mv $(FINAL)/tb_patch/tb $(FINAL)/tb
 	@rm -rf $(FINAL)/tb_patch
 	@touch $@

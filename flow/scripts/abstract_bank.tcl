@@ -26,19 +26,22 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # VIEW CONSTRAINTS
-# The model leaves out the boundary's driving cell, which would otherwise be counted into
+# The functional constraints and then the scan-enable exceptions, as the flow and sign-off read
+# them. The model leaves out the boundary's driving cell, which would otherwise be counted into
 # every arc and again by the top's own drivers.
 set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build_dir/views"}]
 file mkdir $views_dir
 set views_sdc $views_dir/rc_bank_$corner.sdc
-set source [open $sdc_func]
 set target [open $views_sdc w]
-while {[gets $source line] >= 0} {
-  if {![regexp {^\s*set_driving_cell\M} $line]} {
-    puts $target $line
+foreach sdc [list $sdc_func $sdc_flow] {
+  set source [open $sdc]
+  while {[gets $source line] >= 0} {
+    if {![regexp {^\s*set_driving_cell\M} $line]} {
+      puts $target $line
+    }
   }
+  close $source
 }
-close $source
 close $target
 set ::clock_tree_built $routed
 read_sdc $views_sdc
