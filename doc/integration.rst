@@ -94,8 +94,8 @@ The clocks must run during reset, and at power-up both resets must be held for
 at least their minimum length. Either reset may be asserted at any time, alone
 or with the other, and a reset of one domain leaves the other running. After
 the release of ``core_rst_n`` the three ready outputs stay low through a
-256-cycle sweep, so they rise no earlier than 256 cycles after the release
-(264 cycles in simulation). The sender follows every core reset with a NOP
+256-cycle sweep, so they rise no earlier than 256 cycles after the release.
+The sender follows every core reset with a NOP
 packet, which is acknowledged with RESYNC. With ``scan_mode`` at 1 both resets
 reach the reset tree straight from their pins, around the synchronizers. The
 exact edges are in the interface specification, section Resets.

@@ -156,9 +156,14 @@ matches them by tag. Tags need not be unique. The result fields are meaningful
 only in a cycle where the lane's valid is 1.
 
 Latency is the cycle in which the result is valid less the cycle of the
-accepting edge. A hit that meets no other lookup at its bank has a latency of
-9 cycles, and the bound is 10. A lookup issued at its bank in a cycle after a
-fill or scan write of its set sees that write.
+accepting edge. A hit that its bank takes in the lookup's first cycle in the
+crossbar queue has a latency of exactly 9 cycles, and the bound of 10 applies
+to these hits. The bank takes it then unless an older lookup of either port
+waits for that bank, the bank holds (``req_hold``, in the cases listed in the
+specification, section Issue choice), or the port's hit buffer for that bank
+has too few free places (specification, section Crossbar). A hit that waits n
+cycles for its bank takes at least 9 + n. A lookup issued at its bank in a
+cycle after a fill or scan write of its set sees that write.
 
 Hash and bank select
 --------------------
@@ -389,16 +394,20 @@ ignored.
      - zero
    * - [26:16]
      - word address, {node, nibble} for the trie, VRF in [23:16] for the
-       root table
+       root table, whose [26:24] are ignored
    * - [15:7]
      - zero
    * - [6:0]
      - data[38:32]
 
 A trie write stores data[38:0] in one word of one trie macro. A root write
-stores data[38:0] in root bits [38:0] and 0 in bits [63:39]. A write to a
-reserved target writes nothing and does not count as a write below. A READ of
-a reserved target is acknowledged with status OK and zero data.
+stores data[38:0] in root bits [38:0] and 0 in bits [63:39]. A write is done
+at the second edge after its data word is taken. A lookup taken at or after
+the edge that takes the data word, and that starts a walk, reads the new word.
+
+A write to a reserved target writes nothing and does not count as a write
+below. A READ of a reserved target is acknowledged with status OK and zero
+data.
 
 Count rule and errors
 ---------------------
@@ -431,9 +440,10 @@ other than 0) is a bad header, acknowledged with the header's opcode.
 
 An invalidating command whose first trie or root write was done, or whose body
 was complete, still increments the generation and runs its scan when it ends
-in an error, and its acknowledgement waits for the scan. A PREFIX or GROUP cut
-before its update fields have arrived does no scan. A READ that ends in an
-error reads nothing and gets a one-word acknowledgement.
+in an error, and its acknowledgement waits for the scan. Any other
+invalidating command that ends in an error does no scan and keeps the
+generation. A READ that ends in an error reads nothing and gets a one-word
+acknowledgement.
 
 Acknowledgement
 ---------------
@@ -631,8 +641,9 @@ and every later edge moves with it.
 Every lookup taken before edge 3 whose result has not been presented by edge
 3 is dropped, including those taken at edges 1 and 2, and gets no result. A
 result presented before edge 3 is a correct result. A configuration packet in
-progress is dropped with its writes not yet done, and an acknowledgement in
-progress is cut without ``cfg_out_last``. Trie writes already done stay in the
+progress is dropped. The write of a data word taken at edge 1 or earlier is
+done, and a word taken at edge 2 is discarded. An acknowledgement in progress
+is cut without ``cfg_out_last``. Trie writes already done stay in the
 trie, which the reset does not clear, but no walk reaches them until root
 entries are written again.
 
@@ -644,8 +655,9 @@ sweep. The route generation is 0 and every walk returns NO_ROUTE until the
 root table is written again. ``lu0_req_ready``, ``lu1_req_ready`` and
 ``cfg_in_ready`` stay 0 until the sweep has ended and every bank's
 ``req_hold`` is 0, so they rise no earlier than 256 cycles after the release.
-In simulation they rise 264 cycles after ``core_rst_n`` rises. The testbench
-waits for the readies rather than counting cycles.
+In simulation they are 1 from the 264th rising edge at which ``core_rst_n`` is
+1 (the 262nd with ``scan_mode`` at 1). The testbench waits for the readies
+rather than counting cycles.
 
 Resynchronization
 -----------------
@@ -855,7 +867,8 @@ The rules at the pins:
 
 - The bank issues every lookup it receives. The top sends at most one per
   cycle, and ``req_valid`` is 0 in every cycle that follows a cycle in which
-  ``req_hold`` is 1.
+  ``req_hold`` is 1. The bank raises ``req_hold`` in the cases listed in the
+  specification, section Issue choice.
 - A hit leaves exactly four cycles after its lookup: for ``req_valid`` in
   cycle t, ``rsp_valid`` and ``rsp_hit`` are 1 in cycle t + 4. Hits take the
   result bus first. The top's hit buffers rely on this timing.
@@ -864,6 +877,9 @@ The rules at the pins:
 - Walk requests need a credit. The bank starts with 4 after reset (the
   walker's miss queue per bank holds 4). Each ``fill_entry`` names an entry
   that has sent its request and not yet had its result.
+- A miss with ``req_valid`` in cycle t joins an entry of its key whose
+  ``fill_valid`` comes in cycle t + 2 or later, and not one whose
+  ``fill_valid`` came in cycle t + 1 or earlier.
 - The top sends the next ``upd_valid`` only after the bank's ``upd_done`` for
   the previous one. ``upd_done`` follows when the scan has finished set 255
   and every entry that was allocated and not yet closed when ``upd_valid``
@@ -878,6 +894,8 @@ The rules at the pins:
   ``upd_done`` 0. The other outputs are meaningful only with their valid.
   After the release the bank sweeps sets 0 to 255, writing zero to all four
   tag macros (256 cycles), with ``req_hold`` at 1 until the sweep ends.
+  ``req_hold`` is 0 from the 258th cycle after the first cycle in which
+  ``bank_rst_n`` is 1.
 
 Final revision
 ==============

@@ -69,8 +69,9 @@ lookup per cycle from the two ports' queue heads. The bank issues every lookup
 it receives in the cycle after it arrives, reads its five macros, compares the
 four tags with the key and selects the way's 32-bit field from the data word.
 A hit goes back to the top on the bank's result bus, and the top places it on
-one of the two result lanes of its port. An uncontended hit is valid at the
-port nine cycles after the accepting edge.
+one of the two result lanes of its port. A hit that its bank takes at once is
+valid at the port nine cycles after the accepting edge (section Lookup
+pipeline).
 
 A miss looks for a miss entry with the same key that is still waiting for its
 walk. It joins that entry as a waiter or allocates a new entry, which sends one
@@ -523,13 +524,15 @@ domain's own clock. At that length every register of the domain is reset at
 no fewer than five successive edges, because the synchronizer holds its
 output for two edges after the release.
 
-Lookups and configuration words taken at the edges where the ready registers
-have not yet cleared are dropped with everything else in flight. After the
-release of ``core_rst_n`` the top clears every root-table entry and each bank
-clears every tag valid bit in a 256-cycle sweep. The three ready outputs stay
-low until the sweep has ended and every bank's ``req_hold`` is 0, so they rise
-no earlier than 256 cycles after the release (264 cycles in simulation). The
-configuration parser then discards words through the next ``cfg_in_last``.
+Lookups taken at the edges where the ready registers have not yet cleared are
+dropped with everything else in flight. Which configuration words taken at
+those edges still have their write done is given in the interface
+specification. After the release of ``core_rst_n`` the top clears every
+root-table entry and each bank clears every tag valid bit in a 256-cycle
+sweep. The three ready outputs stay low until the sweep has ended and every
+bank's ``req_hold`` is 0, so they rise no earlier than 256 cycles after the
+release. The configuration parser then discards words through the next
+``cfg_in_last``.
 Pass-through words are dropped while ``pb_rst_a_n`` is asserted. The exact
 edges are given in the interface specification, section Resets.
 
@@ -881,8 +884,8 @@ macro.
 Each trie access of the configuration stalls all four macros for one cycle
 and delays every walk in flight by that cycle. The configuration stream
 carries at most one write pair every two cycles, so during a burst of trie
-writes a stream of eight-level walks falls to no less than one walk every four
-cycles.
+writes a stream of eight-level walks falls to half its rate, just under one
+walk every four cycles (0.249 at the ports).
 
 The walker's own bench measures completions per cycle between the first and
 last result.

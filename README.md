@@ -79,7 +79,7 @@ ECO of the base's routed top against that bank's views, changed 22 cells and rou
 | channels between partitions | at most 12 um | 11.99 um | the same outline | K2 |
 | outline, pins and macros of the final against the base | identical | | identical at both levels: die, 291 bank pins and 5 macros, 1,522 top pins and 9 macros | K2 (`make compare-def`) |
 | lookups per cycle, ports on different banks | 2.0 | 2.0000 | 2.0000 | bench `test=workload` |
-| hit latency, uncontended | at most 10 cycles | 9 | 9 | bench `test=workload` |
+| hit latency, on-time hits | at most 10 cycles | 9 | 9 | bench `test=workload` |
 | walks per cycle, mixed VRFs and lengths | 0.5 | 0.7243 | 0.7243 | bench `test=workload` |
 | coverage, lines and branches | 90% | 100% and 100% at both levels | 100% and 100% at both levels | `make coverage coverage-final` at fbdf0ae |
 | mutants killed | 26 of 30 and 14 of 20 | top 28 and 19, bank 30 and 20 | the same | `make mutants mutants-final` at fbdf0ae |
