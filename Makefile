@@ -237,18 +237,21 @@ survivor-proofs-selftest:
 # whose cases on the top read its floorplan.
 CI_TOP := TOP_BANK_VIEWS=$(CI_BANK_VIEWS)
 
-ci-flow:
+ci-flow: synth-top
 	$(MAKE) ci-place-bank
 	$(MAKE) early-bank EARLY_BANK_DB=$(BANK)/3_gpl.odb
 	$(MAKE) check-floorplan-bank CHECK_BANK_DB=$(BANK)/3_gpl.odb
-	$(MAKE) ci-views-bank synth-top
+	$(MAKE) ci-views-bank
 	$(MAKE) early-top EARLY_TOP_DB=$(SYNTH)/rc_top.v EARLY_TOP_VARS="-D bank_views=$(CI_BANK_VIEWS)"
 	$(MAKE) floorplan-top check-floorplan-selftest $(CI_TOP)
 
 ci-base: ci-flow bench coverage mutants xcheck xcheck-selftest survivor-proofs survivor-proofs-selftest
 
-# The final revision's rules are in eco/.
-ci: ci-base ci-final
+# The final revision's rules are in eco/. Its patched copies come first, so that a patch that
+# no longer applies fails CI at once. CI runs two of these at a time (make -j2). The parts
+# that both revisions read, the patched copies and the top's netlist, are made here and not by
+# their recursive makes, so that no two makes write one file.
+ci: final-rtl final-tb synth-top ci-base ci-final
 
 # RECORDS
 # The pictures and report excerpts under runs/ are copies of the build's, made here.

@@ -300,9 +300,15 @@ supply straps and obstructions over the layers the bank occupies, up to M5)
 and the netlist without fill and tap cells. The views assume:
 
 - The bank's functional constraints less their ``set_driving_cell`` lines, so
-  that the top's own drivers are not counted twice. The 10 fF output load, the
-  derates and the 500 ps port delays stay, and each run writes this copy beside
-  its Liberty file.
+  that the top's own drivers are not counted twice, followed by the
+  scan-enable exceptions (``scan_enable_flow.sdc``: four cycles for setup from
+  ``scan_en``, hold at the launch edge), as sign-off's functional mode reads
+  them. The 10 fF output load, the derates and the 500 ps port delays stay,
+  and each run writes this copy beside its Liberty file, which the hand-off
+  names ``rc_bank_func_SS.sdc`` (TT and FF alike). The exceptions leave the
+  timing model as it is (the slow corner's model of the globally placed bank
+  came out identical byte for byte with and without them), so the top's own
+  copy of them counts the four cycles once.
 - Propagated clocks through the bank's built tree and wires extracted with the
   kit's one set of rules, so the three SPEF files hold the same parasitics.
 - The corner's LVT, RVT and SLVT cell libraries and the SRAMs' typical view,

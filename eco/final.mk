@@ -195,7 +195,7 @@ handoff-bank-final: gds-bank-final views-bank-final image-bank-final
 # The final revision as CI checks the base: the final bank through global placement with the
 # flow's checks, and sign-off's early checks on both final levels, the top on its netlist against
 # views of the globally placed final bank. The bench, coverage and mutants follow in
-# eco/final_bench.mk. The patched copies are made first, so that no two makes make them at once.
+# eco/final_bench.mk.
 CI_FINAL_BANK_VIEWS := $(FINAL_BANK)/ci_views
 
 .PHONY: ci-place-bank-final ci-views-bank-final early-bank-final early-top-final ci-flow-final ci-final
@@ -221,10 +221,10 @@ early-bank-final:
 early-top-final:
 	signoff run signoff/rc_top_final.toml -j $(THREADS) $(EARLY_FINAL_TOP_VARS) --early $(EARLY_FINAL_TOP_DB) --out $(FINAL_TOP)/early
 
-ci-flow-final: final-rtl final-tb
+ci-flow-final: final-rtl final-tb synth-top
 	$(MAKE) ci-place-bank-final
 	$(MAKE) early-bank-final
-	$(MAKE) ci-views-bank-final synth-top
+	$(MAKE) ci-views-bank-final
 	$(MAKE) early-top-final
 
 ci-final: ci-flow-final bench-final coverage-final mutants-final
