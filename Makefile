@@ -247,10 +247,9 @@ ci-flow: synth-top
 
 ci-base: ci-flow bench coverage mutants xcheck xcheck-selftest survivor-proofs survivor-proofs-selftest
 
-# The final revision's rules are in eco/. Its patched copies come first, so that a patch that
-# no longer applies fails CI at once. CI runs two of these at a time (make -j2). The parts
-# that both revisions read, the patched copies and the top's netlist, are made here and not by
-# their recursive makes, so that no two makes write one file.
+# The final revision's rules are in eco/. CI runs two parts at a time (make -j2). What both
+# revisions read, the patched copies and the top's netlist, is made here and not by the parts'
+# recursive makes, so that no two makes write one file.
 ci: final-rtl final-tb synth-top ci-base ci-final
 
 # RECORDS
