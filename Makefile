@@ -243,7 +243,8 @@ ci-flow: synth-top
 	$(MAKE) check-floorplan-bank CHECK_BANK_DB=$(BANK)/3_gpl.odb
 	$(MAKE) ci-views-bank
 	$(MAKE) early-top EARLY_TOP_DB=$(SYNTH)/rc_top.v EARLY_TOP_VARS="-D bank_views=$(CI_BANK_VIEWS)"
-	$(MAKE) floorplan-top check-floorplan-selftest $(CI_TOP)
+	$(MAKE) floorplan-top $(CI_TOP)
+	$(MAKE) check-floorplan-selftest $(CI_TOP)
 
 ci-base: ci-flow bench coverage mutants xcheck xcheck-selftest survivor-proofs survivor-proofs-selftest
 
