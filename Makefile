@@ -248,11 +248,11 @@ ci-flow: synth-top
 
 ci-base: ci-flow bench coverage mutants xcheck xcheck-selftest survivor-proofs survivor-proofs-selftest
 
-# The final revision's rules are in eco/. CI runs two parts at a time (make -j2), the two flows
-# first, because each is a chain of steps. What both revisions read, the patched copies and the
-# top's netlist, is made here and not by the parts' recursive makes, so that no two makes write
-# one file.
-ci: final-rtl final-tb synth-top ci-flow ci-flow-final ci-base ci-final
+# The final revision's rules are in eco/. CI runs two parts at a time (make -j2), the longest
+# first: the mutants of each revision, then the two flows. What both revisions read, the patched
+# copies and the top's netlist, is made here and not by the parts' recursive makes, so that no
+# two makes write one file.
+ci: final-rtl final-tb synth-top mutants mutants-final ci-flow ci-flow-final ci-base ci-final
 
 # RECORDS
 # The pictures and report excerpts under runs/ are copies of the build's, made here.
