@@ -248,10 +248,10 @@ ci-flow: synth-top
 
 ci-base: ci-flow bench coverage mutants xcheck xcheck-selftest survivor-proofs survivor-proofs-selftest
 
-# The final revision's rules are in eco/. CI runs two parts at a time (make -j2), the longest
-# first: the mutants of each revision, then the two flows. What both revisions read, the patched
-# copies and the top's netlist, is made here and not by the parts' recursive makes, so that no
-# two makes write one file.
+# The final revision's rules are in eco/. CI runs two parts at a time (make -j2), listed longest
+# first, which make follows where their prerequisites are ready. What both revisions read, the
+# patched copies and the top's netlist, is made here and not by the parts' recursive makes, so
+# that no two makes write one file.
 ci: final-rtl final-tb synth-top mutants mutants-final ci-flow ci-flow-final ci-base ci-final
 
 # RECORDS

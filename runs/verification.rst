@@ -769,6 +769,69 @@ earlier run of the final top's draw, with phase 41 in place and the old final
 bench patch, gave 27 of 30 and 19 of 20, with top 22 caught and top 25
 surviving.
 
+CI with the final revision
+--------------------------
+
+Until 2e36885 ``make ci`` ran only the base revision, so a change to ``rtl/`` or ``tb/`` that
+left ``eco/final.patch`` or ``eco/final_tb.patch`` unapplied, or applied at an offset, passed
+CI. ``make ci`` now runs the final revision's bench, coverage and mutants, the final bank
+through global placement with its own settings, and sign-off's early checks on both final
+levels (the final top on its netlist against views of that placed bank). Both patches are
+applied with ``--fuzz=0``, and the rule fails when ``patch`` reports an offset.
+
+The patched copies are made before anything else. Three bad inputs, each on a clean clone with
+an empty HOME, made ``.ci/run`` fail at once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - ``.ci/run``
+   * - a blank line at the top of ``rtl/rc_bank_out.sv``
+     - exit 2 after 1 s, ``Hunk #2 succeeded at 127 (offset 1 line)``, then ``FAIL
+       eco/final.patch does not apply where it was written``
+   * - line 62 of ``rtl/rc_bank_out.sv`` changed, inside the first hunk's context
+     - exit 2 after 0 s, ``Hunk #1 FAILED at 60``
+   * - a blank line at the top of ``tb/rc_ref_model.sv``
+     - exit 2 after 0 s, ``FAIL eco/final_tb.patch does not apply where it was written``
+
+A first run with ``make -j2`` showed that a recursive make given two goals runs them side by
+side under the parent's job slots: the floorplan check's self-test read the top's floorplan
+before it was written and failed two of its three cases (``build/rc_top/2_floorplan.odb is
+missing``). The two goals now have a make each.
+
+The passing run at 9541b61 (``.ci/run`` on a clean clone, empty HOME) took 2,939 s in all,
+beside the release clone's two bank routes of eight threads each, so some 30 threads shared
+the machine's 15 cores. Its parts, each started and ended as its log lines show:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - base
+     - final
+   * - patched copies and the top's netlist, before the rest
+     - 84 s for both
+     -
+   * - bank through global placement, early checks of bank and top, views, floorplan checks
+     - 664 s
+     - 667 s
+   * - ``bench`` (top)
+     - 179 s
+     - 182 s
+   * - ``coverage``, bank and top
+     - 217 s and 190 s
+     - 206 s and 235 s
+   * - ``mutants``, bank and top
+     - 392 s and 704 s
+     - 503 s and 869 s
+   * - four-state reset check, survivor proofs, their self-tests
+     - 272 s
+     - not run
+
+The parts add up to 5,364 s over the two streams. The 20-minute aim was not kept in this run,
+and no run on an otherwise idle machine was made.
+
 Not checked
 -----------
 

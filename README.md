@@ -142,7 +142,7 @@ ECO of the base's routed top against that bank's views, changed 22 cells and rou
 | `make synth-bank-final` | the final revision's bank netlist, from `eco/final.patch` |
 | `make handoff-bank-final eco-top-final gds-top-final` | the final bank's back end and views, and the ECO of the routed base top against them (`eco/README.rst`) |
 | `make handoff` | each revision's top GDS, bank views, netlists, SPEF and SDC in `build/handoff/` |
-| `make early-bank early-top` | sign-off's early checks on the placed databases |
+| `make early-bank early-top` | sign-off's early checks on the placed databases (`early-bank-final early-top-final` for the final revision) |
 | `make check-floorplan check-floorplan-selftest` | the floorplan and scan check, and its cases that must fail |
 | `make bench` | sign-off's lock, design and bench checks on the testbench |
 | `make bench-final coverage-final mutants-final` | the same checks and sign-off's coverage and mutants on the final revision, with its bench from `eco/final_tb.patch` |
@@ -155,7 +155,7 @@ ECO of the base's routed top against that bank's views, changed 22 cells and rou
 | `make survivor-proofs survivor-proofs-selftest` | proofs that two surviving mutants change no output the next unit reads, and their cases that must fail |
 | `make own-checks own-checks-selftest` | scan shift simulation, SLVT share, utilization, channels, clock skew, flat timing |
 | `make -k -j2 signoff` | both levels of both revisions to GDS (the final top by its ECO on the base's), `signoff run` at each level of each revision as soon as it is built, the own checks and the DEF comparison; each part's result in `build/signoff/status/` |
-| `make ci` | everything CI runs |
+| `make ci` | everything CI runs, for both revisions |
 
 Runs repeat exactly only at a fixed thread count, so the back-end stages run at counts
 pinned in the `Makefile` whatever `THREADS` says: 4 for both revisions' banks, 8 for the top,
@@ -165,14 +165,19 @@ inputs or their thread count changes.
 
 ## Testing
 
-The test command is `.ci/run`, which installs what it needs and runs `make ci THREADS=8`:
-the bench, coverage and mutants under sign-off, the four-state reset check, the survivor
-proofs with their self-test, the bank through global placement with the flow's checks,
-sign-off's early checks on both levels, and the floorplan check with its self-test. On a
-clean clone with an empty HOME it passed in 1,032 s at 79b676f, the last change to a flow
-input (earlier: 1,045 s at 74532d3, 1,096 s at e6d4ebc, 1,041 s at 7a8320a, 1,123 s at dfa9edd, 1,371 s at
-663d3d0, 1,182 s at 88802be, 1,170 s at 9225c56), each beside other runs on the machine,
-against an aim of 20 minutes. CI does not run the back end's ECO rounds.
+The test command is `.ci/run`. It installs what it needs, makes the final revision's patched
+RTL and bench and the top's netlist, and then runs `make -j2 ci THREADS=7`, two parts at a
+time. For each revision CI runs the bank through global placement with the flow's checks,
+sign-off's early checks on that placed bank and on the top's netlist against views of it, and
+sign-off's bench, coverage and mutants. A final patch that needs fuzz or lands at an offset
+fails CI at once. For the base alone it also runs the four-state reset check, the survivor
+proofs and the floorplan check, each with its self-test. CI does not run the back end's ECO
+rounds.
+
+On a clean clone with an empty HOME CI passed in 2,939 s at 9541b61, beside two detailed
+routes of eight threads each on the 15-core machine, which is far over the aim of 20 minutes.
+Before the final revision was in, CI took 1,032 s at 79b676f. The parts' times are in
+`runs/verification.rst`, section CI with the final revision.
 
 ## Tools
 
