@@ -326,7 +326,9 @@ Hand-off files
 
 ``make handoff`` builds the list below for each revision into
 ``build/handoff/``, the base first, because the final top starts from the
-base's routed database. Both were built in run K2.
+base's routed database. Both were built in run K2 (release 1.0), whose bank
+func constraints lack the scan-enable exceptions. The base bank's views and
+constraints were written again in K3, with them.
 
 .. list-table::
    :header-rows: 1
@@ -388,14 +390,16 @@ Open misses
      - figure
      - run
    * - bank setup
-     - -5.7 ps at SS on 4 endpoints (``u_scan.len_q[5]`` to
-       ``entry_covered[3]``), hold met
-     - K2 (as E6)
+     - -33.6 ps at SS on 11 endpoints (``u_scan.len_q[2]`` to
+       ``entry_covered[9]``), hold -0.15 ps at FF on one scan path; the
+       bank of release 1.0 (E6): -5.7 ps on 4 endpoints, hold met
+     - K3, K2 (as E6)
    * - bank clocks
-     - port register skew 56.4 ps at SS, 46.6 ps at TT and 46.1 ps at FF,
-       register skew 106.3 ps at SS, all against 41.7 ps, clock pin slew up to
-       77.4 ps at TT on 42 pins against 60 ps
-     - K2 (as E6)
+     - port register skew 53.4 ps at SS, 44.4 ps at TT and 43.7 ps at FF,
+       register skew 97.4 ps at SS, all against 41.7 ps, clock pin slew up to
+       73.2 ps at TT on 36 pins against 60 ps; release 1.0 (E6): 56.4, 46.6,
+       46.1 and 106.3 ps, 77.4 ps on 42 pins
+     - K3, K2 (as E6)
    * - bank GDS
      - no passing run of its own, so the top's levels check stays open
      - K2

@@ -1177,6 +1177,22 @@ The pictures and report excerpts here are copied from the build by ``make record
      - as K2's base top, 2 hold buffers added
      - ec5b639 (ECO), 4b87a91 (sign-off)
      - :doc:`top_backend`
+   * - K3 bank
+     - rc_bank, ``make -k -j2 gds-bank gds-bank-final THREADS=6`` on a clean clone on a newly
+       provisioned machine (Intel Xeon at 2.0 GHz, 15 cores), thread counts pinned as for K1; then the
+       views with the scan-enable exceptions in their constraints, at 1ec0372
+     - final stage, GDS, hand-off views; sign-off run with ``--record``
+     - -180.5 at global route before repair, -35.1 after it, -81.6 before the ECO, -33.6
+       after the final stage (K1: -144.9, -19.3, -74.2, -5.7)
+     - -191.1 after the final stage
+     - -0.1 after the final stage
+     - none
+     - 0 after the route (3,256 s at 8 threads beside other runs) and after the ECO's route
+       (22,313 violations after its first iteration, none at its end)
+     - placement differs from K1's (11,360 cells mirrored in detailed placement against
+       8,645)
+     - a352638 (back end), 1ec0372 (views)
+     - :doc:`bank_backend`
    * - R11
      - rc_top, a clock round on K2's second round: pb_clk balanced by the tree's delay stages,
        slow pass-through inputs routed again, then the ECO and final stages

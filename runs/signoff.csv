@@ -6,19 +6,19 @@ rc_bank,bench_lookups_per_cycle_random,1.9985
 rc_bank,bench_on_time_hit_latency_max,9
 rc_bank,bench_walks_per_cycle,0.7243
 rc_bank,bench_walks_per_cycle_deep,0.5044
-rc_bank,cell_area_um2,4772.69
+rc_bank,cell_area_um2,4741.68
 rc_bank,core_area_um2,13885.7
 rc_bank,die_area_um2,14148
 rc_bank,excepted_endpoints,11180
 rc_bank,exceptions,3
-rc_bank,hold_slack_ns,0.000728
+rc_bank,hold_slack_ns,-0.000147
 rc_bank,multicycles,7
 rc_bank,period_ns,0.833
-rc_bank,power_mw,39.7888
-rc_bank,setup_slack_ns,-0.005677
+rc_bank,power_mw,39.7853
+rc_bank,setup_slack_ns,-0.03358
 rc_bank,synth_cells,22929
 rc_bank,timed_endpoints,28610
-rc_bank,wire_length_um,245480
+rc_bank,wire_length_um,243715
 rc_bank_final,bench_cycles,15064
 rc_bank_final,bench_hit_latency_max,9
 rc_bank_final,bench_lookups_per_cycle,2

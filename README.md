@@ -52,6 +52,19 @@ miss. R15's sign-off run (recorded) is SIGNOFF OPEN with only electrical and lev
 the top: clocks and slack pass. The final top was not built again from it; its figures below
 are K2's.
 
+The bank's hand-off functional constraints now end with the scan-enable exceptions
+(`constraints/scan_enable_flow.sdc`: four cycles for setup from `scan_en`, hold at the launch
+edge), as sign-off and the flow read them, for both revisions and from 2e36885 on. Release
+1.0's hand-off lacks them in both revisions, so it times those paths in one cycle. No release
+carries the corrected constraints yet: the next one, from a clean rebuild of both revisions,
+will. Run K3 rebuilt the base bank on a newly provisioned machine from a clean clone and wrote
+its hand-off views with the corrected constraints (1ec0372). That build does not repeat E6:
+its detailed placement differs at the same thread count, and it ends at setup -33.6 ps and hold
+-0.15 ps, with port register skew 53.4 ps and clock pin slew 73.2 ps (recorded sign-off run,
+SIGNOFF OPEN on slack and clocks). The base top's figures below were made against E6's views.
+K3's final bank route had not finished at this commit, so the final revision's
+hand-off views have not been written again.
+
 The final revision keeps the base's outline, pins and macro places at both levels (the DEF
 comparison passes), and both revisions' hand-off views are built. Its bank is released from
 its detailed route, which left 2,363 router violations, 137 shorts and setup at -221.9 ps in
@@ -61,18 +74,18 @@ ECO of the base's routed top against that bank's views, changed 22 cells and rou
 
 | target | bound | base | final | run |
 |---|---|---|---|---|
-| sign-off, bank | SIGNOFF PASS | OPEN, 26 checks pass; slack and clocks open | OPEN (recorded), 22 checks pass; routing, DRC, LVS, electrical, slack and clocks open | K2 (base bank as E6) |
+| sign-off, bank | SIGNOFF PASS | K3: OPEN (recorded), 25 checks pass; slack and clocks open (E6: 26 pass) | OPEN (recorded), 22 checks pass; routing, DRC, LVS, electrical, slack and clocks open | K3, K2 (base bank as E6) |
 | sign-off, top | SIGNOFF PASS | R15: OPEN (recorded), 26 checks pass; electrical and levels open (K2: clocks open as well) | OPEN (recorded), 24 checks pass; DRC (the final bank's markers in the merged GDS), slack, clocks, electrical and levels open | K2 |
-| setup at SS and hold at FF, bank, extracted | 0 ps | setup -5.7 ps on 4 endpoints, hold +0.7 ps | setup -221.9 ps on 79 endpoints, hold -69.3 ps, without the ECO's repair | K2 |
+| setup at SS and hold at FF, bank, extracted | 0 ps | K3: setup -33.6 ps on 11 endpoints, hold -0.15 ps (E6: -5.7 ps, +0.7 ps) | setup -221.9 ps on 79 endpoints, hold -69.3 ps, without the ECO's repair | K2 |
 | setup at SS and hold at FF, top, extracted | 0 ps | R15: setup +14.4 ps, hold +0.2 ps (K2: +23.4 ps, +2.8 ps) | setup met, hold -1.1 ps at FF on one walker slot from the final bank's miss key | K2 |
 | router violations after the ECO stage | none | bank 0, top 0 after each of its rounds (R15) | bank 2,363 after its detailed route, no ECO stage (the ECO's route left 25,777); top 0 | K2 |
-| port register skew at SS | 41.7 ps core_clk, 50 ps pb_clk | bank 56.4 ps; top R15 31.9 ps core_clk, 45.2 ps pb_clk, within both at TT and FF (K2: 52.5 ps, 104.1 ps) | bank 155.2 ps; top 51.7 ps core_clk, 104.1 ps pb_clk | K2 |
-| clock pin slew | 60 ps | bank 77.4 ps on 42 pins; top 55.3 ps (R15) | bank 301.2 ps on 125 pins; top within 60 ps | K2 |
+| port register skew at SS | 41.7 ps core_clk, 50 ps pb_clk | bank K3 53.4 ps (E6 56.4 ps); top R15 31.9 ps core_clk, 45.2 ps pb_clk, within both at TT and FF (K2: 52.5 ps, 104.1 ps) | bank 155.2 ps; top 51.7 ps core_clk, 104.1 ps pb_clk | K2 |
+| clock pin slew | 60 ps | bank K3 73.2 ps on 36 pins (E6 77.4 ps on 42); top 55.3 ps (R15) | bank 301.2 ps on 125 pins; top within 60 ps | K2 |
 | slew at cell inputs at SS | 320 ps | top: 8 pass-through input buffers over, up to 386.8 ps (R15) | bank: 127 pins over, up to 891.1 ps; top: the same 8 inputs, up to 392.0 ps | K2 |
 | static IR drop | bank 0.5%, top 2.5%, 3% together | bank VDD 0.32%, VSS 0.26%; top R15 VSS 2.43%, VDD 2.17% with the banks' current; 2.69% together | bank VDD 0.30%, VSS 0.35%; top VSS 2.48%, VDD 2.38% with the banks' current; 2.83% together | K2 |
 | power | | bank 39.8 mW, top 229.2 mW in all (R15) | bank 40.7 mW, top 232.8 mW in all | K2 |
 | flat timing across the boundary | 0 ps | R14: func setup +4.3 ps at SS, hold -9.7 ps at FF, shift hold +3.8 ps (K2: +6.3, -2.5, -0.8 ps) | not run | K2, R14 (`make flat-timing`) |
-| skew at each level's registers | 41.7 ps core_clk, 50 ps pb_clk | bank 106.3 ps; top R14 59.3 ps and 72.8 ps (K2: 84.6, 166.5 ps); banks within -10.8 to -3.8 ps of the top's mean | not run | K2, R14 (`make clock-skew-bank clock-skew-top`) |
+| skew at each level's registers | 41.7 ps core_clk, 50 ps pb_clk | bank K3 97.4 ps (E6 106.3 ps); top R14 59.3 ps and 72.8 ps (K2: 84.6, 166.5 ps); banks within -10.8 to -3.8 ps of the top's mean | not run | K2, R14 (`make clock-skew-bank clock-skew-top`) |
 | scan shift through every chain | all pass | 4 bank and 18 top chains | the bank's 4 chains on its tree's netlist | K2, F11 |
 | SLVT share | at most 35% | bank 0.1%, top 1.4% of 60,570 cells (R14) | not run | K2 |
 | bank utilization outside the macros | 54% final, base about 50% | 50.0% routed | 53.2% placed, 58.5% routed (30,036 placed cells, 33,703 routed) | K2 (`make utilization` on the final bank's database) |
@@ -94,8 +107,9 @@ ECO of the base's routed top against that bank's views, changed 22 cells and rou
 - RTL of both levels at full size, the testbench with its reference model, coverage and
   mutants at their bars in both revisions, and the workload's two lookups per cycle and
   hit latency of 9 cycles in both.
-- The base revision to GDS at both levels from a clean clone by make, with the bank
-  reproducing its recorded run E6 to the digit: routing, DRC, LVS, equivalence, gate-level
+- The base revision to GDS at both levels from a clean clone by make (K1, K2), with the bank
+  reproducing its recorded run E6 to the digit on that machine (on a newly provisioned one, K3,
+  its placement and every later stage differ): routing, DRC, LVS, equivalence, gate-level
   simulation, power and IR drop pass at both levels, and the top's setup and hold are met at
   every corner and mode.
 - The top's clocks at sign-off (R15, and R14 before its swaps): port register skew within
@@ -109,8 +123,14 @@ ECO of the base's routed top against that bank's views, changed 22 cells and rou
 
 ### Open
 
-- The bank's setup (-5.7 ps) and clocks (port register skew 56.4 ps, clock pin slew 77.4 ps on
-  42 gated leaves), which also keep the top's levels check open.
+- The bank's setup and clocks (K3: setup -33.6 ps, hold -0.15 ps, port register skew 53.4 ps,
+  clock pin slew 73.2 ps on 36 gated leaves; E6: -5.7 ps, met, 56.4 ps, 77.4 ps on 42), which
+  also keep the top's levels check open. The bank's result differs between machines (K1 and
+  K3), and the cause is not traced.
+- The final revision's hand-off views with the corrected bank constraints (K3's final bank
+  route had not finished), and a release that carries them.
+- CI takes longer than its aim of 20 minutes with the final revision in (2,939 s at 9541b61,
+  beside two routes).
 - Eight pass-through inputs over the slew limit at the top (up to 386.8 ps, R15): the pins
   lie along the whole west edge and their wires are detoured across the banks; routing them
   again gave the same wires.
