@@ -17,7 +17,8 @@ No pin, macro or latency changes. ``final.mk`` holds the build steps. Its
 ``final-rtl`` target copies ``rtl/`` to ``build/final/rtl/`` and applies the
 patch there with ``patch -p1``, and ``synth-bank-final`` synthesizes the
 patched bank into ``build/final/synth/``. Both rerun only when ``rtl/``, the
-patch or the synthesis script change.
+patch or the synthesis script change. A hunk that needs fuzz or lands at an
+offset fails the target, as it does for the bench patch below.
 
 Final bank
 ----------
@@ -240,7 +241,9 @@ names:
 ``make bench-final`` runs sign-off's lock, design and bench checks on
 ``signoff/rc_top_final.toml``, and ``coverage-final`` and ``mutants-final``
 run those checks at both levels. Each target builds the final RTL and bench
-copies first.
+copies first. ``make ci`` runs all three, and ``ci-flow-final`` places the final
+bank through global placement and runs sign-off's early checks on it and on
+the top's netlist against views of it.
 
 Open
 ----
