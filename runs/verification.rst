@@ -829,8 +829,9 @@ the machine's 15 cores. Its parts, each started and ended as its log lines show:
      - 272 s
      - not run
 
-The parts add up to 5,364 s over the two streams. The 20-minute aim was not kept in this run,
-and no run on an otherwise idle machine was made.
+The parts add up to 5,364 s over the two streams. A second passing run at f191100, the same
+flow inputs, took 2,452 s beside one route of eight threads. The 20-minute aim was kept in
+neither, and no run on an otherwise idle machine was made.
 
 Not checked
 -----------
