@@ -153,8 +153,9 @@ $(FINAL_BANK)/6_final.gds: $(FINAL_BANK)/6_final.def $(FINAL_BANK)/klayout.lyt
 gds-bank-final: $(FINAL_BANK)/6_final.gds
 
 # BANK HAND-OFF VIEWS
-# One corner a session, from the functional and scan-enable constraints without the driving
-# cell, as for the base. Each corner's folder also gets the shift constraints, likewise without it.
+# One corner for each run of the tool, from the functional and scan-enable constraints without
+# the driving cell, as for the base. Each corner's folder also gets the shift constraints,
+# likewise without it.
 FINAL_BANK_VIEWS := $(FINAL_BANK)/handoff
 
 $(FINAL_BANK)/handoff.stamp: $(FINAL_BANK)/6_final.odb FORCE

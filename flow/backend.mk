@@ -70,8 +70,8 @@ $(BANK)/6_final.gds: $(BANK)/6_final.def $(BANK)/klayout.lyt
 gds-bank: $(BANK)/6_final.gds
 
 # BANK HAND-OFF VIEWS
-# Written from the routed bank, one corner a session, beside the placed bank's views in
-# $(BANK)/views. The top reads them with TOP_BANK_VIEWS=$(BANK_HANDOFF).
+# Written from the routed bank, one corner for each run of the tool, beside the placed bank's
+# views in $(BANK)/views. The top reads them with TOP_BANK_VIEWS=$(BANK_HANDOFF).
 BANK_HANDOFF := $(BANK)/handoff
 
 $(BANK)/handoff.stamp: $(BANK)/6_final.odb FORCE
