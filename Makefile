@@ -279,20 +279,16 @@ clean::
 -include eco/final_bench.mk
 
 # THREAD COUNTS
-# Placement, the tree, global route and repair give slightly different results at another thread
-# count, so each level runs at the count of its recorded runs, whatever THREADS says, and the
-# count is part of each stage's stamp. The banks' placement runs on one thread: at four, the same
-# floorplan gave either of two databases from run to run (one flop mirrored or not), and every
-# later stage differed from there. The final bank's detailed route read the same violations
-# after each iteration at four threads (F13) and at ten on the same global route, so the route
-# stages take more. THREADS still sets the sign-off runs and the checks.
+# The tree, global route and repair can give slightly different results at another thread count,
+# so each level runs at the count of its recorded runs, whatever THREADS says, and the count is
+# part of each stage's stamp. The final bank's detailed route read the same violations after
+# each iteration at four threads (F13) and at ten on the same global route, so the route stages
+# take more. THREADS still sets the sign-off runs and the checks.
 BANK_THREADS := 4
-BANK_PLACE_THREADS := 1
 TOP_THREADS := 8
 ROUTE_THREADS := 8
 $(BANK)/%: override THREADS := $(BANK_THREADS)
 $(FINAL_BANK)/%: override THREADS := $(BANK_THREADS)
-$(foreach level,$(BANK) $(FINAL_BANK),$(level)/4_place.stamp $(level)/4_place.odb): override THREADS := $(BANK_PLACE_THREADS)
 $(TOP)/%: override THREADS := $(TOP_THREADS)
 $(FINAL_TOP)/%: override THREADS := $(TOP_THREADS)
 $(foreach level,$(BANK) $(FINAL_BANK) $(TOP),$(level)/5_route.stamp $(level)/5_route.odb): override THREADS := $(ROUTE_THREADS)
