@@ -1189,8 +1189,8 @@ The pictures and report excerpts here are copied from the build by ``make record
      - none
      - 0 after the route (3,256 s at 8 threads beside other runs) and after the ECO's route
        (22,313 violations after its first iteration, none at its end)
-     - placement differs from K1's (11,360 cells mirrored in detailed placement against
-       8,645)
+     - placement differs from K1's in one flop's orientation (8,646 cells mirrored in
+       detailed placement against 8,645)
      - a352638 (back end), 1ec0372 (views)
      - :doc:`bank_backend`
    * - R11
@@ -1254,3 +1254,18 @@ The pictures and report excerpts here are copied from the build by ``make record
      - as R14, 6 cells swapped
      - a815280 (sign-off at 74532d3)
      - :doc:`top_backend`
+   * - K3 placement repeats
+     - rc_bank and rc_top: K3's placement stage run again from K3's floorplan databases, twelve
+       times for the bank (one and four threads, address randomization on and off, by make and
+       by hand) and once for the top
+     - placement
+     - bank -8.8 in every run with ``optimize_mirroring``, -8.7 without it
+     - bank -24.7 with it, -52.3 without it
+     -
+     -
+     -
+     - two databases for each level, one cell's orientation apart (bank: 8,645 or 8,646 cells
+       mirrored; top: 15,071 or 15,072); without ``optimize_mirroring`` one database for the bank
+       in both settings tried
+     - 5366a58, 85af5ed
+     - :doc:`bank_backend`
