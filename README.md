@@ -181,7 +181,9 @@ Runs repeat exactly only at a fixed thread count, so the back-end stages run at 
 pinned in the `Makefile` whatever `THREADS` says: 4 for both revisions' banks, 8 for the top,
 and 8 for the detailed route stages, whose results did not change with the count. `THREADS`
 (default 4) sets the sign-off runs and the checks. Stages rerun when the content of their
-inputs or their thread count changes.
+inputs or their thread count changes. From 85af5ed the placement stage leaves out
+`optimize_mirroring`, which broke a tie on one cell differently from run to run at any thread
+count (`runs/bank_backend.rst`, section Placement from run to run).
 
 ## Testing
 
