@@ -281,10 +281,14 @@ clean::
 # THREAD COUNTS
 # The tree, global route and repair can give slightly different results at another thread count,
 # so each level runs at the count of its recorded runs, whatever THREADS says, and the count is
-# part of each stage's stamp. The final bank's detailed route read the same violations after
-# each iteration at four threads (F13) and at ten on the same global route, so the route stages
-# take more. THREADS still sets the sign-off runs and the checks.
+# part of each stage's stamp. Placement runs on one thread at both levels: with more, its
+# optimize_mirroring flipped one cell or not from run to run on the same floorplan, and every
+# later stage followed that cell. On one thread it repeats, although it can still follow the
+# process's environment (the build folder's name given by path). The final bank's detailed route read the same violations
+# after each iteration at four threads (F13) and at ten on the same global route, so the route
+# stages take more. THREADS still sets the sign-off runs and the checks.
 BANK_THREADS := 4
+PLACE_THREADS := 1
 TOP_THREADS := 8
 ROUTE_THREADS := 8
 $(BANK)/%: override THREADS := $(BANK_THREADS)
@@ -292,3 +296,4 @@ $(FINAL_BANK)/%: override THREADS := $(BANK_THREADS)
 $(TOP)/%: override THREADS := $(TOP_THREADS)
 $(FINAL_TOP)/%: override THREADS := $(TOP_THREADS)
 $(foreach level,$(BANK) $(FINAL_BANK) $(TOP),$(level)/5_route.stamp $(level)/5_route.odb): override THREADS := $(ROUTE_THREADS)
+$(foreach level,$(BANK) $(FINAL_BANK) $(TOP),$(level)/4_place.stamp $(level)/4_place.odb): override THREADS := $(PLACE_THREADS)

@@ -307,10 +307,8 @@ repair_timing -setup -repair_tns 100 -max_passes 10
 if {[info exists tag_master]} {
   fence_macro_buffers $tag_master
 }
-# Cells are not mirrored after legalization, because optimize_mirroring breaks a tie on one cell
-# differently from run to run (a flop in the bank, a buffer at the top) and every later stage
-# follows that cell.
 detailed_placement {*}$legalize_options
+optimize_mirroring
 check_placement -verbose
 global_connect
 flow_checks $build_dir/reports 1

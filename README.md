@@ -179,11 +179,11 @@ ECO of the base's routed top against that bank's views, changed 22 cells and rou
 
 Runs repeat exactly only at a fixed thread count, so the back-end stages run at counts
 pinned in the `Makefile` whatever `THREADS` says: 4 for both revisions' banks, 8 for the top,
-and 8 for the detailed route stages, whose results did not change with the count. `THREADS`
+1 for placement, and 8 for the detailed route stages, whose results did not change with the count. `THREADS`
 (default 4) sets the sign-off runs and the checks. Stages rerun when the content of their
-inputs or their thread count changes. From 85af5ed the placement stage leaves out
-`optimize_mirroring`, which broke a tie on one cell differently from run to run at any thread
-count (`runs/bank_backend.rst`, section Placement from run to run).
+inputs or their thread count changes. Placement runs on one thread at both levels, because
+with more its `optimize_mirroring` flipped one cell or not from run to run (`runs/bank_backend.rst`,
+section Placement from run to run).
 
 ## Testing
 
