@@ -178,12 +178,12 @@ ECO of the base's routed top against that bank's views, changed 22 cells and rou
 | `make ci` | everything CI runs, for both revisions |
 
 Runs repeat exactly only at a fixed thread count, so the back-end stages run at counts
-pinned in the `Makefile` whatever `THREADS` says: 4 for both revisions' banks, 8 for the top,
-1 for placement, and 8 for the detailed route stages, whose results did not change with the count. `THREADS`
+pinned in the `Makefile` whatever `THREADS` says: 4 for both revisions' banks, 8 for the top
+and for the detailed route stages, whose results did not change with the count, and 1 for
+placement at both levels, because with more its `optimize_mirroring` flipped one cell or not
+from run to run (`runs/bank_backend.rst`, section Placement from run to run). `THREADS`
 (default 4) sets the sign-off runs and the checks. Stages rerun when the content of their
-inputs or their thread count changes. Placement runs on one thread at both levels, because
-with more its `optimize_mirroring` flipped one cell or not from run to run (`runs/bank_backend.rst`,
-section Placement from run to run).
+inputs or their thread count changes.
 
 ## Testing
 
