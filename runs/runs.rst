@@ -1269,3 +1269,17 @@ The pictures and report excerpts here are copied from the build by ``make record
        in both settings tried
      - 5366a58, 85af5ed
      - :doc:`bank_backend`
+   * - K4
+     - rc_bank, both revisions: ``make -k -j2 signoff THREADS=6`` on a clean clone at 85af5ed,
+       placement without ``optimize_mirroring``
+     - base bank: tree stage, stopped by hold repair's buffer limit (5,844 buffers, hold
+       -25.8 ps left); final bank: global route, stopped with the rest
+     - base -8.7 at placement; final -9.8 after the tree
+     - base -52.3 at placement
+     - base -25.8 after the tree's repair; final +0.9
+     -
+     -
+     - final bank: 2,107 hold buffers (F13: 1,942)
+     - 85af5ed
+     - :doc:`bank_backend`
+
