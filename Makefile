@@ -281,10 +281,10 @@ clean::
 # THREAD COUNTS
 # The tree, global route and repair can give slightly different results at another thread count,
 # so each level runs at the count of its recorded runs, whatever THREADS says, and the count is
-# part of each stage's stamp. Placement runs on one thread at both levels: with more, its
-# optimize_mirroring flipped one cell or not from run to run on the same floorplan, and every
-# later stage followed that cell. On one thread it repeats, although it can still follow the
-# process's environment (the build folder's name given by path). The final bank's detailed route read the same violations
+# part of each stage's stamp. Placement runs on one thread at both levels: at four, the bank's
+# optimize_mirroring flipped one flop or not from run to run on the same floorplan, and every
+# later stage followed that cell. On one thread the bank's repeated, but the top's still
+# flipped one buffer between two checkouts, so a rebuild can differ from a recorded run. The final bank's detailed route read the same violations
 # after each iteration at four threads (F13) and at ten on the same global route, so the route
 # stages take more. THREADS still sets the sign-off runs and the checks.
 BANK_THREADS := 4

@@ -180,8 +180,10 @@ ECO of the base's routed top against that bank's views, changed 22 cells and rou
 Runs repeat exactly only at a fixed thread count, so the back-end stages run at counts
 pinned in the `Makefile` whatever `THREADS` says: 4 for both revisions' banks, 8 for the top
 and for the detailed route stages, whose results did not change with the count, and 1 for
-placement at both levels, because with more its `optimize_mirroring` flipped one cell or not
-from run to run (`runs/bank_backend.rst`, section Placement from run to run). `THREADS`
+placement at both levels, because at four the bank's `optimize_mirroring` flipped one flop or
+not from run to run. The top's placement still flipped one buffer between two checkouts on
+one thread, so a rebuild can differ from a recorded run from placement on
+(`runs/bank_backend.rst`, section Placement from run to run). `THREADS`
 (default 4) sets the sign-off runs and the checks. Stages rerun when the content of their
 inputs or their thread count changes.
 
