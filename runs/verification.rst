@@ -830,8 +830,10 @@ the machine's 15 cores. Its parts, each started and ended as its log lines show:
      - not run
 
 The parts add up to 5,364 s over the two streams. A second passing run at f191100, the same
-flow inputs, took 2,452 s beside one route of eight threads. The 20-minute aim was kept in
-neither, and no run on an otherwise idle machine was made.
+flow inputs, took 2,452 s beside one route of eight threads, and a third at f149651, after the
+placement stage's thread count changed, about 2,750 s beside one route of eight threads and the
+top's tree stage of eight. The 20-minute aim was kept in none of them, and no run on an
+otherwise idle machine was made.
 
 Not checked
 -----------

@@ -129,8 +129,8 @@ ECO of the base's routed top against that bank's views, changed 22 cells and rou
   K3), and the cause is not traced.
 - The final revision's hand-off views with the corrected bank constraints (K3's final bank
   route had not finished), and a release that carries them.
-- CI takes longer than its aim of 20 minutes with the final revision in (2,452 s at f191100
-  beside one route, 2,939 s at 9541b61 beside two).
+- CI takes longer than its aim of 20 minutes with the final revision in (about 2,750 s at
+  f149651 and 2,452 s at f191100, each beside one route, 2,939 s at 9541b61 beside two).
 - Eight pass-through inputs over the slew limit at the top (up to 386.8 ps, R15): the pins
   lie along the whole west edge and their wires are detoured across the banks; routing them
   again gave the same wires.
@@ -198,9 +198,9 @@ fails CI at once. For the base alone it also runs the four-state reset check, th
 proofs and the floorplan check, each with its self-test. CI does not run the back end's ECO
 rounds.
 
-On a clean clone with an empty HOME CI passed in 2,452 s at f191100 beside one detailed route
-of eight threads on the 15-core machine, and in 2,939 s at 9541b61 beside two, both far over
-the aim of 20 minutes.
+On a clean clone with an empty HOME CI passed in about 2,750 s at f149651 beside a detailed
+route and a tree stage of eight threads each on the 15-core machine, in 2,452 s at f191100
+beside one route, and in 2,939 s at 9541b61 beside two, all far over the aim of 20 minutes.
 Before the final revision was in, CI took 1,032 s at 79b676f. The parts' times are in
 `runs/verification.rst`, section CI with the final revision.
 
