@@ -1282,4 +1282,16 @@ The pictures and report excerpts here are copied from the build by ``make record
      - final bank: 2,107 hold buffers (F13: 1,942)
      - 85af5ed
      - :doc:`bank_backend`
+   * - K4p
+     - rc_bank and rc_top: placement without ``optimize_mirroring`` by hand from K3's
+       floorplans, the base bank with hold repair allowed 25% of the cells
+     - bank: tree stage; top: placement, twice in two checkouts
+     - bank -53.8 after the tree (K3: -0.2)
+     - bank -507.6 after the tree (K3: -0.2)
+     - bank +7.4 after the tree (6,123 hold buffers; K3: 5,570)
+     -
+     -
+     - top: one database in both checkouts
+     - 5704437 with the mirroring line taken out
+     - :doc:`bank_backend`
 
