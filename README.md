@@ -108,8 +108,8 @@ ECO of the base's routed top against that bank's views, changed 22 cells and rou
   mutants at their bars in both revisions, and the workload's two lookups per cycle and
   hit latency of 9 cycles in both.
 - The base revision to GDS at both levels from a clean clone by make (K1, K2), with the bank
-  reproducing its recorded run E6 to the digit on that machine (on a newly provisioned one, K3,
-  its placement and every later stage differ): routing, DRC, LVS, equivalence, gate-level
+  reproducing its recorded run E6 to the digit on that machine (K3 differs from placement
+  on, see Open): routing, DRC, LVS, equivalence, gate-level
   simulation, power and IR drop pass at both levels, and the top's setup and hold are met at
   every corner and mode.
 - The top's clocks at sign-off (R15, and R14 before its swaps): port register skew within
@@ -125,8 +125,12 @@ ECO of the base's routed top against that bank's views, changed 22 cells and rou
 
 - The bank's setup and clocks (K3: setup -33.6 ps, hold -0.15 ps, port register skew 53.4 ps,
   clock pin slew 73.2 ps on 36 gated leaves; E6: -5.7 ps, met, 56.4 ps, 77.4 ps on 42), which
-  also keep the top's levels check open. The bank's result differs between machines (K1 and
-  K3), and the cause is not traced.
+  also keep the top's levels check open.
+- A clean rebuild can differ from a recorded run. Placement's `optimize_mirroring` flips one
+  cell or not from run to run (K1 and K3 differ in one flop's orientation, and every later
+  stage follows), and on one thread the top's still flipped between two checkouts. Leaving the
+  step out makes placement repeat at both levels but cost the base bank about 50 ps of setup
+  slack at the tree (K4p), so the flow keeps it.
 - The final revision's hand-off views with the corrected bank constraints (K3's final bank
   route had not finished), and a release that carries them.
 - CI takes longer than its aim of 20 minutes with the final revision in (about 2,750 s at
