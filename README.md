@@ -59,7 +59,7 @@ edge), as sign-off and the flow read them, for both revisions and from 2e36885 o
 carries the corrected constraints yet: the next one, from a clean rebuild of both revisions,
 will. Run K3 rebuilt the base bank on a newly provisioned machine from a clean clone and wrote
 its hand-off views with the corrected constraints (1ec0372). That build does not repeat E6:
-its detailed placement differs at the same thread count, and it ends at setup -33.6 ps and hold
+its detailed placement differs in one flop's orientation at the same thread count, and it ends at setup -33.6 ps and hold
 -0.15 ps, with port register skew 53.4 ps and clock pin slew 73.2 ps (recorded sign-off run,
 SIGNOFF OPEN on slack and clocks). The base top's figures below were made against E6's views.
 K3's final bank route had not finished at this commit, so the final revision's
