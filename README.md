@@ -27,11 +27,10 @@ them.
 Neither revision is signed off. No level has reached SIGNOFF PASS, and every open item stands
 in `signoff/pending` with its figure and cause.
 
-Release 1.0 is the commit tagged `v1.0`. No file that a flow
-stage reads changed after 7a8320a; later commits change documents, records, the pending list
+Release 1.0 is commit 6f46e69 (tag `v1.0`). No file that a flow stage reads changed after 7a8320a; later commits change documents, records, the pending list
 and the sign-off record. Its figures come from run K2: `make -k -j2 signoff
-THREADS=6` on a clean clone started at 9225c56 and taken on by make at later commits up to the
-tagged one, each stage rerunning only where the content of its inputs had changed. The final
+THREADS=6` on a clean clone started at 9225c56 and taken on by make at later commits up to
+6f46e69, each stage rerunning only where the content of its inputs had changed. The final
 revision's two sign-off runs were started by hand with `--record`, which a level's first
 recorded run needs, and the own checks, the DEF comparison and the hand-off by their make
 targets. Two databases differ from a straight run, as the records say: the final bank's
