@@ -327,8 +327,11 @@ Hand-off files
 ``make handoff`` builds the list below for each revision into
 ``build/handoff/``, the base first, because the final top starts from the
 base's routed database. Both were built in run K2 (release 1.0), whose bank
-func constraints lack the scan-enable exceptions. The base bank's views and
-constraints were written again in K3, with them.
+func constraints lack the scan-enable exceptions. Run K3 built the base
+revision's list again (8f61b13), with them: the bank's func file of each corner
+is ``rc_bank_func.sdc`` less its ``set_driving_cell`` lines followed by
+``scan_enable_flow.sdc``, as sign-off reads them. K3's final revision has not
+been built yet.
 
 .. list-table::
    :header-rows: 1
@@ -339,16 +342,16 @@ constraints were written again in K3, with them.
    * - bank abstract (``rc_bank.lef``), netlist without fill and taps
        (``rc_bank.v``), timing model and parasitics per corner
        (``rc_bank_SS.lib`` and ``rc_bank_SS.spef``, TT and FF alike)
-     - from the bank's ECO stage (K2, as E6)
+     - from the bank's ECO stage (K3; release 1.0: K2, as E6)
      - from the final bank's detailed route, which left 2,363 router
-       violations and 137 shorts (K2)
+       violations and 137 shorts (K2); the route now ends after iteration
+       16 (1,555 violations in K1 and K3)
    * - bank constraints per mode, func and shift
      - the func copy of the views and the shift constraints, per corner
      - the same
    * - top GDS with the bank's layout merged, DEF, netlist and SPEF
-     - after the second ECO round (K2, release 1.0); the top's result is now
-       its fifth round (R15), which ``make handoff`` takes, but no hand-off
-       has been built from it yet
+     - after the fifth round, its threshold swaps (K3); release 1.0 has the
+       second round's (K2)
      - after the final top's ECO against the final bank's views (K2), which
        started from the base's second round
    * - top constraints per mode, func and shift
@@ -403,17 +406,24 @@ Open misses
    * - bank GDS
      - no passing run of its own, so the top's levels check stays open
      - K2
+   * - top slack
+     - setup -15.9 ps at SS on 2 endpoints in the walker, hold -0.88 ps at
+       SS and -0.18 ps at FF on one walker scan path each, after the clock,
+       repair and swap rounds on the top rebuilt against K3's bank views; on
+       K2's build the same rounds met both (R15: +14.4 ps, +0.2 ps)
+     - K3
    * - top clocks
-     - port register skew within 41.7 ps (``core_clk``) and 50 ps (``pb_clk``)
-       at every corner after the clock round (sign-off's clocks check passes;
-       K2: 52.5 ps and 104.1 ps at SS); the whole spread at the registers
-       59.3 ps and 72.8 ps (K2: 84.6 ps and 166.5 ps)
-     - R14, R15
+     - port register skew 48.8 ps on ``core_clk`` at SS against 41.7 ps,
+       every other clock item met (K3); on K2's build within 41.7 ps and
+       50 ps at every corner after the clock round (R15; K2: 52.5 ps and
+       104.1 ps at SS); the whole spread at the registers 59.3 ps and
+       72.8 ps (R14; K2: 84.6 ps and 166.5 ps)
+     - K3, R14, R15
    * - top electrical
-     - 8 pass-through input wires over 320 ps at SS, the worst 386.8 ps at
-       ``pbw_in_data_319__buffer/A``, from pins along the west edge up to
-       81 um from the channel
-     - R15
+     - 10 pass-through input wires over 320 ps at SS, the worst 367.1 ps at
+       ``pbw_in_data_230__buffer/A`` (K3; R15: 8, 386.8 ps), from pins along
+       the west edge up to 81 um from the channel
+     - K3, R15
    * - across the boundary
      - flat func setup +4.3 ps at SS, hold -9.7 ps at FF in func
        (``u_bank1/u_miss.miss_key[32]_reg`` into the walker's miss slots),
@@ -422,10 +432,10 @@ Open misses
      - R14
    * - final bank
      - released from its detailed route, whose 21 iterations left 2,363
-       router violations in the band between the tag pairs and the waiter
-       slots' corner: 137 shorts (VDD to VSS among them), 186 DRC markers,
-       127 input pins over the slew limit, setup -221.9 ps at SS and hold
-       -69.3 ps at FF, port register skew 155.2 ps and clock pin slew
+       router violations (the route now ends after iteration 16, at 1,555)
+       in the band between the tag pairs and the waiter slots' corner: 137
+       shorts (VDD to VSS among them), 186 DRC markers, 127 input pins over
+       the slew limit, setup -221.9 ps at SS and hold -69.3 ps at FF, port register skew 155.2 ps and clock pin slew
        301.2 ps. The ECO stage on that route left 25,777 violations and is
        not used
      - K2

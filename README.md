@@ -27,16 +27,16 @@ them.
 Neither revision is signed off. No level has reached SIGNOFF PASS, and every open item stands
 in `signoff/pending` with its figure and cause.
 
-Release 1.0 is commit 6f46e69 (tag `v1.0`). No file that a flow stage reads changed after 7a8320a; later commits change documents, records, the pending list
-and the sign-off record. Its figures come from run K2: `make -k -j2 signoff
-THREADS=6` on a clean clone started at 9225c56 and taken on by make at later commits up to
-6f46e69, each stage rerunning only where the content of its inputs had changed. The final
-revision's two sign-off runs were started by hand with `--record`, which a level's first
-recorded run needs, and the own checks, the DEF comparison and the hand-off by their make
-targets. Two databases differ from a straight run, as the records say: the final bank's
-detailed route is the one make finished at 9225c56 from the same inputs, and the base top's
-second ECO round is the database that its routing process wrote after the kernel had stopped
-the round's main process for lack of memory.
+Release 1.0 is commit 6f46e69 (tag `v1.0`). No file that a flow stage reads changed after
+7a8320a; later commits change documents, records, the pending list and the sign-off record.
+Its figures come from run K2: `make -k -j2 signoff THREADS=6` on a clean clone started at
+9225c56 and taken on by make at later commits up to 6f46e69, each stage rerunning only where
+the content of its inputs had changed. The final revision's two sign-off runs were started by
+hand with `--record`, which a level's first recorded run needs, and the own checks, the DEF
+comparison and the hand-off by their make targets. Two databases differ from a straight run,
+as the records say: the final bank's detailed route is the one make finished at 9225c56 from
+the same inputs, and the base top's second ECO round is the database that its routing process
+wrote after the kernel had stopped the round's main process for lack of memory.
 
 After the release the base top gained a clock round and two repair rounds, and its result is
 now their last (runs R11 to R15 at commits 7f499d9 to a815280, in the release clone's build,
@@ -46,23 +46,26 @@ core_clk's walker registers late. The clock round (`eco/clock_top.tcl`) works on
 round's extraction: it gives core_clk's late gate feeds a larger first stage, moves both
 clocks' registers towards their means by the tree's delay stages, checked at SS and at FF, and
 takes out hold cells on input paths whose registers' clock comes earlier; a fourth round
-repairs on its extraction, and a fifth swaps six cells to SLVT in place for the last setup
-miss. R15's sign-off run (recorded) is SIGNOFF OPEN with only electrical and levels open at
-the top: clocks and slack pass. The final top was not built again from it; its figures below
-are K2's.
+repairs on its extraction, and a fifth swaps cells to SLVT in place for the last setup misses.
+On K2's build (R15, against E6's bank views) the recorded sign-off run is SIGNOFF OPEN with
+only electrical and levels open at the top: clocks and slack pass.
 
-The bank's hand-off functional constraints now end with the scan-enable exceptions
+The bank's hand-off functional constraints end with the scan-enable exceptions
 (`constraints/scan_enable_flow.sdc`: four cycles for setup from `scan_en`, hold at the launch
 edge), as sign-off and the flow read them, for both revisions and from 2e36885 on. Release
 1.0's hand-off lacks them in both revisions, so it times those paths in one cycle. No release
-carries the corrected constraints yet: the next one, from a clean rebuild of both revisions,
-will. Run K3 rebuilt the base bank on a newly provisioned machine from a clean clone and wrote
-its hand-off views with the corrected constraints (1ec0372). That build does not repeat E6:
-its detailed placement differs in one flop's orientation at the same thread count, and it ends at setup -33.6 ps and hold
--0.15 ps, with port register skew 53.4 ps and clock pin slew 73.2 ps (recorded sign-off run,
-SIGNOFF OPEN on slack and clocks). The base top's figures below were made against E6's views.
-K3's final bank route had not finished at this commit, so the final revision's
-hand-off views have not been written again.
+carries the corrected constraints yet. Run K3, a clean clone rebuilt by make on a newly
+provisioned machine, has them in the base revision: its bank's views (1ec0372) and the base
+hand-off (`make handoff-base` at 8f61b13), whose func SDC of each corner is the functional
+file less `set_driving_cell` followed by the scan-enable file. K3 does not repeat the
+R-series: its placements differ in one cell's orientation at the same thread count (see
+Open). Its bank ends at setup -33.6 ps and hold -0.15 ps, with port register skew 53.4 ps and
+clock pin slew 73.2 ps (E6: -5.7 ps, met, 56.4 ps, 77.4 ps). Its top, built against those
+views, met setup and hold after the second ECO round (+13.9 ps, +1.2 ps) but ends after the
+clock, repair and swap rounds at setup -15.9 ps and hold -0.88 ps, with core_clk's port
+register skew at 48.8 ps (recorded sign-off run). K3's final bank route was in its last
+iterations at this commit, so the final revision's views, its top and hand-off have not been
+written again.
 
 The final revision keeps the base's outline, pins and macro places at both levels (the DEF
 comparison passes), and both revisions' hand-off views are built. Its bank is released from
@@ -76,11 +79,11 @@ ECO of the base's routed top against that bank's views, changed 22 cells and rou
 | sign-off, bank | SIGNOFF PASS | K3: OPEN (recorded), 25 checks pass; slack and clocks open (E6: 26 pass) | OPEN (recorded), 22 checks pass; routing, DRC, LVS, electrical, slack and clocks open | K3, K2 (base bank as E6) |
 | sign-off, top | SIGNOFF PASS | R15: OPEN (recorded), 26 checks pass; electrical and levels open (K2: clocks open as well) | OPEN (recorded), 24 checks pass; DRC (the final bank's markers in the merged GDS), slack, clocks, electrical and levels open | K2 |
 | setup at SS and hold at FF, bank, extracted | 0 ps | K3: setup -33.6 ps on 11 endpoints, hold -0.15 ps (E6: -5.7 ps, +0.7 ps) | setup -221.9 ps on 79 endpoints, hold -69.3 ps, without the ECO's repair | K2 |
-| setup at SS and hold at FF, top, extracted | 0 ps | R15: setup +14.4 ps, hold +0.2 ps (K2: +23.4 ps, +2.8 ps) | setup met, hold -1.1 ps at FF on one walker slot from the final bank's miss key | K2 |
-| router violations after the ECO stage | none | bank 0, top 0 after each of its rounds (R15) | bank 2,363 after its detailed route, no ECO stage (the ECO's route left 25,777); top 0 | K2 |
-| port register skew at SS | 41.7 ps core_clk, 50 ps pb_clk | bank K3 53.4 ps (E6 56.4 ps); top R15 31.9 ps core_clk, 45.2 ps pb_clk, within both at TT and FF (K2: 52.5 ps, 104.1 ps) | bank 155.2 ps; top 51.7 ps core_clk, 104.1 ps pb_clk | K2 |
-| clock pin slew | 60 ps | bank K3 73.2 ps on 36 pins (E6 77.4 ps on 42); top 55.3 ps (R15) | bank 301.2 ps on 125 pins; top within 60 ps | K2 |
-| slew at cell inputs at SS | 320 ps | top: 8 pass-through input buffers over, up to 386.8 ps (R15) | bank: 127 pins over, up to 891.1 ps; top: the same 8 inputs, up to 392.0 ps | K2 |
+| setup at SS and hold at FF, top, extracted | 0 ps | K3: setup -15.9 ps on 2 endpoints, hold -0.88 ps at SS and -0.18 ps at FF on one scan path each (R15: +14.4 ps, +0.2 ps; K2: +23.4 ps, +2.8 ps) | setup met, hold -1.1 ps at FF on one walker slot from the final bank's miss key | K3, R15, K2 |
+| router violations after the ECO stage | none | bank 0, top 0 after each of its rounds (R15, K3) | bank 2,363 after its detailed route, no ECO stage (the ECO's route left 25,777); top 0 | K3, R15, K2 |
+| port register skew at SS | 41.7 ps core_clk, 50 ps pb_clk | bank K3 53.4 ps (E6 56.4 ps); top K3 48.8 ps core_clk, pb_clk within 50 ps, both within at TT and FF; R15 31.9 ps, 45.2 ps (K2: 52.5 ps, 104.1 ps) | bank 155.2 ps; top 51.7 ps core_clk, 104.1 ps pb_clk | K3, R15, K2 |
+| clock pin slew | 60 ps | bank K3 73.2 ps on 36 pins (E6 77.4 ps on 42); top within 60 ps at sign-off (K3), 55.3 ps (R15) | bank 301.2 ps on 125 pins; top within 60 ps | K3, R15, K2 |
+| slew at cell inputs at SS | 320 ps | top: 10 pass-through input buffers over, up to 367.1 ps (K3; R15: 8, up to 386.8 ps) | bank: 127 pins over, up to 891.1 ps; top: the same 8 inputs, up to 392.0 ps | K3, R15, K2 |
 | static IR drop | bank 0.5%, top 2.5%, 3% together | bank VDD 0.32%, VSS 0.26%; top R15 VSS 2.43%, VDD 2.17% with the banks' current; 2.69% together | bank VDD 0.30%, VSS 0.35%; top VSS 2.48%, VDD 2.38% with the banks' current; 2.83% together | K2 |
 | power | | bank 39.8 mW, top 229.2 mW in all (R15) | bank 40.7 mW, top 232.8 mW in all | K2 |
 | flat timing across the boundary | 0 ps | R14: func setup +4.3 ps at SS, hold -9.7 ps at FF, shift hold +3.8 ps (K2: +6.3, -2.5, -0.8 ps) | not run | K2, R14 (`make flat-timing`) |
@@ -110,10 +113,11 @@ ECO of the base's routed top against that bank's views, changed 22 cells and rou
   reproducing its recorded run E6 to the digit on that machine (K3 differs from placement
   on, see Open): routing, DRC, LVS, equivalence, gate-level
   simulation, power and IR drop pass at both levels, and the top's setup and hold are met at
-  every corner and mode.
-- The top's clocks at sign-off (R15, and R14 before its swaps): port register skew within
-  41.7 ps on core_clk and 50 ps on pb_clk at SS, TT and FF, and clock pin slew within 60 ps,
-  with setup and hold met at every corner and mode.
+  every corner and mode (K3's rebuild of the top misses them, see Open).
+- The top's clocks at sign-off on K2's build (R15, and R14 before its swaps): port register
+  skew within 41.7 ps on core_clk and 50 ps on pb_clk at SS, TT and FF, and clock pin slew
+  within 60 ps, with setup and hold met at every corner and mode. K3's rebuild misses
+  core_clk's port register skew (see Open).
 - The scan shift simulation, SLVT share, utilization, channels and the skew across the
   boundary (R14 for the top).
 - The final revision's scripted flow on the base's databases, with its own sign-off files,
@@ -130,8 +134,14 @@ ECO of the base's routed top against that bank's views, changed 22 cells and rou
   stage follows), and on one thread the top's still flipped between two checkouts. Leaving the
   step out makes placement repeat at both levels but cost the base bank about 50 ps of setup
   slack at the tree (K4p), so the flow keeps it.
-- The final revision's hand-off views with the corrected bank constraints (K3's final bank
-  route had not finished), and a release that carries them.
+- The top rebuilt against K3's bank views (K3): the same clock, repair and swap rounds that
+  closed R15 leave setup -15.9 ps on 2 endpoints, hold -0.88 ps at SS and -0.18 ps at FF on
+  one walker scan path each, and core_clk's port register skew at 48.8 ps against 41.7 ps.
+  Its second round had met setup and hold (+13.9 ps, +1.2 ps); the clock round's ECO then
+  read hold -65.7 ps before repair and setup -54.9 ps after it. Not traced.
+- The final revision's hand-off views with the corrected bank constraints, its top built
+  again from the base top's last round, and a release that carries both revisions: K3's final
+  bank route was in its last iterations at this commit.
 - CI takes longer than its aim of 20 minutes with the final revision in (about 2,750 s at
   f149651 and 2,452 s at f191100, each beside one route, 2,939 s at 9541b61 beside two).
 - Eight pass-through inputs over the slew limit at the top (up to 386.8 ps, R15): the pins
@@ -143,7 +153,8 @@ ECO of the base's routed top against that bank's views, changed 22 cells and rou
   against 5% of the period, although sign-off's port register skew now passes at the top.
 - The final top has not been built again from the base top's new result, so its clocks are
   still K2's (about 52 ps on core_clk and 104 ps on pb_clk).
-- The final bank's route (K2): 2,363 router violations, 137 shorts with VDD to VSS among them,
+- The final bank's route (K2, which ended after iteration 20; the flow's route now ends after
+  iteration 16, at 1,555 violations in K1 and K3): 2,363 router violations, 137 shorts with VDD to VSS among them,
   186 DRC markers, 127 input pins over the slew limit, setup -221.9 ps and hold -69.3 ps,
   port register skew 155.2 ps and clock pin slew 301.2 ps. The band between the tag pairs and
   the waiter slots' corner are 84 to 100% full with the final revision's 1,514 extra flops,
