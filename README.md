@@ -137,8 +137,10 @@ ECO of the base's routed top against that bank's views, changed 22 cells and rou
 - The top rebuilt against K3's bank views (K3): the same clock, repair and swap rounds that
   closed R15 leave setup -15.9 ps on 2 endpoints, hold -0.88 ps at SS and -0.18 ps at FF on
   one walker scan path each, and core_clk's port register skew at 48.8 ps against 41.7 ps.
-  Its second round had met setup and hold (+13.9 ps, +1.2 ps); the clock round's ECO then
-  read hold -65.7 ps before repair and setup -54.9 ps after it. Not traced.
+  Its second round had met setup and hold (+13.9 ps, +1.2 ps); after the clock round the
+  worst path ran from a walker miss slot whose clock passes a stage that the round added and
+  whose output net got a 105.8 ps hold cell (setup -54.9 ps), and the later rounds did not
+  win it back.
 - The final revision's hand-off views with the corrected bank constraints, its top built
   again from the base top's last round, and a release that carries both revisions: K3's final
   bank route was in its last iterations at this commit.
