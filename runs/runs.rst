@@ -1295,3 +1295,30 @@ The pictures and report excerpts here are copied from the build by ``make record
      - 5704437 with the mirroring line taken out
      - :doc:`bank_backend`
 
+   * - K3 top
+     - rc_top, base: ``make -k gds-top`` in K3's clone against K3's bank views (placement on one
+       thread, the other stages eight; rounds 3 to 5 at ``nice 19``)
+     - all five rounds, GDS; base hand-off; sign-off run with ``--record``, SIGNOFF FAIL with
+       24 passing (slack and clocks without pending rows, electrical and levels open)
+     - -7.4 at placement, +13.9 after round 2, -54.9 after the clock round, -65.6 after the
+       repair round, -15.9 after the swaps; sign-off -15.9
+     - -16.3 after the swaps
+     - +1.2 after round 2, -16.8 after the clock round, -11.1 after the swaps; sign-off -0.88
+       at SS, -0.18 at FF
+     - none
+     - 0 after the route and after each round's ECO route
+     - 47,017 placed cells, 15,071 mirrored; 139 cells swapped to SLVT
+     - 5704437 to b68e5bb (the same stage inputs)
+     - :doc:`top_backend`
+   * - K3 final bank route
+     - rc_bank, final revision: detailed route again in K3's clone, ending after iteration 16
+       (placement reran on one thread and gave K3's database byte for byte)
+     - detailed route, running when recorded
+     - as F13 through global route
+     -
+     - as F13 through global route
+     - as F13 (357 after 50 extra iterations)
+     - 1,557 after iteration 15, every count as K1's
+     - as F13
+     - b68e5bb
+     - :doc:`bank_backend`

@@ -46,20 +46,20 @@ rc_top,bench_lookups_per_cycle_random,1.9985
 rc_top,bench_on_time_hit_latency_max,9
 rc_top,bench_walks_per_cycle,0.7243
 rc_top,bench_walks_per_cycle_deep,0.5044
-rc_top,cell_area_um2,9836.7
+rc_top,cell_area_um2,9949.07
 rc_top,core_area_um2,99580.5
 rc_top,die_area_um2,100962
 rc_top,excepted_endpoints,46704
 rc_top,exceptions,20
-rc_top,hold_slack_ns,0.000238
+rc_top,hold_slack_ns,-0.000876
 rc_top,max_delays_ns,7.165
 rc_top,multicycles,7
 rc_top,period_ns,0.833
-rc_top,power_mw,229.234
-rc_top,setup_slack_ns,0.014399
+rc_top,power_mw,229.579
+rc_top,setup_slack_ns,-0.015904
 rc_top,synth_cells,42255
 rc_top,timed_endpoints,61330
-rc_top,wire_length_um,866715
+rc_top,wire_length_um,858292
 rc_top_final,bench_cycles,15064
 rc_top_final,bench_hit_latency_max,9
 rc_top_final,bench_lookups_per_cycle,2

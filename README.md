@@ -77,7 +77,7 @@ ECO of the base's routed top against that bank's views, changed 22 cells and rou
 | target | bound | base | final | run |
 |---|---|---|---|---|
 | sign-off, bank | SIGNOFF PASS | K3: OPEN (recorded), 25 checks pass; slack and clocks open (E6: 26 pass) | OPEN (recorded), 22 checks pass; routing, DRC, LVS, electrical, slack and clocks open | K3, K2 (base bank as E6) |
-| sign-off, top | SIGNOFF PASS | R15: OPEN (recorded), 26 checks pass; electrical and levels open (K2: clocks open as well) | OPEN (recorded), 24 checks pass; DRC (the final bank's markers in the merged GDS), slack, clocks, electrical and levels open | K2 |
+| sign-off, top | SIGNOFF PASS | K3: FAIL (recorded, on the pending list before the top's slack and clocks rows), 24 checks pass; slack and clocks fail, electrical and levels open. R15: OPEN (recorded), 26 checks pass; electrical and levels open (K2: clocks open as well) | OPEN (recorded), 24 checks pass; DRC (the final bank's markers in the merged GDS), slack, clocks, electrical and levels open | K3, R15, K2 |
 | setup at SS and hold at FF, bank, extracted | 0 ps | K3: setup -33.6 ps on 11 endpoints, hold -0.15 ps (E6: -5.7 ps, +0.7 ps) | setup -221.9 ps on 79 endpoints, hold -69.3 ps, without the ECO's repair | K2 |
 | setup at SS and hold at FF, top, extracted | 0 ps | K3: setup -15.9 ps on 2 endpoints, hold -0.88 ps at SS and -0.18 ps at FF on one scan path each (R15: +14.4 ps, +0.2 ps; K2: +23.4 ps, +2.8 ps) | setup met, hold -1.1 ps at FF on one walker slot from the final bank's miss key | K3, R15, K2 |
 | router violations after the ECO stage | none | bank 0, top 0 after each of its rounds (R15, K3) | bank 2,363 after its detailed route, no ECO stage (the ECO's route left 25,777); top 0 | K3, R15, K2 |
