@@ -435,9 +435,9 @@ Open misses
        router violations (the route now ends after iteration 16, at 1,555)
        in the band between the tag pairs and the waiter slots' corner: 137
        shorts (VDD to VSS among them), 186 DRC markers, 127 input pins over
-       the slew limit, setup -221.9 ps at SS and hold -69.3 ps at FF, port register skew 155.2 ps and clock pin slew
-       301.2 ps. The ECO stage on that route left 25,777 violations and is
-       not used
+       the slew limit, setup -221.9 ps at SS and hold -69.3 ps at FF, port
+       register skew 155.2 ps and clock pin slew 301.2 ps. The ECO stage on
+       that route left 25,777 violations and is not used
      - K2
    * - final top
      - hold -1.1 ps at FF into ``u_walker.g_miss[1].g_slot[0].stored[33]_reg``

@@ -156,9 +156,9 @@ ECO of the base's routed top against that bank's views, changed 22 cells and rou
 - The final top has not been built again from the base top's new result, so its clocks are
   still K2's (about 52 ps on core_clk and 104 ps on pb_clk).
 - The final bank's route (K2, which ended after iteration 20; the flow's route now ends after
-  iteration 16, at 1,555 violations in K1 and K3): 2,363 router violations, 137 shorts with VDD to VSS among them,
-  186 DRC markers, 127 input pins over the slew limit, setup -221.9 ps and hold -69.3 ps,
-  port register skew 155.2 ps and clock pin slew 301.2 ps. The band between the tag pairs and
+  iteration 16, at 1,555 violations in K1 and K3): 2,363 router violations, 137 shorts
+  with VDD to VSS among them, 186 DRC markers, 127 input pins over the slew limit, setup
+  -221.9 ps and hold -69.3 ps, port register skew 155.2 ps and clock pin slew 301.2 ps. The band between the tag pairs and
   the waiter slots' corner are 84 to 100% full with the final revision's 1,514 extra flops,
   and neither the placement attempts (F16 to F21) nor the ECO stage (F23, F25, K2) found
   room. The final top's levels check and its hold into one walker slot (-1.1 ps) follow from
