@@ -1313,12 +1313,12 @@ The pictures and report excerpts here are copied from the build by ``make record
    * - K3 final bank route
      - rc_bank, final revision: detailed route again in K3's clone, ending after iteration 16
        (placement reran on one thread and gave K3's database byte for byte)
-     - detailed route, running when recorded
-     - as F13 through global route
-     -
-     - as F13 through global route
+     - detailed route (19,697 s), final stage; views being written when recorded
+     - -220.7 after the final stage
+     - -2,669.2
+     - -54.0 after the final stage
      - as F13 (357 after 50 extra iterations)
-     - 1,557 after iteration 15, every count as K1's
+     - 1,555 after iteration 16, every count as K1's
      - as F13
      - b68e5bb
      - :doc:`bank_backend`
