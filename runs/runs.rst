@@ -1313,7 +1313,7 @@ The pictures and report excerpts here are copied from the build by ``make record
    * - K3 final bank route
      - rc_bank, final revision: detailed route again in K3's clone, ending after iteration 16
        (placement reran on one thread and gave K3's database byte for byte)
-     - detailed route (19,697 s), final stage; views being written when recorded
+     - detailed route (19,697 s), final stage, views, GDS; sign-off run started
      - -220.7 after the final stage
      - -2,669.2
      - -54.0 after the final stage

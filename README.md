@@ -65,8 +65,9 @@ views, met setup and hold after the second ECO round (+13.9 ps, +1.2 ps) but end
 clock, repair and swap rounds at setup -15.9 ps and hold -0.88 ps, with core_clk's port
 register skew at 48.8 ps (recorded sign-off run). K3's final bank route ended after iteration
 16 with 1,555 violations (setup -220.7 ps, hold -54.0 ps after the final stage), and its views
-were being written at this commit; the final top, the final revision's hand-off and its
-sign-off runs have not been made again.
+carry the corrected constraints (each corner's func file is the functional file less
+`set_driving_cell` followed by the scan-enable file); the final top, the final revision's
+hand-off and its sign-off runs had not been made again at this commit.
 
 The final revision keeps the base's outline, pins and macro places at both levels (the DEF
 comparison passes), and both revisions' hand-off views are built. Its bank is released from
@@ -143,8 +144,8 @@ ECO of the base's routed top against that bank's views, changed 22 cells and rou
   whose output net got a 105.8 ps hold cell (setup -54.9 ps), and the later rounds did not
   win it back.
 - The final revision's hand-off views with the corrected bank constraints, its top built
-  again from the base top's last round, and a release that carries both revisions: K3's final
-  bank views were being written at this commit.
+  again from the base top's last round, and a release that carries both revisions (K3's
+  final bank views are written; its sign-off run had just started at this commit).
 - CI takes longer than its aim of 20 minutes with the final revision in (about 2,750 s at
   f149651 and 2,452 s at f191100, each beside one route, 2,939 s at 9541b61 beside two).
 - Eight pass-through inputs over the slew limit at the top (up to 386.8 ps, R15): the pins
