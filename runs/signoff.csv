@@ -31,14 +31,14 @@ rc_bank_final,core_area_um2,13885.7
 rc_bank_final,die_area_um2,14148
 rc_bank_final,excepted_endpoints,14208
 rc_bank_final,exceptions,3
-rc_bank_final,hold_slack_ns,-0.069317
+rc_bank_final,hold_slack_ns,-0.054024
 rc_bank_final,multicycles,7
 rc_bank_final,period_ns,0.833
-rc_bank_final,power_mw,40.7219
-rc_bank_final,setup_slack_ns,-0.221934
+rc_bank_final,power_mw,40.715
+rc_bank_final,setup_slack_ns,-0.220676
 rc_bank_final,synth_cells,28862
 rc_bank_final,timed_endpoints,36180
-rc_bank_final,wire_length_um,338941
+rc_bank_final,wire_length_um,338227
 rc_top,bench_cycles,14449
 rc_top,bench_hit_latency_max,9
 rc_top,bench_lookups_per_cycle,2
