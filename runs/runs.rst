@@ -1313,12 +1313,14 @@ The pictures and report excerpts here are copied from the build by ``make record
    * - K3 final bank route
      - rc_bank, final revision: detailed route again in K3's clone, ending after iteration 16
        (placement reran on one thread and gave K3's database byte for byte)
-     - detailed route (19,697 s), final stage, views, GDS; sign-off run started
-     - -220.7 after the final stage
+     - detailed route (19,697 s), final stage, views, GDS; sign-off run with ``--record``,
+       SIGNOFF OPEN with 22 passing (routing, DRC, LVS, electrical, slack and clocks open)
+     - -220.7 after the final stage and at sign-off
      - -2,669.2
      - -54.0 after the final stage
      - as F13 (357 after 50 extra iterations)
-     - 1,555 after iteration 16, every count as K1's
+     - 1,555 after iteration 16, every count as K1's; sign-off: 1,565 in its rules, 86 DRC
+       markers in its sampled windows, 143 shorts
      - as F13
      - b68e5bb
      - :doc:`bank_backend`
