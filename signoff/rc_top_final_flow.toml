@@ -63,10 +63,15 @@ reason = "the flow swaps every flop for a scan flop and stitches the chains, thr
 # kept its size. The ECO takes the base's fill out for room and the final stage fills again;
 # with K2's 22 changed cells the fill came back in the same places under the same names, so
 # no fill cell is excepted. The supply mesh above the signal layers stays as it was.
+# A cell that the repair resizes to a wider one may have to move in legalization: in K3's ECO
+# two did (_58028_ NOR2x1 to NOR2x1p5, moved 54 nm; _63589_ AO21x1 to AO21x2, moved one row),
+# and they are excepted from the placement item by name, as sign-off printed them.
 [frozen]
 start = "build/rc_top/round5/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
+except = ["_58028_", "_63589_"]
+reason = "resized to a wider cell by the final top's ECO repair (K3) and moved by its legalization, which holds every cell that kept its size"
 
 # BUMPS
 # Written by make signoff-bumps from the grid stage (flow/scripts/pdn_top.tcl).
