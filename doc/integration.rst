@@ -326,12 +326,12 @@ Hand-off files
 
 ``make handoff`` builds the list below for each revision into
 ``build/handoff/``, the base first, because the final top starts from the
-base's routed database. Both were built in run K2 (release 1.0), whose bank
-func constraints lack the scan-enable exceptions. Run K3 built the base
-revision's list again (8f61b13), with them: the bank's func file of each corner
-is ``rc_bank_func.sdc`` less its ``set_driving_cell`` lines followed by
-``scan_enable_flow.sdc``, as sign-off reads them. K3's final revision has not
-been built yet.
+base's routed database. Release 1.1 holds both as built in run K3, whose
+bank func file of each corner is ``rc_bank_func.sdc`` less its
+``set_driving_cell`` lines followed by ``scan_enable_flow.sdc``, as sign-off
+reads them and as the corner's view was written. Release 1.0 (run K2) hands
+off the func file without the scan-enable exceptions, which times the paths
+from ``scan_en`` in one cycle.
 
 .. list-table::
    :header-rows: 1
@@ -343,17 +343,18 @@ been built yet.
        (``rc_bank.v``), timing model and parasitics per corner
        (``rc_bank_SS.lib`` and ``rc_bank_SS.spef``, TT and FF alike)
      - from the bank's ECO stage (K3; release 1.0: K2, as E6)
-     - from the final bank's detailed route, which left 2,363 router
-       violations and 137 shorts (K2); the route now ends after iteration
-       16 (1,555 violations in K1 and K3)
+     - from the final bank's detailed route, which ends after iteration 16
+       with 1,555 router violations and 143 shorts (K3; release 1.0: K2,
+       after iteration 21, 2,363 and 137)
    * - bank constraints per mode, func and shift
      - the func copy of the views and the shift constraints, per corner
      - the same
    * - top GDS with the bank's layout merged, DEF, netlist and SPEF
      - after the fifth round, its threshold swaps (K3); release 1.0 has the
        second round's (K2)
-     - after the final top's ECO against the final bank's views (K2), which
-       started from the base's second round
+     - after the final top's ECO against the final bank's views, from the
+       base's fifth round (K3); release 1.0's started from the base's second
+       round (K2)
    * - top constraints per mode, func and shift
      - the project's constraints
      - the same
@@ -407,23 +408,24 @@ Open misses
      - no passing run of its own, so the top's levels check stays open
      - K2
    * - top slack
-     - setup -15.9 ps at SS on 2 endpoints in the walker, hold -0.88 ps at
-       SS and -0.18 ps at FF on one walker scan path each, after the clock,
-       repair and swap rounds on the top rebuilt against K3's bank views; on
-       K2's build the same rounds met both (R15: +14.4 ps, +0.2 ps)
-     - K3
+     - setup -15.9 ps at SS on 2 endpoints in the walker's request logic,
+       hold -0.88 ps at SS and -0.18 ps at FF on one walker scan path each
+       (base); setup -23.0 ps on 1 endpoint, hold met (final). Traced to the
+       flow's ECO repair; with it fixed, K3's repair round met setup
+       (+23.8 ps) and hold (+1.4 ps at FF) at sign-off (R16), not yet in a
+       release
+     - K3, R16
    * - top clocks
-     - port register skew 48.8 ps on ``core_clk`` at SS against 41.7 ps,
-       every other clock item met (K3); on K2's build within 41.7 ps and
-       50 ps at every corner after the clock round (R15; K2: 52.5 ps and
-       104.1 ps at SS); the whole spread at the registers 59.3 ps and
-       72.8 ps (R14; K2: 84.6 ps and 166.5 ps)
-     - K3, R14, R15
+     - port register skew 48.8 ps (base) and 47.4 ps (final) on ``core_clk``
+       at SS against 41.7 ps, every other clock item met (K3); with the fixed
+       flow 39.8 ps on core_clk and 27.1 ps on pb_clk (R16); the whole spread at the
+       registers 59.3 ps and 72.8 ps (R14)
+     - K3, R14, R16
    * - top electrical
-     - 10 pass-through input wires over 320 ps at SS, the worst 367.1 ps at
-       ``pbw_in_data_230__buffer/A`` (K3; R15: 8, 386.8 ps), from pins along
-       the west edge up to 81 um from the channel
-     - K3, R15
+     - 10 pass-through input wires over 320 ps at SS in the base, 9 in the
+       final revision, the worst 367.1 ps at ``pbw_in_data_230__buffer/A``,
+       from pins along the west edge up to 81 um from the channel
+     - K3
    * - across the boundary
      - flat func setup +4.3 ps at SS, hold -9.7 ps at FF in func
        (``u_bank1/u_miss.miss_key[32]_reg`` into the walker's miss slots),
@@ -431,16 +433,16 @@ Open misses
        the mean of the top's, within 41.7 ps
      - R14
    * - final bank
-     - released from its detailed route, whose 21 iterations left 2,363
-       router violations (the route now ends after iteration 16, at 1,555)
-       in the band between the tag pairs and the waiter slots' corner: 137
-       shorts (VDD to VSS among them), 186 DRC markers, 127 input pins over
-       the slew limit, setup -221.9 ps at SS and hold -69.3 ps at FF, port
-       register skew 155.2 ps and clock pin slew 301.2 ps. The ECO stage on
-       that route left 25,777 violations and is not used
-     - K2
+     - released from its detailed route, which ends after iteration 16 with
+       1,555 router violations in the band between the tag pairs and the
+       waiter slots' corner: 143 shorts (VDD to VSS among them), 86 DRC
+       markers in sign-off's sampled windows, 122 input pins over the slew
+       limit, setup -220.7 ps at SS and hold -54.0 ps at FF, port register
+       skew 149.4 ps and clock pin slew 302.8 ps. The ECO stage on such a
+       route left 25,777 violations (K2) and is not used
+     - K3
    * - final top
-     - hold -1.1 ps at FF into ``u_walker.g_miss[1].g_slot[0].stored[33]_reg``
-       from the final bank's miss key; clocks and pass-through input slew as
-       the base's; levels open while the final bank is
-     - K2
+     - the base's request paths and clocks as above; the final bank's DRC
+       markers in its stream (28 in the sampled windows); levels open while
+       the final bank is
+     - K3

@@ -1324,3 +1324,32 @@ The pictures and report excerpts here are copied from the build by ``make record
      - as F13
      - b68e5bb
      - :doc:`bank_backend`
+   * - K3 final top
+     - rc_top, final revision: the ECO stage on K3's base top (its fifth round) against the
+       views of K3's final bank, by ``make -k handoff THREADS=8`` in K3's clone
+     - ECO (2,662 s), final stage, GDS, both revisions' hand-off; sign-off run with
+       ``--record``, SIGNOFF OPEN with 24 passing (DRC, slack, clocks, electrical, levels open)
+     - -15.9 before repair, -23.0 after the final stage and at sign-off (1 endpoint)
+     - -23.0
+     - -2.4 after the final stage; met at sign-off (+3.1 at FF)
+     - none
+     - 0 after the ECO's route; DRC: the final bank's markers in the merged stream (28 in the
+       sampled windows)
+     - as K3's base top, 66 cells resized and 31 hold buffers added
+     - 8f61b13 (ECO, hand-off), 51a8e93 (sign-off)
+     - :doc:`top_backend`
+   * - R16
+     - rc_top, base: K3's repair round again from K3's clock round with the ECO stage's setup
+       repair keeping the repair's other bars, then the swap round leaving the clock network
+       alone, by hand with the rounds' environment at eight threads
+     - ECO, final stage, swap round (nothing to swap), final stage, GDS; sign-off's slack,
+       clocks, electrical and parasitics checks alone: slack and clocks met at every corner
+     - -54.9 before repair, +23.8 after the final stage and at sign-off (K3: -65.6)
+     - 0
+     - -11.4 in the flow; +1.4 at FF at sign-off
+     - none
+     - 0 after the ECO's route
+     - 92 cells swapped to SLVT, 46 hold buffers; port register skew 39.8 ps on core_clk, 27.1
+       ps on pb_clk
+     - the commit after release 1.1 (by hand at 51a8e93)
+     - :doc:`top_backend`

@@ -67,17 +67,17 @@ rc_top_final,bench_lookups_per_cycle_random,1.9985
 rc_top_final,bench_on_time_hit_latency_max,9
 rc_top_final,bench_walks_per_cycle,0.7243
 rc_top_final,bench_walks_per_cycle_deep,0.5044
-rc_top_final,cell_area_um2,9781.96
+rc_top_final,cell_area_um2,9957.91
 rc_top_final,core_area_um2,99580.5
 rc_top_final,die_area_um2,100962
 rc_top_final,excepted_endpoints,46704
 rc_top_final,exceptions,20
-rc_top_final,hold_slack_ns,-0.001057
+rc_top_final,hold_slack_ns,0.003119
 rc_top_final,max_delays_ns,7.165
 rc_top_final,multicycles,7
 rc_top_final,period_ns,0.833
-rc_top_final,power_mw,232.785
-rc_top_final,setup_slack_ns,0.025089
+rc_top_final,power_mw,233.272
+rc_top_final,setup_slack_ns,-0.023041
 rc_top_final,synth_cells,42255
 rc_top_final,timed_endpoints,61458
-rc_top_final,wire_length_um,866956
+rc_top_final,wire_length_um,857943

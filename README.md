@@ -27,67 +27,50 @@ them.
 Neither revision is signed off. No level has reached SIGNOFF PASS, and every open item stands
 in `signoff/pending` with its figure and cause.
 
-Release 1.0 is commit 6f46e69 (tag `v1.0`). No file that a flow stage reads changed after
-7a8320a; later commits change documents, records, the pending list and the sign-off record.
-Its figures come from run K2: `make -k -j2 signoff THREADS=6` on a clean clone started at
-9225c56 and taken on by make at later commits up to 6f46e69, each stage rerunning only where
-the content of its inputs had changed. The final revision's two sign-off runs were started by
-hand with `--record`, which a level's first recorded run needs, and the own checks, the DEF
-comparison and the hand-off by their make targets. Two databases differ from a straight run,
-as the records say: the final bank's detailed route is the one make finished at 9225c56 from
-the same inputs, and the base top's second ECO round is the database that its routing process
-wrote after the kernel had stopped the round's main process for lack of memory.
+Release 1.1 (tag `v1.1`) is the commit whose message begins "Release 1.1", built as run K3:
+a clean clone on a newly provisioned machine, rebuilt by make from synthesis (started at
+5704437 and taken on at later commits up to 8f61b13, whose stage inputs are the same; the
+final top's sign-off at 51a8e93, which adds only its frozen-layout exception). Its hand-off (`make handoff`, both revisions)
+carries the bank's functional constraints as sign-off reads them: each corner's
+`rc_bank_func_<corner>.sdc` is `constraints/rc_bank_func.sdc` less `set_driving_cell`
+followed by `constraints/scan_enable_flow.sdc` (four cycles for setup from `scan_en`, hold at
+the launch edge), the same file from which that corner's bank view was written. Release 1.0
+(commit 6f46e69, tag `v1.0`, run K2) hands off the functional file alone, so it times those
+paths in one cycle.
 
-After the release the base top gained a clock round and two repair rounds, and its result is
-now their last (runs R11 to R15 at commits 7f499d9 to a815280, in the release clone's build,
-by make's targets and with the same thread counts). The tree stage had balanced both clocks on
-estimated wires, and the extracted routing left pb_clk's registers 508 to 682 ps at SS and
-core_clk's walker registers late. The clock round (`eco/clock_top.tcl`) works on the second
-round's extraction: it gives core_clk's late gate feeds a larger first stage, moves both
-clocks' registers towards their means by the tree's delay stages, checked at SS and at FF, and
-takes out hold cells on input paths whose registers' clock comes earlier; a fourth round
-repairs on its extraction, and a fifth swaps cells to SLVT in place for the last setup misses.
-On K2's build (R15, against E6's bank views) the recorded sign-off run is SIGNOFF OPEN with
-only electrical and levels open at the top: clocks and slack pass.
+K3's recorded sign-off runs are all SIGNOFF OPEN but the base top's, whose recorded run
+read FAIL on slack and clocks before they had pending rows (a second run with the rows read
+every check but DRC the same and was stopped in it). Base bank: setup -33.6 ps, hold
+-0.15 ps, port register skew 53.4 ps, clock pin slew 73.2 ps. Base top: setup -15.9 ps, hold
+-0.88 ps, core_clk port register skew 48.8 ps, 10 pass-through inputs over the slew limit.
+Final bank: released from its detailed route, which ends after iteration 16 with 1,555
+router violations (143 shorts, setup -220.7 ps, hold -54.0 ps, port register skew 149.4 ps).
+Final top: setup -23.0 ps, hold met, core_clk port register skew 47.4 ps, and the final
+bank's DRC markers in its stream. The final revision keeps the base's outline, pins and macro
+places at both levels (K2's DEF comparison).
 
-The bank's hand-off functional constraints end with the scan-enable exceptions
-(`constraints/scan_enable_flow.sdc`: four cycles for setup from `scan_en`, hold at the launch
-edge), as sign-off and the flow read them, for both revisions and from 2e36885 on. Release
-1.0's hand-off lacks them in both revisions, so it times those paths in one cycle. No release
-carries the corrected constraints yet. Run K3, a clean clone rebuilt by make on a newly
-provisioned machine, has them in the base revision: its bank's views (1ec0372) and the base
-hand-off (`make handoff-base` at 8f61b13), whose func SDC of each corner is the functional
-file less `set_driving_cell` followed by the scan-enable file. K3 does not repeat the
-R-series: its placements differ in one cell's orientation at the same thread count (see
-Open). Its bank ends at setup -33.6 ps and hold -0.15 ps, with port register skew 53.4 ps and
-clock pin slew 73.2 ps (E6: -5.7 ps, met, 56.4 ps, 77.4 ps). Its top, built against those
-views, met setup and hold after the second ECO round (+13.9 ps, +1.2 ps) but ends after the
-clock, repair and swap rounds at setup -15.9 ps and hold -0.88 ps, with core_clk's port
-register skew at 48.8 ps (recorded sign-off run). K3's final bank route ended after iteration
-16 with 1,555 violations (setup -220.7 ps, hold -54.0 ps after the final stage), and its views
-carry the corrected constraints (each corner's func file is the functional file less
-`set_driving_cell` followed by the scan-enable file); the final top, the final revision's
-hand-off and its sign-off runs had not been made again at this commit.
-
-The final revision keeps the base's outline, pins and macro places at both levels (the DEF
-comparison passes), and both revisions' hand-off views are built. Its bank is released from
-its detailed route, which left 2,363 router violations, 137 shorts and setup at -221.9 ps in
-the band between the tag macro pairs and in the waiter slots' corner: the ECO stage on that
-route made it worse (25,777 violations, setup -1,567 ps) and is not used. The final top, an
-ECO of the base's routed top against that bank's views, changed 22 cells and routed clean.
+The top's setup and clock misses in K3 come from the flow, not from the layout (run R16,
+`runs/top_backend.rst`): the ECO stage's setup repair unbarred every SLVT cell, delay cells
+among them, and turned four buffers on the walker's request path into SLVT delay cells, and
+the swap round swapped a leaf chain of core_clk to SLVT. With both fixed (in the commit after
+the release), K3's repair round run again from its clock round meets setup (+23.8 ps), hold
+(+1.4 ps at FF) and both clocks' port register skew (39.8 ps and 27.1 ps) at sign-off's
+slack and clocks checks. Every ECO stage reads the fixed script, so make rebuilds from the
+base bank's ECO stage on; that rebuild (K4) has not finished at this commit, and no release
+carries the fix.
 
 | target | bound | base | final | run |
 |---|---|---|---|---|
-| sign-off, bank | SIGNOFF PASS | K3: OPEN (recorded), 25 checks pass; slack and clocks open (E6: 26 pass) | OPEN (recorded), 22 checks pass; routing, DRC, LVS, electrical, slack and clocks open | K3, K2 (base bank as E6) |
-| sign-off, top | SIGNOFF PASS | K3: FAIL (recorded, on the pending list before the top's slack and clocks rows), 24 checks pass; slack and clocks fail, electrical and levels open. R15: OPEN (recorded), 26 checks pass; electrical and levels open (K2: clocks open as well) | OPEN (recorded), 24 checks pass; DRC (the final bank's markers in the merged GDS), slack, clocks, electrical and levels open | K3, R15, K2 |
-| setup at SS and hold at FF, bank, extracted | 0 ps | K3: setup -33.6 ps on 11 endpoints, hold -0.15 ps (E6: -5.7 ps, +0.7 ps) | setup -221.9 ps on 79 endpoints, hold -69.3 ps, without the ECO's repair | K2 |
-| setup at SS and hold at FF, top, extracted | 0 ps | K3: setup -15.9 ps on 2 endpoints, hold -0.88 ps at SS and -0.18 ps at FF on one scan path each (R15: +14.4 ps, +0.2 ps; K2: +23.4 ps, +2.8 ps) | setup met, hold -1.1 ps at FF on one walker slot from the final bank's miss key | K3, R15, K2 |
-| router violations after the ECO stage | none | bank 0, top 0 after each of its rounds (R15, K3) | bank 2,363 after its detailed route, no ECO stage (the ECO's route left 25,777); top 0 | K3, R15, K2 |
-| port register skew at SS | 41.7 ps core_clk, 50 ps pb_clk | bank K3 53.4 ps (E6 56.4 ps); top K3 48.8 ps core_clk, pb_clk within 50 ps, both within at TT and FF; R15 31.9 ps, 45.2 ps (K2: 52.5 ps, 104.1 ps) | bank 155.2 ps; top 51.7 ps core_clk, 104.1 ps pb_clk | K3, R15, K2 |
-| clock pin slew | 60 ps | bank K3 73.2 ps on 36 pins (E6 77.4 ps on 42); top within 60 ps at sign-off (K3), 55.3 ps (R15) | bank 301.2 ps on 125 pins; top within 60 ps | K3, R15, K2 |
-| slew at cell inputs at SS | 320 ps | top: 10 pass-through input buffers over, up to 367.1 ps (K3; R15: 8, up to 386.8 ps) | bank: 127 pins over, up to 891.1 ps; top: the same 8 inputs, up to 392.0 ps | K3, R15, K2 |
-| static IR drop | bank 0.5%, top 2.5%, 3% together | bank VDD 0.32%, VSS 0.26%; top R15 VSS 2.43%, VDD 2.17% with the banks' current; 2.69% together | bank VDD 0.30%, VSS 0.35%; top VSS 2.48%, VDD 2.38% with the banks' current; 2.83% together | K2 |
-| power | | bank 39.8 mW, top 229.2 mW in all (R15) | bank 40.7 mW, top 232.8 mW in all | K2 |
+| sign-off, bank | SIGNOFF PASS | K3: OPEN (recorded), 25 checks pass; slack and clocks open (E6: 26 pass) | K3: OPEN (recorded), 22 checks pass; routing, DRC, LVS, electrical, slack and clocks open | K3, E6 |
+| sign-off, top | SIGNOFF PASS | K3: FAIL (recorded, on the pending list before the top's slack and clocks rows), 24 checks pass; slack and clocks fail, electrical and levels open. R16: slack and clocks met (those checks alone). R15: OPEN (recorded), 26 checks pass; electrical and levels open | K3: OPEN (recorded), 24 checks pass; DRC (the final bank's markers in the merged GDS), slack, clocks, electrical and levels open | K3, R16, R15 |
+| setup at SS and hold at FF, bank, extracted | 0 ps | K3: setup -33.6 ps on 11 endpoints, hold -0.15 ps (E6: -5.7 ps, +0.7 ps) | K3: setup -220.7 ps on 77 endpoints, hold -54.0 ps on 438, without the ECO's repair (K2: -221.9 ps, -69.3 ps) | K3, K2 |
+| setup at SS and hold at FF, top, extracted | 0 ps | K3: setup -15.9 ps on 2 endpoints, hold -0.88 ps at SS and -0.18 ps at FF on one scan path each. R16: +23.8 ps, +1.4 ps. R15: +14.4 ps, +0.2 ps | K3: setup -23.0 ps on 1 endpoint (the base's request paths), hold met (+3.1 ps at FF) | K3, R16, R15 |
+| router violations after the ECO stage | none | bank 0, top 0 after each of its rounds (K3, R16) | bank 1,555 after its detailed route's iteration 16, no ECO stage (1,565 in sign-off's rules); top 0 | K3 |
+| port register skew at SS | 41.7 ps core_clk, 50 ps pb_clk | bank K3 53.4 ps (E6 56.4 ps); top K3 48.8 ps core_clk, pb_clk within 50 ps; R16 39.8 ps and 27.1 ps, both within at TT and FF too; R15 31.9 ps, 45.2 ps | bank 149.4 ps; top 47.4 ps core_clk, pb_clk within 50 ps | K3, R16, R15 |
+| clock pin slew | 60 ps | bank K3 73.2 ps on 36 pins (E6 77.4 ps on 42); top within 60 ps at sign-off (K3), 55.6 ps (R16) | bank 302.8 ps on 127 pins; top 55.6 ps | K3, R16 |
+| slew at cell inputs at SS | 320 ps | top: 10 pass-through input buffers over, up to 367.1 ps (K3; R15: 8, up to 386.8 ps) | bank: 122 pins over, up to 888.6 ps; top: 9 of the same inputs, up to 367.5 ps | K3, R15 |
+| static IR drop | bank 0.5%, top 2.5%, 3% together | bank VDD 0.32%, VSS 0.26% (K2); top K3 VSS 2.47%, VDD 2.39% with the banks' current | bank VSS 0.35%, VDD 0.30%; top VSS 2.48%, VDD 2.39% with the banks' current; 2.83% together | K3, K2 |
+| power | | bank 39.8 mW, top 229.6 mW in all | bank 40.7 mW, top 233.3 mW in all | K3 |
 | flat timing across the boundary | 0 ps | R14: func setup +4.3 ps at SS, hold -9.7 ps at FF, shift hold +3.8 ps (K2: +6.3, -2.5, -0.8 ps) | not run | K2, R14 (`make flat-timing`) |
 | skew at each level's registers | 41.7 ps core_clk, 50 ps pb_clk | bank K3 97.4 ps (E6 106.3 ps); top R14 59.3 ps and 72.8 ps (K2: 84.6, 166.5 ps); banks within -10.8 to -3.8 ps of the top's mean | not run | K2, R14 (`make clock-skew-bank clock-skew-top`) |
 | scan shift through every chain | all pass | 4 bank and 18 top chains | the bank's 4 chains on its tree's netlist | K2, F11 |
@@ -111,20 +94,18 @@ ECO of the base's routed top against that bank's views, changed 22 cells and rou
 - RTL of both levels at full size, the testbench with its reference model, coverage and
   mutants at their bars in both revisions, and the workload's two lookups per cycle and
   hit latency of 9 cycles in both.
-- The base revision to GDS at both levels from a clean clone by make (K1, K2), with the bank
-  reproducing its recorded run E6 to the digit on that machine (K3 differs from placement
-  on, see Open): routing, DRC, LVS, equivalence, gate-level
-  simulation, power and IR drop pass at both levels, and the top's setup and hold are met at
-  every corner and mode (K3's rebuild of the top misses them, see Open).
-- The top's clocks at sign-off on K2's build (R15, and R14 before its swaps): port register
-  skew within 41.7 ps on core_clk and 50 ps on pb_clk at SS, TT and FF, and clock pin slew
-  within 60 ps, with setup and hold met at every corner and mode. K3's rebuild misses
-  core_clk's port register skew (see Open).
+- Both revisions to GDS at both levels from a clean clone by make (K1, K2, K3): routing, DRC,
+  LVS, equivalence, gate-level simulation, power and IR drop pass at both levels of the base
+  and at the final top but for the final bank's markers (see Open).
+- The top's setup, hold and clocks at sign-off, met at every corner and mode: on K2's build
+  (R15) and on K3's from its clock round with the fixed ECO stage (R16, sign-off's slack and
+  clocks checks alone); K3's own top misses them (see Open).
 - The scan shift simulation, SLVT share, utilization, channels and the skew across the
   boundary (R14 for the top).
 - The final revision's scripted flow on the base's databases, with its own sign-off files,
-  the DEF comparison (`make compare-def`, seen to fail on 16 bad cases) and the hand-off
-  views of both revisions (`make handoff`).
+  the DEF comparison (`make compare-def`, seen to fail on 16 bad cases) and the hand-off of
+  both revisions (`make handoff`), whose bank constraints are those that sign-off reads
+  (release 1.1).
 
 ### Open
 
@@ -136,38 +117,33 @@ ECO of the base's routed top against that bank's views, changed 22 cells and rou
   stage follows), and on one thread the top's still flipped between two checkouts. Leaving the
   step out makes placement repeat at both levels but cost the base bank about 50 ps of setup
   slack at the tree (K4p), so the flow keeps it.
-- The top rebuilt against K3's bank views (K3): the same clock, repair and swap rounds that
-  closed R15 leave setup -15.9 ps on 2 endpoints, hold -0.88 ps at SS and -0.18 ps at FF on
-  one walker scan path each, and core_clk's port register skew at 48.8 ps against 41.7 ps.
-  Its second round had met setup and hold (+13.9 ps, +1.2 ps); after the clock round the
-  worst path ran from a walker miss slot whose clock passes a stage that the round added and
-  whose output net got a 105.8 ps hold cell (setup -54.9 ps), and the later rounds did not
-  win it back.
-- The final revision's hand-off views with the corrected bank constraints, its top built
-  again from the base top's last round, and a release that carries both revisions (K3's
-  final bank views are written; its sign-off run had just started at this commit).
+- The top's setup and core_clk skew in release 1.1 (K3): setup -15.9 ps in the base and
+  -23.0 ps in the final revision on the walker's request paths, hold -0.88 ps at SS and
+  -0.18 ps at FF on one walker scan path in the base, and core_clk's port register skew 48.8 ps
+  and 47.4 ps against 41.7 ps. Traced to the ECO stage's setup repair, which took SLVT delay
+  cells for buffers, and to the swap round's SLVT swaps on a clock chain; fixed in the commit
+  after release 1.1 and met at sign-off on K3's clock round (R16), but the full rebuild with
+  the fix (K4) has not finished.
 - CI takes longer than its aim of 20 minutes with the final revision in (about 2,750 s at
   f149651 and 2,452 s at f191100, each beside one route, 2,939 s at 9541b61 beside two).
-- Eight pass-through inputs over the slew limit at the top (up to 386.8 ps, R15): the pins
-  lie along the whole west edge and their wires are detoured across the banks; routing them
-  again gave the same wires.
+- Pass-through inputs over the slew limit at the top (10 in the base, up to 367.1 ps, and 9
+  in the final revision, K3): the pins lie along the whole west edge and their wires are
+  detoured across the banks; routing them again gave the same wires.
 - Flat hold across the boundary (-9.7 ps at FF in func, from bank 1's miss key into the
   walker's miss slots, R14) and the whole spread of each level's registers (top 59.3 ps on
-  core_clk and 72.8 ps on pb_clk, R14; bank 106.3 ps), which this project's own check takes
-  against 5% of the period, although sign-off's port register skew now passes at the top.
-- The final top has not been built again from the base top's new result, so its clocks are
-  still K2's (about 52 ps on core_clk and 104 ps on pb_clk).
-- The final bank's route (K2, which ended after iteration 20; the flow's route now ends after
-  iteration 16, at 1,555 violations in K1 and K3): 2,363 router violations, 137 shorts
-  with VDD to VSS among them, 186 DRC markers, 127 input pins over the slew limit, setup
-  -221.9 ps and hold -69.3 ps, port register skew 155.2 ps and clock pin slew 301.2 ps. The band between the tag pairs and
-  the waiter slots' corner are 84 to 100% full with the final revision's 1,514 extra flops,
-  and neither the placement attempts (F16 to F21) nor the ECO stage (F23, F25, K2) found
-  room. The final top's levels check and its hold into one walker slot (-1.1 ps) follow from
-  it.
+  core_clk and 72.8 ps on pb_clk, R14; bank 97.4 ps, K3), which this project's own check takes
+  against 5% of the period.
+- The final bank's route, which ends after iteration 16 (K3): 1,555 router violations, 143
+  shorts with VDD to VSS among them, 86 DRC markers in sign-off's sampled windows (28 more
+  seen in the final top's stream), 122 input pins over the slew limit, setup -220.7 ps and
+  hold -54.0 ps, port register skew 149.4 ps and clock pin slew 302.8 ps. The band between
+  the tag pairs and the waiter slots' corner are 84 to 100% full with the final revision's
+  1,514 extra flops, and neither the placement attempts (F16 to F21) nor the ECO stage (F23,
+  F25, K2) found room. The final top's levels and DRC checks follow from it.
 - Mutant 9 at the top in both revisions (a clock gate's test enable, seen only with
   `scan_en` at 1) has neither a case nor a proof; top 12 and 93 are proved to change no
   output that the next unit reads (`make survivor-proofs`).
+
 ## Building
 
 `make` builds the bank through placement and its views. The main targets:
