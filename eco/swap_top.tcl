@@ -75,6 +75,11 @@ for {set pass 1} {$pass <= $eco_swap_passes} {incr pass} {
                  -slack_max $eco_swap_setup_margin] {
     foreach pin [[$end path] pins] {
       if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
+      # The clock network's cells are left as they are: a faster stage moves its registers'
+      # clock away from the balance that the clock round set (K3: the five delay stages and
+      # the drive of one leaf chain, swapped for a launch, put u_walker.count_q[3][1] 48.8 ps
+      # before core_clk's mean, over the port register limit).
+      if {[sta::is_clock $pin]} continue
       set inst [[sta::sta_to_db_pin $pin] getInst]
       set name [$inst getName]
       set master [[$inst getMaster] getName]
