@@ -1351,5 +1351,5 @@ The pictures and report excerpts here are copied from the build by ``make record
      - 0 after the ECO's route
      - 92 cells swapped to SLVT, 46 hold buffers; port register skew 39.8 ps on core_clk, 27.1
        ps on pb_clk
-     - the commit after release 1.1 (by hand at 51a8e93)
+     - a1908d6 (by hand at 51a8e93)
      - :doc:`top_backend`

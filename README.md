@@ -27,16 +27,16 @@ them.
 Neither revision is signed off. No level has reached SIGNOFF PASS, and every open item stands
 in `signoff/pending` with its figure and cause.
 
-Release 1.1 (tag `v1.1`) is the commit whose message begins "Release 1.1", built as run K3:
-a clean clone on a newly provisioned machine, rebuilt by make from synthesis (started at
-5704437 and taken on at later commits up to 8f61b13, whose stage inputs are the same; the
-final top's sign-off at 51a8e93, which adds only its frozen-layout exception). Its hand-off (`make handoff`, both revisions)
+Release 1.1 is commit 8bfdae8 (tag `v1.1`), built as run K3: a clean clone on a newly
+provisioned machine, rebuilt by make from synthesis (started at 5704437 and taken on at later
+commits up to 8f61b13, whose stage inputs are the same; the final top's sign-off at 51a8e93,
+which adds only its frozen-layout exception). Its hand-off (`make handoff`, both revisions)
 carries the bank's functional constraints as sign-off reads them: each corner's
-`rc_bank_func_<corner>.sdc` is `constraints/rc_bank_func.sdc` less `set_driving_cell`
-followed by `constraints/scan_enable_flow.sdc` (four cycles for setup from `scan_en`, hold at
-the launch edge), the same file from which that corner's bank view was written. Release 1.0
-(commit 6f46e69, tag `v1.0`, run K2) hands off the functional file alone, so it times those
-paths in one cycle.
+`rc_bank_func_<corner>.sdc` is `constraints/rc_bank_func.sdc` less `set_driving_cell` followed
+by `constraints/scan_enable_flow.sdc` (four cycles for setup from `scan_en`, hold at the launch
+edge), the same file from which that corner's bank view was written. Release 1.0 (commit
+6f46e69, tag `v1.0`, run K2) hands off the functional file alone, so it times those paths in
+one cycle.
 
 K3's recorded sign-off runs are all SIGNOFF OPEN but the base top's, whose recorded run
 read FAIL on slack and clocks before they had pending rows (a second run with the rows read
@@ -52,7 +52,7 @@ places at both levels (K2's DEF comparison).
 The top's setup and clock misses in K3 come from the flow, not from the layout (run R16,
 `runs/top_backend.rst`): the ECO stage's setup repair unbarred every SLVT cell, delay cells
 among them, and turned four buffers on the walker's request path into SLVT delay cells, and
-the swap round swapped a leaf chain of core_clk to SLVT. With both fixed (in the commit after
+the swap round swapped a leaf chain of core_clk to SLVT. With both fixed (a1908d6, after
 the release), K3's repair round run again from its clock round meets setup (+23.8 ps), hold
 (+1.4 ps at FF) and both clocks' port register skew (39.8 ps and 27.1 ps) at sign-off's
 slack and clocks checks. Every ECO stage reads the fixed script, so make rebuilds from the
@@ -121,8 +121,8 @@ carries the fix.
   -23.0 ps in the final revision on the walker's request paths, hold -0.88 ps at SS and
   -0.18 ps at FF on one walker scan path in the base, and core_clk's port register skew 48.8 ps
   and 47.4 ps against 41.7 ps. Traced to the ECO stage's setup repair, which took SLVT delay
-  cells for buffers, and to the swap round's SLVT swaps on a clock chain; fixed in the commit
-  after release 1.1 and met at sign-off on K3's clock round (R16), but the full rebuild with
+  cells for buffers, and to the swap round's SLVT swaps on a clock chain; fixed at a1908d6
+  (after release 1.1) and met at sign-off on K3's clock round (R16), but the full rebuild with
   the fix (K4) has not finished.
 - CI takes longer than its aim of 20 minutes with the final revision in (about 2,750 s at
   f149651 and 2,452 s at f191100, each beside one route, 2,939 s at 9541b61 beside two).
