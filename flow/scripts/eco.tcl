@@ -73,13 +73,16 @@ repair_design -slew_margin 10 -cap_margin 10
 # faster than their extraction, so the settings can give the repair a margin (R8: +0.0 ps
 # here and -22.5 ps after the final stage, R9 with a margin of 25 ps: +22.7 and -20.4 ps).
 set setup_options [expr {[info exists eco_setup_margin] ? [list -setup_margin $eco_setup_margin] : {}}]
-# Unbarring the flavours unbars every cell of them, so the repair's other bars are set again,
-# as placement does: without them it took the SLVT delay cells for buffers on setup paths
-# (K3's repair round: four BUFx2 and BUFx3 became HB2xp67 and HB3xp67, 53.6 to 64.2 ps each, on
-# the walker's request path, which ended at -65.6 ps; with the bars +23.8 ps, R16).
+# Unbarring the flavours unbars every cell of them, so the repair's other bars are set again:
+# without them it took the SLVT delay cells for buffers on setup paths (K3's repair round: four
+# BUFx2 and BUFx3 became HB2xp67 and HB3xp67, 53.6 to 64.2 ps each, on the walker's request
+# path, which ended at -65.6 ps; with the bars +23.8 ps, R16). Of the barred kinds only the
+# scan flops may take the faster flavour, which keeps a flop's footprint, pins and scan
+# function: with them barred too, K4's bank read -40.6 ps after its final stage against K3's
+# -33.6 ps, whose repair had taken three SLVT scan flops.
 unset_dont_use $repair_timing_flavors
 set_dont_use [lmap pattern $repair_dont_use {
-  expr {$pattern in $repair_timing_flavors ? [continue] : $pattern}
+  expr {$pattern in $repair_timing_flavors || [string match SDF* $pattern] ? [continue] : $pattern}
 }]
 repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -repair_tns 100 -max_passes 5 \
   {*}$setup_options
