@@ -56,8 +56,10 @@ the swap round swapped a leaf chain of core_clk to SLVT. With both fixed (a1908d
 the release), K3's repair round run again from its clock round meets setup (+23.8 ps), hold
 (+1.4 ps at FF) and both clocks' port register skew (39.8 ps and 27.1 ps) at sign-off's
 slack and clocks checks. Every ECO stage reads the fixed script, so make rebuilds from the
-base bank's ECO stage on; that rebuild (K4) has not finished at this commit, and no release
-carries the fix.
+base bank's ECO stage on. In that rebuild (K4) the bank, whose repair could then no longer
+take SLVT scan flops either, read -40.6 ps after its final stage (K3: -33.6 ps), so 4f6b937
+lets the repair take them again, and K4 started over from the bank's ECO stage; it has not
+finished at this commit, and no release carries the fix.
 
 | target | bound | base | final | run |
 |---|---|---|---|---|
@@ -125,7 +127,8 @@ carries the fix.
   (after release 1.1) and met at sign-off on K3's clock round (R16), but the full rebuild with
   the fix (K4) has not finished.
 - CI takes longer than its aim of 20 minutes with the final revision in (about 2,750 s at
-  f149651 and 2,452 s at f191100, each beside one route, 2,939 s at 9541b61 beside two).
+  f149651 and 2,452 s at f191100, each beside one route, 2,939 s at 9541b61 beside two,
+  2,462 s at c7b7164 beside the bank's ECO stage).
 - Pass-through inputs over the slew limit at the top (10 in the base, up to 367.1 ps, and 9
   in the final revision, K3): the pins lie along the whole west edge and their wires are
   detoured across the banks; routing them again gave the same wires.
@@ -194,7 +197,8 @@ rounds.
 
 On a clean clone with an empty HOME CI passed in about 2,750 s at f149651 beside a detailed
 route and a tree stage of eight threads each on the 15-core machine, in 2,452 s at f191100
-beside one route, and in 2,939 s at 9541b61 beside two, all far over the aim of 20 minutes.
+beside one route, in 2,939 s at 9541b61 beside two, and in 2,462 s at c7b7164 beside the
+bank's ECO stage at eight threads, all far over the aim of 20 minutes.
 Before the final revision was in, CI took 1,032 s at 79b676f. The parts' times are in
 `runs/verification.rst`, section CI with the final revision.
 
