@@ -1353,3 +1353,15 @@ The pictures and report excerpts here are copied from the build by ``make record
        ps on pb_clk
      - a1908d6 (by hand at 51a8e93)
      - :doc:`top_backend`
+   * - K4 bank, first ECO
+     - rc_bank, base: the ECO stage with the fix of a1908d6 (every barred kind barred again in
+       SLVT, scan flops too), by make in a clone with K3's build copied in
+     - ECO (4,640 s), final stage, views; stopped and started over at 4f6b937
+     - -40.6 after the final stage (K3: -33.6)
+     - -189.4
+     - +0.9 after the final stage
+     - none
+     - 0 after the ECO's route
+     - 14 cells swapped to SLVT; clock pin slew 86.8 ps in the flow
+     - a1908d6 (the same stage inputs, on a branch)
+     - :doc:`top_backend`
