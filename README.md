@@ -130,8 +130,10 @@ finished at this commit, and no release carries the fix.
   f149651 and 2,452 s at f191100, each beside one route, 2,939 s at 9541b61 beside two,
   2,462 s at c7b7164 beside the bank's ECO stage).
 - Pass-through inputs over the slew limit at the top (10 in the base, up to 367.1 ps, and 9
-  in the final revision, K3): the pins lie along the whole west edge and their wires are
-  detoured across the banks; routing them again gave the same wires.
+  in the final revision, K3): the pins lie along the whole west edge and their wires cross
+  the banks. All 10 pins lie within 30 um of the channel, but their buffers sit 40 to 62 um
+  east in it, while the farthest pins' buffers take its mouth; routing them again gave the
+  same wires.
 - Flat hold across the boundary (-9.7 ps at FF in func, from bank 1's miss key into the
   walker's miss slots, R14) and the whole spread of each level's registers (top 59.3 ps on
   core_clk and 72.8 ps on pb_clk, R14; bank 97.4 ps, K3), which this project's own check takes
