@@ -49,7 +49,7 @@ Final top: setup -23.0 ps, hold met, core_clk port register skew 47.4 ps, and th
 bank's DRC markers in its stream. The final revision keeps the base's outline, pins and macro
 places at both levels (K2's DEF comparison).
 
-The top's setup and clock misses in K3 come from the flow, not from the layout (run R16,
+The top's setup and clock misses in K3 were traced to two steps of the flow (run R16,
 `runs/top_backend.rst`): the ECO stage's setup repair unbarred every SLVT cell, delay cells
 among them, and turned four buffers on the walker's request path into SLVT delay cells, and
 the swap round swapped a leaf chain of core_clk to SLVT. With both fixed (a1908d6, after
