@@ -58,8 +58,10 @@ the release), K3's repair round run again from its clock round meets setup (+23.
 slack and clocks checks. Every ECO stage reads the fixed script, so make rebuilds from the
 base bank's ECO stage on. In that rebuild (K4) the bank, whose repair could then no longer
 take SLVT scan flops either, read -40.6 ps after its final stage (K3: -33.6 ps), so 4f6b937
-lets the repair take them again, and K4 started over from the bank's ECO stage; it has not
-finished at this commit, and no release carries the fix.
+lets the repair take them again. K4 started over from the bank's ECO stage and then wrote
+K3's bank database and views byte for byte, so the top's stages up to routing stand and the
+top reruns from its first ECO round; it has not finished at this commit, and no release
+carries the fix.
 
 | target | bound | base | final | run |
 |---|---|---|---|---|
