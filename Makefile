@@ -246,7 +246,8 @@ ci-flow: synth-top
 	$(MAKE) floorplan-top $(CI_TOP)
 	$(MAKE) check-floorplan-selftest $(CI_TOP)
 
-ci-base: ci-flow bench coverage mutants xcheck xcheck-selftest survivor-proofs survivor-proofs-selftest
+ci-base: ci-flow bench coverage mutants xcheck xcheck-selftest survivor-proofs survivor-proofs-selftest \
+  metal-gaps-selftest
 
 # The final revision's rules are in eco/. CI runs two parts at a time (make -j2), listed longest
 # first, which make follows where their prerequisites are ready. What both revisions read, the

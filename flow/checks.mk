@@ -16,7 +16,8 @@ CHECK_TCL := $(OPENROAD) -threads 1
 .PHONY: own-checks own-checks-selftest signoff scan-sim scan-sim-bank scan-sim-top scan-sim-selftest \
   slvt-share slvt-share-bank slvt-share-top slvt-share-selftest utilization utilization-selftest \
   clock-skew clock-skew-bank clock-skew-top clock-skew-selftest channels channels-selftest \
-  flat-timing flat-timing-selftest
+  flat-timing flat-timing-selftest metal-gaps metal-gaps-bank metal-gaps-top metal-gaps-bank-final \
+  metal-gaps-top-final metal-gaps-selftest
 
 # SCAN SIMULATION
 # Cell models come from the kit's Liberty functions, less the clock gates, whose model is
@@ -144,6 +145,42 @@ channels:
 channels-selftest:
 	$(call check_selftest,scripts/check_channels.tcl,tests/cases/channels)
 
+# METAL GAPS
+# Every gap on M1 to M7 under the kit's smallest spacing on that layer, between any two edges
+# and over the whole die of each level's stream. The kit's deck, as sign-off runs it, reads a
+# large die in sampled windows and leaves out the gaps on M1 to M3 where an edge is 36 nm or
+# shorter; this check reads them all. The top's stream holds the banks' layout merged in.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+METAL_GAPS := $(KLAYOUT_PYTHON) scripts/check_metal_gaps.py
+METAL_GAPS_CASES := $(CHECKS)/selftest/metal_gaps
+
+metal-gaps: metal-gaps-bank metal-gaps-top metal-gaps-bank-final metal-gaps-top-final
+
+metal-gaps-bank:
+	$(METAL_GAPS) rc_bank $(BANK)/6_final.gds
+metal-gaps-top:
+	$(METAL_GAPS) rc_top $(TOP_OUT)/6_final.gds
+metal-gaps-bank-final:
+	$(METAL_GAPS) rc_bank_final $(FINAL_BANK)/6_final.gds
+metal-gaps-top-final:
+	$(METAL_GAPS) rc_top_final $(FINAL_TOP)/6_final.gds
+
+# Each case is a small generated stream with one gap or none; the check must exit with the
+# case's code and print its line.
+metal-gaps-selftest:
+	@rm -rf $(METAL_GAPS_CASES) && mkdir -p $(METAL_GAPS_CASES)
+	$(KLAYOUT_PYTHON) tests/cases/metal_gaps/cases.py $(METAL_GAPS_CASES)
+	@caught=0; missed=0; \
+	while IFS='|' read -r name code expect; do \
+	  log=$(METAL_GAPS_CASES)/$$name.log; \
+	  got=0; $(METAL_GAPS) case $(METAL_GAPS_CASES)/$$name.gds > $$log 2>&1 || got=$$?; \
+	  if [ $$got -ne $$code ]; then echo "$$name: exit $$got, expected $$code"; missed=$$((missed + 1)); \
+	  elif ! grep -q -F -- "$$expect" $$log; then echo "$$name: no line '$$expect' in $$log"; missed=$$((missed + 1)); \
+	  else echo "$$name: exit $$got, $$(grep -m1 -F -- "$$expect" $$log)"; caught=$$((caught + 1)); fi; \
+	done < $(METAL_GAPS_CASES)/cases.txt; \
+	echo "metal_gaps selftest: $$caught passed, $$missed failed"; \
+	test $$missed -eq 0 -a $$caught -gt 0
+
 # CLOCK SKEW
 # After the tree, on each level's own parasitics when given (OWN_BANK_SPEF, OWN_TOP_SPEF exist),
 # else on placement estimates. The top reads the bank's slow view for its insertion.
@@ -220,11 +257,11 @@ flat-timing-selftest: $(FLAT)/rc_bank_4_place.spef $(FLAT)/rc_top_4_place.spef
 # ALL OWN CHECKS
 # Every check runs, and the target fails if any of them failed.
 OWN_CHECKS := scan-sim-bank scan-sim-top slvt-share-bank slvt-share-top utilization channels \
-  clock-skew-bank clock-skew-top flat-timing xcheck
+  clock-skew-bank clock-skew-top flat-timing xcheck metal-gaps-bank metal-gaps-top
 OWN_SELFTESTS := scan-sim-selftest slvt-share-selftest utilization-selftest channels-selftest \
-  clock-skew-selftest flat-timing-selftest xcheck-selftest
+  clock-skew-selftest flat-timing-selftest xcheck-selftest metal-gaps-selftest
 
-OWN_SUMMARY := ^(ok|FAIL|scan_sim|capture|chains|check_|flat_timing|parasitics|clocks|clock |bank |worst|cells|core |no channel)|^ +-?[0-9.]+ ps
+OWN_SUMMARY := ^(ok|FAIL|scan_sim|capture|chains|check_|flat_timing|parasitics|clocks|clock |bank |worst|cells|core |no channel|check_metal_gaps)|^ +-?[0-9.]+ ps
 
 own-checks:
 	@mkdir -p $(CHECKS)
