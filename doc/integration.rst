@@ -439,10 +439,14 @@ Open misses
        markers in sign-off's sampled windows, 122 input pins over the slew
        limit, setup -220.7 ps at SS and hold -54.0 ps at FF, port register
        skew 149.4 ps and clock pin slew 302.8 ps. The ECO stage on such a
-       route left 25,777 violations (K2) and is not used
-     - K3
+       route left 25,777 violations (K2) and is not used. Over its whole
+       stream 208 metal gaps under the smallest spacing (M1 5, M2 37, M3 100,
+       M4 56, M5 10, down to 2 nm), each at a router violation; the base
+       bank's stream has none
+     - K3, K5
    * - final top
      - the base's request paths and clocks as above; the final bank's DRC
-       markers in its stream (28 in the sampled windows); levels open while
-       the final bank is
+       markers and metal gaps in its stream (28 markers in the sampled
+       windows); levels open while the final bank is. Neither top's whole
+       stream has been checked for metal gaps
      - K3

@@ -1365,3 +1365,17 @@ The pictures and report excerpts here are copied from the build by ``make record
      - 14 cells swapped to SLVT; clock pin slew 86.8 ps in the flow
      - a1908d6 (the same stage inputs, on a branch)
      - :doc:`top_backend`
+   * - K5 banks
+     - rc_bank, base and final: make on a clean checkout on a newly provisioned machine
+       (``make -k gds-bank gds-bank-final``), then the own metal gap check on both streams
+     - both banks to GDS; ``make metal-gaps-bank metal-gaps-bank-final``; sign-off's drc
+       alone (base: default draw; final: ``--seed 2``)
+     - base -33.6 after the final stage; final -220.7 (both as K3)
+     - base -191.1; final -2,669.2
+     - base -0.1; final -54.0
+     - final as F13 (357 after 50 extra iterations)
+     - base 0; final 1,555 after iteration 16, every count as K3's; metal gaps: base none,
+       final 208, all at router markers; sign-off drc final with ``--seed 2``: 102 markers
+     - final placement K3's byte for byte
+     - 4e9ace6 (the banks' stage inputs as 4f6b937); the check at cbf509f
+     - :doc:`metal_gaps`
