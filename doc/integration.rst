@@ -442,11 +442,11 @@ Open misses
        route left 25,777 violations (K2) and is not used. Over its whole
        stream 208 metal gaps under the smallest spacing (M1 5, M2 37, M3 100,
        M4 56, M5 10, down to 2 nm), each at a router violation; the base
-       bank's stream has none
+       bank's and base top's streams have none
      - K3, K5
    * - final top
      - the base's request paths and clocks as above; the final bank's DRC
        markers and metal gaps in its stream (28 markers in the sampled
-       windows); levels open while the final bank is. Neither top's whole
-       stream has been checked for metal gaps
+       windows); levels open while the final bank is. Its whole stream has
+       not been checked for metal gaps
      - K3

@@ -117,9 +117,14 @@ V4.S.1-2-3 13, M4.S.1 10, M5.S.2 8) and 18,783 in 13 stock rules; 19 of the 208 
 its judged markers (M4.S.2 10, M4.S.1 5, M5.S.2 4), and none of the 142 on M1 to M3 has any
 marker of the draw.
 
-Not run here: ``make metal-gaps-top metal-gaps-top-final``. Neither top was rebuilt to GDS on
-this machine before this record. The final top's stream merges the final bank's layout into
-its bank instances, so the final bank's gaps are in it with them.
+Base top (``make metal-gaps-top``, K5's top: make on the same checkout at ``nice 19``, its
+fifth round's stream with the base bank merged; the flow's final stage read setup +6.2 ps
+and hold +3.2 ps): no gap on any layer (1,725,356 polygons on M1, 982,136 on M2, 726,199 on
+M3, 273,960 on M4, 58,702 on M5, 17,509 on M6, 7,002 on M7). This top's sign-off was not run.
+
+Not run here: ``make metal-gaps-top-final``; the final top was not built to GDS before this
+record. Its stream merges the final bank's layout into its bank instances, so the final
+bank's gaps are in it with them.
 
 What is open: the final bank's gaps follow its route, which does not converge in the band
 (rc_bank_final:routing, with its attempts); no fix is in this record. The gaps stand in the

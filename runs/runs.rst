@@ -1375,7 +1375,8 @@ The pictures and report excerpts here are copied from the build by ``make record
      - base -0.1; final -54.0
      - final as F13 (357 after 50 extra iterations)
      - base 0; final 1,555 after iteration 16, every count as K3's; metal gaps: base none,
-       final 208, all at router markers; sign-off drc final with ``--seed 2``: 102 markers
+       final 208, all at router markers, base top (K5's, by make at ``nice 19``) none;
+       sign-off drc final with ``--seed 2``: 102 markers
      - final placement K3's byte for byte
      - 4e9ace6 (the banks' stage inputs as 4f6b937); the check at cbf509f
      - :doc:`metal_gaps`

@@ -53,9 +53,9 @@ Sign-off's DRC reads a large die in sampled windows (36 of the bank's 154) and i
 out gaps under 18 nm on M1 to M3 at edges of 36 nm or less, so the project's own check
 (`make metal-gaps`, `runs/metal_gaps.rst`) measures every gap under each metal's smallest
 spacing over the whole stream. On a clean rebuild of both banks that repeats K3's (run K5) the
-base bank has none and the final bank 208 (M1 5, M2 37, M3 100, M4 56, M5 10, down to 2 nm),
-every one at a violation that its detailed route left; the tops' streams have not been
-checked. This stands open in `signoff/pending` as `metal-gaps`, with its reason marked
+base bank and the base top (rebuilt by make in K5) have none and the final bank 208 (M1 5,
+M2 37, M3 100, M4 56, M5 10, down to 2 nm), every one at a violation that its detailed route
+left; the final top's stream has not been checked. This stands open in `signoff/pending` as `metal-gaps`, with its reason marked
 `tool:`.
 
 The top's setup and clock misses in K3 were traced to two steps of the flow (run R16,
@@ -78,7 +78,7 @@ carries the fix.
 | sign-off, top | SIGNOFF PASS | K3: FAIL (recorded, on the pending list before the top's slack and clocks rows), 24 checks pass; slack and clocks fail, electrical and levels open. R16: slack and clocks met (those checks alone). R15: OPEN (recorded), 26 checks pass; electrical and levels open | K3: OPEN (recorded), 24 checks pass; DRC (the final bank's markers in the merged GDS), slack, clocks, electrical and levels open | K3, R16, R15 |
 | setup at SS and hold at FF, bank, extracted | 0 ps | K3: setup -33.6 ps on 11 endpoints, hold -0.15 ps (E6: -5.7 ps, +0.7 ps) | K3: setup -220.7 ps on 77 endpoints, hold -54.0 ps on 438, without the ECO's repair (K2: -221.9 ps, -69.3 ps) | K3, K2 |
 | setup at SS and hold at FF, top, extracted | 0 ps | K3: setup -15.9 ps on 2 endpoints, hold -0.88 ps at SS and -0.18 ps at FF on one scan path each. R16: +23.8 ps, +1.4 ps. R15: +14.4 ps, +0.2 ps | K3: setup -23.0 ps on 1 endpoint (the base's request paths), hold met (+3.1 ps at FF) | K3, R16, R15 |
-| metal gaps under the smallest spacing, whole stream | none | bank none (K5); top not checked | bank 208, all at the route's markers (K5); top not checked | K5 (`make metal-gaps`) |
+| metal gaps under the smallest spacing, whole stream | none | bank none, top none (K5) | bank 208, all at the route's markers (K5); top not checked | K5 (`make metal-gaps`) |
 | router violations after the ECO stage | none | bank 0, top 0 after each of its rounds (K3, R16) | bank 1,555 after its detailed route's iteration 16, no ECO stage (1,565 in sign-off's rules); top 0 | K3 |
 | port register skew at SS | 41.7 ps core_clk, 50 ps pb_clk | bank K3 53.4 ps (E6 56.4 ps); top K3 48.8 ps core_clk, pb_clk within 50 ps; R16 39.8 ps and 27.1 ps, both within at TT and FF too; R15 31.9 ps, 45.2 ps | bank 149.4 ps; top 47.4 ps core_clk, pb_clk within 50 ps | K3, R16, R15 |
 | clock pin slew | 60 ps | bank K3 73.2 ps on 36 pins (E6 77.4 ps on 42); top within 60 ps at sign-off (K3), 55.6 ps (R16) | bank 302.8 ps on 127 pins; top 55.6 ps | K3, R16 |
@@ -111,7 +111,8 @@ carries the fix.
 - Both revisions to GDS at both levels from a clean clone by make (K1, K2, K3): routing, DRC
   (in sign-off's sampled windows), LVS, equivalence, gate-level simulation, power and IR drop
   pass at both levels of the base and at the final top but for the final bank's markers (see
-  Open). The base bank's whole stream has no metal gap under the smallest spacing (K5).
+  Open). The base bank's and base top's whole streams have no metal gap under the smallest
+  spacing (K5).
 - The top's setup, hold and clocks at sign-off, met at every corner and mode: on K2's build
   (R15) and on K3's from its clock round with the fixed ECO stage (R16, sign-off's slack and
   clocks checks alone); K3's own top misses them (see Open).
@@ -141,7 +142,7 @@ carries the fix.
   the fix (K4) has not finished.
 - CI takes longer than its aim of 20 minutes with the final revision in (about 2,750 s at
   f149651 and 2,452 s at f191100, each beside one route, 2,939 s at 9541b61 beside two,
-  2,462 s at c7b7164 beside the bank's ECO stage).
+  2,462 s at c7b7164 beside the bank's ECO stage, 1,459 s at c8791c0 beside the top's rounds).
 - Pass-through inputs over the slew limit at the top (10 in the base, up to 367.1 ps, and 9
   in the final revision, K3): the pins lie along the whole west edge and their wires cross
   the banks. All 10 pins lie within 30 um of the channel, but their buffers sit 40 to 62 um
@@ -162,7 +163,8 @@ carries the fix.
   F25, K2) found room. The final top's levels and DRC checks follow from it.
 - Sign-off's DRC deck leaves out gaps under 18 nm on M1 to M3 at short edges and reads a
   sample of a large die's windows; the own check `make metal-gaps` stands in (pending row
-  `metal-gaps`, marked `tool:`). It has run on both banks' streams (K5), not yet on the tops'.
+  `metal-gaps`, marked `tool:`). It has run on both banks' and the base top's streams (K5),
+  not yet on the final top's.
 - Mutant 9 at the top in both revisions (a clock gate's test enable, seen only with
   `scan_en` at 1) has neither a case nor a proof; top 12 and 93 are proved to change no
   output that the next unit reads (`make survivor-proofs`).
@@ -219,7 +221,8 @@ CI does not run the back end's ECO rounds.
 On a clean clone with an empty HOME CI passed in about 2,750 s at f149651 beside a detailed
 route and a tree stage of eight threads each on the 15-core machine, in 2,452 s at f191100
 beside one route, in 2,939 s at 9541b61 beside two, and in 2,462 s at c7b7164 beside the
-bank's ECO stage at eight threads, all far over the aim of 20 minutes.
+bank's ECO stage at eight threads, all far over the aim of 20 minutes, and in 1,459 s at
+c8791c0 beside the top's rounds at `nice 19`.
 Before the final revision was in, CI took 1,032 s at 79b676f. The parts' times are in
 `runs/verification.rst`, section CI with the final revision.
 
