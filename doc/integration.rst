@@ -440,13 +440,15 @@ Open misses
        limit, setup -220.7 ps at SS and hold -54.0 ps at FF, port register
        skew 149.4 ps and clock pin slew 302.8 ps. The ECO stage on such a
        route left 25,777 violations (K2) and is not used. Over its whole
-       stream 208 metal gaps under the smallest spacing (M1 5, M2 37, M3 100,
-       M4 56, M5 10, down to 2 nm), each at a router violation; the base
-       bank's and base top's streams have none
+       stream the own deck for metal gaps, which sign-off's drc runs, marks
+       273 gaps under the smallest spacing at 208 places (M1 5, M2 37, M3
+       157, M4 64, M5 10, down to 2 nm), each at a router violation; the
+       base bank's and base top's streams have none
      - K3, K5
    * - final top
      - the base's request paths and clocks as above; the final bank's DRC
        markers and metal gaps in its stream (28 markers in the sampled
-       windows); levels open while the final bank is. Its whole stream has
-       not been checked for metal gaps
-     - K3
+       windows; 1,092 markers of the own deck for metal gaps, the final
+       bank's in each of the four instances, K5); levels open while the
+       final bank is
+     - K3, K5

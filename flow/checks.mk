@@ -147,9 +147,11 @@ channels-selftest:
 
 # METAL GAPS
 # Every gap on M1 to M7 under the kit's smallest spacing on that layer, between any two edges
-# and over the whole die of each level's stream. The kit's deck, as sign-off runs it, reads a
-# large die in sampled windows and leaves out the gaps on M1 to M3 where an edge is 36 nm or
-# shorter; this check reads them all. The top's stream holds the banks' layout merged in.
+# and over the whole die of each level's stream, marked by the own deck that sign-off's drc
+# runs (signoff/rules/metal_gaps.drc), here in KLayout's batch mode while a level is built.
+# The flow's deck for the kit, as sign-off runs it, reads a large die in sampled windows and
+# leaves out the gaps on M1 to M3 where an edge is 36 nm or shorter; this deck reads them all.
+# The top's stream holds the banks' layout merged in.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 METAL_GAPS := $(KLAYOUT_PYTHON) scripts/check_metal_gaps.py
 METAL_GAPS_CASES := $(CHECKS)/selftest/metal_gaps
@@ -165,8 +167,8 @@ metal-gaps-bank-final:
 metal-gaps-top-final:
 	$(METAL_GAPS) rc_top_final $(FINAL_TOP)/6_final.gds
 
-# Each case is a small generated stream with one gap or none; the check must exit with the
-# case's code and print its line.
+# Each case is a small generated stream with one gap or none; the deck, run by the check, must
+# exit with the case's code and print its line.
 metal-gaps-selftest:
 	@rm -rf $(METAL_GAPS_CASES) && mkdir -p $(METAL_GAPS_CASES)
 	$(KLAYOUT_PYTHON) tests/cases/metal_gaps/cases.py $(METAL_GAPS_CASES)

@@ -1380,3 +1380,30 @@ The pictures and report excerpts here are copied from the build by ``make record
      - final placement K3's byte for byte
      - 4e9ace6 (the banks' stage inputs as 4f6b937); the check at cbf509f
      - :doc:`metal_gaps`
+   * - K5 final top
+     - rc_top, final revision: ``make -k gds-top-final`` on the same checkout, the final top's
+       ECO from K5's base top against K5's final bank views; then the metal gap check and
+       sign-off's drc with the own deck at every level
+     - ECO, final stage, GDS; ``make metal-gaps-top-final``; sign-off's drc alone
+     -
+     -
+     -
+     -
+     - top 0 after the ECO's route; metal gaps 832 places, the final bank's 208 in each of
+       its four instances; sign-off drc with the own deck: final bank 273 own/metal_gaps
+       markers, final top 1,092, base bank none
+     -
+     - ac0b756 (build); the own deck at this commit
+     - :doc:`metal_gaps`
+   * - F26
+     - rc_bank, final revision: K5's route with the wires of the 657 nets in its markers (and
+       two scan enable nets without pin access) taken off and routed again, by hand
+     - detailed route (not kept), stopped in iteration 12
+     -
+     -
+     -
+     - as F13
+     - 16,151 after iteration 0, 2,390 after iteration 11 (the route itself: 2,057)
+     -
+     - ac0b756
+     - :doc:`metal_gaps`

@@ -1,76 +1,93 @@
 #!/usr/bin/env python3
-"""Measures every gap on the routing metals of a GDS, over the whole die.
+"""Runs the own deck for metal gaps on a level's whole stream and lists its markers.
 
-The kit's spacing rules on M1 to M3 start at 18 nm: 18 nm between two edges longer than
-36 nm (M1.S.1, M2.S.1, M3.S.1), and more where an edge is shorter (25, 27 and 31 nm in the
-.S.2 to .S.5 rules). So a gap under 18 nm breaks a rule whatever the edges' lengths. M4 and
-M5 allow no gap under 24 nm in any direction (M4.S.1, M5.S.1), M6 and M7 none under 32 nm
-(M6.S.1, M7.S.1). This check measures each gap under those floors between any two edges,
-short ones too, in Euclidean distance and inside a polygon as well as between polygons.
+The deck is signoff/rules/metal_gaps.drc, the one that sign-off's drc runs as the project's
+own deck (items own/metal_gaps/M1.GAP to M7.GAP). It marks every gap under each metal's
+smallest spacing between any two edges, short ones too, in Euclidean distance, within a
+polygon as well as between polygons, over the whole die with the cells' layout merged: 18 nm
+on M1 to M3, 24 nm on M4 and M5, 32 nm on M6 and M7. This script runs it in KLayout's batch
+mode outside a sign-off run, so that a level's stream can be read while it is being built.
 
-It reads the whole die, cell layouts included, and lists each gap's place in um. It exits 1 on
-any gap, and 2 on a file, cell or layer that it cannot read: an unread input is never a pass.
+It exits 1 on any marker, and 2 when the stream or its cell cannot be read, the deck stops
+(it stops on an empty M1 or M2), or its report lacks one of the seven rules: an unread input
+is never a pass.
 
     python check_metal_gaps.py LEVEL FILE.gds [--top CELL] [--max-list N]
 """
 import argparse
+import os
+import subprocess
 import sys
+import tempfile
 
 import klayout.db as db
+import klayout.rdb as rdb
 
-# layer: (GDS layer, GDS datatype, the floor in nm, the rules that the floor comes from)
-FLOORS = {
-    "M1": (19, 0, 18, "M1.S.1 to M1.S.5"),
-    "M2": (20, 0, 18, "M2.S.1 to M2.S.5"),
-    "M3": (30, 0, 18, "M3.S.1 to M3.S.5"),
-    "M4": (40, 0, 24, "M4.S.1, M4.S.2"),
-    "M5": (50, 0, 24, "M5.S.1, M5.S.2"),
-    "M6": (60, 0, 32, "M6.S.1, M6.S.2"),
-    "M7": (70, 0, 32, "M7.S.1, M7.S.2"),
-}
+DECK = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..",
+                                    "signoff", "rules", "metal_gaps.drc"))
+RULES = [f"M{number}.GAP" for number in range(1, 8)]
+KLAYOUT = os.environ.get("KLAYOUT", "klayout")
 
 
 class Unreadable(Exception):
     pass
 
 
-def read(path, top_name):
+def top_cell(path, name):
+    if not os.path.isfile(path):
+        raise Unreadable(f"cannot read {path}: no such file")
     layout = db.Layout()
     try:
         layout.read(path)
     except Exception as error:  # KLayout raises RuntimeError with the reader's message
         raise Unreadable(f"cannot read {path}: {error}")
-    if top_name:
-        top = layout.cell(top_name)
-        if top is None:
-            raise Unreadable(f"{path} has no cell {top_name}")
+    if name:
+        if layout.cell(name) is None:
+            raise Unreadable(f"{path} has no cell {name}")
+        cell = layout.cell(name)
     else:
         tops = layout.top_cells()
         if len(tops) != 1:
             raise Unreadable(f"{path} has {len(tops)} top cells; name one with --top")
-        top = tops[0]
-    return layout, top
+        cell = tops[0]
+    return cell.name, cell.dbbox()
 
 
-def gaps(layout, top, layer, datatype, floor_nm):
-    """The gaps under floor_nm on one layer, as (distance in nm, centre x, centre y in um)."""
-    index = layout.find_layer(layer, datatype)
-    if index is None:  # a stream holds no layer that has no shapes
-        return 0, []
-    region = db.Region(top.begin_shapes_rec(index))
-    region.merge()
-    floor = int(round(floor_nm * 1e-3 / layout.dbu))
-    found = region.space_check(floor, False, db.Metrics.Euclidian, None, None, None)
-    # A gap between two corners is found twice, once for each pair of facing edges, at the same
-    # centre: each centre counts once.
-    places = {}
-    for pair in found.each():
-        box = pair.bbox()
-        places.setdefault((box.left + box.right, box.bottom + box.top), pair.distance())
-    listed = [(distance * layout.dbu * 1e3, x2 / 2 * layout.dbu, y2 / 2 * layout.dbu)
-              for (x2, y2), distance in places.items()]
-    listed.sort(key=lambda each: (each[1], each[2]))
-    return region.count(), listed
+def run_deck(path, cell, folder):
+    """The deck's report database for one stream."""
+    report = os.path.join(folder, "metal_gaps.lyrdb")
+    command = [KLAYOUT, "-b", "-r", DECK, "-rd", f"input={path}", "-rd", f"top_cell={cell}",
+               "-rd", f"report={report}"]
+    try:
+        run = subprocess.run(command, capture_output=True, text=True)
+    except OSError as error:
+        raise Unreadable(f"cannot run {KLAYOUT}: {error}")
+    errors = [line for line in (run.stdout + run.stderr).splitlines() if "ERROR" in line]
+    if run.returncode != 0 or errors or not os.path.isfile(report):
+        said = errors[0] if errors else f"exit {run.returncode}, no report"
+        raise Unreadable(f"the deck stopped: {said}")
+    database = rdb.ReportDatabase("")
+    database.load(report)
+    return database
+
+
+def places(database, category):
+    """Each marker's gap in nm (None for a marker without one) and its centre in um."""
+    found = []
+    for item in database.each_item_per_category(category.rdb_id()):
+        for value in item.each_value():
+            gap = None
+            if value.is_edge_pair():
+                centre = value.edge_pair().bbox().center()
+                gap = value.edge_pair().distance() * 1e3
+            elif value.is_polygon():
+                centre = value.polygon().bbox().center()
+            elif value.is_box():
+                centre = value.box().center()
+            else:
+                raise Unreadable(f"a marker of {category.name()} holds no shape: {value}")
+            found.append((centre.x, centre.y, gap))
+    return sorted(found)
 
 
 def main():
@@ -81,27 +98,34 @@ def main():
     parser.add_argument("--max-list", type=int, default=20)
     arguments = parser.parse_args()
     try:
-        layout, top = read(arguments.gds, arguments.top)
-        box = top.dbbox()
-        print(f"check_metal_gaps {arguments.level}: {arguments.gds}, cell {top.name}, "
-              f"die {box.width():.3f} x {box.height():.3f} um, read whole")
-        total = 0
-        for name, (layer, datatype, floor_nm, rules) in FLOORS.items():
-            shapes, places = gaps(layout, top, layer, datatype, floor_nm)
-            if shapes == 0 and name in ("M1", "M2"):
-                raise Unreadable(f"{name} is empty: not a routed block")
-            total += len(places)
-            word = "ok  " if not places else "FAIL"
-            print(f"{word} {name} gaps under {floor_nm} nm ({rules}): {len(places)} "
-                  f"in {shapes} polygons")
-            for distance, x, y in places[:arguments.max_list]:
-                print(f"       {distance:5.1f} nm at ({x:.3f}, {y:.3f}) um")
-            if len(places) > arguments.max_list:
-                print(f"       and {len(places) - arguments.max_list} more")
+        cell, box = top_cell(arguments.gds, arguments.top)
+        print(f"check_metal_gaps {arguments.level}: {arguments.gds}, cell {cell}, "
+              f"die {box.width():.3f} x {box.height():.3f} um, read whole by {DECK}")
+        with tempfile.TemporaryDirectory() as folder:
+            database = run_deck(arguments.gds, cell, folder)
+            categories = {category.name(): category for category in database.each_category()}
+            total = 0
+            for rule in RULES:
+                category = categories.get(rule)
+                if category is None:
+                    raise Unreadable(f"the deck's report has no rule {rule}")
+                listed = places(database, category)
+                total += len(listed)
+                word = "ok  " if not listed else "FAIL"
+                noun = "marker" if len(listed) == 1 else "markers"
+                print(f"{word} {rule}: {len(listed)} {noun} ({category.description})")
+                for x, y, gap in listed[:arguments.max_list]:
+                    width = "   " if gap is None else f"{gap:5.1f} nm"
+                    print(f"       {width} at ({x:.3f}, {y:.3f}) um")
+                if len(listed) > arguments.max_list:
+                    print(f"       and {len(listed) - arguments.max_list} more")
     except Unreadable as error:
         print(f"FAIL check_metal_gaps {arguments.level}: {error}")
         return 2
-    print(f"check_metal_gaps {arguments.level}: {total} gaps "
+    except Exception as error:  # a crash of the script itself is no pass either
+        print(f"FAIL check_metal_gaps {arguments.level}: {type(error).__name__}: {error}")
+        return 2
+    print(f"check_metal_gaps {arguments.level}: {total} markers "
           f"{'(pass)' if total == 0 else '(fail)'}")
     return 1 if total else 0
 

@@ -45,3 +45,11 @@ reason = "the flow swaps every flop for a scan flop and stitches the chains afte
 what = "unread_input"
 names = ["req_hash"]
 reason = "The flow hash is read only by the final revision's member selection. The base revision keeps the pins so that the final revision changes no pin."
+
+# OWN DECKS
+# The flow's deck for the kit leaves gaps under 18 nm on M1 to M3 out of its spacing rules
+# where they touch a short edge, and sign-off reads it on a sample of the die's windows. This
+# deck marks every gap under each metal's smallest spacing over the whole stream (items
+# own/metal_gaps/M1.GAP to M7.GAP).
+[decks]
+own = ["signoff/rules/metal_gaps.drc"]

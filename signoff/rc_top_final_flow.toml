@@ -466,3 +466,11 @@ sources.VSS = [
   ["M9", 345.263, 241.705],
   ["M9", 345.263, 245.305]
 ]
+
+# OWN DECKS
+# The flow's deck for the kit leaves gaps under 18 nm on M1 to M3 out of its spacing rules
+# where they touch a short edge, and sign-off reads it on a sample of the die's windows. This
+# deck marks every gap under each metal's smallest spacing over the whole stream (items
+# own/metal_gaps/M1.GAP to M7.GAP).
+[decks]
+own = ["signoff/rules/metal_gaps.drc"]

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Writes the self-test cases of scripts/check_metal_gaps.py (generated GDS files, not kept).
+"""Writes the self-test cases of the own deck for metal gaps (generated GDS files, not kept).
 
 Each case is a small routed-looking cell in the kit's layer numbers: wires on M1 and M2, so
 that the check reads it as a block, and one gap or none. The cases with a gap hold it where
-the kit's deck does not look: at an edge of 36 nm or less. Each case's line in cases.txt gives
-the exit code and a line that the check must print.
+the flow's deck for the kit does not look: at an edge of 36 nm or less. Each case's line in
+cases.txt gives the exit code and a line that scripts/check_metal_gaps.py, which runs the
+deck, must print.
 
     python cases.py FOLDER
 """
@@ -81,17 +82,18 @@ def case_no_m1(layout, top, gap):
     wire(top, m2, 0, 0, 2000, 18)
 
 
-# name: (maker, gap in nm, exit code, a line that the check must print)
+# name: (maker, gap in nm, exit code, a line that the check must print). A gap from corner to
+# corner is one edge pair for each pair of facing edges, so m2_corners has two markers.
 CASES = {
-    "m1_end_at_side": (case_m1_end_at_side, 12, 1, "FAIL M1 gaps under 18 nm (M1.S.1 to M1.S.5): 1"),
-    "m1_end_at_side_17": (case_m1_end_at_side, 17, 1, "FAIL M1 gaps under 18 nm (M1.S.1 to M1.S.5): 1"),
-    "m1_end_at_side_18": (case_m1_end_at_side, 18, 0, "ok   M1 gaps under 18 nm (M1.S.1 to M1.S.5): 0"),
-    "m3_end_at_side": (case_m3_end_at_side, 10, 1, "FAIL M3 gaps under 18 nm (M3.S.1 to M3.S.5): 1"),
-    "m2_corners": (case_m2_corners, 12, 1, "FAIL M2 gaps under 18 nm (M2.S.1 to M2.S.5): 1"),
-    "m2_corners_13": (case_m2_corners, 13, 0, "ok   M2 gaps under 18 nm (M2.S.1 to M2.S.5): 0"),
-    "m1_notch": (case_m1_notch, 14, 1, "FAIL M1 gaps under 18 nm (M1.S.1 to M1.S.5): 1"),
-    "m4_tips": (case_m4_tips, 20, 1, "FAIL M4 gaps under 24 nm (M4.S.1, M4.S.2): 1"),
-    "in_instance": (case_in_instance, 9, 1, "FAIL M1 gaps under 18 nm (M1.S.1 to M1.S.5): 1"),
+    "m1_end_at_side": (case_m1_end_at_side, 12, 1, "FAIL M1.GAP: 1 marker "),
+    "m1_end_at_side_17": (case_m1_end_at_side, 17, 1, "FAIL M1.GAP: 1 marker "),
+    "m1_end_at_side_18": (case_m1_end_at_side, 18, 0, "ok   M1.GAP: 0 markers "),
+    "m3_end_at_side": (case_m3_end_at_side, 10, 1, "FAIL M3.GAP: 1 marker "),
+    "m2_corners": (case_m2_corners, 12, 1, "FAIL M2.GAP: 2 markers "),
+    "m2_corners_13": (case_m2_corners, 13, 0, "ok   M2.GAP: 0 markers "),
+    "m1_notch": (case_m1_notch, 14, 1, "FAIL M1.GAP: 1 marker "),
+    "m4_tips": (case_m4_tips, 20, 1, "FAIL M4.GAP: 1 marker "),
+    "in_instance": (case_in_instance, 9, 1, "FAIL M1.GAP: 1 marker "),
     "no_m1": (case_no_m1, 0, 2, "M1 is empty: not a routed block"),
 }
 

@@ -49,14 +49,18 @@ Final top: setup -23.0 ps, hold met, core_clk port register skew 47.4 ps, and th
 bank's DRC markers in its stream. The final revision keeps the base's outline, pins and macro
 places at both levels (K2's DEF comparison).
 
-Sign-off's DRC reads a large die in sampled windows (36 of the bank's 154) and its deck leaves
-out gaps under 18 nm on M1 to M3 at edges of 36 nm or less, so the project's own check
-(`make metal-gaps`, `runs/metal_gaps.rst`) measures every gap under each metal's smallest
-spacing over the whole stream. On a clean rebuild of both banks that repeats K3's (run K5) the
-base bank and the base top (rebuilt by make in K5) have none and the final bank 208 (M1 5,
-M2 37, M3 100, M4 56, M5 10, down to 2 nm), every one at a violation that its detailed route
-left; the final top's stream has not been checked. This stands open in `signoff/pending` as `metal-gaps`, with its reason marked
-`tool:`.
+Sign-off's DRC reads a large die in sampled windows (36 of the bank's 154) and the flow's deck
+that it runs leaves out gaps under 18 nm on M1 to M3 at edges of 36 nm or less. The project's
+own deck (`signoff/rules/metal_gaps.drc`, `runs/metal_gaps.rst`) marks every gap under each
+metal's smallest spacing over the whole stream, and sign-off's drc runs it at every level
+(items `own/metal_gaps/M1.GAP` to `M7.GAP`); `make metal-gaps` runs it while a level is
+built. On K5's streams (a clean rebuild that repeats K3's banks, and its tops by make) the
+base bank and base top have none; the final bank has 273 markers at 208 places (down to 2 nm),
+every one at a violation that its detailed route left, and the final top 1,092, the final
+bank's in each of its four instances. They fail sign-off's drc at both final levels, open
+under `rc_bank_final:drc` and `rc_top_final:drc`; the stock deck's blind spots stand in
+`signoff/pending` as `metal-gaps`, with its reason marked `tool:`. Routing the marked nets of
+the final bank again (F26) did not bring its route's count down.
 
 The top's setup and clock misses in K3 were traced to two steps of the flow (run R16,
 `runs/top_backend.rst`): the ECO stage's setup repair unbarred every SLVT cell, delay cells
@@ -78,7 +82,7 @@ carries the fix.
 | sign-off, top | SIGNOFF PASS | K3: FAIL (recorded, on the pending list before the top's slack and clocks rows), 24 checks pass; slack and clocks fail, electrical and levels open. R16: slack and clocks met (those checks alone). R15: OPEN (recorded), 26 checks pass; electrical and levels open | K3: OPEN (recorded), 24 checks pass; DRC (the final bank's markers in the merged GDS), slack, clocks, electrical and levels open | K3, R16, R15 |
 | setup at SS and hold at FF, bank, extracted | 0 ps | K3: setup -33.6 ps on 11 endpoints, hold -0.15 ps (E6: -5.7 ps, +0.7 ps) | K3: setup -220.7 ps on 77 endpoints, hold -54.0 ps on 438, without the ECO's repair (K2: -221.9 ps, -69.3 ps) | K3, K2 |
 | setup at SS and hold at FF, top, extracted | 0 ps | K3: setup -15.9 ps on 2 endpoints, hold -0.88 ps at SS and -0.18 ps at FF on one scan path each. R16: +23.8 ps, +1.4 ps. R15: +14.4 ps, +0.2 ps | K3: setup -23.0 ps on 1 endpoint (the base's request paths), hold met (+3.1 ps at FF) | K3, R16, R15 |
-| metal gaps under the smallest spacing, whole stream | none | bank none, top none (K5) | bank 208, all at the route's markers (K5); top not checked | K5 (`make metal-gaps`) |
+| metal gaps under the smallest spacing, whole stream | none | bank none, top none (K5) | bank 273 markers at 208 places, all at the route's markers; top 1,092, the bank's in each instance (K5) | K5 (sign-off's drc with the own deck, `make metal-gaps`) |
 | router violations after the ECO stage | none | bank 0, top 0 after each of its rounds (K3, R16) | bank 1,555 after its detailed route's iteration 16, no ECO stage (1,565 in sign-off's rules); top 0 | K3 |
 | port register skew at SS | 41.7 ps core_clk, 50 ps pb_clk | bank K3 53.4 ps (E6 56.4 ps); top K3 48.8 ps core_clk, pb_clk within 50 ps; R16 39.8 ps and 27.1 ps, both within at TT and FF too; R15 31.9 ps, 45.2 ps | bank 149.4 ps; top 47.4 ps core_clk, pb_clk within 50 ps | K3, R16, R15 |
 | clock pin slew | 60 ps | bank K3 73.2 ps on 36 pins (E6 77.4 ps on 42); top within 60 ps at sign-off (K3), 55.6 ps (R16) | bank 302.8 ps on 127 pins; top 55.6 ps | K3, R16 |
@@ -112,7 +116,7 @@ carries the fix.
   (in sign-off's sampled windows), LVS, equivalence, gate-level simulation, power and IR drop
   pass at both levels of the base and at the final top but for the final bank's markers (see
   Open). The base bank's and base top's whole streams have no metal gap under the smallest
-  spacing (K5).
+  spacing (K5), and sign-off's drc reads the whole stream for such gaps through the own deck.
 - The top's setup, hold and clocks at sign-off, met at every corner and mode: on K2's build
   (R15) and on K3's from its clock round with the fixed ECO stage (R16, sign-off's slack and
   clocks checks alone); K3's own top misses them (see Open).
@@ -154,17 +158,19 @@ carries the fix.
   against 5% of the period.
 - The final bank's route, which ends after iteration 16 (K3): 1,555 router violations, 143
   shorts with VDD to VSS among them, 86 DRC markers in sign-off's sampled windows (28 more
-  seen in the final top's stream; 102 in another draw, K5), 208 metal gaps under the
-  smallest spacing over its whole stream (K5, each at a router violation), 122 input pins over
+  seen in the final top's stream; 102 in another draw, K5), 273 markers of the own deck for
+  metal gaps at 208 places over its whole stream (K5, each at a router violation; 1,092 in the
+  final top's stream), 122 input pins over
   the slew limit, setup -220.7 ps and
   hold -54.0 ps, port register skew 149.4 ps and clock pin slew 302.8 ps. The band between
   the tag pairs and the waiter slots' corner are 84 to 100% full with the final revision's
   1,514 extra flops, and neither the placement attempts (F16 to F21) nor the ECO stage (F23,
-  F25, K2) found room. The final top's levels and DRC checks follow from it.
-- Sign-off's DRC deck leaves out gaps under 18 nm on M1 to M3 at short edges and reads a
-  sample of a large die's windows; the own check `make metal-gaps` stands in (pending row
-  `metal-gaps`, marked `tool:`). It has run on both banks' and the base top's streams (K5),
-  not yet on the final top's.
+  F25, K2) found room, and routing the nets in its markers again (F26) fell behind the
+  route's own count. The final top's levels and DRC checks follow from it.
+- Sign-off's stock DRC deck leaves out gaps under 18 nm on M1 to M3 at short edges and reads
+  a sample of a large die's windows; the own deck for metal gaps, which sign-off's drc runs
+  on the whole stream, stands in for the gaps (pending row `metal-gaps`, marked `tool:`).
+  Other rules, the M4 widths among them, are read in the sampled windows only.
 - Mutant 9 at the top in both revisions (a clock gate's test enable, seen only with
   `scan_en` at 1) has neither a case nor a proof; top 12 and 93 are proved to change no
   output that the next unit reads (`make survivor-proofs`).
@@ -193,7 +199,7 @@ carries the fix.
 | `make xcheck xcheck-selftest` | the four-state reset simulation in Icarus, and its cases that must fail |
 | `make survivor-proofs survivor-proofs-selftest` | proofs that two surviving mutants change no output the next unit reads, and their cases that must fail |
 | `make own-checks own-checks-selftest` | scan shift simulation, SLVT share, utilization, channels, clock skew, flat timing, metal gaps of the base's streams |
-| `make metal-gaps metal-gaps-selftest` | every gap under each metal's smallest spacing over the whole stream of each level of both revisions, and the generated cases that it must fail or pass |
+| `make metal-gaps metal-gaps-selftest` | the own deck for metal gaps (which sign-off's drc also runs) over the whole stream of each level of both revisions, and the generated cases that it must fail or pass |
 | `make -k -j2 signoff` | both levels of both revisions to GDS (the final top by its ECO on the base's), `signoff run` at each level of each revision as soon as it is built, the own checks and the DEF comparison; each part's result in `build/signoff/status/` |
 | `make ci` | everything CI runs, for both revisions |
 
@@ -215,7 +221,7 @@ time. For each revision CI runs the bank through global placement with the flow'
 sign-off's early checks on that placed bank and on the top's netlist against views of it, and
 sign-off's bench, coverage and mutants. A final patch that needs fuzz or lands at an offset
 fails CI at once. For the base alone it also runs the four-state reset check, the survivor
-proofs and the floorplan check, each with its self-test, and the metal gap check's self-test.
+proofs and the floorplan check, each with its self-test, and the own metal gap deck's self-test.
 CI does not run the back end's ECO rounds.
 
 On a clean clone with an empty HOME CI passed in about 2,750 s at f149651 beside a detailed
@@ -231,15 +237,17 @@ Before the final revision was in, CI took 1,032 s at 79b676f. The parts' times a
 - `signoff` 1.6, the machine's sign-off command. Only its SIGNOFF PASS signs off the
   design, and the project writes no check of its own that it makes. Where it can't serve the
   design, the row in `signoff/pending` says so with a reason that starts with `tool:`, and an
-  own check stands in (now: `metal-gaps`).
+  own check stands in (now: `metal-gaps`, the own deck `signoff/rules/metal_gaps.drc`, which
+  sign-off's drc runs as one of the project's decks).
 - Yosys with `read_slang`, OpenROAD 26Q2 and OpenSTA, and the ASAP7 platform of
   OpenROAD-flow-scripts (`FLOW_HOME`).
 - Verilator 5 for the testbench, Icarus Verilog 13.
 - rumur (Debian package) and a C compiler for `make model`.
 - SymbiYosys with yices for `make survivor-proofs`.
 - xvfb-run for the layout pictures.
-- KLayout's Python module (`klayout`, with `PYTHON_EXE` or `python3`) for `make metal-gaps`;
-  `.ci/run` installs it with pip where it is missing.
+- KLayout (`klayout` in batch mode, for the own deck) and its Python module (`klayout`, with
+  `PYTHON_EXE` or `python3`) for `make metal-gaps`; `.ci/run` installs them with apt and pip
+  where they are missing.
 
 ## Documents
 
