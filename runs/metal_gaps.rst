@@ -123,7 +123,11 @@ the band between the tag pairs and at the tag macros' inner corners, which sign-
 check already fails on (rc_bank_final:routing), and not a fault that the router did not see.
 The M4 width fault at (40.954, 88.428), a rule that this check does not take, lies at the
 inner corner of tag way 0's macro (24.2 to 41.0 um by 88.4 to 130.4 um) among 11 router shorts
-on M2 and M3 and one M3 spacing marker.
+on M2 and M3 and one M3 spacing marker. The flow's deck, run by hand on a 10 um clip of the
+stream around it (``klayout -b -r asap7.lydrc``), marks it under M4.W.5: an M4 piece 43 nm
+long, x 40.954 to 40.997 um at y 88.416 to 88.440 um, against 44 nm (its other M4.W.5 markers
+lie on the clip's edges, where the clip cuts wires). Neither of sign-off's draws (the default one and --seed 2, below) marks
+it, so it stands in the pending row rc_bank_final:drc by this figure.
 
 Sign-off's drc with another draw of windows (``signoff run signoff/rc_bank_final.toml --only
 drc --seed 2``): 102 markers in rules that stock blocks do not break (M4.S.2 57, M4.AUX.3 14,
