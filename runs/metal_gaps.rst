@@ -247,6 +247,36 @@ band, so the route's violations, and the gaps with them, need room made at place
 pending row rc_bank_final:routing and its attempts). The repair's scripts lay outside the
 repository.
 
+Where the band's room goes, read from both banks' routed DEF (K5, by a script outside the
+repository): the signal nets with a horizontal wire across a line of the band (y 43 to 88 um)
+number about the same at the column under the pin gaps in both revisions, and the final
+revision's extra demand is its cells in the band:
+
+.. list-table::
+   :header-rows: 1
+
+   * - in the band
+     - base
+     - final
+   * - nets across x = 30 um (west of the columns)
+     - 416
+     - 676
+   * - nets across x = 46 um (the column under the pin gaps)
+     - 1,016
+     - 1,085
+   * - nets across x = 56 um (east of the columns)
+     - 1,093
+     - 1,047
+   * - cells, fill and taps aside (x 21 to 68 um)
+     - 8,788
+     - 10,545: 1,251 more unnamed gates, 162 more miss entry key registers, 130 more
+       wire and 96 more slew repair buffers, 63 more entry leaf registers, 56 more gated
+       clock buffers of the entries' result gates
+
+So the violations come from the cells' own pins and local nets in the band's rows, which
+take the lower metals that the crossing nets and the columns' nets also need, rather than
+from more traffic through the columns.
+
 What is open: the final bank's gaps follow its route, which does not converge in the band
 (rc_bank_final:routing, with its attempts); no fix is in this record. Sign-off's drc marks
 them at both final levels through the own deck (rc_bank_final:drc, rc_top_final:drc), and the
