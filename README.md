@@ -146,7 +146,8 @@ carries the fix.
   the fix (K4) has not finished.
 - CI takes longer than its aim of 20 minutes with the final revision in (about 2,750 s at
   f149651 and 2,452 s at f191100, each beside one route, 2,939 s at 9541b61 beside two,
-  2,462 s at c7b7164 beside the bank's ECO stage, 1,459 s at c8791c0 beside the top's rounds).
+  2,462 s at c7b7164 beside the bank's ECO stage, 1,459 s at c8791c0 beside the top's rounds,
+  1,491 s at 5f15d13).
 - Pass-through inputs over the slew limit at the top (10 in the base, up to 367.1 ps, and 9
   in the final revision, K3): the pins lie along the whole west edge and their wires cross
   the banks. All 10 pins lie within 30 um of the channel, but their buffers sit 40 to 62 um
@@ -227,8 +228,9 @@ CI does not run the back end's ECO rounds.
 On a clean clone with an empty HOME CI passed in about 2,750 s at f149651 beside a detailed
 route and a tree stage of eight threads each on the 15-core machine, in 2,452 s at f191100
 beside one route, in 2,939 s at 9541b61 beside two, and in 2,462 s at c7b7164 beside the
-bank's ECO stage at eight threads, all far over the aim of 20 minutes, and in 1,459 s at
-c8791c0 beside the top's rounds at `nice 19`.
+bank's ECO stage at eight threads, all far over the aim of 20 minutes, in 1,459 s at
+c8791c0 beside the top's rounds at `nice 19`, and in 1,491 s at 5f15d13 (with the own deck for
+metal gaps), with little else running.
 Before the final revision was in, CI took 1,032 s at 79b676f. The parts' times are in
 `runs/verification.rst`, section CI with the final revision.
 
